@@ -115,6 +115,7 @@ module ftq_aligner (
   logic [15:0]       in_block;
   logic [15:0]       last_parcel;
   logic              joined;
+  logic              dropped;
   logic [15:0]       length_bits;
   logic [15:0]       starts;
   logic              tail_open;
@@ -146,8 +147,10 @@ module ftq_aligner (
 
   // a joined instruction stands at parcel 0 and takes one parcel of the block
   assign joined      = held_valid && block_page_first && !block_malformed;
+  assign dropped     = held_valid && !joined;
   assign length_bits = window_length & ~{15'd0, joined};
 
+  // held tail: page end is clear on a taken block
   assign starts    = instruction_starts(length_bits);
   assign tail_open = |(last_parcel & starts & length_bits);
   assign hold_tail = tail_open && block_page_end && !block_malformed;
@@ -185,7 +188,10 @@ module ftq_aligner (
       position_fault[j] = rotated_fault[j] || length_bits[j] && (!in_block[j+1] || rotated_fault[j+1]);
     end
     position_fault[15] = rotated_fault[15] || length_bits[15];
-    position_fault[0]  = position_fault[0] || joined && held_fault;
+
+    // A dropped parcel marks the block's first slot. A block whose only parcel
+    // is held has no slot, and the mark is lost with the dropped parcel.
+    position_fault[0] = position_fault[0] || joined && held_fault || dropped;
 
     position_rvc    = ~length_bits;
     position_rvc[0] = !length_bits[0] && !joined;

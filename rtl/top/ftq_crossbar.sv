@@ -92,6 +92,25 @@ module ftq_crossbar (
   end
 
   // --------------------------------------------------------------------------
+  // Page flags
+  // --------------------------------------------------------------------------
+
+  // The page flags carry the whole rule for a parcel held at a page end, so the
+  // aligner's first stage needs no address compare. Page end is set only for a
+  // block that is not taken, and page first only for a block that starts at the
+  // first byte of the page after the previous block's page. The previous page
+  // is kept across a flush, which drops the held parcel anyway.
+  logic [47:12] following_page;
+  logic         page_follows;
+
+  always_ff @(posedge clk) begin
+    if (first_valid)
+      following_page <= first_start[47:12] + 36'd1;
+  end
+
+  assign page_follows = first_start[11:1] == 11'd0 && first_start[47:12] == following_page;
+
+  // --------------------------------------------------------------------------
   // Select decode
   // --------------------------------------------------------------------------
 
@@ -162,8 +181,8 @@ module ftq_crossbar (
     second_taken        <= first_taken;
     second_tag          <= first_tag;
     second_malformed    <= first_malformed;
-    second_page_first   <= first_start[11:1] == 11'd0;
-    second_page_end     <= block_end == 12'd2048;
+    second_page_first   <= page_follows;
+    second_page_end     <= block_end == 12'd2048 && !first_taken;
   end
 
   // --------------------------------------------------------------------------
