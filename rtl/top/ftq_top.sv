@@ -1,0 +1,1131 @@
+// ============================================================================
+// ftq_top.sv: fetch target queue top level
+// ============================================================================
+
+module ftq_top (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         bp_valid,
+  output logic         bp_ready,
+  input  logic [47:1]  bp_start,
+  input  logic [47:12] bp_page,
+  input  logic [4:0]   bp_fallthrough,
+  input  logic         bp_taken,
+  input  logic [3:0]   bp_taken_slot,
+
+  output logic         ic_req_valid,
+  input  logic         ic_req_ready,
+  output logic [47:6]  ic_req_line,
+  output logic [7:0]   ic_req_id,
+  output logic [1:0]   ic_req_epoch,
+
+  input  logic         ic_fill_valid,
+  input  logic         ic_fill_beat,
+  input  logic [7:0]   ic_fill_id,
+  input  logic [1:0]   ic_fill_epoch,
+  input  logic [255:0] ic_fill_data,
+  input  logic         ic_fill_error,
+  output logic         ic_fill_credit,
+
+  output logic         dec_valid,
+  input  logic         dec_ready,
+  output logic [47:1]  dec_pc,
+  output logic [255:0] dec_instr,
+  output logic [7:0]   dec_slot_valid,
+  output logic [7:0]   dec_rvc,
+  output logic [7:0]   dec_fault,
+  output logic [7:0]   dec_block_tag,
+  output logic         dec_taken,
+
+  input  logic         be_redirect_valid,
+  input  logic         be_redirect_invalidate,
+  input  logic [7:0]   be_redirect_tag,
+  input  logic         be_commit_valid,
+
+  input  logic         ring_clk,
+  input  logic         ring_rst_n,
+  input  logic         ring_shift,
+  input  logic         ring_update,
+  input  logic         ring_in,
+  output logic         ring_out,
+
+  input  logic         tap_tck,
+  input  logic         tap_tms,
+  input  logic         tap_tdi,
+  output logic         tap_tdo,
+
+  input  logic         scan_en,
+  input  logic         test_mode,
+  // chains 32 to 39 belong to the top and are stitched after synthesis
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [39:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [39:0]  scan_out
+);
+
+  assign scan_out = 40'd0;
+
+  // --------------------------------------------------------------------------
+  // Signals
+  // --------------------------------------------------------------------------
+
+  logic              flush;
+  logic              invalidate;
+
+  logic              enqueue_valid;
+  logic [47:1]       enqueue_start;
+  logic [47:12]      enqueue_page;
+  logic [4:0]        enqueue_length;
+  logic              enqueue_taken;
+  logic              enqueue_malformed;
+  logic              enqueue_lower_used;
+  logic              enqueue_upper_used;
+  logic [5:0]        enqueue_lower_index;
+  logic [7:0]        enqueue_tag;
+  logic [41:0]       enqueue_line;
+  logic              enqueue_first_upper;
+  logic              enqueue_lookup;
+  logic              input_empty;
+
+  logic [4:0]        enqueue_ptr;
+  logic [4:0]        prefetch_ptr;
+  logic [4:0]        fetch_ptr;
+  logic [4:0]        count_next;
+  logic              queue_empty;
+  logic [15:0]       entry_lower_pending;
+  logic [15:0]       entry_upper_pending;
+  logic [15:0]       entry_first_upper;
+  logic [15:0][41:0] entry_line;
+  logic [15:0][1:0]  entry_lower_state;
+  logic [15:0][1:0]  entry_lower_pair;
+  logic [15:0][5:0]  entry_lower_row;
+  logic [15:0][1:0]  entry_upper_state;
+  logic [15:0][1:0]  entry_upper_pair;
+  logic [15:0][5:0]  entry_upper_row;
+
+  logic              head_valid;
+  logic [3:0]        head_entry;
+  logic [47:1]       head_start;
+  logic [4:0]        head_length;
+  logic              head_taken;
+  logic [7:0]        head_tag;
+  logic              head_malformed;
+  logic              head_lower_used;
+  logic              head_upper_used;
+  logic [1:0]        head_lower_state;
+  logic [1:0]        head_lower_pair;
+  logic [5:0]        head_lower_row;
+  logic [1:0]        head_upper_state;
+  logic [1:0]        head_upper_pair;
+  logic [5:0]        head_upper_row;
+
+  logic              issue_valid;
+  logic [3:0]        issue_entry;
+  logic              issue_lower;
+  logic              issue_upper;
+  logic              staged_valid;
+  logic [4:0]        staged_depth;
+  logic [7:0]        staged_enable;
+  logic              staged_taken;
+  logic [4:0]        prefetch_depth_next;
+  logic [1:0]        epoch;
+
+  logic [7:0]        lookup_valid;
+  logic [41:0]       lookup_lower_line;
+  logic [41:0]       lookup_upper_line;
+  logic [7:0]        lookup_hit;
+  logic [7:0][5:0]   lookup_row;
+
+  logic [3:0]        check_entry;
+  logic              check_lower_valid;
+  logic              check_lower_both;
+  logic [1:0]        check_lower_pair;
+  logic [41:0]       check_lower_line;
+  logic              check_lower_hit;
+  logic [5:0]        check_lower_hit_row;
+  logic              check_lower_bypass;
+  logic [5:0]        check_lower_bypass_row;
+  logic              check_lower_bypass_killed;
+  logic              check_upper_valid;
+  logic [1:0]        check_upper_pair;
+  logic [41:0]       check_upper_line;
+  logic              check_upper_hit;
+  logic [5:0]        check_upper_hit_row;
+  logic              check_upper_bypass;
+  logic [5:0]        check_upper_bypass_row;
+  logic              check_upper_bypass_killed;
+
+  logic [3:0]        result_entry;
+  logic              result_lower_valid;
+  logic [1:0]        result_lower_state;
+  logic [1:0]        result_lower_pair;
+  logic [5:0]        result_lower_row;
+  logic              result_lower_forward;
+  logic              result_upper_valid;
+  logic [1:0]        result_upper_state;
+  logic [1:0]        result_upper_pair;
+  logic [5:0]        result_upper_row;
+  logic              result_upper_forward;
+
+  logic              request_lower_valid;
+  logic [41:0]       request_lower_line;
+  logic [7:0]        request_lower_id;
+  logic              request_upper_valid;
+  logic [41:0]       request_upper_line;
+  logic [7:0]        request_upper_id;
+  logic              request_space;
+  logic              request_queue_empty;
+  logic              sent_valid;
+  logic [7:0]        sent_id;
+
+  logic [3:0]        alloc_valid;
+  logic [3:0][5:0]   alloc_row;
+  logic [3:0][41:0]  alloc_line;
+  logic [3:0]        clear_valid;
+  logic [3:0][5:0]   clear_row;
+  logic              clear_all;
+  logic [1:0]        record_valid;
+  logic [1:0][1:0]   record_pair;
+  logic [1:0][5:0]   record_row;
+  logic [1:0][41:0]  record_line;
+  logic [1:0]        record_clear;
+  logic [1:0][5:0]   record_clear_row;
+  logic              rows_quiet;
+
+  logic              beat_valid;
+  logic              beat_half;
+  logic [1:0]        beat_pair;
+  logic [5:0]        beat_row;
+  logic [1:0]        beat_epoch;
+  logic              beat_error;
+  logic              beat_acts;
+  logic [15:0]       return_lower_resident;
+  logic [15:0]       return_lower_pending;
+  logic [15:0]       return_upper_resident;
+  logic [15:0]       return_upper_pending;
+  logic [7:0]        fill_valid;
+  logic [5:0]        fill_row;
+  logic [255:0]      fill_data;
+  logic              fill_error;
+  logic              write_buffers_empty;
+
+  logic              fetch_advance;
+  logic [7:0]        read_valid;
+  logic [7:0][5:0]   read_row;
+  logic              cmd_valid;
+  logic [1:0]        cmd_lower_pair;
+  logic [1:0]        cmd_upper_pair;
+  logic [5:0]        cmd_lower_row;
+  logic [5:0]        cmd_upper_row;
+  logic              cmd_lower_used;
+  logic              cmd_upper_used;
+  logic              cmd_first_upper;
+  logic [47:1]       cmd_start;
+  logic [4:0]        cmd_length;
+  logic              cmd_taken;
+  logic [7:0]        cmd_tag;
+  logic              cmd_malformed;
+
+  logic [7:0]        bank_read_valid;
+  logic [7:0][255:0] bank_read_data;
+  logic [7:0][15:0]  bank_read_length;
+  logic [7:0][7:0]   bank_read_fault;
+  logic              read_allowed;
+  logic              fault_report_valid;
+  logic [1:0]        fault_report_pair;
+  logic [5:0]        fault_report_row;
+  // a fault marks the whole row for replacement
+  // verilator lint_off UNUSEDSIGNAL
+  logic              fault_report_half;
+  // verilator lint_on UNUSEDSIGNAL
+
+  logic              window_valid;
+  logic              window_ready;
+  logic [255:0]      window_data;
+  logic [15:0]       window_length;
+  logic [15:0]       window_fault;
+  logic [47:1]       block_start;
+  logic [4:0]        block_length;
+  logic              block_taken;
+  logic [7:0]        block_tag;
+  logic              block_malformed;
+  logic              block_page_first;
+  logic              block_page_end;
+  logic              crossbar_empty;
+  logic              block_done;
+  logic              pipeline_empty;
+
+  logic              drain_queue_empty;
+  logic              mbist_start_toggle;
+  logic              mbist_hold;
+  logic              mbist_active;
+  logic              mbist_bank_start;
+  logic              mbist_finish;
+  logic [7:0]        mbist_bank_done;
+  logic [15:0]       mbist_bank_pass;
+  logic              mbist_status_done;
+  logic [15:0]       mbist_status_pass;
+
+  logic [7:0]        ring_chain;
+  logic [7:0]        bank_ring_enable;
+  logic [4:0]        ring_depth;
+  logic              ring_clock;
+  logic              update_toggle;
+
+  // bank chain ends are joined to scan_out by the scan insertion
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0][3:0]   bank_scan_out;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // --------------------------------------------------------------------------
+  // Predictor port and queue
+  // --------------------------------------------------------------------------
+
+  ftq_input u_input (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .bp_valid            (bp_valid),
+    .bp_ready            (bp_ready),
+    .bp_start            (bp_start),
+    .bp_page             (bp_page),
+    .bp_fallthrough      (bp_fallthrough),
+    .bp_taken            (bp_taken),
+    .bp_taken_slot       (bp_taken_slot),
+    .be_redirect_tag     (be_redirect_tag),
+    .be_commit_valid     (be_commit_valid),
+    .flush               (flush),
+    .hold                (mbist_hold),
+    .queue_count_next    (count_next),
+    .enqueue_valid       (enqueue_valid),
+    .enqueue_start       (enqueue_start),
+    .enqueue_page        (enqueue_page),
+    .enqueue_length      (enqueue_length),
+    .enqueue_taken       (enqueue_taken),
+    .enqueue_malformed   (enqueue_malformed),
+    .enqueue_lower_used  (enqueue_lower_used),
+    .enqueue_upper_used  (enqueue_upper_used),
+    .enqueue_lower_index (enqueue_lower_index),
+    .enqueue_tag         (enqueue_tag),
+    .enqueue_line        (enqueue_line),
+    .enqueue_first_upper (enqueue_first_upper),
+    .input_empty         (input_empty)
+  );
+
+  ftq_queue u_queue (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .scan_en                (scan_en),
+    .be_redirect_valid      (be_redirect_valid),
+    .be_redirect_invalidate (be_redirect_invalidate),
+    .flush                  (flush),
+    .invalidate             (invalidate),
+    .enqueue_valid          (enqueue_valid),
+    .enqueue_start          (enqueue_start),
+    .enqueue_page           (enqueue_page),
+    .enqueue_length         (enqueue_length),
+    .enqueue_taken          (enqueue_taken),
+    .enqueue_malformed      (enqueue_malformed),
+    .enqueue_lower_used     (enqueue_lower_used),
+    .enqueue_upper_used     (enqueue_upper_used),
+    .enqueue_tag            (enqueue_tag),
+    .enqueue_lookup         (enqueue_lookup),
+    .issue_valid            (issue_valid),
+    .issue_entry            (issue_entry),
+    .issue_lower            (issue_lower),
+    .issue_upper            (issue_upper),
+    .result_entry           (result_entry),
+    .result_lower_valid     (result_lower_valid),
+    .result_lower_state     (result_lower_state),
+    .result_lower_pair      (result_lower_pair),
+    .result_lower_row       (result_lower_row),
+    .result_upper_valid     (result_upper_valid),
+    .result_upper_state     (result_upper_state),
+    .result_upper_pair      (result_upper_pair),
+    .result_upper_row       (result_upper_row),
+    .return_lower_resident  (return_lower_resident),
+    .return_lower_pending   (return_lower_pending),
+    .return_upper_resident  (return_upper_resident),
+    .return_upper_pending   (return_upper_pending),
+    .fetch_advance          (fetch_advance),
+    .block_done             (block_done),
+    .prefetch_depth_next    (prefetch_depth_next),
+    .enqueue_ptr            (enqueue_ptr),
+    .prefetch_ptr           (prefetch_ptr),
+    .fetch_ptr              (fetch_ptr),
+    .count_next             (count_next),
+    .queue_empty            (queue_empty),
+    .entry_lower_pending    (entry_lower_pending),
+    .entry_upper_pending    (entry_upper_pending),
+    .entry_first_upper      (entry_first_upper),
+    .entry_line             (entry_line),
+    .entry_lower_state      (entry_lower_state),
+    .entry_lower_pair       (entry_lower_pair),
+    .entry_lower_row        (entry_lower_row),
+    .entry_upper_state      (entry_upper_state),
+    .entry_upper_pair       (entry_upper_pair),
+    .entry_upper_row        (entry_upper_row),
+    .head_valid             (head_valid),
+    .head_entry             (head_entry),
+    .head_start             (head_start),
+    .head_length            (head_length),
+    .head_taken             (head_taken),
+    .head_tag               (head_tag),
+    .head_malformed         (head_malformed),
+    .head_lower_used        (head_lower_used),
+    .head_upper_used        (head_upper_used),
+    .head_lower_state       (head_lower_state),
+    .head_lower_pair        (head_lower_pair),
+    .head_lower_row         (head_lower_row),
+    .head_upper_state       (head_upper_state),
+    .head_upper_pair        (head_upper_pair),
+    .head_upper_row         (head_upper_row)
+  );
+
+  // --------------------------------------------------------------------------
+  // Prefetch, row table and fill
+  // --------------------------------------------------------------------------
+
+  ftq_prefetch u_prefetch (
+    .clk                       (clk),
+    .rst_n                     (rst_n),
+    .flush                     (flush),
+    .mbist_finish              (mbist_finish),
+    .staged_valid              (staged_valid),
+    .staged_depth              (staged_depth),
+    .staged_enable             (staged_enable),
+    .staged_taken              (staged_taken),
+    .prefetch_depth_next       (prefetch_depth_next),
+    .enqueue_ptr               (enqueue_ptr),
+    .prefetch_ptr              (prefetch_ptr),
+    .fetch_ptr                 (fetch_ptr),
+    .queue_empty               (queue_empty),
+    .entry_lower_pending       (entry_lower_pending),
+    .entry_upper_pending       (entry_upper_pending),
+    .entry_first_upper         (entry_first_upper),
+    .entry_line                (entry_line),
+    .enqueue_valid             (enqueue_valid),
+    .enqueue_line              (enqueue_line),
+    .enqueue_first_upper       (enqueue_first_upper),
+    .enqueue_lower_used        (enqueue_lower_used),
+    .enqueue_upper_used        (enqueue_upper_used),
+    .enqueue_lower_index       (enqueue_lower_index),
+    .input_empty               (input_empty),
+    .enqueue_lookup            (enqueue_lookup),
+    .issue_valid               (issue_valid),
+    .issue_entry               (issue_entry),
+    .issue_lower               (issue_lower),
+    .issue_upper               (issue_upper),
+    .lookup_valid              (lookup_valid),
+    .lookup_lower_line         (lookup_lower_line),
+    .lookup_upper_line         (lookup_upper_line),
+    .lookup_hit                (lookup_hit),
+    .lookup_row                (lookup_row),
+    .record_valid              (record_valid),
+    .record_pair               (record_pair),
+    .record_row                (record_row),
+    .record_line               (record_line),
+    .record_clear              (record_clear),
+    .record_clear_row          (record_clear_row),
+    .check_entry               (check_entry),
+    .check_lower_valid         (check_lower_valid),
+    .check_lower_both          (check_lower_both),
+    .check_lower_pair          (check_lower_pair),
+    .check_lower_line          (check_lower_line),
+    .check_lower_hit           (check_lower_hit),
+    .check_lower_hit_row       (check_lower_hit_row),
+    .check_lower_bypass        (check_lower_bypass),
+    .check_lower_bypass_row    (check_lower_bypass_row),
+    .check_lower_bypass_killed (check_lower_bypass_killed),
+    .check_upper_valid         (check_upper_valid),
+    .check_upper_pair          (check_upper_pair),
+    .check_upper_line          (check_upper_line),
+    .check_upper_hit           (check_upper_hit),
+    .check_upper_hit_row       (check_upper_hit_row),
+    .check_upper_bypass        (check_upper_bypass),
+    .check_upper_bypass_row    (check_upper_bypass_row),
+    .check_upper_bypass_killed (check_upper_bypass_killed),
+    .request_lower_valid       (request_lower_valid),
+    .request_lower_line        (request_lower_line),
+    .request_lower_id          (request_lower_id),
+    .request_upper_valid       (request_upper_valid),
+    .request_upper_line        (request_upper_line),
+    .request_upper_id          (request_upper_id),
+    .request_space             (request_space),
+    .request_queue_empty       (request_queue_empty),
+    .sent_valid                (sent_valid),
+    .sent_id                   (sent_id),
+    .ic_req_valid              (ic_req_valid),
+    .ic_req_ready              (ic_req_ready),
+    .ic_req_line               (ic_req_line),
+    .ic_req_id                 (ic_req_id),
+    .ic_req_epoch              (ic_req_epoch),
+    .epoch                     (epoch)
+  );
+
+  ftq_rows u_rows (
+    .clk                       (clk),
+    .rst_n                     (rst_n),
+    .flush                     (flush),
+    .invalidate                (invalidate),
+    .mbist_finish              (mbist_finish),
+    .epoch                     (epoch),
+    .check_entry               (check_entry),
+    .check_lower_valid         (check_lower_valid),
+    .check_lower_both          (check_lower_both),
+    .check_lower_pair          (check_lower_pair),
+    .check_lower_line          (check_lower_line),
+    .check_lower_hit           (check_lower_hit),
+    .check_lower_hit_row       (check_lower_hit_row),
+    .check_lower_bypass        (check_lower_bypass),
+    .check_lower_bypass_row    (check_lower_bypass_row),
+    .check_lower_bypass_killed (check_lower_bypass_killed),
+    .check_upper_valid         (check_upper_valid),
+    .check_upper_pair          (check_upper_pair),
+    .check_upper_line          (check_upper_line),
+    .check_upper_hit           (check_upper_hit),
+    .check_upper_hit_row       (check_upper_hit_row),
+    .check_upper_bypass        (check_upper_bypass),
+    .check_upper_bypass_row    (check_upper_bypass_row),
+    .check_upper_bypass_killed (check_upper_bypass_killed),
+    .request_space             (request_space),
+    .result_entry              (result_entry),
+    .result_lower_valid        (result_lower_valid),
+    .result_lower_state        (result_lower_state),
+    .result_lower_pair         (result_lower_pair),
+    .result_lower_row          (result_lower_row),
+    .result_lower_forward      (result_lower_forward),
+    .result_upper_valid        (result_upper_valid),
+    .result_upper_state        (result_upper_state),
+    .result_upper_pair         (result_upper_pair),
+    .result_upper_row          (result_upper_row),
+    .result_upper_forward      (result_upper_forward),
+    .request_lower_valid       (request_lower_valid),
+    .request_lower_line        (request_lower_line),
+    .request_lower_id          (request_lower_id),
+    .request_upper_valid       (request_upper_valid),
+    .request_upper_line        (request_upper_line),
+    .request_upper_id          (request_upper_id),
+    .sent_valid                (sent_valid),
+    .sent_id                   (sent_id),
+    .alloc_valid               (alloc_valid),
+    .alloc_row                 (alloc_row),
+    .alloc_line                (alloc_line),
+    .clear_valid               (clear_valid),
+    .clear_row                 (clear_row),
+    .clear_all                 (clear_all),
+    .record_valid              (record_valid),
+    .record_pair               (record_pair),
+    .record_row                (record_row),
+    .record_line               (record_line),
+    .record_clear              (record_clear),
+    .record_clear_row          (record_clear_row),
+    .beat_valid                (beat_valid),
+    .beat_half                 (beat_half),
+    .beat_pair                 (beat_pair),
+    .beat_row                  (beat_row),
+    .beat_epoch                (beat_epoch),
+    .beat_error                (beat_error),
+    .beat_acts                 (beat_acts),
+    .fault_valid               (fault_report_valid),
+    .fault_pair                (fault_report_pair),
+    .fault_row                 (fault_report_row),
+    .rows_quiet                (rows_quiet)
+  );
+
+  ftq_return u_return (
+    .beat_acts         (beat_acts),
+    .beat_half         (beat_half),
+    .beat_pair         (beat_pair),
+    .beat_row          (beat_row),
+    .entry_lower_state (entry_lower_state),
+    .entry_lower_pair  (entry_lower_pair),
+    .entry_lower_row   (entry_lower_row),
+    .entry_upper_state (entry_upper_state),
+    .entry_upper_pair  (entry_upper_pair),
+    .entry_upper_row   (entry_upper_row),
+    .lower_resident    (return_lower_resident),
+    .lower_pending     (return_lower_pending),
+    .upper_resident    (return_upper_resident),
+    .upper_pending     (return_upper_pending)
+  );
+
+  ftq_fill u_fill (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .ic_fill_valid       (ic_fill_valid),
+    .ic_fill_beat        (ic_fill_beat),
+    .ic_fill_id          (ic_fill_id),
+    .ic_fill_epoch       (ic_fill_epoch),
+    .ic_fill_data        (ic_fill_data),
+    .ic_fill_error       (ic_fill_error),
+    .ic_fill_credit      (ic_fill_credit),
+    .beat_valid          (beat_valid),
+    .beat_half           (beat_half),
+    .beat_pair           (beat_pair),
+    .beat_row            (beat_row),
+    .beat_epoch          (beat_epoch),
+    .beat_error          (beat_error),
+    .beat_acts           (beat_acts),
+    .fill_valid          (fill_valid),
+    .fill_row            (fill_row),
+    .fill_data           (fill_data),
+    .fill_error          (fill_error),
+    .write_buffers_empty (write_buffers_empty)
+  );
+
+  // --------------------------------------------------------------------------
+  // Fetch and datapath
+  // --------------------------------------------------------------------------
+
+  ftq_fetch u_fetch (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .flush                (flush),
+    .read_allowed         (read_allowed),
+    .head_valid           (head_valid),
+    .head_entry           (head_entry),
+    .head_start           (head_start),
+    .head_length          (head_length),
+    .head_taken           (head_taken),
+    .head_tag             (head_tag),
+    .head_malformed       (head_malformed),
+    .head_lower_used      (head_lower_used),
+    .head_upper_used      (head_upper_used),
+    .head_lower_state     (head_lower_state),
+    .head_lower_pair      (head_lower_pair),
+    .head_lower_row       (head_lower_row),
+    .head_upper_state     (head_upper_state),
+    .head_upper_pair      (head_upper_pair),
+    .head_upper_row       (head_upper_row),
+    .result_entry         (result_entry),
+    .result_lower_valid   (result_lower_valid),
+    .result_lower_forward (result_lower_forward),
+    .result_lower_pair    (result_lower_pair),
+    .result_lower_row     (result_lower_row),
+    .result_upper_valid   (result_upper_valid),
+    .result_upper_forward (result_upper_forward),
+    .result_upper_pair    (result_upper_pair),
+    .result_upper_row     (result_upper_row),
+    .fill_valid           (fill_valid),
+    .fill_row             (fill_row),
+    .fetch_advance        (fetch_advance),
+    .read_valid           (read_valid),
+    .read_row             (read_row),
+    .cmd_valid            (cmd_valid),
+    .cmd_lower_pair       (cmd_lower_pair),
+    .cmd_upper_pair       (cmd_upper_pair),
+    .cmd_lower_row        (cmd_lower_row),
+    .cmd_upper_row        (cmd_upper_row),
+    .cmd_lower_used       (cmd_lower_used),
+    .cmd_upper_used       (cmd_upper_used),
+    .cmd_first_upper      (cmd_first_upper),
+    .cmd_start            (cmd_start),
+    .cmd_length           (cmd_length),
+    .cmd_taken            (cmd_taken),
+    .cmd_tag              (cmd_tag),
+    .cmd_malformed        (cmd_malformed)
+  );
+
+  ftq_crossbar u_crossbar (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .flush              (flush),
+    .cmd_valid          (cmd_valid),
+    .cmd_lower_pair     (cmd_lower_pair),
+    .cmd_upper_pair     (cmd_upper_pair),
+    .cmd_lower_row      (cmd_lower_row),
+    .cmd_upper_row      (cmd_upper_row),
+    .cmd_lower_used     (cmd_lower_used),
+    .cmd_upper_used     (cmd_upper_used),
+    .cmd_first_upper    (cmd_first_upper),
+    .cmd_start          (cmd_start),
+    .cmd_length         (cmd_length),
+    .cmd_taken          (cmd_taken),
+    .cmd_tag            (cmd_tag),
+    .cmd_malformed      (cmd_malformed),
+    .bank_read_valid    (bank_read_valid),
+    .bank_read_data     (bank_read_data),
+    .bank_read_length   (bank_read_length),
+    .bank_read_fault    (bank_read_fault),
+    .window_valid       (window_valid),
+    .window_ready       (window_ready),
+    .window_data        (window_data),
+    .window_length      (window_length),
+    .window_fault       (window_fault),
+    .block_start        (block_start),
+    .block_length       (block_length),
+    .block_taken        (block_taken),
+    .block_tag          (block_tag),
+    .block_malformed    (block_malformed),
+    .block_page_first   (block_page_first),
+    .block_page_end     (block_page_end),
+    .crossbar_empty     (crossbar_empty),
+    .read_allowed       (read_allowed),
+    .fault_report_valid (fault_report_valid),
+    .fault_report_pair  (fault_report_pair),
+    .fault_report_row   (fault_report_row),
+    .fault_report_half  (fault_report_half)
+  );
+
+  ftq_aligner u_aligner (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .flush            (flush),
+    .window_valid     (window_valid),
+    .window_ready     (window_ready),
+    .window_data      (window_data),
+    .window_length    (window_length),
+    .window_fault     (window_fault),
+    .block_start      (block_start),
+    .block_length     (block_length),
+    .block_taken      (block_taken),
+    .block_tag        (block_tag),
+    .block_malformed  (block_malformed),
+    .block_page_first (block_page_first),
+    .block_page_end   (block_page_end),
+    .crossbar_empty   (crossbar_empty),
+    .dec_valid        (dec_valid),
+    .dec_ready        (dec_ready),
+    .dec_pc           (dec_pc),
+    .dec_instr        (dec_instr),
+    .dec_slot_valid   (dec_slot_valid),
+    .dec_rvc          (dec_rvc),
+    .dec_fault        (dec_fault),
+    .dec_block_tag    (dec_block_tag),
+    .dec_taken        (dec_taken),
+    .block_done       (block_done),
+    .pipeline_empty   (pipeline_empty)
+  );
+
+  // --------------------------------------------------------------------------
+  // Banks
+  // --------------------------------------------------------------------------
+
+  ftq_bank u_bank0 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lookup_valid    (lookup_valid[0]),
+    .lookup_line     (lookup_lower_line),
+    .lookup_hit      (lookup_hit[0]),
+    .lookup_row      (lookup_row[0]),
+    .alloc_valid     (alloc_valid[0]),
+    .alloc_row       (alloc_row[0]),
+    .alloc_line      (alloc_line[0]),
+    .clear_valid     (clear_valid[0]),
+    .clear_row       (clear_row[0]),
+    .clear_all       (clear_all),
+    .fill_valid      (fill_valid[0]),
+    .fill_row        (fill_row),
+    .fill_data       (fill_data),
+    .fill_error      (fill_error),
+    .read_valid      (read_valid[0]),
+    .read_row        (read_row[0]),
+    .read_data_valid (bank_read_valid[0]),
+    .read_data       (bank_read_data[0]),
+    .read_length     (bank_read_length[0]),
+    .read_fault      (bank_read_fault[0]),
+    .mbist_start     (mbist_bank_start),
+    .mbist_done      (mbist_bank_done[0]),
+    .mbist_pass      (mbist_bank_pass[1:0]),
+    .mbist_active    (mbist_active),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_shift      (ring_shift),
+    .ring_update     (ring_update),
+    .ring_in         (ring_in),
+    .ring_out        (ring_chain[0]),
+    .ring_enable     (bank_ring_enable[0]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[3:0]),
+    .scan_out        (bank_scan_out[0])
+  );
+
+  ftq_bank u_bank1 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lookup_valid    (lookup_valid[1]),
+    .lookup_line     (lookup_upper_line),
+    .lookup_hit      (lookup_hit[1]),
+    .lookup_row      (lookup_row[1]),
+    .alloc_valid     (alloc_valid[0]),
+    .alloc_row       (alloc_row[0]),
+    .alloc_line      (alloc_line[0]),
+    .clear_valid     (clear_valid[0]),
+    .clear_row       (clear_row[0]),
+    .clear_all       (clear_all),
+    .fill_valid      (fill_valid[1]),
+    .fill_row        (fill_row),
+    .fill_data       (fill_data),
+    .fill_error      (fill_error),
+    .read_valid      (read_valid[1]),
+    .read_row        (read_row[1]),
+    .read_data_valid (bank_read_valid[1]),
+    .read_data       (bank_read_data[1]),
+    .read_length     (bank_read_length[1]),
+    .read_fault      (bank_read_fault[1]),
+    .mbist_start     (mbist_bank_start),
+    .mbist_done      (mbist_bank_done[1]),
+    .mbist_pass      (mbist_bank_pass[3:2]),
+    .mbist_active    (mbist_active),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_shift      (ring_shift),
+    .ring_update     (ring_update),
+    .ring_in         (ring_chain[0]),
+    .ring_out        (ring_chain[1]),
+    .ring_enable     (bank_ring_enable[1]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[7:4]),
+    .scan_out        (bank_scan_out[1])
+  );
+
+  ftq_bank u_bank2 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lookup_valid    (lookup_valid[2]),
+    .lookup_line     (lookup_lower_line),
+    .lookup_hit      (lookup_hit[2]),
+    .lookup_row      (lookup_row[2]),
+    .alloc_valid     (alloc_valid[1]),
+    .alloc_row       (alloc_row[1]),
+    .alloc_line      (alloc_line[1]),
+    .clear_valid     (clear_valid[1]),
+    .clear_row       (clear_row[1]),
+    .clear_all       (clear_all),
+    .fill_valid      (fill_valid[2]),
+    .fill_row        (fill_row),
+    .fill_data       (fill_data),
+    .fill_error      (fill_error),
+    .read_valid      (read_valid[2]),
+    .read_row        (read_row[2]),
+    .read_data_valid (bank_read_valid[2]),
+    .read_data       (bank_read_data[2]),
+    .read_length     (bank_read_length[2]),
+    .read_fault      (bank_read_fault[2]),
+    .mbist_start     (mbist_bank_start),
+    .mbist_done      (mbist_bank_done[2]),
+    .mbist_pass      (mbist_bank_pass[5:4]),
+    .mbist_active    (mbist_active),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_shift      (ring_shift),
+    .ring_update     (ring_update),
+    .ring_in         (ring_chain[1]),
+    .ring_out        (ring_chain[2]),
+    .ring_enable     (bank_ring_enable[2]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[11:8]),
+    .scan_out        (bank_scan_out[2])
+  );
+
+  ftq_bank u_bank3 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lookup_valid    (lookup_valid[3]),
+    .lookup_line     (lookup_upper_line),
+    .lookup_hit      (lookup_hit[3]),
+    .lookup_row      (lookup_row[3]),
+    .alloc_valid     (alloc_valid[1]),
+    .alloc_row       (alloc_row[1]),
+    .alloc_line      (alloc_line[1]),
+    .clear_valid     (clear_valid[1]),
+    .clear_row       (clear_row[1]),
+    .clear_all       (clear_all),
+    .fill_valid      (fill_valid[3]),
+    .fill_row        (fill_row),
+    .fill_data       (fill_data),
+    .fill_error      (fill_error),
+    .read_valid      (read_valid[3]),
+    .read_row        (read_row[3]),
+    .read_data_valid (bank_read_valid[3]),
+    .read_data       (bank_read_data[3]),
+    .read_length     (bank_read_length[3]),
+    .read_fault      (bank_read_fault[3]),
+    .mbist_start     (mbist_bank_start),
+    .mbist_done      (mbist_bank_done[3]),
+    .mbist_pass      (mbist_bank_pass[7:6]),
+    .mbist_active    (mbist_active),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_shift      (ring_shift),
+    .ring_update     (ring_update),
+    .ring_in         (ring_chain[2]),
+    .ring_out        (ring_chain[3]),
+    .ring_enable     (bank_ring_enable[3]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[15:12]),
+    .scan_out        (bank_scan_out[3])
+  );
+
+  ftq_bank u_bank4 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lookup_valid    (lookup_valid[4]),
+    .lookup_line     (lookup_lower_line),
+    .lookup_hit      (lookup_hit[4]),
+    .lookup_row      (lookup_row[4]),
+    .alloc_valid     (alloc_valid[2]),
+    .alloc_row       (alloc_row[2]),
+    .alloc_line      (alloc_line[2]),
+    .clear_valid     (clear_valid[2]),
+    .clear_row       (clear_row[2]),
+    .clear_all       (clear_all),
+    .fill_valid      (fill_valid[4]),
+    .fill_row        (fill_row),
+    .fill_data       (fill_data),
+    .fill_error      (fill_error),
+    .read_valid      (read_valid[4]),
+    .read_row        (read_row[4]),
+    .read_data_valid (bank_read_valid[4]),
+    .read_data       (bank_read_data[4]),
+    .read_length     (bank_read_length[4]),
+    .read_fault      (bank_read_fault[4]),
+    .mbist_start     (mbist_bank_start),
+    .mbist_done      (mbist_bank_done[4]),
+    .mbist_pass      (mbist_bank_pass[9:8]),
+    .mbist_active    (mbist_active),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_shift      (ring_shift),
+    .ring_update     (ring_update),
+    .ring_in         (ring_chain[3]),
+    .ring_out        (ring_chain[4]),
+    .ring_enable     (bank_ring_enable[4]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[19:16]),
+    .scan_out        (bank_scan_out[4])
+  );
+
+  ftq_bank u_bank5 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lookup_valid    (lookup_valid[5]),
+    .lookup_line     (lookup_upper_line),
+    .lookup_hit      (lookup_hit[5]),
+    .lookup_row      (lookup_row[5]),
+    .alloc_valid     (alloc_valid[2]),
+    .alloc_row       (alloc_row[2]),
+    .alloc_line      (alloc_line[2]),
+    .clear_valid     (clear_valid[2]),
+    .clear_row       (clear_row[2]),
+    .clear_all       (clear_all),
+    .fill_valid      (fill_valid[5]),
+    .fill_row        (fill_row),
+    .fill_data       (fill_data),
+    .fill_error      (fill_error),
+    .read_valid      (read_valid[5]),
+    .read_row        (read_row[5]),
+    .read_data_valid (bank_read_valid[5]),
+    .read_data       (bank_read_data[5]),
+    .read_length     (bank_read_length[5]),
+    .read_fault      (bank_read_fault[5]),
+    .mbist_start     (mbist_bank_start),
+    .mbist_done      (mbist_bank_done[5]),
+    .mbist_pass      (mbist_bank_pass[11:10]),
+    .mbist_active    (mbist_active),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_shift      (ring_shift),
+    .ring_update     (ring_update),
+    .ring_in         (ring_chain[4]),
+    .ring_out        (ring_chain[5]),
+    .ring_enable     (bank_ring_enable[5]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[23:20]),
+    .scan_out        (bank_scan_out[5])
+  );
+
+  ftq_bank u_bank6 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lookup_valid    (lookup_valid[6]),
+    .lookup_line     (lookup_lower_line),
+    .lookup_hit      (lookup_hit[6]),
+    .lookup_row      (lookup_row[6]),
+    .alloc_valid     (alloc_valid[3]),
+    .alloc_row       (alloc_row[3]),
+    .alloc_line      (alloc_line[3]),
+    .clear_valid     (clear_valid[3]),
+    .clear_row       (clear_row[3]),
+    .clear_all       (clear_all),
+    .fill_valid      (fill_valid[6]),
+    .fill_row        (fill_row),
+    .fill_data       (fill_data),
+    .fill_error      (fill_error),
+    .read_valid      (read_valid[6]),
+    .read_row        (read_row[6]),
+    .read_data_valid (bank_read_valid[6]),
+    .read_data       (bank_read_data[6]),
+    .read_length     (bank_read_length[6]),
+    .read_fault      (bank_read_fault[6]),
+    .mbist_start     (mbist_bank_start),
+    .mbist_done      (mbist_bank_done[6]),
+    .mbist_pass      (mbist_bank_pass[13:12]),
+    .mbist_active    (mbist_active),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_shift      (ring_shift),
+    .ring_update     (ring_update),
+    .ring_in         (ring_chain[5]),
+    .ring_out        (ring_chain[6]),
+    .ring_enable     (bank_ring_enable[6]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[27:24]),
+    .scan_out        (bank_scan_out[6])
+  );
+
+  ftq_bank u_bank7 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lookup_valid    (lookup_valid[7]),
+    .lookup_line     (lookup_upper_line),
+    .lookup_hit      (lookup_hit[7]),
+    .lookup_row      (lookup_row[7]),
+    .alloc_valid     (alloc_valid[3]),
+    .alloc_row       (alloc_row[3]),
+    .alloc_line      (alloc_line[3]),
+    .clear_valid     (clear_valid[3]),
+    .clear_row       (clear_row[3]),
+    .clear_all       (clear_all),
+    .fill_valid      (fill_valid[7]),
+    .fill_row        (fill_row),
+    .fill_data       (fill_data),
+    .fill_error      (fill_error),
+    .read_valid      (read_valid[7]),
+    .read_row        (read_row[7]),
+    .read_data_valid (bank_read_valid[7]),
+    .read_data       (bank_read_data[7]),
+    .read_length     (bank_read_length[7]),
+    .read_fault      (bank_read_fault[7]),
+    .mbist_start     (mbist_bank_start),
+    .mbist_done      (mbist_bank_done[7]),
+    .mbist_pass      (mbist_bank_pass[15:14]),
+    .mbist_active    (mbist_active),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_shift      (ring_shift),
+    .ring_update     (ring_update),
+    .ring_in         (ring_chain[6]),
+    .ring_out        (ring_chain[7]),
+    .ring_enable     (bank_ring_enable[7]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[31:28]),
+    .scan_out        (bank_scan_out[7])
+  );
+  // --------------------------------------------------------------------------
+  // Configuration ring
+  // --------------------------------------------------------------------------
+
+  clock_mux u_ring_clock_mux (
+    .clk_func    (ring_clk),
+    .clk_test    (clk),
+    .select_test (test_mode),
+    .clk_out     (ring_clock)
+  );
+
+  ring_segment #(
+    .WIDTH       (5),
+    .DEFAULT     (5'd16),
+    .OWNS_TOGGLE (1)
+  ) u_ring (
+    .ring_clk      (ring_clock),
+    .ring_rst_n    (ring_rst_n),
+    .ring_shift    (ring_shift),
+    .ring_update   (ring_update),
+    .serial_in     (ring_chain[7]),
+    .serial_out    (ring_out),
+    .shadow        (ring_depth),
+    .update_toggle (update_toggle)
+  );
+
+  // --------------------------------------------------------------------------
+  // Ring word capture
+  // --------------------------------------------------------------------------
+
+  // The ring master holds the shadow word for four ring cycles after an
+  // update, so the word is stable when the synchronized toggle moves. In
+  // core reset the word is taken as well, so the core starts from the ring's
+  // present configuration.
+  logic update_synced;
+  logic update_seen;
+  logic update_event;
+
+  sync_cell u_update_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (update_toggle),
+    .data_out (update_synced)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_seen <= 1'b0;
+    end else begin
+      update_seen <= update_synced;
+    end
+  end
+
+  assign update_event = update_synced != update_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b1;
+    end else if (update_event) begin
+      staged_valid <= 1'b1;
+    end else if (staged_taken) begin
+      staged_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || update_event) begin
+      staged_depth  <= ring_depth;
+      staged_enable <= bank_ring_enable;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // TAP and MBIST
+  // --------------------------------------------------------------------------
+
+  tap_controller u_tap (
+    .tap_tck            (tap_tck),
+    .tap_tms            (tap_tms),
+    .tap_tdi            (tap_tdi),
+    .tap_tdo            (tap_tdo),
+    .mbist_start_toggle (mbist_start_toggle),
+    .status_done        (mbist_status_done),
+    .status_pass        (mbist_status_pass)
+  );
+
+  assign drain_queue_empty = queue_empty && input_empty;
+
+  mbist_control u_mbist (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .start_toggle        (mbist_start_toggle),
+    .queue_empty         (drain_queue_empty),
+    .request_queue_empty (request_queue_empty),
+    .rows_quiet          (rows_quiet),
+    .write_buffers_empty (write_buffers_empty),
+    .pipeline_empty      (pipeline_empty),
+    .hold                (mbist_hold),
+    .active              (mbist_active),
+    .bank_start          (mbist_bank_start),
+    .bank_done           (mbist_bank_done),
+    .bank_pass           (mbist_bank_pass),
+    .finish              (mbist_finish),
+    .status_done         (mbist_status_done),
+    .status_pass         (mbist_status_pass)
+  );
+
+endmodule
