@@ -257,7 +257,8 @@ module ftq_top (
   logic              pipeline_empty;
 
   logic              drain_queue_empty;
-  logic              mbist_start_toggle;
+  logic              mbist_request;
+  logic              mbist_acknowledge;
   logic              mbist_hold;
   logic              mbist_active;
   logic              mbist_bank_start;
@@ -1102,7 +1103,8 @@ module ftq_top (
     .tap_tms            (tap_tms),
     .tap_tdi            (tap_tdi),
     .tap_tdo            (tap_tdo),
-    .mbist_start_toggle (mbist_start_toggle),
+    .mbist_request      (mbist_request),
+    .mbist_acknowledge  (mbist_acknowledge),
     .status_done        (mbist_status_done),
     .status_pass        (mbist_status_pass)
   );
@@ -1112,7 +1114,8 @@ module ftq_top (
   mbist_control u_mbist (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .start_toggle        (mbist_start_toggle),
+    .start_request       (mbist_request),
+    .start_acknowledge   (mbist_acknowledge),
     .queue_empty         (drain_queue_empty),
     .request_queue_empty (request_queue_empty),
     .rows_quiet          (rows_quiet),

@@ -5,7 +5,8 @@
 module mbist_control (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        start_toggle,
+  input  logic        start_request,
+  output logic        start_acknowledge,
   input  logic        queue_empty,
   input  logic        request_queue_empty,
   input  logic        rows_quiet,
@@ -25,40 +26,29 @@ module mbist_control (
   // Start request from the TAP
   // --------------------------------------------------------------------------
 
-  logic       toggle_sync;
-  logic       toggle_seen;
-  logic [1:0] settle_count;
-  logic       armed;
-  logic       start_request;
+  logic request_sync;
+  logic new_request;
 
-  sync_cell u_start_sync (
+  sync_cell u_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .data_in  (start_toggle),
-    .data_out (toggle_sync)
+    .data_in  (start_request),
+    .data_out (request_sync)
   );
 
+  // The acknowledge follows the synchronized request in every state, so a
+  // start during a run is acknowledged without starting a second run.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      toggle_seen <= 1'b0;
+      start_acknowledge <= 1'b0;
     end else begin
-      toggle_seen <= toggle_sync;
+      start_acknowledge <= request_sync;
     end
   end
 
-  // The toggle keeps its value through a core reset. Requests are ignored
-  // until the synchronizer and the edge detector hold that value again, so a
-  // reset after an odd number of starts does not start another test.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settle_count <= 2'd0;
-    end else if (!armed) begin
-      settle_count <= settle_count + 2'd1;
-    end
-  end
-
-  assign armed         = (settle_count == 2'd3);
-  assign start_request = armed & (toggle_sync ^ toggle_seen);
+  // A request still high after a core reset starts a run, even if it was
+  // acknowledged before the reset, as the TAP has not yet withdrawn it.
+  assign new_request = request_sync & !start_acknowledge;
 
   // --------------------------------------------------------------------------
   // Sequence
@@ -90,7 +80,7 @@ module mbist_control (
     end else begin
       case (state)
         IDLE: begin
-          if (start_request) begin
+          if (new_request) begin
             state <= DRAIN;
           end
         end
@@ -133,7 +123,7 @@ module mbist_control (
     if (!rst_n) begin
       status_done <= 1'b0;
       status_pass <= '0;
-    end else if (state == IDLE && start_request) begin
+    end else if (state == IDLE && new_request) begin
       status_done <= 1'b0;
       status_pass <= '0;
     end else if (state == WAIT && all_done) begin

@@ -7,7 +7,8 @@ module tap_controller (
   input  logic        tap_tms,
   input  logic        tap_tdi,
   output logic        tap_tdo,
-  output logic        mbist_start_toggle,
+  output logic        mbist_request,
+  input  logic        mbist_acknowledge,
   input  logic        status_done,
   input  logic [15:0] status_pass
 );
@@ -162,11 +163,29 @@ module tap_controller (
     end
   end
 
-  // The start toggle is left alone in Test-Logic-Reset. Clearing it after an
-  // odd number of starts would reach the core as one more start request.
+  // --------------------------------------------------------------------------
+  // MBIST start handshake
+  // --------------------------------------------------------------------------
+
+  logic acknowledge_sync;
+
+  sync_cell u_acknowledge_sync (
+    .clk      (tap_tck),
+    .rst_n    (1'b1),
+    .data_in  (mbist_acknowledge),
+    .data_out (acknowledge_sync)
+  );
+
+  // A start is dropped while the last acknowledge is still high, so the
+  // request never rises before the core has seen it fall. That lasts about
+  // three TCK, while the core is normally still in the run of the last start.
+  // Test-Logic-Reset clears the request even when it is acknowledged, so the
+  // flop is known after the reset; an acknowledged request falls anyway.
   always_ff @(posedge tap_tck) begin
-    if (state == UPDATE_DR && select_start) begin
-      mbist_start_toggle <= !mbist_start_toggle;
+    if (state == TEST_LOGIC_RESET || acknowledge_sync) begin
+      mbist_request <= 1'b0;
+    end else if (state == UPDATE_DR && select_start) begin
+      mbist_request <= 1'b1;
     end
   end
 
