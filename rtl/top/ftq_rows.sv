@@ -186,18 +186,31 @@ module ftq_rows #(
   // Allocation hand
   // --------------------------------------------------------------------------
 
-  // Each pair holds one candidate row, found by a hand that looks at eight
-  // rows per cycle while the pair has none. A free or resident row without
-  // its reference bit is taken; the rows passed over lose their reference
-  // bit, so a referenced row gets one more round.
+  // Each pair holds one candidate row, found by a hand that looks at up to
+  // eight rows per cycle while the pair has none. A free or resident row
+  // without its reference bit is taken; the rows passed over lose their
+  // reference bit, so a referenced row gets one more round. The hand is a
+  // group and an offset within it, and it resumes after the row it took, so
+  // every row of the pair comes round in turn.
   logic [3:0]              candidate_valid;
+  logic [3:0]              candidate_referenced;
+  logic [3:0]              candidate_ready;
   logic [3:0][5:0]         candidate_row;
   logic [3:0][2:0]         hand;
+  logic [3:0][2:0]         hand_offset;
   logic [3:0]              pair_allocates;
   logic [3:0]              hand_moves;
   logic [3:0]              hand_found;
   logic [3:0][2:0]         hand_pick;
   logic [3:0][63:0]        hand_clears;
+
+  // A hit on the held row gives it its second chance, so it is dropped
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      candidate_referenced[p] = candidate_valid[p] && row_reference[p][candidate_row[p]];
+      candidate_ready[p]      = candidate_valid[p] && !candidate_referenced[p];
+    end
+  end
 
   // Free and resident rows are usable, and taken when unreferenced
   always_comb begin
@@ -210,7 +223,7 @@ module ftq_rows #(
         state = 2'b00;
         if (8 * int'(hand[p]) + i < BANK_ROWS) begin
           state     = row_state[p][8 * int'(hand[p]) + i][2:1];
-          usable[i] = !state[2] && !state[1];
+          usable[i] = !state[2] && !state[1] && 3'(i) >= hand_offset[p];
           choice[i] = usable[i] && !row_reference[p][8 * int'(hand[p]) + i];
         end else begin
           usable[i] = 1'b0;
@@ -230,7 +243,7 @@ module ftq_rows #(
       end
 
       // the hand stops on a held candidate and moves again once it is used
-      hand_moves[p]  = !candidate_valid[p] || pair_allocates[p];
+      hand_moves[p]  = !candidate_ready[p] || pair_allocates[p];
       hand_clears[p] = '0;
       for (int g = 0; g < GROUPS; g++) begin
         if (hand[p] == 3'(g)) begin
@@ -244,12 +257,20 @@ module ftq_rows #(
     if (!rst_n) begin
       candidate_valid <= 4'd0;
       hand            <= '0;
+      hand_offset     <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (hand_moves[p]) begin
           candidate_valid[p] <= hand_found[p];
           candidate_row[p]   <= {hand[p], hand_pick[p]};
-          hand[p]            <= (int'(hand[p]) == GROUPS - 1) ? 3'd0 : hand[p] + 3'd1;
+        end
+
+        // stay in the group after a pick, else go on to the next group
+        if (hand_moves[p] && hand_found[p] && hand_pick[p] != 3'd7) begin
+          hand_offset[p] <= hand_pick[p] + 3'd1;
+        end else if (hand_moves[p]) begin
+          hand_offset[p] <= 3'd0;
+          hand[p]        <= (int'(hand[p]) == GROUPS - 1) ? 3'd0 : hand[p] + 3'd1;
         end
       end
     end
@@ -333,8 +354,8 @@ module ftq_rows #(
 
   // One row per pair per cycle, the lower lookup first
   always_comb begin
-    alloc_go[0] = miss[0] && candidate_valid[look_pair[0]] && request_space;
-    alloc_go[1] = miss[1] && candidate_valid[look_pair[1]] && request_space
+    alloc_go[0] = miss[0] && candidate_ready[look_pair[0]] && request_space;
+    alloc_go[1] = miss[1] && candidate_ready[look_pair[1]] && request_space
                && !(alloc_go[0] && look_pair[0] == look_pair[1]);
     for (int l = 0; l < 2; l++) begin
       alloc_go_row[l] = candidate_row[look_pair[l]];
