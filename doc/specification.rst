@@ -1,0 +1,444 @@
+.. ============================================================================
+.. specification.rst: design specification of Holzminden-FTQ
+.. ============================================================================
+
+================================
+Holzminden-FTQ specification
+================================
+
+1. Design
+=========
+
+Holzminden-FTQ is the fetch target queue, line buffer and aligner of one
+core's front end. It sits between the branch predictor and decode. It queues
+fetch blocks in 16 entries, prefetches their 64-byte lines from the
+instruction cache into a 16 KB line buffer, and sends decode one packet of up
+to eight instructions per cycle. The core clock is 900 MHz (1.111 ns) at the
+SS corner, 0.63 V and 100 C, in the ASAP7 PDK.
+
+The design is a top (``ftq_top``) and eight identical bank partitions
+(``ftq_bank``, instances ``u_bank0`` to ``u_bank7``). The top holds the queue,
+the prefetch engine, the row-state table, the return match, the crossbar, the
+aligner and the test logic. Each bank holds half-lines in a 64x256 SRAM, their
+predecode and parity bits in a 64x28 SRAM, and the line addresses of its rows
+in flops. Ports, registers and protocols are specified in the interface
+specification (``doc/interface.rst``), and this document gives the
+organization, the pipeline and the derivation of the main sizes and margins.
+
+Virtual and physical addresses are 48 bits, and a line address is PA[47:6]. A
+fetch block is at most 32 bytes, starts on a 2-byte boundary and never crosses
+a 4 KB page, so it lies within two consecutive 32-byte half-lines, its
+windows.
+
+2. Line buffer
+==============
+
+2.1 Organization
+----------------
+
+The line buffer holds 256 lines. Banks are used in pairs: pair p is banks 2p
+and 2p+1, and row r of a pair holds the lower half of one line in bank 2p and
+the upper half in bank 2p+1. A line's pair is PA[7:6], moved to the next
+enabled pair when the ring disables that pair. Within a pair the rows are fully
+associative. Both banks of a pair hold the same line addresses, written by one
+allocation broadcast, and each bank has one match port, so a pair can look up
+two lines per cycle. The lower window's line is looked up in bank 2p and the
+upper window's in bank 2p+1. The two windows of a block are one lower and one
+upper half, so their reads never meet in one bank.
+
+2.2 Row state
+-------------
+
+The row-state table (``ftq_rows``) decides the state of every row. It holds,
+for each pair and row, the state (free, in flight, stale, resident), the epoch
+of the row's request, a reference bit, a filled bit and an error bit for each
+half, and whether the request has been sent. Rows are reserved at the top, at
+most one per pair per cycle, round robin from the pair's pointer. The pointer
+skips rows in flight or stale and gives a row with its reference bit set a
+second chance. A lookup hit sets the reference bit.
+
+A lookup result is checked against the reservations, clears and beats of the
+cycles in which it was in flight (the bypass). A hit on a resident row makes
+the window resident. A hit on a row in flight in the current epoch makes the
+window wait on that row and half, or resident when that half is already
+filled. A miss, or a hit on a stale or free row, reserves a row, broadcasts its
+line address to both banks and queues a line request. When the old row was
+stale or free, the same broadcast clears its valid bit, so a line address is
+valid in at most one row of a pair. An invalidate and the end of MBIST clear
+every valid bit.
+
+2.3 Fill errors and parity
+--------------------------
+
+A beat with ``ic_fill_error`` is written with its eight data parity bits
+inverted, so every read of that half reports a fault on every word and decode
+receives the fault with each instruction. The row's error bit is set by such
+a beat and by any read that reports a fault. Rows with an error bit become
+free at the next redirect, so the line is requested again after the trap.
+
+3. Units
+========
+
+The top contains the units listed below.
+
+=====================  ==========================================================================
+Unit                   Function
+=====================  ==========================================================================
+``ftq_input``          predictor port registers, block checks, tags, commit and redirect counting
+``ftq_queue``          16 entries in flops with enqueue, prefetch, fetch and free pointers
+``ftq_prefetch``       lookups ahead of the fetch pointer, line requests, epoch, fill credits
+``ftq_rows``           row-state table, allocation and the bypass of lookups in flight
+``ftq_return``         match of each fill beat against the windows of all 16 entries in one cycle
+``ftq_fetch``          read commands for the windows of the entry at the fetch pointer
+``ftq_fill``           fill port register and broadcast to the banks
+``ftq_crossbar``       eight-to-two crossbar and window buffer
+``ftq_aligner``        rotation, boundary search, compaction and the decode port
+``ring_segment``       the top's ring stages (prefetch depth) and the update toggle
+``tap_controller``     IEEE 1149.1 TAP with BYPASS, IDCODE, MBIST_START and MBIST_STATUS
+``mbist_control``      drain, start, completion and status of the sixteen MBIST engines
+=====================  ==========================================================================
+
+Each bank contains the units listed below.
+
+=====================  ==========================================================================
+Unit                   Function
+=====================  ==========================================================================
+``bank_match``         line addresses and valid bits of the rows in flops, one match port
+``bank_data``          wrapper of the 64x256 SRAM with its BIST mux
+``bank_predecode``     wrapper of the 64x28 SRAM with its BIST mux
+``bank_fill``          one-beat write buffer, predecode and parity generation
+``bank_read``          SRAM read, output register and parity check
+``bank_mbist``         March C- engine for both SRAMs
+``ring_segment``       the bank's ring stage (bank enable)
+=====================  ==========================================================================
+
+Clock gates, synchronizers, the ring clock mux and both SRAMs sit behind
+wrappers (``clock_gate``, ``sync_cell``, ``clock_mux``, ``bank_data``,
+``bank_predecode``).
+
+4. Pipeline
+===========
+
+4.1 Resident path
+-----------------
+
+The resident path is counted from the cycle in which a block is in the
+``bp_`` input register (cycle 0), for a block whose lines are resident and
+that finds no older entry waiting for fetch.
+
+=======  ======================================================================
+Cycle    Stage
+=======  ======================================================================
+0        fetch block in the input register
+1        enqueue, lookup of its lines issued from the input register
+2        lookup in the bank input registers
+3        match in the bank, registered at the bank outputs
+4        result at the top, checked against the row table and its bypass,
+         entry marked resident, read commands registered
+5        read commands address both SRAMs of each bank read
+6        SRAM data (218 ps) registered at the bank outputs
+7        crossbar, registered into the window buffer
+8        aligner rotation and boundary search
+9        compaction, packet registered at the ``dec_`` port
+10       packet accepted by decode
+=======  ======================================================================
+
+4.2 Latency budget
+------------------
+
+The requirement is a first packet at most 12 cycles after cycle 0. The path
+above accepts it in cycle 10, so two cycles are held for register stages that
+placement may call for on the long wires. A stage added to the cycle-4
+decision or to the crossbar uses one of them, and the design keeps at least
+one in reserve.
+
+4.3 Throughput
+--------------
+
+The prefetch engine handles one entry (up to two line lookups) per cycle, and
+the fetch stage reads one entry per cycle, so a resident loop gives one packet
+per cycle. A block with more than eight instructions gives two packets in two
+cycles, and the window buffer holds the windows of the blocks behind it for
+that cycle. The fetch stage reads only when the window buffer has room for the
+read and for every read in flight. Decode's ready is registered before it
+reaches the aligner, so the aligner keeps a second output register for the
+packet that is in flight when decode stops.
+
+4.4 Block tags
+--------------
+
+A queue entry is freed when decode accepts its block's last packet, not at
+commit, so the back end's commit delay never limits throughput. The back end
+keeps each block's tag until it commits the block, and the top stops accepting
+blocks while 255 tags are uncommitted. A redirect carries the tag of the
+youngest block that the back end keeps, and the top continues counting from
+it, so tags of blocks squashed in the back end are not lost.
+
+5. Line protocol
+================
+
+5.1 Requests, beats and credits
+-------------------------------
+
+A line request carries the line address, the id {pair, row} and the current
+epoch. The cache returns each line as two beats, lower half first, in
+consecutive cycles and with the request's id and epoch. Lines return in any
+order.
+
+The credit count follows from the credit loop. A beat captured at the end of
+cycle s returns its credit as a pulse in cycle s+1, which the cache can spend
+from cycle s+2 on. With a register on each side of the cache's credit logic
+the loop is four cycles, so eight credits keep one beat per cycle flowing
+with a margin of four. Credits return when a beat is captured, not when it is
+written, because each bank receives at most one beat in any two cycles and its
+one-beat write buffer always drains.
+
+5.2 Events
+----------
+
+These rules hold for every entry window and every row.
+
+===========================================  ==================================================================
+Event                                        Effect
+===========================================  ==================================================================
+lookup result at the top                     checked against the reservations, clears and beats of the cycles
+                                             it was in flight (section 2.2)
+miss, or hit on a stale or free row          row reserved, line address broadcast to both banks with the old
+                                             row's clear, state in flight with the current epoch, request queued
+beat for a row in flight with its epoch      half written, filled bit set, waiting windows resident, windows
+                                             resident on an older line of that half pending again
+beat for a stale row or another epoch        dropped; a stale row becomes free at its upper beat
+redirect (flush)                             queue and packet pipeline discarded, epoch advanced, sent rows in
+                                             flight stale, unsent ones free, error rows free
+redirect with invalidate                     as a flush, and every resident row free and every valid bit cleared
+===========================================  ==================================================================
+
+A row stays reserved until the upper beat of its own request, so an id is
+never shared by two outstanding requests, even when the 2-bit epoch wraps. A
+fill write and a window read of one bank in one cycle cannot both use the
+single-port SRAM. The read goes first and the beat waits one cycle in the
+bank's write buffer, after which it has priority and the fetch stage reads
+another bank or waits. A beat is written into its bank at least one cycle
+after the return match has marked the entries that it affects, so a read
+decided on the old state always reads the SRAM before the beat overwrites the
+row, and no read needs to be cancelled.
+
+5.3 Redirect timing
+-------------------
+
+A redirect sampled in cycle t is registered at the east edge and takes effect
+across the die in cycle t+1. Blocks transferred up to cycle t are discarded,
+including the one in the input register in cycle t+1, and the block transferred
+in cycle t+1 is captured into the input register as the first block of the new
+path. ``dec_valid`` is low from cycle t+2, so decode drops a packet accepted in
+cycle t+1.
+
+6. Clocks, resets and modes
+===========================
+
+The clocks are ``clk`` (900 MHz), ``ring_clk`` (100 MHz) and ``tap_tck``
+(25 MHz), all asynchronous to each other. Every mode's constraints at the top
+create all three on their ports, and a bank's create ``clk`` and
+``ring_clk``, with no generated clocks. The ring flops in the top and in each
+bank take ``clk`` in place of ``ring_clk`` while ``test_mode`` is 1, through a
+clock mux in each level, so that scan shift and capture use one test clock.
+The TAP flops are not on scan chains, because the TAP must keep working while
+the chains shift, and they are tested through the TAP itself.
+
+The modes are listed below.
+
+===========  ==========  =============  ===========  =========================================
+Mode         ``clk``     ``test_mode``  ``scan_en``  Purpose
+===========  ==========  =============  ===========  =========================================
+func         1.111 ns    0              0            normal operation
+shift        10 ns       1              free         scan shift at 100 MHz
+capture      1.111 ns    1              0            at-speed capture
+mbist        1.111 ns    0              0            March C- with the BIST muxes selected
+===========  ==========  =============  ===========  =========================================
+
+Both resets are synchronous and active low. The crossings are these:
+
+- the ring's update toggle into ``clk`` through a two-flop synchronizer, and
+  the ring word captured on its edge while the ring master holds it;
+- the TAP's MBIST start request into ``clk`` through a two-flop
+  synchronizer, and the core's acknowledge back into ``tap_tck`` through
+  another, so that a reset of either domain alone never starts a run;
+- the MBIST done bit into ``tap_tck`` through a two-flop synchronizer, and
+  the pass bits captured only while done is set.
+
+7. Test
+=======
+
+Scan uses ASAP7's ``SDFH`` flops, inserted after synthesis by the project's
+own script, with synchronous resets throughout. There are 40 chains: four in
+each bank and eight at the top. Top chain k (k = 0 to 31) is bank k/4's chain
+k mod 4, and chains 32 to 39 are the top's own. Chains are ordered by
+placement, each within 5% of its level's mean, with a lockup latch
+(``DLLx1``) at the end of every bank chain and wherever a chain changes clock
+branch. Each bank chain then ends in a top flop beside the bank's scan pins,
+which drives ``scan_out[k]``, so that the port is timed from a rising edge.
+Every clock gate is an ``ICGx1`` with its test enable on ``scan_en``.
+
+Each bank's March C- engine runs both SRAMs at 900 MHz through the BIST muxes
+and keeps one pass bit for each. The MBIST sequence and its drain are given in
+the interface specification, section 8.3.
+
+8. Floorplan and power
+======================
+
+8.1 Bank outline
+----------------
+
+The bank outline follows from 54% utilization with the macros counted. The
+first estimate is 21,000 cells at about 0.133 um2 each (2,800 um2) and the two
+SRAMs (33.25 x 46.8 um and 14.63 x 6.0 um, 1,644 um2 together). The core area
+is then (2,800 + 1,644) / 0.54 = 8,230 um2, and at a width to height ratio of
+1:1.3 the bank is about 80 um wide and 104 um tall (53.4% at that size). Both
+SRAMs sit at the bank's south side with their pin edges facing the logic,
+because the fill, read and output paths all leave through the south edge, and
+the line-address flops fill the north part. All bank signal pins are on the
+south edge, with the ring pins at its west end. The outline is recomputed from
+the measured cell area after synthesis.
+
+8.2 Top outline and spine
+-------------------------
+
+The top outline is 6:1. The banks sit in one row along the north edge with
+10 um channels, bank 0 at the west end, and the aligner spine runs along the
+south edge. The spine's height is set by the horizontal tracks that cross it
+at the centre, listed below.
+
+=====================================  ========
+Bus                                    Tracks
+=====================================  ========
+two window buses (2 x 284)             568
+fill broadcast                         270
+two lookup buses (2 x 42)              84
+read commands                          about 20
+total                                  about 940
+=====================================  ========
+
+M4 and M6 give 36.5 horizontal tracks per um (pitches 0.048 and 0.064 um), so
+at 70% usable the spine needs 940 / (36.5 x 0.7) = 36.8 um, and 38 um is
+planned. The die is then about 870 um by 145 um (eight banks of 80 um, seven
+channels of 10 um and end regions of about 80 um at each end). The west end
+holds the predictor registers, the TAP, the ring and MBIST control and the
+scan-out flops, and the east end the back-end registers. The queue, prefetch
+engine, row-state table, return match and aligner sit at the centre of the
+spine, with the fill register below the centre channel between banks 3 and 4.
+The 324 instruction-cache pins are on M7 on the north edge above banks 3 and
+4, about 50 um centred on that channel, and run down on M7 over the banks.
+
+8.3 Power grid and IR drop
+--------------------------
+
+Banks route signals on M2 to M6, with M1 and M2 rails, M5 and M6 straps and
+supply pins on M6. The top routes signals up to M7. Its grid has M7 straps
+that join the banks' M6 pins, and an M8 and M9 mesh under the bumps. Bumps
+are on a 50 um grid over the outline, VDD and VSS alternating.
+
+The static drop limit is 3% of the supply at 1.25 times the sustained-fetch
+workload's power. The drop is linear in the current, so the limit is 2.4% at
+the workload's own power, which is the power that the sign-off analysis uses.
+The drops of the two levels add, and the limit is shared as 0.6% inside a bank
+and 1.8% from the bumps to the bank pins and the top's cells. Each 64x256 SRAM
+is taken to draw 4.0 mW and each 64x28 SRAM 0.8 mW, so every IR figure is an
+estimate.
+
+9. Size
+=======
+
+The planned sizes are 21,000 cells for a bank and 19,000 for the top, 187,000
+in all. ``BANK_ROWS`` (64, accepted 32 to 64) moves the size most, through the
+line-address flops and match ports in the banks and the row-state table at the
+top, and the maximum prefetch depth is ``BANK_ROWS``/4 entries. The SRAMs stay
+64 rows deep at every setting. Cells are counted at the first synthesis, and
+``BANK_ROWS`` is set then to come nearest the planned size.
+
+10. Verification
+================
+
+The self-checking top-level testbench (``tb/ftq_tb.sv``) is written from this
+specification and the interface specification, with a transaction-level
+reference model (``tb/ftq_ref_model.sv``) that predicts every packet. The bank
+is tested where it stands, by the top's testbench. The run ``test=workload``
+is a sustained resident loop that prints two figures:
+
+- ``FIGURE packets_per_kilocycle N``, the packets accepted per 1,000 cycles
+  while every line of the loop is resident, ``dec_ready`` is high and the
+  back end commits each block 20 cycles after its last packet (at least 1,000
+  is required);
+- ``FIGURE block_latency_cycles N``, the largest number of cycles from a
+  block's cycle in the input register to the cycle in which decode accepts its
+  first packet, over blocks whose lines are resident and that find no older
+  entry waiting for fetch (at most 12 is required).
+
+The line protocol is model-checked in two Murphi models under ``model/``
+(``make model``), section 11.
+
+11. Protocol models
+===================
+
+11.1 Models and results
+-----------------------
+
+The line protocol is checked by two Murphi models, run by ``make model``
+(Debian's ``rumur``, the generated C built with ``-O2 -mcx16``, a time limit
+of 300 s each). The message model covers requests, beats, credits, flushes
+with a wrapping 2-bit epoch, invalidates and out-of-order returns at two
+entries and two rows. The pipeline model follows section 4.1 cycle by cycle,
+with the queue, the row-state table and its bypass, the request table, the
+fill register, the bank write buffer and the reads. The results of the
+committed models are listed below, with two checker threads.
+
+=================  ========================================  ===========  ==========
+Model              Size                                      States       Time
+=================  ========================================  ===========  ==========
+``ftq_messages``   2 entries, 2 rows, 3 lines, 2 credits     1,449,424    about 135 s
+``ftq_pipeline``   2 entries, 2 rows, 2 lines, 2 credits     249,866      about 132 s
+=================  ========================================  ===========  ==========
+
+Both models check that no two outstanding requests share an id, that a line is
+valid in at most one row, that no window is made resident from a row holding
+another line, that no window waits on a half already written, that credits are
+conserved and that no message arrives that its state does not expect. The
+pipeline model also checks the data of every read and that packets leave in
+order. Deadlock is checked as liveness: once the predictor stops, a state
+with an empty queue and every row settled must be reachable.
+
+11.2 Findings
+-------------
+
+The models found two faults in the plan, and each became a rule of this
+specification:
+
+- A window made resident by the beat in the fill register was read while the
+  beat still waited in the bank's write buffer, and returned the old line. A
+  half completed by a beat of the current cycle is therefore read one cycle
+  later (section 5.2).
+- A flush in the cycle of an upper beat left its row stale for good. The beat
+  of the cycle now acts first, and the flush acts on the result.
+
+Each rule of the plan's review (the allocation bypass, the filled bits, the
+same-cycle beat bypass, the old-row clear, a stale row freed only by its upper
+beat, and the fetch stall behind a held bank write) was taken out of a model
+in turn, and each removal gave a counterexample. Every counterexample is kept
+as a directed case in ``tests/cases/model_*.txt``.
+
+11.3 Decisions and omissions
+----------------------------
+
+Writing the models settled these points. A request already presented on
+the ``ic_req_`` port when a flush takes effect stays presented until it is
+accepted. When the row reserved after a stale or free hit is that same row, no
+clear is sent. The lookup check sees the reservations and clears of the three
+cycles before it and of its own cycle, and the beat matched in its own cycle.
+Every row in flight carries the current epoch, so the row state alone decides
+what a beat does.
+
+Both models leave out error bits, the reference bit and the round-robin
+pointer (a reservation may take any free or resident row, which covers the
+real allocator), more than one pair, malformed blocks, tags, MBIST and the
+ring. The pipeline model also leaves out epoch values (the message model checks
+them), decode backpressure, two-packet blocks and the ``bp_`` input register.
+Liveness shows that a drain can be reached, not that every fair run drains.
