@@ -218,10 +218,12 @@ never shared by two outstanding requests, even when the 2-bit epoch wraps. A
 fill write and a window read of one bank in one cycle cannot both use the
 single-port SRAM. The read goes first and the beat waits one cycle in the
 bank's write buffer, after which it has priority and the fetch stage reads
-another bank or waits. A beat is written into its bank at least one cycle
-after the return match has marked the entries that it affects, so a read
-decided on the old state always reads the SRAM before the beat overwrites the
-row, and no read needs to be cancelled.
+another bank or waits. A beat is presented to its bank in the cycle of its
+return match and written at least one cycle later, so a read decided on the
+old state always reads the SRAM before the beat overwrites the row, and no
+read needs to be cancelled. A half completed by a beat of the current cycle is
+read one cycle later, after the beat has left the write buffer. Within one
+cycle, the beat acts first and a flush then acts on the result.
 
 5.3 Redirect timing
 -------------------
