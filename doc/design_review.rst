@@ -1,0 +1,100 @@
+.. ============================================================================
+.. design_review.rst: review findings and the tests that cover them
+.. ============================================================================
+
+================================
+Holzminden-FTQ design review
+================================
+
+1. Method
+=========
+
+The plan was reviewed before design work by independent passes that had only
+the requirements and the plan. Each pass worked concrete cases through the
+plan and reported only faults that it could show with a failing case. The
+plan was then corrected, and no requirement was eased. Three later rounds
+followed the same method: a second reading of the plan, a review of the
+changed plan after the implementation decisions, and the protocol models.
+Runs are named as the testbench names them (``test=NAME``), and the models as
+``make model`` runs them.
+
+2. First review of the plan
+===========================
+
+The findings of the first review are listed below with their severity.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+R1     Two misses in one pair, one cycle apart, get the same      high      Allocation moved to the top's row table, one row per pair    pipeline model (ids unique, one row per
+       free row, so two requests share an id                                per cycle, with a bypass of allocations in flight            line), ``test=rows``, ``test=ring``
+R2     A lookup that races its line's return waits for a beat     high      Filled bit per row half and a bypass of the beats of the     pipeline model (no wait on a written
+       that has already passed                                              cycles the lookup was in flight                              half, no deadlock), ``test=returns``
+R3     A stale beat frees a row that a newer request holds        high      Flush marks rows stale, a stale row frees only at its own    message model, ``test=flush``
+                                                                            upper beat, a beat acts only on its epoch
+R4     Holding entries until commit caps throughput at 0.52       high      Entries freed at decode, 8-bit block tags, back end          ``test=workload`` (commits 20 cycles
+                                                                            commits in order                                             after the last packet)
+R5     Four credits returned after the bank write stall           medium    Eight credits, returned at capture                           ``test=returns`` (eight lines back to
+       back-to-back returns                                                                                                              back, one beat a cycle)
+R6     Bank scan outputs miss shift timing behind the lockup      high      Top flop after each bank chain drives ``scan_out[k]``        shift-mode timing and the scan shift
+       latch                                                                                                                             simulation (not run yet, chains are
+                                                                                                                                         not stitched)
+R7     MBIST started during traffic corrupts the line buffer      medium    Drain before the engines start, every row freed after        ``test=mbist``
+R8     324 cache pins do not fit above the centre channel         high      Pins on M7 above banks 3 and 4                               top pin placement (``make place-top``);
+                                                                                                                                         top global route not run yet
+R9     The spine needs about 38 um, not 30                        medium    Spine of 38 um, die 870 um by 145 um                         top global route (not run yet)
+R10    The latency figure fails once a block takes two packets    medium    Figure over blocks that find no older entry waiting          ``test=workload``, ``test=packets``
+=====  =========================================================  ========  ===========================================================  ==========================================
+
+3. Second reading of the plan
+=============================
+
+A second reading of the plan and the requirements gave six cases. Each held for
+the plan as it then stood, and each was settled in the specification before the
+RTL was written.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+S1     Blocks squashed in the back end never commit, so the tag   high      New port ``be_redirect_tag``; counting resumes after the     ``test=tags``
+       limit stops fetch after a few redirects                              youngest block that the back end keeps
+S2     A 32-bit instruction that straddles a page end cannot be   high      A block may end mid-instruction at a page end; the aligner   ``test=packets``
+       fetched                                                              holds the parcel and joins it to the next block
+S3     Refetching a line after a flush leaves two valid matches   high      The reservation that follows a stale or free hit clears the  message model (one valid row per line),
+                                                                            old row's valid bit; an invalidate clears all                ``test=rows``, bank match assertion
+S4     No cycle defines which blocks and packets around a         medium    A redirect in cycle t discards blocks transferred up to t;   ``test=flush``, ``test=tags``
+       redirect are discarded                                               decode drops a packet accepted in t+1
+S5     A fill error has nowhere to be stored and a row with bad   medium    Fill errors stored as inverted parity; rows with an error    ``test=errors``
+       parity is never replaced                                             bit freed at the next redirect
+S6     MBIST with lines outstanding hangs or sends test data      high      Only ``bp_ready`` falls; the engines start when the queue,   ``test=mbist``
+                                                                            requests, pipeline and write buffers are empty and no row
+                                                                            is in flight or stale
+=====  =========================================================  ========  ===========================================================  ==========================================
+
+4. Review of the changed plan
+=============================
+
+The changed plan (the port ``be_redirect_tag``, the redirect cycle, the held
+parcel, the old-row clear, error bits, the drain conditions, the ring update
+crossing, the window buffer and the bank timing) was reviewed in the same
+way. The eight findings are listed below.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+C1     A window made resident by a same-cycle beat is read        high      Beat presented to its bank in its return-match cycle; a      ``test=returns``, read-order assertion
+       before the beat is written, and gets the old line                    half completed in the current cycle is read a cycle later    in ``ftq_fetch``
+C2     A flush in the cycle of an upper beat leaves the row       high      The beat acts first and the flush then acts on the result;   ``test=flush``
+       stale for good                                                       no row is reserved in a flush cycle
+C3     Freeing unsent rows at a flush lets two requests share     high      A request in the output register counts as sent and stays    ``test=flush``
+       an id                                                                valid; only queued ones are dropped
+C4     Error rows freed while their request is outstanding        high      Error bits cleared at allocation; an error frees only a      ``test=errors``
+                                                                            resident row
+C5     The 255 tag limit is checked on a count that lags the      medium    A tag counts from its block's transfer on ``bp_``            ``test=tags``
+       ``bp_`` port
+C6     The held parcel is joined to any block that starts a page  medium    Join only when the holder is not taken and the next block    ``test=packets``
+                                                                            starts at its end; otherwise a fault on the next block
+C7     Toggle crossings misfire after a reset of one domain alone medium    MBIST start by request and acknowledge; the core takes the   ``test=resets``, ``test=mbist``
+                                                                            ring word after its own reset
+C8     An allocation and a clear can name the same row            low       The allocation wins in the bank                              ``test=rows``
+=====  =========================================================  ========  ===========================================================  ==========================================
