@@ -1,0 +1,2857 @@
+// ============================================================================
+// ftq_tb.sv: self-checking top-level testbench of ftq_top
+// ============================================================================
+
+module ftq_tb;
+
+  import ftq_ref_model::*;
+
+  // ==========================================================================
+  // Run settings and common helpers
+  // ==========================================================================
+
+  string       test_name;
+  int unsigned seed;
+  bit          trace;
+  real         period_ns;
+  longint      cycle;
+  bit          bench_started;
+  bit          finished;
+  logic [63:0] random_state;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    if (limit == 0) return 0;
+    return random_word() % limit;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_below($unsigned(high - low + 1)));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return int'(random_below(100)) < percent;
+  endfunction
+
+  function automatic void fail(input string message);
+    if (!finished) begin
+      $display("BENCH FAIL: %s (test %s, cycle %0d)", message, test_name, cycle);
+      finished = 1'b1;
+    end
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic clk;
+  logic ring_clk;
+  logic tap_tck;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3.7;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    tap_tck = 1'b0;
+    #11.3;
+    forever #20.0 tap_tck = ~tap_tck;
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         rst_n;
+  logic         bp_valid;
+  logic         bp_ready;
+  logic [47:1]  bp_start;
+  logic [47:12] bp_page;
+  logic [4:0]   bp_fallthrough;
+  logic         bp_taken;
+  logic [3:0]   bp_taken_slot;
+  logic         ic_req_valid;
+  logic         ic_req_ready;
+  logic [47:6]  ic_req_line;
+  logic [7:0]   ic_req_id;
+  logic [1:0]   ic_req_epoch;
+  logic         ic_fill_valid;
+  logic         ic_fill_beat;
+  logic [7:0]   ic_fill_id;
+  logic [1:0]   ic_fill_epoch;
+  logic [255:0] ic_fill_data;
+  logic         ic_fill_error;
+  logic         ic_fill_credit;
+  logic         dec_valid;
+  logic         dec_ready;
+  logic [47:1]  dec_pc;
+  logic [255:0] dec_instr;
+  logic [7:0]   dec_slot_valid;
+  logic [7:0]   dec_rvc;
+  logic [7:0]   dec_fault;
+  logic [7:0]   dec_block_tag;
+  logic         dec_taken;
+  logic         be_redirect_valid;
+  logic         be_redirect_invalidate;
+  logic [7:0]   be_redirect_tag;
+  logic         be_commit_valid;
+  logic         ring_rst_n;
+  logic         ring_shift;
+  logic         ring_update;
+  logic         ring_in;
+  logic         ring_out;
+  logic         tap_tms;
+  logic         tap_tdi;
+  logic         tap_tdo;
+  logic         scan_en;
+  logic         test_mode;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+
+  ftq_top dut (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .bp_valid               (bp_valid),
+    .bp_ready               (bp_ready),
+    .bp_start               (bp_start),
+    .bp_page                (bp_page),
+    .bp_fallthrough         (bp_fallthrough),
+    .bp_taken               (bp_taken),
+    .bp_taken_slot          (bp_taken_slot),
+    .ic_req_valid           (ic_req_valid),
+    .ic_req_ready           (ic_req_ready),
+    .ic_req_line            (ic_req_line),
+    .ic_req_id              (ic_req_id),
+    .ic_req_epoch           (ic_req_epoch),
+    .ic_fill_valid          (ic_fill_valid),
+    .ic_fill_beat           (ic_fill_beat),
+    .ic_fill_id             (ic_fill_id),
+    .ic_fill_epoch          (ic_fill_epoch),
+    .ic_fill_data           (ic_fill_data),
+    .ic_fill_error          (ic_fill_error),
+    .ic_fill_credit         (ic_fill_credit),
+    .dec_valid              (dec_valid),
+    .dec_ready              (dec_ready),
+    .dec_pc                 (dec_pc),
+    .dec_instr              (dec_instr),
+    .dec_slot_valid         (dec_slot_valid),
+    .dec_rvc                (dec_rvc),
+    .dec_fault              (dec_fault),
+    .dec_block_tag          (dec_block_tag),
+    .dec_taken              (dec_taken),
+    .be_redirect_valid      (be_redirect_valid),
+    .be_redirect_invalidate (be_redirect_invalidate),
+    .be_redirect_tag        (be_redirect_tag),
+    .be_commit_valid        (be_commit_valid),
+    .ring_clk               (ring_clk),
+    .ring_rst_n             (ring_rst_n),
+    .ring_shift             (ring_shift),
+    .ring_update            (ring_update),
+    .ring_in                (ring_in),
+    .ring_out               (ring_out),
+    .tap_tck                (tap_tck),
+    .tap_tms                (tap_tms),
+    .tap_tdi                (tap_tdi),
+    .tap_tdo                (tap_tdo),
+    .scan_en                (scan_en),
+    .test_mode              (test_mode),
+    .scan_in                (scan_in),
+    .scan_out               (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  ftq_reference reference;
+
+  // reset
+  int          reset_cycles_left;
+  bit          dut_in_reset;
+  bit          reset_now;
+  longint      reset_end_cycle;
+  int          credit_grant_left;
+  longint      core_resets;
+
+  // blocks
+  typedef struct {
+    longint transfer_cycle;
+    bit     probe;
+    longint first_accept;
+    longint last_accept;
+  } block_info_t;
+
+  block_info_t  block_info[int unsigned];
+  int unsigned  next_serial;
+  bit           probe_next;
+  int           max_probe_latency;
+  int           probe_count;
+  longint       needed_lines[logic [41:0]];
+  longint       flush_count;
+
+  // predictor
+  fetch_block_t bp_queue[$];
+  fetch_block_t loop_blocks[$];
+  int           loop_index;
+  bit           loop_mode;
+  bit           generator_on;
+  bit           presenting;
+  fetch_block_t presented;
+  int           bp_gap_percent;
+  bit           redirect_clears_predictor;
+  bit           transfer_now;
+  fetch_block_t transfer_block;
+  longint       transfers;
+  longint       last_transfer_cycle;
+  longint       discarded_transfers;
+  longint       kept_after_redirect;
+  longint       transfers_after_reset;
+
+  logic [47:1]  gen_pc;
+  bit           gen_continuation;
+  bit           gen_last_held;
+  int           gen_taken_percent;
+  int           gen_malformed_percent;
+  int           gen_page_end_percent;
+  int           gen_cold_percent;
+  int           gen_drop_held_percent;
+  int           hot_window;
+  logic [47:12] hot_pages[$];
+  int unsigned  cold_index;
+
+  // decode
+  int           dec_ready_percent;
+  bit           decode_hold;
+  longint       packets_accepted;
+  longint       packets_dropped;
+  longint       last_accept_cycle;
+  longint       last_progress_cycle;
+  bit           dec_waiting;
+  logic [47:1]  dec_last_pc;
+  logic [255:0] dec_last_instr;
+  logic [7:0]   dec_last_valid;
+  logic [7:0]   dec_last_tag;
+
+  // back end
+  typedef struct {
+    logic [7:0] tag;
+    bit         complete;
+    longint     commit_cycle;
+  } backend_entry_t;
+
+  backend_entry_t backend_list[$];
+  int           commit_delay;
+  bit           commit_hold;
+  logic [7:0]   commit_ptr;
+  int           uncommitted;
+  bit           commit_now;
+  bit           redirect_requested;
+  bit           redirect_invalidate_request;
+  int           redirect_tag_mode;
+  bit           redirect_at_transfer;
+  bit           redirect_with_commit;
+  longint       redirect_not_before;
+  int           random_redirect_per_mille;
+  int           random_invalidate_percent;
+  bit           redirect_now;
+  bit           redirect_invalidate_now;
+  logic [7:0]   redirect_tag;
+  longint       last_redirect_cycle;
+  longint       redirects;
+  longint       redirects_with_commit;
+
+  // instruction cache
+  typedef struct {
+    logic [41:0] line;
+    logic [7:0]  id;
+    logic [1:0]  epoch;
+    longint      release_cycle;
+    bit          stale;
+    bit          hold;
+    bit          hold_upper;
+    int          upper_gap;
+    longint      lower_cycle;
+  } cache_request_t;
+
+  // return timing for one line, taken from the protocol model cases
+  typedef struct {
+    int delay;
+    int gap;
+    bit hold;
+  } cache_plan_t;
+
+  cache_plan_t  cache_plans[logic [41:0]];
+
+  cache_request_t cache_requests[$];
+  bit           cache_active;
+  cache_request_t cache_line;
+  int           credits;
+  int           req_ready_percent;
+  int           cache_delay_min;
+  int           cache_delay_max;
+  bit           cache_hold_new;
+  bit           hold_next_request;
+  int           fill_error_percent;
+  bit           credit_stall_check;
+  longint       beats_sent;
+  longint       requests_accepted;
+  longint       last_beat_cycle;
+  int           line_request_count[logic [41:0]];
+  longint       line_request_cycle[logic [41:0]];
+  logic [7:0]   line_last_id[logic [41:0]];
+  logic [41:0]  row_owner[logic [7:0]];
+  logic [7:0]   resident_row[logic [41:0]];
+  bit           resident_checking;
+  int           silent_loss_budget;
+  logic [1:0]   bench_epoch;
+  longint       last_flush_cycle;
+  bit           old_request_on_port;
+  bit           mbist_epoch_pending;
+  bit           request_waiting;
+  logic [41:0]  request_last_line;
+  logic [7:0]   request_last_id;
+  logic [1:0]   request_last_epoch;
+
+  // configuration ring
+  localparam logic [12:0] RING_DEFAULT = 13'h01ff;
+
+  typedef struct {
+    logic [12:0] word;
+    longint      ready_cycle;
+    bit          forced;
+    bit          eligible;
+  } config_pending_t;
+
+  logic [12:0]     config_applied;
+  config_pending_t config_pending[$];
+  logic [12:0]     ring_stages;
+  logic [12:0]     ring_shadow;
+  logic [12:0]     ring_events[$];
+  int              idle_cycles;
+  bit              ring_checking;
+  bit              ring_was_in_reset;
+  int              ring_cycles_since_update;
+
+  // race of a lookup and its line's return
+  bit           race_armed;
+  logic [41:0]  race_line;
+  int           race_delay;
+
+  // measurement windows
+  bit           window_active;
+  longint       window_cycles;
+  longint       window_packets;
+  longint       window_requests;
+  bit           tag_limit_check;
+  int           ready_low_below_limit;
+  int           cycles_at_limit;
+
+  // ==========================================================================
+  // Addresses and blocks
+  // ==========================================================================
+
+  // Virtual page {hash of index, style, sub}, whose physical page differs in bits 47:32
+  function automatic logic [47:12] code_page(input int unsigned index, input int style, input int sub);
+    logic [63:0] hash;
+    hash = mix64({32'h00c0_de00, index});
+    return {hash[31:0], 3'(style), 1'(sub)};
+  endfunction
+
+  function automatic logic [47:12] physical_page(input logic [47:12] virtual_page);
+    return {virtual_page[47:32] ^ 16'h5a3c, virtual_page[31:12]};
+  endfunction
+
+  function automatic logic [41:0] line_of(input logic [47:1] virtual_address);
+    logic [47:12] page;
+    page = physical_page(virtual_address[47:12]);
+    return {page, virtual_address[11:6]};
+  endfunction
+
+  // Whole instructions from start, ending at a page end in a held parcel if
+  // the walk gets there
+  function automatic fetch_block_t build_block(input logic [47:1] start, input int max_parcels,
+                                               input int max_instructions, input bit continuation,
+                                               output bit ends_held, output int last_start);
+    fetch_block_t block;
+    logic [47:1]  physical;
+    logic [15:0]  parcel;
+    int           room;
+    int           limit;
+    int           position;
+    int           count;
+
+    block.start      = start;
+    block.page       = physical_page(start[47:12]);
+    block.taken      = 1'b0;
+    block.taken_slot = 4'd0;
+    physical         = {block.page, start[11:1]};
+    room             = 2048 - int'(start[11:1]);
+    limit            = (max_parcels < room) ? max_parcels : room;
+    position         = continuation ? 1 : 0;
+    count            = continuation ? 1 : 0;
+    last_start       = 0;
+    ends_held        = 1'b0;
+
+    while (position < limit && count < max_instructions) begin
+      parcel = memory_parcel(physical + 47'(position));
+      if (starts_long(parcel)) begin
+        if (position + 2 <= limit) begin
+          last_start = position;
+          position += 2;
+          count++;
+        end else if (position + 1 == room) begin
+          last_start = position;
+          position += 1;
+          ends_held = 1'b1;
+          break;
+        end else begin
+          break;
+        end
+      end else begin
+        last_start = position;
+        position += 1;
+        count++;
+      end
+    end
+
+    if (position == 0) begin
+      if (room >= 2) begin
+        position = 2;
+      end else begin
+        position  = 1;
+        ends_held = 1'b1;
+      end
+    end
+
+    block.length = 5'(position);
+    return block;
+  endfunction
+
+  function automatic fetch_block_t taken_block(input fetch_block_t block, input int last_start);
+    fetch_block_t result;
+    result            = block;
+    result.taken      = 1'b1;
+    result.taken_slot = 4'(last_start);
+    return result;
+  endfunction
+
+  // A block inside one half-line of a line that no earlier block has used
+  function automatic fetch_block_t fresh_line_block(input int pair, input int half, output logic [41:0] line);
+    logic [47:12] page;
+    int           line_in_page;
+    int           offset;
+    bit           held;
+    int           last;
+    page         = code_page(cold_index, 0, 0);
+    cold_index   = cold_index + 1;
+    line_in_page = 4 * int'(random_below(16)) + pair;
+    offset       = 16 * half + int'(random_below(6));
+    line         = {physical_page(page), 6'(line_in_page)};
+    return build_block({page, 6'(line_in_page), 5'(offset)}, 8, 16, 1'b0, held, last);
+  endfunction
+
+  // A block in the lower half of a line that fresh_line_block gave earlier
+  function automatic fetch_block_t block_for_line(input logic [41:0] line);
+    fetch_block_t block;
+    logic [47:12] page;
+    bit           held;
+    int           last;
+    page = {line[41:26] ^ 16'h5a3c, line[25:6]};
+    block = build_block({page, line[5:0], 5'd2}, 6, 16, 1'b0, held, last);
+    return block;
+  endfunction
+
+  function automatic fetch_block_t malformed_block();
+    fetch_block_t block;
+    logic [47:12] page;
+    int           offset;
+    page          = code_page(int'(random_below(64)), int'(random_below(8)), 0);
+    offset        = int'(random_below(2048));
+    block.page    = physical_page(page);
+    block.taken   = 1'b0;
+    block.taken_slot = 4'(random_below(16));
+    case (random_below(4))
+      0: begin
+        block.length = 5'd0;
+      end
+      1: begin
+        block.length = 5'(random_range(17, 31));
+      end
+      2: begin
+        offset       = 2048 - random_range(1, 15);
+        block.length = 5'(2048 - offset + random_range(1, 16 - (2048 - offset)));
+      end
+      default: begin
+        block.length     = 5'(random_range(1, 15));
+        block.taken      = 1'b1;
+        block.taken_slot = 4'(random_range(int'(block.length), 15));
+      end
+    endcase
+    block.start = {page, 11'(offset)};
+    return block;
+  endfunction
+
+  function automatic logic [47:1] choose_target(input bit avoid_page_start);
+    logic [47:12] page;
+    int           offset;
+    bit           hot;
+    hot = hot_pages.size() > 0 && !chance(gen_cold_percent);
+    if (hot) begin
+      page = hot_pages[random_below(hot_pages.size())];
+    end else begin
+      page       = code_page(cold_index, int'(random_below(8)), int'(random_below(2)));
+      cold_index = cold_index + 1;
+    end
+    if (chance(gen_page_end_percent)) begin
+      offset = 2040 + int'(random_below(8));
+    end else if (hot) begin
+      offset = int'(random_below(hot_window));
+    end else begin
+      offset = int'(random_below(2048));
+    end
+    if (avoid_page_start && offset == 0) offset = 1;
+    return {page, 11'(offset)};
+  endfunction
+
+  function automatic fetch_block_t generate_block();
+    fetch_block_t block;
+    bit           held;
+    int           last;
+    if (!gen_continuation && !gen_last_held && chance(gen_malformed_percent)) begin
+      return malformed_block();
+    end
+    block = build_block(gen_pc, random_range(1, 16), 16, gen_continuation, held, last);
+    gen_last_held = held;
+    if (!held && chance(gen_taken_percent)) begin
+      block            = taken_block(block, last);
+      gen_pc           = choose_target(1'b0);
+      gen_continuation = 1'b0;
+    end else if (held && chance(gen_drop_held_percent)) begin
+      gen_pc           = choose_target(1'b1);
+      gen_continuation = 1'b0;
+    end else begin
+      gen_pc           = block.start + 47'(block.length);
+      gen_continuation = held;
+    end
+    return block;
+  endfunction
+
+  // A resident-size loop of one-packet blocks
+  function automatic void build_loop(input logic [47:1] base, input int count, input int max_instructions);
+    logic [47:1]  pc;
+    fetch_block_t block;
+    bit           held;
+    int           last;
+    loop_blocks.delete();
+    pc = base;
+    for (int b = 0; b < count; b++) begin
+      block = build_block(pc, random_range(6, 16), max_instructions, 1'b0, held, last);
+      if (b == count - 1) begin
+        block = taken_block(block, last);
+        pc    = base;
+      end else if (chance(20)) begin
+        block = taken_block(block, last);
+        pc    = block.start + 47'(block.length) + 47'(random_range(1, 6));
+      end else begin
+        pc = block.start + 47'(block.length);
+      end
+      loop_blocks.push_back(block);
+    end
+    loop_index = 0;
+  endfunction
+
+  // ==========================================================================
+  // Configuration word
+  // ==========================================================================
+
+  function automatic logic [12:0] ring_word(input logic [7:0] enables, input int depth);
+    logic [4:0] depth_bits;
+    depth_bits = 5'(depth);
+    return {depth_bits[0], depth_bits[1], depth_bits[2], depth_bits[3], depth_bits[4], enables};
+  endfunction
+
+  function automatic void check_pair(input logic [41:0] line, input logic [1:0] pair);
+    if (pair == line_pair(line, config_applied)) return;
+    for (int i = 0; i < config_pending.size(); i++) begin
+      if (pair == line_pair(line, config_pending[i].word)) begin
+        if (!config_pending[i].eligible) begin
+          fail($sformatf("ring word %h applied while the queue was never empty (line %h in pair %0d)",
+                         config_pending[i].word, line, pair));
+        end
+        config_applied = config_pending[i].word;
+        for (int k = 0; k <= i; k++) void'(config_pending.pop_front());
+        return;
+      end
+    end
+    fail($sformatf("request for line %h in pair %0d, expected pair %0d (ring word %h)",
+                   line, pair, line_pair(line, config_applied), config_applied));
+  endfunction
+
+  // ==========================================================================
+  // Reset of the bench models with the core
+  // ==========================================================================
+
+  function automatic void reset_models();
+    reference.reset();
+    block_info.delete();
+    needed_lines.delete();
+    cache_requests.delete();
+    cache_active       = 1'b0;
+    credits            = 0;
+    credit_grant_left  = 8;
+    row_owner.delete();
+    resident_row.delete();
+    silent_loss_budget = 0;
+    line_last_id.delete();
+    backend_list.delete();
+    commit_ptr         = 8'd0;
+    uncommitted        = 0;
+    bench_epoch        = 2'd0;
+    last_flush_cycle   = -100;
+    last_redirect_cycle = -100;
+    old_request_on_port = 1'b0;
+    mbist_epoch_pending = 1'b0;
+    request_waiting    = 1'b0;
+    dec_waiting        = 1'b0;
+    redirect_requested = 1'b0;
+    redirect_not_before = 0;
+    gen_continuation   = 1'b0;
+    gen_last_held      = 1'b0;
+    // the core restarts on the defaults and takes the shadow word as after an update
+    config_applied     = RING_DEFAULT;
+    config_pending.delete();
+    if (ring_shadow != RING_DEFAULT) begin
+      config_pending.push_back('{word: ring_shadow, ready_cycle: cycle + 12, forced: 1'b1, eligible: 1'b1});
+    end
+    flush_count        = flush_count + 1;
+    idle_cycles        = 0;
+  endfunction
+
+  // ==========================================================================
+  // Output checks
+  // ==========================================================================
+
+  function automatic void check_outputs();
+    // tag limit
+    if (bp_ready && uncommitted >= 255) begin
+      fail($sformatf("bp_ready high with %0d tags uncommitted", uncommitted));
+    end
+    if (cycle == reset_end_cycle + 1 && bp_ready !== 1'b1) begin
+      fail("bp_ready low in the first cycle after reset");
+    end
+
+    // credits granted after reset
+    if (credit_grant_left > 0) begin
+      if (ic_fill_credit) begin
+        if (credit_grant_left == 8 && cycle > reset_end_cycle + 2) fail("first credit after reset is late");
+        credit_grant_left--;
+      end else if (credit_grant_left < 8) begin
+        fail($sformatf("credit grant after reset stopped with %0d left", credit_grant_left));
+      end else if (cycle > reset_end_cycle + 2) begin
+        fail("no credit in the first cycles after reset");
+      end
+    end
+
+    // requests held until accepted
+    if (request_waiting) begin
+      if (ic_req_valid !== 1'b1 || ic_req_line != request_last_line || ic_req_id != request_last_id
+          || ic_req_epoch != request_last_epoch) begin
+        fail("ic_req_ changed or dropped before ic_req_ready");
+      end
+    end
+
+    // packets held while decode stalls
+    if (dec_waiting && cycle > last_redirect_cycle + 3) begin
+      if (dec_valid !== 1'b1 || dec_pc != dec_last_pc || dec_instr != dec_last_instr
+          || dec_slot_valid != dec_last_valid || dec_block_tag != dec_last_tag) begin
+        fail("dec_ packet changed or dropped while dec_ready was low");
+      end
+    end
+
+    if (cycle == last_flush_cycle + 1 || cycle == last_flush_cycle + 2) begin
+      if (ic_req_valid && ic_req_epoch != bench_epoch) old_request_on_port = 1'b1;
+    end
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (bp_ready !== 1'b0 || dec_valid !== 1'b0 || ic_req_valid !== 1'b0 || ic_fill_credit !== 1'b0) begin
+      fail($sformatf("outputs not at reset values during reset: bp_ready %b dec_valid %b ic_req_valid %b ic_fill_credit %b",
+                     bp_ready, dec_valid, ic_req_valid, ic_fill_credit));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Decode model and scoreboard
+  // ==========================================================================
+
+  function automatic string packet_text(input logic [47:1] pc, input logic [255:0] instr, input logic [7:0] valid,
+                                        input logic [7:0] rvc, input logic [7:0] fault, input logic [7:0] tag,
+                                        input logic taken);
+    return $sformatf("pc %h tag %02h valid %02h rvc %02h fault %02h taken %b instr %h",
+                     {pc, 1'b0}, tag, valid, rvc, fault, taken, instr);
+  endfunction
+
+  function automatic void mismatch(input string field, input packet_t expected);
+    $display("  expected %s", packet_text(expected.pc, expected.instr, expected.slot_valid, expected.rvc,
+                                          expected.fault, expected.tag, expected.taken));
+    $display("  fault mask %02h rvc mask %02h pc known %b taken known %b", expected.fault_mask,
+             expected.rvc_mask, expected.pc_known, expected.taken_known);
+    $display("  received %s", packet_text(dec_pc, dec_instr, dec_slot_valid, dec_rvc, dec_fault,
+                                          dec_block_tag, dec_taken));
+    fail($sformatf("packet %0d differs from the reference model in %s", packets_accepted, field));
+  endfunction
+
+  function automatic void accept_packet();
+    packet_t expected;
+    int      latency;
+
+    if (cycle == last_redirect_cycle + 1) begin
+      packets_dropped++;
+      if (trace) $display("%0d drop   %s", cycle, packet_text(dec_pc, dec_instr, dec_slot_valid, dec_rvc,
+                                                              dec_fault, dec_block_tag, dec_taken));
+      return;
+    end
+    if (!reference.next_packet(expected)) begin
+      $display("  received %s", packet_text(dec_pc, dec_instr, dec_slot_valid, dec_rvc, dec_fault,
+                                          dec_block_tag, dec_taken));
+      fail("packet with no block left to deliver");
+    end
+    if (reference.complaint != "") fail(reference.complaint);
+    if (trace) $display("%0d packet %s", cycle, packet_text(dec_pc, dec_instr, dec_slot_valid, dec_rvc,
+                                                           dec_fault, dec_block_tag, dec_taken));
+
+    // compare
+    if (dec_block_tag !== expected.tag) mismatch("dec_block_tag", expected);
+    if (dec_slot_valid !== expected.slot_valid) mismatch("dec_slot_valid", expected);
+    if (expected.pc_known && dec_pc !== expected.pc) mismatch("dec_pc", expected);
+    if (expected.taken_known && dec_taken !== expected.taken) mismatch("dec_taken", expected);
+    for (int s = 0; s < 8; s++) begin
+      if (expected.slot_valid[s]) begin
+        if (dec_instr[32*s +: 32] !== expected.instr[32*s +: 32]) mismatch($sformatf("dec_instr slot %0d", s), expected);
+        if (expected.rvc_mask[s] && dec_rvc[s] !== expected.rvc[s]) mismatch($sformatf("dec_rvc slot %0d", s), expected);
+        if (expected.fault_mask[s] && dec_fault[s] !== expected.fault[s]) mismatch($sformatf("dec_fault slot %0d", s), expected);
+      end
+    end
+
+    packets_accepted++;
+    last_accept_cycle   = cycle;
+    last_progress_cycle = cycle;
+    if (window_active) window_packets++;
+
+    // latency and back end
+    if (block_info.exists(expected.serial)) begin
+      if (expected.first) begin
+        block_info[expected.serial].first_accept = cycle;
+        latency = int'(cycle - block_info[expected.serial].transfer_cycle - 1);
+        if (block_info[expected.serial].probe) begin
+          probe_count++;
+          if (latency > max_probe_latency) max_probe_latency = latency;
+        end
+      end
+      if (expected.last) block_info[expected.serial].last_accept = cycle;
+    end
+    if (expected.first) begin
+      backend_list.push_back('{tag: expected.tag, complete: expected.last, commit_cycle: cycle + commit_delay});
+    end else if (expected.last && backend_list.size() > 0) begin
+      backend_list[backend_list.size() - 1].complete     = 1'b1;
+      backend_list[backend_list.size() - 1].commit_cycle = cycle + commit_delay;
+    end
+  endfunction
+
+  function automatic void decode_step();
+    dec_ready = decode_hold ? 1'b0 : chance(dec_ready_percent);
+    if (dec_valid === 1'b1 && dec_ready) accept_packet();
+    dec_waiting    = dec_valid === 1'b1 && !dec_ready;
+    dec_last_pc    = dec_pc;
+    dec_last_instr = dec_instr;
+    dec_last_valid = dec_slot_valid;
+    dec_last_tag   = dec_block_tag;
+  endfunction
+
+  // ==========================================================================
+  // Instruction cache model
+  // ==========================================================================
+
+  function automatic void forget_residency(input bit everything);
+    logic [41:0] lines[$];
+    foreach (resident_row[line]) begin
+      if (everything || reference.line_may_fault(line)) lines.push_back(line);
+    end
+    foreach (lines[i]) resident_row.delete(lines[i]);
+  endfunction
+
+  function automatic void mbist_finished();
+    bench_epoch         = bench_epoch + 2'd1;
+    mbist_epoch_pending = 1'b0;
+    forget_residency(1'b1);
+    reference.release_rows(1'b1);
+  endfunction
+
+  function automatic void accept_request();
+    cache_request_t request;
+    logic [41:0]    line;
+    logic [7:0]     id;
+    logic [1:0]     epoch;
+    bit             stale;
+
+    line  = ic_req_line;
+    id    = ic_req_id;
+    epoch = ic_req_epoch;
+    requests_accepted++;
+    if (window_active) window_requests++;
+    line_request_count[line] = line_request_count.exists(line) ? line_request_count[line] + 1 : 1;
+    line_request_cycle[line] = cycle;
+    line_last_id[line] = id;
+    if (trace) $display("%0d request line %h id %02h epoch %0d", cycle, line, id, epoch);
+
+    // epoch
+    stale = 1'b0;
+    if (epoch == bench_epoch && !old_request_on_port) begin
+      stale = 1'b0;
+    end else if (mbist_epoch_pending && epoch == bench_epoch + 2'd1) begin
+      mbist_finished();
+    end else if (old_request_on_port || (epoch == bench_epoch - 2'd1 && cycle <= last_flush_cycle + 2)) begin
+      stale = 1'b1;
+    end else begin
+      fail($sformatf("request for line %h with epoch %0d, current epoch %0d", line, epoch, bench_epoch));
+    end
+    old_request_on_port = 1'b0;
+
+    // one outstanding request per id
+    if (cache_active && cache_line.id == id) fail($sformatf("id %02h requested while its line %h is returning", id, cache_line.line));
+    foreach (cache_requests[i]) begin
+      if (cache_requests[i].id == id) begin
+        fail($sformatf("id %02h requested for line %h while outstanding for line %h", id, line, cache_requests[i].line));
+      end
+    end
+
+    if (!needed_lines.exists(line)) fail($sformatf("request for line %h that no block needs", line));
+    if (!stale && needed_lines[line] != flush_count) begin
+      fail($sformatf("request for line %h that only blocks discarded by a redirect need", line));
+    end
+
+    // a line is held in one row only
+    if (!stale) begin
+      check_pair(line, id[7:6]);
+      foreach (cache_requests[i]) begin
+        if (!cache_requests[i].stale && cache_requests[i].line == line) begin
+          fail($sformatf("line %h requested again while outstanding as id %02h", line, cache_requests[i].id));
+        end
+      end
+      if (cache_active && !cache_line.stale && cache_line.line == line) begin
+        fail($sformatf("line %h requested again while returning", line));
+      end
+      // a word that moves the line to another pair leaves the old copy behind
+      if (resident_checking && resident_row.exists(line) && resident_row[line][7:6] == id[7:6]) begin
+        if (silent_loss_budget > 0) begin
+          silent_loss_budget--;
+        end else begin
+          fail($sformatf("line %h requested again while resident as id %02h", line, resident_row[line]));
+        end
+      end
+    end
+    if (row_owner.exists(id) && resident_row.exists(row_owner[id]) && resident_row[row_owner[id]] == id) begin
+      resident_row.delete(row_owner[id]);
+    end
+    row_owner[id] = line;
+    if (!stale) reference.note_request(line, id);
+
+    request.line          = line;
+    request.id            = id;
+    request.epoch         = epoch;
+    request.release_cycle = cycle + random_range(cache_delay_min, cache_delay_max);
+    request.stale         = stale;
+    request.hold          = cache_hold_new || hold_next_request;
+    request.hold_upper    = 1'b0;
+    request.upper_gap     = 1;
+    request.lower_cycle   = 0;
+    hold_next_request     = 1'b0;
+    if (cache_plans.exists(line)) begin
+      request.release_cycle = cycle + cache_plans[line].delay;
+      request.upper_gap     = cache_plans[line].gap;
+      request.hold          = cache_plans[line].hold;
+    end
+    cache_requests.push_back(request);
+  endfunction
+
+  function automatic void send_beat(input cache_request_t request, input bit half);
+    bit error;
+    error          = chance(fill_error_percent);
+    ic_fill_valid  = 1'b1;
+    ic_fill_beat   = half;
+    ic_fill_id     = request.id;
+    ic_fill_epoch  = request.epoch;
+    ic_fill_data   = memory_half({request.line, half});
+    ic_fill_error  = error;
+    credits--;
+    beats_sent++;
+    last_beat_cycle = cycle;
+    if (trace) $display("%0d beat   line %h half %0d id %02h epoch %0d error %b stale %b", cycle, request.line,
+                        half, request.id, request.epoch, error, request.stale);
+    if (!request.stale) begin
+      reference.note_beat(request.line, request.id, half, error);
+      if (half) resident_row[request.line] = request.id;
+    end
+  endfunction
+
+  function automatic void cache_step();
+    int eligible[$];
+    int pick;
+
+    // requests
+    ic_req_ready = chance(req_ready_percent);
+    if (ic_req_valid === 1'b1 && ic_req_ready) accept_request();
+    request_waiting    = ic_req_valid === 1'b1 && !ic_req_ready;
+    request_last_line  = ic_req_line;
+    request_last_id    = ic_req_id;
+    request_last_epoch = ic_req_epoch;
+
+    // beats, two to a line in consecutive cycles unless the upper one is withheld
+    ic_fill_valid = 1'b0;
+    ic_fill_error = 1'b0;
+    if (cache_active) begin
+      if (!cache_line.hold_upper && cycle >= cache_line.lower_cycle + cache_line.upper_gap) begin
+        if (credits < 1) fail("the cache holds no credit for an upper beat");
+        send_beat(cache_line, 1'b1);
+        cache_active = 1'b0;
+      end
+    end else begin
+      foreach (cache_requests[i]) begin
+        if (!cache_requests[i].hold && cache_requests[i].release_cycle <= cycle) eligible.push_back(i);
+      end
+      if (eligible.size() > 0) begin
+        if (credits >= 2) begin
+          pick       = eligible[random_below(eligible.size())];
+          cache_line             = cache_requests[pick];
+          cache_line.lower_cycle = cycle;
+          cache_requests.delete(pick);
+          send_beat(cache_line, 1'b0);
+          cache_active = 1'b1;
+        end else if (credit_stall_check) begin
+          fail($sformatf("returns stalled with %0d credits", credits));
+        end
+      end
+    end
+
+    // credits, usable from the next cycle
+    if (ic_fill_credit === 1'b1) begin
+      credits++;
+      if (credits > 8) fail("more than eight fill credits granted");
+    end
+  endfunction
+
+  function automatic void cache_release(input bit everything, input logic [41:0] line);
+    foreach (cache_requests[i]) begin
+      if (everything || cache_requests[i].line == line) begin
+        cache_requests[i].hold          = 1'b0;
+        cache_requests[i].hold_upper    = 1'b0;
+        cache_requests[i].release_cycle = cycle;
+      end
+    end
+    if (cache_active && (everything || cache_line.line == line)) cache_line.hold_upper = 1'b0;
+  endfunction
+
+  function automatic void cache_release_id(input logic [7:0] id, input bit stale);
+    foreach (cache_requests[i]) begin
+      if (cache_requests[i].id == id && cache_requests[i].stale == stale) begin
+        cache_requests[i].hold          = 1'b0;
+        cache_requests[i].hold_upper    = 1'b0;
+        cache_requests[i].release_cycle = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void cache_hold_all();
+    foreach (cache_requests[i]) cache_requests[i].hold = 1'b1;
+    cache_hold_new = 1'b1;
+  endfunction
+
+  function automatic int cache_outstanding(input logic [41:0] line);
+    int count;
+    count = 0;
+    foreach (cache_requests[i]) begin
+      if (cache_requests[i].line == line) count++;
+    end
+    if (cache_active && cache_line.line == line) count++;
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Predictor model
+  // ==========================================================================
+
+  function automatic void predictor_step();
+    transfer_now = 1'b0;
+    if (!presenting && !chance(bp_gap_percent)) begin
+      if (bp_queue.size() > 0) begin
+        presented  = bp_queue.pop_front();
+        presenting = 1'b1;
+      end else if (loop_mode && loop_blocks.size() > 0) begin
+        presented  = loop_blocks[loop_index];
+        loop_index = (loop_index + 1) % loop_blocks.size();
+        presenting = 1'b1;
+      end else if (generator_on) begin
+        presented  = generate_block();
+        presenting = 1'b1;
+      end
+    end
+
+    bp_valid = presenting;
+    if (presenting) begin
+      bp_start       = presented.start;
+      bp_page        = presented.page;
+      bp_fallthrough = presented.length;
+      bp_taken       = presented.taken;
+      bp_taken_slot  = presented.taken_slot;
+    end else begin
+      bp_start       = {random_word(), 15'(random_word())};
+      bp_page        = {random_word(), 4'(random_word())};
+      bp_fallthrough = 5'(random_word());
+      bp_taken       = 1'(random_word());
+      bp_taken_slot  = 4'(random_word());
+    end
+
+    if (presenting && bp_ready === 1'b1) begin
+      transfer_now   = 1'b1;
+      transfer_block = presented;
+      presenting     = 1'b0;
+    end
+  endfunction
+
+  function automatic void record_transfer(input fetch_block_t block);
+    int unsigned serial;
+    logic [7:0]  tag;
+    logic [41:0] first;
+    logic [41:0] second;
+
+    serial      = next_serial;
+    next_serial = next_serial + 1;
+    tag         = reference.push_block(block, serial);
+    block_info[serial] = '{transfer_cycle: cycle, probe: probe_next, first_accept: -1, last_accept: -1};
+    probe_next  = 1'b0;
+    transfers++;
+    last_transfer_cycle = cycle;
+    uncommitted++;
+    if (uncommitted > 255) fail("more than 255 tags uncommitted");
+    if (cycle == last_redirect_cycle + 1) kept_after_redirect++;
+    if (cycle == reset_end_cycle + 1) transfers_after_reset++;
+    if (!block_malformed(block)) begin
+      if (block_lines(block, first, second) == 2) needed_lines[second] = flush_count;
+      needed_lines[first] = flush_count;
+    end
+    if (trace) $display("%0d block  start %h page %h length %0d taken %b slot %0d tag %02h serial %0d", cycle,
+                        {block.start, 1'b0}, {block.page, 12'h000}, block.length, block.taken, block.taken_slot,
+                        tag, serial);
+  endfunction
+
+  // ==========================================================================
+  // Back-end model
+  // ==========================================================================
+
+  function automatic void backend_step();
+    int keep;
+
+    commit_now   = 1'b0;
+    redirect_now = 1'b0;
+    be_commit_valid        = 1'b0;
+    be_redirect_valid      = 1'b0;
+    be_redirect_invalidate = 1'(random_word());
+    be_redirect_tag        = 8'(random_word());
+
+    if (!commit_hold && backend_list.size() > 0 && backend_list[0].complete && backend_list[0].commit_cycle <= cycle) begin
+      commit_now = 1'b1;
+    end
+    if (redirect_requested) begin
+      if ((!redirect_at_transfer || transfer_now) && (!redirect_with_commit || commit_now)
+          && cycle >= redirect_not_before) begin
+        redirect_now = 1'b1;
+      end
+    end else if (random_redirect_per_mille > 0 && int'(random_below(1000)) < random_redirect_per_mille) begin
+      redirect_now                = 1'b1;
+      redirect_invalidate_request = chance(random_invalidate_percent);
+      redirect_tag_mode           = 0;
+    end
+
+    // commit first, then the redirect
+    if (commit_now) begin
+      be_commit_valid = 1'b1;
+      void'(backend_list.pop_front());
+      commit_ptr  = commit_ptr + 8'd1;
+      uncommitted = uncommitted - 1;
+    end
+
+    if (redirect_now) begin
+      case (redirect_tag_mode)
+        1:       keep = backend_list.size();
+        2:       keep = 0;
+        default: keep = int'(random_below(backend_list.size() + 1));
+      endcase
+      redirect_tag = (keep == 0) ? commit_ptr - 8'd1 : backend_list[keep - 1].tag;
+      while (backend_list.size() > keep) void'(backend_list.pop_back());
+      if (keep > 0 && !backend_list[keep - 1].complete) begin
+        backend_list[keep - 1].complete     = 1'b1;
+        backend_list[keep - 1].commit_cycle = cycle + commit_delay;
+      end
+      redirect_invalidate_now = redirect_invalidate_request;
+      be_redirect_valid       = 1'b1;
+      be_redirect_invalidate  = redirect_invalidate_request;
+      be_redirect_tag         = redirect_tag;
+      redirect_requested      = 1'b0;
+      redirect_not_before     = 0;
+      redirects++;
+      if (commit_now) redirects_with_commit++;
+      if (trace) $display("%0d redirect tag %02h invalidate %b", cycle, redirect_tag, redirect_invalidate_request);
+    end
+  endfunction
+
+  function automatic void apply_captured_word();
+    for (int i = config_pending.size() - 1; i >= 0; i--) begin
+      if (config_pending[i].forced && config_pending[i].ready_cycle <= cycle) begin
+        config_applied = config_pending[i].word;
+        for (int k = 0; k <= i; k++) void'(config_pending.pop_front());
+        break;
+      end
+    end
+  endfunction
+
+  function automatic bit line_has_row(input logic [41:0] line);
+    if (resident_row.exists(line) && resident_row[line][7:6] == line_pair(line, config_applied)) return 1'b1;
+    foreach (cache_requests[i]) begin
+      if (!cache_requests[i].stale && cache_requests[i].line == line) return 1'b1;
+    end
+    return cache_active && !cache_line.stale && cache_line.line == line;
+  endfunction
+
+  // A redirect frees rows reserved for requests that were still queued, and
+  // those reservations had already taken a row from some resident line that
+  // the bench cannot name. Each line still waiting for a row may be one.
+  function automatic int lines_waiting_for_rows();
+    fetch_block_t block;
+    logic [41:0]  first;
+    logic [41:0]  second;
+    int           count;
+    count = 0;
+    foreach (reference.blocks[i]) begin
+      block = reference.blocks[i];
+      if (!block_malformed(block)) begin
+        if (block_lines(block, first, second) == 2 && !line_has_row(second)) count++;
+        if (!line_has_row(first)) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void apply_redirect();
+    silent_loss_budget = silent_loss_budget + lines_waiting_for_rows();
+    reference.redirect(redirect_tag);
+    flush_count         = flush_count + 1;
+    uncommitted         = int'(8'(redirect_tag + 8'd1 - commit_ptr));
+    bench_epoch         = bench_epoch + 2'd1;
+    last_flush_cycle    = cycle;
+    last_redirect_cycle = cycle;
+    old_request_on_port = 1'b0;
+    // a line returning across the redirect may complete, so it is left open
+    foreach (cache_requests[i]) begin
+      if (!cache_requests[i].stale) reference.release_line(cache_requests[i].line, cache_requests[i].id);
+      cache_requests[i].stale = 1'b1;
+    end
+    if (cache_active) cache_line.stale = 1'b1;
+    forget_residency(redirect_invalidate_now);
+    reference.release_rows(redirect_invalidate_now);
+
+    // a word captured by now is applied at this flush
+    foreach (config_pending[i]) config_pending[i].eligible = 1'b1;
+    apply_captured_word();
+
+    // the predictor follows the new path
+    presenting = 1'b0;
+    if (redirect_clears_predictor) bp_queue.delete();
+    if (generator_on) begin
+      gen_pc           = choose_target(1'b0);
+      gen_continuation = 1'b0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Cycle step
+  // ==========================================================================
+
+  // Inputs change at the falling edge of clk, and every transfer of the
+  // cycle is known then because each output comes from a flop.
+  function automatic void step();
+    cycle++;
+    dut_in_reset = !rst_n;
+    if (reset_cycles_left > 0) begin
+      rst_n = 1'b0;
+      reset_cycles_left--;
+    end else begin
+      rst_n = 1'b1;
+    end
+    reset_now = !rst_n;
+
+    while (ring_events.size() > 0) begin
+      if (trace) $display("%0d ring   shadow word %h", cycle, ring_events[0]);
+      config_pending.push_back('{word: ring_events.pop_front(), ready_cycle: cycle + 12, forced: 1'b1, eligible: 1'b0});
+    end
+
+    // reset: every input transfer is ignored
+    if (reset_now) begin
+      if (dut_in_reset && cycle > 3) check_reset_outputs();
+      reset_models();
+      bp_valid               = 1'b1;
+      dec_ready              = 1'(random_word());
+      ic_req_ready           = 1'(random_word());
+      ic_fill_valid          = 1'(random_word());
+      ic_fill_id             = 8'(random_word());
+      ic_fill_epoch          = 2'(random_word());
+      ic_fill_beat           = 1'(random_word());
+      be_commit_valid        = 1'(random_word());
+      be_redirect_valid      = 1'(random_word());
+      be_redirect_invalidate = 1'(random_word());
+      be_redirect_tag        = 8'(random_word());
+      last_progress_cycle    = cycle;
+      return;
+    end
+    if (dut_in_reset) reset_end_cycle = cycle;
+
+    check_outputs();
+    if (trace && reference.ring_word != config_applied) $display("%0d ring   applied word %h", cycle, config_applied);
+    reference.ring_word = config_applied;
+    decode_step();
+    cache_step();
+    predictor_step();
+    backend_step();
+
+    if (transfer_now) begin
+      if (redirect_now) begin
+        discarded_transfers++;
+      end else begin
+        record_transfer(transfer_block);
+        if (race_armed) begin
+          foreach (cache_requests[i]) begin
+            if (cache_requests[i].line == race_line) begin
+              cache_requests[i].hold          = 1'b0;
+              cache_requests[i].release_cycle = cycle + race_delay;
+            end
+          end
+          race_armed = 1'b0;
+        end
+      end
+    end
+    if (redirect_now) apply_redirect();
+
+    // a captured word is applied once the queue stays empty
+    if (reference.idle()) begin
+      foreach (config_pending[i]) config_pending[i].eligible = 1'b1;
+    end
+    if (reference.idle() && !presenting) begin
+      idle_cycles++;
+      if (idle_cycles >= 4) apply_captured_word();
+    end else begin
+      idle_cycles = 0;
+    end
+
+    // windows and watchdog
+    if (window_active) window_cycles++;
+    if (tag_limit_check && bp_valid && !transfer_now && !redirect_now && cycle > last_redirect_cycle + 3) begin
+      if (uncommitted == 255) begin
+        cycles_at_limit++;
+      end else begin
+        ready_low_below_limit++;
+      end
+    end
+    if (reference.idle() || decode_hold || dec_ready_percent == 0) last_progress_cycle = cycle;
+    if (cycle - last_progress_cycle > 8000) fail("no packet for 8000 cycles with blocks outstanding");
+  endfunction
+
+  always @(negedge clk) begin
+    if (bench_started && !finished) step();
+  end
+
+  // ==========================================================================
+  // Configuration ring: mirror and master
+  // ==========================================================================
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_stages       <= RING_DEFAULT;
+      ring_shadow       <= RING_DEFAULT;
+      ring_was_in_reset <= 1'b1;
+    end else begin
+      if (ring_was_in_reset) ring_events.push_back(RING_DEFAULT);
+      ring_was_in_reset <= 1'b0;
+      if (ring_update) begin
+        ring_shadow <= ring_stages;
+        ring_events.push_back(ring_stages);
+      end
+      if (ring_shift) ring_stages <= {ring_stages[11:0], ring_in};
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_checking && !finished && ring_out !== ring_stages[12]) begin
+      fail($sformatf("ring_out %b, the ring holds %b at depth[0]", ring_out, ring_stages[12]));
+    end
+  end
+
+  task automatic ring_cycle(input bit shift, input bit update, input bit data);
+    @(negedge ring_clk);
+    ring_shift  = shift;
+    ring_update = update;
+    ring_in     = data;
+    ring_cycles_since_update++;
+  endtask
+
+  task automatic ring_load(input logic [12:0] word);
+    for (int i = 12; i >= 0; i--) ring_cycle(1'b1, 1'b0, word[i]);
+    while (ring_cycles_since_update < 6) ring_cycle(1'b0, 1'b0, 1'b0);
+    ring_cycle(1'b0, 1'b1, 1'b0);
+    ring_cycles_since_update = 0;
+    ring_cycle(1'b0, 1'b0, 1'b0);
+  endtask
+
+  // Apply a ring word through the crossing and a redirect
+  task automatic ring_apply(input logic [12:0] word);
+    ring_load(word);
+    repeat (30) @(posedge clk);
+    request_redirect(1'b0, 1);
+    if (config_applied != word) fail($sformatf("ring word %h not taken at the redirect", word));
+  endtask
+
+  // ==========================================================================
+  // TAP driver
+  // ==========================================================================
+
+  localparam logic [3:0] IR_IDCODE       = 4'b0001;
+  localparam logic [3:0] IR_MBIST_START  = 4'b0010;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0011;
+  localparam logic [3:0] IR_BYPASS       = 4'b1111;
+
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge tap_tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit tdo;
+    for (int i = 0; i < 5; i++) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code, output logic [3:0] captured);
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_data(input logic [31:0] data_in, input int bits, output logic [31:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == bits - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // A scan that rests in Pause after pause_at bits, for IR or DR
+  task automatic tap_scan_paused(input bit instruction, input logic [31:0] data_in, input int bits,
+                                 input int pause_at, output logic [31:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    if (instruction) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == bits - 1 || i == pause_at - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == pause_at - 1) begin
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_check_idcode();
+    logic [31:0] value;
+    tap_data(32'h0, 32, value);
+    if (value != 32'h1465_4001) fail($sformatf("IDCODE reads %h", value));
+  endtask
+
+  task automatic tap_read_status(output logic [16:0] status);
+    logic [3:0]  captured;
+    logic [31:0] value;
+    tap_instruction(IR_MBIST_STATUS, captured);
+    if (captured != 4'b0001) fail($sformatf("Capture-IR gives %b", captured));
+    tap_data(32'h0, 17, value);
+    status = value[16:0];
+    if (!status[0] && status[16:1] != 16'h0) fail($sformatf("MBIST pass bits %h read before done", status[16:1]));
+  endtask
+
+  task automatic tap_start_mbist();
+    logic [3:0]  captured;
+    logic [31:0] value;
+    tap_instruction(IR_MBIST_START, captured);
+    mbist_epoch_pending = 1'b1;
+    tap_data(32'h1, 1, value);
+  endtask
+
+  task automatic tap_wait_done(output logic [16:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      tap_read_status(status);
+      polls++;
+      if (polls > 40) fail("MBIST never reports done");
+    end while (!status[0]);
+    if (mbist_epoch_pending) mbist_finished();
+  endtask
+
+  // ==========================================================================
+  // Test sequencing helpers
+  // ==========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(input int timeout = 30000);
+    int waited;
+    waited = 0;
+    while (presenting || bp_queue.size() > 0 || loop_mode || generator_on || redirect_requested || !reference.idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("not idle after %0d cycles: %0d blocks queued, %0d in the model, %0d cache requests",
+                       timeout, bp_queue.size(), reference.queued_blocks(), cache_requests.size()));
+      end
+    end
+  endtask
+
+  task automatic wait_requests(input longint count, input int timeout = 2000);
+    int waited;
+    waited = 0;
+    while (requests_accepted < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) fail($sformatf("%0d line requests expected, %0d seen", count, requests_accepted));
+    end
+  endtask
+
+  task automatic request_redirect(input bit invalidate, input int tag_mode, input bit at_transfer = 1'b0,
+                                  input bit with_commit = 1'b0);
+    int waited;
+    redirect_invalidate_request = invalidate;
+    redirect_tag_mode           = tag_mode;
+    redirect_at_transfer        = at_transfer;
+    redirect_with_commit        = with_commit;
+    redirect_requested          = 1'b1;
+    waited = 0;
+    while (redirect_requested) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) fail("a requested redirect never found its cycle");
+    end
+  endtask
+
+  task automatic core_reset(input int length);
+    reset_cycles_left = length;
+    wait_cycles(length + 3);
+  endtask
+
+  task automatic push_blocks(input fetch_block_t blocks[$]);
+    foreach (blocks[i]) bp_queue.push_back(blocks[i]);
+  endtask
+
+  function automatic void set_defaults();
+    dec_ready_percent         = 100;
+    decode_hold               = 1'b0;
+    req_ready_percent         = 100;
+    cache_delay_min           = 4;
+    cache_delay_max           = 20;
+    cache_hold_new            = 1'b0;
+    fill_error_percent        = 0;
+    credit_stall_check        = 1'b0;
+    commit_delay              = 20;
+    commit_hold               = 1'b0;
+    random_redirect_per_mille = 0;
+    random_invalidate_percent = 0;
+    bp_gap_percent            = 0;
+    redirect_clears_predictor = 1'b1;
+    gen_taken_percent         = 30;
+    gen_malformed_percent     = 0;
+    gen_page_end_percent      = 5;
+    gen_cold_percent          = 10;
+    gen_drop_held_percent     = 20;
+    loop_mode                 = 1'b0;
+    generator_on              = 1'b0;
+  endfunction
+
+  function automatic void start_generator();
+    gen_pc           = choose_target(1'b0);
+    gen_continuation = 1'b0;
+    gen_last_held    = 1'b0;
+    generator_on     = 1'b1;
+  endfunction
+
+  task automatic stop_traffic();
+    generator_on              = 1'b0;
+    loop_mode                 = 1'b0;
+    random_redirect_per_mille = 0;
+    wait_idle();
+  endtask
+
+  task automatic random_traffic(input int length);
+    start_generator();
+    wait_cycles(length);
+    stop_traffic();
+  endtask
+
+  // Warm a loop and check that a second pass requests nothing
+  task automatic warm_loop();
+    longint earlier;
+    push_blocks(loop_blocks);
+    wait_idle();
+    earlier = requests_accepted;
+    push_blocks(loop_blocks);
+    wait_idle();
+    if (requests_accepted != earlier) fail("loop lines were requested again on the second pass");
+  endtask
+
+  // Rows of one pair made stale: rounds of up to 16 one-line misses, each
+  // ended by a redirect while the cache holds every return
+  task automatic fill_pair_stale(input int pair, input int lines);
+    fetch_block_t block;
+    logic [41:0]  line;
+    longint       earlier;
+    int           round;
+    cache_hold_all();
+    while (lines > 0) begin
+      round  = (lines > 16) ? 16 : lines;
+      earlier = requests_accepted;
+      for (int i = 0; i < round; i++) begin
+        block = fresh_line_block(pair, int'(random_below(2)), line);
+        bp_queue.push_back(block);
+      end
+      wait_requests(earlier + round);
+      wait_cycles(4);
+      request_redirect(1'b0, 0);
+      wait_cycles(4);
+      lines -= round;
+    end
+  endtask
+
+  // ==========================================================================
+  // Cases from the protocol models
+  // ==========================================================================
+
+  // Addresses of these cases are physical and virtual alike
+  function automatic fetch_block_t case_block(input logic [47:0] address, input int length);
+    fetch_block_t block;
+    block.start      = address[47:1];
+    block.page       = address[47:12];
+    block.length     = 5'(length);
+    block.taken      = 1'b0;
+    block.taken_slot = 4'd0;
+    return block;
+  endfunction
+
+  function automatic int requests_of(input logic [41:0] line);
+    return line_request_count.exists(line) ? line_request_count[line] : 0;
+  endfunction
+
+  // Returns when the step of cycle target is the next one
+  task automatic wait_for_cycle(input longint target);
+    if (cycle > target - 1) fail($sformatf("case step due in cycle %0d came late", target));
+    while (cycle < target - 1) @(posedge clk);
+  endtask
+
+  task automatic send_block(input fetch_block_t block, output longint at);
+    longint count;
+    count = transfers;
+    bp_queue.push_back(block);
+    while (transfers == count) @(posedge clk);
+    at = last_transfer_cycle;
+  endtask
+
+  task automatic wait_request_of(input logic [41:0] line, input int count, output longint at);
+    int waited;
+    waited = 0;
+    while (requests_of(line) < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) fail($sformatf("line %h never requested the %0d-th time", line, count));
+    end
+    at = line_request_cycle[line];
+  endtask
+
+  // A read meets a beat held in the bank write buffer, and the held write must
+  // still reach the SRAM
+  task automatic case_bank_write_held();
+    logic [41:0] line_c;
+    longint      requested;
+    int          earlier;
+    line_c = 42'(48'h1200 >> 6);
+    for (int gap = 1; gap <= 4; gap++) begin
+      core_reset(4);
+      bp_queue.push_back(case_block(48'h1010, 16));
+      wait_idle();
+      cache_plans[line_c] = '{delay: 1, gap: gap, hold: 1'b0};
+      earlier = requests_of(line_c);
+      bp_queue.push_back(case_block(48'h1200, 8));
+      bp_queue.push_back(case_block(48'h1020, 8));
+      bp_queue.push_back(case_block(48'h1030, 8));
+      wait_request_of(line_c, earlier + 1, requested);
+      wait_for_cycle(requested + 30);
+      bp_queue.push_back(case_block(48'h1220, 8));
+      wait_idle();
+      cache_plans.delete(line_c);
+      if (requests_of(line_c) != earlier + 1) fail("a line whose write was held back was requested again");
+    end
+  endtask
+
+  // A half read in the cycles right after its own beat
+  task automatic case_fill_read_same_cycle();
+    logic [41:0] line_a;
+    int          earlier;
+    line_a = 42'(48'h1000 >> 6);
+    for (int idle = 0; idle <= 2; idle++) begin
+      for (int half = 0; half < 2; half++) begin
+        core_reset(4);
+        cache_plans[line_a] = '{delay: 1 + idle, gap: 1, hold: 1'b0};
+        earlier = requests_of(line_a);
+        bp_queue.push_back(case_block(half == 0 ? 48'h1000 : 48'h1020, 8));
+        wait_idle();
+        cache_plans.delete(line_a);
+        if (requests_of(line_a) != earlier + 1) fail("a line read right after its beats was requested twice");
+      end
+    end
+  endtask
+
+  // A redirect around the cycle of an upper beat
+  task automatic case_flush_upper_beat();
+    logic [41:0] line_a;
+    longint      transferred;
+    longint      requested;
+    int          earlier;
+    line_a = 42'(48'h1000 >> 6);
+    for (int d = -1; d <= 1; d++) begin
+      core_reset(4);
+      cache_plans[line_a] = '{delay: 1, gap: 1, hold: 1'b0};
+      earlier = requests_of(line_a);
+      send_block(case_block(48'h1000, 8), transferred);
+      wait_request_of(line_a, earlier + 1, requested);
+      redirect_not_before = requested + 2 + d;
+      request_redirect(1'b0, 1);
+      wait_for_cycle(requested + 6 + d);
+      bp_queue.push_back(case_block(48'h1000, 8));
+      wait_idle();
+      cache_plans.delete(line_a);
+      if (requests_of(line_a) != earlier + ((d < 0) ? 2 : 1)) begin
+        fail($sformatf("redirect %0d cycles from the upper beat: line requested %0d times", d, requests_of(line_a) - earlier));
+      end
+    end
+  endtask
+
+  // Two blocks of one line, the second one to four cycles behind
+  task automatic case_lookup_allocation_race();
+    logic [41:0] line_a;
+    longint      transferred;
+    int          earlier;
+    line_a = 42'(48'h1000 >> 6);
+    for (int k = 1; k <= 4; k++) begin
+      core_reset(4);
+      cache_plans[line_a] = '{delay: 2, gap: 1, hold: 1'b0};
+      earlier = requests_of(line_a);
+      send_block(case_block(48'h1000, 8), transferred);
+      wait_for_cycle(transferred + k);
+      bp_queue.push_back(case_block(48'h1010, 8));
+      wait_idle();
+      cache_plans.delete(line_a);
+      if (requests_of(line_a) != earlier + 1) fail("a line looked up twice in quick succession was requested twice");
+    end
+  endtask
+
+  // A lookup racing a lower beat, with the upper beat 30 cycles later
+  task automatic case_lookup_fill_race();
+    logic [41:0] line_a;
+    longint      transferred;
+    longint      requested;
+    int unsigned first;
+    int          earlier;
+    line_a = 42'(48'h1000 >> 6);
+    for (int j = 5; j <= 12; j++) begin
+      core_reset(4);
+      req_ready_percent = 0;
+      cache_plans[line_a] = '{delay: 1, gap: 30, hold: 1'b0};
+      earlier = requests_of(line_a);
+      first   = next_serial;
+      send_block(case_block(48'h1000, 8), transferred);
+      if (j < 10) begin
+        wait_for_cycle(transferred + j);
+        bp_queue.push_back(case_block(48'h1010, 8));
+        wait_for_cycle(transferred + 10);
+        req_ready_percent = 100;
+      end else begin
+        wait_for_cycle(transferred + 10);
+        req_ready_percent = 100;
+        wait_for_cycle(transferred + j);
+        bp_queue.push_back(case_block(48'h1010, 8));
+      end
+      wait_request_of(line_a, earlier + 1, requested);
+      wait_idle();
+      cache_plans.delete(line_a);
+      if (requests_of(line_a) != earlier + 1) fail("a line that raced its lookup was requested twice");
+      if (block_info[first].first_accept >= requested + 31 || block_info[first + 1].first_accept >= requested + 31) begin
+        fail($sformatf("with the second block in cycle %0d a packet waited for the upper beat", j));
+      end
+    end
+  endtask
+
+  // A stale row held through an epoch wrap while its pair runs out of rows
+  task automatic case_stale_beat_epoch_wrap();
+    logic [41:0] line_a;
+    longint      transferred;
+    longint      requested;
+    longint      earlier;
+    int          cold;
+    int          quiet;
+    line_a = 42'(48'h1000 >> 6);
+    core_reset(4);
+    for (int k = 1; k <= 63; k++) bp_queue.push_back(case_block(48'h1000 + 48'h100 * k, 8));
+    wait_idle();
+
+    cache_plans[line_a] = '{delay: 0, gap: 1, hold: 1'b1};
+    send_block(case_block(48'h1000, 8), transferred);
+    wait_request_of(line_a, requests_of(line_a) + 1, requested);
+    cache_plans.delete(line_a);
+    redirect_not_before = requested + 2;
+    request_redirect(1'b0, 0);
+    wait_for_cycle(requested + 4);
+    foreach (cache_requests[i]) begin
+      if (cache_requests[i].line == line_a) begin
+        cache_requests[i].hold          = 1'b0;
+        cache_requests[i].hold_upper    = 1'b1;
+        cache_requests[i].release_cycle = cycle;
+      end
+    end
+
+    cold = 0;
+    cache_hold_all();
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 20; i++) bp_queue.push_back(case_block(48'h5000 + 48'h100 * cold++, 8));
+      quiet = 0;
+      while (bp_queue.size() > 0 && quiet < 20) begin
+        earlier = transfers;
+        @(posedge clk);
+        quiet = (transfers == earlier) ? quiet + 1 : 0;
+      end
+      request_redirect(1'b0, 0);
+    end
+    quiet = 0;
+    while (quiet < 20 && cold < 200) begin
+      earlier = requests_accepted;
+      bp_queue.push_back(case_block(48'h5000 + 48'h100 * cold++, 8));
+      quiet = 0;
+      while (requests_accepted == earlier && quiet < 20) begin
+        @(posedge clk);
+        quiet++;
+      end
+    end
+
+    cache_release(1'b0, line_a);
+    wait_cycles(2);
+    cache_hold_new = 1'b0;
+    cache_release(1'b1, '0);
+    wait_idle();
+  endtask
+
+  // A stale row hit again loses its match entry to the new row
+  task automatic case_stale_hit_clear();
+    logic [41:0] line_b;
+    logic [7:0]  first_id;
+    longint      transferred;
+    longint      requested;
+    int          earlier;
+    line_b = 42'(48'h1100 >> 6);
+    core_reset(4);
+    cache_plans[line_b] = '{delay: 0, gap: 1, hold: 1'b1};
+    earlier = requests_of(line_b);
+    send_block(case_block(48'h1120, 8), transferred);
+    wait_request_of(line_b, earlier + 1, requested);
+    first_id = line_last_id[line_b];
+    redirect_not_before = requested + 2;
+    request_redirect(1'b0, 0);
+    wait_for_cycle(requested + 4);
+    bp_queue.push_back(case_block(48'h1100, 8));
+    wait_request_of(line_b, earlier + 2, requested);
+    cache_plans.delete(line_b);
+    if (line_last_id[line_b] == first_id) fail("a line was given the stale row it already held");
+    wait_for_cycle(requested + 2);
+    cache_release_id(first_id, 1'b1);
+    wait_for_cycle(requested + 4);
+    cache_release_id(line_last_id[line_b], 1'b0);
+    wait_for_cycle(requested + 20);
+    bp_queue.push_back(case_block(48'h1100, 8));
+    wait_idle();
+    if (requests_of(line_b) != earlier + 2) fail("a line requested again after its stale row was hit");
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint per_kilocycle;
+
+    set_defaults();
+    cache_delay_min = 8;
+    cache_delay_max = 30;
+    build_loop({code_page(3, 0, 0), 11'h080}, 24, 8);
+    warm_loop();
+
+    // throughput while every line is resident
+    loop_index = 0;
+    loop_mode  = 1'b1;
+    wait_cycles(200);
+    window_cycles   = 0;
+    window_packets  = 0;
+    window_requests = 0;
+    window_active   = 1'b1;
+    wait_cycles(3000);
+    window_active = 1'b0;
+    loop_mode     = 1'b0;
+    wait_idle();
+    if (window_requests != 0) fail($sformatf("%0d line requests inside the throughput window", window_requests));
+    per_kilocycle = window_packets * 1000 / window_cycles;
+
+    // latency of blocks that find the queue empty
+    max_probe_latency = 0;
+    probe_count       = 0;
+    for (int i = 0; i < 32; i++) begin
+      wait_cycles(2 + i % 3);
+      probe_next = 1'b1;
+      bp_queue.push_back(loop_blocks[i % loop_blocks.size()]);
+      wait_idle();
+    end
+    if (probe_count != 32) fail($sformatf("%0d of 32 latency probes measured", probe_count));
+
+    $display("FIGURE packets_per_kilocycle %0d", per_kilocycle);
+    $display("FIGURE block_latency_cycles %0d", max_probe_latency);
+    $display("workload: %0d packets in %0d cycles", window_packets, window_cycles);
+    if (per_kilocycle < 1000) fail($sformatf("%0d packets per 1000 cycles, at least 1000 required", per_kilocycle));
+    if (max_probe_latency > 12) fail($sformatf("block latency %0d cycles, at most 12 required", max_probe_latency));
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  task automatic test_resets();
+    logic [3:0]  captured;
+    logic [31:0] value;
+    logic [12:0] word;
+    bit          tdo;
+
+    set_defaults();
+    cache_delay_max = 40;
+    hot_window      = 256;
+    for (int i = 0; i < 4; i++) hot_pages.push_back(code_page(20 + i, i % 2 == 0 ? 0 : 7, 0));
+
+    // TAP registers
+    tap_check_idcode();
+    tap_instruction(IR_BYPASS, captured);
+    if (captured != 4'b0001) fail($sformatf("Capture-IR gives %b", captured));
+    tap_data(32'hffff_fffe, 8, value);
+    if (value[7:0] != 8'hfc) fail($sformatf("BYPASS shifts %h for ff fe", value[7:0]));
+    tap_instruction(4'b0101, captured);
+    tap_data(32'h0000_0001, 4, value);
+    if (value[3:0] != 4'b0010) fail($sformatf("unused instruction is not BYPASS: %b", value[3:0]));
+    tap_scan_paused(1'b1, {28'h0, IR_IDCODE}, 4, 2, value);
+    if (value[3:0] != 4'b0001) fail($sformatf("Capture-IR gives %b through Pause-IR", value[3:0]));
+    tap_scan_paused(1'b0, 32'h0, 32, 13, value);
+    if (value != 32'h1465_4001) fail($sformatf("IDCODE reads %h through Pause-DR", value));
+
+    // core reset alone in mid-traffic, three times
+    start_generator();
+    dec_ready_percent = 80;
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(300 + 97 * i);
+      reset_cycles_left = 3 + i;
+      core_resets++;
+      wait_cycles(8 + i);
+    end
+    // bp_valid stays high through reset, so the first cycle after it transfers
+    if (transfers_after_reset != 3) fail($sformatf("%0d of 3 resets had a transfer in the first cycle after", transfers_after_reset));
+    wait_cycles(400);
+
+    // ring reset alone in mid-traffic
+    ring_apply(ring_word(8'b1100_1111, 8));
+    wait_cycles(200);
+    @(negedge ring_clk);
+    ring_rst_n  = 1'b0;
+    ring_shift  = 1'b1;
+    ring_update = 1'b1;
+    ring_in     = 1'b1;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n  = 1'b1;
+    ring_update = 1'b0;
+    ring_cycles_since_update = 0;
+    // first ring cycle after reset: shift, reading the defaults out
+    word = ring_word(8'hff, 16);
+    for (int i = 12; i >= 0; i--) ring_cycle(1'b1, 1'b0, word[i]);
+    ring_cycle(1'b0, 1'b0, 1'b0);
+    wait_cycles(40);
+    request_redirect(1'b0, 0);
+    if (config_applied != RING_DEFAULT) fail("ring defaults not taken after ring reset");
+    wait_cycles(300);
+
+    // Test-Logic-Reset in mid-traffic, once from Shift-IR
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b1, tdo);
+    tap_step(1'b0, 1'b1, tdo);
+    tap_reset();
+    tap_check_idcode();
+    wait_cycles(100);
+    tap_instruction(IR_BYPASS, captured);
+    tap_reset();
+    tap_check_idcode();
+
+    stop_traffic();
+  endtask
+
+  // ==========================================================================
+  // Test: flush
+  // ==========================================================================
+
+  task automatic test_flush();
+    fetch_block_t block;
+    logic [41:0]  line_a;
+    logic [41:0]  line_b;
+    logic [7:0]   id_a;
+    longint       earlier;
+    longint       dropped_at_start;
+    longint       kept_at_start;
+
+    set_defaults();
+    hot_window = 512;
+    for (int i = 0; i < 6; i++) hot_pages.push_back(code_page(30 + i, i, 0));
+
+    // random redirects and invalidates with beats in flight
+    cache_delay_min           = 10;
+    cache_delay_max           = 60;
+    req_ready_percent         = 50;
+    dec_ready_percent         = 80;
+    random_redirect_per_mille = 15;
+    random_invalidate_percent = 25;
+    gen_malformed_percent     = 2;
+    random_traffic(3000);
+
+    // cases from the protocol models
+    set_defaults();
+    case_flush_upper_beat();
+    case_stale_hit_clear();
+    case_stale_beat_epoch_wrap();
+
+    // redirects while the lookups of a stream of misses are in flight
+    set_defaults();
+    gen_cold_percent     = 100;
+    gen_page_end_percent = 0;
+    cache_delay_min      = 2;
+    cache_delay_max      = 8;
+    start_generator();
+    for (int i = 0; i < 60; i++) begin
+      wait_cycles(6 + i % 9);
+      request_redirect(i % 7 == 0, 0);
+    end
+    stop_traffic();
+
+    // redirect in the cycle of a transfer, on a resident loop
+    set_defaults();
+    build_loop({code_page(36, 0, 0), 11'h100}, 10, 8);
+    warm_loop();
+    loop_mode      = 1'b1;
+    dropped_at_start = packets_dropped;
+    kept_at_start    = kept_after_redirect;
+    for (int i = 0; i < 30; i++) begin
+      wait_cycles(20 + i % 7);
+      request_redirect(i % 5 == 0, i % 3, 1'b1);
+    end
+    stop_traffic();
+    $display("flush: %0d packets dropped in t+1, %0d blocks kept from t+1",
+             packets_dropped - dropped_at_start, kept_after_redirect - kept_at_start);
+
+    // stale lower beat with the pair full: the upper beat is withheld while
+    // a miss in that pair waits for a row
+    set_defaults();
+    core_reset(4);
+    cache_hold_all();
+    earlier = requests_accepted;
+    block  = fresh_line_block(1, 0, line_a);
+    bp_queue.push_back(block);
+    wait_requests(earlier + 1);
+    id_a = line_last_id[line_a];
+    wait_cycles(4);
+    request_redirect(1'b0, 0);
+    fill_pair_stale(1, 63);
+    foreach (cache_requests[i]) begin
+      if (cache_requests[i].line == line_a) begin
+        cache_requests[i].hold          = 1'b0;
+        cache_requests[i].hold_upper    = 1'b1;
+        cache_requests[i].release_cycle = cycle;
+      end
+    end
+    wait_cycles(10);
+    earlier = requests_accepted;
+    block  = fresh_line_block(1, 1, line_b);
+    bp_queue.push_back(block);
+    wait_cycles(60);
+    if (requests_accepted != earlier) fail("a line was given a row while every row of its pair was stale");
+    cache_release(1'b0, line_a);
+    wait_requests(earlier + 1);
+    if (line_last_id[line_b] != id_a) fail("the row freed by the stale upper beat was not the one reused");
+    cache_hold_new = 1'b0;
+    cache_release(1'b1, '0);
+    wait_idle();
+
+    // fence.i four times over a line outstanding, so the epoch wraps
+    cache_hold_new = 1'b1;
+    earlier = requests_accepted;
+    block  = fresh_line_block(2, 0, line_a);
+    bp_queue.push_back(block);
+    wait_requests(earlier + 1);
+    cache_hold_new = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(5);
+      request_redirect(1'b1, 0);
+    end
+    for (int i = 0; i < 70; i++) begin
+      block = fresh_line_block(2, int'(random_below(2)), line_b);
+      bp_queue.push_back(block);
+    end
+    wait_idle();
+    earlier = line_request_count[line_a];
+    cache_release(1'b0, line_a);
+    wait_cycles(20);
+    bp_queue.push_back(block_for_line(line_a));
+    wait_idle();
+    if (line_request_count[line_a] != earlier + 1) fail("a stale beat whose epoch had wrapped was taken as current");
+  endtask
+
+  // ==========================================================================
+  // Test: returns
+  // ==========================================================================
+
+  task automatic test_returns();
+    fetch_block_t block;
+    fetch_block_t resident[$];
+    fetch_block_t waiting;
+    logic [41:0]  line;
+    bit           held;
+    int           last;
+    longint       earlier;
+    longint       beats_at_release;
+
+    set_defaults();
+    hot_window = 512;
+    for (int i = 0; i < 6; i++) hot_pages.push_back(code_page(40 + i, (i * 3) % 8, 0));
+
+    // out-of-order returns with long and short delays
+    cache_delay_min   = 1;
+    cache_delay_max   = 100;
+    req_ready_percent = 60;
+    dec_ready_percent = 90;
+    random_traffic(2000);
+
+    // eight lines back to back while fetch reads the same banks, one pair at a
+    // time, with decode released before, with or after the returns
+    set_defaults();
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        resident.delete();
+        for (int i = 0; i < 4; i++) begin
+          if (variant == 1) begin
+            block = build_block({code_page(48 + pair, 4, 0), 6'(4 * i + pair), 5'd12}, 8, 8, 1'b0, held, last);
+          end else begin
+            block = build_block({code_page(48 + pair, 4, 0), 6'(4 * i + pair), 5'd8}, 16, 16, 1'b0, held, last);
+          end
+          resident.push_back(block);
+        end
+        push_blocks(resident);
+        wait_idle();
+        decode_hold = 1'b1;
+        cache_hold_all();
+        push_blocks(resident);
+        push_blocks(resident);
+        earlier = requests_accepted;
+        for (int i = 0; i < 8; i++) bp_queue.push_back(fresh_line_block(pair, i % 2, line));
+        wait_requests(earlier + 8);
+        wait_cycles(4);
+        if (variant == 2) begin
+          decode_hold = 1'b0;
+          wait_cycles(6);
+        end
+        cache_hold_new     = 1'b0;
+        credit_stall_check = 1'b1;
+        beats_at_release   = beats_sent;
+        cache_release(1'b1, '0);
+        if (variant == 1) begin
+          dec_ready_percent = 70;
+          wait_cycles(3);
+          decode_hold = 1'b0;
+          wait_cycles(14);
+        end else begin
+          decode_hold = 1'b0;
+          wait_cycles(17);
+        end
+        credit_stall_check = 1'b0;
+        if (beats_sent - beats_at_release != 16) begin
+          fail($sformatf("%0d beats in 17 cycles of back-to-back returns", beats_sent - beats_at_release));
+        end
+        wait_idle();
+        dec_ready_percent = 100;
+      end
+    end
+
+    // cases from the protocol models
+    set_defaults();
+    case_bank_write_held();
+    case_fill_read_same_cycle();
+    case_lookup_fill_race();
+    set_defaults();
+
+    // a lookup racing the return of its line
+    set_defaults();
+    for (int delay = 0; delay < 8; delay++) begin
+      for (int half = 0; half < 2; half++) begin
+        cache_hold_new = 1'b1;
+        earlier = requests_accepted;
+        block  = fresh_line_block(int'(random_below(4)), 0, line);
+        bp_queue.push_back(block);
+        wait_requests(earlier + 1);
+        cache_hold_new = 1'b0;
+        wait_cycles(6);
+        waiting = build_block({block.start[47:6], 5'(16 * half + 1)}, 8, 16, 1'b0, held, last);
+        race_line  = line;
+        race_delay = delay;
+        race_armed = 1'b1;
+        bp_queue.push_back(waiting);
+        wait_idle();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: rows
+  // ==========================================================================
+
+  function automatic void shuffle_blocks(ref fetch_block_t blocks[$]);
+    fetch_block_t swap;
+    int           other;
+    for (int i = blocks.size() - 1; i > 0; i--) begin
+      other         = int'(random_below(i + 1));
+      swap          = blocks[i];
+      blocks[i]     = blocks[other];
+      blocks[other] = swap;
+    end
+  endfunction
+
+  // Every row of every pair filled and hit again, then rows turned stale and
+  // hit again, which clears their old match entries
+  task automatic sweep_line_buffer();
+    fetch_block_t sweep[$];
+    fetch_block_t revisit[$];
+    logic [41:0]  line;
+    longint       earlier;
+    int           rows_used[4];
+
+    core_reset(4);
+    for (int k = 0; k < 64; k++) begin
+      for (int p = 0; p < 4; p++) sweep.push_back(fresh_line_block(p, int'(random_below(2)), line));
+    end
+    shuffle_blocks(sweep);
+    push_blocks(sweep);
+    wait_idle(60000);
+    for (int p = 0; p < 4; p++) begin
+      rows_used[p] = 0;
+      for (int r = 0; r < 64; r++) begin
+        if (row_owner.exists(8'(64 * p + r))) rows_used[p]++;
+      end
+    end
+    earlier = requests_accepted;
+    push_blocks(sweep);
+    wait_idle(60000);
+    if (requests_accepted != earlier) begin
+      fail($sformatf("%0d of 256 lines requested again from a line buffer that holds 256 (rows used per pair %0d %0d %0d %0d)",
+                     requests_accepted - earlier, rows_used[0], rows_used[1], rows_used[2], rows_used[3]));
+    end
+
+    for (int round = 0; round < 8; round++) begin
+      cache_hold_all();
+      revisit.delete();
+      earlier = requests_accepted;
+      for (int i = 0; i < 16; i++) revisit.push_back(fresh_line_block(i % 4, 0, line));
+      push_blocks(revisit);
+      wait_requests(earlier + 16);
+      wait_cycles(4);
+      request_redirect(1'b0, 0);
+      cache_hold_new = 1'b0;
+      cache_release(1'b1, '0);
+      wait_cycles(60);
+      push_blocks(revisit);
+      wait_idle();
+    end
+    push_blocks(sweep);
+    wait_idle(60000);
+  endtask
+
+  task automatic test_rows();
+    fetch_block_t block;
+    fetch_block_t second;
+    logic [41:0]  line;
+    logic [41:0]  line_x;
+    logic [41:0]  line_y;
+    logic [41:0]  line_r;
+    logic [7:0]   id_r;
+    logic [47:1]  pc;
+    bit           held;
+    int           last;
+    longint       earlier;
+
+    set_defaults();
+    cache_delay_min = 6;
+    cache_delay_max = 30;
+
+    // two misses in one pair, one cycle apart, and a second miss on one line
+    for (int i = 0; i < 16; i++) begin
+      block  = fresh_line_block(i % 4, 0, line_x);
+      second = fresh_line_block(i % 4, 1, line_y);
+      bp_queue.push_back(block);
+      bp_queue.push_back(second);
+      bp_queue.push_back(build_block({block.start[47:6], 5'd20}, 8, 16, 1'b0, held, last));
+    end
+    wait_idle();
+
+    // cold sequential fetch
+    dec_ready_percent = 85;
+    pc = {code_page(60, 0, 0), 11'h010};
+    for (int i = 0; i < 300; i++) begin
+      block = build_block(pc, random_range(1, 16), 16, 1'b0, held, last);
+      bp_queue.push_back(block);
+      pc = block.start + 47'(block.length);
+    end
+    wait_idle(60000);
+
+    // taken branches to cold lines of the same pair
+    set_defaults();
+    for (int i = 0; i < 12; i++) begin
+      block  = fresh_line_block(i % 4, 0, line_x);
+      second = fresh_line_block(i % 4, 0, line_y);
+      bp_queue.push_back(taken_block(block, 0));
+      bp_queue.push_back(second);
+    end
+    wait_idle();
+
+    // a referenced row gets a second chance and an unreferenced one is taken,
+    // with the two resident rows placed in the last free rows of each pair
+    for (int pair = 0; pair < 4; pair++) begin
+      core_reset(4);
+      fill_pair_stale(pair, 62);
+      cache_hold_new = 1'b0;
+      second = fresh_line_block(pair, 1, line_x);
+      block  = fresh_line_block(pair, 0, line_r);
+      bp_queue.push_back(second);
+      bp_queue.push_back(block);
+      wait_idle();
+      id_r    = line_last_id[line_r];
+      earlier = requests_accepted;
+      bp_queue.push_back(second);
+      bp_queue.push_back(fresh_line_block(pair, 0, line_y));
+      wait_requests(earlier + 1);
+      if (line_last_id[line_y] != id_r) fail($sformatf("a referenced row of pair %0d was taken ahead of an unreferenced one", pair));
+      cache_hold_new = 1'b0;
+      cache_release(1'b1, '0);
+      wait_idle();
+    end
+
+    // the slot of a resident entry taken by a new line, with every other row
+    // of the pair stale or in flight
+    core_reset(4);
+    fill_pair_stale(3, 50);
+    cache_hold_new = 1'b0;
+    block = fresh_line_block(3, 0, line_r);
+    bp_queue.push_back(block);
+    wait_idle();
+    id_r = line_last_id[line_r];
+    cache_hold_new = 1'b1;
+    earlier = requests_accepted;
+    bp_queue.push_back(fresh_line_block(3, 0, line_x));
+    bp_queue.push_back(block);
+    for (int i = 0; i < 12; i++) bp_queue.push_back(fresh_line_block(3, 1, line));
+    bp_queue.push_back(fresh_line_block(3, 0, line_y));
+    wait_requests(earlier + 14, 3000);
+    if (line_last_id[line_y] != id_r) fail("the last line did not take the row of the resident entry");
+    earlier = line_request_count[line_r];
+    cache_release(1'b0, line_y);
+    wait_cycles(40);
+    cache_hold_new = 1'b0;
+    foreach (cache_requests[i]) begin
+      if (cache_requests[i].stale) begin
+        cache_requests[i].hold          = 1'b0;
+        cache_requests[i].release_cycle = cycle;
+      end
+    end
+    wait_cycles(200);
+    cache_release(1'b1, '0);
+    wait_idle();
+    if (line_request_count[line_r] != earlier + 1) fail("the entry whose slot was taken did not request its line again");
+
+    // case from the protocol models
+    set_defaults();
+    case_lookup_allocation_race();
+
+    // the whole line buffer, twice with other addresses
+    set_defaults();
+    sweep_line_buffer();
+    sweep_line_buffer();
+  endtask
+
+  // ==========================================================================
+  // Test: ring
+  // ==========================================================================
+
+  task automatic test_ring();
+    fetch_block_t block;
+    logic [41:0]  line;
+    logic [47:12] page;
+    bit           held;
+    int           last;
+    longint       earlier;
+    int           depths[4];
+    int           effective;
+    logic [12:0]  word;
+
+    set_defaults();
+    hot_window = 512;
+    for (int i = 0; i < 6; i++) hot_pages.push_back(code_page(70 + i, i % 4, 0));
+
+    // pair 1 disabled, and blocks that cross into the next line in one pair
+    ring_apply(ring_word(8'b1111_0111, 16));
+    for (int i = 0; i < 12; i++) begin
+      page  = code_page(cold_index, 0, 0);
+      cold_index++;
+      block = build_block({page, 6'(4 * i + 1), 5'd24}, 16, 16, 1'b0, held, last);
+      bp_queue.push_back(block);
+    end
+    wait_idle();
+    random_traffic(800);
+
+    // pairs 1 and 2 disabled
+    ring_apply(ring_word(8'b1110_1011, 12));
+    random_traffic(600);
+
+    // a word loaded during traffic waits for an empty queue
+    gen_cold_percent = 60;
+    start_generator();
+    wait_cycles(100);
+    ring_load(ring_word(8'b0011_1111, 16));
+    wait_cycles(400);
+    stop_traffic();
+    wait_cycles(10);
+    if (config_applied != ring_word(8'b0011_1111, 16)) fail("ring word not applied once the queue was empty");
+    random_traffic(400);
+    gen_cold_percent = 10;
+
+    // no pair enabled: taken as all enabled
+    ring_apply(ring_word(8'b1010_0101, 16));
+    random_traffic(500);
+
+    // prefetch depth, counted as lines requested ahead of a held return
+    depths = '{1, 0, 3, 20};
+    foreach (depths[d]) begin
+      ring_apply(ring_word(8'hff, depths[d]));
+      effective = word_depth(ring_word(8'hff, depths[d]));
+      cache_hold_all();
+      earlier = requests_accepted;
+      for (int i = 0; i < 16; i++) bp_queue.push_back(fresh_line_block(i % 4, 0, line));
+      wait_cycles(150);
+      if (requests_accepted - earlier < effective || requests_accepted - earlier > effective + 1) begin
+        fail($sformatf("depth %0d: %0d lines requested ahead of fetch", depths[d], requests_accepted - earlier));
+      end
+      cache_hold_new = 1'b0;
+      cache_release(1'b1, '0);
+      wait_idle();
+    end
+
+    // one pair enabled
+    ring_apply(ring_word(8'b1100_0000, 16));
+    random_redirect_per_mille = 8;
+    random_traffic(800);
+
+    // update and shift in the same ring cycle: the shadow takes the old stages
+    word = ring_word(8'b0011_1100, 9);
+    for (int i = 12; i >= 1; i--) ring_cycle(1'b1, 1'b0, word[i]);
+    while (ring_cycles_since_update < 6) ring_cycle(1'b0, 1'b0, 1'b0);
+    ring_cycle(1'b1, 1'b1, word[0]);
+    ring_cycles_since_update = 0;
+    ring_cycle(1'b0, 1'b0, 1'b0);
+    wait_cycles(30);
+    request_redirect(1'b0, 0);
+    random_traffic(600);
+
+    ring_apply(RING_DEFAULT);
+  endtask
+
+  // ==========================================================================
+  // Test: errors
+  // ==========================================================================
+
+  task automatic test_errors();
+    set_defaults();
+    hot_window = 384;
+    for (int i = 0; i < 6; i++) hot_pages.push_back(code_page(80 + i, i, 0));
+    resident_checking = 1'b1;
+
+    // fill errors, with redirects that free the marked rows
+    fill_error_percent        = 8;
+    random_redirect_per_mille = 10;
+    gen_cold_percent          = 5;
+    dec_ready_percent         = 85;
+    random_traffic(2500);
+    fill_error_percent = 0;
+
+    // stuck bits: a data bit, a data parity bit and a length bit
+    sram_fault_pkg::set_stuck(4'd0, 37, 1'b1);
+    sram_fault_pkg::set_stuck(4'd7, 18, 1'b0);
+    sram_fault_pkg::set_stuck(4'd11, 6, 1'b1);
+    random_redirect_per_mille = 10;
+    random_traffic(2500);
+    sram_fault_pkg::clear_all();
+    request_redirect(1'b1, 0);
+
+    random_redirect_per_mille = 5;
+    random_traffic(500);
+  endtask
+
+  // ==========================================================================
+  // Test: mbist
+  // ==========================================================================
+
+  task automatic test_mbist();
+    logic [16:0] status;
+    logic [41:0] held_line;
+    longint      earlier;
+    longint      transfers_at_start;
+
+    set_defaults();
+    hot_window           = 384;
+    gen_page_end_percent = 0;
+    for (int i = 0; i < 6; i++) hot_pages.push_back(code_page(90 + i, i, 0));
+    tap_check_idcode();
+
+    // start during traffic with one line outstanding
+    dec_ready_percent = 90;
+    cache_delay_max   = 30;
+    start_generator();
+    wait_cycles(400);
+    gen_cold_percent  = 100;
+    earlier            = requests_accepted;
+    hold_next_request = 1'b1;
+    wait_requests(earlier + 1);
+    held_line = cache_requests[cache_requests.size() - 1].line;
+    gen_cold_percent = 10;
+    tap_start_mbist();
+    wait_cycles(20);
+    transfers_at_start = transfers;
+    tap_read_status(status);
+    if (status[0]) fail("MBIST finished while a line was outstanding");
+    if (transfers != transfers_at_start) fail("blocks accepted while MBIST drains");
+    cache_release(1'b0, held_line);
+    tap_wait_done(status);
+    if (status[16:1] != 16'hffff) fail($sformatf("MBIST fails on clean memories: %h", status[16:1]));
+    wait_cycles(300);
+    if (transfers == transfers_at_start) fail("no block accepted after MBIST");
+    stop_traffic();
+
+    // stuck bits in two macros
+    sram_fault_pkg::set_stuck(4'd4, 200, 1'b1);
+    sram_fault_pkg::set_stuck(4'd11, 21, 1'b0);
+    tap_start_mbist();
+    tap_wait_done(status);
+    sram_fault_pkg::clear_all();
+    if (status[16:1] != 16'hf7ef) fail($sformatf("MBIST pass bits %h with stuck bits in macros 4 and 11", status[16:1]));
+    for (int m = 0; m < 16; m++) begin
+      sram_fault_pkg::set_stuck(4'(m), (m % 2 == 0) ? 17 * m + 3 : 27 - m, m % 3 == 0);
+    end
+    tap_start_mbist();
+    tap_wait_done(status);
+    sram_fault_pkg::clear_all();
+    if (status[16:1] != 16'h0000) fail($sformatf("MBIST pass bits %h with a stuck bit in every macro", status[16:1]));
+    random_traffic(600);
+
+    // core reset clears the status
+    core_reset(4);
+    tap_read_status(status);
+    if (status != 17'h0) fail($sformatf("MBIST status %h after core reset", status));
+    random_traffic(300);
+  endtask
+
+  // ==========================================================================
+  // Test: packets
+  // ==========================================================================
+
+  task automatic test_packets();
+    fetch_block_t long_block;
+    fetch_block_t short_block;
+    fetch_block_t block;
+    fetch_block_t joined;
+    logic [47:12] page;
+    int unsigned  serial;
+    bit           held;
+    int           last;
+
+    set_defaults();
+
+    // a loop of a two-packet block and a short one
+    page        = code_page(100, 4, 0);
+    long_block  = build_block({page, 11'h008}, 16, 16, 1'b0, held, last);
+    short_block = build_block({page, 11'h018}, 4, 16, 1'b0, held, last);
+    short_block = taken_block(short_block, last);
+    if (long_block.length != 16) fail("the two-packet block is not 16 parcels");
+    loop_blocks.delete();
+    loop_blocks.push_back(long_block);
+    loop_blocks.push_back(short_block);
+    warm_loop();
+    loop_index = 0;
+    loop_mode  = 1'b1;
+    wait_cycles(100);
+    window_cycles  = 0;
+    window_packets = 0;
+    window_active  = 1'b1;
+    wait_cycles(400);
+    window_active = 1'b0;
+    stop_traffic();
+    if (window_packets != window_cycles) begin
+      fail($sformatf("%0d packets in %0d cycles of a resident two-packet loop", window_packets, window_cycles));
+    end
+
+    // a block behind a two-packet block waits one cycle
+    serial = next_serial;
+    bp_queue.push_back(long_block);
+    bp_queue.push_back(short_block);
+    wait_idle();
+    if (block_info[serial + 1].first_accept != block_info[serial].last_accept + 1) begin
+      fail("the block behind a two-packet block waits more than one cycle");
+    end
+
+    // a 32-bit instruction across a page end
+    page  = code_page(101, 6, 0);
+    block = build_block({page, 11'd2040}, 8, 16, 1'b0, held, last);
+    if (!held) fail("the page-end block does not end in a held parcel");
+    joined = build_block({page + 36'd1, 11'd0}, 8, 16, 1'b1, held, last);
+    bp_queue.push_back(block);
+    bp_queue.push_back(joined);
+    wait_idle();
+    bp_queue.push_back(block);
+    bp_queue.push_back(build_block({page + 36'd1, 11'd40}, 6, 16, 1'b0, held, last));
+    wait_idle();
+    bp_queue.push_back(build_block({page, 11'd2047}, 1, 16, 1'b0, held, last));
+    bp_queue.push_back(joined);
+    wait_idle();
+    bp_queue.push_back(block);
+    wait_idle();
+    request_redirect(1'b0, 1);
+    bp_queue.push_back(joined);
+    wait_idle();
+
+    // a block that ends inside a 32-bit instruction away from a page end
+    page = code_page(102, 5, 0);
+    bp_queue.push_back(build_block({page, 11'd100}, 3, 16, 1'b0, held, last));
+    block        = build_block({page, 11'd200}, 7, 16, 1'b0, held, last);
+    block.length = 5'd7;
+    bp_queue.push_back(block);
+    wait_idle();
+
+    // malformed blocks among good ones
+    for (int i = 0; i < 24; i++) begin
+      bp_queue.push_back(malformed_block());
+      block = build_block({code_page(103, i % 8, 0), 11'(64 * i)}, random_range(1, 16), 16, 1'b0, held, last);
+      bp_queue.push_back(block);
+    end
+    wait_idle();
+
+    // random page ends, held parcels and malformed blocks
+    hot_window            = 2048;
+    gen_page_end_percent  = 40;
+    gen_malformed_percent = 4;
+    gen_drop_held_percent = 30;
+    for (int i = 0; i < 6; i++) hot_pages.push_back(code_page(104 + i, (i + 5) % 8, i % 2));
+    dec_ready_percent = 75;
+    random_traffic(2500);
+  endtask
+
+  // ==========================================================================
+  // Test: tags
+  // ==========================================================================
+
+  task automatic wait_tag_limit();
+    int waited;
+    waited = 0;
+    commit_hold           = 1'b1;
+    cycles_at_limit       = 0;
+    ready_low_below_limit = 0;
+    tag_limit_check       = 1'b1;
+    while (cycles_at_limit < 60) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) fail($sformatf("the tag count never reached 255 (now %0d)", uncommitted));
+    end
+    tag_limit_check = 1'b0;
+    if (ready_low_below_limit > 40) begin
+      fail($sformatf("bp_ready low for %0d cycles below the tag limit", ready_low_below_limit));
+    end
+    commit_hold = 1'b0;
+  endtask
+
+  task automatic test_tags();
+    set_defaults();
+    commit_delay = 6;
+    build_loop({code_page(110, 0, 0), 11'h040}, 12, 8);
+    warm_loop();
+    loop_mode = 1'b1;
+
+    // the limit of 255 uncommitted tags, twice round the tag space
+    wait_tag_limit();
+    wait_cycles(400);
+    wait_tag_limit();
+
+    // redirect and commit in one cycle, then the count is checked at the limit
+    wait_cycles(50);
+    request_redirect(1'b0, 0, 1'b0, 1'b1);
+    wait_tag_limit();
+    wait_cycles(50);
+    request_redirect(1'b0, 2, 1'b0, 1'b1);
+    wait_tag_limit();
+    wait_cycles(50);
+    request_redirect(1'b0, 1);
+    wait_tag_limit();
+
+    // random tags on frequent redirects
+    random_redirect_per_mille = 30;
+    wait_cycles(1500);
+    random_redirect_per_mille = 0;
+    stop_traffic();
+
+    // after reset with nothing committed the back end gives tag 255
+    core_reset(3);
+    commit_hold = 1'b1;
+    loop_mode   = 1'b1;
+    wait_cycles(60);
+    request_redirect(1'b0, 2);
+    wait_tag_limit();
+    wait_cycles(200);
+    stop_traffic();
+  endtask
+
+  // ==========================================================================
+  // Test: random
+  // ==========================================================================
+
+  task automatic test_random();
+    set_defaults();
+    hot_window = 512;
+    for (int i = 0; i < 8; i++) hot_pages.push_back(code_page(120 + i, i, i % 2));
+    gen_malformed_percent     = 2;
+    gen_page_end_percent      = 8;
+    gen_cold_percent          = 15;
+    cache_delay_min           = 1;
+    cache_delay_max           = 80;
+    req_ready_percent         = 75;
+    dec_ready_percent         = 70;
+    random_redirect_per_mille = 6;
+    random_invalidate_percent = 20;
+    fill_error_percent        = 2;
+    commit_delay              = 12;
+    bp_gap_percent            = 10;
+    start_generator();
+    wait_cycles(3000);
+    ring_load(ring_word(8'(random_word()), random_range(0, 31)));
+    wait_cycles(3000);
+    core_reset(5);
+    start_generator();
+    wait_cycles(2000);
+    ring_load(ring_word(8'hff, random_range(1, 16)));
+    decode_hold = 1'b1;
+    wait_cycles(200);
+    decode_hold = 1'b0;
+    wait_cycles(2000);
+    stop_traffic();
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    longint limit_ns;
+    limit_ns = 400_000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns);
+    fail("watchdog expired");
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace        = $test$plusargs("trace");
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ {32'h0, seed};
+    sram_fault_pkg::clear_all();
+    reference    = new();
+    finished     = 1'b0;
+    cycle        = 0;
+    next_serial  = 0;
+    core_resets  = 0;
+    flush_count  = 0;
+    transfers    = 0;
+    cold_index   = 1000 + 4096 * seed;
+    hot_window   = 512;
+    hot_pages.delete();
+    packets_accepted      = 0;
+    packets_dropped       = 0;
+    requests_accepted     = 0;
+    beats_sent            = 0;
+    redirects             = 0;
+    redirects_with_commit = 0;
+    discarded_transfers   = 0;
+    kept_after_redirect   = 0;
+    transfers_after_reset = 0;
+    last_transfer_cycle   = -1;
+    last_accept_cycle     = -1;
+    last_beat_cycle       = -1;
+    last_progress_cycle   = 0;
+    reset_end_cycle       = -100;
+    presenting            = 1'b0;
+    probe_next            = 1'b0;
+    race_armed            = 1'b0;
+    window_active         = 1'b0;
+    tag_limit_check       = 1'b0;
+    resident_checking     = 1'b1;
+    ring_checking         = 1'b0;
+    hold_next_request     = 1'b0;
+    ring_cycles_since_update = 10;
+    set_defaults();
+
+    // inputs before the first edge
+    rst_n                  = 1'b0;
+    bp_valid               = 1'b0;
+    bp_start               = '0;
+    bp_page                = '0;
+    bp_fallthrough         = '0;
+    bp_taken               = 1'b0;
+    bp_taken_slot          = '0;
+    ic_req_ready           = 1'b0;
+    ic_fill_valid          = 1'b0;
+    ic_fill_beat           = 1'b0;
+    ic_fill_id             = '0;
+    ic_fill_epoch          = '0;
+    ic_fill_data           = '0;
+    ic_fill_error          = 1'b0;
+    dec_ready              = 1'b0;
+    be_redirect_valid      = 1'b0;
+    be_redirect_invalidate = 1'b0;
+    be_redirect_tag        = '0;
+    be_commit_valid        = 1'b0;
+    ring_rst_n             = 1'b0;
+    ring_shift             = 1'b0;
+    ring_update            = 1'b0;
+    ring_in                = 1'b0;
+    tap_tms                = 1'b1;
+    tap_tdi                = 1'b0;
+    scan_en                = 1'b0;
+    test_mode              = 1'b0;
+    scan_in                = '0;
+    ring_stages            = RING_DEFAULT;
+    ring_shadow            = RING_DEFAULT;
+    ring_was_in_reset      = 1'b1;
+    reset_models();
+    reset_cycles_left      = 1_000_000;
+    bench_started          = 1'b1;
+
+    // ring and TAP out of reset while the core is still held
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_checking = 1'b1;
+    tap_reset();
+    reset_cycles_left = 4;
+    wait_cycles(20);
+
+    case (test_name)
+      "workload": test_workload();
+      "resets":   test_resets();
+      "flush":    test_flush();
+      "returns":  test_returns();
+      "rows":     test_rows();
+      "ring":     test_ring();
+      "errors":   test_errors();
+      "mbist":    test_mbist();
+      "packets":  test_packets();
+      "tags":     test_tags();
+      "random":   test_random();
+      default:    fail($sformatf("no test named %s", test_name));
+    endcase
+
+    // drain and check that nothing more arrives
+    stop_traffic();
+    decode_hold       = 1'b0;
+    dec_ready_percent = 100;
+    cache_hold_new    = 1'b0;
+    cache_release(1'b1, '0);
+    wait_idle();
+    wait_cycles(50);
+    $display("%s: %0d blocks, %0d packets, %0d requests, %0d beats, %0d redirects (%0d with a commit), %0d resets, %0d cycles",
+             test_name, transfers, packets_accepted, requests_accepted, beats_sent, redirects, redirects_with_commit,
+             core_resets, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
