@@ -37,7 +37,10 @@ Clock          Frequency   Logic
 
 ``rst_n`` and ``ring_rst_n`` are active low and synchronous to their own
 clocks. The TAP has no reset pin and is reset by its Test-Logic-Reset state
-(five ``tap_tck`` cycles with ``tap_tms`` high).
+(five ``tap_tck`` cycles with ``tap_tms`` high). At power-up the test
+controller must take the TAP through Test-Logic-Reset before it releases
+``rst_n``, because an MBIST start request left in the TAP's power-up state
+would otherwise start a run.
 
 The effects of each reset alone are listed in the following table.
 
@@ -57,9 +60,10 @@ Test-Logic-Reset      The instruction register takes IDCODE. An MBIST start requ
 ====================  ===========================================================================
 
 While ``rst_n`` is low, ``bp_ready``, ``dec_valid``, ``ic_req_valid`` and
-``ic_fill_credit`` are low, and every input transfer is ignored. In the first
-cycle after ``rst_n`` rises, ``bp_ready`` is high and a fetch block can be
-transferred. The instruction cache is reset with the core, so it holds no
+``ic_fill_credit`` are low, and every input transfer is ignored. These
+outputs come from flops, so ``bp_ready`` rises in the second cycle with
+``rst_n`` high, and a fetch block can be transferred in that cycle. The first
+credit pulse comes in the same cycle. The instruction cache is reset with the core, so it holds no
 credit and no outstanding request at that point. While ``ring_rst_n`` is low,
 ``ring_shift`` and ``ring_update`` are ignored.
 
@@ -277,8 +281,10 @@ request for each id. Requests follow the order in which rows were reserved.
 6.2 Fill beats and credits
 --------------------------
 
-The cache returns every request as two beats in consecutive cycles, the lower
-half first, with the request's id and epoch. Lines may return in any order. The
+The cache returns every request as two beats, the lower half first, with the
+request's id and epoch. No other beat comes between the two beats of a line,
+but idle cycles may (for example while the cache waits for a credit). Lines
+may return in any order. The
 cache sends a beat only while it holds a credit and spends one credit for each
 beat. After reset the top grants eight credits with one ``ic_fill_credit``
 pulse per cycle, and it returns one credit, again as a one-cycle pulse, for
