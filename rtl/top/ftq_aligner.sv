@@ -5,7 +5,8 @@
 module ftq_aligner (
   input  logic           clk,
   input  logic           rst_n,
-  input  logic           flush,
+  input  logic           scan_en,
+  input  logic           flush_request,
 
   input  logic           window_valid,
   output logic           window_ready,
@@ -34,6 +35,24 @@ module ftq_aligner (
   output logic           block_done,
   output logic           pipeline_empty
 );
+
+  // --------------------------------------------------------------------------
+  // Flush copy
+  // --------------------------------------------------------------------------
+
+  // The redirect is registered here as well as in the queue, so that each
+  // unit's flush comes from a flop of its own instead of one across the die.
+  // The keep stops synthesis from merging the copies after flattening.
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_request;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Instruction walk
@@ -435,22 +454,40 @@ module ftq_aligner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      dec_pc    <= skid_valid ? skid_pc : packet_pc;
-      dec_instr <= skid_valid ? skid_instr : packet_instr;
-      dec_last  <= skid_valid ? skid_last : last_packet;
-    end
+  // The port registers load through clock gates, so dec_ready reaches two
+  // gate enables instead of a mux select on every bit. The gate of the
+  // fields with a reset value opens in reset as well.
+  logic dec_data_clk;
+  logic dec_field_clk;
+
+  clock_gate u_dec_data_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (dec_data_clk)
+  );
+
+  clock_gate u_dec_field_gate (
+    .clk         (clk),
+    .enable      (output_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (dec_field_clk)
+  );
+
+  always_ff @(posedge dec_data_clk) begin
+    dec_pc    <= skid_valid ? skid_pc : packet_pc;
+    dec_instr <= skid_valid ? skid_instr : packet_instr;
+    dec_last  <= skid_valid ? skid_last : last_packet;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dec_field_clk) begin
     if (!rst_n) begin
       dec_slot_valid <= 8'd0;
       dec_rvc        <= 8'd0;
       dec_fault      <= 8'd0;
       dec_block_tag  <= 8'd0;
       dec_taken      <= 1'b0;
-    end else if (output_load) begin
+    end else begin
       dec_slot_valid <= skid_valid ? skid_slot_valid : packet_slot_valid;
       dec_rvc        <= skid_valid ? skid_rvc : packet_rvc;
       dec_fault      <= skid_valid ? skid_fault : packet_fault;

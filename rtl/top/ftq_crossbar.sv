@@ -5,7 +5,8 @@
 module ftq_crossbar (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  flush,
+  input  logic                  scan_en,
+  input  logic                  flush_request,
 
   input  logic                  cmd_valid,
   input  logic [1:0]            cmd_lower_pair,
@@ -47,6 +48,39 @@ module ftq_crossbar (
   output logic                  fault_report_half
 );
 
+  // --------------------------------------------------------------------------
+  // Reset pipeline
+  // --------------------------------------------------------------------------
+
+  // Flops here take reset one cycle late from a local copy of rst_n, so the
+  // reset net stays inside the unit. Flops that leave their reset value in
+  // the first cycle after reset, or that see ports, stay on rst_n. The keep
+  // stops synthesis from merging the copies after flattening.
+  logic local_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // Flush copy
+  // --------------------------------------------------------------------------
+
+  // The redirect is registered here as well as in the queue, so that each
+  // unit's flush comes from a flop of its own instead of one across the die.
+  // The keep stops synthesis from merging the copies after flattening.
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_request;
+    end
+  end
+
   localparam int ENTRY_WIDTH  = 352;
   localparam int BUFFER_DEPTH = 5;
 
@@ -54,19 +88,20 @@ module ftq_crossbar (
   // Command delay, first stage
   // --------------------------------------------------------------------------
 
-  logic        first_valid;
-  logic [1:0]  first_lower_pair;
-  logic [1:0]  first_upper_pair;
-  logic [5:0]  first_lower_row;
-  logic [5:0]  first_upper_row;
-  logic        first_lower_used;
-  logic        first_upper_used;
-  logic        first_first_upper;
-  logic [47:1] first_start;
-  logic [4:0]  first_length;
-  logic        first_taken;
-  logic [7:0]  first_tag;
-  logic        first_malformed;
+  logic         first_valid;
+  logic [1:0]   first_lower_pair;
+  logic [1:0]   first_upper_pair;
+  logic [5:0]   first_lower_row;
+  logic [5:0]   first_upper_row;
+  logic         first_lower_used;
+  logic         first_upper_used;
+  logic         first_first_upper;
+  logic [47:1]  first_start;
+  logic [4:0]   first_length;
+  logic         first_taken;
+  logic [7:0]   first_tag;
+  logic         first_malformed;
+  logic [47:12] first_next_page;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,6 +124,7 @@ module ftq_crossbar (
     first_taken       <= cmd_taken;
     first_tag         <= cmd_tag;
     first_malformed   <= cmd_malformed;
+    first_next_page   <= cmd_start[47:12] + 36'd1;
   end
 
   // --------------------------------------------------------------------------
@@ -105,7 +141,7 @@ module ftq_crossbar (
 
   always_ff @(posedge clk) begin
     if (first_valid)
-      following_page <= first_start[47:12] + 36'd1;
+      following_page <= first_next_page;
   end
 
   assign page_follows = first_start[11:1] == 11'd0 && first_start[47:12] == following_page;
@@ -158,7 +194,7 @@ module ftq_crossbar (
   logic        second_page_end;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       second_valid <= 1'b0;
     end else begin
       second_valid <= first_valid && !flush;
@@ -280,7 +316,7 @@ module ftq_crossbar (
   assign valid_next   = (head_pop ? valid_above : entry_valid) | take_arrival;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       entry_valid <= '0;
     end else if (flush) begin
       entry_valid <= '0;
@@ -289,13 +325,24 @@ module ftq_crossbar (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      if (take_next[i])
-        entry[i] <= entry_above[i];
-      else if (take_arrival[i])
-        entry[i] <= arrival_entry;
+  // Each entry is written through a clock gate, so the load decision drives
+  // one gate instead of a mux select on every bit of the entry.
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_entry
+    logic                   entry_clk;
+    logic [ENTRY_WIDTH-1:0] entry_data;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (take_next[i] || take_arrival[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= take_next[i] ? entry_above[i] : arrival_entry;
     end
+
+    assign entry[i] = entry_data;
   end
 
   assign window_valid     = entry_valid[0];
@@ -360,7 +407,7 @@ module ftq_crossbar (
   // and a third in the same cycle is dropped: its row is reported again on
   // the next read that faults.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       fault_report_valid <= 1'b0;
       pending_valid      <= 1'b0;
     end else if (flush) begin

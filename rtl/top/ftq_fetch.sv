@@ -5,7 +5,7 @@
 module ftq_fetch (
   input  logic           clk,
   input  logic           rst_n,
-  input  logic           flush,
+  input  logic           flush_request,
   input  logic           read_allowed,
 
   input  logic           head_valid,
@@ -57,6 +57,39 @@ module ftq_fetch (
   output logic           cmd_malformed
 );
 
+  // --------------------------------------------------------------------------
+  // Reset pipeline
+  // --------------------------------------------------------------------------
+
+  // Flops here take reset one cycle late from a local copy of rst_n, so the
+  // reset net stays inside the unit. Flops that leave their reset value in
+  // the first cycle after reset, or that see ports, stay on rst_n. The keep
+  // stops synthesis from merging the copies after flattening.
+  logic local_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // Flush copy
+  // --------------------------------------------------------------------------
+
+  // The redirect is registered here as well as in the queue, so that each
+  // unit's flush comes from a flop of its own instead of one across the die.
+  // The keep stops synthesis from merging the copies after flattening.
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_request;
+    end
+  end
+
   localparam logic [1:0] WINDOW_RESIDENT = 2'd3;
 
   // --------------------------------------------------------------------------
@@ -70,7 +103,7 @@ module ftq_fetch (
   logic [7:0] bank_blocked;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       fill_last <= 8'd0;
     end else begin
       fill_last <= fill_valid;
@@ -140,7 +173,7 @@ module ftq_fetch (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       read_valid <= 8'd0;
       cmd_valid  <= 1'b0;
     end else begin

@@ -30,6 +30,21 @@ module ftq_fill (
 );
 
   // --------------------------------------------------------------------------
+  // Reset pipeline
+  // --------------------------------------------------------------------------
+
+  // Flops here take reset one cycle late from a local copy of rst_n, so the
+  // reset net stays inside the unit. Flops that leave their reset value in
+  // the first cycle after reset, or that see ports, stay on rst_n. The keep
+  // stops synthesis from merging the copies after flattening.
+  logic local_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Port register
   // --------------------------------------------------------------------------
 
@@ -98,7 +113,7 @@ module ftq_fill (
   logic [1:0] written_recently;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       written_recently <= 2'b00;
     end else begin
       written_recently <= {written_recently[0], |fill_valid};

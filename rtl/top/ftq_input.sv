@@ -17,7 +17,7 @@ module ftq_input (
   input  logic [7:0]   be_redirect_tag,
   input  logic         be_commit_valid,
 
-  input  logic         flush,
+  input  logic         flush_request,
   input  logic         hold,
   input  logic [4:0]   queue_count_next,
 
@@ -35,6 +35,24 @@ module ftq_input (
   output logic         enqueue_first_upper,
   output logic         input_empty
 );
+
+  // --------------------------------------------------------------------------
+  // Flush copy
+  // --------------------------------------------------------------------------
+
+  // The redirect is registered here as well as in the queue, so that each
+  // unit's flush comes from a flop of its own instead of one across the die.
+  // The keep stops synthesis from merging the copies after flattening.
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_request;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Port register

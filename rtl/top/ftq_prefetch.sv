@@ -5,7 +5,8 @@
 module ftq_prefetch (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              flush,
+  input  logic              scan_en,
+  input  logic              flush_request,
   input  logic              mbist_finish,
 
   input  logic              staged_valid,
@@ -88,6 +89,39 @@ module ftq_prefetch (
 
   output logic [1:0]        epoch
 );
+
+  // --------------------------------------------------------------------------
+  // Reset pipeline
+  // --------------------------------------------------------------------------
+
+  // Flops here take reset one cycle late from a local copy of rst_n, so the
+  // reset net stays inside the unit. Flops that leave their reset value in
+  // the first cycle after reset, or that see ports, stay on rst_n. The keep
+  // stops synthesis from merging the copies after flattening.
+  logic local_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // Flush copy
+  // --------------------------------------------------------------------------
+
+  // The redirect is registered here as well as in the queue, so that each
+  // unit's flush comes from a flop of its own instead of one across the die.
+  // The keep stops synthesis from merging the copies after flattening.
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_request;
+    end
+  end
 
   // Stages of a lookup: 0 presented to the banks, 1 in the bank match,
   // 2 bank result on its way to the top, 3 checked against the row table
@@ -306,7 +340,7 @@ module ftq_prefetch (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       stage_valid  <= '0;
       lookup_valid <= 8'd0;
     end else if (flush) begin
@@ -373,7 +407,7 @@ module ftq_prefetch (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       epoch <= 2'd0;
     end else if (flush || mbist_finish) begin
       epoch <= epoch + 2'd1;
@@ -443,12 +477,21 @@ module ftq_prefetch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      ic_req_line  <= fifo_line[fifo_head[1:0]];
-      ic_req_id    <= fifo_id[fifo_head[1:0]];
-      ic_req_epoch <= fifo_epoch[fifo_head[1:0]];
-    end
+  // The request fields load through a clock gate, which keeps ic_req_ready
+  // off the mux selects of the port register.
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    ic_req_line  <= fifo_line[fifo_head[1:0]];
+    ic_req_id    <= fifo_id[fifo_head[1:0]];
+    ic_req_epoch <= fifo_epoch[fifo_head[1:0]];
   end
 
   assign sent_id = ic_req_id;

@@ -9,7 +9,6 @@ module ftq_queue (
 
   input  logic              be_redirect_valid,
   input  logic              be_redirect_invalidate,
-  output logic              flush,
   output logic              invalidate,
 
   input  logic              enqueue_valid,
@@ -88,6 +87,8 @@ module ftq_queue (
   // --------------------------------------------------------------------------
   // Flush pulse
   // --------------------------------------------------------------------------
+
+  logic flush;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -7,7 +7,7 @@ module ftq_rows #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             flush,
+  input  logic             flush_request,
   input  logic             invalidate,
   input  logic             mbist_finish,
   input  logic [1:0]       epoch,
@@ -80,6 +80,39 @@ module ftq_rows #(
 
   output logic             rows_quiet
 );
+
+  // --------------------------------------------------------------------------
+  // Reset pipeline
+  // --------------------------------------------------------------------------
+
+  // Flops here take reset one cycle late from a local copy of rst_n, so the
+  // reset net stays inside the unit. Flops that leave their reset value in
+  // the first cycle after reset, or that see ports, stay on rst_n. The keep
+  // stops synthesis from merging the copies after flattening.
+  logic local_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // Flush copy
+  // --------------------------------------------------------------------------
+
+  // The redirect is registered here as well as in the queue, so that each
+  // unit's flush comes from a flop of its own instead of one across the die.
+  // The keep stops synthesis from merging the copies after flattening.
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_request;
+    end
+  end
 
   // A row in flight is queued (request not yet in the ic_req_ register),
   // sent, or sent with its lower half written. An in-flight row always
@@ -262,7 +295,6 @@ module ftq_rows #(
       for (int p = 0; p < 4; p++) begin
         if (hand_moves[p]) begin
           candidate_valid[p] <= hand_found[p];
-          candidate_row[p]   <= {hand[p], hand_pick[p]};
         end
 
         // stay in the group after a pick, else go on to the next group
@@ -272,6 +304,15 @@ module ftq_rows #(
           hand_offset[p] <= 3'd0;
           hand[p]        <= (int'(hand[p]) == GROUPS - 1) ? 3'd0 : hand[p] + 3'd1;
         end
+      end
+    end
+  end
+
+  // no reset, so that rst_n stays out of the row enables
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (hand_moves[p]) begin
+        candidate_row[p] <= {hand[p], hand_pick[p]};
       end
     end
   end
@@ -451,7 +492,7 @@ module ftq_rows #(
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       age_valid <= '0;
     end else begin
       age_valid <= {age_valid[RECORD_AGES-2:0], alloc_go};
@@ -490,7 +531,7 @@ module ftq_rows #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       clear_all <= 1'b0;
     end else begin
       clear_all <= invalidate || mbist_finish;
@@ -559,7 +600,7 @@ module ftq_rows #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       row_state     <= '0;
       row_error     <= '0;
       row_reference <= '0;
@@ -586,7 +627,7 @@ module ftq_rows #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       rows_quiet <= 1'b1;
     end else begin
       rows_quiet <= !busy_rows;

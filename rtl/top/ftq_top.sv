@@ -70,7 +70,6 @@ module ftq_top (
   // Signals
   // --------------------------------------------------------------------------
 
-  logic              flush;
   logic              invalidate;
 
   logic              enqueue_valid;
@@ -295,7 +294,7 @@ module ftq_top (
     .bp_taken_slot       (bp_taken_slot),
     .be_redirect_tag     (be_redirect_tag),
     .be_commit_valid     (be_commit_valid),
-    .flush               (flush),
+    .flush_request       (be_redirect_valid),
     .hold                (mbist_hold),
     .queue_count_next    (count_next),
     .enqueue_valid       (enqueue_valid),
@@ -319,7 +318,6 @@ module ftq_top (
     .scan_en                (scan_en),
     .be_redirect_valid      (be_redirect_valid),
     .be_redirect_invalidate (be_redirect_invalidate),
-    .flush                  (flush),
     .invalidate             (invalidate),
     .enqueue_valid          (enqueue_valid),
     .enqueue_start          (enqueue_start),
@@ -390,7 +388,8 @@ module ftq_top (
   ftq_prefetch u_prefetch (
     .clk                       (clk),
     .rst_n                     (rst_n),
-    .flush                     (flush),
+    .scan_en                   (scan_en),
+    .flush_request             (be_redirect_valid),
     .mbist_finish              (mbist_finish),
     .staged_valid              (staged_valid),
     .staged_depth              (staged_depth),
@@ -467,7 +466,7 @@ module ftq_top (
   ftq_rows u_rows (
     .clk                       (clk),
     .rst_n                     (rst_n),
-    .flush                     (flush),
+    .flush_request             (be_redirect_valid),
     .invalidate                (invalidate),
     .mbist_finish              (mbist_finish),
     .epoch                     (epoch),
@@ -582,7 +581,7 @@ module ftq_top (
   ftq_fetch u_fetch (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .flush                (flush),
+    .flush_request        (be_redirect_valid),
     .read_allowed         (read_allowed),
     .head_valid           (head_valid),
     .head_entry           (head_entry),
@@ -631,7 +630,8 @@ module ftq_top (
   ftq_crossbar u_crossbar (
     .clk                (clk),
     .rst_n              (rst_n),
-    .flush              (flush),
+    .scan_en            (scan_en),
+    .flush_request      (be_redirect_valid),
     .cmd_valid          (cmd_valid),
     .cmd_lower_pair     (cmd_lower_pair),
     .cmd_upper_pair     (cmd_upper_pair),
@@ -672,7 +672,8 @@ module ftq_top (
   ftq_aligner u_aligner (
     .clk              (clk),
     .rst_n            (rst_n),
-    .flush            (flush),
+    .scan_en          (scan_en),
+    .flush_request    (be_redirect_valid),
     .window_valid     (window_valid),
     .window_ready     (window_ready),
     .window_data      (window_data),
@@ -703,9 +704,20 @@ module ftq_top (
   // Banks
   // --------------------------------------------------------------------------
 
+  // Each bank takes reset one cycle late from a flop of its own, placed by
+  // the bank. The keep stops synthesis from merging the eight copies.
+  logic [7:0] bank_rst_n;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_rst_n[b] <= rst_n;
+    end
+  end
+
   ftq_bank u_bank0 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n[0]),
     .lookup_valid    (lookup_valid[0]),
     .lookup_line     (lookup_lower_line),
     .lookup_hit      (lookup_hit[0]),
@@ -745,7 +757,7 @@ module ftq_top (
 
   ftq_bank u_bank1 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n[1]),
     .lookup_valid    (lookup_valid[1]),
     .lookup_line     (lookup_upper_line),
     .lookup_hit      (lookup_hit[1]),
@@ -785,7 +797,7 @@ module ftq_top (
 
   ftq_bank u_bank2 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n[2]),
     .lookup_valid    (lookup_valid[2]),
     .lookup_line     (lookup_lower_line),
     .lookup_hit      (lookup_hit[2]),
@@ -825,7 +837,7 @@ module ftq_top (
 
   ftq_bank u_bank3 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n[3]),
     .lookup_valid    (lookup_valid[3]),
     .lookup_line     (lookup_upper_line),
     .lookup_hit      (lookup_hit[3]),
@@ -865,7 +877,7 @@ module ftq_top (
 
   ftq_bank u_bank4 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n[4]),
     .lookup_valid    (lookup_valid[4]),
     .lookup_line     (lookup_lower_line),
     .lookup_hit      (lookup_hit[4]),
@@ -905,7 +917,7 @@ module ftq_top (
 
   ftq_bank u_bank5 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n[5]),
     .lookup_valid    (lookup_valid[5]),
     .lookup_line     (lookup_upper_line),
     .lookup_hit      (lookup_hit[5]),
@@ -945,7 +957,7 @@ module ftq_top (
 
   ftq_bank u_bank6 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n[6]),
     .lookup_valid    (lookup_valid[6]),
     .lookup_line     (lookup_lower_line),
     .lookup_hit      (lookup_hit[6]),
@@ -985,7 +997,7 @@ module ftq_top (
 
   ftq_bank u_bank7 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n[7]),
     .lookup_valid    (lookup_valid[7]),
     .lookup_line     (lookup_upper_line),
     .lookup_hit      (lookup_hit[7]),
