@@ -1,0 +1,6 @@
+# ============================================================================
+# ftq_top_func.sdc: top constraints, functional mode
+# ============================================================================
+
+set sdc_mode func
+source constraints/ftq_top.sdc

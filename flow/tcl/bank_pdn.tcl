@@ -1,0 +1,53 @@
+# ============================================================================
+# bank_pdn.tcl: rails, M5 and M6 straps, supply pins on M6
+# ============================================================================
+
+source flow/tcl/load.tcl
+source flow/tcl/measure.tcl
+
+open_stage 2_3_pins
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# The M6 straps are the supply pins that the top's M7 straps join.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+# Turned by a quarter, the SRAMs' M4 supply bars run north to south, along
+# the M5 straps. The M6 straps cross them and drop to M4 by via stacks.
+set sram_cells {}
+foreach inst [macro_insts] {
+  lappend sram_cells [[$inst getMaster] getName]
+}
+
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_cells] \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M6}
+
+pdngen
+
+save_stage 2_4_pdn

@@ -1,0 +1,49 @@
+# ============================================================================
+# resize.tcl: electrical repair and setup repair after placement
+# ============================================================================
+
+source flow/tcl/load.tcl
+
+open_stage 3_1_place_global
+
+estimate_parasitics -placement
+
+# Synthesis buffers are replaced by the resizer's own.
+remove_buffers
+
+# Port buffers. buffer_ports passes over inputs under case analysis, so
+# scan_en and test_mode get theirs by hand, at their pins.
+buffer_ports -inputs -outputs
+
+set block  [ord::get_db_block]
+set buffer BUFx4_ASAP7_75t_[vt_tag [lindex $::env(ASAP7_USE_VT) 0]]
+foreach port {scan_en test_mode} {
+  set pin [[$block findBTerm $port] getBBox]
+  set x [expr {double([$pin xCenter]) / [$block getDbUnitsPerMicron]}]
+  set y [expr {double([$pin yCenter]) / [$block getDbUnitsPerMicron]}]
+  insert_buffer -buffer_cell $buffer -net $port -location [list $x $y] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# The functional mode holds scan_en and test_mode still, and the resizer
+# skips a constant net, so they are freed for the repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Setup repair mends what placement and buffering cost. A miss of more than
+# half the period is logic depth, which goes back to the RTL: repairing it
+# here only grows the netlist, and ran over 20 minutes at the top.
+set period [get_property [get_clocks clk] period]
+set worst  [sta::worst_slack -max]
+if {$worst > -0.5 * $period} {
+  repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_pin_swap
+} else {
+  puts [format "resize: worst slack %.0f ps is logic depth, left to the RTL" $worst]
+}
+
+report_worst_slack -max
+report_tns
+
+save_stage 3_2_resize

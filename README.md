@@ -1,0 +1,68 @@
+# Holzminden-FTQ
+
+Holzminden-FTQ is the fetch target queue, line buffer and aligner of a server
+CPU front end. It queues fetch blocks from the branch predictor in 16 entries,
+prefetches their 64-byte lines from the instruction cache into a 16 KB line
+buffer, and sends decode one packet of up to eight instructions per cycle. It
+is built in the ASAP7 PDK for 900 MHz at SS (0.63 V, 100 C) as eight bank
+partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
+(`ftq_top`).
+
+![Top level after placement: eight banks along the north edge, the spine along the south](runs/ftq_top_place.png)
+
+**Status: not signed off.** Both levels are synthesized and placed on the
+planned floorplan. The bank meets setup after placement, and the top misses it
+by about 1.5 ns. Scan stitching, clock trees, routing, GDS and the full
+sign-off run are not done yet. Open items are listed in `signoff/pending`.
+
+## Targets and results
+
+The table gives each target of the specification against the latest measured
+figure, with the run that made it (records in `runs/`). Figures marked as
+estimates rest on the SRAMs' abstract views.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000 | `test=workload`, bench |
+| Block latency, resident | at most 12 cycles | 10 | `test=workload`, bench |
+| Core clock, func, setup at SS (bank) | 1.111 ns, WNS at least -56 ps after placement | see `runs/runs.rst` | `bank-place-1` |
+| Core clock, func, setup at SS (top) | 1.111 ns, WNS at least -56 ps after placement | see `runs/runs.rst` (missed) | `top-place-1` |
+| Hold at FF, every mode | 8 ps uncertainty | not measured (no clock tree yet) | |
+| Bank utilization | 54% | see `runs/runs.rst` | `bank-place-1` |
+| Channels between partitions | at most 12 um | 10 um (placed) | `top-place-1` |
+| Top outline | 6:1 | see `runs/runs.rst` | `top-place-1` |
+| SLVT share | at most 35% of cells | 0% (SLVT not used) | `bank-place-1`, `top-place-1` |
+| Static IR drop | 3% at 1.25x workload power (0.6% bank, 1.8% top) | not measured | |
+| Scan chains | 40, each within 5% of its level's mean | not stitched yet | |
+| Scan wire share | at most 3% of routed wirelength | not routed yet | |
+| March C- on all 16 SRAMs at 900 MHz | pass on clean memories, flag a stuck bit | RTL only: pass and flag | `test=mbist`, bench |
+| Cells, bank / top (planned 21,000 / 19,000) | limits 42,000 / 38,000 | see `runs/runs.rst` | synthesis |
+
+## Running
+
+The test command, which CI runs, is:
+
+    bash .ci/run
+
+It runs `make ci`: lint, the sign-off command's lock, design and bench checks
+for both levels, the bank flow through placement, the early constraint checks
+of both levels and the floorplan check (`scripts/check_floorplan`). Other
+targets are `make model` (the Murphi models, outside CI), `make place-bank`,
+`make abstract-bank`, `make place-top` and `make signoff`. Results go under
+`build/`, which may be a link to a cache folder.
+
+## Tools
+
+The project needs these installed tools: the `signoff` command (the project's
+sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7
+platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its
+Python module (`$PYTHON_EXE`), and Debian's `rumur` for `make model`.
+
+## Documents
+
+- `doc/specification.rst`: the design, pipeline, line protocol, floorplan and
+  the derivation of the main sizes and margins
+- `doc/interface.rst`: ports, registers, protocols and the outcome of every
+  conflicting request
+- `doc/design_review.rst`: review findings and the tests that cover them
+- `runs/`: the table of runs and a record of each run that decided something
