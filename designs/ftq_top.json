@@ -27,13 +27,33 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",      "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 10.0,  "target_ns": 10.0},
-    {"port": "tap_tck",  "period_ns": 40.0,  "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "ftq_tb",
@@ -63,12 +83,21 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/ftq_ref_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "ftq_bank"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/ftq_top.mk",
-    "sdc": ["constraints/ftq_top_func.sdc"]
+    "sdc": [
+      "constraints/ftq_top_func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
