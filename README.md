@@ -11,32 +11,38 @@ partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
 ![Top level after placement: eight banks along the north edge, the spine along the south](runs/ftq_top_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed on the
-planned floorplan. The bank meets setup after placement, and the top misses it
-by about 1.5 ns. Scan stitching, clock trees, routing, GDS and the full
-sign-off run are not done yet. Open items are listed in `signoff/pending`.
+planned floorplan. The bank meets setup after placement. The top misses it by
+1.24 ns on logic depth in the prefetch engine, and it holds about twice its
+planned cells. Scan stitching, clock trees, routing, GDS and the full sign-off
+run are not done yet. Open items stand in `signoff/pending`, and the runs are
+recorded in `runs/`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the run that made it (records in `runs/`). Figures marked as
-estimates rest on the SRAMs' abstract views.
+figure and the run that made it. Bench figures come from the sign-off
+command's bench check, and layout figures from the placement runs in
+`runs/runs.rst`, at commit 576b496 for both levels.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000 | `test=workload`, bench |
-| Block latency, resident | at most 12 cycles | 10 | `test=workload`, bench |
-| Core clock, func, setup at SS (bank) | 1.111 ns, WNS at least -56 ps after placement | see `runs/runs.rst` | `bank-place-1` |
-| Core clock, func, setup at SS (top) | 1.111 ns, WNS at least -56 ps after placement | see `runs/runs.rst` (missed) | `top-place-1` |
-| Hold at FF, every mode | 8 ps uncertainty | not measured (no clock tree yet) | |
-| Bank utilization | 54% | see `runs/runs.rst` | `bank-place-1` |
-| Channels between partitions | at most 12 um | 10 um (placed) | `top-place-1` |
-| Top outline | 6:1 | see `runs/runs.rst` | `top-place-1` |
-| SLVT share | at most 35% of cells | 0% (SLVT not used) | `bank-place-1`, `top-place-1` |
+| Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000 | `test=workload` |
+| Block latency, resident | at most 12 cycles | 10 | `test=workload` |
+| Setup, func, SS, bank | 1.111 ns (-56 ps allowed after placement) | +0.01 ps | bank-place-2 |
+| Setup, func, SS, top | 1.111 ns (-56 ps allowed after placement) | -1,239 ps (missed) | top-place-2 |
+| Hold at FF, every mode | 8 ps uncertainty | not measured (no clock tree) | |
+| Setup in shift, capture and MBIST modes | as func | not measured | |
+| Bank utilization | 54% | 56% after placement repair | bank-place-2 |
+| Bank outline | about 1:1.3 | 73.0 x 95.0 um core (1:1.30) | bank-place-2 |
+| Top outline | 6:1 | 815.2 x 135.8 um (6.0:1) | top-place-2 |
+| Channels between partitions | at most 12 um | 10 um | top-place-2 |
+| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | bank-place-2, top-place-2 |
 | Static IR drop | 3% at 1.25x workload power (0.6% bank, 1.8% top) | not measured | |
-| Scan chains | 40, each within 5% of its level's mean | not stitched yet | |
-| Scan wire share | at most 3% of routed wirelength | not routed yet | |
-| March C- on all 16 SRAMs at 900 MHz | pass on clean memories, flag a stuck bit | RTL only: pass and flag | `test=mbist`, bench |
-| Cells, bank / top (planned 21,000 / 19,000) | limits 42,000 / 38,000 | see `runs/runs.rst` | synthesis |
+| Scan chains | 40, each within 5% of its level's mean | scan flops in, chains not stitched | |
+| Scan wire share | at most 3% of routed wirelength | not routed | |
+| March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | RTL: pass, and every injected stuck bit flagged | `test=mbist` |
+| Cells, bank | planned 21,000 (locked size 42,000) | 10,082 synthesized, `BANK_ROWS` = 64 | bank-place-2 |
+| Cells, top | planned 19,000 (locked size 38,000) | 40,762 synthesized | top-place-2 |
 
 ## Running
 
