@@ -114,6 +114,8 @@ $(eval $(call stage,ftq_bank,3_3_place_detail,flow/tcl/place_detail.tcl,$(BANK)/
 $(BANK)/ftq_bank.key: $(BANK)/3_3_place_detail.odb flow/tcl/abstract.tcl $(STAGE_TCL) FORCE
 	@flow/content_key.sh $@ $(filter-out FORCE,$^)
 
+$(BANK)/ftq_bank_slow.lib $(BANK)/ftq_bank_typical.lib $(BANK)/ftq_bank_fast.lib: $(BANK)/ftq_bank.lef ;
+
 $(BANK)/ftq_bank.lef: $(BANK)/ftq_bank.key
 	for corner in slow typical fast; do \
 	  LEVEL=ftq_bank TIMING_CORNER=$$corner $(OPENROAD) flow/tcl/abstract.tcl 2>&1 \
@@ -135,7 +137,7 @@ TOP_SDC  := $(wildcard constraints/ftq_top*.sdc)
 ABSTRACT := $(BANK)/ftq_bank.lef
 
 $(eval $(call synthesis,ftq_top,$(ABSTRACT)))
-$(eval $(call stage,ftq_top,2_1_floorplan,flow/tcl/top_floorplan.tcl,$(TOP)/1_synth.v $(ABSTRACT)))
+$(eval $(call stage,ftq_top,2_1_floorplan,flow/tcl/top_floorplan.tcl,$(TOP)/1_synth.v $(ABSTRACT) $(BANK)/ftq_bank_slow.lib))
 $(eval $(call stage,ftq_top,2_2_macros,flow/tcl/top_macros.tcl,$(TOP)/2_1_floorplan.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,2_3_pins,flow/tcl/top_pins.tcl,$(TOP)/2_2_macros.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,2_4_pdn,flow/tcl/top_pdn.tcl,$(TOP)/2_3_pins.odb $(TOP_SDC)))

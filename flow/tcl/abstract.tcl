@@ -9,11 +9,14 @@ source flow/tcl/load.tcl
 read_db $build/3_3_place_detail.odb
 source $platform/setRC.tcl
 
-# The view carries every arc of every mode, so it is written with the bare
-# clocks: no case analysis, and no port driver, which the model would count
-# into each arc.
+# The view is written with the bare clocks and no port driver, which the
+# model would count into each arc. scan_en stays free, so the shift arcs
+# are kept. test_mode is held at 0: left free, the clock mux would give the
+# ring flops both clocks, and the top would time ring_shift from ring_clk
+# to clk. The top's test modes therefore see the ring flops on ring_clk.
 create_clock -name clk      -period 1111  [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_case_analysis 0 [get_ports test_mode]
 
 estimate_parasitics -placement
 write_timing_model -library_name ftq_bank_$corner $build/ftq_bank_$corner.lib
