@@ -15,12 +15,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",      "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 10.0,  "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "ftq_tb",
@@ -46,16 +62,37 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=flush",
+      "+test=returns",
+      "+test=rows",
+      "+test=ring",
+      "+test=errors",
+      "+test=mbist",
+      "+test=packets",
+      "+test=tags",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": null,
   "model": null,
-  "macros": ["fakeram7_64x256", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/ftq_bank.mk",
-    "sdc": ["constraints/ftq_bank_func.sdc"]
+    "sdc": [
+      "constraints/ftq_bank_func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
