@@ -40,6 +40,7 @@ command's bench check, and layout figures from the placement runs in
 | Static IR drop | 3% at 1.25x workload power (0.6% bank, 1.8% top) | not measured | |
 | Scan chains | 40, each within 5% of its level's mean | scan flops in, chains not stitched | |
 | Scan wire share | at most 3% of routed wirelength | not routed | |
+| Mutants (sign-off command) | 26 of 30, and 14 of 20 in control logic | top 24 of 30 (open), bank passes both draws | `make mutants` |
 | March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | RTL: pass, and every injected stuck bit flagged | `test=mbist` |
 | Cells, bank | planned 21,000 (locked size 42,000) | 10,082 synthesized, `BANK_ROWS` = 64 | bank-place-2 |
 | Cells, top | planned 19,000 (locked size 38,000) | 40,762 synthesized | top-place-2 |
