@@ -14,7 +14,8 @@ export TMPDIR     := /tmp
 
 include flow/asap7.mk
 
-BUILD    := build
+# Helpers of a run elsewhere: make BUILD=/path/to/folder
+export BUILD ?= build
 OPENROAD := openroad -exit -no_init -threads 4
 SIGNOFF  := signoff run -j 4
 # mutant runs are many short simulations, so they take more threads

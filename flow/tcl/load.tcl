@@ -5,7 +5,11 @@
 set_thread_count 4
 
 set level    $::env(LEVEL)
-set build    build/$level
+set build_root build
+if {[info exists ::env(BUILD)]} {
+  set build_root $::env(BUILD)
+}
+set build    $build_root/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
 set srams    {fakeram7_64x256 fakeram7_64x28}
 
@@ -27,7 +31,7 @@ foreach sram $srams {
   read_lef $platform/lef/$sram.lef
 }
 if {$level eq "ftq_top"} {
-  read_lef build/ftq_bank/ftq_bank.lef
+  read_lef $build_root/ftq_bank/ftq_bank.lef
 }
 
 # ----------------------------------------------------------------------------
@@ -52,7 +56,7 @@ foreach sram $srams {
   read_liberty $platform/lib/NLDM/$sram.lib
 }
 if {$level eq "ftq_top"} {
-  read_liberty build/ftq_bank/ftq_bank_$corner.lib
+  read_liberty $build_root/ftq_bank/ftq_bank_$corner.lib
 }
 
 # ----------------------------------------------------------------------------
