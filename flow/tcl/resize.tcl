@@ -16,6 +16,40 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 set block  [ord::get_db_block]
+
+# The instruction-cache pins lie on M7 on the north edge above the banks and
+# their channels, which hold no free rows, so their buffers land beyond the
+# legalizer's reach. They are moved straight down into the spine.
+set row_west  {}
+set row_east  {}
+set row_south {}
+foreach inst [$block getInsts] {
+  if {$level eq "ftq_top" && [[$inst getMaster] isBlock]} {
+    set edge [$inst getBBox]
+    lappend row_west  [$edge xMin]
+    lappend row_east  [$edge xMax]
+    lappend row_south [$edge yMin]
+  }
+}
+
+set moved 0
+if {[llength $row_south]} {
+  set row_west  [tcl::mathfunc::min {*}$row_west]
+  set row_east  [tcl::mathfunc::max {*}$row_east]
+  set row_south [tcl::mathfunc::min {*}$row_south]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] > $row_west && [$box xMax] < $row_east && [$box yMin] > $row_south} {
+      $inst setLocation [$box xMin] [expr {$row_south - 2 * [$box getDY]}]
+      incr moved
+    }
+  }
+}
+puts "resize: $moved port buffers moved off the banks"
+
 set buffer BUFx4_ASAP7_75t_[vt_tag [lindex $::env(ASAP7_USE_VT) 0]]
 foreach port {scan_en test_mode} {
   set pin [[$block findBTerm $port] getBBox]
