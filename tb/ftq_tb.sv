@@ -186,6 +186,7 @@ module ftq_tb;
   bit          reset_now;
   longint      reset_end_cycle;
   int          credit_grant_left;
+  bit          reset_redirect_low;
   longint      core_resets;
 
   // blocks
@@ -307,6 +308,8 @@ module ftq_tb;
   bit           cache_hold_new;
   bit           hold_next_request;
   int           fill_error_percent;
+  bit           errors_by_row;
+  logic [63:0]  error_rows;
   bit           credit_stall_check;
   longint       beats_sent;
   longint       requests_accepted;
@@ -335,6 +338,7 @@ module ftq_tb;
     longint      ready_cycle;
     bit          forced;
     bit          eligible;
+    longint      seen_cycle;
   } config_pending_t;
 
   logic [12:0]     config_applied;
@@ -345,6 +349,7 @@ module ftq_tb;
   int              idle_cycles;
   bit              ring_checking;
   bit              ring_was_in_reset;
+  bit              redirect_on_update;
   int              ring_cycles_since_update;
 
   // race of a lookup and its line's return
@@ -474,6 +479,15 @@ module ftq_tb;
     page = {line[41:26] ^ 16'h5a3c, line[25:6]};
     block = build_block({page, line[5:0], 5'd2}, 6, 16, 1'b0, held, last);
     return block;
+  endfunction
+
+  // A block inside one half of a line that fresh_line_block gave earlier
+  function automatic fetch_block_t half_block(input logic [41:0] line, input bit half);
+    logic [47:12] page;
+    bit           held;
+    int           last;
+    page = {line[41:26] ^ 16'h5a3c, line[25:6]};
+    return build_block({page, line[5:0], 5'(16 * int'(half) + 2)}, 6, 16, 1'b0, held, last);
   endfunction
 
   function automatic fetch_block_t malformed_block();
@@ -636,7 +650,8 @@ module ftq_tb;
     config_applied     = RING_DEFAULT;
     config_pending.delete();
     if (ring_shadow != RING_DEFAULT) begin
-      config_pending.push_back('{word: ring_shadow, ready_cycle: cycle + 12, forced: 1'b1, eligible: 1'b1});
+      config_pending.push_back('{word: ring_shadow, ready_cycle: cycle + 12, forced: 1'b1, eligible: 1'b1,
+                                 seen_cycle: cycle});
     end
     flush_count        = flush_count + 1;
     idle_cycles        = 0;
@@ -891,7 +906,7 @@ module ftq_tb;
 
   function automatic void send_beat(input cache_request_t request, input bit half);
     bit error;
-    error          = chance(fill_error_percent);
+    error          = errors_by_row ? error_rows[request.id[5:0]] : chance(fill_error_percent);
     ic_fill_valid  = 1'b1;
     ic_fill_beat   = half;
     ic_fill_id     = request.id;
@@ -1174,8 +1189,11 @@ module ftq_tb;
     forget_residency(redirect_invalidate_now);
     reference.release_rows(redirect_invalidate_now);
 
-    // a word captured by now is applied at this flush
-    foreach (config_pending[i]) config_pending[i].eligible = 1'b1;
+    // A word captured by now is applied at this flush. One whose update
+    // reaches the core in this cycle is still in the synchronizer.
+    foreach (config_pending[i]) begin
+      if (config_pending[i].seen_cycle < cycle) config_pending[i].eligible = 1'b1;
+    end
     apply_captured_word();
 
     // the predictor follows the new path
@@ -1206,7 +1224,12 @@ module ftq_tb;
 
     while (ring_events.size() > 0) begin
       if (trace) $display("%0d ring   shadow word %h", cycle, ring_events[0]);
-      config_pending.push_back('{word: ring_events.pop_front(), ready_cycle: cycle + 12, forced: 1'b1, eligible: 1'b0});
+      config_pending.push_back('{word: ring_events.pop_front(), ready_cycle: cycle + 12, forced: 1'b1, eligible: 1'b0,
+                                 seen_cycle: cycle});
+      if (redirect_on_update) begin
+        redirect_requested = 1'b1;
+        redirect_on_update = 1'b0;
+      end
     end
 
     // reset: every input transfer is ignored
@@ -1221,7 +1244,7 @@ module ftq_tb;
       ic_fill_epoch          = 2'(random_word());
       ic_fill_beat           = 1'(random_word());
       be_commit_valid        = 1'(random_word());
-      be_redirect_valid      = 1'(random_word());
+      be_redirect_valid      = 1'(random_word()) && !reset_redirect_low;
       be_redirect_invalidate = 1'(random_word());
       be_redirect_tag        = 8'(random_word());
       last_progress_cycle    = cycle;
@@ -1257,7 +1280,9 @@ module ftq_tb;
 
     // a captured word is applied once the queue stays empty
     if (reference.idle()) begin
-      foreach (config_pending[i]) config_pending[i].eligible = 1'b1;
+      foreach (config_pending[i]) begin
+        if (config_pending[i].seen_cycle < cycle) config_pending[i].eligible = 1'b1;
+      end
     end
     if (reference.idle() && !presenting) begin
       idle_cycles++;
@@ -1323,6 +1348,23 @@ module ftq_tb;
     ring_cycle(1'b0, 1'b1, 1'b0);
     ring_cycles_since_update = 0;
     ring_cycle(1'b0, 1'b0, 1'b0);
+  endtask
+
+  // Load a word with a redirect in the cycle in which its update is seen
+  task automatic ring_load_at_redirect(input logic [12:0] word);
+    int waited;
+    redirect_invalidate_request = 1'b0;
+    redirect_tag_mode           = 0;
+    redirect_at_transfer        = 1'b0;
+    redirect_with_commit        = 1'b0;
+    redirect_on_update          = 1'b1;
+    ring_load(word);
+    waited = 0;
+    while (redirect_on_update || redirect_requested) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 100) fail("the redirect at a ring update never came");
+    end
   endtask
 
   // Apply a ring word through the crossing and a redirect
@@ -1507,6 +1549,7 @@ module ftq_tb;
     cache_delay_max           = 20;
     cache_hold_new            = 1'b0;
     fill_error_percent        = 0;
+    errors_by_row             = 1'b0;
     credit_stall_check        = 1'b0;
     commit_delay              = 20;
     commit_hold               = 1'b0;
@@ -1574,6 +1617,38 @@ module ftq_tb;
       request_redirect(1'b0, 0);
       wait_cycles(4);
       lines -= round;
+    end
+  endtask
+
+  task automatic wait_cache_drained(input int timeout = 3000);
+    int waited;
+    waited = 0;
+    while (cache_requests.size() > 0 || cache_active) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) fail($sformatf("%0d line requests still outstanding", cache_requests.size()));
+    end
+  endtask
+
+  // Every row of every pair made stale in rounds of four misses per pair,
+  // freed by its own upper beat and then reserved again
+  task automatic stale_sweep();
+    logic [41:0] line;
+    longint      earlier;
+    core_reset(4);
+    for (int pass = 0; pass < 2; pass++) begin
+      cache_hold_all();
+      for (int round = 0; round < 16; round++) begin
+        earlier = requests_accepted;
+        for (int i = 0; i < 16; i++) bp_queue.push_back(fresh_line_block(i % 4, int'(random_below(2)), line));
+        wait_requests(earlier + 16, 400);
+        wait_cycles(4);
+        request_redirect(1'b0, 0);
+        wait_cycles(4);
+      end
+      cache_hold_new = 1'b0;
+      cache_release(1'b1, '0);
+      wait_cache_drained();
     end
   endtask
 
@@ -1908,14 +1983,45 @@ module ftq_tb;
     tap_scan_paused(1'b0, 32'h0, 32, 13, value);
     if (value != 32'h1465_4001) fail($sformatf("IDCODE reads %h through Pause-DR", value));
 
-    // core reset alone in mid-traffic, three times
+    // Capture-IR straight to Update-IR loads the captured IDCODE, and
+    // Capture-DR through Exit1-DR and Pause-DR keeps the captured word
+    tap_instruction(IR_BYPASS, captured);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 31, 1'b0, tdo);
+      value[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (value != 32'h1465_4001) fail($sformatf("IDCODE reads %h after Capture-IR and Capture-DR went to Exit1", value));
+
+    // core reset alone in mid-traffic, three times, the second one with the
+    // packet pipeline full and no redirect while reset is low
     start_generator();
     dec_ready_percent = 80;
     for (int i = 0; i < 3; i++) begin
       wait_cycles(300 + 97 * i);
+      if (i == 1) begin
+        decode_hold = 1'b1;
+        wait_cycles(12);
+        reset_redirect_low = 1'b1;
+      end
       reset_cycles_left = 3 + i;
       core_resets++;
       wait_cycles(8 + i);
+      decode_hold        = 1'b0;
+      reset_redirect_low = 1'b0;
     end
     // bp_valid stays high through reset, so the first cycle after it transfers
     if (transfers_after_reset != 3) fail($sformatf("%0d of 3 resets had a transfer in the first cycle after", transfers_after_reset));
@@ -1984,6 +2090,10 @@ module ftq_tb;
     random_invalidate_percent = 25;
     gen_malformed_percent     = 2;
     random_traffic(3000);
+
+    // every row stale, freed and reserved again
+    set_defaults();
+    stale_sweep();
 
     // cases from the protocol models
     set_defaults();
@@ -2243,6 +2353,67 @@ module ftq_tb;
     wait_idle(60000);
   endtask
 
+  // Windows of fourteen queue entries resident on the one row of a pair that
+  // is not stale when a new line takes it. The new line's beats must make
+  // every one of them pending, so none of them is read from that row.
+  task automatic resident_row_taken(input int shift, input bit upper_first);
+    fetch_block_t lower;
+    fetch_block_t upper;
+    logic [41:0]  line_a;
+    logic [41:0]  line_f;
+    logic [41:0]  line_y;
+    logic [7:0]   id_a;
+    logic [7:0]   stale_id;
+    bit           stale_found;
+    longint       earlier;
+    int           count;
+    bit           held;
+    int           last;
+
+    core_reset(4);
+    for (int i = 0; i < shift; i++) bp_queue.push_back(malformed_block());
+    wait_idle();
+    fill_pair_stale(3, 63);
+    cache_hold_new = 1'b0;
+    lower = fresh_line_block(3, 0, line_a);
+    upper = build_block({lower.start[47:6], 5'd18}, 8, 16, 1'b0, held, last);
+    bp_queue.push_back(lower);
+    wait_idle();
+    id_a  = line_last_id[line_a];
+    count = requests_of(line_a);
+    if (trace) $display("%0d case   line %h resident as id %02h under fourteen entries", cycle, line_a, id_a);
+
+    cache_hold_new = 1'b1;
+    earlier = requests_accepted;
+    bp_queue.push_back(fresh_line_block(0, 0, line_f));
+    for (int i = 0; i < 14; i++) bp_queue.push_back(((i % 2 == 0) ^ upper_first) ? lower : upper);
+    bp_queue.push_back(fresh_line_block(3, 0, line_y));
+    wait_requests(earlier + 2);
+    if (line_last_id[line_y] != id_a) fail("a new line did not take the one row of its pair that was not stale");
+
+    // A stale row freed before the new line's beats is there for the old line
+    // to move to, so a window left on the old row would read the new line.
+    stale_found = 1'b0;
+    foreach (cache_requests[i]) begin
+      if (cache_requests[i].stale && !stale_found) begin
+        stale_id    = cache_requests[i].id;
+        stale_found = 1'b1;
+      end
+    end
+    if (!stale_found) fail("no stale row left to free");
+    cache_release_id(stale_id, 1'b1);
+    wait_cycles(16);
+    cache_release(1'b0, line_y);
+    wait_cycles(30);
+    cache_hold_new = 1'b0;
+    cache_release(1'b1, '0);
+    wait_idle();
+    if (requests_of(line_a) != count + 1) begin
+      fail($sformatf("a line whose row was taken under fourteen entries was requested %0d times again",
+                     requests_of(line_a) - count));
+    end
+  endtask
+
   task automatic test_rows();
     fetch_block_t block;
     fetch_block_t second;
@@ -2344,6 +2515,12 @@ module ftq_tb;
     wait_idle();
     if (line_request_count[line_r] != earlier + 1) fail("the entry whose slot was taken did not request its line again");
 
+    // the same with windows of every entry, lower and upper, on the row
+    for (int shift = 0; shift < 16; shift += 8) begin
+      resident_row_taken(shift, 1'b0);
+      resident_row_taken(shift, 1'b1);
+    end
+
     // case from the protocol models
     set_defaults();
     case_lookup_allocation_race();
@@ -2404,15 +2581,18 @@ module ftq_tb;
     ring_apply(ring_word(8'b1010_0101, 16));
     random_traffic(500);
 
-    // prefetch depth, counted as lines requested ahead of a held return
+    // prefetch depth, counted as lines requested ahead of a held return, with
+    // the sixteenth block offered after a pause of the predictor
     depths = '{1, 0, 3, 20};
     foreach (depths[d]) begin
       ring_apply(ring_word(8'hff, depths[d]));
       effective = word_depth(ring_word(8'hff, depths[d]));
       cache_hold_all();
       earlier = requests_accepted;
-      for (int i = 0; i < 16; i++) bp_queue.push_back(fresh_line_block(i % 4, 0, line));
-      wait_cycles(150);
+      for (int i = 0; i < 15; i++) bp_queue.push_back(fresh_line_block(i % 4, 0, line));
+      wait_cycles(40);
+      bp_queue.push_back(fresh_line_block(3, 0, line));
+      wait_cycles(110);
       if (requests_accepted - earlier < effective || requests_accepted - earlier > effective + 1) begin
         fail($sformatf("depth %0d: %0d lines requested ahead of fetch", depths[d], requests_accepted - earlier));
       end
@@ -2420,6 +2600,16 @@ module ftq_tb;
       cache_release(1'b1, '0);
       wait_idle();
     end
+
+    // An update that reaches the core in the cycle of a redirect is still in
+    // the synchronizer at that flush, so the blocks behind the redirect keep
+    // the old word until the queue next empties or another redirect comes.
+    start_generator();
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(150);
+      ring_load_at_redirect((i % 2 == 0) ? ring_word(8'b0000_0011, 16) : RING_DEFAULT);
+    end
+    stop_traffic();
 
     // one pair enabled
     ring_apply(ring_word(8'b1100_0000, 16));
@@ -2443,6 +2633,67 @@ module ftq_tb;
   // ==========================================================================
   // Test: errors
   // ==========================================================================
+
+  // Rows freed at a redirect by their error bits are reserved again for
+  // their own lines, which clears the old match entries while the other rows
+  // hold resident lines. Errors go to the rows of one parity of the row
+  // number, so two rows that differ in one bit are once a cleared row beside
+  // a resident one, and the resident line must then still hit in both banks.
+  //
+  // A freed row is cleared only if its line is looked up before the pointer
+  // takes the row for another line. The pointer climbs from the start row,
+  // so the lines are moved from the row below it downwards, which clears the
+  // half of the rows behind it. Extra lines on the first lap, replaced on the
+  // second, put the pointer at row 32 for the other half.
+  task automatic clear_sweep(input bit parity, input int start);
+    fetch_block_t blocks[$];
+    logic [41:0]  marked[$];
+    logic [41:0]  kept[$];
+    logic [41:0]  line;
+    logic [7:0]   id;
+    longint       earlier;
+
+    core_reset(4);
+    errors_by_row = 1'b1;
+    for (int r = 0; r < 64; r++) error_rows[r] = (^6'(r)) == parity;
+    for (int k = 0; k < 64 + start; k++) begin
+      for (int p = 0; p < 4; p++) blocks.push_back(fresh_line_block(p, 0, line));
+    end
+    push_blocks(blocks);
+    wait_idle(60000);
+    errors_by_row = 1'b0;
+    for (int k = 1; k <= 64; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        id = {2'(p), 6'(start - k)};
+        if (!row_owner.exists(id)) fail($sformatf("row %02h unused after %0d lines on an empty pair", id, 64 + start));
+        if (error_rows[id[5:0]]) begin
+          marked.push_back(row_owner[id]);
+        end else begin
+          kept.push_back(row_owner[id]);
+        end
+      end
+    end
+    request_redirect(1'b0, 0);
+
+    // kept rows referenced first, so that the pointer passes them
+    foreach (kept[i]) bp_queue.push_back(half_block(kept[i], 1'b1));
+    wait_idle();
+    earlier = requests_accepted;
+    foreach (marked[i]) bp_queue.push_back(half_block(marked[i], 1'(i / 4)));
+    wait_idle(60000);
+    if (requests_accepted - earlier != marked.size()) begin
+      fail($sformatf("%0d requests for %0d lines freed by their errors", requests_accepted - earlier, marked.size()));
+    end
+
+    // A kept line that a moved one displaced misses and takes the row at the
+    // pointer. Going down from the start row keeps that row's line, most
+    // often already visited, from passing the loss on.
+    foreach (kept[i]) begin
+      bp_queue.push_back(half_block(kept[i], 1'b0));
+      bp_queue.push_back(half_block(kept[i], 1'b1));
+    end
+    wait_idle(60000);
+  endtask
 
   task automatic test_errors();
     set_defaults();
@@ -2469,6 +2720,13 @@ module ftq_tb;
 
     random_redirect_per_mille = 5;
     random_traffic(500);
+
+    // old match entries cleared next to resident rows
+    set_defaults();
+    for (int start = 0; start < 64; start += 32) begin
+      clear_sweep(1'b0, start);
+      clear_sweep(1'b1, start);
+    end
   endtask
 
   // ==========================================================================
@@ -2777,6 +3035,8 @@ module ftq_tb;
     ring_checking         = 1'b0;
     hold_next_request     = 1'b0;
     ring_cycles_since_update = 10;
+    redirect_on_update       = 1'b0;
+    reset_redirect_low       = 1'b0;
     set_defaults();
 
     // inputs before the first edge
