@@ -14,6 +14,7 @@ module ftq_aligner (
   input  logic [15:0]    window_length,
   input  logic [15:0]    window_fault,
   input  logic [47:1]    block_start,
+  input  logic [15:0]    block_offset_hot,
   input  logic [4:0]     block_length,
   input  logic           block_taken,
   input  logic [7:0]     block_tag,
@@ -37,22 +38,38 @@ module ftq_aligner (
 );
 
   // --------------------------------------------------------------------------
+  // Reset pipeline
+  // --------------------------------------------------------------------------
+
+  // Flops here take reset one cycle late from a local copy of rst_n, so the
+  // reset net stays inside the unit. Flops that leave their reset value in
+  // the first cycle after reset, or that drive ports, stay on rst_n. The keep
+  // stops synthesis from merging the copies after flattening.
+  logic local_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Flush copy
   // --------------------------------------------------------------------------
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The keep stops synthesis from merging the copies after flattening.
+  // The flop takes the port as it is, and the local reset copy masks a
+  // redirect sampled in reset, so no reset gate sits on the port's path. The
+  // keep stops synthesis from merging the copies after flattening.
+  logic flush_sampled;
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush <= 1'b0;
-    end else begin
-      flush <= flush_request;
-    end
+    flush_sampled <= flush_request;
   end
+
+  assign flush = flush_sampled && local_rst_n;
 
   // --------------------------------------------------------------------------
   // Instruction walk
@@ -128,6 +145,7 @@ module ftq_aligner (
   logic              held_valid;
   logic [15:0]       held_data;
   logic              held_fault;
+  logic [47:12]      held_page;
 
   logic [255:0]      rotated_data;
   logic [15:0]       rotated_fault;
@@ -152,9 +170,15 @@ module ftq_aligner (
   logic [15:0]       first_low;
   logic [15:0]       first_high;
 
-  // rotate to the block start
-  assign rotated_data  = 256'({window_data, window_data} >> {block_start[4:1], 4'd0});
-  assign rotated_fault = 16'({window_fault, window_fault} >> block_start[4:1]);
+  // rotate to the block start, selected by its one-hot offset
+  always_comb begin
+    rotated_data  = '0;
+    rotated_fault = '0;
+    for (int o = 0; o < 16; o++) begin
+      rotated_data  = rotated_data  | ({256{block_offset_hot[o]}} & 256'({window_data, window_data} >> (16 * o)));
+      rotated_fault = rotated_fault | ({16{block_offset_hot[o]}} & 16'({window_fault, window_fault} >> o));
+    end
+  end
 
   // parcels of the block
   always_comb begin
@@ -229,7 +253,6 @@ module ftq_aligner (
   logic [14:1]       aligned_keep;
   logic [15:0]       aligned_fault;
   logic [15:0]       aligned_rvc;
-  logic [15:0]       aligned_select [8];
   logic [15:8]       aligned_ninth;
   logic [15:8]       aligned_length;
   logic [15:9]       aligned_parcels;
@@ -237,6 +260,7 @@ module ftq_aligner (
   logic              aligned_joined;
   logic              aligned_malformed;
   logic [47:1]       aligned_start;
+  logic [47:12]      aligned_joined_page;
   logic              aligned_taken;
   logic [7:0]        aligned_tag;
 
@@ -245,14 +269,15 @@ module ftq_aligner (
   logic              second_packet;
   logic              last_packet;
   logic              skid_valid;
+  logic              skid_held;
 
-  assign produce      = aligned_valid && !skid_valid;
+  assign produce      = aligned_valid && !skid_held;
   assign last_packet  = second_packet || !aligned_two;
   assign window_ready = !aligned_valid || produce && last_packet;
   assign window_take  = window_valid && window_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       aligned_valid <= 1'b0;
       second_packet <= 1'b0;
       held_valid    <= 1'b0;
@@ -270,34 +295,50 @@ module ftq_aligner (
     end
   end
 
-  // the held parcel ends its page, so it is always folded parcel 15
-  always_ff @(posedge clk) begin
-    if (window_take && hold_tail) begin
-      held_data  <= window_data[255:240];
-      held_fault <= window_fault[15];
-    end
+  // The held parcel ends its page, so it is always folded parcel 15. Its
+  // page is kept for the address of the joined instruction, which is the
+  // page before the joining block's.
+  // The wide registers of this unit load through clock gates, so an enable
+  // drives one gate instead of a hold multiplexer on every bit
+  logic held_clk;
+  logic aligned_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (window_take && hold_tail),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  clock_gate u_aligned_gate (
+    .clk         (clk),
+    .enable      (window_take),
+    .test_enable (scan_en),
+    .gated_clk   (aligned_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data  <= window_data[255:240];
+    held_fault <= window_fault[15];
+    held_page  <= block_start[47:12];
   end
 
-  always_ff @(posedge clk) begin
-    if (window_take) begin
-      for (int k = 0; k < 8; k++)
-        aligned_select[k] <= first_select[k];
-
-      aligned_data       <= {rotated_data[255:16], first_low};
-      aligned_first_high <= first_high;
-      aligned_keep       <= upper_keep[14:1];
-      aligned_fault      <= position_fault;
-      aligned_rvc        <= position_rvc;
-      aligned_ninth      <= ninth_position[15:8];
-      aligned_length     <= length_bits[15:8];
-      aligned_parcels    <= valid_parcels[15:9];
-      aligned_two        <= |ninth_position;
-      aligned_joined     <= joined;
-      aligned_malformed  <= block_malformed;
-      aligned_start      <= block_start;
-      aligned_taken      <= block_taken;
-      aligned_tag        <= block_tag;
-    end
+  always_ff @(posedge aligned_clk) begin
+    aligned_data        <= {rotated_data[255:16], first_low};
+    aligned_first_high  <= first_high;
+    aligned_keep        <= upper_keep[14:1];
+    aligned_fault       <= position_fault;
+    aligned_rvc         <= position_rvc;
+    aligned_ninth       <= ninth_position[15:8];
+    aligned_length      <= length_bits[15:8];
+    aligned_parcels     <= valid_parcels[15:9];
+    aligned_two         <= |ninth_position;
+    aligned_joined      <= joined;
+    aligned_malformed   <= block_malformed;
+    aligned_start       <= block_start;
+    aligned_joined_page <= held_page;
+    aligned_taken       <= block_taken;
+    aligned_tag         <= block_tag;
   end
 
   // --------------------------------------------------------------------------
@@ -311,7 +352,6 @@ module ftq_aligner (
   logic [255:0]      upper_steps_four;
   logic [15:0]       upper_position [8];
   logic [15:0]       upper_select [8];
-  logic [15:0]       second_select [8];
   logic [11:1]       second_pc_low;
 
   assign upper_steps_one  = single_step({aligned_length, 8'd0});
@@ -336,13 +376,17 @@ module ftq_aligner (
       upper_select[k] = upper_position[k] & {aligned_parcels, 9'd0};
   end
 
-  always_ff @(posedge clk) begin
-    if (!second_packet) begin
-      for (int k = 0; k < 8; k++)
-        second_select[k] <= upper_select[k];
+  logic second_clk;
 
-      second_pc_low <= aligned_start[11:1] + {7'd0, position_index({aligned_ninth, 8'd0})};
-    end
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (!second_packet),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_pc_low <= aligned_start[11:1] + {7'd0, position_index({aligned_ninth, 8'd0})};
   end
 
   // --------------------------------------------------------------------------
@@ -359,10 +403,46 @@ module ftq_aligner (
   logic [7:0]        packet_fault;
   logic              packet_taken;
 
-  // slot selects of this packet
+  // Slot selects of this packet. Instruction k of a block starts between
+  // parcels k and 2k, and the second packet's slot k at parcel 8+k or
+  // above, so each slot takes its instruction from only nine parcels.
+  logic [15:0] first_reach [8];
+  logic [15:0] second_reach [8];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < 16; j++) begin
+        first_reach[k][j]  = j >= k && j <= 2 * k;
+        second_reach[k][j] = j >= 8 + k;
+      end
+    end
+  end
+
+  // The selects of the packet being made are held in one register, loaded
+  // with the first packet's when the block is taken and with the second
+  // packet's when the first leaves, so compaction needs no choice between
+  // them
+  logic [15:0] packet_select [8];
+  logic        second_load;
+  logic        select_clk;
+
+  assign second_load = produce && !second_packet && aligned_two;
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (window_take || second_load),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    for (int k = 0; k < 8; k++)
+      packet_select[k] <= window_take ? first_select[k] & first_reach[k] : upper_select[k] & second_reach[k];
+  end
+
   always_comb begin
     for (int k = 0; k < 8; k++)
-      select[k] = second_packet ? second_select[k] : aligned_select[k];
+      select[k] = packet_select[k];
   end
 
   // instruction word at each parcel
@@ -398,7 +478,7 @@ module ftq_aligner (
     if (second_packet)
       packet_pc = {aligned_start[47:12], second_pc_low};
     else if (aligned_joined)
-      packet_pc = {aligned_start[47:12] - 36'd1, 11'h7ff};
+      packet_pc = {aligned_joined_page, 11'h7ff};
     else
       packet_pc = aligned_start;
   end
@@ -424,34 +504,56 @@ module ftq_aligner (
   logic         skid_last;
 
   assign output_free = !dec_valid || dec_ready;
-  assign output_load = output_free && (skid_valid || produce);
+  assign output_load = output_free && (skid_held || produce);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dec_valid  <= 1'b0;
-      skid_valid <= 1'b0;
+      dec_valid <= 1'b0;
     end else if (flush) begin
-      dec_valid  <= 1'b0;
-      skid_valid <= 1'b0;
+      dec_valid <= 1'b0;
     end else if (output_free) begin
-      dec_valid  <= skid_valid || produce;
-      skid_valid <= 1'b0;
-    end else if (produce) begin
-      skid_valid <= 1'b1;
+      dec_valid <= skid_held || produce;
     end
   end
 
+  // skid_valid selects the port registers' inputs, so the pipeline control
+  // takes an identical copy, skid_held, that carries no wide fan-out. The
+  // keep stops synthesis from merging the two.
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_pc         <= packet_pc;
-      skid_instr      <= packet_instr;
-      skid_slot_valid <= packet_slot_valid;
-      skid_rvc        <= packet_rvc;
-      skid_fault      <= packet_fault;
-      skid_tag        <= aligned_tag;
-      skid_taken      <= packet_taken;
-      skid_last       <= last_packet;
+    if (!local_rst_n) begin
+      skid_valid <= 1'b0;
+      skid_held  <= 1'b0;
+    end else if (flush) begin
+      skid_valid <= 1'b0;
+      skid_held  <= 1'b0;
+    end else if (output_free) begin
+      skid_valid <= 1'b0;
+      skid_held  <= 1'b0;
+    end else if (produce) begin
+      skid_valid <= 1'b1;
+      skid_held  <= 1'b1;
     end
+  end
+
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!skid_held),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_pc         <= packet_pc;
+    skid_instr      <= packet_instr;
+    skid_slot_valid <= packet_slot_valid;
+    skid_rvc        <= packet_rvc;
+    skid_fault      <= packet_fault;
+    skid_tag        <= aligned_tag;
+    skid_taken      <= packet_taken;
+    skid_last       <= last_packet;
   end
 
   // The port registers load through clock gates, so dec_ready reaches two
@@ -469,7 +571,7 @@ module ftq_aligner (
 
   clock_gate u_dec_field_gate (
     .clk         (clk),
-    .enable      (output_load || !rst_n),
+    .enable      (output_load || !local_rst_n),
     .test_enable (scan_en),
     .gated_clk   (dec_field_clk)
   );
@@ -481,7 +583,7 @@ module ftq_aligner (
   end
 
   always_ff @(posedge dec_field_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       dec_slot_valid <= 8'd0;
       dec_rvc        <= 8'd0;
       dec_fault      <= 8'd0;
@@ -503,13 +605,48 @@ module ftq_aligner (
   // registered, and dropped in the flush cycle so that an old block's
   // acceptance never frees a new entry
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       block_done <= 1'b0;
     end else begin
       block_done <= dec_valid && dec_ready && dec_last && !flush;
     end
   end
 
-  assign pipeline_empty = crossbar_empty && !aligned_valid && !skid_valid && !dec_valid;
+  assign pipeline_empty = crossbar_empty && !aligned_valid && !skid_held && !dec_valid;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // a joined instruction starts in the page before its block's
+  always_ff @(posedge clk) begin
+    if (rst_n && window_take && joined) begin
+      assert (held_page + 36'd1 == block_start[47:12]);
+    end
+  end
+
+  // the skid flag's copies agree
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (skid_valid == skid_held);
+    end
+  end
+
+  // the one-hot offset is the block's start offset
+  always_ff @(posedge clk) begin
+    if (rst_n && window_valid) begin
+      assert (block_offset_hot == 16'd1 << block_start[4:1]);
+    end
+  end
+
+  // every slot select lies within the parcels its slot can reach
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        assert (!window_take || (first_select[k] & ~first_reach[k]) == 16'd0);
+        assert (!second_load || (upper_select[k] & ~second_reach[k]) == 16'd0);
+      end
+    end
+  end
 
 endmodule

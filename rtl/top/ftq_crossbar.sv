@@ -33,6 +33,7 @@ module ftq_crossbar (
   output logic [15:0]           window_length,
   output logic [15:0]           window_fault,
   output logic [47:1]           block_start,
+  output logic [15:0]           block_offset_hot,
   output logic [4:0]            block_length,
   output logic                  block_taken,
   output logic [7:0]            block_tag,
@@ -69,20 +70,39 @@ module ftq_crossbar (
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The keep stops synthesis from merging the copies after flattening.
+  // The flop takes the port as it is, and the local reset copy masks a
+  // redirect sampled in reset, so no reset gate sits on the port's path. The
+  // keep stops synthesis from merging the copies after flattening.
+  logic flush_sampled;
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush <= 1'b0;
-    end else begin
-      flush <= flush_request;
-    end
+    flush_sampled <= flush_request;
   end
+
+  assign flush = flush_sampled && local_rst_n;
 
   localparam int ENTRY_WIDTH  = 352;
   localparam int BUFFER_DEPTH = 5;
+
+  // --------------------------------------------------------------------------
+  // Page succession
+  // --------------------------------------------------------------------------
+
+  // Whether page is prior + 1, without an adder: the bits that differ form a
+  // run from bit 12 up to the one bit that page sets, or prior wraps to 0.
+  // Synthesis turns any incrementer here into a chain of half adders.
+  function automatic logic is_successor(input logic [47:12] page, input logic [47:12] prior);
+    logic [48:12] differ;
+    logic         run;
+    differ = {1'b0, page ^ prior};
+    run    = differ[12];
+    for (int i = 12; i <= 47; i++) begin
+      run = run && (!differ[i + 1] || differ[i]) && ((page[i] && differ[i]) == (differ[i] && !differ[i + 1]));
+    end
+    return run || (page == '0 && prior == '1);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Command delay, first stage
@@ -101,10 +121,9 @@ module ftq_crossbar (
   logic         first_taken;
   logic [7:0]   first_tag;
   logic         first_malformed;
-  logic [47:12] first_next_page;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       first_valid <= 1'b0;
     end else begin
       first_valid <= cmd_valid && !flush;
@@ -124,7 +143,6 @@ module ftq_crossbar (
     first_taken       <= cmd_taken;
     first_tag         <= cmd_tag;
     first_malformed   <= cmd_malformed;
-    first_next_page   <= cmd_start[47:12] + 36'd1;
   end
 
   // --------------------------------------------------------------------------
@@ -136,25 +154,26 @@ module ftq_crossbar (
   // block that is not taken, and page first only for a block that starts at the
   // first byte of the page after the previous block's page. The previous page
   // is kept across a flush, which drops the held parcel anyway.
-  logic [47:12] following_page;
+  logic [47:12] prior_page;
   logic         page_follows;
 
   always_ff @(posedge clk) begin
     if (first_valid)
-      following_page <= first_next_page;
+      prior_page <= first_start[47:12];
   end
 
-  assign page_follows = first_start[11:1] == 11'd0 && first_start[47:12] == following_page;
+  assign page_follows = first_start[11:1] == 11'd0 && is_successor(first_start[47:12], prior_page);
 
   // --------------------------------------------------------------------------
   // Select decode
   // --------------------------------------------------------------------------
 
-  logic [3:0]  offset;
-  logic [3:0]  lower_select;
-  logic [3:0]  upper_select;
-  logic [15:0] fold_upper;
-  logic [11:0] block_end;
+  logic [3:0]       offset;
+  logic [3:0]       lower_select;
+  logic [3:0]       upper_select;
+  logic [15:0]      fold_upper;
+  logic [15:0][7:0] take;
+  logic [11:0]      block_end;
 
   assign offset    = first_start[4:1];
   assign block_end = {1'b0, first_start[11:1]} + {7'd0, first_length};
@@ -168,30 +187,36 @@ module ftq_crossbar (
     // parcels below the start offset come from window 1
     for (int i = 0; i < 16; i++)
       fold_upper[i] = first_first_upper ^ (i[3:0] < offset);
+
+    // each parcel of the fold takes one bank: a lower window comes from an
+    // even bank and an upper window from an odd one
+    for (int i = 0; i < 16; i++)
+      for (int b = 0; b < 8; b++)
+        take[i][b] = b[0] ? fold_upper[i] && upper_select[b / 2] : !fold_upper[i] && lower_select[b / 2];
   end
 
   // --------------------------------------------------------------------------
   // Command delay, second stage
   // --------------------------------------------------------------------------
 
-  logic        second_valid;
-  logic [3:0]  second_lower_select;
-  logic [3:0]  second_upper_select;
-  logic [15:0] second_fold_upper;
-  logic [3:0]  second_offset;
-  logic [1:0]  second_lower_pair;
-  logic [1:0]  second_upper_pair;
-  logic [5:0]  second_lower_row;
-  logic [5:0]  second_upper_row;
-  logic        second_lower_used;
-  logic        second_upper_used;
-  logic [47:1] second_start;
-  logic [4:0]  second_length;
-  logic        second_taken;
-  logic [7:0]  second_tag;
-  logic        second_malformed;
-  logic        second_page_first;
-  logic        second_page_end;
+  logic             second_valid;
+  logic [3:0]       second_lower_select;
+  logic [3:0]       second_upper_select;
+  logic [15:0][7:0] second_take;
+  logic [15:0]      second_offset_hot;
+  logic [1:0]       second_lower_pair;
+  logic [1:0]       second_upper_pair;
+  logic [5:0]       second_lower_row;
+  logic [5:0]       second_upper_row;
+  logic             second_lower_used;
+  logic             second_upper_used;
+  logic [47:1]      second_start;
+  logic [4:0]       second_length;
+  logic             second_taken;
+  logic [7:0]       second_tag;
+  logic             second_malformed;
+  logic             second_page_first;
+  logic             second_page_end;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
@@ -204,8 +229,8 @@ module ftq_crossbar (
   always_ff @(posedge clk) begin
     second_lower_select <= lower_select;
     second_upper_select <= upper_select;
-    second_fold_upper   <= fold_upper;
-    second_offset       <= offset;
+    second_take         <= take;
+    second_offset_hot   <= 16'd1 << offset;
     second_lower_pair   <= first_lower_pair;
     second_upper_pair   <= first_upper_pair;
     second_lower_row    <= first_lower_row;
@@ -222,73 +247,80 @@ module ftq_crossbar (
   end
 
   // --------------------------------------------------------------------------
-  // Half-line buses
-  // --------------------------------------------------------------------------
-
-  logic [255:0] lower_data;
-  logic [255:0] upper_data;
-  logic [15:0]  lower_length;
-  logic [15:0]  upper_length;
-  logic [7:0]   lower_fault;
-  logic [7:0]   upper_fault;
-
-  // AND-OR form so that the buses can be built as chains along the banks
-  always_comb begin
-    lower_data   = '0;
-    upper_data   = '0;
-    lower_length = '0;
-    upper_length = '0;
-    lower_fault  = '0;
-    upper_fault  = '0;
-    for (int p = 0; p < 4; p++) begin
-      lower_data   = lower_data   | ({256{second_lower_select[p]}} & bank_read_data[2*p]);
-      upper_data   = upper_data   | ({256{second_upper_select[p]}} & bank_read_data[2*p+1]);
-      lower_length = lower_length | ({16{second_lower_select[p]}}  & bank_read_length[2*p]);
-      upper_length = upper_length | ({16{second_upper_select[p]}}  & bank_read_length[2*p+1]);
-      lower_fault  = lower_fault  | ({8{second_lower_select[p]}}   & bank_read_fault[2*p]);
-      upper_fault  = upper_fault  | ({8{second_upper_select[p]}}   & bank_read_fault[2*p+1]);
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Window fold
+  // Half-line buses and window fold
   // --------------------------------------------------------------------------
 
   // Both windows are merged into one 32-byte vector: parcel i is taken from
   // window 0 at and above the start offset and from window 1 below it, so a
   // block of up to 16 parcels sits at parcels offset, offset+1, ... mod 16.
+  // Each parcel takes its bank through one AND-OR of the eight banks, in a
+  // form that can be built as a chain along the banks. The fault words of
+  // each window are kept apart for the fault reports.
   logic [255:0] fold_data;
   logic [15:0]  fold_length;
   logic [15:0]  fold_fault;
   logic [15:0]  rotated_length;
+  logic [7:0]   lower_fault;
+  logic [7:0]   upper_fault;
 
   always_comb begin
+    fold_data   = '0;
+    fold_length = '0;
+    fold_fault  = '0;
     for (int i = 0; i < 16; i++) begin
-      fold_data[16*i +: 16] = second_fold_upper[i] ? upper_data[16*i +: 16] : lower_data[16*i +: 16];
-      fold_length[i]        = second_fold_upper[i] ? upper_length[i] : lower_length[i];
-      fold_fault[i]         = second_fold_upper[i] ? upper_fault[i/2] : lower_fault[i/2];
+      for (int b = 0; b < 8; b++) begin
+        fold_data[16*i +: 16] = fold_data[16*i +: 16] | ({16{second_take[i][b]}} & bank_read_data[b][16*i +: 16]);
+        fold_length[i]        = fold_length[i] | (second_take[i][b] & bank_read_length[b][i]);
+        fold_fault[i]         = fold_fault[i] | (second_take[i][b] & bank_read_fault[b][i/2]);
+      end
+    end
+  end
+
+  always_comb begin
+    lower_fault = '0;
+    upper_fault = '0;
+    for (int p = 0; p < 4; p++) begin
+      lower_fault = lower_fault | ({8{second_lower_select[p]}} & bank_read_fault[2*p]);
+      upper_fault = upper_fault | ({8{second_upper_select[p]}} & bank_read_fault[2*p+1]);
     end
   end
 
   // length bits only are turned to the block start here, to shorten the
   // boundary search in the aligner's first stage
-  assign rotated_length = 16'({fold_length, fold_length} >> second_offset);
+  always_comb begin
+    rotated_length = '0;
+    for (int o = 0; o < 16; o++) begin
+      rotated_length = rotated_length | ({16{second_offset_hot[o]}} & 16'({fold_length, fold_length} >> o));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Window buffer
   // --------------------------------------------------------------------------
 
-  logic [ENTRY_WIDTH-1:0]                   arrival_entry;
-  logic [BUFFER_DEPTH-1:0][ENTRY_WIDTH-1:0] entry;
-  logic [BUFFER_DEPTH-1:0][ENTRY_WIDTH-1:0] entry_above;
-  logic [BUFFER_DEPTH-1:0]                  entry_valid;
-  logic [BUFFER_DEPTH-1:0]                  valid_above;
-  logic [BUFFER_DEPTH-1:0]                  valid_below;
-  logic [BUFFER_DEPTH-1:0]                  valid_next;
-  logic [BUFFER_DEPTH-1:0]                  take_next;
-  logic [BUFFER_DEPTH-1:0]                  take_arrival;
-  logic                                     arrival;
-  logic                                     head_pop;
+  // Entry 0 is the head, which feeds the aligner, and the others are a store
+  // of four entries with one-hot write and read pointers. A stored entry is
+  // written once and moves only into the head, so the store's flops need no
+  // multiplexer. An arrival goes to the head when the head is free or about
+  // to be and nothing older is stored, so an empty buffer adds no cycle.
+  localparam int STORE_DEPTH = BUFFER_DEPTH - 1;
+
+  logic [ENTRY_WIDTH-1:0]                  arrival_entry;
+  logic                                    arrival;
+  logic [ENTRY_WIDTH-1:0]                  head;
+  logic                                    head_valid;
+  logic                                    head_pop;
+  logic                                    head_free;
+  logic                                    head_takes_store;
+  logic                                    head_takes_arrival;
+  logic                                    head_valid_next;
+  logic [STORE_DEPTH-1:0][ENTRY_WIDTH-1:0] store;
+  logic [ENTRY_WIDTH-1:0]                  store_oldest;
+  logic [STORE_DEPTH-1:0]                  store_write_hot;
+  logic [STORE_DEPTH-1:0]                  store_read_hot;
+  logic [2:0]                              store_count;
+  logic [2:0]                              store_count_next;
+  logic                                    store_put;
 
   assign arrival_entry = {second_page_end,
                           second_page_first,
@@ -302,62 +334,114 @@ module ftq_crossbar (
                           fold_data};
 
   assign arrival  = second_valid && !flush;
-  assign head_pop = entry_valid[0] && window_ready;
+  assign head_pop = head_valid && window_ready;
 
-  // Entry 0 feeds the aligner. Entries move down by one on a pop, and an
-  // arrival goes to the lowest free entry, which is entry 0 when the buffer
-  // is empty or about to be, so an empty buffer adds no cycle.
-  assign entry_above = {{ENTRY_WIDTH{1'b0}}, entry[BUFFER_DEPTH-1:1]};
-  assign valid_above = {1'b0, entry_valid[BUFFER_DEPTH-1:1]};
-  assign valid_below = {entry_valid[BUFFER_DEPTH-2:0], 1'b1};
+  assign head_free          = !head_valid || head_pop;
+  assign head_takes_store   = head_free && store_count != 3'd0;
+  assign head_takes_arrival = head_free && store_count == 3'd0 && arrival;
+  assign store_put          = arrival && !head_takes_arrival;
+  assign head_valid_next    = (head_valid && !head_pop) || head_takes_store || head_takes_arrival;
 
-  assign take_next    = {BUFFER_DEPTH{head_pop}} & valid_above;
-  assign take_arrival = {BUFFER_DEPTH{arrival}} & (head_pop ? entry_valid & ~valid_above : ~entry_valid & valid_below);
-  assign valid_next   = (head_pop ? valid_above : entry_valid) | take_arrival;
+  always_comb begin
+    store_count_next = store_count;
+    if (store_put && !head_takes_store) begin
+      store_count_next = store_count + 3'd1;
+    end else if (head_takes_store && !store_put) begin
+      store_count_next = store_count - 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      entry_valid <= '0;
+      head_valid      <= 1'b0;
+      store_count     <= 3'd0;
+      store_write_hot <= 4'd1;
+      store_read_hot  <= 4'd1;
     end else if (flush) begin
-      entry_valid <= '0;
+      head_valid      <= 1'b0;
+      store_count     <= 3'd0;
+      store_write_hot <= 4'd1;
+      store_read_hot  <= 4'd1;
     end else begin
-      entry_valid <= valid_next;
+      head_valid  <= head_valid_next;
+      store_count <= store_count_next;
+      if (store_put) begin
+        store_write_hot <= {store_write_hot[STORE_DEPTH-2:0], store_write_hot[STORE_DEPTH-1]};
+      end
+      if (head_takes_store) begin
+        store_read_hot <= {store_read_hot[STORE_DEPTH-2:0], store_read_hot[STORE_DEPTH-1]};
+      end
+    end
+  end
+
+  always_comb begin
+    store_oldest = '0;
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      store_oldest = store_oldest | ({ENTRY_WIDTH{store_read_hot[i]}} & store[i]);
     end
   end
 
   // Each entry is written through a clock gate, so the load decision drives
   // one gate instead of a mux select on every bit of the entry.
-  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_entry
-    logic                   entry_clk;
-    logic [ENTRY_WIDTH-1:0] entry_data;
+  logic head_clk;
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (take_next[i] || take_arrival[i]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_takes_store || head_takes_arrival),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      entry_data <= take_next[i] ? entry_above[i] : arrival_entry;
-    end
+  // The head's select depends on the store count alone, which is known early,
+  // and the late pop reaches only the clock gate
+  logic store_holds;
 
-    assign entry[i] = entry_data;
+  assign store_holds = store_count != 3'd0;
+
+  // The head also holds its start offset one-hot, which turns the window in
+  // the aligner through AND-OR trees
+  logic [ENTRY_WIDTH-1:0] head_next;
+  logic [15:0]            head_offset_hot;
+
+  assign head_next = store_holds ? store_oldest : arrival_entry;
+
+  always_ff @(posedge head_clk) begin
+    head            <= head_next;
+    head_offset_hot <= 16'd1 << head_next[291:288];
   end
 
-  assign window_valid     = entry_valid[0];
-  assign window_data      = entry[0][255:0];
-  assign window_length    = entry[0][271:256];
-  assign window_fault     = entry[0][287:272];
-  assign block_start      = entry[0][334:288];
-  assign block_length     = entry[0][339:335];
-  assign block_taken      = entry[0][340];
-  assign block_tag        = entry[0][348:341];
-  assign block_malformed  = entry[0][349];
-  assign block_page_first = entry[0][350];
-  assign block_page_end   = entry[0][351];
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_store
+    logic                   store_clk;
+    logic [ENTRY_WIDTH-1:0] store_data;
 
-  assign crossbar_empty = !cmd_valid && !first_valid && !second_valid && !entry_valid[0];
+    clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (store_put && store_write_hot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      store_data <= arrival_entry;
+    end
+
+    assign store[i] = store_data;
+  end
+
+  assign window_valid     = head_valid;
+  assign window_data      = head[255:0];
+  assign window_length    = head[271:256];
+  assign window_fault     = head[287:272];
+  assign block_start      = head[334:288];
+  assign block_offset_hot = head_offset_hot;
+  assign block_length     = head[339:335];
+  assign block_taken      = head[340];
+  assign block_tag        = head[348:341];
+  assign block_malformed  = head[349];
+  assign block_page_first = head[350];
+  assign block_page_end   = head[351];
+
+  assign crossbar_empty = !cmd_valid && !first_valid && !second_valid && !head_valid;
 
   // --------------------------------------------------------------------------
   // Read permission
@@ -370,11 +454,7 @@ module ftq_crossbar (
   logic [3:0] buffer_next;
   logic [3:0] claims;
 
-  always_comb begin
-    buffer_next = '0;
-    for (int i = 0; i < BUFFER_DEPTH; i++)
-      buffer_next = buffer_next + {3'd0, valid_next[i]};
-  end
+  assign buffer_next = {1'b0, store_count_next} + {3'd0, head_valid_next};
 
   assign claims = (flush ? 4'd0 : buffer_next)
                 + {3'd0, cmd_valid && !flush}
@@ -382,7 +462,7 @@ module ftq_crossbar (
                 + {3'd0, read_allowed};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       read_allowed <= 1'b0;
     end else begin
       read_allowed <= claims < 4'(BUFFER_DEPTH);
@@ -468,6 +548,6 @@ module ftq_crossbar (
   // fetch stayed within read_allowed
   always_ff @(posedge clk)
     if (rst_n && arrival)
-      assert (|take_arrival);
+      assert (head_takes_arrival || store_count < 3'(STORE_DEPTH));
 
 endmodule

@@ -78,17 +78,18 @@ module ftq_fetch (
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The keep stops synthesis from merging the copies after flattening.
+  // The flop takes the port as it is, and the local reset copy masks a
+  // redirect sampled in reset, so no reset gate sits on the port's path. The
+  // keep stops synthesis from merging the copies after flattening.
+  logic flush_sampled;
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush <= 1'b0;
-    end else begin
-      flush <= flush_request;
-    end
+    flush_sampled <= flush_request;
   end
+
+  assign flush = flush_sampled && local_rst_n;
 
   localparam logic [1:0] WINDOW_RESIDENT = 2'd3;
 
@@ -125,8 +126,8 @@ module ftq_fetch (
   logic       checked_here;
   logic       lower_forward;
   logic       upper_forward;
-  logic       lower_ready;
-  logic       upper_ready;
+  logic       lower_stored;
+  logic       upper_stored;
   logic [1:0] lower_pair;
   logic [5:0] lower_row;
   logic [1:0] upper_pair;
@@ -141,17 +142,22 @@ module ftq_fetch (
   assign lower_forward = checked_here && result_lower_valid && result_lower_forward;
   assign upper_forward = checked_here && result_upper_valid && result_upper_forward;
 
-  assign lower_ready = lower_forward || head_lower_state == WINDOW_RESIDENT;
-  assign upper_ready = upper_forward || head_upper_state == WINDOW_RESIDENT;
-  assign lower_pair  = lower_forward ? result_lower_pair : head_lower_pair;
+  // A window's pair is its line's, fixed at enqueue, so a check result for
+  // the head entry carries the head's own pair and only the row can differ
+  assign lower_pair  = head_lower_pair;
   assign lower_row   = lower_forward ? result_lower_row : head_lower_row;
-  assign upper_pair  = upper_forward ? result_upper_pair : head_upper_pair;
+  assign upper_pair  = head_upper_pair;
   assign upper_row   = upper_forward ? result_upper_row : head_upper_row;
   assign lower_bank  = {lower_pair, 1'b0};
   assign upper_bank  = {upper_pair, 1'b1};
 
-  assign lower_ok = !head_lower_used || (lower_ready && !bank_blocked[lower_bank]);
-  assign upper_ok = !head_upper_used || (upper_ready && !bank_blocked[upper_bank]);
+  // The forward flags come last, so each window's readiness is prepared
+  // without them and they only choose
+  assign lower_stored = head_lower_state == WINDOW_RESIDENT;
+  assign upper_stored = head_upper_state == WINDOW_RESIDENT;
+
+  assign lower_ok = !head_lower_used || ((lower_forward || lower_stored) && !bank_blocked[lower_bank]);
+  assign upper_ok = !head_upper_used || ((upper_forward || upper_stored) && !bank_blocked[upper_bank]);
 
   assign issue = head_valid && read_allowed && !flush
               && (head_malformed || (lower_ok && upper_ok));
@@ -209,6 +215,14 @@ module ftq_fetch (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+
+  // A check result for the head entry names the head's own pairs
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(checked_here && result_lower_valid) || result_lower_pair == head_lower_pair);
+      assert (!(checked_here && result_upper_valid) || result_upper_pair == head_upper_pair);
+    end
+  end
 
   // Write buffer rule: no read reaches a bank in the cycle that a pushed-back
   // beat is written

@@ -37,22 +37,38 @@ module ftq_input (
 );
 
   // --------------------------------------------------------------------------
+  // Reset pipeline
+  // --------------------------------------------------------------------------
+
+  // Flops here take reset one cycle late from a local copy of rst_n, so the
+  // reset net stays inside the unit. Flops that leave their reset value in
+  // the first cycle after reset, or that drive ports, stay on rst_n. The keep
+  // stops synthesis from merging the copies after flattening.
+  logic local_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Flush copy
   // --------------------------------------------------------------------------
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The keep stops synthesis from merging the copies after flattening.
+  // The flop takes the port as it is, and the local reset copy masks a
+  // redirect sampled in reset, so no reset gate sits on the port's path. The
+  // keep stops synthesis from merging the copies after flattening.
+  logic flush_sampled;
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush <= 1'b0;
-    end else begin
-      flush <= flush_request;
-    end
+    flush_sampled <= flush_request;
   end
+
+  assign flush = flush_sampled && local_rst_n;
 
   // --------------------------------------------------------------------------
   // Port register
@@ -63,7 +79,10 @@ module ftq_input (
   logic [47:12] block_page;
   logic [4:0]   block_length;
   logic         block_taken;
-  logic [3:0]   block_taken_slot;
+  logic         block_page_last;
+  logic         block_length_bad;
+  logic         block_taken_bad;
+  logic         block_half_crossed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,45 +92,62 @@ module ftq_input (
     end
   end
 
-  // A block stays here one cycle only, because bp_ready is granted only when
-  // the queue has an entry for it in the next cycle.
-  always_ff @(posedge clk) begin
-    block_start      <= bp_start;
-    block_page       <= bp_page;
-    block_length     <= bp_fallthrough;
-    block_taken      <= bp_taken;
-    block_taken_slot <= bp_taken_slot;
-  end
-
   // --------------------------------------------------------------------------
   // Block checks and windows
   // --------------------------------------------------------------------------
 
-  logic [11:0] page_parcel_end;
-  logic [5:0]  half_parcel_end;
-  logic        length_bad;
-  logic        page_crossed;
-  logic        taken_bad;
-  logic        malformed;
-  logic        half_crossed;
+  // The checks on the block's fields are made before the register, beside
+  // the predictor pins, so that the block leaves the register for the queue
+  // and the lookup with little left to compute. Whether the block starts in
+  // its page's last half-line is found there as well, apart from the
+  // next-line increment below, whose carry synthesis would otherwise share.
+  logic length_bad;
+  logic taken_bad;
+  logic half_crossed;
+  logic page_crossed;
+  logic malformed;
 
-  assign page_parcel_end = {1'b0, block_start[11:1]} + {7'd0, block_length};
-  assign half_parcel_end = {2'd0, block_start[4:1]} + {1'b0, block_length};
+  // A block crosses its first half-line when its length exceeds the parcels
+  // left in it, compared for each start offset so that no adder is needed
+  always_comb begin
+    half_crossed = 1'b0;
+    for (int offset = 0; offset < 16; offset++) begin
+      half_crossed = half_crossed || (bp_start[4:1] == 4'(offset) && bp_fallthrough > 5'(16 - offset));
+    end
+  end
 
-  assign length_bad   = (block_length == 5'd0) || (block_length > 5'd16);
-  assign page_crossed = page_parcel_end > 12'd2048;
-  assign taken_bad    = block_taken && ({1'b0, block_taken_slot} >= block_length);
-  assign malformed    = length_bad || page_crossed || taken_bad;
-  assign half_crossed = half_parcel_end > 6'd16;
+  assign length_bad = (bp_fallthrough == 5'd0) || (bp_fallthrough > 5'd16);
+  assign taken_bad  = bp_taken && ({1'b0, bp_taken_slot} >= bp_fallthrough);
 
+  // A block stays here one cycle only, because bp_ready is granted only when
+  // the queue has an entry for it in the next cycle
+  always_ff @(posedge clk) begin
+    block_start        <= bp_start;
+    block_page         <= bp_page;
+    block_length       <= bp_fallthrough;
+    block_taken        <= bp_taken;
+    block_page_last    <= &bp_start[11:5];
+    block_length_bad   <= length_bad;
+    block_taken_bad    <= taken_bad;
+    block_half_crossed <= half_crossed;
+  end
+
+  // A block of at most 16 parcels crosses its page only from the page's last
+  // half-line, and then exactly when it crosses that half-line. A longer
+  // block is malformed anyway.
+  assign page_crossed = block_page_last && block_half_crossed;
+  assign malformed    = block_length_bad || page_crossed || block_taken_bad;
+
+  // The lower window of a block that starts in an upper half lies in the
+  // next line
   assign enqueue_valid       = block_valid && !flush;
   assign enqueue_start       = block_start;
   assign enqueue_page        = block_page;
   assign enqueue_length      = block_length;
   assign enqueue_taken       = block_taken;
   assign enqueue_malformed   = malformed;
-  assign enqueue_lower_used  = !malformed && (!block_start[5] || half_crossed);
-  assign enqueue_upper_used  = !malformed && (block_start[5] || half_crossed);
+  assign enqueue_lower_used  = !malformed && (!block_start[5] || block_half_crossed);
+  assign enqueue_upper_used  = !malformed && (block_start[5] || block_half_crossed);
   assign enqueue_lower_index = block_start[11:6] + {5'd0, block_start[5]};
   assign enqueue_line        = {block_page, block_start[11:6]};
   assign enqueue_first_upper = block_start[5];
@@ -133,13 +169,15 @@ module ftq_input (
     redirect_tag <= be_redirect_tag;
   end
 
+  // The commit is registered like the redirect, without a reset gate on the
+  // port's path
+  logic commit_sampled;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit_pulse <= 1'b0;
-    end else begin
-      commit_pulse <= be_commit_valid;
-    end
+    commit_sampled <= be_commit_valid;
   end
+
+  assign commit_pulse = commit_sampled && local_rst_n;
 
   // The commit of the redirect cycle counts first; the redirect then only
   // moves the next tag, so the count follows from the two pointers.
@@ -148,7 +186,7 @@ module ftq_input (
   assign uncommitted_next = next_tag_next - commit_ptr_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       next_tag   <= 8'd0;
       commit_ptr <= 8'd0;
     end else begin
@@ -164,14 +202,15 @@ module ftq_input (
   // --------------------------------------------------------------------------
 
   // A block transferred now is counted as queued and as uncommitted, so the
-  // one that bp_ready admits next always finds an entry and a free tag.
+  // one that bp_ready admits next always finds an entry and a free tag. The
+  // late transfer only chooses between the two limits.
   logic transfer;
   logic queue_room;
   logic tag_room;
 
   assign transfer   = bp_valid && bp_ready;
-  assign queue_room = ({1'b0, queue_count_next} + {5'd0, transfer}) < 6'd16;
-  assign tag_room   = ({1'b0, uncommitted_next} + {8'd0, transfer}) < 9'd255;
+  assign queue_room = transfer ? queue_count_next < 5'd15 : queue_count_next < 5'd16;
+  assign tag_room   = transfer ? uncommitted_next < 8'd254 : uncommitted_next < 8'd255;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

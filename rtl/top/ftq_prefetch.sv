@@ -13,16 +13,20 @@ module ftq_prefetch (
   input  logic [4:0]        staged_depth,
   input  logic [7:0]        staged_enable,
   output logic              staged_taken,
-  output logic [4:0]        prefetch_depth_next,
 
-  input  logic [4:0]        enqueue_ptr,
-  input  logic [4:0]        prefetch_ptr,
-  input  logic [4:0]        fetch_ptr,
+  input  logic [3:0]        enqueue_entry,
+  input  logic [15:0]       enqueue_hot,
+  input  logic [15:0]       entry_after_fetch,
+  input  logic              fetch_advance,
   input  logic              queue_empty,
+  input  logic [15:0]       entry_queued,
   input  logic [15:0]       entry_lower_pending,
   input  logic [15:0]       entry_upper_pending,
   input  logic [15:0]       entry_first_upper,
   input  logic [15:0][41:0] entry_line,
+  input  logic [15:0][5:0]  entry_lower_index,
+  input  logic [15:0][1:0]  entry_lower_pair,
+  input  logic [15:0][1:0]  entry_upper_pair,
 
   input  logic              enqueue_valid,
   input  logic [41:0]       enqueue_line,
@@ -33,10 +37,9 @@ module ftq_prefetch (
   input  logic              input_empty,
 
   output logic              enqueue_lookup,
-  output logic              issue_valid,
-  output logic [3:0]        issue_entry,
-  output logic              issue_lower,
-  output logic              issue_upper,
+  output logic [1:0]        enqueue_lower_pair,
+  output logic [1:0]        enqueue_upper_pair,
+  output logic [15:0]       issue_hot,
 
   output logic [7:0]        lookup_valid,
   output logic [41:0]       lookup_lower_line,
@@ -55,20 +58,28 @@ module ftq_prefetch (
   output logic              check_lower_valid,
   output logic              check_lower_both,
   output logic [1:0]        check_lower_pair,
+  output logic [3:0]        check_lower_pair_hot,
   output logic [41:0]       check_lower_line,
   output logic              check_lower_hit,
   output logic [5:0]        check_lower_hit_row,
   output logic              check_lower_bypass,
   output logic [5:0]        check_lower_bypass_row,
   output logic              check_lower_bypass_killed,
+  output logic              check_lower_seen,
+  output logic [3:0][7:0]   check_lower_read_group,
+  output logic [7:0]        check_lower_read_offset,
   output logic              check_upper_valid,
   output logic [1:0]        check_upper_pair,
+  output logic [3:0]        check_upper_pair_hot,
   output logic [41:0]       check_upper_line,
   output logic              check_upper_hit,
   output logic [5:0]        check_upper_hit_row,
   output logic              check_upper_bypass,
   output logic [5:0]        check_upper_bypass_row,
   output logic              check_upper_bypass_killed,
+  output logic              check_upper_seen,
+  output logic [3:0][7:0]   check_upper_read_group,
+  output logic [7:0]        check_upper_read_offset,
 
   input  logic              request_lower_valid,
   input  logic [41:0]       request_lower_line,
@@ -87,7 +98,7 @@ module ftq_prefetch (
   output logic [7:0]        ic_req_id,
   output logic [1:0]        ic_req_epoch,
 
-  output logic [1:0]        epoch
+  output logic [1:0]        epoch_next
 );
 
   // --------------------------------------------------------------------------
@@ -111,17 +122,18 @@ module ftq_prefetch (
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The keep stops synthesis from merging the copies after flattening.
+  // The flop takes the port as it is, and the local reset copy masks a
+  // redirect sampled in reset, so no reset gate sits on the port's path. The
+  // keep stops synthesis from merging the copies after flattening.
+  logic flush_sampled;
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush <= 1'b0;
-    end else begin
-      flush <= flush_request;
-    end
+    flush_sampled <= flush_request;
   end
+
+  assign flush = flush_sampled && local_rst_n;
 
   // Stages of a lookup: 0 presented to the banks, 1 in the bank match,
   // 2 bank result on its way to the top, 3 checked against the row table
@@ -139,6 +151,7 @@ module ftq_prefetch (
   logic [3:0]      pair_usable;
   logic [3:0][1:0] pair_map_next;
   logic            lookups_idle;
+  logic [4:0]      depth_next;
 
   assign apply        = staged_valid && (flush || (queue_empty && input_empty && lookups_idle));
   assign staged_taken = apply;
@@ -171,10 +184,10 @@ module ftq_prefetch (
     end
   end
 
-  assign prefetch_depth_next = apply ? depth_clamped : depth;
+  assign depth_next = apply ? depth_clamped : depth;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       depth    <= 5'd16;
       pair_map <= {2'd3, 2'd2, 2'd1, 2'd0};
     end else if (apply) begin
@@ -184,60 +197,83 @@ module ftq_prefetch (
   end
 
   // --------------------------------------------------------------------------
-  // Entry selection
+  // Prefetch window
   // --------------------------------------------------------------------------
 
-  function automatic logic [4:0] first_set(input logic [15:0] bits);
-    logic [31:1]      node_valid;
-    logic [31:1][3:0] node_index;
-    for (int i = 0; i < 16; i++) begin
-      node_valid[16 + i] = bits[i];
-      node_index[16 + i] = 4'(i);
-    end
-    for (int n = 15; n >= 1; n--) begin
-      node_valid[n] = node_valid[2 * n] || node_valid[2 * n + 1];
-      node_index[n] = node_valid[2 * n] ? node_index[2 * n] : node_index[2 * n + 1];
-    end
-    return {node_valid[1], node_index[1]};
-  endfunction
-
-  logic [4:0]  window_span;
-  logic [4:0]  unissued;
-  logic [4:0]  window_limit;
-  logic [15:0] in_window;
-  logic [15:0] waiting;
-  logic [15:0] waiting_after;
-  logic [4:0]  pick_after;
-  logic [4:0]  pick_any;
-  logic        pick_valid;
-  logic [3:0]  pick;
-  logic        straight;
-
-  // The window runs from the fetch pointer up to the prefetch pointer, and
-  // never past the enqueue pointer
-  assign window_span  = prefetch_ptr - fetch_ptr;
-  assign unissued     = enqueue_ptr - fetch_ptr;
-  assign window_limit = (unissued < window_span) ? unissued : window_span;
+  // The window runs from the fetch pointer over depth entries, and never
+  // past the enqueue pointer. It is kept as a mask of the entries within the
+  // depth, which turns with the fetch pointer, and the queue's queued bits
+  // mark the entries below the enqueue pointer. A flush or a new depth moves
+  // the fetch pointer to the enqueue pointer, so the mask is then rebuilt
+  // around that.
+  logic [15:0] in_depth;
+  logic [15:0] depth_around_enqueue;
 
   always_comb begin
     logic [3:0] offset;
     for (int i = 0; i < 16; i++) begin
-      offset           = 4'(i) - fetch_ptr[3:0];
-      in_window[i]     = {1'b0, offset} < window_limit;
-      waiting[i]       = in_window[i] && (entry_lower_pending[i] || entry_upper_pending[i]);
-      waiting_after[i] = waiting[i] && 4'(i) >= fetch_ptr[3:0];
+      offset                  = 4'(i) - enqueue_entry;
+      depth_around_enqueue[i] = {1'b0, offset} < depth_next;
     end
   end
 
-  assign pick_after = first_set(waiting_after);
-  assign pick_any   = first_set(waiting);
-  assign pick_valid = pick_any[4] && !flush;
-  assign pick       = pick_after[4] ? pick_after[3:0] : pick_any[3:0];
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      in_depth <= 16'hffff;
+    end else if (flush || apply) begin
+      in_depth <= depth_around_enqueue;
+    end else if (fetch_advance) begin
+      in_depth <= {in_depth[14:0], in_depth[15]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry selection
+  // --------------------------------------------------------------------------
+
+  // One-hot lowest set bit
+  function automatic logic [15:0] lowest_set(input logic [15:0] bits);
+    logic [15:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < 16; i++) begin
+      below[i] = below[i-1] || bits[i-1];
+    end
+    return bits & ~below;
+  endfunction
+
+  logic [15:0] waiting;
+  logic [15:0] after_fetch;
+  logic [15:0] waiting_after;
+  logic [15:0] pick_hot;
+  logic        pick_any;
+  logic        pick_valid;
+  logic [3:0]  pick;
+  logic        enqueue_in_depth;
+  logic        straight;
+
+  // The oldest waiting entry of the window is taken: the first one at or
+  // above the fetch pointer, else the first one from entry 0
+  assign after_fetch = entry_after_fetch;
+
+  assign waiting       = entry_queued & in_depth & (entry_lower_pending | entry_upper_pending);
+  assign waiting_after = waiting & after_fetch;
+  assign pick_hot      = (|waiting_after) ? lowest_set(waiting_after) : lowest_set(waiting);
+  assign pick_any      = |waiting;
+  assign pick_valid    = pick_any && !flush;
+
+  always_comb begin
+    pick = 4'd0;
+    for (int i = 0; i < 16; i++) begin
+      pick = pick | ({4{pick_hot[i]}} & 4'(i));
+    end
+  end
 
   // The block in the input register is looked up at once when no older
-  // entry in the window waits for a lookup
-  assign straight = enqueue_valid && !pick_any[4] && (unissued < window_span)
-                 && (enqueue_lower_used || enqueue_upper_used);
+  // entry in the window waits for a lookup and its own entry lies within
+  // the depth
+  assign enqueue_in_depth = |(in_depth & enqueue_hot);
+  assign straight         = enqueue_valid && !pick_any && enqueue_in_depth
+                         && (enqueue_lower_used || enqueue_upper_used);
 
   assign enqueue_lookup = straight;
 
@@ -245,11 +281,46 @@ module ftq_prefetch (
   // Lookup issue
   // --------------------------------------------------------------------------
 
+  // A line's pair is fixed at enqueue and kept with the entry, because the
+  // pair map changes only while no entry depends on it
+  assign enqueue_lower_pair = pair_map[enqueue_lower_index[1:0]];
+  assign enqueue_upper_pair = pair_map[enqueue_line[1:0]];
+
+  logic        picked_lower;
+  logic        picked_upper;
+  logic        picked_first_upper;
+  logic [41:0] picked_line;
+  logic [5:0]  picked_lower_index;
+  logic [1:0]  picked_lower_pair;
+  logic [1:0]  picked_upper_pair;
+
+  // the picked entry's fields through AND-OR trees on the one-hot pick
+  always_comb begin
+    picked_lower       = 1'b0;
+    picked_upper       = 1'b0;
+    picked_first_upper = 1'b0;
+    picked_line        = '0;
+    picked_lower_index = '0;
+    picked_lower_pair  = '0;
+    picked_upper_pair  = '0;
+    for (int i = 0; i < 16; i++) begin
+      picked_lower       = picked_lower       | (pick_hot[i] & entry_lower_pending[i]);
+      picked_upper       = picked_upper       | (pick_hot[i] & entry_upper_pending[i]);
+      picked_first_upper = picked_first_upper | (pick_hot[i] & entry_first_upper[i]);
+      picked_line        = picked_line        | ({42{pick_hot[i]}} & entry_line[i]);
+      picked_lower_index = picked_lower_index | ({6{pick_hot[i]}} & entry_lower_index[i]);
+      picked_lower_pair  = picked_lower_pair  | ({2{pick_hot[i]}} & entry_lower_pair[i]);
+      picked_upper_pair  = picked_upper_pair  | ({2{pick_hot[i]}} & entry_upper_pair[i]);
+    end
+  end
+
   logic        source_lower;
   logic        source_upper;
   logic        source_first_upper;
   logic [41:0] source_line;
   logic [5:0]  source_lower_index;
+  logic [1:0]  source_lower_pair;
+  logic [1:0]  source_upper_pair;
   logic        issue_both;
   logic        issue_lower_go;
   logic        issue_upper_go;
@@ -260,18 +331,22 @@ module ftq_prefetch (
   logic        issue_any;
 
   always_comb begin
-    if (pick_valid) begin
-      source_lower       = entry_lower_pending[pick];
-      source_upper       = entry_upper_pending[pick];
-      source_first_upper = entry_first_upper[pick];
-      source_line        = entry_line[pick];
-      source_lower_index = entry_line[pick][5:0] + {5'd0, entry_first_upper[pick]};
+    if (pick_any) begin
+      source_lower       = picked_lower;
+      source_upper       = picked_upper;
+      source_first_upper = picked_first_upper;
+      source_line        = picked_line;
+      source_lower_index = picked_lower_index;
+      source_lower_pair  = picked_lower_pair;
+      source_upper_pair  = picked_upper_pair;
     end else begin
       source_lower       = enqueue_lower_used;
       source_upper       = enqueue_upper_used;
       source_first_upper = enqueue_first_upper;
       source_line        = enqueue_line;
       source_lower_index = enqueue_lower_index;
+      source_lower_pair  = enqueue_lower_pair;
+      source_upper_pair  = enqueue_upper_pair;
     end
   end
 
@@ -282,13 +357,10 @@ module ftq_prefetch (
   assign issue_upper_go   = issue_any && source_upper && !issue_both;
   assign issue_lower_line = {source_line[41:6], source_lower_index};
   assign issue_upper_line = source_line;
-  assign issue_lower_pair = pair_map[issue_lower_line[1:0]];
-  assign issue_upper_pair = pair_map[issue_upper_line[1:0]];
+  assign issue_lower_pair = source_lower_pair;
+  assign issue_upper_pair = source_upper_pair;
 
-  assign issue_valid = pick_valid;
-  assign issue_entry = pick;
-  assign issue_lower = source_lower;
-  assign issue_upper = source_upper;
+  assign issue_hot = pick_hot & {16{pick_valid}};
 
   // --------------------------------------------------------------------------
   // Lookups in flight
@@ -308,12 +380,39 @@ module ftq_prefetch (
   logic [STAGES-1:0][1:0]       seen_bypass;
   logic [STAGES-1:0][1:0][5:0]  seen_bypass_row;
   logic [STAGES-1:0][1:0]       seen_bypass_killed;
+  logic [STAGES-1:0][1:0]       seen_line;
+  logic [1:0][1:0]              check_match;
+  logic [1:0][1:0]              check_match_next;
 
   // Every lookup compares its line with the allocations presented to the
   // banks while it is unseen by the match. A match means the line now sits
   // in that row; a later allocation or clear of that row undoes it.
   // The two records of a cycle are in different pairs, so at most one of
-  // them can concern a lookup.
+  // them can concern a lookup. The records of a cycle are the lookups checked
+  // in the cycle before, so the check stage's line compare is made a cycle
+  // early, between the lookups in stage 2 and those in the check.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int j = 0; j < 2; j++) begin
+        check_match_next[l][j] = stage_pair[STAGES-2][l] == stage_pair[STAGES-1][j]
+                              && stage_line[STAGES-2][l] == stage_line[STAGES-1][j];
+      end
+    end
+  end
+
+  // The check's pairs go to every decoder and multiplexer of the row table,
+  // so they are also registered one-hot
+  logic [1:0][3:0] check_pair_hot;
+
+  always_ff @(posedge clk) begin
+    check_match <= check_match_next;
+    for (int l = 0; l < 2; l++) begin
+      for (int p = 0; p < 4; p++) begin
+        check_pair_hot[l][p] <= stage_pair[STAGES-2][l] == 2'(p);
+      end
+    end
+  end
+
   always_comb begin
     logic [1:0] same_pair;
     logic [1:0] line_equal;
@@ -324,14 +423,19 @@ module ftq_prefetch (
     for (int s = 0; s < STAGES; s++) begin
       for (int l = 0; l < 2; l++) begin
         for (int j = 0; j < 2; j++) begin
-          same_pair[j]  = record_valid[j] && record_pair[j] == stage_pair[s][l];
-          line_equal[j] = same_pair[j] && record_line[j] == stage_line[s][l];
+          same_pair[j] = record_valid[j] && record_pair[j] == stage_pair[s][l];
+          if (s == STAGES - 1) begin
+            line_equal[j] = record_valid[j] && check_match[l][j];
+          end else begin
+            line_equal[j] = same_pair[j] && record_line[j] == stage_line[s][l];
+          end
           row_equal[j]  = same_pair[j] && (record_row[j] == stage_bypass_row[s][l]
                                            || (record_clear[j] && record_clear_row[j] == stage_bypass_row[s][l]));
         end
         line_seen = |line_equal;
         row_lost  = |row_equal;
         seen_row  = line_equal[1] ? record_row[1] : record_row[0];
+        seen_line[s][l]          = line_seen;
         seen_bypass[s][l]        = stage_bypass[s][l] || line_seen;
         seen_bypass_row[s][l]    = line_seen ? seen_row : stage_bypass_row[s][l];
         seen_bypass_killed[s][l] = !line_seen && (stage_bypass_killed[s][l] || (stage_bypass[s][l] && row_lost));
@@ -356,13 +460,31 @@ module ftq_prefetch (
   end
 
   always_ff @(posedge clk) begin
-    stage_entry         <= {stage_entry[STAGES-2:0], pick_valid ? pick : enqueue_ptr[3:0]};
+    stage_entry         <= {stage_entry[STAGES-2:0], pick_any ? pick : enqueue_entry};
     stage_both          <= {stage_both[STAGES-2:0], issue_both};
     stage_line          <= {stage_line[STAGES-2:0], issue_upper_line, issue_lower_line};
     stage_pair          <= {stage_pair[STAGES-2:0], issue_upper_pair, issue_lower_pair};
     stage_bypass        <= {seen_bypass[STAGES-2:0], 2'b00};
     stage_bypass_row    <= {seen_bypass_row[STAGES-2:0], 12'd0};
     stage_bypass_killed <= {seen_bypass_killed[STAGES-2:0], 2'b00};
+  end
+
+  // The row that the check reads the row table at, the bypass row held from
+  // the stage before or else the bank's row, is also registered one-hot, as
+  // a pair and group of eight rows and an offset within the group, so that
+  // each flop reaches only a few rows
+  logic [1:0][3:0][7:0] read_group;
+  logic [1:0][7:0]      read_offset;
+  logic [1:0][7:0]      read_group_next;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      if (seen_bypass[STAGES-2][l]) begin
+        read_group_next[l] = 8'd1 << seen_bypass_row[STAGES-2][l][5:3];
+      end else begin
+        read_group_next[l] = 8'd1 << lookup_row[{stage_pair[STAGES-2][l], l[0]}][5:3];
+      end
+    end
   end
 
   // The bank result is registered at the top before the check: the wire
@@ -372,12 +494,31 @@ module ftq_prefetch (
     for (int l = 0; l < 2; l++) begin
       stage_hit[l]     <= lookup_hit[{stage_pair[STAGES-2][l], l[0]}];
       stage_hit_row[l] <= lookup_row[{stage_pair[STAGES-2][l], l[0]}];
+      for (int p = 0; p < 4; p++) begin
+        read_group[l][p] <= read_group_next[l] & {8{stage_pair[STAGES-2][l] == 2'(p)}};
+      end
+      if (seen_bypass[STAGES-2][l]) begin
+        read_offset[l] <= 8'd1 << seen_bypass_row[STAGES-2][l][2:0];
+      end else begin
+        read_offset[l] <= 8'd1 << lookup_row[{stage_pair[STAGES-2][l], l[0]}][2:0];
+      end
     end
   end
 
-  assign lookup_lower_line = stage_line[0][0];
-  assign lookup_upper_line = stage_line[0][1];
-  assign lookups_idle      = stage_valid == '0;
+  // The banks take the lookup lines from registers of their own, one for each
+  // bus, since the two lines share most bits and a merged flop would drive
+  // both buses. The keep stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    lookup_lower_line <= issue_lower_line;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    lookup_upper_line <= issue_upper_line;
+  end
+
+  assign lookups_idle = stage_valid == '0;
 
   // --------------------------------------------------------------------------
   // Check stage
@@ -387,31 +528,49 @@ module ftq_prefetch (
   assign check_lower_valid         = stage_valid[STAGES-1][0];
   assign check_lower_both          = stage_both[STAGES-1];
   assign check_lower_pair          = stage_pair[STAGES-1][0];
+  assign check_lower_pair_hot      = check_pair_hot[0];
   assign check_lower_line          = stage_line[STAGES-1][0];
   assign check_lower_hit           = stage_hit[0];
   assign check_lower_hit_row       = stage_hit_row[0];
   assign check_lower_bypass        = seen_bypass[STAGES-1][0];
   assign check_lower_bypass_row    = seen_bypass_row[STAGES-1][0];
   assign check_lower_bypass_killed = seen_bypass_killed[STAGES-1][0];
+  assign check_lower_seen          = seen_line[STAGES-1][0];
+  assign check_lower_read_group    = read_group[0];
+  assign check_lower_read_offset   = read_offset[0];
   assign check_upper_valid         = stage_valid[STAGES-1][1];
   assign check_upper_pair          = stage_pair[STAGES-1][1];
+  assign check_upper_pair_hot      = check_pair_hot[1];
   assign check_upper_line          = stage_line[STAGES-1][1];
   assign check_upper_hit           = stage_hit[1];
   assign check_upper_hit_row       = stage_hit_row[1];
   assign check_upper_bypass        = seen_bypass[STAGES-1][1];
   assign check_upper_bypass_row    = seen_bypass_row[STAGES-1][1];
   assign check_upper_bypass_killed = seen_bypass_killed[STAGES-1][1];
+  assign check_upper_seen          = seen_line[STAGES-1][1];
+  assign check_upper_read_group    = read_group[1];
+  assign check_upper_read_offset   = read_offset[1];
 
   // --------------------------------------------------------------------------
   // Epoch
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  logic [1:0] epoch;
+
+  // The next epoch goes to the fill port as well, which compares each beat
+  // with the epoch of the cycle in which it acts before the beat register
+  always_comb begin
     if (!local_rst_n) begin
-      epoch <= 2'd0;
+      epoch_next = 2'd0;
     end else if (flush || mbist_finish) begin
-      epoch <= epoch + 2'd1;
+      epoch_next = epoch + 2'd1;
+    end else begin
+      epoch_next = epoch;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    epoch <= epoch_next;
   end
 
   // --------------------------------------------------------------------------
@@ -423,22 +582,48 @@ module ftq_prefetch (
   logic [3:0][1:0]  fifo_epoch;
   logic [2:0]       fifo_head;
   logic [2:0]       fifo_tail;
+  logic [2:0]       fifo_tail_one;
+  logic [2:0]       fifo_tail_two;
   logic [2:0]       fifo_count;
-  logic [2:0]       upper_slot;
+  logic [3:0]       lower_slot;
+  logic [3:0]       upper_slot;
   logic             load;
 
   assign fifo_count = fifo_tail - fifo_head;
-  assign upper_slot = fifo_tail + {2'd0, request_lower_valid};
   assign load       = !flush && fifo_count != 3'd0 && (!ic_req_valid || ic_req_ready);
 
   // Room for the two requests that a check can make
   assign request_space       = fifo_count <= 3'd2;
   assign request_queue_empty = fifo_count == 3'd0 && !ic_req_valid;
 
+  // The late request valids only choose among slots and tails prepared
+  // from the registers
+  assign fifo_tail_one = fifo_tail + 3'd1;
+  assign fifo_tail_two = fifo_tail + 3'd2;
+
+  // The first request of a check goes to the tail slot and a second one, the
+  // upper, to the slot after it. The late request valids choose only the
+  // first request and the clock gates of the slots.
+  logic [41:0] first_line;
+  logic [7:0]  first_id;
+  logic [3:0]  slot_write;
+
+  assign first_line = request_lower_valid ? request_lower_line : request_upper_line;
+  assign first_id   = request_lower_valid ? request_lower_id : request_upper_id;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      lower_slot[k] = fifo_tail[1:0] == 2'(k);
+      upper_slot[k] = fifo_tail_one[1:0] == 2'(k);
+      slot_write[k] = (lower_slot[k] && (request_lower_valid || request_upper_valid))
+                   || (upper_slot[k] && request_lower_valid && request_upper_valid);
+    end
+  end
+
   // A flush drops the queued requests, whose rows the row table frees. The
   // request in the ic_req_ register stays until the cache takes it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       fifo_head <= 3'd0;
       fifo_tail <= 3'd0;
     end else if (flush) begin
@@ -446,21 +631,36 @@ module ftq_prefetch (
       fifo_tail <= 3'd0;
     end else begin
       fifo_head <= fifo_head + {2'd0, load};
-      fifo_tail <= upper_slot + {2'd0, request_upper_valid};
+      if (request_lower_valid && request_upper_valid) begin
+        fifo_tail <= fifo_tail_two;
+      end else if (request_lower_valid || request_upper_valid) begin
+        fifo_tail <= fifo_tail_one;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_lower_valid) begin
-      fifo_line[fifo_tail[1:0]]  <= request_lower_line;
-      fifo_id[fifo_tail[1:0]]    <= request_lower_id;
-      fifo_epoch[fifo_tail[1:0]] <= epoch;
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    logic        slot_clk;
+    logic [41:0] slot_line;
+    logic [7:0]  slot_id;
+    logic [1:0]  slot_epoch;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write[k]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_line  <= lower_slot[k] ? first_line : request_upper_line;
+      slot_id    <= lower_slot[k] ? first_id : request_upper_id;
+      slot_epoch <= epoch;
     end
-    if (request_upper_valid) begin
-      fifo_line[upper_slot[1:0]]  <= request_upper_line;
-      fifo_id[upper_slot[1:0]]    <= request_upper_id;
-      fifo_epoch[upper_slot[1:0]] <= epoch;
-    end
+
+    assign fifo_line[k]  = slot_line;
+    assign fifo_id[k]    = slot_id;
+    assign fifo_epoch[k] = slot_epoch;
   end
 
   // --------------------------------------------------------------------------
@@ -470,10 +670,16 @@ module ftq_prefetch (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ic_req_valid <= 1'b0;
-      sent_valid   <= 1'b0;
     end else begin
       ic_req_valid <= load || (ic_req_valid && !ic_req_ready);
-      sent_valid   <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= load;
     end
   end
 

@@ -8,8 +8,6 @@ module ftq_queue (
   input  logic              scan_en,
 
   input  logic              be_redirect_valid,
-  input  logic              be_redirect_invalidate,
-  output logic              invalidate,
 
   input  logic              enqueue_valid,
   input  logic [47:1]       enqueue_start,
@@ -20,21 +18,19 @@ module ftq_queue (
   input  logic              enqueue_lower_used,
   input  logic              enqueue_upper_used,
   input  logic [7:0]        enqueue_tag,
+  input  logic [5:0]        enqueue_lower_index,
+  input  logic [1:0]        enqueue_lower_pair,
+  input  logic [1:0]        enqueue_upper_pair,
   input  logic              enqueue_lookup,
 
-  input  logic              issue_valid,
-  input  logic [3:0]        issue_entry,
-  input  logic              issue_lower,
-  input  logic              issue_upper,
+  input  logic [15:0]       issue_hot,
 
   input  logic [3:0]        result_entry,
   input  logic              result_lower_valid,
   input  logic [1:0]        result_lower_state,
-  input  logic [1:0]        result_lower_pair,
   input  logic [5:0]        result_lower_row,
   input  logic              result_upper_valid,
   input  logic [1:0]        result_upper_state,
-  input  logic [1:0]        result_upper_pair,
   input  logic [5:0]        result_upper_row,
 
   input  logic [15:0]       return_lower_resident,
@@ -44,18 +40,19 @@ module ftq_queue (
 
   input  logic              fetch_advance,
   input  logic              block_done,
-  input  logic [4:0]        prefetch_depth_next,
 
-  output logic [4:0]        enqueue_ptr,
-  output logic [4:0]        prefetch_ptr,
-  output logic [4:0]        fetch_ptr,
+  output logic [3:0]        enqueue_entry,
+  output logic [15:0]       enqueue_hot,
+  output logic [15:0]       entry_after_fetch,
   output logic [4:0]        count_next,
   output logic              queue_empty,
 
+  output logic [15:0]       entry_queued,
   output logic [15:0]       entry_lower_pending,
   output logic [15:0]       entry_upper_pending,
   output logic [15:0]       entry_first_upper,
   output logic [15:0][41:0] entry_line,
+  output logic [15:0][5:0]  entry_lower_index,
   output logic [15:0][1:0]  entry_lower_state,
   output logic [15:0][1:0]  entry_lower_pair,
   output logic [15:0][5:0]  entry_lower_row,
@@ -85,53 +82,129 @@ module ftq_queue (
   localparam logic [1:0] WINDOW_RESIDENT = 2'd3;
 
   // --------------------------------------------------------------------------
+  // Reset pipeline
+  // --------------------------------------------------------------------------
+
+  // Flops here take reset one cycle late from a local copy of rst_n, so the
+  // reset net stays inside the unit. Flops that leave their reset value in
+  // the first cycle after reset, or that drive ports, stay on rst_n. The keep
+  // stops synthesis from merging the copies after flattening.
+  logic local_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Flush pulse
   // --------------------------------------------------------------------------
 
+  // The redirect is registered as it is, and the local reset copy masks one
+  // sampled in reset, so no reset gate sits on the port's path. The keep
+  // stops synthesis from merging the flop with the other units' copies.
+  logic flush_sampled;
   logic flush;
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush      <= 1'b0;
-      invalidate <= 1'b0;
-    end else begin
-      flush      <= be_redirect_valid;
-      invalidate <= be_redirect_valid && be_redirect_invalidate;
-    end
+    flush_sampled <= be_redirect_valid;
   end
+
+  assign flush = flush_sampled && local_rst_n;
 
   // --------------------------------------------------------------------------
   // Pointers
   // --------------------------------------------------------------------------
 
-  logic [4:0] free_ptr;
-  logic [4:0] enqueue_ptr_next;
-  logic [4:0] fetch_ptr_next;
-  logic [4:0] free_ptr_next;
+  logic [4:0]  enqueue_ptr;
+  logic [15:0] fetch_hot;
+  logic [4:0]  fetch_ptr;
+  logic [4:0]  free_ptr;
+  logic [4:0]  enqueue_ptr_next;
+  logic [4:0]  fetch_ptr_step;
+  logic [4:0]  fetch_ptr_next;
+  logic [4:0]  free_ptr_next;
+  logic [15:0] write_entry;
 
-  // A flush empties the queue around the enqueue pointer
+  // A flush empties the queue around the enqueue pointer. The late fetch
+  // decision only selects between two prepared values.
   assign enqueue_ptr_next = enqueue_ptr + {4'd0, enqueue_valid};
-  assign fetch_ptr_next   = flush ? enqueue_ptr : fetch_ptr + {4'd0, fetch_advance};
+  assign fetch_ptr_step   = fetch_ptr + 5'd1;
+  assign fetch_ptr_next   = flush ? enqueue_ptr : (fetch_advance ? fetch_ptr_step : fetch_ptr);
   assign free_ptr_next    = flush ? enqueue_ptr : free_ptr + {4'd0, block_done};
   assign count_next       = enqueue_ptr_next - free_ptr_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      enqueue_ptr  <= 5'd0;
-      prefetch_ptr <= 5'd16;
-      fetch_ptr    <= 5'd0;
-      free_ptr     <= 5'd0;
+    if (!local_rst_n) begin
+      enqueue_ptr <= 5'd0;
+      fetch_ptr   <= 5'd0;
+      free_ptr    <= 5'd0;
     end else begin
-      enqueue_ptr  <= enqueue_ptr_next;
-      prefetch_ptr <= fetch_ptr_next + prefetch_depth_next;
-      fetch_ptr    <= fetch_ptr_next;
-      free_ptr     <= free_ptr_next;
+      enqueue_ptr <= enqueue_ptr_next;
+      fetch_ptr   <= fetch_ptr_next;
+      free_ptr    <= free_ptr_next;
     end
   end
 
   assign queue_empty = enqueue_ptr == free_ptr;
   assign head_valid  = enqueue_ptr != fetch_ptr;
   assign head_entry  = fetch_ptr[3:0];
+
+  assign enqueue_entry = enqueue_ptr[3:0];
+
+  // One-hot copies of the enqueue and fetch pointers select entries without
+  // decoding, and a queued bit marks each entry from its enqueue up to its
+  // fetch, so that prefetch finds its window without pointer arithmetic.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      enqueue_hot <= 16'd1;
+    end else if (enqueue_valid) begin
+      enqueue_hot <= {enqueue_hot[14:0], enqueue_hot[15]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      fetch_hot <= 16'd1;
+    end else if (flush) begin
+      fetch_hot <= enqueue_hot;
+    end else if (fetch_advance) begin
+      fetch_hot <= {fetch_hot[14:0], fetch_hot[15]};
+    end
+  end
+
+  // Entries at or above the fetch pointer, for prefetch's oldest-first pick
+  logic [15:0] after_enqueue;
+
+  always_comb begin
+    logic reached;
+    reached = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      reached          = reached || enqueue_hot[i];
+      after_enqueue[i] = reached;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      entry_after_fetch <= 16'hffff;
+    end else if (flush) begin
+      entry_after_fetch <= after_enqueue;
+    end else if (fetch_advance) begin
+      entry_after_fetch <= fetch_hot[15] ? 16'hffff : entry_after_fetch & ~fetch_hot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      entry_queued <= 16'd0;
+    end else if (flush) begin
+      entry_queued <= 16'd0;
+    end else begin
+      entry_queued <= write_entry | (entry_queued & ~(fetch_hot & {16{fetch_advance}}));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Entries
@@ -145,13 +218,10 @@ module ftq_queue (
   logic [15:0]        malformed;
   logic [15:0]        lower_used;
   logic [15:0]        upper_used;
-  logic [15:0]        write_entry;
+  logic [15:0][1:0]   lower_pair;
+  logic [15:0][1:0]   upper_pair;
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      write_entry[i] = enqueue_valid && (enqueue_ptr[3:0] == 4'(i));
-    end
-  end
+  assign write_entry = enqueue_hot & {16{enqueue_valid}};
 
   // The block fields are written once per entry, through a clock gate
   for (genvar i = 0; i < 16; i++) begin : g_entry
@@ -164,6 +234,9 @@ module ftq_queue (
     logic         entry_malformed;
     logic         entry_lower_used;
     logic         entry_upper_used;
+    logic [5:0]   entry_index;
+    logic [1:0]   entry_lower_home;
+    logic [1:0]   entry_upper_home;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -181,6 +254,9 @@ module ftq_queue (
       entry_malformed  <= enqueue_malformed;
       entry_lower_used <= enqueue_lower_used;
       entry_upper_used <= enqueue_upper_used;
+      entry_index      <= enqueue_lower_index;
+      entry_lower_home <= enqueue_lower_pair;
+      entry_upper_home <= enqueue_upper_pair;
     end
 
     assign start[i]      = entry_start;
@@ -191,6 +267,9 @@ module ftq_queue (
     assign malformed[i]  = entry_malformed;
     assign lower_used[i] = entry_lower_used;
     assign upper_used[i] = entry_upper_used;
+    assign lower_pair[i] = entry_lower_home;
+    assign upper_pair[i] = entry_upper_home;
+    assign entry_lower_index[i] = entry_index;
   end
 
   // --------------------------------------------------------------------------
@@ -199,12 +278,11 @@ module ftq_queue (
 
   // Each source moves a window out of a state that no other source leaves in
   // the same cycle: issue from pending, the check from lookup, the return
-  // match from wait and resident.
+  // match from wait and resident. A window's pair is that of its line, known
+  // at enqueue, so only its row comes with the check result.
   logic [15:0][1:0] lower_state;
-  logic [15:0][1:0] lower_pair;
   logic [15:0][5:0] lower_row;
   logic [15:0][1:0] upper_state;
-  logic [15:0][1:0] upper_pair;
   logic [15:0][5:0] upper_row;
   logic [1:0]       enqueue_state;
 
@@ -212,7 +290,7 @@ module ftq_queue (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         lower_state[i] <= WINDOW_PENDING;
         upper_state[i] <= WINDOW_PENDING;
       end else if (write_entry[i]) begin
@@ -225,7 +303,7 @@ module ftq_queue (
           lower_state[i] <= WINDOW_RESIDENT;
         end else if (return_lower_pending[i]) begin
           lower_state[i] <= WINDOW_PENDING;
-        end else if (issue_valid && issue_lower && issue_entry == 4'(i)) begin
+        end else if (issue_hot[i] && entry_lower_pending[i]) begin
           lower_state[i] <= WINDOW_LOOKUP;
         end
         if (result_upper_valid && result_entry == 4'(i)) begin
@@ -234,7 +312,7 @@ module ftq_queue (
           upper_state[i] <= WINDOW_RESIDENT;
         end else if (return_upper_pending[i]) begin
           upper_state[i] <= WINDOW_PENDING;
-        end else if (issue_valid && issue_upper && issue_entry == 4'(i)) begin
+        end else if (issue_hot[i] && entry_upper_pending[i]) begin
           upper_state[i] <= WINDOW_LOOKUP;
         end
       end
@@ -244,12 +322,10 @@ module ftq_queue (
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
       if (result_lower_valid && result_entry == 4'(i)) begin
-        lower_pair[i] <= result_lower_pair;
-        lower_row[i]  <= result_lower_row;
+        lower_row[i] <= result_lower_row;
       end
       if (result_upper_valid && result_entry == 4'(i)) begin
-        upper_pair[i] <= result_upper_pair;
-        upper_row[i]  <= result_upper_row;
+        upper_row[i] <= result_upper_row;
       end
     end
   end
@@ -274,18 +350,50 @@ module ftq_queue (
   assign entry_upper_pair  = upper_pair;
   assign entry_upper_row   = upper_row;
 
-  assign head_start       = start[head_entry];
-  assign head_length      = length[head_entry];
-  assign head_taken       = taken[head_entry];
-  assign head_tag         = tag[head_entry];
-  assign head_malformed   = malformed[head_entry];
-  assign head_lower_used  = lower_used[head_entry];
-  assign head_upper_used  = upper_used[head_entry];
-  assign head_lower_state = lower_state[head_entry];
-  assign head_lower_pair  = lower_pair[head_entry];
-  assign head_lower_row   = lower_row[head_entry];
-  assign head_upper_state = upper_state[head_entry];
-  assign head_upper_pair  = upper_pair[head_entry];
-  assign head_upper_row   = upper_row[head_entry];
+  // The head entry is read through AND-OR trees on the one-hot fetch pointer
+  always_comb begin
+    head_start       = '0;
+    head_length      = '0;
+    head_taken       = 1'b0;
+    head_tag         = '0;
+    head_malformed   = 1'b0;
+    head_lower_used  = 1'b0;
+    head_upper_used  = 1'b0;
+    head_lower_state = '0;
+    head_lower_pair  = '0;
+    head_lower_row   = '0;
+    head_upper_state = '0;
+    head_upper_pair  = '0;
+    head_upper_row   = '0;
+    for (int i = 0; i < 16; i++) begin
+      head_start       = head_start       | ({47{fetch_hot[i]}} & start[i]);
+      head_length      = head_length      | ({5{fetch_hot[i]}} & length[i]);
+      head_taken       = head_taken       | (fetch_hot[i] & taken[i]);
+      head_tag         = head_tag         | ({8{fetch_hot[i]}} & tag[i]);
+      head_malformed   = head_malformed   | (fetch_hot[i] & malformed[i]);
+      head_lower_used  = head_lower_used  | (fetch_hot[i] & lower_used[i]);
+      head_upper_used  = head_upper_used  | (fetch_hot[i] & upper_used[i]);
+      head_lower_state = head_lower_state | ({2{fetch_hot[i]}} & lower_state[i]);
+      head_lower_pair  = head_lower_pair  | ({2{fetch_hot[i]}} & lower_pair[i]);
+      head_lower_row   = head_lower_row   | ({6{fetch_hot[i]}} & lower_row[i]);
+      head_upper_state = head_upper_state | ({2{fetch_hot[i]}} & upper_state[i]);
+      head_upper_pair  = head_upper_pair  | ({2{fetch_hot[i]}} & upper_pair[i]);
+      head_upper_row   = head_upper_row   | ({6{fetch_hot[i]}} & upper_row[i]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // the one-hot pointers and the queued bits follow the binary pointers
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (enqueue_hot == 16'd1 << enqueue_ptr[3:0]);
+      assert (fetch_hot == 16'd1 << fetch_ptr[3:0]);
+      assert (entry_after_fetch == 16'hffff << fetch_ptr[3:0]);
+      assert (|(entry_queued & fetch_hot) == head_valid);
+    end
+  end
 
 endmodule

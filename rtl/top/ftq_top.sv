@@ -70,7 +70,6 @@ module ftq_top (
   // Signals
   // --------------------------------------------------------------------------
 
-  logic              invalidate;
 
   logic              enqueue_valid;
   logic [47:1]       enqueue_start;
@@ -87,11 +86,16 @@ module ftq_top (
   logic              enqueue_lookup;
   logic              input_empty;
 
-  logic [4:0]        enqueue_ptr;
-  logic [4:0]        prefetch_ptr;
-  logic [4:0]        fetch_ptr;
+  logic [1:0]        enqueue_lower_pair;
+  logic [1:0]        enqueue_upper_pair;
+
+  logic [3:0]        enqueue_entry;
+  logic [15:0]       enqueue_hot;
+  logic [15:0]       entry_after_fetch;
   logic [4:0]        count_next;
   logic              queue_empty;
+  logic [15:0]       entry_queued;
+  logic [15:0][5:0]  entry_lower_index;
   logic [15:0]       entry_lower_pending;
   logic [15:0]       entry_upper_pending;
   logic [15:0]       entry_first_upper;
@@ -119,16 +123,12 @@ module ftq_top (
   logic [1:0]        head_upper_pair;
   logic [5:0]        head_upper_row;
 
-  logic              issue_valid;
-  logic [3:0]        issue_entry;
-  logic              issue_lower;
-  logic              issue_upper;
+  logic [15:0]       issue_hot;
   logic              staged_valid;
   logic [4:0]        staged_depth;
   logic [7:0]        staged_enable;
   logic              staged_taken;
-  logic [4:0]        prefetch_depth_next;
-  logic [1:0]        epoch;
+  logic [1:0]        epoch_next;
 
   logic [7:0]        lookup_valid;
   logic [41:0]       lookup_lower_line;
@@ -140,20 +140,28 @@ module ftq_top (
   logic              check_lower_valid;
   logic              check_lower_both;
   logic [1:0]        check_lower_pair;
+  logic [3:0]        check_lower_pair_hot;
   logic [41:0]       check_lower_line;
   logic              check_lower_hit;
   logic [5:0]        check_lower_hit_row;
   logic              check_lower_bypass;
   logic [5:0]        check_lower_bypass_row;
   logic              check_lower_bypass_killed;
+  logic              check_lower_seen;
+  logic [3:0][7:0]   check_lower_read_group;
+  logic [7:0]        check_lower_read_offset;
   logic              check_upper_valid;
   logic [1:0]        check_upper_pair;
+  logic [3:0]        check_upper_pair_hot;
   logic [41:0]       check_upper_line;
   logic              check_upper_hit;
   logic [5:0]        check_upper_hit_row;
   logic              check_upper_bypass;
   logic [5:0]        check_upper_bypass_row;
   logic              check_upper_bypass_killed;
+  logic              check_upper_seen;
+  logic [3:0][7:0]   check_upper_read_group;
+  logic [7:0]        check_upper_read_offset;
 
   logic [3:0]        result_entry;
   logic              result_lower_valid;
@@ -192,13 +200,17 @@ module ftq_top (
   logic [1:0][5:0]   record_clear_row;
   logic              rows_quiet;
 
-  logic              beat_valid;
   logic              beat_half;
+  logic              beat_half_rows;
   logic [1:0]        beat_pair;
   logic [5:0]        beat_row;
-  logic [1:0]        beat_epoch;
+  logic [3:0][7:0]   beat_group_hot;
+  logic [3:0][7:0]   beat_offset_hot;
+  logic              beat_epoch_acts;
+  logic              beat_epoch_rows;
   logic              beat_error;
   logic              beat_acts;
+  logic [3:0]        beat_pair_acts;
   logic [15:0]       return_lower_resident;
   logic [15:0]       return_lower_pending;
   logic [15:0]       return_upper_resident;
@@ -245,6 +257,7 @@ module ftq_top (
   logic [15:0]       window_length;
   logic [15:0]       window_fault;
   logic [47:1]       block_start;
+  logic [15:0]       block_offset_hot;
   logic [4:0]        block_length;
   logic              block_taken;
   logic [7:0]        block_tag;
@@ -259,8 +272,10 @@ module ftq_top (
   logic              mbist_request;
   logic              mbist_acknowledge;
   logic              mbist_hold;
-  logic              mbist_active;
-  logic              mbist_bank_start;
+  logic              mbist_active_next;
+  logic [7:0]        mbist_active;
+  logic              mbist_bank_start_next;
+  logic [7:0]        mbist_bank_start;
   logic              mbist_finish;
   logic [7:0]        mbist_bank_done;
   logic [15:0]       mbist_bank_pass;
@@ -317,8 +332,6 @@ module ftq_top (
     .rst_n                  (rst_n),
     .scan_en                (scan_en),
     .be_redirect_valid      (be_redirect_valid),
-    .be_redirect_invalidate (be_redirect_invalidate),
-    .invalidate             (invalidate),
     .enqueue_valid          (enqueue_valid),
     .enqueue_start          (enqueue_start),
     .enqueue_page           (enqueue_page),
@@ -328,19 +341,17 @@ module ftq_top (
     .enqueue_lower_used     (enqueue_lower_used),
     .enqueue_upper_used     (enqueue_upper_used),
     .enqueue_tag            (enqueue_tag),
+    .enqueue_lower_index    (enqueue_lower_index),
+    .enqueue_lower_pair     (enqueue_lower_pair),
+    .enqueue_upper_pair     (enqueue_upper_pair),
     .enqueue_lookup         (enqueue_lookup),
-    .issue_valid            (issue_valid),
-    .issue_entry            (issue_entry),
-    .issue_lower            (issue_lower),
-    .issue_upper            (issue_upper),
+    .issue_hot              (issue_hot),
     .result_entry           (result_entry),
     .result_lower_valid     (result_lower_valid),
     .result_lower_state     (result_lower_state),
-    .result_lower_pair      (result_lower_pair),
     .result_lower_row       (result_lower_row),
     .result_upper_valid     (result_upper_valid),
     .result_upper_state     (result_upper_state),
-    .result_upper_pair      (result_upper_pair),
     .result_upper_row       (result_upper_row),
     .return_lower_resident  (return_lower_resident),
     .return_lower_pending   (return_lower_pending),
@@ -348,16 +359,17 @@ module ftq_top (
     .return_upper_pending   (return_upper_pending),
     .fetch_advance          (fetch_advance),
     .block_done             (block_done),
-    .prefetch_depth_next    (prefetch_depth_next),
-    .enqueue_ptr            (enqueue_ptr),
-    .prefetch_ptr           (prefetch_ptr),
-    .fetch_ptr              (fetch_ptr),
+    .enqueue_entry          (enqueue_entry),
+    .enqueue_hot            (enqueue_hot),
+    .entry_after_fetch      (entry_after_fetch),
     .count_next             (count_next),
     .queue_empty            (queue_empty),
+    .entry_queued           (entry_queued),
     .entry_lower_pending    (entry_lower_pending),
     .entry_upper_pending    (entry_upper_pending),
     .entry_first_upper      (entry_first_upper),
     .entry_line             (entry_line),
+    .entry_lower_index      (entry_lower_index),
     .entry_lower_state      (entry_lower_state),
     .entry_lower_pair       (entry_lower_pair),
     .entry_lower_row        (entry_lower_row),
@@ -395,15 +407,19 @@ module ftq_top (
     .staged_depth              (staged_depth),
     .staged_enable             (staged_enable),
     .staged_taken              (staged_taken),
-    .prefetch_depth_next       (prefetch_depth_next),
-    .enqueue_ptr               (enqueue_ptr),
-    .prefetch_ptr              (prefetch_ptr),
-    .fetch_ptr                 (fetch_ptr),
+    .enqueue_entry             (enqueue_entry),
+    .enqueue_hot               (enqueue_hot),
+    .entry_after_fetch         (entry_after_fetch),
+    .fetch_advance             (fetch_advance),
     .queue_empty               (queue_empty),
+    .entry_queued              (entry_queued),
     .entry_lower_pending       (entry_lower_pending),
     .entry_upper_pending       (entry_upper_pending),
     .entry_first_upper         (entry_first_upper),
     .entry_line                (entry_line),
+    .entry_lower_index         (entry_lower_index),
+    .entry_lower_pair          (entry_lower_pair),
+    .entry_upper_pair          (entry_upper_pair),
     .enqueue_valid             (enqueue_valid),
     .enqueue_line              (enqueue_line),
     .enqueue_first_upper       (enqueue_first_upper),
@@ -412,10 +428,9 @@ module ftq_top (
     .enqueue_lower_index       (enqueue_lower_index),
     .input_empty               (input_empty),
     .enqueue_lookup            (enqueue_lookup),
-    .issue_valid               (issue_valid),
-    .issue_entry               (issue_entry),
-    .issue_lower               (issue_lower),
-    .issue_upper               (issue_upper),
+    .enqueue_lower_pair        (enqueue_lower_pair),
+    .enqueue_upper_pair        (enqueue_upper_pair),
+    .issue_hot                 (issue_hot),
     .lookup_valid              (lookup_valid),
     .lookup_lower_line         (lookup_lower_line),
     .lookup_upper_line         (lookup_upper_line),
@@ -431,20 +446,28 @@ module ftq_top (
     .check_lower_valid         (check_lower_valid),
     .check_lower_both          (check_lower_both),
     .check_lower_pair          (check_lower_pair),
+    .check_lower_pair_hot      (check_lower_pair_hot),
     .check_lower_line          (check_lower_line),
     .check_lower_hit           (check_lower_hit),
     .check_lower_hit_row       (check_lower_hit_row),
     .check_lower_bypass        (check_lower_bypass),
     .check_lower_bypass_row    (check_lower_bypass_row),
     .check_lower_bypass_killed (check_lower_bypass_killed),
+    .check_lower_seen          (check_lower_seen),
+    .check_lower_read_group    (check_lower_read_group),
+    .check_lower_read_offset   (check_lower_read_offset),
     .check_upper_valid         (check_upper_valid),
     .check_upper_pair          (check_upper_pair),
+    .check_upper_pair_hot      (check_upper_pair_hot),
     .check_upper_line          (check_upper_line),
     .check_upper_hit           (check_upper_hit),
     .check_upper_hit_row       (check_upper_hit_row),
     .check_upper_bypass        (check_upper_bypass),
     .check_upper_bypass_row    (check_upper_bypass_row),
     .check_upper_bypass_killed (check_upper_bypass_killed),
+    .check_upper_seen          (check_upper_seen),
+    .check_upper_read_group    (check_upper_read_group),
+    .check_upper_read_offset   (check_upper_read_offset),
     .request_lower_valid       (request_lower_valid),
     .request_lower_line        (request_lower_line),
     .request_lower_id          (request_lower_id),
@@ -460,34 +483,41 @@ module ftq_top (
     .ic_req_line               (ic_req_line),
     .ic_req_id                 (ic_req_id),
     .ic_req_epoch              (ic_req_epoch),
-    .epoch                     (epoch)
+    .epoch_next                (epoch_next)
   );
 
   ftq_rows u_rows (
     .clk                       (clk),
     .rst_n                     (rst_n),
     .flush_request             (be_redirect_valid),
-    .invalidate                (invalidate),
+    .invalidate_request        (be_redirect_invalidate),
     .mbist_finish              (mbist_finish),
-    .epoch                     (epoch),
     .check_entry               (check_entry),
     .check_lower_valid         (check_lower_valid),
     .check_lower_both          (check_lower_both),
     .check_lower_pair          (check_lower_pair),
+    .check_lower_pair_hot      (check_lower_pair_hot),
     .check_lower_line          (check_lower_line),
     .check_lower_hit           (check_lower_hit),
     .check_lower_hit_row       (check_lower_hit_row),
     .check_lower_bypass        (check_lower_bypass),
     .check_lower_bypass_row    (check_lower_bypass_row),
     .check_lower_bypass_killed (check_lower_bypass_killed),
+    .check_lower_seen          (check_lower_seen),
+    .check_lower_read_group    (check_lower_read_group),
+    .check_lower_read_offset   (check_lower_read_offset),
     .check_upper_valid         (check_upper_valid),
     .check_upper_pair          (check_upper_pair),
+    .check_upper_pair_hot      (check_upper_pair_hot),
     .check_upper_line          (check_upper_line),
     .check_upper_hit           (check_upper_hit),
     .check_upper_hit_row       (check_upper_hit_row),
     .check_upper_bypass        (check_upper_bypass),
     .check_upper_bypass_row    (check_upper_bypass_row),
     .check_upper_bypass_killed (check_upper_bypass_killed),
+    .check_upper_seen          (check_upper_seen),
+    .check_upper_read_group    (check_upper_read_group),
+    .check_upper_read_offset   (check_upper_read_offset),
     .request_space             (request_space),
     .result_entry              (result_entry),
     .result_lower_valid        (result_lower_valid),
@@ -520,13 +550,17 @@ module ftq_top (
     .record_line               (record_line),
     .record_clear              (record_clear),
     .record_clear_row          (record_clear_row),
-    .beat_valid                (beat_valid),
     .beat_half                 (beat_half),
+    .beat_half_rows            (beat_half_rows),
     .beat_pair                 (beat_pair),
     .beat_row                  (beat_row),
-    .beat_epoch                (beat_epoch),
+    .beat_group_hot            (beat_group_hot),
+    .beat_offset_hot           (beat_offset_hot),
+    .beat_epoch_acts           (beat_epoch_acts),
+    .beat_epoch_rows           (beat_epoch_rows),
     .beat_error                (beat_error),
     .beat_acts                 (beat_acts),
+    .beat_pair_acts            (beat_pair_acts),
     .fault_valid               (fault_report_valid),
     .fault_pair                (fault_report_pair),
     .fault_row                 (fault_report_row),
@@ -560,13 +594,17 @@ module ftq_top (
     .ic_fill_data        (ic_fill_data),
     .ic_fill_error       (ic_fill_error),
     .ic_fill_credit      (ic_fill_credit),
-    .beat_valid          (beat_valid),
     .beat_half           (beat_half),
+    .beat_half_rows      (beat_half_rows),
     .beat_pair           (beat_pair),
     .beat_row            (beat_row),
-    .beat_epoch          (beat_epoch),
+    .beat_group_hot      (beat_group_hot),
+    .beat_offset_hot     (beat_offset_hot),
+    .epoch_next          (epoch_next),
+    .beat_epoch_acts     (beat_epoch_acts),
+    .beat_epoch_rows     (beat_epoch_rows),
     .beat_error          (beat_error),
-    .beat_acts           (beat_acts),
+    .beat_pair_acts      (beat_pair_acts),
     .fill_valid          (fill_valid),
     .fill_row            (fill_row),
     .fill_data           (fill_data),
@@ -655,6 +693,7 @@ module ftq_top (
     .window_length      (window_length),
     .window_fault       (window_fault),
     .block_start        (block_start),
+    .block_offset_hot   (block_offset_hot),
     .block_length       (block_length),
     .block_taken        (block_taken),
     .block_tag          (block_tag),
@@ -680,6 +719,7 @@ module ftq_top (
     .window_length    (window_length),
     .window_fault     (window_fault),
     .block_start      (block_start),
+    .block_offset_hot (block_offset_hot),
     .block_length     (block_length),
     .block_taken      (block_taken),
     .block_tag        (block_tag),
@@ -704,14 +744,40 @@ module ftq_top (
   // Banks
   // --------------------------------------------------------------------------
 
-  // Each bank takes reset one cycle late from a flop of its own, placed by
-  // the bank. The keep stops synthesis from merging the eight copies.
+  // Each bank takes reset two cycles late, from a root copy and then a flop
+  // of its own placed by the bank, so that no path runs from the west reset
+  // pin to the east banks in one cycle. No lookup, allocation, beat or read
+  // reaches a bank before the third cycle after reset. The keep stops
+  // synthesis from merging the reset copies.
+  logic       bank_reset_root;
   logic [7:0] bank_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bank_reset_root <= rst_n;
+  end
 
   for (genvar b = 0; b < 8; b++) begin : g_bank_reset
     (* keep *)
     always_ff @(posedge clk) begin
-      bank_rst_n[b] <= rst_n;
+      bank_rst_n[b] <= bank_reset_root;
+    end
+  end
+
+  // The BIST mux select goes straight to each bank's SRAM inputs, so every
+  // bank takes it, and the start pulse, from flops of its own, loaded with
+  // the next state's values and reset with the bank's own reset copy. The
+  // keep stops synthesis from merging the eight copies.
+  for (genvar b = 0; b < 8; b++) begin : g_bank_mbist
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!bank_rst_n[b]) begin
+        mbist_active[b]     <= 1'b0;
+        mbist_bank_start[b] <= 1'b0;
+      end else begin
+        mbist_active[b]     <= mbist_active_next;
+        mbist_bank_start[b] <= mbist_bank_start_next;
+      end
     end
   end
 
@@ -738,10 +804,10 @@ module ftq_top (
     .read_data       (bank_read_data[0]),
     .read_length     (bank_read_length[0]),
     .read_fault      (bank_read_fault[0]),
-    .mbist_start     (mbist_bank_start),
+    .mbist_start     (mbist_bank_start[0]),
     .mbist_done      (mbist_bank_done[0]),
     .mbist_pass      (mbist_bank_pass[1:0]),
-    .mbist_active    (mbist_active),
+    .mbist_active    (mbist_active[0]),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .ring_shift      (ring_shift),
@@ -778,10 +844,10 @@ module ftq_top (
     .read_data       (bank_read_data[1]),
     .read_length     (bank_read_length[1]),
     .read_fault      (bank_read_fault[1]),
-    .mbist_start     (mbist_bank_start),
+    .mbist_start     (mbist_bank_start[1]),
     .mbist_done      (mbist_bank_done[1]),
     .mbist_pass      (mbist_bank_pass[3:2]),
-    .mbist_active    (mbist_active),
+    .mbist_active    (mbist_active[1]),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .ring_shift      (ring_shift),
@@ -818,10 +884,10 @@ module ftq_top (
     .read_data       (bank_read_data[2]),
     .read_length     (bank_read_length[2]),
     .read_fault      (bank_read_fault[2]),
-    .mbist_start     (mbist_bank_start),
+    .mbist_start     (mbist_bank_start[2]),
     .mbist_done      (mbist_bank_done[2]),
     .mbist_pass      (mbist_bank_pass[5:4]),
-    .mbist_active    (mbist_active),
+    .mbist_active    (mbist_active[2]),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .ring_shift      (ring_shift),
@@ -858,10 +924,10 @@ module ftq_top (
     .read_data       (bank_read_data[3]),
     .read_length     (bank_read_length[3]),
     .read_fault      (bank_read_fault[3]),
-    .mbist_start     (mbist_bank_start),
+    .mbist_start     (mbist_bank_start[3]),
     .mbist_done      (mbist_bank_done[3]),
     .mbist_pass      (mbist_bank_pass[7:6]),
-    .mbist_active    (mbist_active),
+    .mbist_active    (mbist_active[3]),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .ring_shift      (ring_shift),
@@ -898,10 +964,10 @@ module ftq_top (
     .read_data       (bank_read_data[4]),
     .read_length     (bank_read_length[4]),
     .read_fault      (bank_read_fault[4]),
-    .mbist_start     (mbist_bank_start),
+    .mbist_start     (mbist_bank_start[4]),
     .mbist_done      (mbist_bank_done[4]),
     .mbist_pass      (mbist_bank_pass[9:8]),
-    .mbist_active    (mbist_active),
+    .mbist_active    (mbist_active[4]),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .ring_shift      (ring_shift),
@@ -938,10 +1004,10 @@ module ftq_top (
     .read_data       (bank_read_data[5]),
     .read_length     (bank_read_length[5]),
     .read_fault      (bank_read_fault[5]),
-    .mbist_start     (mbist_bank_start),
+    .mbist_start     (mbist_bank_start[5]),
     .mbist_done      (mbist_bank_done[5]),
     .mbist_pass      (mbist_bank_pass[11:10]),
-    .mbist_active    (mbist_active),
+    .mbist_active    (mbist_active[5]),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .ring_shift      (ring_shift),
@@ -978,10 +1044,10 @@ module ftq_top (
     .read_data       (bank_read_data[6]),
     .read_length     (bank_read_length[6]),
     .read_fault      (bank_read_fault[6]),
-    .mbist_start     (mbist_bank_start),
+    .mbist_start     (mbist_bank_start[6]),
     .mbist_done      (mbist_bank_done[6]),
     .mbist_pass      (mbist_bank_pass[13:12]),
-    .mbist_active    (mbist_active),
+    .mbist_active    (mbist_active[6]),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .ring_shift      (ring_shift),
@@ -1018,10 +1084,10 @@ module ftq_top (
     .read_data       (bank_read_data[7]),
     .read_length     (bank_read_length[7]),
     .read_fault      (bank_read_fault[7]),
-    .mbist_start     (mbist_bank_start),
+    .mbist_start     (mbist_bank_start[7]),
     .mbist_done      (mbist_bank_done[7]),
     .mbist_pass      (mbist_bank_pass[15:14]),
-    .mbist_active    (mbist_active),
+    .mbist_active    (mbist_active[7]),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .ring_shift      (ring_shift),
@@ -1068,19 +1134,29 @@ module ftq_top (
   // update, so the word is stable when the synchronized toggle moves. In
   // core reset the word is taken as well, so the core starts from the ring's
   // present configuration.
+  // The capture takes reset one cycle late from a local copy of rst_n, like
+  // the prefetch engine that applies the word, so the word taken in reset is
+  // applied in the second cycle after it. The keep stops synthesis from
+  // merging the reset copies.
+  logic capture_rst_n;
   logic update_synced;
   logic update_seen;
   logic update_event;
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    capture_rst_n <= rst_n;
+  end
+
   sync_cell u_update_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (capture_rst_n),
     .data_in  (update_toggle),
     .data_out (update_synced)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!capture_rst_n) begin
       update_seen <= 1'b0;
     end else begin
       update_seen <= update_synced;
@@ -1090,7 +1166,7 @@ module ftq_top (
   assign update_event = update_synced != update_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!capture_rst_n) begin
       staged_valid <= 1'b1;
     end else if (update_event) begin
       staged_valid <= 1'b1;
@@ -1100,7 +1176,7 @@ module ftq_top (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || update_event) begin
+    if (!capture_rst_n || update_event) begin
       staged_depth  <= ring_depth;
       staged_enable <= bank_ring_enable;
     end
@@ -1134,8 +1210,8 @@ module ftq_top (
     .write_buffers_empty (write_buffers_empty),
     .pipeline_empty      (pipeline_empty),
     .hold                (mbist_hold),
-    .active              (mbist_active),
-    .bank_start          (mbist_bank_start),
+    .active_next         (mbist_active_next),
+    .bank_start_next     (mbist_bank_start_next),
     .bank_done           (mbist_bank_done),
     .bank_pass           (mbist_bank_pass),
     .finish              (mbist_finish),

@@ -13,14 +13,29 @@ module mbist_control (
   input  logic        write_buffers_empty,
   input  logic        pipeline_empty,
   output logic        hold,
-  output logic        active,
-  output logic        bank_start,
+  output logic        active_next,
+  output logic        bank_start_next,
   input  logic [7:0]  bank_done,
   input  logic [15:0] bank_pass,
   output logic        finish,
   output logic        status_done,
   output logic [15:0] status_pass
 );
+
+  // --------------------------------------------------------------------------
+  // Reset pipeline
+  // --------------------------------------------------------------------------
+
+  // Nothing here leaves its reset value in the first cycle after reset, so
+  // the unit takes reset one cycle late from a local copy of rst_n, which
+  // keeps the reset net inside the unit. The keep stops synthesis from
+  // merging the copies after flattening.
+  logic local_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // --------------------------------------------------------------------------
   // Start request from the TAP
@@ -31,7 +46,7 @@ module mbist_control (
 
   sync_cell u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (local_rst_n),
     .data_in  (start_request),
     .data_out (request_sync)
   );
@@ -39,7 +54,7 @@ module mbist_control (
   // The acknowledge follows the synchronized request in every state, so a
   // start during a run is acknowledged without starting a second run.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       start_acknowledge <= 1'b0;
     end else begin
       start_acknowledge <= request_sync;
@@ -64,63 +79,101 @@ module mbist_control (
   } mbist_state_t;
 
   mbist_state_t state;
+  mbist_state_t state_next;
   logic         drained;
   logic         all_done;
   logic         none_done;
 
-  assign drained   = queue_empty & request_queue_empty & rows_quiet & write_buffers_empty & pipeline_empty;
+  // The drain condition is registered, as its sources lie across the die.
+  // bp_ready is a flop, so a block can still be transferred in the first
+  // drain cycle and reach the input register in the second. The condition is
+  // therefore taken only from the third drain cycle on, when it includes
+  // that block, and nothing enters after it.
+  logic [1:0] drain_age;
+
+  always_ff @(posedge clk) begin
+    drained <= queue_empty & request_queue_empty & rows_quiet & write_buffers_empty & pipeline_empty;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n || state != DRAIN) begin
+      drain_age <= 2'd0;
+    end else if (drain_age != 2'd3) begin
+      drain_age <= drain_age + 2'd1;
+    end
+  end
+
   assign all_done  = &bank_done;
   assign none_done = ~|bank_done;
 
   // CLEAR waits for the done flags of the previous run to fall, so a register
   // stage on the way to or from the banks cannot end the test early.
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (new_request) begin
+          state_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (drained && drain_age >= 2'd2) begin
+          state_next = START;
+        end
+      end
+      START: begin
+        state_next = CLEAR;
+      end
+      CLEAR: begin
+        if (none_done) begin
+          state_next = WAIT;
+        end
+      end
+      WAIT: begin
+        if (all_done) begin
+          state_next = FINISH;
+        end
+      end
+      // FINISH and unused codes
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       state <= IDLE;
     end else begin
-      case (state)
-        IDLE: begin
-          if (new_request) begin
-            state <= DRAIN;
-          end
-        end
-        DRAIN: begin
-          if (drained) begin
-            state <= START;
-          end
-        end
-        START: begin
-          state <= CLEAR;
-        end
-        CLEAR: begin
-          if (none_done) begin
-            state <= WAIT;
-          end
-        end
-        WAIT: begin
-          if (all_done) begin
-            state <= FINISH;
-          end
-        end
-        // FINISH and unused codes
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
     end
   end
 
+  // The banks take the BIST mux select straight into their SRAM inputs, so
+  // the top registers it beside each bank from the next state's value, and
+  // the start pulse likewise
+  assign active_next = (state_next == START) | (state_next == CLEAR) | (state_next == WAIT);
+
   assign hold       = (state != IDLE);
-  assign active     = (state == START) | (state == CLEAR) | (state == WAIT);
-  assign bank_start = (state == START);
-  assign finish     = (state == FINISH);
+  assign bank_start_next = (state_next == START);
+
+  // The finish pulse reaches every row of the row table, so it leaves a flop
+  // loaded with the next state's value
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      finish <= 1'b0;
+    end else begin
+      finish <= state_next == FINISH;
+    end
+  end
+
 
   // --------------------------------------------------------------------------
   // Status for the TAP
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       status_done <= 1'b0;
       status_pass <= '0;
     end else if (state == IDLE && new_request) begin
