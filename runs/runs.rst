@@ -19,6 +19,7 @@ bank-place-1       ftq_bank   detail place     +4          0             n/m    
 bank-place-2       ftq_bank   detail place     +0.01       0             n/m     n/m       n/m    3,869        ``bank_place.rst``
 top-place-1        ftq_top    detail place     -1,830      -2,247        n/m     n/m       n/m    65,678 [1]   ``top_place.rst``
 top-place-2        ftq_top    resize           -1,239      n/r           n/m     n/m       n/m    n/r          ``top_place.rst``
+top-place-3        ftq_top    detail place     +0.8        0             n/m     n/m       n/m    66,581 [1]   ``top_place.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The top's figure includes the eight bank abstracts. n/m: not measured

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ========================
-Top placement, runs 1-2
+Top placement, runs 1-3
 ========================
 
 1. Set-up
@@ -67,11 +67,69 @@ TNS, all groups (ns)            -2,247        -1,620
 Placed cells                    51,037        46,986
 ==============================  ============  ============
 
-4. What follows
+4. Run 3: restructured RTL
+==========================
+
+The prefetch engine's path from the fetch pointer was not the only deep one.
+A wire-free timing of the synthesized netlist (-751 ps) listed binary pointer
+arithmetic in the queue and prefetch engine, the row table's state reads by
+binary row number, the fill beat's row decode at every one of 256 rows, the
+crossbar's shifting window buffer and the aligner's compaction over all 32
+parcels. Each was rebuilt in the RTL without a new pipeline stage
+(commit a70a15e):
+
+- one-hot enqueue and fetch pointers, and queued and after-fetch masks held
+  in registers, so the prefetch window is a mask and the oldest entry a
+  one-hot pick;
+- each queue entry stores its lower line index and both window pairs at
+  enqueue;
+- the row table reads one-hot rows, and the fill beat's row arrives decoded
+  per pair as a group of eight and an offset;
+- the crossbar's window buffer is a head register and a four-entry store;
+- the aligner fills each slot from the nine parcels that can reach it;
+- the units that take no transfer in the first cycle after reset use a local
+  reset copy one cycle late.
+
+The bench is unchanged and passes all twelve runs with 1,000 packets per
+kilocycle and a block latency of 10 cycles. Eight placements in a side build
+led there (WNS from -606 ps to +4.7 ps as the changes came in). Run 3 is the
+same placement made again from the commit in the project's build. Its worst
+``clk`` path is the reset port into the decode valid register, which must
+cross the die from the west edge in what is left after its 555 ps budget::
+
+      555.5  555.5 v input external delay
+       36.8  594.5 v input381/Y (BUFx8_ASAP7_75t_L)
+       ...
+       90.4  748.9 v wire10901/Y (BUFx16f_ASAP7_75t_L)
+       27.2 1054.2 v u_aligner.dec_valid$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+                 0.8   slack (MET)
+
+The margin is what the setup repair of the resize stage leaves. Before that
+repair the run stood at -427 ps with 1,358 endpoints failing, so the clock
+tree, which adds skew, needs more than this placement has. The port buffers
+of the instruction-cache pins, which lie above the bank row, are now moved
+down into the spine before legalization (commit 830944c). Without that the
+legalizer could not place 324 of them.
+
+The figures of the three runs are given below.
+
+==============================  ============  ============  ============
+Figure                          top-place-1   top-place-2   top-place-3
+==============================  ============  ============  ============
+WNS, clk group (ps)             -1,830        -1,239        +0.8
+TNS, all groups (ns)            -2,247        -1,620        0
+Synthesized cells               n/r           40,762        41,977
+Placed cells                    51,037        46,986        48,760
+Utilization (%)                 n/r           n/r           61
+==============================  ============  ============  ============
+
+5. What follows
 ===============
 
-The prefetch engine's lookup path must be pipelined or restructured in the
-RTL, and the other deep paths (the row check into the fetch stage, the aligner
-output) rechecked after it. Area must come down towards the plan, mainly in the
-row-state table and the window buffer. Hold, clock trees, routing and the
-constraint fix for the ring pins were not run.
+A first pass of the clock tree on an earlier state of this RTL showed two
+things. The tree builder put the eight banks on a macro tree and balanced it
+against the registers with about 100 delay buffers (2.5 ns of insertion), so
+the banks' clock pins now hang on the register tree like the SRAMs'. The
+scan outputs then failed their functional-mode budget of half the period
+from flops placed beside the far banks (-322 ps at ``scan_out[39]``).
+Hold, routing and the row table's area (13,500 cells of the 41,977) remain.
