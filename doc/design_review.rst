@@ -98,3 +98,16 @@ C7     Toggle crossings misfire after a reset of one domain alone medium    MBIS
                                                                             ring word after its own reset
 C8     An allocation and a clear can name the same row            low       The allocation wins in the bank                              ``test=rows``
 =====  =========================================================  ========  ===========================================================  ==========================================
+
+5. Faults found in implementation
+=================================
+
+The faults below were found after the reviews, while the design was placed
+and timed.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+F1     A block transferred on ``bp_`` in the first cycle of the   medium    The drain condition is registered and accepted only from     ``test=mbist`` (start in mid-traffic);
+       MBIST drain enters the queue while the engines start                 the third drain cycle                                        no run aims a transfer at that cycle
+=====  =========================================================  ========  ===========================================================  ==========================================
