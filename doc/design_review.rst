@@ -111,3 +111,27 @@ Id     Failing case                                               Severity  Fix 
 F1     A block transferred on ``bp_`` in the first cycle of the   medium    The drain condition is registered and accepted only from     ``test=mbist`` (start in mid-traffic);
        MBIST drain enters the queue while the engines start                 the third drain cycle                                        no run aims a transfer at that cycle
 =====  =========================================================  ========  ===========================================================  ==========================================
+
+6. Review of the changed test and clock plan
+============================================
+
+The plan was changed so that every top chain starts and ends in a flop beside
+its scan pins, and so that the clock pins of the SRAMs and the banks hang on
+the register tree. The change was reviewed in the same way, and the five
+findings are listed below.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+D1     An SRAM or bank clock pin joined to a gated leaf or one    high      Only a leaf with no clock gate or clock mux between it and   ``flow/tcl/cts.tcl`` (the leaf's root must
+       behind the ring clock mux misses edges                               the ``clk`` port is taken                                    be the ``clk`` net); sign-off ``clocks``
+D2     Bank registers are clocked one bank insertion delay late,  medium    Hold repair at the top on the paths into the banks; a tap    hold at FF in the top's sign-off run; the
+       so paths from the fill register into banks 3 and 4 miss              point earlier by the bank's insertion delay is not built     earlier tap point is open
+       hold at FF by about 28 ps
+D3     The bank's ``scan_out`` from a lockup latch cannot meet    medium    Budget of a tenth of the period, to the top flop beside the  shift and capture timing of the bank
+       half the period                                                      bank's pins                                                  (``signoff/ftq_bank.toml``)
+D4     No lockup latch where a chain enters a bank, so the bank's medium    A ``DLLx1`` beside each bank's ``scan_in`` pins at the top   ``flow/tcl/scan_chains.tcl``, shift hold
+       later clock can take the next bit                                                                                                 at FF in the top's sign-off run
+D5     The outline figures of the plan differ from the measured   low       Measured outlines added to the specification's floorplan     runs bank-place-2 and top-place-3
+       ones                                                                 section
+=====  =========================================================  ========  ===========================================================  ==========================================

@@ -247,6 +247,16 @@ clock mux in each level, so that scan shift and capture use one test clock.
 The TAP flops are not on scan chains, because the TAP must keep working while
 the chains shift, and they are tested through the TAP itself.
 
+The clock tree builder gives macros a tree of their own. At the top it
+balanced that tree against the registers' with about 100 delay buffers, and in
+a bank the SRAMs were clocked well ahead of their flops. The ``clk`` pins of
+the SRAMs and of the banks are therefore taken off the clock net before the
+tree is built and joined to the leaf of the register tree nearest to each
+pin, so that they arrive with the registers around them. Only a leaf with
+no clock gate or clock mux between it and the ``clk`` port is taken. A bank's
+registers are then clocked one bank insertion delay after the top's leaves,
+which the hold repair at the top covers on the paths into the banks.
+
 The modes are listed below.
 
 ===========  ==========  =============  ===========  =========================================
@@ -278,7 +288,20 @@ k mod 4, and chains 32 to 39 are the top's own. Chains are ordered by
 placement, each within 5% of its level's mean, with a lockup latch
 (``DLLx1``) at the end of every bank chain and wherever a chain changes clock
 branch. Each bank chain then ends in a top flop beside the bank's scan pins,
-which drives ``scan_out[k]``, so that the port is timed from a rising edge.
+which takes the lockup latch's bit on a rising edge.
+
+Every scan port has the budget of half the period in every mode, also at
+1.111 ns in the functional and capture modes, where 555 ps cannot carry a bit
+between the west edge and a far bank or a chain end in the spine. Every top
+chain therefore starts in a flop beside its ``scan_in[k]`` pin and ends in a
+flop beside its ``scan_out[k]`` pin, which drives the port. A bank chain
+enters its bank through a lockup latch beside the bank's pins, because the
+bank's registers are clocked later than the top's by the bank's own tree. A
+bank chain's top chain thus holds three flops and a latch more than the bank
+chain. These flops are plain ``DFFHQN`` flops, clocked by ``clk`` like the
+chains. The bank's ``scan_out`` pins leave from the lockup latches, which
+open at the falling edge, so their budget is a tenth of the period to the
+top flop beside them, and not half of it.
 Every clock gate is an ``ICGx1`` with its test enable on ``scan_en``.
 
 Each bank's March C- engine runs both SRAMs at 900 MHz through the BIST muxes
@@ -300,7 +323,10 @@ SRAMs sit at the bank's south side with their pin edges facing the logic,
 because the fill, read and output paths all leave through the south edge, and
 the line-address flops fill the north part. All bank signal pins are on the
 south edge, with the ring pins at its west end. The outline is recomputed from
-the measured cell area after synthesis.
+the measured cell area after synthesis. With ``BANK_ROWS`` = 64 the bank
+synthesizes to 10,082 cells, and the floorplan gives a core of 73.0 um by
+95.0 um (die 75.2 um by 97.2 um), 56% utilized after placement (run
+bank-place-2).
 
 8.2 Top outline and spine
 -------------------------
@@ -328,6 +354,9 @@ holds the predictor registers, the TAP, the ring and MBIST control and the
 scan-out flops, and the east end the back-end registers. The queue, prefetch
 engine, row-state table, return match and aligner sit at the centre of the
 spine, with the fill register below the centre channel between banks 3 and 4.
+The measured figures replace these estimates: 924 tracks give a spine of
+36.45 um, and the die is 815.2 um by 135.8 um with end regions of 70.8 um
+(run top-place-3).
 The 324 instruction-cache pins are on M7 on the north edge above banks 3 and
 4, about 50 um centred on that channel, and run down on M7 over the banks.
 
