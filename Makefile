@@ -23,6 +23,13 @@ SIGNOFF_WIDE := signoff run -j 8
 
 rtl_files = $(shell python3 flow/design_files.py designs/$(1).json)
 
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PLATFORM_GDS := $(FLOW_HOME)/platforms/asap7/gds
+STREAM_LEFS  := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
+  $(SRAM_LEFS)
+STREAM_GDS   := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_GDS)/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+
 # ============================================================================
 # Checks on the sources
 # ============================================================================
@@ -49,8 +56,8 @@ bench:
 
 .PHONY: mutants
 mutants:
-	$(SIGNOFF_WIDE) signoff/ftq_top.toml  --only mutants --out $(BUILD)/signoff/ftq_top.mutants
-	$(SIGNOFF_WIDE) signoff/ftq_bank.toml --only mutants --out $(BUILD)/signoff/ftq_bank.mutants
+	$(SIGNOFF_WIDE) signoff/ftq_top.toml  --only coverage,mutants --out $(BUILD)/signoff/ftq_top.mutants
+	$(SIGNOFF_WIDE) signoff/ftq_bank.toml --only coverage,mutants --out $(BUILD)/signoff/ftq_bank.mutants
 
 .PHONY: model
 model:
@@ -77,6 +84,28 @@ $(BUILD)/$(1)/$(2).key: $(4) $(3) $(STAGE_TCL) FORCE
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	@mkdir -p $(BUILD)/$(1)/logs
 	ulimit -s unlimited; LEVEL=$(1) $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+endef
+
+# The routed database's side files come with it. KLayout reads the DEF
+# with the LEFs named in a technology file whose paths count from the DEF's
+# folder. The fakerams ship no layout, so their cells stay empty.
+# $(call stream,LEVEL,GDS_FILES)
+define stream
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(foreach corner,slow typical fast,$(BUILD)/$(1)/6_final_$(corner).spef): $(BUILD)/$(1)/6_final.odb ;
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(2)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/klayout.lyt \
+	  --lef-files $(STREAM_LEFS) $(if $(filter ftq_top,$(1)),$(ABSTRACT)) \
+	  --reference-dir $(BUILD)/$(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) \
+	  -rd in_def=$(BUILD)/$(1)/6_final.def \
+	  -rd in_files="$(STREAM_GDS) $(2)" \
+	  -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$$@ \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(1)/logs/6_stream.log
 endef
 
 # The top's synthesis needs the bank's views to exist, but only the bank's
@@ -111,11 +140,37 @@ $(eval $(call stage,ftq_bank,2_5_scan,flow/tcl/scan_flops.tcl,$(BANK)/2_4_pdn.od
 $(eval $(call stage,ftq_bank,3_1_place_global,flow/tcl/place_global.tcl,$(BANK)/2_5_scan.odb $(BANK_SDC)))
 $(eval $(call stage,ftq_bank,3_2_resize,flow/tcl/resize.tcl,$(BANK)/3_1_place_global.odb $(BANK_SDC)))
 $(eval $(call stage,ftq_bank,3_3_place_detail,flow/tcl/place_detail.tcl,$(BANK)/3_2_resize.odb $(BANK_SDC)))
+$(eval $(call stage,ftq_bank,3_4_scan_chains,flow/tcl/scan_chains.tcl,$(BANK)/3_3_place_detail.odb $(BANK_SDC)))
+$(BANK)/scan_chains.json: $(BANK)/3_4_scan_chains.odb ;
+$(eval $(call stage,ftq_bank,4_1_cts,flow/tcl/cts.tcl,$(BANK)/3_4_scan_chains.odb $(BANK_SDC)))
+$(eval $(call stage,ftq_bank,5_1_route_global,flow/tcl/route_global.tcl,$(BANK)/4_1_cts.odb flow/tcl/routing.tcl $(BANK_SDC)))
+$(eval $(call stage,ftq_bank,5_2_route_detail,flow/tcl/route_detail.tcl,$(BANK)/5_1_route_global.odb flow/tcl/routing.tcl $(BANK_SDC)))
+$(eval $(call stage,ftq_bank,5_3_eco,flow/tcl/eco.tcl,$(BANK)/5_2_route_detail.odb flow/tcl/routing.tcl flow/tcl/extract.tcl $(BANK_SDC)))
+$(eval $(call stage,ftq_bank,6_1_fill,flow/tcl/fill.tcl,$(BANK)/5_3_eco.odb $(BANK_SDC)))
+$(eval $(call stage,ftq_bank,6_final,flow/tcl/final.tcl,$(BANK)/6_1_fill.odb flow/tcl/routing.tcl $(BANK_SDC)))
+$(eval $(call stream,ftq_bank,))
 
-$(BANK)/ftq_bank.key: $(BANK)/3_3_place_detail.odb flow/tcl/abstract.tcl $(STAGE_TCL) FORCE
+$(BANK)/ftq_bank.key: $(BANK)/6_final.odb $(BANK)/6_final_slow.spef flow/tcl/abstract.tcl $(STAGE_TCL) FORCE
 	@flow/content_key.sh $@ $(filter-out FORCE,$^)
 
 $(BANK)/ftq_bank_slow.lib $(BANK)/ftq_bank_typical.lib $(BANK)/ftq_bank_fast.lib: $(BANK)/ftq_bank.lef ;
+
+# Early views from the placed bank, with ideal clocks. They carry the ports
+# that the top's synthesis and its early checks need, so CI can run them
+# without routing the bank.
+EARLY := $(BANK)/early
+
+$(EARLY)/ftq_bank.key: $(BANK)/3_3_place_detail.odb flow/tcl/abstract.tcl $(STAGE_TCL) FORCE
+	@mkdir -p $(EARLY)
+	@flow/content_key.sh $@ $(filter-out FORCE,$^)
+
+$(EARLY)/ftq_bank_slow.lib $(EARLY)/ftq_bank_typical.lib $(EARLY)/ftq_bank_fast.lib: $(EARLY)/ftq_bank.lef ;
+
+$(EARLY)/ftq_bank.lef: $(EARLY)/ftq_bank.key
+	for corner in slow typical fast; do \
+	  LEVEL=ftq_bank TIMING_CORNER=$$corner VIEW_STAGE=3_3_place_detail VIEW_DIR=$(EARLY) \
+	    $(OPENROAD) flow/tcl/abstract.tcl 2>&1 | tee $(BANK)/logs/early_abstract_$$corner.log; \
+	done
 
 $(BANK)/ftq_bank.lef: $(BANK)/ftq_bank.key
 	for corner in slow typical fast; do \
@@ -123,10 +178,13 @@ $(BANK)/ftq_bank.lef: $(BANK)/ftq_bank.key
 	    | tee $(BANK)/logs/abstract_$$corner.log; \
 	done
 
-.PHONY: synth-bank place-global-bank place-bank abstract-bank
+.PHONY: synth-bank place-global-bank place-bank cts-bank route-bank gds-bank abstract-bank
 synth-bank: $(BANK)/1_synth.v
 place-global-bank: $(BANK)/3_1_place_global.odb
 place-bank: $(BANK)/3_3_place_detail.odb $(BUILD)/ftq_bank_place.png
+cts-bank: $(BANK)/4_1_cts.odb
+route-bank: $(BANK)/5_3_eco.odb
+gds-bank: $(BANK)/6_final.gds
 abstract-bank: $(BANK)/ftq_bank.lef
 
 # ============================================================================
@@ -137,7 +195,7 @@ TOP      := $(BUILD)/ftq_top
 TOP_SDC  := $(wildcard constraints/ftq_top*.sdc)
 ABSTRACT := $(BANK)/ftq_bank.lef
 
-$(eval $(call synthesis,ftq_top,$(ABSTRACT)))
+$(eval $(call synthesis,ftq_top,$(EARLY)/ftq_bank.lef $(EARLY)/ftq_bank_slow.lib))
 $(eval $(call stage,ftq_top,2_1_floorplan,flow/tcl/top_floorplan.tcl,$(TOP)/1_synth.v $(ABSTRACT) $(BANK)/ftq_bank_slow.lib))
 $(eval $(call stage,ftq_top,2_2_macros,flow/tcl/top_macros.tcl,$(TOP)/2_1_floorplan.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,2_3_pins,flow/tcl/top_pins.tcl,$(TOP)/2_2_macros.odb $(TOP_SDC)))
@@ -146,16 +204,29 @@ $(eval $(call stage,ftq_top,2_5_scan,flow/tcl/scan_flops.tcl,$(TOP)/2_4_pdn.odb 
 $(eval $(call stage,ftq_top,3_1_place_global,flow/tcl/place_global.tcl,$(TOP)/2_5_scan.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,3_2_resize,flow/tcl/resize.tcl,$(TOP)/3_1_place_global.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,3_3_place_detail,flow/tcl/place_detail.tcl,$(TOP)/3_2_resize.odb $(TOP_SDC)))
+$(eval $(call stage,ftq_top,3_4_scan_chains,flow/tcl/scan_chains.tcl,$(TOP)/3_3_place_detail.odb $(BANK)/scan_chains.json $(TOP_SDC)))
+$(eval $(call stage,ftq_top,4_1_cts,flow/tcl/cts.tcl,$(TOP)/3_4_scan_chains.odb $(TOP_SDC)))
+$(eval $(call stage,ftq_top,5_1_route_global,flow/tcl/route_global.tcl,$(TOP)/4_1_cts.odb flow/tcl/routing.tcl $(TOP_SDC)))
+$(eval $(call stage,ftq_top,5_2_route_detail,flow/tcl/route_detail.tcl,$(TOP)/5_1_route_global.odb flow/tcl/routing.tcl $(TOP_SDC)))
+$(eval $(call stage,ftq_top,5_3_eco,flow/tcl/eco.tcl,$(TOP)/5_2_route_detail.odb flow/tcl/routing.tcl flow/tcl/extract.tcl $(TOP_SDC)))
+$(eval $(call stage,ftq_top,6_1_fill,flow/tcl/fill.tcl,$(TOP)/5_3_eco.odb $(TOP_SDC)))
+$(eval $(call stage,ftq_top,6_final,flow/tcl/final.tcl,$(TOP)/6_1_fill.odb flow/tcl/routing.tcl $(TOP_SDC)))
+$(eval $(call stream,ftq_top,$(BANK)/6_final.gds))
 
-.PHONY: synth-top place-top
+.PHONY: synth-top place-top cts-top route-top gds-top
 synth-top: $(TOP)/1_synth.v
 place-top: $(TOP)/3_3_place_detail.odb $(BUILD)/ftq_top_place.png
+cts-top: $(TOP)/4_1_cts.odb
+route-top: $(TOP)/5_3_eco.odb
+gds-top: $(TOP)/6_final.gds
+
+.PHONY: gds
+gds: gds-bank abstract-bank gds-top
 
 # ============================================================================
 # Pictures
 # ============================================================================
 
-PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
   $(SRAM_LEFS)
@@ -177,12 +248,18 @@ early: early-bank early-top
 early-bank: $(BANK)/3_3_place_detail.odb
 	$(SIGNOFF) signoff/ftq_bank.toml --early $<
 
-early-top: $(TOP)/1_synth.v
-	$(SIGNOFF) signoff/ftq_top.toml --early $<
+early-top: $(TOP)/1_synth.v $(EARLY)/ftq_bank.lef
+	$(SIGNOFF) signoff/ftq_top.toml --early $< -D views=$(EARLY)
+
+.PHONY: check-chains
+check-chains: $(BANK)/6_final.odb
+	LEVEL=ftq_bank $(OPENROAD) flow/tcl/check_chains.tcl
+	if [[ -f $(TOP)/6_final.odb ]]; then LEVEL=ftq_top $(OPENROAD) flow/tcl/check_chains.tcl; fi
 
 .PHONY: check-floorplan
-check-floorplan: $(BANK)/3_3_place_detail.odb
-	scripts/check_floorplan $<
+check-floorplan: $(BANK)/3_4_scan_chains.odb
+	scripts/check_floorplan $(BANK)/3_3_place_detail.odb
+	LEVEL=ftq_bank CHAIN_DB=$< $(OPENROAD) flow/tcl/check_chains.tcl
 
 .PHONY: ci
 ci:
@@ -195,7 +272,11 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) mutants
 
-.PHONY: signoff
-signoff: place-bank abstract-bank place-top
-	$(SIGNOFF) signoff/ftq_bank.toml
-	$(SIGNOFF) signoff/ftq_top.toml
+.PHONY: signoff signoff-bank signoff-top
+signoff: signoff-bank signoff-top
+
+signoff-bank: gds-bank abstract-bank
+	$(SIGNOFF) signoff/ftq_bank.toml -D build=$(BUILD) --out $(BUILD)/signoff/ftq_bank
+
+signoff-top: gds-top
+	$(SIGNOFF) signoff/ftq_top.toml -D build=$(BUILD) -D views=$(BANK) --out $(BUILD)/signoff/ftq_top

@@ -146,9 +146,11 @@ output_budget $clk_edge  $core_output [get_ports {mbist_done mbist_pass[*]}]
 input_budget  $ring_edge $ring_budget [get_ports {ring_rst_n ring_shift ring_update ring_in}]
 output_budget $ring_edge $ring_budget [get_ports {ring_out ring_enable}]
 
-# Test
+# Test. A chain leaves through its lockup latch, which opens at the falling
+# edge, and the top takes the bit in a flop beside the pins, so scan_out
+# leaves a tenth of the period to the top.
 input_budget  $clk_edge  $test_budget [get_ports {scan_en test_mode scan_in[*]}]
-output_budget $clk_edge  $test_budget [get_ports {scan_out[*]}]
+output_budget $clk_edge  [expr {$clk_period / 10}] [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

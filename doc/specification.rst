@@ -319,9 +319,14 @@ first estimate is 21,000 cells at about 0.133 um2 each (2,800 um2) and the two
 SRAMs (33.25 x 46.8 um and 14.63 x 6.0 um, 1,644 um2 together). The core area
 is then (2,800 + 1,644) / 0.54 = 8,230 um2, and at a width to height ratio of
 1:1.3 the bank is about 80 um wide and 104 um tall (53.4% at that size). Both
-SRAMs sit at the bank's south side with their pin edges facing the logic,
-because the fill, read and output paths all leave through the south edge, and
-the line-address flops fill the north part. All bank signal pins are on the
+SRAMs sit at the bank's south side, because the fill, read and output paths
+all leave through the south edge, and the line-address flops fill the north
+part. The SRAMs' signal pins are narrow M4 stubs on one edge, and M4 runs east
+to west, so the router reaches them only on an east or a west edge. The data
+SRAM therefore stands at the west end with its pins facing east, and the
+predecode SRAM at the east end with its pins facing west, both towards the
+logic between them. They stand 5.4 um (20 rows) above the south edge, so that
+the pins beneath them can leave sideways. All bank signal pins are on the
 south edge, with the ring pins at its west end. The outline is recomputed from
 the measured cell area after synthesis. With ``BANK_ROWS`` = 64 the bank
 synthesizes to 10,082 cells, and the floorplan gives a core of 73.0 um by

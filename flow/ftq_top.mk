@@ -17,5 +17,5 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 # parameter, which the netlist reader can't take on a black box.
 export VERILOG_FILES         ?= $(shell python3 $(PROJECT)/flow/design_files.py \
                                   $(PROJECT)/designs/ftq_top.json --exclude rtl/bank/)
-export ADDITIONAL_LEFS        = $(abspath $(or $(BUILD),$(PROJECT)/build))/ftq_bank/ftq_bank.lef
-export ADDITIONAL_LIBS        = $(abspath $(or $(BUILD),$(PROJECT)/build))/ftq_bank/ftq_bank_slow.lib
+export ADDITIONAL_LEFS        = $(abspath $(or $(BUILD),$(PROJECT)/build))/ftq_bank/early/ftq_bank.lef
+export ADDITIONAL_LIBS        = $(abspath $(or $(BUILD),$(PROJECT)/build))/ftq_bank/early/ftq_bank_slow.lib

@@ -5,14 +5,17 @@
 include = "signoff/ftq_bank.limits.toml"
 design  = "designs/ftq_bank.json"
 
-# Checks on an earlier database: -D layout=3_3_place_detail
+# Checks on an earlier database: -D layout=3_3_place_detail. A build
+# folder elsewhere: -D build=/path/to/folder
 [vars]
 layout = "6_final"
+build  = "build"
 
 [files]
-synth = "build/ftq_bank/1_synth.v"
-odb   = "build/ftq_bank/$layout.odb"
-gds   = "build/ftq_bank/6_final.gds"
+synth = "$build/ftq_bank/1_synth.v"
+odb   = "$build/ftq_bank/$layout.odb"
+def   = "$build/ftq_bank/$layout.def"
+gds   = "$build/ftq_bank/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -99,6 +102,14 @@ input_ns  = [0.0, 0.45]
 output_ns = [0.0, 0.85]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
+
+# The chains leave through lockup latches that open at the falling edge, and
+# the top takes each bit in a flop beside the bank's scan pins.
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0.0, 10.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
 
 [[timing.port]]
 name       = "*"

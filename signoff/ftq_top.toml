@@ -5,14 +5,19 @@
 include = "signoff/ftq_top.limits.toml"
 design  = "designs/ftq_top.json"
 
-# Checks on an earlier database: -D layout=3_3_place_detail
+# Checks on an earlier database: -D layout=3_3_place_detail. A build
+# folder elsewhere: -D build=/path/to/folder. The bank's early views from
+# its placement, for the early checks: -D views=build/ftq_bank/early
 [vars]
 layout = "6_final"
+build  = "build"
+views  = "build/ftq_bank"
 
 [files]
-synth = "build/ftq_top/1_synth.v"
-odb   = "build/ftq_top/$layout.odb"
-gds   = "build/ftq_top/6_final.gds"
+synth = "$build/ftq_top/1_synth.v"
+odb   = "$build/ftq_top/$layout.odb"
+def   = "$build/ftq_top/$layout.def"
+gds   = "$build/ftq_top/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -35,6 +40,45 @@ name = "mbist"
 sdc  = ["constraints/ftq_top_mbist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The bumps stand on a 50 um grid over the outline, VDD and VSS alternating,
+# each on the middle of its M9 strap. The straps run north to south at a
+# 50 um pitch for each supply (VSS from x = 13.58 um, VDD from 38.58 um),
+# and the bump rows are at y = 17.9, 67.9 and 117.9 um of the 135.8 um die.
+[power]
+sources.VDD = [
+  ["M9", 38.58, 17.9], ["M9", 88.58, 17.9], ["M9", 138.58, 17.9], ["M9", 188.58, 17.9],
+  ["M9", 238.58, 17.9], ["M9", 288.58, 17.9], ["M9", 338.58, 17.9], ["M9", 388.58, 17.9],
+  ["M9", 438.58, 17.9], ["M9", 488.58, 17.9], ["M9", 538.58, 17.9], ["M9", 588.58, 17.9],
+  ["M9", 638.58, 17.9], ["M9", 688.58, 17.9], ["M9", 738.58, 17.9], ["M9", 788.58, 17.9],
+  ["M9", 38.58, 67.9], ["M9", 88.58, 67.9], ["M9", 138.58, 67.9], ["M9", 188.58, 67.9],
+  ["M9", 238.58, 67.9], ["M9", 288.58, 67.9], ["M9", 338.58, 67.9], ["M9", 388.58, 67.9],
+  ["M9", 438.58, 67.9], ["M9", 488.58, 67.9], ["M9", 538.58, 67.9], ["M9", 588.58, 67.9],
+  ["M9", 638.58, 67.9], ["M9", 688.58, 67.9], ["M9", 738.58, 67.9], ["M9", 788.58, 67.9],
+  ["M9", 38.58, 117.9], ["M9", 88.58, 117.9], ["M9", 138.58, 117.9], ["M9", 188.58, 117.9],
+  ["M9", 238.58, 117.9], ["M9", 288.58, 117.9], ["M9", 338.58, 117.9], ["M9", 388.58, 117.9],
+  ["M9", 438.58, 117.9], ["M9", 488.58, 117.9], ["M9", 538.58, 117.9], ["M9", 588.58, 117.9],
+  ["M9", 638.58, 117.9], ["M9", 688.58, 117.9], ["M9", 738.58, 117.9], ["M9", 788.58, 117.9]
+]
+sources.VSS = [
+  ["M9", 13.58, 17.9], ["M9", 63.58, 17.9], ["M9", 113.58, 17.9], ["M9", 163.58, 17.9],
+  ["M9", 213.58, 17.9], ["M9", 263.58, 17.9], ["M9", 313.58, 17.9], ["M9", 363.58, 17.9],
+  ["M9", 413.58, 17.9], ["M9", 463.58, 17.9], ["M9", 513.58, 17.9], ["M9", 563.58, 17.9],
+  ["M9", 613.58, 17.9], ["M9", 663.58, 17.9], ["M9", 713.58, 17.9], ["M9", 763.58, 17.9],
+  ["M9", 813.58, 17.9], ["M9", 13.58, 67.9], ["M9", 63.58, 67.9], ["M9", 113.58, 67.9],
+  ["M9", 163.58, 67.9], ["M9", 213.58, 67.9], ["M9", 263.58, 67.9], ["M9", 313.58, 67.9],
+  ["M9", 363.58, 67.9], ["M9", 413.58, 67.9], ["M9", 463.58, 67.9], ["M9", 513.58, 67.9],
+  ["M9", 563.58, 67.9], ["M9", 613.58, 67.9], ["M9", 663.58, 67.9], ["M9", 713.58, 67.9],
+  ["M9", 763.58, 67.9], ["M9", 813.58, 67.9], ["M9", 13.58, 117.9], ["M9", 63.58, 117.9],
+  ["M9", 113.58, 117.9], ["M9", 163.58, 117.9], ["M9", 213.58, 117.9], ["M9", 263.58, 117.9],
+  ["M9", 313.58, 117.9], ["M9", 363.58, 117.9], ["M9", 413.58, 117.9], ["M9", 463.58, 117.9],
+  ["M9", 513.58, 117.9], ["M9", 563.58, 117.9], ["M9", 613.58, 117.9], ["M9", 663.58, 117.9],
+  ["M9", 713.58, 117.9], ["M9", 763.58, 117.9], ["M9", 813.58, 117.9]
+]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -48,9 +92,9 @@ model = "models/fakeram7_64x28.sv"
 
 [[macro]]
 name = "ftq_bank"
-lef  = "build/ftq_bank/ftq_bank.lef"
-gds  = "build/ftq_bank/6_final.gds"
-lib  = { slow = "build/ftq_bank/ftq_bank_slow.lib", typical = "build/ftq_bank/ftq_bank_typical.lib", fast = "build/ftq_bank/ftq_bank_fast.lib" }
+lef  = "$views/ftq_bank.lef"
+gds  = "$build/ftq_bank/6_final.gds"
+lib  = { slow = "$views/ftq_bank_slow.lib", typical = "$views/ftq_bank_typical.lib", fast = "$views/ftq_bank_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings

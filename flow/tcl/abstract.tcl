@@ -6,8 +6,22 @@
 # the fast view takes the slow clock-to-output.
 source flow/tcl/load.tcl
 
-read_db $build/3_3_place_detail.odb
-source $platform/setRC.tcl
+# The early views come from the placed bank with estimated wires and ideal
+# clocks, the hand-off views from the routed bank with its parasitics.
+set view_stage 6_final
+set view_dir   $build
+if {[info exists ::env(VIEW_STAGE)]} {
+  set view_stage $::env(VIEW_STAGE)
+  set view_dir   $::env(VIEW_DIR)
+}
+
+read_db $build/$view_stage.odb
+if {$view_stage eq "6_final"} {
+  read_spef $build/6_final_$corner.spef
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The view is written with the bare clocks and no port driver, which the
 # model would count into each arc. scan_en stays free, so the shift arcs
@@ -16,11 +30,13 @@ source $platform/setRC.tcl
 # to clk. The top's test modes therefore see the ring flops on ring_clk.
 create_clock -name clk      -period 1111  [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+if {$view_stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+}
 set_case_analysis 0 [get_ports test_mode]
 
-estimate_parasitics -placement
-write_timing_model -library_name ftq_bank_$corner $build/ftq_bank_$corner.lib
+write_timing_model -library_name ftq_bank_$corner $view_dir/ftq_bank_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/ftq_bank.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/ftq_bank.lef
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# bank_macros.tcl: SRAMs along the south edge, taps and keep-outs
+# bank_macros.tcl: SRAMs near the south corners, taps and keep-outs
 # ============================================================================
 
 source flow/tcl/load.tcl
@@ -14,66 +14,64 @@ set core  [$block getCoreArea]
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# Widest macro first: the data SRAM takes the south-west corner, the
-# predecode SRAM follows to its east.
+# Largest macro first, which is the data SRAM.
 set srams_by_area [lsort -command {apply {{a b} {
   expr {[master_area_um2 [$b getMaster]] > [master_area_um2 [$a getMaster]] ? 1 : -1}
 }}} [macro_insts]]
 
-# Every fakeram has its signal pins on one edge. Turn each so that this edge
-# faces north, towards the logic.
-proc pins_north_orient {inst} {
-  foreach orient {R270 MXR90 R90 MYR90 R0 MX MY R180} {
+# Every fakeram has its M4 signal pins on one edge. M4 runs east to west, so
+# the router reaches them only on an east or a west edge: turned to face
+# north, the stubs are narrower than any via's M4 enclosure and keep no
+# access point. The data SRAM takes the west end with its pins to the east,
+# and the predecode SRAM the east end with its pins to the west, so both
+# face the logic between them.
+proc pins_facing_orient {inst side} {
+  foreach orient {R0 MY MX R180} {
     $inst setOrient $orient
     $inst setLocation 0 0
     set box  [$inst getBBox]
     set pins [[$inst findITerm addr_in\[0\]] getBBox]
-    if {[$pins yMax] == [$box yMax]} {
+    if {($side eq "east" && [$pins xMax] == [$box xMax]) ||
+        ($side eq "west" && [$pins xMin] == [$box xMin])} {
       return $orient
     }
   }
-  error "[$inst getName]: no orientation puts its pins on the north edge"
+  error "[$inst getName]: no orientation puts its pins on the $side edge"
 }
 
-# place_macro can't snap a turned macro, so its M4 pin stubs are moved onto
-# the M5 tracks here, where the router reaches them from above.
-proc snap_pins_to_m5 {inst} {
-  set m5 [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
-  lassign [$m5 getGridPatternX 0] origin count pitch
+# place_macro can't snap a macro to the tracks, so it is moved here until
+# its pin stubs lie on the M4 tracks.
+proc snap_pins_to_m4 {inst} {
+  set m4 [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  lassign [$m4 getGridPatternY 0] origin count pitch
   set pin    [[$inst findITerm addr_in\[0\]] getBBox]
-  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set shift  [expr {($pitch - ($centre - $origin) % $pitch) % $pitch}]
   lassign [$inst getLocation] x y
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $shift}] $y
+  $inst setLocation $x [expr {$y + $shift}]
   $inst setPlacementStatus LOCKED
 }
 
-set halo      2.0
-set tap_reach 14.0
-set x [dbu_to_um [$core xMin]]
-set y [dbu_to_um [$core yMin]]
+# Every bank pin is on the south edge, and they fill it. The SRAMs stand
+# 5.4 um (20 rows) off that edge, so that the pins below them can leave
+# sideways. Set flush with the edge, global routing overflowed there.
+set halo 2.0
+set lift 5.4
+set y    [expr {[dbu_to_um [$core yMin]] + $lift}]
 
-foreach sram $srams_by_area {
-  set orient [pins_north_orient $sram]
+foreach sram $srams_by_area side {east west} {
+  set orient [pins_facing_orient $sram $side]
+  if {$side eq "east"} {
+    set x [dbu_to_um [$core xMin]]
+  } else {
+    set x [snap_down [expr {[dbu_to_um [$core xMax]] - [dbu_to_um [[$sram getMaster] getWidth]]}] 0.054]
+  }
   place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient
-  snap_pins_to_m5 $sram
+  snap_pins_to_m4 $sram
   set box [$sram getBBox]
-  puts [format "%-24s %-6s at %8.3f %8.3f" [$sram getName] $orient \
-    [dbu_to_um [$box xMin]] [dbu_to_um [$box yMin]]]
-  set x [expr {[dbu_to_um [$box xMax]] + 2 * $halo}]
-}
-
-# A row strip east of the last SRAM narrower than the tap reach would get no
-# tap. Move that SRAM against the east edge, one M5 pitch in for the snap.
-set last       [lindex $srams_by_area end]
-set last_box   [$last getBBox]
-set east_strip [expr {[dbu_to_um [$core xMax]] - [dbu_to_um [$last_box xMax]] - $halo}]
-if {$east_strip > 0 && $east_strip < $tap_reach} {
-  set x [expr {[dbu_to_um [$core xMax]] - [dbu_to_um [$last_box getDX]] - 0.048}]
-  place_macro -macro_name [$last getName] -location [list $x $y] -orientation [$last getOrient]
-  snap_pins_to_m5 $last
-  puts [format "%-24s moved against the east edge" [$last getName]]
+  puts [format "%-24s %-6s at %8.3f %8.3f, pins %s" [$sram getName] $orient \
+    [dbu_to_um [$box xMin]] [dbu_to_um [$box yMin]] $side]
 }
 
 # ----------------------------------------------------------------------------

@@ -37,8 +37,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# Turned by a quarter, the SRAMs' M4 supply bars run north to south, along
-# the M5 straps. The M6 straps cross them and drop to M4 by via stacks.
+# The SRAMs' M4 supply bars run east to west, and the M5 straps cross them.
 set sram_cells {}
 foreach inst [macro_insts] {
   lappend sram_cells [[$inst getMaster] getName]
@@ -46,7 +45,7 @@ foreach inst [macro_insts] {
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_cells] \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid sram -layers {M4 M6}
+add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 

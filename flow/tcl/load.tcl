@@ -38,25 +38,43 @@ if {$level eq "ftq_top"} {
 # Timing views
 # ----------------------------------------------------------------------------
 
-# Stages time the slow corner. The other corners serve the bank's views.
+# Stages up to placement time the slow corner, and the other corners serve
+# the bank's views. A back-end stage sets timing_corners {slow fast} before
+# it sources this file, so that hold is repaired at the fast corner.
 set corner slow
 if {[info exists ::env(TIMING_CORNER)]} {
   set corner $::env(TIMING_CORNER)
 }
-set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 
-foreach vt $::env(ASAP7_USE_VT) {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+proc read_corner_liberty {corner args} {
+  set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+  set lib $::platform/lib/NLDM
+  foreach vt $::env(ASAP7_USE_VT) {
+    read_liberty {*}$args $lib/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty {*}$args $lib/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+    read_liberty {*}$args $lib/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty {*}$args $lib/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty {*}$args $lib/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+  }
+  foreach sram $::srams {
+    read_liberty {*}$args $lib/$sram.lib
+  }
+  if {$::level eq "ftq_top"} {
+    read_liberty {*}$args $::build_root/ftq_bank/ftq_bank_$corner.lib
+  }
 }
-foreach sram $srams {
-  read_liberty $platform/lib/NLDM/$sram.lib
-}
-if {$level eq "ftq_top"} {
-  read_liberty $build_root/ftq_bank/ftq_bank_$corner.lib
+
+# The FF views of a few cells carry arcs that the SS views lack, and the
+# SRAM views serve both corners, which the reader warns about on each cell.
+if {[info exists timing_corners]} {
+  suppress_message STA 1111
+  suppress_message STA 1140
+  define_corners {*}$timing_corners
+  foreach timing_corner $timing_corners {
+    read_corner_liberty $timing_corner -corner $timing_corner
+  }
+} else {
+  read_corner_liberty $corner
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,56 @@
+# ============================================================================
+# route_global.tcl: global routing and repair on routed parasitics
+# ============================================================================
+
+set timing_corners {slow fast}
+set ::clock_tree_built 1
+source flow/tcl/load.tcl
+
+open_stage 4_1_cts
+source flow/tcl/routing.tcl
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+pin_access
+global_route -congestion_iterations 100 \
+  -congestion_report_file [report_file congestion.rpt]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
+
+save_stage 5_1_route_global
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+set timing [report_file route_global_timing.rpt]
+report_worst_slack -max -digits 1 > $timing
+report_worst_slack -min -digits 1 >> $timing
+report_tns -digits 1 >> $timing
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $timing
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

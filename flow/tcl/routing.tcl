@@ -1,0 +1,20 @@
+# ============================================================================
+# routing.tcl: routing layers and extraction of each level
+# ============================================================================
+
+# The bank keeps M7 free for the top's straps and cache pins.
+if {$level eq "ftq_bank"} {
+  set top_routing_layer M6
+} else {
+  set top_routing_layer M7
+}
+
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+
+# The kit's extraction rules hold a single process corner, so one
+# extraction serves every timing corner.
+proc extract_routed {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+}
