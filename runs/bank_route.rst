@@ -1,0 +1,105 @@
+.. ============================================================================
+.. bank_route.rst: first pass of the bank to GDS
+.. ============================================================================
+
+========================
+Bank to GDS, run 1
+========================
+
+1. Set-up
+=========
+
+Run bank-route-1 took the bank from placement through scan stitching, the
+clock tree, global and detailed routing, the ECO stage, fill and the final
+views, with the stages of commit 0d7d016 except that the bank's
+``scan_out`` budget was still half the period. The sign-off command then ran
+every check at the bank level (``signoff run signoff/ftq_bank.toml``) in
+all four modes at SS, TT and FF.
+
+2. Routing access to the SRAM pins
+==================================
+
+The first attempt stopped at the router's pin access, before global routing,
+on the SRAM signal pins::
+
+    [ERROR DRT-0073] No access point for u_data.u_sram/rd_out[0] (fakeram7_64x256).
+    [ERROR DRT-0073] No access point for u_predecode.u_sram/rd_out[0] (fakeram7_64x28).
+
+The fakeram pins are M4 stubs 24 nm wide. Turned to face north, as the plan
+had them, the stubs run across the M4 tracks, and no via's M4 enclosure fits
+inside the SRAM's M4 blockage. The SRAMs were moved to the two ends of the
+bank with their pin edges facing east and west, where M4 runs into the
+pins, and snapped so that the pins lie on M4 tracks. With the SRAMs flush on
+the south edge, global routing still overflowed under them, among the bank's
+south pins. Lifted by 5.4 um (20 rows), the bank routed with no overflow and
+no router violations. The specification's floorplan section and the floorplan
+check were brought in line with this arrangement.
+
+3. Results
+==========
+
+Nearly all the negative setup slack is on the four ``scan_out`` paths, which
+leave the lockup latches at the falling edge against a budget of half the
+period from the rising edge::
+
+    Endpoint: scan_out[3] (output port clocked by clk)
+                          555.5  555.5   clock clk (fall edge)
+                          329.4  884.9   clock network delay (propagated)
+                   43.7    0.0  884.9 v scan_lockup_3_856/CLK (DLLx2_ASAP7_75t_L)
+         1    2.9   24.4   70.9  955.8 v scan_lockup_3_856/Q (DLLx2_ASAP7_75t_L)
+                                 ...
+                        -555.5  801.6   output external delay
+                               -236.0   slack (VIOLATED)
+
+This is the flow's own report on the final database. The sign-off command
+gave -233.8 ps for the same path.
+
+That budget cannot be met by any layout, so the bank's ``scan_out`` budget is
+now a tenth of the period, to the top flop beside the bank's pins (finding
+D3 of the design review). The stage has not been run again with it.
+
+The shift and capture hold misses (-242 ps at SS) are on ``ring_shift`` into
+the ring's serial register. In test mode the ring flops take ``clk`` through
+the clock mux, and the tree builder fed the mux from a branch 235 ps later
+than the mean arrival, which the sign-off command's port skew check also
+reports. Moving the mux's input to an earlier net after the tree was tried
+and left the ring flops 95 ps late, so it was taken out again. The -1.4 ps
+hold misses at FF are six ``fill_data`` bits into the write buffer, left
+because two routed repair rounds stopped on a pin that the repair had not
+touched::
+
+    [ERROR DRT-1231] Pin u_read.read_data\[124\]$_DFF_P_/SE does not have access point
+
+The ECO stage now runs a round only for hold misses worse than -5 ps or for
+slew and capacitance violations.
+
+The static drop is 0.94% on VDD and 0.99% on VSS at the predecode SRAM,
+against the bank's share of 0.6%. The M5 grid over the SRAMs must be made
+denser. The figures of the run are given below.
+
+=================================  ===========================
+Figure                             bank-route-1
+=================================  ===========================
+Die, core (um)                     75.168 x 97.2, 73.008 x 95.04
+Synthesized, placed cells          10,080, 14,182
+Utilization, final (%)             60.1 (55.8 after placement)
+Hold buffers from the clock tree   2,202
+Setup WNS, func, SS / FF (ps)      -233.8 / -148.9
+Hold WNS, func, SS / FF (ps)       +8.1 / -1.4
+Hold WNS, shift, SS / FF (ps)      -241.8 / -155.0
+Clock skew, latency (ps)           334, 262
+Router violations, DRC             0, 0
+Wire length (um)                   109,514
+Workload power (mW)                10.78 (9.92 in the SRAMs)
+Static drop (%)                    0.99
+Detailed routing time              47 minutes on 4 threads
+=================================  ===========================
+
+4. Sign-off verdict
+===================
+
+The command gave SIGNOFF FAIL with 24 checks passed, among them lvs, drc,
+routing, equiv, gatesim, crossings, placement and grid. It failed slack,
+clocks (port skew in capture), ir and record, whose figures are above; the
+run was not recorded in ``runs/signoff.csv``. The checks were not repeated
+after the ``scan_out`` budget change.

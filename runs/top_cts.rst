@@ -1,0 +1,89 @@
+.. ============================================================================
+.. top_cts.rst: first clock trees and global route of the top
+.. ============================================================================
+
+==============================
+Top clock tree, runs 1 and 2
+==============================
+
+1. Set-up
+=========
+
+Both runs took a placed top through the scan stage, the clock tree stage and
+into global routing, in a side build and on the bank's early views (the
+placed bank with ideal clocks, whose ``clk`` pin carries the 238 fF of every
+bank flop). Their figures show the structure of the top's tree and its scan
+ports, and are not the top's timing: that needs the routed bank's views.
+
+2. Run top-cts-1: the banks on a macro tree
+===========================================
+
+The first run started from a placement of an earlier state of the RTL
+restructuring (-106 ps after placement). The tree builder split ``clk`` into
+a macro tree and a register tree::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 33 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 4210 sinks.
+
+and balanced the two with a chain of about 100 delay buffers ahead of the
+registers, so that a register's clock arrived 2.5 ns after the edge::
+
+         1    1.4   11.7   32.2   48.1 ^ delaybuf_363_clk/Y (BUFx12_ASAP7_75t_L)
+         1    1.4   10.7   23.9   71.9 ^ delaybuf_364_clk/Y (BUFx12_ASAP7_75t_L)
+                                    ...
+    2506.7 2506.7   clock network delay (propagated)
+                   -1893.5   slack (VIOLATED)
+
+The banks' ``clk`` pins are now taken off the net before the tree is built
+and joined to the nearest leaf of the register tree afterwards, as the SRAMs'
+already were (commit 0d7d016). Run again, the tree had no delay buffers and
+the shortest register insertion delay was 196 ps. The banks' own pins
+arrived up to 804 ps after the edge, because each early view loads a leaf
+with 238 fF. The worst path then went to ``scan_out[39]`` (-322 ps), from a
+chain end in the spine to the west edge in half of the 1.111 ns period. This
+led to the port flops beside every scan pin and to the lockup latches where
+the chains enter the banks (findings D1 to D4 of the design review).
+
+3. Run top-cts-2: the restructured RTL
+======================================
+
+The second run started from top-place-3 (commit a70a15e), with port flops at
+both ends of every top chain but before the entry lockup latches were added.
+The stitching gave 1,087 flops on each of the eight top chains and 860 or
+859 top and bank flops on the 32 bank chains. After the tree, the repair
+rounds left these figures::
+
+    Design area 67361 um^2 62% utilization.
+    worst slack max -228.6
+    worst slack min -128.5
+    tns max -4383.2
+
+The worst setup path ends at ``mbist_active[7]``, the copy of the MBIST
+active state beside bank 7, and the worst hold miss at the scan input of an
+MBIST pass flop (-128.8 ps), where the hold repair stopped. Both lie beside a
+bank whose ``clk`` pin loads its leaf with the early view's 238 fF.
+
+Global routing then ran in FastRoute's maze stage for over an hour without
+finishing, and was stopped. Its congestion report was not written, so where
+the top is congested is not known yet.
+
+==============================  ============  ============
+Figure                          top-cts-1     top-cts-2
+==============================  ============  ============
+Start placement (WNS, ps)       -106          +0.8
+Setup WNS after repair (ps)     -322 [1]      -228.6
+Hold WNS after repair (ps)      n/r           -128.5
+Setup TNS (ns)                  n/r           -4.38
+Utilization (%)                 n/r           62
+Stage reached                   tree          global route, stopped
+==============================  ============  ============
+
+[1] At the start of the last repair round, which was stopped.
+
+4. What follows
+===============
+
+The top must be placed and its tree built again on the routed bank's views,
+whose ``clk`` pin is a single buffer input. The bank's insertion delay then
+moves its registers later than the top's leaves (finding D2). Global routing
+must be judged from its congestion map before detailed routing is started.

@@ -10,40 +10,45 @@ partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
 
 ![Top level after placement: eight banks along the north edge, the spine along the south](runs/ftq_top_place.png)
 
-**Status: not signed off.** Both levels are synthesized and placed on the
-planned floorplan. The bank meets setup after placement. The top misses it by
-1.24 ns on logic depth in the prefetch engine, and it holds about twice its
-planned cells. Scan stitching, clock trees, routing, GDS and the full sign-off
-run are not done yet. Open items stand in `signoff/pending`, and the runs are
-recorded in `runs/`.
+The bank after routing is shown in `runs/ftq_bank_final.png`.
+
+**Status: not signed off.** Both levels meet setup after placement on the
+planned floorplan (bank +0.01 ps, top +0.8 ps). The bank has been taken to
+GDS, and its sign-off run passes 24 checks, among them DRC, LVS, routing,
+equivalence and gate-level simulation, and fails four (slack, clock port
+skew, static IR drop and the run record). The top has been through its
+clock tree only on the bank's early views, and its routing, GDS and sign-off
+run are not done. The RTL is not frozen. Open items stand in
+`signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run that made it. Bench figures come from the sign-off
-command's bench check, and layout figures from the placement runs in
-`runs/runs.rst`, at commit 576b496 for both levels.
+figure and the run that made it. Bench, coverage and mutant figures come from
+the sign-off command at commit a70a15e and later; the runs are listed in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000 | `test=workload` |
 | Block latency, resident | at most 12 cycles | 10 | `test=workload` |
-| Setup, func, SS, bank | 1.111 ns (-56 ps allowed after placement) | +0.01 ps | bank-place-2 |
-| Setup, func, SS, top | 1.111 ns (-56 ps allowed after placement) | -1,239 ps (missed) | top-place-2 |
-| Hold at FF, every mode | 8 ps uncertainty | not measured (no clock tree) | |
-| Setup in shift, capture and MBIST modes | as func | not measured | |
-| Bank utilization | 54% | 56% after placement repair | bank-place-2 |
-| Bank outline | about 1:1.3 | 73.0 x 95.0 um core (1:1.30) | bank-place-2 |
-| Top outline | 6:1 | 815.2 x 135.8 um (6.0:1) | top-place-2 |
-| Channels between partitions | at most 12 um | 10 um | top-place-2 |
-| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | bank-place-2, top-place-2 |
-| Static IR drop | 3% at 1.25x workload power (0.6% bank, 1.8% top) | not measured | |
-| Scan chains | 40, each within 5% of its level's mean | scan flops in, chains not stitched | |
-| Scan wire share | at most 3% of routed wirelength | not routed | |
-| Mutants (sign-off command) | 26 of 30, and 14 of 20 in control logic | top 24 of 30 (open), bank passes both draws | `make mutants` |
-| March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | RTL: pass, and every injected stuck bit flagged | `test=mbist` |
-| Cells, bank | planned 21,000 (locked size 42,000) | 10,082 synthesized, `BANK_ROWS` = 64 | bank-place-2 |
-| Cells, top | planned 19,000 (locked size 38,000) | 40,762 synthesized | top-place-2 |
+| Setup, func, SS, after placement | -56 ps or better | bank +0.01 ps, top +0.8 ps | bank-place-2, top-place-3 |
+| Setup, every mode, SS, routed | 1.111 ns (10 ns in shift) | bank -233.8 ps on `scan_out` (budget since changed), top not routed | bank-route-1 |
+| Hold at FF, every mode | 8 ps uncertainty | bank -1.4 ps (func), -155 ps (shift, ring port), top not routed | bank-route-1 |
+| Bank utilization | 54% | 55.8% after placement, 60.1% routed (missed) | bank-route-1 |
+| Bank outline | about 1:1.3 | 73.0 x 95.0 um core (1:1.30) | bank-route-1 |
+| Top outline | 6:1 | 815.2 x 135.8 um die (6.0:1) | top-place-3 |
+| Channels between partitions | at most 12 um | 10 um | top-place-3 |
+| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | bank-route-1, top-place-3 |
+| Static IR drop | 0.6% bank, 1.8% top (3% at 1.25x workload power) | bank 0.99% (missed), top not measured; estimates on the stated SRAM power | bank-route-1 |
+| Scan chains | 40, each within 5% of its level's mean | bank 4 of 856 or 857 flops; top stitched only on early views | bank-route-1, top-cts-2 |
+| Scan wire share | at most 3% of routed wirelength | bank 5.96% (missed), top not routed | bank-route-1 |
+| Coverage | 90% of lines and branches | top 100% and 99.8%, bank 100% and 100% | `make mutants` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 28 and 20, bank 30 and 16 | `make mutants` |
+| March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | pass, and each injected stuck bit flagged in its own macro, on the synthesized netlists and the routed bank | `scripts/mbist_sim` |
+| Workload power | for the IR analysis | bank 10.78 mW (9.92 mW in the SRAMs, estimate) | bank-route-1 |
+| Cells, bank | planned 21,000 (limits file: 42,000) | 10,080 synthesized, `BANK_ROWS` = 64 | bank-route-1 |
+| Cells, top | planned 19,000 (limits file: 38,000) | 41,977 synthesized | top-place-3 |
 
 ## Running
 
@@ -52,11 +57,28 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It runs `make ci`: lint, the sign-off command's lock, design and bench checks
-for both levels, the bank flow through placement, the early constraint checks
-of both levels and the floorplan check (`scripts/check_floorplan`). Other
-targets are `make model` (the Murphi models, outside CI), `make place-bank`,
-`make abstract-bank`, `make place-top` and `make signoff`. Results go under
-`build/`, which may be a link to a cache folder.
+for both levels, the bank flow through placement and scan stitching, the
+early checks of both levels, the floorplan and chain checks, and coverage and
+mutants for both levels. The top's early checks run on the bank's early views,
+written from its placement.
+
+`make gds` builds both levels to GDS with the bank's hand-off views (LEF and
+Liberty for each corner), and `make signoff` runs the sign-off command on
+both. The project's own checks for what the command does not measure are
+these scripts:
+
+| Script | Checks |
+|---|---|
+| `scripts/check_floorplan` | placed bank against the floorplan targets (CI) |
+| `flow/tcl/check_chains.tcl` | stitched chains against the chain file (CI) |
+| `scripts/check_implementation` | utilization, channels, SLVT share, chain balance, scan wire share, clock skew and insertion delay |
+| `scripts/flat_timing` | both levels timed flat in every mode at SS and FF |
+| `scripts/reset_sim` | four-state reset simulation in Icarus, no control output unknown |
+| `scripts/scan_shift_sim` | scan shift through every chain of a netlist |
+| `scripts/mbist_sim` | TAP-driven MBIST, clean and with a stuck bit in each macro |
+
+`make model` runs the Murphi models, outside CI. Results go under `build/`,
+which may be a link to a cache folder.
 
 ## Tools
 
