@@ -27,7 +27,9 @@ report_worst_slack -min -digits 1
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+# Detailed routing took 6 ps of hold from a 5 ps margin on the fill data
+# bits at FF, and the routed repair is unreliable, so the margin is 10 ps.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 
 global_route -start_incremental
