@@ -135,3 +135,24 @@ D4     No lockup latch where a chain enters a bank, so the bank's medium    A ``
 D5     The outline figures of the plan differ from the measured   low       Measured outlines added to the specification's floorplan     runs bank-place-2 and top-place-3
        ones                                                                 section
 =====  =========================================================  ========  ===========================================================  ==========================================
+
+7. Review of the changed bank floorplan
+=======================================
+
+The bank's SRAMs were moved to the two ends of the core with their pins
+facing the logic, 5.4 um above the south edge, because the router found no
+access to their pins when they faced north. The change was reviewed in the
+same way, and the two findings are listed below. The review found the read,
+fill and hold paths and the routing around the SRAMs consistent, and left
+the static drop at the SRAMs to the power analysis.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+B1     A cell placed in a 10 um channel between banks sits in a   medium    None needed: the banks' halos at the top cut the rows in     ``flow/tcl/top_macros.tcl``; sign-off
+       row with no tap                                                      every channel, and the cache-port buffers are moved into     ``placement`` at the top (not run yet)
+                                                                            the spine
+B2     The placed bank is 56% utilized, against 54%               low       Not fixed: the core is sized from the synthesized area.      ``scripts/check_floorplan`` (2 points
+                                                                            Sizing it from the placed area would give a 74.4 x 96.7 um   allowed), open item ``bank_utilization``
+                                                                            core
+=====  =========================================================  ========  ===========================================================  ==========================================
