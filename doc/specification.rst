@@ -290,9 +290,10 @@ placement, each within 5% of its level's mean, with a lockup latch
 branch. Each bank chain then ends in a top flop beside the bank's scan pins,
 which takes the lockup latch's bit on a rising edge.
 
-Every scan port has the budget of half the period in every mode, also at
-1.111 ns in the functional and capture modes, where 555 ps cannot carry a bit
-between the west edge and a far bank or a chain end in the spine. Every top
+Every scan port of the top has the budget of half the period in every mode,
+also at 1.111 ns in the functional and capture modes, where 555 ps cannot
+carry a bit between the west edge and a far bank or a chain end in the
+spine. Every top
 chain therefore starts in a flop beside its ``scan_in[k]`` pin and ends in a
 flop beside its ``scan_out[k]`` pin, which drives the port. A bank chain
 enters its bank through a lockup latch beside the bank's pins, because the
@@ -302,6 +303,7 @@ chain. These flops are plain ``DFFHQN`` flops, clocked by ``clk`` like the
 chains. The bank's ``scan_out`` pins leave from the lockup latches, which
 open at the falling edge, so their budget is a tenth of the period to the
 top flop beside them, and not half of it.
+
 Every clock gate is an ``ICGx1`` with its test enable on ``scan_en``.
 
 Each bank's March C- engine runs both SRAMs at 900 MHz through the BIST muxes
