@@ -103,3 +103,18 @@ routing, equiv, gatesim, crossings, placement and grid. It failed slack,
 clocks (port skew in capture), ir and record, whose figures are above; the
 run was not recorded in ``runs/signoff.csv``. The checks were not repeated
 after the ``scan_out`` budget change.
+
+5. Run 2, not finished
+======================
+
+Run bank-route-2 started from commit be8f532, with the bank's ``scan_out``
+budget at a tenth of the period and a hold margin of 10 ps at global route.
+Its global routing stage had not finished when these records were written.
+On the global routes before repair, setup stood at -17.6 ps and hold at
++2.5 ps. The repair then found no setup violations and inserted 651 hold
+buffers::
+
+    [INFO RSZ-0032] Inserted 651 hold buffers.
+    [INFO RSZ-0098] No setup violations found
+
+Its detailed routing, final figures and sign-off run are still to come.
