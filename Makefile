@@ -143,7 +143,8 @@ $(eval $(call stage,ftq_bank,3_3_place_detail,flow/tcl/place_detail.tcl,$(BANK)/
 $(eval $(call stage,ftq_bank,3_4_scan_chains,flow/tcl/scan_chains.tcl,$(BANK)/3_3_place_detail.odb $(BANK_SDC)))
 $(BANK)/scan_chains.json: $(BANK)/3_4_scan_chains.odb ;
 $(eval $(call stage,ftq_bank,4_1_cts,flow/tcl/cts.tcl,$(BANK)/3_4_scan_chains.odb $(BANK_SDC)))
-$(eval $(call stage,ftq_bank,5_1_route_global,flow/tcl/route_global.tcl,$(BANK)/4_1_cts.odb flow/tcl/routing.tcl $(BANK_SDC)))
+$(eval $(call stage,ftq_bank,4_2_shift_hold,flow/tcl/shift_hold.tcl,$(BANK)/4_1_cts.odb $(BANK_SDC)))
+$(eval $(call stage,ftq_bank,5_1_route_global,flow/tcl/route_global.tcl,$(BANK)/4_2_shift_hold.odb flow/tcl/routing.tcl $(BANK_SDC)))
 $(eval $(call stage,ftq_bank,5_2_route_detail,flow/tcl/route_detail.tcl,$(BANK)/5_1_route_global.odb flow/tcl/routing.tcl $(BANK_SDC)))
 $(eval $(call stage,ftq_bank,5_3_eco,flow/tcl/eco.tcl,$(BANK)/5_2_route_detail.odb flow/tcl/routing.tcl flow/tcl/extract.tcl $(BANK_SDC)))
 $(eval $(call stage,ftq_bank,6_1_fill,flow/tcl/fill.tcl,$(BANK)/5_3_eco.odb $(BANK_SDC)))
@@ -206,7 +207,8 @@ $(eval $(call stage,ftq_top,3_2_resize,flow/tcl/resize.tcl,$(TOP)/3_1_place_glob
 $(eval $(call stage,ftq_top,3_3_place_detail,flow/tcl/place_detail.tcl,$(TOP)/3_2_resize.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,3_4_scan_chains,flow/tcl/scan_chains.tcl,$(TOP)/3_3_place_detail.odb $(BANK)/scan_chains.json $(TOP_SDC)))
 $(eval $(call stage,ftq_top,4_1_cts,flow/tcl/cts.tcl,$(TOP)/3_4_scan_chains.odb $(TOP_SDC)))
-$(eval $(call stage,ftq_top,5_1_route_global,flow/tcl/route_global.tcl,$(TOP)/4_1_cts.odb flow/tcl/routing.tcl $(TOP_SDC)))
+$(eval $(call stage,ftq_top,4_2_shift_hold,flow/tcl/shift_hold.tcl,$(TOP)/4_1_cts.odb $(TOP_SDC)))
+$(eval $(call stage,ftq_top,5_1_route_global,flow/tcl/route_global.tcl,$(TOP)/4_2_shift_hold.odb flow/tcl/routing.tcl $(TOP_SDC)))
 $(eval $(call stage,ftq_top,5_2_route_detail,flow/tcl/route_detail.tcl,$(TOP)/5_1_route_global.odb flow/tcl/routing.tcl $(TOP_SDC)))
 $(eval $(call stage,ftq_top,5_3_eco,flow/tcl/eco.tcl,$(TOP)/5_2_route_detail.odb flow/tcl/routing.tcl flow/tcl/extract.tcl $(TOP_SDC)))
 $(eval $(call stage,ftq_top,6_1_fill,flow/tcl/fill.tcl,$(TOP)/5_3_eco.odb $(TOP_SDC)))
@@ -273,10 +275,31 @@ ci:
 	$(MAKE) mutants
 
 .PHONY: signoff signoff-bank signoff-top
-signoff: signoff-bank signoff-top
+signoff: signoff-bank signoff-top checks
 
 signoff-bank: gds-bank abstract-bank
 	$(SIGNOFF) signoff/ftq_bank.toml -D build=$(BUILD) --out $(BUILD)/signoff/ftq_bank
 
 signoff-top: gds-top
 	$(SIGNOFF) signoff/ftq_top.toml -D build=$(BUILD) -D views=$(BANK) --out $(BUILD)/signoff/ftq_top
+
+# ============================================================================
+# Own checks on the final netlists
+# ============================================================================
+
+.PHONY: checks checks-bank checks-top
+checks: checks-bank checks-top
+
+checks-bank: $(BANK)/6_final.odb $(BANK)/6_final.v
+	scripts/check_implementation ftq_bank
+	LEVEL=ftq_bank $(OPENROAD) flow/tcl/check_chains.tcl
+	scripts/reset_sim ftq_bank 6_final
+	scripts/scan_shift_sim ftq_bank 6_final
+
+checks-top: $(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final_slow.spef $(BANK)/6_final_slow.spef
+	scripts/check_implementation ftq_top
+	LEVEL=ftq_top $(OPENROAD) flow/tcl/check_chains.tcl
+	scripts/flat_timing
+	scripts/reset_sim ftq_top 6_final
+	scripts/scan_shift_sim ftq_top 6_final
+	scripts/mbist_sim 6_final

@@ -257,6 +257,21 @@ no clock gate or clock mux between it and the ``clk`` port is taken. A bank's
 registers are then clocked one bank insertion delay after the top's leaves,
 which the hold repair at the top covers on the paths into the banks.
 
+The ring clock mux's ``clk`` input is also taken off the net before the tree
+is built, because the tree builder padded it with eleven delay buffers and
+clocked the ring flops 235 ps after the mean in test mode. Once the tree
+stands, the input is joined to the net of the ungated ``clk`` tree whose
+arrival, plus the delay of the mux and the small tree beneath it, comes
+nearest to the mean arrival at the ``clk`` registers, late at SS and early at
+FF. In test mode the ring ports are timed from that mean, like every other
+port.
+
+Every repair of the flow runs in the functional mode, where ``scan_en`` and
+``test_mode`` are held at 0. A stage after the clock tree therefore repairs
+hold once more in the shift mode, which leaves ``scan_en`` free and puts the
+ring flops on ``clk``, so that it holds every hold path of capture as well as
+the chains' own.
+
 The modes are listed below.
 
 ===========  ==========  =============  ===========  =========================================

@@ -17,9 +17,16 @@ link_design ftq_bank
 set cell_area  [expr {[cell_area_um2] + [scan_growth_um2]}]
 set macro_area [macro_area_um2]
 
+# Repair, the clock tree and the hold buffers on the SRAM inputs add cells
+# after synthesis. In run bank-route-1 the cell area grew 22% from the scan
+# netlist to the routed bank (2,071 to 2,526 um2 with taps, 2,202 hold
+# buffers), which put the routed bank at 60%. Hold repair now also takes
+# the kit's delay cells, so 12% is allowed for, between the placed bank
+# (55.8% in that run) and the routed one.
 set utilization 0.54
+set growth      1.12
 set aspect      1.3
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_area   [expr {($cell_area * $growth + $macro_area) / $utilization}]
 
 set core_width  [snap_up [expr {sqrt($core_area / $aspect)}] 0.432]
 set core_height [snap_up [expr {$core_width * $aspect}] 2.16]

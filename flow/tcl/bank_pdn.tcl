@@ -38,14 +38,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 
 # The SRAMs' M4 supply bars run east to west, and the M5 straps cross them.
-set sram_cells {}
-foreach inst [macro_insts] {
-  lappend sram_cells [[$inst getMaster] getName]
-}
-
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_cells] \
+# The 64x28 is 6 um tall, so only its own eight bars carry its current, and
+# at the core pitch three straps reached them (0.99% of static drop in run
+# bank-route-1, against the bank's 0.6%). It gets wide M5 straps of its own
+# at 1.08 um, joined to the M6 straps above. On the placed bank with the two
+# SRAMs' sign-off power alone, that took the drop from 1.07% to 0.34%.
+define_pdn_grid -name data -voltage_domains CORE -macro -cells fakeram7_64x256 \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid data -layers {M4 M5}
+
+define_pdn_grid -name predecode -voltage_domains CORE -macro -cells fakeram7_64x28 \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe  -grid predecode -layer M5 -width 0.216 -spacing 0.096 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid predecode -layers {M4 M5}
+add_pdn_connect -grid predecode -layers {M5 M6}
 
 pdngen
 

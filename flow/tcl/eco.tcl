@@ -72,7 +72,9 @@ if {$repair} {
   global_route -start_incremental
 
   repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 
   # Only new and changed cells may move while they are legalized.

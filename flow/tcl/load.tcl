@@ -82,9 +82,9 @@ if {[info exists timing_corners]} {
 # ----------------------------------------------------------------------------
 
 # The resizer keeps to the cells that synthesis may use.
-proc open_stage {name} {
+proc open_stage {name {mode func}} {
   read_db $::build/$name.odb
-  read_sdc constraints/$::level\_func.sdc
+  read_sdc constraints/$::level\_$mode.sdc
   source $::platform/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -6,7 +6,7 @@ set timing_corners {slow fast}
 set ::clock_tree_built 1
 source flow/tcl/load.tcl
 
-open_stage 4_1_cts
+open_stage 4_2_shift_hold
 source flow/tcl/routing.tcl
 
 # ----------------------------------------------------------------------------
@@ -29,7 +29,19 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 # Detailed routing took 6 ps of hold from a 5 ps margin on the fill data
 # bits at FF, and the routed repair is unreliable, so the margin is 10 ps.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Legalizing the hold buffers moved cells near the SRAM pins by up to 14 um
+# and left the bank's read_data outputs 86 ps short, so setup is repaired
+# once more on the new routes.
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 
 global_route -start_incremental
