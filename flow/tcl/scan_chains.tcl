@@ -195,41 +195,544 @@ if {$flop_count < [llength $chain_ports]} {
 }
 
 # ----------------------------------------------------------------------------
-# Order by location
+# Link costs
 # ----------------------------------------------------------------------------
 
-# Stripes run across the long side of the core and are walked alternately
-# up and down. The stripe pitch balances the walk along each stripe against
-# the steps within it for flops spread evenly over the core.
-set core   [$block getCoreArea]
-set width  [dbu_to_um [$core dx]]
-set height [dbu_to_um [$core dy]]
-set pitch  [expr {max(1.08, sqrt(3.0 * $width * $height / $flop_count))}]
-set pitch_dbu [expr {int($pitch * [$block getDbUnitsPerMicron])}]
-set columns [expr {$width > $height}]
+proc pin_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
-set keyed {}
+# A scan input joins the QN net of the flop before it and is routed to the
+# nearest pin already on that net, which can be a logic load instead of QN.
+# Scan inputs still on the net from synthesis are left out.
+set site_x  {}
+set site_y  {}
+set sources {}
+set node_roots {}
 foreach flop $flops {
   lassign $flop inst x y root
-  if {$columns} {
-    set stripe [expr {($x - [$core xMin]) / $pitch_dbu}]
-    set along  $y
-  } else {
-    set stripe [expr {($y - [$core yMin]) / $pitch_dbu}]
-    set along  $x
+  lassign [pin_centre [$inst findITerm SI]] scan_x scan_y
+  lappend site_x $scan_x
+  lappend site_y $scan_y
+  set output [$inst findITerm QN]
+  set points [pin_centre $output]
+  set net [$output getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] ||
+          ([string match SDFH* [master_name $iterm]] && [[$iterm getMTerm] getName] eq "SI")} {
+        continue
+      }
+      lappend points {*}[pin_centre $iterm]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend points {*}[pin_centre $bterm]
+    }
   }
-  if {$stripe % 2} {
-    set along [expr {-$along}]
-  }
-  lappend keyed [list $stripe $along $flop]
-}
-set order {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-  lappend order [lindex $entry 2]
+  lappend sources [lrange $points 0 63]
+  lappend node_roots $root
 }
 
-puts [format "scan chains: %d flops in %s of %.2f um" $flop_count \
-  [expr {$columns ? "columns" : "rows"}] $pitch]
+# A change of clock root costs a lockup latch and a second link, so it is
+# charged as 10 um of wire to keep the flops of a root together. Beside a
+# scan port the charge is a hundred times higher, because a chain must
+# start and end on the port's own branch.
+set root_penalty [expr {10 * [$block getDbUnitsPerMicron]}]
+set port_base    $flop_count
+
+proc link_cost {from to} {
+  global site_x site_y sources node_roots root_penalty port_base
+  set x [lindex $site_x $to]
+  set y [lindex $site_y $to]
+  set cost 1000000000
+  foreach {source_x source_y} [lindex $sources $from] {
+    set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+    if {$distance < $cost} {
+      set cost $distance
+    }
+  }
+  if {[lindex $node_roots $from] ne [lindex $node_roots $to]} {
+    incr cost [expr {$from >= $port_base || $to >= $port_base ? 100 * $root_penalty : $root_penalty}]
+  }
+  return $cost
+}
+
+# ----------------------------------------------------------------------------
+# Neighbour search
+# ----------------------------------------------------------------------------
+
+# Cells hold flat {node x y} triples. The search widens ring by ring until
+# the count-th nearest node is closer than any cell still unsearched.
+proc nearest_nodes {cells x y count} {
+  upvar #0 $cells grid
+  global cell_size cell_limit
+  set centre_x [expr {$x / $cell_size}]
+  set centre_y [expr {$y / $cell_size}]
+  set found {}
+  for {set ring 0} {$ring <= $cell_limit} {incr ring} {
+    set keys {}
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      lappend keys [expr {$centre_x + $dx}],[expr {$centre_y - $ring}]
+      if {$ring} {
+        lappend keys [expr {$centre_x + $dx}],[expr {$centre_y + $ring}]
+      }
+    }
+    for {set dy [expr {1 - $ring}]} {$dy < $ring} {incr dy} {
+      lappend keys [expr {$centre_x - $ring}],[expr {$centre_y + $dy}]
+      lappend keys [expr {$centre_x + $ring}],[expr {$centre_y + $dy}]
+    }
+    foreach key $keys {
+      if {![info exists grid($key)]} {
+        continue
+      }
+      foreach {node point_x point_y} $grid($key) {
+        set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+        if {![dict exists $found $node] || $distance < [dict get $found $node]} {
+          dict set found $node $distance
+        }
+      }
+    }
+    if {[dict size $found] >= $count} {
+      set sorted [lsort -integer -stride 2 -index 1 $found]
+      if {[lindex $sorted [expr {2 * $count - 1}]] <= $ring * $cell_size} {
+        return [lrange $sorted 0 [expr {2 * $count - 1}]]
+      }
+    }
+  }
+  return [lrange [lsort -integer -stride 2 -index 1 $found] 0 [expr {2 * $count - 1}]]
+}
+
+proc candidate_lists {nodes count} {
+  global site_x site_y sources cell_size cell_limit site_cells source_cells
+  array unset site_cells
+  array unset source_cells
+  set x_min 1000000000
+  set y_min 1000000000
+  set x_max 0
+  set y_max 0
+  foreach node $nodes {
+    set x [lindex $site_x $node]
+    set y [lindex $site_y $node]
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  set area [expr {double($x_max - $x_min + 1) * ($y_max - $y_min + 1)}]
+  set cell_size [expr {max(1000, int(2.0 * sqrt($area / [llength $nodes])))}]
+  set cell_limit [expr {max($x_max - $x_min, $y_max - $y_min) / $cell_size + 2}]
+
+  foreach node $nodes {
+    set x [lindex $site_x $node]
+    set y [lindex $site_y $node]
+    lappend site_cells([expr {$x / $cell_size}],[expr {$y / $cell_size}]) $node $x $y
+    foreach {x y} [lindex $sources $node] {
+      lappend source_cells([expr {$x / $cell_size}],[expr {$y / $cell_size}]) $node $x $y
+    }
+  }
+
+  set successors   {}
+  set predecessors {}
+  foreach node $nodes {
+    set found {}
+    foreach {x y} [lindex $sources $node] {
+      foreach {other distance} [nearest_nodes site_cells $x $y [expr {$count + 1}]] {
+        if {$other != $node && (![dict exists $found $other] || $distance < [dict get $found $other])} {
+          dict set found $other $distance
+        }
+      }
+    }
+    set list {}
+    foreach {other distance} [lrange [lsort -integer -stride 2 -index 1 $found] 0 [expr {2 * $count - 1}]] {
+      lappend list $other
+    }
+    dict set successors $node $list
+
+    set list {}
+    foreach {other distance} [nearest_nodes source_cells [lindex $site_x $node] [lindex $site_y $node] [expr {$count + 1}]] {
+      if {$other != $node && [llength $list] < $count} {
+        lappend list $other
+      }
+    }
+    dict set predecessors $node $list
+  }
+  return [list $successors $predecessors]
+}
+
+# ----------------------------------------------------------------------------
+# Tour improvement
+# ----------------------------------------------------------------------------
+
+# One tour holds every chain. It starts on a port node for the first scan
+# input and ends on one for the last scan output, and a port node between
+# two chains stands for the output of one and the input of the next. Port
+# nodes never move, and a move may carry flops from one chain to another
+# only while both stay within 2% of the mean length.
+proc tour_cost {} {
+  global tour
+  set cost 0
+  for {set index 1} {$index < [llength $tour]} {incr index} {
+    incr cost [link_cost [lindex $tour $index-1] [lindex $tour $index]]
+  }
+  return $cost
+}
+
+proc renumber {low high} {
+  global tour position
+  for {set index $low} {$index <= $high} {incr index} {
+    dict set position [lindex $tour $index] $index
+  }
+}
+
+# The chain that a flop inserted behind the given slot joins.
+proc chain_at {slot} {
+  global position port_base chain_count
+  set chain 0
+  for {set port 1} {$port < $chain_count} {incr port} {
+    if {[dict get $position [expr {$port_base + $port}]] <= $slot} {
+      incr chain
+    }
+  }
+  return $chain
+}
+
+proc holds_port {low high} {
+  global tour port_base
+  foreach node [lrange $tour $low $high] {
+    if {$node >= $port_base} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Segments of one to five flops move, in their own direction, behind a
+# flop that is a close neighbour of either end. A segment on a long link
+# tries every place in the tour instead, to gather stragglers.
+proc or_opt_pass {} {
+  global tour position successors predecessors long_link chain_sizes shortest longest
+  set gain 0
+  set end [expr {[llength $tour] - 1}]
+  for {set first 1} {$first < $end} {incr first} {
+    for {set length 1} {$length <= 5} {incr length} {
+      set last [expr {$first + $length - 1}]
+      if {$last >= $end || [holds_port $first $last]} {
+        break
+      }
+      set before [lindex $tour $first-1]
+      set head   [lindex $tour $first]
+      set tail   [lindex $tour $last]
+      set after  [lindex $tour $last+1]
+      set removed [expr {[link_cost $before $head] + [link_cost $tail $after] - [link_cost $before $after]}]
+      if {$removed <= 0} {
+        continue
+      }
+      set targets {}
+      if {$removed > $long_link} {
+        for {set slot 0} {$slot < $end} {incr slot} {
+          lappend targets $slot
+        }
+      } else {
+        foreach node [dict get $predecessors $head] {
+          lappend targets [dict get $position $node]
+        }
+        foreach node [dict get $successors $tail] {
+          lappend targets [expr {[dict get $position $node] - 1}]
+        }
+      }
+      set best 0
+      set target -1
+      foreach slot $targets {
+        if {$slot < 0 || $slot >= $end || ($slot >= $first - 1 && $slot <= $last)} {
+          continue
+        }
+        set left  [lindex $tour $slot]
+        set right [lindex $tour $slot+1]
+        set delta [expr {[link_cost $left $head] + [link_cost $tail $right] - [link_cost $left $right] - $removed}]
+        if {$delta < $best} {
+          set best   $delta
+          set target $slot
+        }
+      }
+      if {$target < 0} {
+        continue
+      }
+
+      # Balance
+      set source [chain_at $first]
+      set destination [chain_at $target]
+      if {$source != $destination} {
+        if {[lindex $chain_sizes $source] - $length < $shortest ||
+            [lindex $chain_sizes $destination] + $length > $longest} {
+          continue
+        }
+        lset chain_sizes $source [expr {[lindex $chain_sizes $source] - $length}]
+        lset chain_sizes $destination [expr {[lindex $chain_sizes $destination] + $length}]
+      }
+
+      set segment [lrange $tour $first $last]
+      set tour [lreplace $tour $first $last]
+      if {$target > $first} {
+        incr target -$length
+      }
+      set tour [linsert $tour [expr {$target + 1}] {*}$segment]
+      renumber [expr {min($first, $target + 1)}] [expr {max($last, $target + $length)}]
+      incr gain [expr {-$best}]
+      break
+    }
+  }
+  return $gain
+}
+
+# A run of flops moves, in its own direction, behind a later run of the
+# same chain. The new successor of the flop before it is a close
+# neighbour, and so is either the new predecessor of its head or the new
+# successor of its tail.
+proc segment_pass {} {
+  global tour position successors predecessors
+  set gain 0
+  set end [expr {[llength $tour] - 1}]
+  for {set index 0} {$index < $end - 1} {incr index} {
+    set from [lindex $tour $index]
+    set head [lindex $tour $index+1]
+    set base [link_cost $from $head]
+    foreach node [dict get $successors $from] {
+      set middle [dict get $position $node]
+      if {$middle <= $index + 1 || $middle >= $end} {
+        continue
+      }
+      set tail [lindex $tour $middle-1]
+      set opened [expr {[link_cost $from $node] - $base - [link_cost $tail $node]}]
+      set slots {}
+      foreach other [dict get $predecessors $head] {
+        lappend slots [dict get $position $other]
+      }
+      foreach other [dict get $successors $tail] {
+        lappend slots [expr {[dict get $position $other] - 1}]
+      }
+      set best 0
+      set target -1
+      foreach slot $slots {
+        if {$slot < $middle || $slot >= $end} {
+          continue
+        }
+        set left  [lindex $tour $slot]
+        set right [lindex $tour $slot+1]
+        set delta [expr {$opened + [link_cost $left $head] + [link_cost $tail $right] - [link_cost $left $right]}]
+        if {$delta < $best && ![holds_port [expr {$index + 1}] $slot]} {
+          set best   $delta
+          set target $slot
+        }
+      }
+      if {$target >= 0} {
+        set tour [concat [lrange $tour 0 $index] [lrange $tour $middle $target] \
+          [lrange $tour $index+1 $middle-1] [lrange $tour $target+1 end]]
+        renumber [expr {$index + 1}] $target
+        incr gain [expr {-$best}]
+        break
+      }
+    }
+  }
+  return $gain
+}
+
+# Reversal inside a window of flops. Costs depend on direction, so the
+# links inside the reversed run are summed both ways.
+proc two_opt_pass {window} {
+  global tour position successors
+  set gain 0
+  set end [expr {[llength $tour] - 1}]
+  for {set index 0} {$index < $end - 1} {incr index} {
+    set from [lindex $tour $index]
+    set next [lindex $tour $index+1]
+    set base [link_cost $from $next]
+    foreach node [dict get $successors $from] {
+      set other [dict get $position $node]
+      if {$other <= $index + 1 || $other - $index > $window || $other >= $end} {
+        continue
+      }
+      set beyond [lindex $tour $other+1]
+      set delta [expr {[link_cost $from $node] + [link_cost $next $beyond] - $base - [link_cost $node $beyond]}]
+      for {set inner [expr {$index + 1}]} {$inner < $other} {incr inner} {
+        set this [lindex $tour $inner]
+        set that [lindex $tour $inner+1]
+        incr delta [expr {[link_cost $that $this] - [link_cost $this $that]}]
+      }
+      if {$delta < 0 && ![holds_port [expr {$index + 1}] $other]} {
+        set tour [lreplace $tour [expr {$index + 1}] $other {*}[lreverse [lrange $tour $index+1 $other]]]
+        renumber [expr {$index + 1}] $other
+        incr gain [expr {-$delta}]
+        break
+      }
+    }
+  }
+  return $gain
+}
+
+# ----------------------------------------------------------------------------
+# Order by pin distance
+# ----------------------------------------------------------------------------
+
+# Port nodes
+set chain_count [llength $chain_ports]
+set centre_x 0.0
+set centre_y 0.0
+set previous_output {}
+foreach chain $chain_ports {
+  set in_point  [pin_centre [$block findBTerm scan_in\[$chain\]]]
+  set out_point [pin_centre [$block findBTerm scan_out\[$chain\]]]
+  set centre_x [expr {$centre_x + ([lindex $in_point 0] + [lindex $out_point 0]) / (2.0 * $chain_count)}]
+  set centre_y [expr {$centre_y + ([lindex $in_point 1] + [lindex $out_point 1]) / (2.0 * $chain_count)}]
+  set site [expr {[llength $previous_output] ? $previous_output : $in_point}]
+  lappend site_x [lindex $site 0]
+  lappend site_y [lindex $site 1]
+  lappend sources $in_point
+  lappend node_roots $clock_net
+  set previous_output $out_point
+}
+lappend site_x [lindex $previous_output 0]
+lappend site_y [lindex $previous_output 1]
+lappend sources $previous_output
+lappend node_roots $clock_net
+
+# Every chain starts on a sector of the core as seen from the scan ports.
+set keyed {}
+for {set node 0} {$node < $flop_count} {incr node} {
+  lappend keyed [list $node [expr {atan2([lindex $site_y $node] - $centre_y, [lindex $site_x $node] - $centre_x)}]]
+}
+set by_angle {}
+foreach entry [lsort -real -index 1 $keyed] {
+  lappend by_angle [lindex $entry 0]
+}
+
+set order_start [clock milliseconds]
+set all_nodes {}
+for {set node 0} {$node < [llength $site_x]} {incr node} {
+  lappend all_nodes $node
+}
+lassign [candidate_lists $all_nodes 10] successors predecessors
+
+set tour  {}
+set first 0
+set chain_sizes {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set length [expr {$flop_count / $chain_count + ($index < $flop_count % $chain_count)}]
+  set open {}
+  foreach node [lrange $by_angle $first [expr {$first + $length - 1}]] {
+    dict set open $node 1
+  }
+  incr first $length
+  lappend chain_sizes $length
+
+  # Shortest links first, as long as no flop gets two successors or two
+  # predecessors and no loop closes
+  set links {}
+  foreach node [dict keys $open] {
+    foreach other [dict get $successors $node] {
+      if {[dict exists $open $other]} {
+        lappend links [list [link_cost $node $other] $node $other]
+      }
+    }
+  }
+  set next_node {}
+  set has_previous {}
+  set run_start {}
+  set run_end {}
+  foreach node [dict keys $open] {
+    dict set run_start $node $node
+    dict set run_end $node $node
+  }
+  foreach link [lsort -integer -index 0 $links] {
+    lassign $link cost from to
+    if {[dict exists $next_node $from] || [dict exists $has_previous $to]} {
+      continue
+    }
+    set head [dict get $run_start $from]
+    if {$head == $to} {
+      continue
+    }
+    set tail [dict get $run_end $to]
+    dict set next_node $from $to
+    dict set has_previous $to 1
+    dict set run_end $head $tail
+    dict set run_start $tail $head
+  }
+
+  # Runs joined nearest first from the input port
+  set heads {}
+  foreach node [dict keys $open] {
+    if {![dict exists $has_previous $node]} {
+      dict set heads $node 1
+    }
+  }
+  set current [expr {$port_base + $index}]
+  lappend tour $current
+  while {[dict size $heads]} {
+    set best {}
+    set best_cost 0
+    foreach node [dict get $successors $current] {
+      if {[dict exists $heads $node]} {
+        set cost [link_cost $current $node]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $node
+          set best_cost $cost
+        }
+      }
+    }
+    if {$best eq ""} {
+      foreach node [dict keys $heads] {
+        set cost [link_cost $current $node]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $node
+          set best_cost $cost
+        }
+      }
+    }
+    dict unset heads $best
+    set current $best
+    lappend tour $current
+    while {[dict exists $next_node $current]} {
+      set current [dict get $next_node $current]
+      lappend tour $current
+    }
+  }
+}
+lappend tour [expr {$port_base + $chain_count}]
+set position {}
+renumber 0 [expr {[llength $tour] - 1}]
+set initial [tour_cost]
+
+# Improvement
+set mean      [expr {double($flop_count) / $chain_count}]
+set shortest  [expr {int(ceil(0.98 * $mean))}]
+set longest   [expr {int(floor(1.02 * $mean))}]
+set long_link [expr {5 * [$block getDbUnitsPerMicron]}]
+set cost $initial
+for {set pass 0} {$pass < 30} {incr pass} {
+  set gain [expr {[or_opt_pass] + [segment_pass] + [two_opt_pass 30]}]
+  set cost [expr {$cost - $gain}]
+  if {$gain < 0.0005 * $cost} {
+    break
+  }
+}
+set final [tour_cost]
+
+set chain_orders {}
+set members {}
+foreach node [lrange $tour 1 end] {
+  if {$node >= $port_base} {
+    lappend chain_orders $members
+    set members {}
+  } else {
+    lappend members [lindex $flops $node]
+  }
+}
+
+puts [format "scan chains: %d flops, links of %.0f um built, %.0f um after %d passes (%.2f um a link) in %.1f s" \
+  $flop_count [dbu_to_um $initial] [dbu_to_um $final] [expr {$pass + 1}] \
+  [expr {[dbu_to_um $final] / ($flop_count + $chain_count)}] \
+  [expr {([clock milliseconds] - $order_start) / 1000.0}]]
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -253,16 +756,10 @@ proc element_json {inst kind inverting root} {
     [expr {$inverting ? "true" : "false"}] [json_string [$root getName]]]
 }
 
-set chain_count [llength $chain_ports]
 set chain_json  {}
 set lockups     0
-set start       0
-set position    0
-foreach chain $chain_ports {
-  set length [expr {$flop_count / $chain_count + ($position < $flop_count % $chain_count)}]
-  incr position
-  set members [lrange $order $start [expr {$start + $length - 1}]]
-  incr start $length
+foreach chain $chain_ports members $chain_orders {
+  set length [llength $members]
 
   # Flops of another branch move inside the chain, between flops of the
   # port's own branch, so that no lockup latch sits at a scan port.
