@@ -252,10 +252,23 @@ balanced that tree against the registers' with about 100 delay buffers, and in
 a bank the SRAMs were clocked well ahead of their flops. The ``clk`` pins of
 the SRAMs and of the banks are therefore taken off the clock net before the
 tree is built and joined to the leaf of the register tree nearest to each
-pin, so that they arrive with the registers around them. Only a leaf with
-no clock gate or clock mux between it and the ``clk`` port is taken. A bank's
-registers are then clocked one bank insertion delay after the top's leaves,
-which the hold repair at the top covers on the paths into the banks.
+pin. Only a leaf with no clock gate or clock mux between it and the ``clk``
+port is taken.
+
+On a leaf, a bank's registers are clocked one bank insertion delay (about
+290 ps at SS) after the top's leaves, so its inputs needed about 95 ps of
+hold at FF and its outputs lost that much of the cycle. Once the tree stands,
+each bank's pin therefore moves to the earliest net of the ungated tree whose
+driver lies within 60 um of it, and the hold repair at the top covers the
+rest on the paths into the banks.
+
+Once the tree stands and arrivals can be read, the SRAMs' pins move again,
+to the net of the ungated tree that arrives 60 ps (FF) ahead of the mean
+arrival at the ``clk`` registers. Each SRAM input needs 55 ps of hold after
+the SRAM view's 10% derate, and 8 ps more of uncertainty, which on the
+nearest leaf took about five delay cells an input (1,282 in a bank) and most
+of the setup slack into the SRAM. The read data leave the SRAM with over
+300 ps of slack, which pays for the early clock.
 
 The ring clock mux's ``clk`` input is also taken off the net before the tree
 is built, because the tree builder padded it with eleven delay buffers and

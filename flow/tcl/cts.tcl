@@ -156,7 +156,7 @@ estimate_parasitics -placement
 # SRAM and ring clocks by arrival
 # ----------------------------------------------------------------------------
 
-# Two kinds of pin move once more, now that arrivals can be read. Each goes
+# Three kinds of pin move once more, now that arrivals can be read. Each goes
 # to the net of the ungated clk tree whose arrival comes nearest to its
 # target, taken late at SS and early at FF, and the nearest such net where
 # several lie within 10 ps.
@@ -166,6 +166,13 @@ estimate_parasitics -placement
 # uncertainty, which on the nearest leaf took about five HB4 delay cells an
 # input (1,282 at the bank) and most of the setup slack into the SRAM. The
 # read data leave with over 300 ps of slack, which pays for the early clock.
+#
+# A bank's registers are clocked one bank insertion delay (about 290 ps at
+# SS) after its clk pin, and the top's own registers about as long after
+# the root, so on a leaf the banks ran a whole tree late: their inputs
+# needed about 95 ps of hold at FF and their outputs lost that much of the
+# cycle. Each bank's pin therefore takes the earliest net of the tree whose
+# driver lies within 60 um of it.
 #
 # In test mode the ring flops take clk through the mux and the small tree
 # beneath it, which the nearest leaf left about 100 ps late. The ring ports
@@ -200,7 +207,7 @@ proc first_register {net} {
   return NULL
 }
 
-proc hang_by_arrival {name pin root target} {
+proc hang_by_arrival {name pin root target {reach 0}} {
   lassign [pin_centre $pin] x y
   set candidates {}
   foreach net [$::block getNets] {
@@ -221,7 +228,11 @@ proc hang_by_arrival {name pin root target} {
       set off [expr {max($off, abs([get_property [sta_pin $driver] $arrival] - $time))}]
     }
     lassign [pin_centre $driver] driver_x driver_y
-    lappend candidates [list $off [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$reach > 0 && [dbu_to_um $distance] > $reach} {
+      continue
+    }
+    lappend candidates [list $off $distance $net]
   }
   if {![llength $candidates]} {
     error "cts: no net of the $root tree for $name"
@@ -252,7 +263,8 @@ foreach arrival $arrivals {
   dict set mean_arrival $arrival [expr {$total / $count}]
 }
 
-set sram_lead 60.0
+set sram_lead  60.0
+set bank_reach 60.0
 dict for {name entry} $late_pins {
   lassign $entry pin root
   set inst [$pin getInst]
@@ -262,6 +274,7 @@ dict for {name entry} $late_pins {
     continue
   }
   if {[[$inst getMaster] isBlock]} {
+    hang_by_arrival $name $pin $root [dict create arrival_max_rise 0.0 arrival_min_rise 0.0] $bank_reach
     continue
   }
 
