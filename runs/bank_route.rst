@@ -117,4 +117,54 @@ buffers::
     [INFO RSZ-0032] Inserted 651 hold buffers.
     [INFO RSZ-0098] No setup violations found
 
-Its detailed routing, final figures and sign-off run are still to come.
+It was stopped in detailed routing, because the changes of run 3 followed.
+
+6. Run 3: outline, SRAM grid, delay cells and the ring clock
+============================================================
+
+Run bank-route-3 started from the floorplan with four changes, none of them
+committed on their own: the outline sized for 12% of cell growth after
+synthesis (core 75.168 x 99.36 um), wide M5 straps of its own over the 64x28
+SRAM, the kit's HB delay cells allowed for hold repair, and the ring clock
+mux's ``clk`` input taken off the net before the tree and hung on the
+nearest leaf afterwards. It was stopped in detailed routing, once the reports
+of its earlier stages had been read.
+
+The IR probe on the placed bank, with only the SRAMs drawing their sign-off
+power (6.57 and 3.35 mW, the Liberty figure plus the specification's), read
+these worst drops::
+
+    core pitch only (5.4 um)               7.47 mV  1.07%
+    64x28 straps, 0.12 um at 1.08 um       4.64 mV  0.66%
+    64x28 straps, 0.216 um at 1.08 um      2.39 mV  0.34%
+
+After placement the bank stood at 51.9% and +14.6 ps. The delay cells did
+not cut the hold repair: it took 1,282 HB4xp67 cells at the clock tree stage
+(-63.2 ps at ``u_data.u_sram/wd_in[230]`` before repair) and 404 more at
+global route, nearly all on the SRAM inputs. Legalizing those then moved
+cells near the SRAM pins by up to 13.5 um, and the global route ended at
+-85.9 ps (TNS -150 ps) on the ``read_data`` outputs, after a repair that had
+left +3.1 ps::
+
+    [INFO RSZ-0032] Inserted 404 hold buffers.
+    max displacement           13.5 u
+    worst slack max -85.9
+
+In capture mode the ring flops were still late. The nearest leaf was a leaf
+of the register tree, which the tree builder had delayed by six buffers to
+meet the gated flops, and the mux and its own tree added 69 ps::
+
+    clkbuf_3_0_0_clk_regs/Y   180.0    (fast corner, late)
+    u_ring_clock_mux.u_mux/Y  218.7
+    u_ring.serial_out/CLK     249.4    against 151.5 at the reference register
+                              -81.4    slack (VIOLATED), ring_shift hold
+
+These gave the changes of commit 5318c88: the SRAM clock pins 60 ps (FF)
+ahead of the mean register arrival, after which no SRAM input was under hold
+at the tree stage; the mux's input on the tree net chosen by arrival
+(ring_shift -81.4 to -29.2 ps, the rest being OCV on 180 ps of clock that
+the two sides do not share); a stage that repairs hold in shift mode (-29.2
+to +4.1 ps with 55 buffers, on a copy); and a second setup repair after the
+hold buffers are legalized at global route. Commit 031677b then ordered the
+chains by pin distance, and commit bb2e40b moved the banks' clock pins at the
+top, which leaves the bank's flow as it was.

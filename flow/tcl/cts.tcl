@@ -171,8 +171,8 @@ estimate_parasitics -placement
 # SS) after its clk pin, and the top's own registers about as long after
 # the root, so on a leaf the banks ran a whole tree late: their inputs
 # needed about 95 ps of hold at FF and their outputs lost that much of the
-# cycle. Each bank's pin therefore takes the earliest net of the tree whose
-# driver lies within 60 um of it.
+# cycle. Each bank's pin is therefore aimed at the mean arrival less the
+# bank's own latency, on a net whose driver lies within 60 um of it.
 #
 # In test mode the ring flops take clk through the mux and the small tree
 # beneath it, which the nearest leaf left about 100 ps late. The ring ports
@@ -180,7 +180,7 @@ estimate_parasitics -placement
 # less the delay of the mux and its tree, which is read on the functional
 # path from ring_clk through the same cells.
 proc sta_pin {iterm} {
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set name [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [get_pins [string map {[ \\[ ] \\]} $name]]
 }
 
@@ -251,6 +251,20 @@ proc hang_by_arrival {name pin root target {reach 0}} {
     $name [$net getName] $off [dbu_to_um $distance]]
 }
 
+# A bank's mean register latency, halfway between the shortest and the
+# longest clock path of its view.
+proc bank_latency {corner} {
+  set channel [open $::build_root/ftq_bank/ftq_bank_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set found [regexp {pin\("clk"\).*?min_clock_tree_path;.*?values\("([-\d.]+)"\).*?max_clock_tree_path;.*?values\("([-\d.]+)"\)} \
+    $text -> shortest longest]
+  if {!$found} {
+    error "cts: no clock tree paths on the bank's clk pin in its $corner view"
+  }
+  return [expr {($shortest + $longest) / 2.0}]
+}
+
 set arrivals {arrival_max_rise arrival_min_rise}
 set mean_arrival {}
 foreach arrival $arrivals {
@@ -274,7 +288,11 @@ dict for {name entry} $late_pins {
     continue
   }
   if {[[$inst getMaster] isBlock]} {
-    hang_by_arrival $name $pin $root [dict create arrival_max_rise 0.0 arrival_min_rise 0.0] $bank_reach
+    set target {}
+    foreach arrival $arrivals corner {slow fast} {
+      dict set target $arrival [expr {[dict get $mean_arrival $arrival] - [bank_latency $corner]}]
+    }
+    hang_by_arrival $name $pin $root $target $bank_reach
     continue
   }
 

@@ -40,9 +40,11 @@ global_route -end_incremental
 
 # Legalizing the hold buffers moved cells near the SRAM pins by up to 14 um
 # and left the bank's read_data outputs 86 ps short, so setup is repaired
-# once more on the new routes.
+# once more on the new routes. Detailed routing then took 8 ps from those
+# outputs, and the routed repair stopped on DRT-1231, so this repair keeps
+# 10 ps in hand.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 
 global_route -start_incremental
 detailed_placement
