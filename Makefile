@@ -155,6 +155,7 @@ $(BANK)/ftq_bank.key: $(BANK)/6_final.odb $(BANK)/6_final_slow.spef flow/tcl/abs
 	@flow/content_key.sh $@ $(filter-out FORCE,$^)
 
 $(BANK)/ftq_bank_slow.lib $(BANK)/ftq_bank_typical.lib $(BANK)/ftq_bank_fast.lib: $(BANK)/ftq_bank.lef ;
+$(BANK)/ftq_bank_clock_slow.txt $(BANK)/ftq_bank_clock_fast.txt: $(BANK)/ftq_bank.lef ;
 
 # Early views from the placed bank, with ideal clocks. They carry the ports
 # that the top's synthesis and its early checks need, so CI can run them
@@ -206,7 +207,7 @@ $(eval $(call stage,ftq_top,3_1_place_global,flow/tcl/place_global.tcl,$(TOP)/2_
 $(eval $(call stage,ftq_top,3_2_resize,flow/tcl/resize.tcl,$(TOP)/3_1_place_global.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,3_3_place_detail,flow/tcl/place_detail.tcl,$(TOP)/3_2_resize.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,3_4_scan_chains,flow/tcl/scan_chains.tcl,$(TOP)/3_3_place_detail.odb $(BANK)/scan_chains.json $(TOP_SDC)))
-$(eval $(call stage,ftq_top,4_1_cts,flow/tcl/cts.tcl,$(TOP)/3_4_scan_chains.odb $(TOP_SDC)))
+$(eval $(call stage,ftq_top,4_1_cts,flow/tcl/cts.tcl,$(TOP)/3_4_scan_chains.odb $(BANK)/ftq_bank_clock_slow.txt $(BANK)/ftq_bank_clock_fast.txt $(TOP_SDC)))
 $(eval $(call stage,ftq_top,4_2_shift_hold,flow/tcl/shift_hold.tcl,$(TOP)/4_1_cts.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,5_1_route_global,flow/tcl/route_global.tcl,$(TOP)/4_2_shift_hold.odb flow/tcl/routing.tcl $(TOP_SDC)))
 $(eval $(call stage,ftq_top,5_2_route_detail,flow/tcl/route_detail.tcl,$(TOP)/5_1_route_global.odb flow/tcl/routing.tcl $(TOP_SDC)))

@@ -258,9 +258,15 @@ port is taken.
 On a leaf, a bank's registers are clocked one bank insertion delay (about
 290 ps at SS) after the top's leaves, so its inputs needed about 95 ps of
 hold at FF and its outputs lost that much of the cycle. Once the tree stands,
-each bank's pin therefore moves to the earliest net of the ungated tree whose
-driver lies within 60 um of it, and the hold repair at the top covers the
-rest on the paths into the banks.
+each bank's pin therefore moves to the net of the ungated tree, with its
+driver within 60 um, whose arrival comes nearest to the mean arrival at the
+top's registers less the bank's own latency. That latency is the mean
+arrival at the bank's ``clk`` registers, late at SS and early at FF, which
+the bank's view sessions write beside its timing views
+(``ftq_bank_clock_slow.txt`` and ``ftq_bank_clock_fast.txt``). The clock tree
+paths of the timing view do not serve, because they run from the SRAM pins,
+which are clocked early. The hold repair at the top covers what remains on the
+paths into the banks.
 
 Once the tree stands and arrivals can be read, the SRAMs' pins move again,
 to the net of the ungated tree that arrives 60 ps (FF) ahead of the mean
@@ -358,10 +364,14 @@ predecode SRAM at the east end with its pins facing west, both towards the
 logic between them. They stand 5.4 um (20 rows) above the south edge, so that
 the pins beneath them can leave sideways. All bank signal pins are on the
 south edge, with the ring pins at its west end. The outline is recomputed from
-the measured cell area after synthesis. With ``BANK_ROWS`` = 64 the bank
-synthesizes to 10,082 cells, and the floorplan gives a core of 73.0 um by
-95.0 um (die 75.2 um by 97.2 um), 56% utilized after placement (run
-bank-place-2).
+the measured cell area after synthesis. Repair, the clock tree and the hold
+buffers add cells after synthesis (22% of the area in run bank-route-1, which
+ended at 60%), so the outline allows for growth on the scan netlist's cell
+area. Run bank-route-4 grew 19% from the scan netlist to the routed
+bank, and that growth is allowed for. With ``BANK_ROWS`` = 64 the bank
+synthesizes to 10,080 cells (2,071 um2 with the scan flops), and the
+floorplan gives a core of 76.896 um by 101.52 um (die 79.056 um by
+103.68 um, 1:1.32). The utilization target holds for the routed bank.
 
 8.2 Top outline and spine
 -------------------------
@@ -398,8 +408,10 @@ The 324 instruction-cache pins are on M7 on the north edge above banks 3 and
 8.3 Power grid and IR drop
 --------------------------
 
-Banks route signals on M2 to M6, with M1 and M2 rails, M5 and M6 straps and
-supply pins on M6. The top routes signals up to M7. Its grid has M7 straps
+Banks route signals on M2 to M6, with M1 and M2 rails, M5 and M6 straps at
+5.4 um and supply pins on M6. The 64x28 SRAM is 6 um tall, and only its own
+eight M4 bars carry its current, so it has M5 straps of its own, 0.216 um
+wide at 1.08 um, joined to the M6 straps above it. The top routes signals up to M7. Its grid has M7 straps
 that join the banks' M6 pins, and an M8 and M9 mesh under the bumps. Bumps
 are on a 50 um grid over the outline, VDD and VSS alternating.
 

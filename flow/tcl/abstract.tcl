@@ -37,6 +37,24 @@ set_case_analysis 0 [get_ports test_mode]
 
 write_timing_model -library_name ftq_bank_$corner $view_dir/ftq_bank_$corner.lib
 
+# The top hangs the bank's clock pin one bank latency ahead of its own
+# registers. The view's clock tree paths run from the SRAM pins, which are
+# clocked early, to the latest register, so the mean over the clk registers
+# goes with the view instead.
+set late  0.0
+set early 0.0
+set count 0
+foreach clock_pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set late  [expr {$late + [get_property $clock_pin arrival_max_rise]}]
+  set early [expr {$early + [get_property $clock_pin arrival_min_rise]}]
+  incr count
+}
+set channel [open $view_dir/ftq_bank_clock_$corner.txt w]
+puts $channel "# ftq_bank mean clk register arrival at the $corner corner, in ps, written by flow/tcl/abstract.tcl"
+puts $channel [format "late  %.1f" [expr {$late / $count}]]
+puts $channel [format "early %.1f" [expr {$early / $count}]]
+close $channel
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/ftq_bank.lef
 }

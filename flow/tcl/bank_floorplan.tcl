@@ -18,13 +18,11 @@ set cell_area  [expr {[cell_area_um2] + [scan_growth_um2]}]
 set macro_area [macro_area_um2]
 
 # Repair, the clock tree and the hold buffers on the SRAM inputs add cells
-# after synthesis. In run bank-route-1 the cell area grew 22% from the scan
-# netlist to the routed bank (2,071 to 2,526 um2 with taps, 2,202 hold
-# buffers), which put the routed bank at 60%. Hold repair now also takes
-# the kit's delay cells, so 12% is allowed for, between the placed bank
-# (55.8% in that run) and the routed one.
+# after synthesis. In run bank-route-4 the cell area grew 19% from the scan
+# netlist to the routed bank (2,071 to 2,464 um2 with taps), which put the
+# routed bank at 55.2%, so 19% of growth is allowed for.
 set utilization 0.54
-set growth      1.12
+set growth      1.19
 set aspect      1.3
 set core_area   [expr {($cell_area * $growth + $macro_area) / $utilization}]
 

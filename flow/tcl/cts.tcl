@@ -251,18 +251,16 @@ proc hang_by_arrival {name pin root target {reach 0}} {
     $name [$net getName] $off [dbu_to_um $distance]]
 }
 
-# A bank's mean register latency, halfway between the shortest and the
-# longest clock path of its view.
-proc bank_latency {corner} {
-  set channel [open $::build_root/ftq_bank/ftq_bank_$corner.lib]
+# A bank's mean register latency comes with its views, late at SS and early
+# at FF.
+proc bank_latency {corner side} {
+  set channel [open $::build_root/ftq_bank/ftq_bank_clock_$corner.txt]
   set text [read $channel]
   close $channel
-  set found [regexp {pin\("clk"\).*?min_clock_tree_path;.*?values\("([-\d.]+)"\).*?max_clock_tree_path;.*?values\("([-\d.]+)"\)} \
-    $text -> shortest longest]
-  if {!$found} {
-    error "cts: no clock tree paths on the bank's clk pin in its $corner view"
+  if {![regexp -line "^$side\\s+(\\S+)\$" $text -> latency] || ![string is double -strict $latency]} {
+    error "cts: no $side latency in the bank's $corner clock file"
   }
-  return [expr {($shortest + $longest) / 2.0}]
+  return $latency
 }
 
 set arrivals {arrival_max_rise arrival_min_rise}
@@ -289,8 +287,8 @@ dict for {name entry} $late_pins {
   }
   if {[[$inst getMaster] isBlock]} {
     set target {}
-    foreach arrival $arrivals corner {slow fast} {
-      dict set target $arrival [expr {[dict get $mean_arrival $arrival] - [bank_latency $corner]}]
+    foreach arrival $arrivals corner {slow fast} side {late early} {
+      dict set target $arrival [expr {[dict get $mean_arrival $arrival] - [bank_latency $corner $side]}]
     }
     hang_by_arrival $name $pin $root $target $bank_reach
     continue

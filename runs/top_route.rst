@@ -1,0 +1,87 @@
+.. ============================================================================
+.. top_route.rst: global route congestion of the top
+.. ============================================================================
+
+================================
+Top global route, runs 1 to 9
+================================
+
+1. The problem
+==============
+
+The top's global route (``flow/tcl/route_global.tcl``, FastRoute with 100
+congestion iterations) ran for over an hour in run top-cts-2 without
+finishing. Runs top-route-1 to top-route-8 looked for the cause on the
+placement of run top-place-3 (commit a70a15e, 41,977 synthesized cells, die
+815.184 x 135.81 um, spine 36.45 um), each with a global route of 2 or 10
+iterations that was allowed to end congested. They ran on the bank views of
+run bank-route-1, whose outline differs from the present bank's by 2 um in
+width and 4 um in height.
+
+2. Where the overflow lies
+==========================
+
+The route of the unchanged placement (top-route-1, 10 iterations, 18 minutes)
+ended with this report::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1509082        655586           43.44%            13 /  1 / 120567
+    M3             1881736        600096           31.89%             2 / 13 / 19299
+    M4             1448763        641162           44.26%            11 /  2 / 82219
+    M5             1385041        370319           26.74%             2 /  8 / 7910
+    M6              897998        350785           39.06%             8 /  1 / 30312
+    M7              887227         72326            8.15%             2 /  4 / 1674
+    Total          8009847       2690274           33.59%            38 / 29 / 261981
+
+The usage is a third of the resource, so the overflow is local. It lies on
+the horizontal layers, in gcells of 0.57 um. Of the edges that the congestion
+report lists (its first 20,000), about 70% lie over the banks, where M2 to M6
+have a capacity of 0 to 3, and where the router pushes what the spine cannot
+take. The rest lie in the spine, 78% of them between x = 330 and 490 um, under
+banks 3 and 4, where the logic is densest and every bus crosses. Per 5 um band
+of height, the spine shows 1,500 to 1,900 units of overflow, and the row at
+the banks' south edge, where all bank pins stand, 6,300 to 6,500.
+
+The nets were then routed by class on the same placement (2 iterations):
+
+=============================================  ===========  =========
+Nets routed                                    Usage (%)    Overflow
+=============================================  ===========  =========
+nets with a bank pin (3,502 nets)              10.2         3
+logic nets only (47,367 nets)                  19.2         64,147
+logic and bank nets                            32.8         374,865
+logic and bank nets without the read buses     28.7         257,436
+every net but the cache port's                 32.9         377,781
+=============================================  ===========  =========
+
+The bank buses route alone, and the logic alone already overflows. Together
+they overflow six times more than the logic alone. The centre of the spine
+carries the two window buses, the fill broadcast, the lookup buses and the
+read commands (924 tracks, the figure the spine height was derived from) and
+also the wiring of the densest logic, which the spine's height did not allow
+for: the top has 41,977 cells, against the 19,000 planned.
+
+3. Runs
+=======
+
+The table gives each run's change, its timing after placement and resize,
+and the overflow of its short global route.
+
+===========  ===============================================  =============  ========  ==============================
+Run          Change                                           WNS (ps, SS)   Util.     Overflow (iterations)
+===========  ===============================================  =============  ========  ==============================
+top-route-1  none                                             +0.77          61%       261,981 (10)
+top-route-2  layer adjustment 0.10 instead of 0.25            +0.77          61%       223,994 (2)
+top-route-3  density 0.35, routability-driven placement       -967.7         62%       274,162 (10)
+top-route-4  density 0.42                                     -576.4         61%       389,444 (2)
+top-route-5  spine 50.76 um (die 900.7 x 150.1 um)            -43.1          50%       247,828 (2)
+top-route-6  top-route-5 and density 0.42                     -64.9          50%       245,347 (2)
+top-route-7  10.8 um strip without cells under the bank row   -31.3          61%       288,447 (2), 231,349 (10)
+top-route-8  14.04 um strip without cells                     -618.4         61%       235,517 (10)
+===========  ===============================================  =============  ========  ==============================
+
+None of these brought the overflow down by more than a fifth, and each of
+them cost setup after placement. A second global router (CUGR) found the same
+bottleneck: M4 at x = 441 um in the row of the bank pins, 94 tracks short in
+one gcell. No flow change was kept, and the top's detailed routing, GDS and
+sign-off run were not started.
