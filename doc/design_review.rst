@@ -156,3 +156,30 @@ B2     The placed bank is 56% utilized, against 54%               low       Not 
                                                                             Sizing it from the placed area would give a 74.4 x 96.7 um   allowed), open item ``bank_utilization``
                                                                             core
 =====  =========================================================  ========  ===========================================================  ==========================================
+
+8. Review of the changed clock plan and bank outline
+====================================================
+
+The clock pins of the SRAMs, the banks and the ring clock mux were moved onto
+tree nets chosen by arrival, a flow stage was added that repairs hold in the
+shift mode, the bank outline was sized for cell growth after synthesis, the
+64x28 SRAM was given M5 straps of its own, and the chains were ordered by pin
+distance. The change was reviewed in the same way, on the specification's
+clock, test and floorplan sections, and the three findings are listed below.
+The review found the SRAM clock lead (about 57 ps left at FF against the 63 ps
+that an SRAM input needs, with clock-to-output covering the rest), the ring
+mux connection, the shift-mode hold repair, the 64x28 straps (about 1 mV) and
+the chain ordering consistent.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+E1     The outline allowed 12% of growth, and run bank-route-4    medium    The outline allows the 19% measured in run bank-route-4      ``scripts/check_implementation`` on the
+       grew 19%, so the routed bank came to 55.2% against 54%               (core 76.896 x 101.52 um)                                     routed bank (run bank-route-6)
+E2     The new bank does not fit the top outline of section 8.2,  high      None needed in the flow: the top outline is computed from    top floorplan on the bank's views (run
+       which was measured on the old bank                                   the bank abstract. The section's figures are replaced by     top-route-9 on the old views; not yet
+                                                                            those of the next top run                                    run on bank-route-6)
+E3     The bank latency taken halfway between the view's          medium    The bank's view sessions write the mean arrival at its clk   the top's clock tree stage (not yet run
+       shortest and longest clock paths starts at the early                 registers, late at SS and early at FF, and the top reads     on bank-route-6), flat timing at the
+       SRAM pins, so the banks land about 36 to 57 ps late at SS            it                                                           top (not run)
+=====  =========================================================  ========  ===========================================================  ==========================================

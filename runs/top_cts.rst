@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==============================
-Top clock tree, runs 1 and 2
+Top clock tree, runs 1 to 3
 ==============================
 
 1. Set-up
@@ -80,10 +80,33 @@ Stage reached                   tree          global route, stopped
 
 [1] At the start of the last repair round, which was stopped.
 
-4. What follows
+4. Run top-cts-3: clock pins by arrival
+======================================
+
+Run top-cts-3 built the tree again on the placement of top-place-3, with the
+routed bank's timing views of run bank-route-4 and the clock pins of commit
+2295ae5: each bank's pin aimed at the top's mean arrival less the bank's
+latency, then still taken halfway between the view's clock paths, and the
+ring mux by arrival. Banks 0 to 5 found nets within 12 to 90 ps of their
+targets. Banks 6 and 7 did not, because every net near them arrives late::
+
+    cts: u_bank3/clk on clknet_1_0_0_clk, 12.0 ps off its target, 51.5 um from its driver
+    cts: u_bank7/clk on clknet_leaf_8_clk_regs, 310.0 ps off its target, 8.5 um from its driver
+
+    236.60         network latency u_crossbar.block_offset_hot[0]$_SDFF_PP0_/CLK
+            623.64 network latency u_bank7/clk
+      0.00  260.62 internal clock latency
+
+The register tree has 11 levels and reaches the ends of the 544 um sink
+region through chains of BUFx12, so its insertion runs from 237 ps near the
+root to about 620 ps at the east end. After the stage's repair, setup stood at
+-324.4 ps (``mbist_active[7]``, the copy beside bank 7) and hold at -1.1 ps
+after 2,908 hold buffers, at 62% utilization. The stage took 27 minutes.
+
+5. What follows
 ===============
 
-The top must be placed and its tree built again on the routed bank's views,
-whose ``clk`` pin is a single buffer input. The bank's insertion delay then
-moves its registers later than the top's leaves (finding D2). Global routing
-must be judged from its congestion map before detailed routing is started.
+The top's tree must be balanced along the whole spine before its timing can
+be judged: its east end arrives about 380 ps after its centre. Global routing
+of this floorplan does not converge (``top_route.rst``), so the tree must be
+built again on the floorplan that follows from that record.

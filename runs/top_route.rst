@@ -85,3 +85,43 @@ them cost setup after placement. A second global router (CUGR) found the same
 bottleneck: M4 at x = 441 um in the row of the bank pins, 94 tracks short in
 one gcell. No flow change was kept, and the top's detailed routing, GDS and
 sign-off run were not started.
+
+4. Run top-route-9: a spine for the logic as well
+=================================================
+
+The spine's height had been derived from the buses alone. Run top-route-9
+sized it for half the usable tracks instead of 70% (72.63 um), on the bank
+views of run bank-route-4, which made the die 1,057.968 x 176.31 um with end
+regions of 183.6 um. Its global route of 10 iterations took 13 minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3438417        634535           18.45%             6 /  1 / 965
+    M3             4325472        616000           14.24%             1 /  7 / 2005
+    M4             3325519        630352           18.95%             4 /  1 / 834
+    M5             3188482        423955           13.30%             1 /  5 / 1033
+    M6             2044697        314029           15.36%             4 /  0 / 312
+    M7             2045018        103147            5.04%             1 /  6 / 894
+    Total         18367605       2722018           14.82%            17 / 20 / 6043
+
+The overflow fell from 261,981 to 6,043 for about the same wire length (1.75
+against 1.78 mm). Timing did not follow. After global placement the run stood
+at -1,010 ps, which the resize stage leaves unrepaired as logic depth, and
+with that repair forced it reached only -958 ps (TNS -9.6 ns): the placer
+spread the logic into the end regions, which the taller die made 184 um wide.
+
+The spine height that the logic and the buses need together lies between
+50.76 um, which did not route, and 72.63 um, and the logic must then be held
+near the centre, for example by placement regions that keep it out of the
+far ends. A taller spine changes the floorplan of the plan, so it goes
+through a design review before the flow takes it. No flow change was made.
+
+=============================  =============  ===============
+Figure                         top-route-1    top-route-9
+=============================  =============  ===============
+Spine (um)                     36.45          72.63
+Die (um)                       815.2 x 135.8  1,058.0 x 176.3
+Utilization (flow figure)      61%            39%
+Setup after resize (ps, SS)    +0.77          -958
+Global route overflow          261,981        6,043
+Global route time              18 min         13 min
+=============================  =============  ===============

@@ -66,6 +66,15 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# At the top, the RTL wires each scan input straight to its bank's scan
+# input, 800 um away. The chain stage replaces that wire with a port flop
+# and a lockup latch, so until then the path is no path of the design, and
+# is cut here so that its -950 ps neither hides the logic's slack nor stops
+# the repair.
+if {$level eq "ftq_top"} {
+  set_false_path -from [get_ports scan_in*]
+}
+
 # Setup repair mends what placement and buffering cost. A miss of more than
 # half the period is logic depth, which goes back to the RTL: repairing it
 # here only grows the netlist, and ran over 20 minutes at the top.

@@ -44,13 +44,17 @@ set lookup_bits  [bank_bits $bank lookup_line* INPUT]
 set command_bits [bank_bits $bank read_* INPUT]
 set tracks [expr {2 * $window_bits + $fill_bits + 2 * $lookup_bits + 2 * $command_bits}]
 
-# Horizontal tracks on M4 and M6, of which 70% are taken as usable.
+# Horizontal tracks on M4 and M6. The buses may take 35% of them, and the
+# logic beneath them the rest: with 70% for the buses (a 36.45 um spine) the
+# global route overflowed by 262,000 in the spine and at the bank pins, and
+# with 35% (72.63 um) by 6,043, for the same wire length (runs top-route-1
+# and top-route-9).
 set tracks_per_um 0.0
 foreach layer {M4 M6} {
   set pitch [dbu_to_um [[$tech findLayer $layer] getPitch]]
   set tracks_per_um [expr {$tracks_per_um + 1.0 / $pitch}]
 }
-set usable 0.7
+set usable 0.35
 set spine_height [snap_up [expr {$tracks / ($tracks_per_um * $usable)}] 0.27]
 
 puts [format "spine: %d tracks (windows %d, fill %d, lookup %d, commands %d), %.2f um" \
