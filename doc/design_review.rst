@@ -183,3 +183,28 @@ E3     The bank latency taken halfway between the view's          medium    The 
        shortest and longest clock paths starts at the early                 registers, late at SS and early at FF, and the top reads     on bank-route-6), flat timing at the
        SRAM pins, so the banks land about 36 to 57 ps late at SS            it                                                           top (not run)
 =====  =========================================================  ========  ===========================================================  ==========================================
+
+9. Review of the taller spine
+=============================
+
+The top's spine was made tall enough for the logic's own wiring as well as
+the buses, after the first floorplan's global route did not converge. The
+change was reviewed in the same way, and the three findings are listed
+below. The review found the spine arithmetic, the 6:1 and channel rules, the
+12-cycle latency (no stage of the resident path uses an end region), the paths
+from banks 0 and 7 to the centre (about 560 ps), the other port budgets, the
+clock pin reach of the banks, the bump count for the IR share and the room
+for the pins consistent.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+T1     ``be_redirect_valid`` and ``be_commit_valid`` have 468 ps  high      Not made yet: the back-end sample registers must be held     the top's func and capture timing after
+       to their sample registers, which placement pulls towards             within about 20 um of the east pins by a placement region,   the clock tree (not run on this
+       their loads 530 um from the east edge (-42 ps after                  one register per bit with no fanout before it                floorplan), open item ``top_backend``
+       placement, about -80 ps expected after the tree)
+T2     The taller spine's global route still overflows (6,043),   high      The floorplan stays open until a global route ends with no   the top's global route (open item
+       and the spine's 35% share rests on one run                           overflow, with the overflow located by layer and region      ``top_backend``)
+                                                                            first
+T3     Section 8.2 gave two spine rules and two outlines          low       One derivation with the measured outline                     ``doc/specification.rst`` section 8.2
+=====  =========================================================  ========  ===========================================================  ==========================================

@@ -391,17 +391,24 @@ read commands                          about 20
 total                                  about 940
 =====================================  ========
 
-M4 and M6 give 36.5 horizontal tracks per um (pitches 0.048 and 0.064 um), so
-at 70% usable the spine needs 940 / (36.5 x 0.7) = 36.8 um, and 38 um is
-planned. The die is then about 870 um by 145 um (eight banks of 80 um, seven
-channels of 10 um and end regions of about 80 um at each end). The west end
-holds the predictor registers, the TAP, the ring and MBIST control and the
-scan-out flops, and the east end the back-end registers. The queue, prefetch
-engine, row-state table, return match and aligner sit at the centre of the
-spine, with the fill register below the centre channel between banks 3 and 4.
-The measured figures replace these estimates: 924 tracks give a spine of
-36.45 um, and the die is 815.2 um by 135.8 um with end regions of 70.8 um
-(run top-place-3).
+M4 and M6 give 36.46 horizontal tracks per um (pitches 0.048 and 0.064 um).
+The spine also carries the wiring of the top's own logic, which has 41,977
+cells (19,000 were planned), so the buses are given 35% of its tracks, and
+the spine needs 924 / (36.46 x 0.35) = 72.4 um, 269 rows or 72.63 um. With the
+bank of 79.056 um by 103.68 um the die is 1,070.9 um by 178.5 um, with end
+regions of about 183 um (run top-place-4). The west end holds the predictor registers, the TAP,
+the ring and MBIST control and the scan-out flops, and the east end the
+back-end registers. The queue, prefetch engine, row-state table, return match
+and aligner sit at the centre of the spine, with the fill register below the
+centre channel between banks 3 and 4.
+
+The 70% share of the first plan gave a spine of 36.45 um (die 815.2 um by
+135.8 um, run top-place-3), whose global route did not converge (overflow
+261,981, run top-route-1). With the 35% share and the bank of run
+bank-route-4, a global route of 10 iterations ended at an overflow of 6,043
+(run top-route-9). The floorplan stays open until a global route ends with
+no overflow.
+
 The 324 instruction-cache pins are on M7 on the north edge above banks 3 and
 4, about 50 um centred on that channel, and run down on M7 over the banks.
 
@@ -413,7 +420,9 @@ Banks route signals on M2 to M6, with M1 and M2 rails, M5 and M6 straps at
 eight M4 bars carry its current, so it has M5 straps of its own, 0.216 um
 wide at 1.08 um, joined to the M6 straps above it. The top routes signals up to M7. Its grid has M7 straps
 that join the banks' M6 pins, and an M8 and M9 mesh under the bumps. Bumps
-are on a 50 um grid over the outline, VDD and VSS alternating.
+are on a 50 um grid over the outline, VDD and VSS alternating, each on the
+middle of an M9 strap of its supply. A bump's pad is taken to land on 16 um
+of its strap, which the analysis sees as five feed points 4 um apart.
 
 The static drop limit is 3% of the supply at 1.25 times the sustained-fetch
 workload's power. The drop is linear in the current, so the limit is 2.4% at

@@ -168,3 +168,58 @@ to +4.1 ps with 55 buffers, on a copy); and a second setup repair after the
 hold buffers are legalized at global route. Commit 031677b then ordered the
 chains by pin distance, and commit bb2e40b moved the banks' clock pins at the
 top, which leaves the bank's flow as it was.
+
+7. Run 4: to GDS and sign-off
+=============================
+
+Run bank-route-4 took the bank from commit bb2e40b through every stage to
+GDS, its views and a sign-off run of every check. The chains were ordered by
+pin distance (3,879 um of estimated links after 8 passes, 1.13 um a link), the
+SRAM clocks hung 60 ps (FF) early and the ring mux by arrival::
+
+    cts: u_data.u_sram/clk on delaynet_3_clk, 1.6 ps off its target, 27.7 um from its driver
+    cts: u_ring_clock_mux.u_mux/A1 on clk_regs, 7.4 ps off its target, 63.4 um from its driver
+    [INFO RSZ-0046] Found 839 endpoints with hold violations.
+
+The shift-mode stage then found -21.8 ps and inserted 54 hold buffers, and
+global routing ended at +2.5 ps and +10 ps before detailed routing, which took
+38 minutes on 4 threads. The routed bank ended 8.3 ps short on
+``read_data[169]``, where the INVx1 behind the output flop drives the wire to
+the pin. A scripted ECO round for setup was tried on a copy and stopped on
+``DRT-1231`` after 33 minutes, so the ECO stage was left as it was, and the
+global route's last setup repair now keeps 10 ps in hand.
+
+The sign-off command passed 24 checks and left these open or failed:
+
+=============  ==============================================================================
+Check          Figure
+=============  ==============================================================================
+slack          -5.6 ps at SS on ``read_data[169]`` in func, capture and mbist, 1 of 297 outputs
+clocks         ``scan_lockup_0_840`` clocked 56.8 ps after the port registers' mean, against 55.6 ps
+ir             passed at 0.32% (VDD) and 0.29% (VSS), failed only because its pending row stood
+record         figures written to ``runs/signoff.csv``, failed only because its pending row stood
+=============  ==============================================================================
+
+Hold passed in every mode at SS and FF (+4.7 ps), the ring port included. The
+figures of the run and of run 1 are compared below.
+
+=================================  ===============  ===============
+Figure                             bank-route-1     bank-route-4
+=================================  ===============  ===============
+Die (um)                           75.168 x 97.2    77.328 x 101.52
+Utilization, routed (%)            60.1             55.2
+Hold buffers after the tree        2,202            831
+Setup WNS, SS (ps)                 -233.8           -5.6
+Hold WNS, shift, FF (ps)           -155.0           +4.7
+Static drop (%)                    0.99             0.32
+Scan wire share (%)                5.96             4.65
+Workload power (mW)                10.78            10.72
+Wire length (um)                   109,514          105,954
+=================================  ===============  ===============
+
+The review of these changes (findings E1 and E3) then showed that the 12%
+of growth allowed for was short of the 19% that the run measured, and that
+the bank's latency for the top must come from its registers, not from its
+view's clock paths. Run bank-route-5, with the setup margin, reached +11.9 ps
+and +10 ps on the global routes and was stopped in detailed routing for
+those changes.

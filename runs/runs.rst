@@ -25,9 +25,27 @@ top-place-3        ftq_top    detail place     +0.8        0             n/m    
 bank-route-1       ftq_bank   GDS, sign-off    -233.8 [1]  -0.90         -1.4    0         0      4,173        ``bank_route.rst``
 top-cts-1          ftq_top    clock tree       -322 [2]    n/r           n/r     n/m       n/m    n/r          ``top_cts.rst``
 top-cts-2          ftq_top    global route     -228.6 [2]  -4.38         -128.5  n/r [3]   n/m    67,361       ``top_cts.rst``
+bank-route-2       ftq_bank   detail route     -17.6 [4]   n/r           +2.5    n/r       n/m    n/r          ``bank_route.rst``
+bank-route-3       ftq_bank   detail route     -85.9 [4]   -0.15         +7.0    n/r       n/m    4,179        ``bank_route.rst``
+bank-route-4       ftq_bank   GDS, sign-off    -5.6        -0.01         +4.7    n/r       0      4,126        ``bank_route.rst``
+bank-route-5       ftq_bank   detail route     +11.9 [4]   0             +10.0   n/r       n/m    4,126        ``bank_route.rst``
+top-route-1        ftq_top    global route     +0.77       0             n/m     261,981   n/m    66,581       ``top_route.rst``
+top-route-2        ftq_top    global route     +0.77       0             n/m     223,994   n/m    66,581       ``top_route.rst``
+top-route-3        ftq_top    global route     -967.7      -349          n/m     274,162   n/m    67,201       ``top_route.rst``
+top-route-4        ftq_top    global route     -576.4      -264          n/m     389,444   n/m    66,719       ``top_route.rst``
+top-route-5        ftq_top    global route     -43.1       -0.19         n/m     247,828   n/m    66,601       ``top_route.rst``
+top-route-6        ftq_top    global route     -64.9       -0.31         n/m     245,347   n/m    66,729       ``top_route.rst``
+top-route-7        ftq_top    global route     -31.3       -0.06         n/m     231,349   n/m    66,758       ``top_route.rst``
+top-route-8        ftq_top    global route     -618.4      -386          n/m     235,517   n/m    66,796       ``top_route.rst``
+top-route-9        ftq_top    global route     -42 [5]     n/r           n/m     6,043     n/m    71,052       ``top_route.rst``
+top-cts-3          ftq_top    shift hold       -324.4      n/r           -4.7    n/m       n/m    67,560       ``top_cts.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a
 budget that was changed after the run. [2] On the bank's early views, see the
-record. [3] Global routing was stopped before it finished. n/m: not measured
-at this stage. n/r: not recorded by the run.
+record. [3] Global routing was stopped before it finished. [4] On the global
+routes, before the run was stopped. [5] The worst path outside the scan
+inputs' RTL wiring, after a resize whose repair was forced. The top-route runs
+give their timing after placement and their overflow after a global route of
+2 or 10 iterations (see the record). bank-route-4 gives the sign-off command's
+figures. n/m: not measured at this stage. n/r: not recorded by the run.
