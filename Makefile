@@ -291,16 +291,34 @@ signoff-top: gds-top
 .PHONY: checks checks-bank checks-top
 checks: checks-bank checks-top
 
-checks-bank: $(BANK)/6_final.odb $(BANK)/6_final.v
+# Each check is a target of its own, so that make -k runs all of them.
+BANK_CHECKS := implementation-bank chains-bank reset-bank scan-bank
+TOP_CHECKS  := implementation-top chains-top flat-timing reset-top scan-top mbist-top
+.PHONY: $(BANK_CHECKS) $(TOP_CHECKS)
+checks-bank: $(BANK_CHECKS)
+checks-top: $(TOP_CHECKS)
+
+$(BANK_CHECKS): $(BANK)/6_final.odb $(BANK)/6_final.v
+$(TOP_CHECKS): $(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final_slow.spef $(BANK)/6_final_slow.spef
+
+implementation-bank:
 	scripts/check_implementation ftq_bank
+chains-bank:
 	LEVEL=ftq_bank $(OPENROAD) flow/tcl/check_chains.tcl
+reset-bank:
 	scripts/reset_sim ftq_bank 6_final
+scan-bank:
 	scripts/scan_shift_sim ftq_bank 6_final
 
-checks-top: $(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final_slow.spef $(BANK)/6_final_slow.spef
+implementation-top:
 	scripts/check_implementation ftq_top
+chains-top:
 	LEVEL=ftq_top $(OPENROAD) flow/tcl/check_chains.tcl
+flat-timing:
 	scripts/flat_timing
+reset-top:
 	scripts/reset_sim ftq_top 6_final
+scan-top:
 	scripts/scan_shift_sim ftq_top 6_final
+mbist-top:
 	scripts/mbist_sim 6_final
