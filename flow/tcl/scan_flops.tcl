@@ -38,11 +38,21 @@ foreach inst [$block getInsts] {
   foreach term {D CLK QN} {
     dict set nets $term [[$inst findITerm $term] getNet]
   }
+  set status   [$inst getPlacementStatus]
+  set location [$inst getLocation]
+  set orient   [$inst getOrient]
   odb::dbInst_destroy $inst
 
   set flop [odb::dbInst_create $block $scan $name]
   dict for {term net} $nets {
     [$flop findITerm $term] connect $net
+  }
+
+  # A flop fixed by the floorplan keeps its place
+  if {$status eq "FIRM"} {
+    $flop setOrient $orient
+    $flop setLocation {*}$location
+    $flop setPlacementStatus FIRM
   }
   [$flop findITerm SE] connect $scan_en
   [$flop findITerm SI] connect [dict get $nets QN]
