@@ -74,49 +74,4 @@ set_io_pin_constraint -pin_names [signal_pins clk]       -region bottom:[expr {$
 global_placement -skip_io -density 0.6
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
-# ----------------------------------------------------------------------------
-# Back-end sample registers
-# ----------------------------------------------------------------------------
-
-# The back-end ports have 468 ps to their sample registers, and placement
-# pulled those towards their loads at the centre, 530 um away on the taller
-# die (-42 ps after placement). Every flop whose D is a be_ port is fixed
-# 3 um inside the east edge, one to a row beside its pin.
-set core  [$block getCoreArea]
-set rows  [$block getRows]
-set site  [[lindex $rows 0] getSite]
-set east  [expr {[$core xMax] - 3 * [$block getDbUnitsPerMicron]}]
-set east  [expr {$east - ($east - [$core xMin]) % [$site getWidth]}]
-set taken {}
-set fixed 0
-foreach bterm [$block getBTerms] {
-  if {![string match be_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
-    continue
-  }
-  set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} {
-      continue
-    }
-    set best NULL
-    foreach row $rows {
-      lassign [$row getOrigin] row_x row_y
-      if {[dict exists $taken $row_y]} {
-        continue
-      }
-      if {$best eq "NULL" || abs($row_y - $pin_y) < abs([lindex [$best getOrigin] 1] - $pin_y)} {
-        set best $row
-      }
-    }
-    set row_y [lindex [$best getOrigin] 1]
-    dict set taken $row_y 1
-    $inst setOrient [$best getOrient]
-    $inst setLocation [expr {$east - [[$inst getMaster] getWidth]}] $row_y
-    $inst setPlacementStatus FIRM
-    incr fixed
-  }
-}
-puts "pins: $fixed back-end sample registers fixed beside the east pins"
-
 save_stage 2_3_pins
