@@ -94,8 +94,8 @@ C5     The 255 tag limit is checked on a count that lags the      medium    A ta
        ``bp_`` port
 C6     The held parcel is joined to any block that starts a page  medium    Join only when the holder is not taken and the next block    ``test=packets``
                                                                             starts at its end; otherwise a fault on the next block
-C7     Toggle crossings misfire after a reset of one domain alone medium    MBIST start by request and acknowledge; the core takes the   ``test=resets``, ``test=mbist``
-                                                                            ring word after its own reset
+C7     Toggle crossings misfire after a reset of one domain       medium    MBIST start by request and acknowledge; the core takes the   ``test=resets``, ``test=mbist``
+       alone                                                                ring word after its own reset
 C8     An allocation and a clear can name the same row            low       The allocation wins in the bank                              ``test=rows``
 =====  =========================================================  ========  ===========================================================  ==========================================
 
@@ -130,8 +130,8 @@ D2     Bank registers are clocked one bank insertion delay late,  medium    Hold
        hold at FF by about 28 ps
 D3     The bank's ``scan_out`` from a lockup latch cannot meet    medium    Budget of a tenth of the period, to the top flop beside the  shift and capture timing of the bank
        half the period                                                      bank's pins                                                  (``signoff/ftq_bank.toml``)
-D4     No lockup latch where a chain enters a bank, so the bank's medium    A ``DLLx1`` beside each bank's ``scan_in`` pins at the top   ``flow/tcl/scan_chains.tcl``, shift hold
-       later clock can take the next bit                                                                                                 at FF in the top's sign-off run
+D4     No lockup latch where a chain enters a bank, so the        medium    A ``DLLx1`` beside each bank's ``scan_in`` pins at the top   ``flow/tcl/scan_chains.tcl``, shift hold
+       bank's later clock can take the next bit                                                                                                 at FF in the top's sign-off run
 D5     The outline figures of the plan differ from the measured   low       Measured outlines added to the specification's floorplan     runs bank-place-2 and top-place-3
        ones                                                                 section
 =====  =========================================================  ========  ===========================================================  ==========================================
@@ -199,10 +199,10 @@ for the pins consistent.
 =====  =========================================================  ========  ===========================================================  ==========================================
 Id     Failing case                                               Severity  Fix                                                          Covered by
 =====  =========================================================  ========  ===========================================================  ==========================================
-T1     ``be_redirect_valid`` and ``be_commit_valid`` have 468 ps  high      Not made yet: the back-end sample registers must be held     the top's func and capture timing after
-       to their sample registers, which placement pulls towards             within about 20 um of the east pins by a placement region,   the clock tree (not run on this
-       their loads 530 um from the east edge (-42 ps after                  one register per bit with no fanout before it                floorplan), open item ``top_backend``
-       placement, about -80 ps expected after the tree)
+T1     ``be_redirect_valid`` and ``be_commit_valid`` have 468 ps  high      Open. The seven copies of the redirect sample register were  the top's func and capture timing after
+       to their sample registers, which placement pulls towards             fixed beside the east pins, which took their fanout across   the clock tree (not run on this
+       their loads 530 um from the east edge (-42 ps after                  530 um in the same cycle (-722 ps), and taken back. A        floorplan), open item ``top_backend``
+       placement, about -80 ps expected after the tree)                     register stage at the east edge is needed in the RTL
 T2     The taller spine's global route still overflows (6,043),   high      The floorplan stays open until a global route ends with no   the top's global route (open item
        and the spine's 35% share rests on one run                           overflow, with the overflow located by layer and region      ``top_backend``)
                                                                             first

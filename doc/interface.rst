@@ -2,9 +2,9 @@
 .. interface.rst: ports, registers and protocols of Holzminden-FTQ
 .. ============================================================================
 
-=====================================
+======================================
 Holzminden-FTQ interface specification
-=====================================
+======================================
 
 1. Overview
 ===========
@@ -364,12 +364,12 @@ A rising edge with ``ring_update`` high copies every stage into its shadow
 word. With both high, the shadow word takes the stages as they were before the
 shift.
 
-=========  ===================  =========  =================================================
-Stage      Field                Default    Meaning
-=========  ===================  =========  =================================================
-0 to 7     bank 0 to 7 enable   1          pair p is enabled when banks 2p and 2p+1 are
-8 to 12    depth[4] to depth[0] 16         prefetch depth in entries, ``ring_out`` is depth[0]
-=========  ===================  =========  =================================================
+=======  ====================  =======  ===================================================
+Stage    Field                 Default  Meaning
+=======  ====================  =======  ===================================================
+0 to 7   bank 0 to 7 enable    1        pair p is enabled when banks 2p and 2p+1 are
+8 to 12  depth[4] to depth[0]  16       prefetch depth in entries, ``ring_out`` is depth[0]
+=======  ====================  =======  ===================================================
 
 To load a word, the bits are shifted in from depth[0] first to bank 0 enable
 last, and ``ring_update`` is then pulsed.
@@ -441,37 +441,37 @@ only, on the bank's south edge, with the ring pins at its west end. The timing
 column gives the cycle in which an output answers an input presented in cycle
 c.
 
-==================  =====  =========  ======================================================
-Port                Dir    Width      Timing and meaning
-==================  =====  =========  ======================================================
-``lookup_valid``    in     1          registered at the end of c
-``lookup_line``     in     [41:0]     line address PA[47:6]
-``lookup_hit``      out    1          valid in c+2
-``lookup_row``      out    [5:0]      row of the matching entry, valid in c+2
-``alloc_valid``     in     1          registered at the end of c, written at the end of c+1
-``alloc_row``       in     [5:0]      row to write with ``alloc_line`` and a set valid bit
-``alloc_line``      in     [41:0]     line address
-``clear_valid``     in     1          same timing, clears the valid bit of ``clear_row`` unless it is ``alloc_row``
-``clear_row``       in     [5:0]      row to clear
-``clear_all``       in     1          same timing, clears every valid bit except ``alloc_row``'s
-``fill_valid``      in     1          beat captured in the write buffer at the end of c
-``fill_row``        in     [5:0]      row to write
-``fill_data``       in     [255:0]    half-line
-``fill_error``      in     1          store the half with its data parity inverted
-``read_valid``      in     1          addresses both SRAMs in c
-``read_row``        in     [5:0]      row to read
-``read_data_valid`` out    1          valid in c+2
-``read_data``       out    [255:0]    half-line
-``read_length``     out    [15:0]     bit k set when parcel k has its two low bits at ``11``
-``read_fault``      out    [7:0]      word i failed its data parity or its length group's parity
-``mbist_start``     in     1          one-cycle pulse starting both engines
-``mbist_active``    in     1          BIST muxes select the engines
-``mbist_done``      out    1          both engines finished
-``mbist_pass``      out    [1:0]      [0] data SRAM, [1] predecode SRAM
-``ring_*``          in/out 1          ring stage of this bank (``ring_out``)
-``ring_enable``     out    1          this bank's shadow enable bit
-``scan_*``          in/out [3:0]      four scan chains
-==================  =====  =========  ======================================================
+===================  ======  =======  =============================================================================
+Port                 Dir     Width    Timing and meaning
+===================  ======  =======  =============================================================================
+``lookup_valid``     in      1        registered at the end of c
+``lookup_line``      in      [41:0]   line address PA[47:6]
+``lookup_hit``       out     1        valid in c+2
+``lookup_row``       out     [5:0]    row of the matching entry, valid in c+2
+``alloc_valid``      in      1        registered at the end of c, written at the end of c+1
+``alloc_row``        in      [5:0]    row to write with ``alloc_line`` and a set valid bit
+``alloc_line``       in      [41:0]   line address
+``clear_valid``      in      1        same timing, clears the valid bit of ``clear_row`` unless it is ``alloc_row``
+``clear_row``        in      [5:0]    row to clear
+``clear_all``        in      1        same timing, clears every valid bit except ``alloc_row``'s
+``fill_valid``       in      1        beat captured in the write buffer at the end of c
+``fill_row``         in      [5:0]    row to write
+``fill_data``        in      [255:0]  half-line
+``fill_error``       in      1        store the half with its data parity inverted
+``read_valid``       in      1        addresses both SRAMs in c
+``read_row``         in      [5:0]    row to read
+``read_data_valid``  out     1        valid in c+2
+``read_data``        out     [255:0]  half-line
+``read_length``      out     [15:0]   bit k set when parcel k has its two low bits at ``11``
+``read_fault``       out     [7:0]    word i failed its data parity or its length group's parity
+``mbist_start``      in      1        one-cycle pulse starting both engines
+``mbist_active``     in      1        BIST muxes select the engines
+``mbist_done``       out     1        both engines finished
+``mbist_pass``       out     [1:0]    [0] data SRAM, [1] predecode SRAM
+``ring_*``           in/out  1        ring stage of this bank (``ring_out``)
+``ring_enable``      out     1        this bank's shadow enable bit
+``scan_*``           in/out  [3:0]    four scan chains
+===================  ======  =======  =============================================================================
 
 A beat in the write buffer is written in the next cycle unless a read is
 presented then. It is then written one cycle later with priority, and the top

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. bank_route.rst: first pass of the bank to GDS
+.. bank_route.rst: passes of the bank to GDS
 .. ============================================================================
 
 ========================
-Bank to GDS, run 1
+Bank to GDS, runs 1 to 6
 ========================
 
 1. Set-up
@@ -223,3 +223,44 @@ the bank's latency for the top must come from its registers, not from its
 view's clock paths. Run bank-route-5, with the setup margin, reached +11.9 ps
 and +10 ps on the global routes and was stopped in detailed routing for
 those changes.
+
+8. Run 6: the outline for 19% of growth
+=======================================
+
+Run bank-route-6 took the bank from commit ba0a12f through every stage to
+GDS, its views with the mean clock latency, and a sign-off run of every
+check. The core grew to 76.896 x 101.52 um. After placement the bank stood at
+50% and +7.6 ps. The clock tree stage inserted 851 hold buffers, the shift
+stage 57 and global routing 241. Global routing then ended at -9.4 ps on the
+``read_data`` and ``read_length`` outputs, although its last repair was asked
+to keep 10 ps in hand, and detailed routing (39 minutes on 4 threads) left
+-13.1 ps by the flow's own extraction and -10.6 ps by the sign-off command's::
+
+    fail output_setup/func/SS: -0.010627 ns (at least 0), u_read.read_length[15]$_DFF_P_/QN
+         to read_length[15]; 5 of 297 endpoints miss, by 0.03732 ns in all
+
+The output flops drive their pins through an inverter and the port buffer,
+and the scan flops that hold them are kept out of the resizer's cells, so the
+repair can only size the inverter. This miss stays open. The sign-off run
+passed 24 checks and failed ir, clocks and record only because their pending
+rows still stood: the static drop was 0.32%, every port register lay within
+the skew limit, and the figures were written to ``runs/signoff.csv``.
+
+The bank's timing at the sign-off command's corners is given below, in ps.
+
+=========  ===========  ===========  ==========  ==========
+Mode       Setup SS     Setup FF     Hold SS     Hold FF
+=========  ===========  ===========  ==========  ==========
+func       -10.6        +115.5       +16.4       +7.8
+shift      +3,476.3     +3,849.5     +16.4       +7.8
+capture    -10.6        +115.5       +16.4       +7.8
+mbist      -10.6        +115.5       +16.4       +7.8
+=========  ===========  ===========  ==========  ==========
+
+The project's own checks on the final netlist passed except the scan wire
+share: utilization 52.9%, four chains of 840 to 870 flops (1.9% from the
+mean), clock skew 175 ps at SS and 94 ps at FF with insertion 130 to 305 ps,
+no SLVT cell, the four-state reset simulation (7 controls known 201 cycles
+after reset) and the scan shift simulation through all four chains. The scan
+wire share was 4.85% of 103,769 um, of which 1,270 um are scan nets of their
+own, most of them behind hold buffers.

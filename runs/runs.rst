@@ -29,6 +29,7 @@ bank-route-2       ftq_bank   detail route     -17.6 [4]   n/r           +2.5   
 bank-route-3       ftq_bank   detail route     -85.9 [4]   -0.15         +7.0    n/r       n/m    4,179        ``bank_route.rst``
 bank-route-4       ftq_bank   GDS, sign-off    -5.6        -0.01         +4.7    n/r       0      4,126        ``bank_route.rst``
 bank-route-5       ftq_bank   detail route     +11.9 [4]   0             +10.0   n/r       n/m    4,126        ``bank_route.rst``
+bank-route-6       ftq_bank   GDS, sign-off    -10.6       -0.04         +7.8    n/r       0      4,130        ``bank_route.rst``
 top-route-1        ftq_top    global route     +0.77       0             n/m     261,981   n/m    66,581       ``top_route.rst``
 top-route-2        ftq_top    global route     +0.77       0             n/m     223,994   n/m    66,581       ``top_route.rst``
 top-route-3        ftq_top    global route     -967.7      -349          n/m     274,162   n/m    67,201       ``top_route.rst``
@@ -39,6 +40,7 @@ top-route-7        ftq_top    global route     -31.3       -0.06         n/m    
 top-route-8        ftq_top    global route     -618.4      -386          n/m     235,517   n/m    66,796       ``top_route.rst``
 top-route-9        ftq_top    global route     -42 [5]     n/r           n/m     6,043     n/m    71,052       ``top_route.rst``
 top-cts-3          ftq_top    shift hold       -324.4      n/r           -4.7    n/m       n/m    67,560       ``top_cts.rst``
+top-place-4        ftq_top    detail place     -114.8      -1.19         n/m     n/m       n/m    73,909       ``top_place.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a
@@ -47,5 +49,5 @@ record. [3] Global routing was stopped before it finished. [4] On the global
 routes, before the run was stopped. [5] The worst path outside the scan
 inputs' RTL wiring, after a resize whose repair was forced. The top-route runs
 give their timing after placement and their overflow after a global route of
-2 or 10 iterations (see the record). bank-route-4 gives the sign-off command's
-figures. n/m: not measured at this stage. n/r: not recorded by the run.
+2 or 10 iterations (see the record). bank-route-4 and bank-route-6 give the sign-off
+command's figures. n/m: not measured at this stage. n/r: not recorded by the run.

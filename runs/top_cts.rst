@@ -81,7 +81,7 @@ Stage reached                   tree          global route, stopped
 [1] At the start of the last repair round, which was stopped.
 
 4. Run top-cts-3: clock pins by arrival
-======================================
+=======================================
 
 Run top-cts-3 built the tree again on the placement of top-place-3, with the
 routed bank's timing views of run bank-route-4 and the clock pins of commit

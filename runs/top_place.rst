@@ -133,3 +133,39 @@ the banks' clock pins now hang on the register tree like the SRAMs'. The
 scan outputs then failed their functional-mode budget of half the period
 from flops placed beside the far banks (-322 ps at ``scan_out[39]``).
 Hold, routing and the row table's area (13,500 cells of the 41,977) remain.
+
+6. Run 4: the taller spine
+==========================
+
+Run top-place-4 placed the top of commit f5739ec on the bank views of run
+bank-route-6, with the spine sized for the logic as well as the buses
+(``top_route.rst``). The die is 1,070.928 x 178.47 um, the spine 72.63 um and
+the end regions 183.2 um. The logic stays in about 250 um at the centre of
+the spine, under banks 3 to 5 (``runs/ftq_top_place.png``).
+
+Until the chain stage, the RTL wires each scan input straight to its bank's
+scan input, about 800 um on this die, which showed -950 ps after placement
+and made the resize stage leave the whole top unrepaired as logic depth. That
+path is now cut while the top is resized. The placed top then stood at
+-114.8 ps (TNS -1.19 ns), all of it on the redirect port::
+
+    worst non-scan: -107.671425 from be_redirect_valid to u_input.flush_sampled$_DFF_P_/D
+    worst non-scan: -106.041176 from be_redirect_valid to u_queue.flush_sampled$_DFF_P_/D
+
+The seven copies of the redirect sample register sit at the centre with
+their loads, 530 um from the east pins, and the port leaves them 468 ps
+(finding T1). Fixed beside the east pins instead (commit 779290a, with
+commit 8b2249a keeping them there through the scan flop swap), they took
+their fanout across the die in the same cycle, and the placed top fell to
+-722 ps, so they were taken back. The fix is a register stage at the east
+edge in the RTL, which has not been made.
+
+==============================  ================  ================
+Figure                          top-place-3       top-place-4
+==============================  ================  ================
+Die (um)                        815.2 x 135.8     1,070.9 x 178.5
+Spine (um)                      36.45             72.63
+WNS after resize (ps)           +0.8              -114.8
+TNS after resize (ns)           0                 -1.19
+Utilization (flow figure, %)    61                39
+==============================  ================  ================

@@ -8,47 +8,53 @@ is built in the ASAP7 PDK for 900 MHz at SS (0.63 V, 100 C) as eight bank
 partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
 (`ftq_top`).
 
-![Top level after placement: eight banks along the north edge, the spine along the south](runs/ftq_top_place.png)
+![Bank after routing: the 64x256 SRAM at the west end and the 64x28 at the east end, both facing the logic](runs/ftq_bank_final.png)
 
-The bank after routing is shown in `runs/ftq_bank_final.png`.
-
-**Status: not signed off.** Both levels meet setup after placement on the
-planned floorplan (bank +0.01 ps, top +0.8 ps). The bank has been taken to
-GDS, and its sign-off run passes 24 checks, among them DRC, LVS, routing,
-equivalence and gate-level simulation, and fails four (slack, clock port
-skew, static IR drop and the run record). The top has been through its
-clock tree only on the bank's early views, and its routing, GDS and sign-off
-run are not done. The RTL is not frozen. Open items stand in
+**Status: not signed off, RTL not frozen.** The bank has been taken to GDS
+and its hand-off views (run bank-route-6, commit ba0a12f). Its sign-off run
+passes 24 checks, among them DRC, LVS, routing, equivalence, gate-level
+simulation, static IR drop, clocks and the record, and leaves setup open by
+10.6 ps on five of its 297 outputs at SS. The top has not been routed. On the
+planned spine of 36.45 um its global route did not converge, and a spine
+sized for the top's logic as well as its buses (72.63 um) brings the
+overflow from 261,981 to 6,043, but leaves the redirect and commit ports
+about 100 ps short on the wider die. The top has therefore no GDS, sign-off
+run, flat timing or final-netlist simulation yet. Open items stand in
 `signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure and the run that made it. Bench, coverage and mutant figures come from
-the sign-off command at commit a70a15e and later; the runs are listed in
-`runs/runs.rst`.
+the sign-off command at commit a70a15e and later, the bank's figures from run
+bank-route-6 (commit ba0a12f); the runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000 | `test=workload` |
 | Block latency, resident | at most 12 cycles | 10 | `test=workload` |
-| Setup, func, SS, after placement | -56 ps or better | bank +0.01 ps, top +0.8 ps | bank-place-2, top-place-3 |
-| Setup, every mode, SS, routed | 1.111 ns (10 ns in shift) | bank -233.8 ps on `scan_out` (budget since changed), top not routed | bank-route-1 |
-| Hold at FF, every mode | 8 ps uncertainty | bank -1.4 ps (func), -155 ps (shift, ring port), top not routed | bank-route-1 |
-| Bank utilization | 54% | 55.8% after placement, 60.1% routed (missed) | bank-route-1 |
-| Bank outline | about 1:1.3 | 73.0 x 95.0 um core (1:1.30) | bank-route-1 |
-| Top outline | 6:1 | 815.2 x 135.8 um die (6.0:1) | top-place-3 |
-| Channels between partitions | at most 12 um | 10 um | top-place-3 |
-| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | bank-route-1, top-place-3 |
-| Static IR drop | 0.6% bank, 1.8% top (3% at 1.25x workload power) | bank 0.99% (missed), top not measured; estimates on the stated SRAM power | bank-route-1 |
-| Scan chains | 40, each within 5% of its level's mean | bank 4 of 856 or 857 flops; top stitched only on early views | bank-route-1, top-cts-2 |
-| Scan wire share | at most 3% of routed wirelength | bank 5.96% (missed), top not routed | bank-route-1 |
+| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank -10.6 ps at SS in func, capture and mbist on five outputs (missed), +115.5 ps at FF; top not routed | bank-route-6 |
+| Hold, every mode, SS and FF | 8 ps uncertainty | bank +16.4 ps at SS, +7.8 ps at FF, in every mode; top not routed | bank-route-6 |
+| Bank utilization | 54% | 52.9% routed | bank-route-6 |
+| Bank outline | about 1:1.3 | 76.9 x 101.5 um core, 79.1 x 103.7 um die (1:1.32) | bank-route-6 |
+| Top outline | 6:1 | 1,070.9 x 178.5 um die (6.0:1) with the taller spine, not routed | top-place-4 |
+| Channels between partitions | at most 12 um | 10 um | top-place-4 |
+| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | bank-route-6 |
+| Static IR drop | 0.6% bank, 1.8% top (3% at 1.25x workload power) | bank 0.32%; top not measured; estimates, see below | bank-route-6 |
+| Scan chains | 40, each within 5% of its level's mean | bank 4 of 840 to 870 flops (1.9%); top stitched, not routed | bank-route-6 |
+| Scan wire share | at most 3% of routed wirelength | bank 4.85% (missed), top not routed | bank-route-6 |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, bank 100% and 100% | `make mutants` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 28 and 20, bank 30 and 16 | `make mutants` |
-| March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | pass, and each injected stuck bit flagged in its own macro, on the synthesized netlists and the routed bank | `scripts/mbist_sim` |
-| Workload power | for the IR analysis | bank 10.78 mW (9.92 mW in the SRAMs, estimate) | bank-route-1 |
-| Cells, bank | planned 21,000 (limits file: 42,000) | 10,080 synthesized, `BANK_ROWS` = 64 | bank-route-1 |
-| Cells, top | planned 19,000 (limits file: 38,000) | 41,977 synthesized | top-place-3 |
+| March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | pass, and each injected stuck bit flagged in its own macro, on the synthesized top with the routed bank of run bank-route-6 (the top has no final netlist) | `scripts/mbist_sim` |
+| Workload power | for the IR analysis | bank 10.73 mW (SRAMs included, estimate) | bank-route-6 |
+| Cells, bank | planned 21,000 (limits file: 42,000) | 10,080 synthesized, `BANK_ROWS` = 64 | bank-route-6 |
+| Cells, top | planned 19,000 (limits file: 38,000) | 41,977 synthesized (missed) | top-place-3 |
+
+The IR analysis gives each SRAM its Liberty power plus the specification's
+figure (6.57 mW for a 64x256 and 3.35 mW for a 64x28 in run bank-route-6),
+because the sign-off command adds the configured macro power to the
+Liberty's. The bank's drop is therefore an estimate above the one that the
+specification's SRAM power alone would give.
 
 ## Running
 
@@ -62,10 +68,12 @@ early checks of both levels, the floorplan and chain checks, and coverage and
 mutants for both levels. The top's early checks run on the bank's early views,
 written from its placement.
 
-`make gds` builds both levels to GDS with the bank's hand-off views (LEF and
-Liberty for each corner), and `make signoff` runs the sign-off command on
-both. The project's own checks for what the command does not measure are
-these scripts:
+`make gds` builds both levels to GDS with the bank's hand-off views (LEF,
+Liberty for each corner and the bank's mean clock latency), and
+`make -k signoff` runs the sign-off command on both levels and then the
+project's own checks, each as a target of its own, so that one failing check
+does not stop the others. The own checks cover what the command does not
+measure:
 
 | Script | Checks |
 |---|---|
