@@ -257,6 +257,12 @@ capture    -10.6        +115.5       +16.4       +7.8
 mbist      -10.6        +115.5       +16.4       +7.8
 =========  ===========  ===========  ==========  ==========
 
+With the open items brought up to date (commit a70bb61), the sign-off run was
+repeated on the same build and gave::
+
+    SIGNOFF OPEN ftq_bank (not signed off): 27 passed; open: slack; not applicable:
+    frozen, antenna, rebuilt, levels, goals, faults
+
 The project's own checks on the final netlist passed except the scan wire
 share: utilization 52.9%, four chains of 840 to 870 flops (1.9% from the
 mean), clock skew 175 ps at SS and 94 ps at FF with insertion 130 to 305 ps,

@@ -12,9 +12,9 @@ partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
 
 **Status: not signed off, RTL not frozen.** The bank has been taken to GDS
 and its hand-off views (run bank-route-6, commit ba0a12f). Its sign-off run
-passes 24 checks, among them DRC, LVS, routing, equivalence, gate-level
-simulation, static IR drop, clocks and the record, and leaves setup open by
-10.6 ps on five of its 297 outputs at SS. The top has not been routed. On the
+gives SIGNOFF OPEN: 27 checks pass, among them DRC, LVS, routing,
+equivalence, gate-level simulation, static IR drop, clocks and the record,
+and setup stays open by 10.6 ps on five of its 297 outputs at SS. The top has not been routed. On the
 planned spine of 36.45 um its global route did not converge, and a spine
 sized for the top's logic as well as its buses (72.63 um) brings the
 overflow from 261,981 to 6,043, but leaves the redirect and commit ports
