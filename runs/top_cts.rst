@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==============================
-Top clock tree, runs 1 to 3
+Top clock tree, runs 1 to 4
 ==============================
 
 1. Set-up
@@ -103,10 +103,34 @@ root to about 620 ps at the east end. After the stage's repair, setup stood at
 -324.4 ps (``mbist_active[7]``, the copy beside bank 7) and hold at -1.1 ps
 after 2,908 hold buffers, at 62% utilization. The stage took 27 minutes.
 
-5. What follows
+5. Run top-cts-4: the taller spine
+==================================
+
+Run top-cts-4 built the tree on the placement of top-place-4 (commit
+f5739ec, the taller spine), with the routed bank's views of run bank-route-6
+and the bank latency from those views (231 ps late at SS, 130 ps early at
+FF). The tree reaches the port flops at the west edge about 990 ps after the
+edge and the registers at the centre after 308 ps::
+
+     991.04 source latency scan_in_17_flop/CLK ^
+    -539.48 target latency scan_lockup_17_entry/CLK ^
+     308.02         network latency u_crossbar.g_store[3].store_data[191]$_DFF_P_/CLK
+             783.26 network latency u_bank0/clk
+
+Banks 3 and 4 found nets within 3 and 42 ps of their targets. The others
+did not, because the only nets near them are the late branches towards the
+ends (bank 0 366 ps off, bank 7 274 ps). The stage's first setup repair left
+-224.1 ps at ``u_crossbar.head[264]`` with 1,109 endpoints short, and hold
+repair then inserted 2,967 buffers. The stage ended after 36 minutes at
+-227.5 ps setup (SS) and -96.1 ps hold (FF), at 40% utilization (74,746 um2
+with the banks).
+
+6. What follows
 ===============
 
 The top's tree must be balanced along the whole spine before its timing can
-be judged: its east end arrives about 380 ps after its centre. Global routing
-of this floorplan does not converge (``top_route.rst``), so the tree must be
-built again on the floorplan that follows from that record.
+be judged. On both floorplans its ends arrive 380 to 680 ps after its
+centre, which costs the banks away from the centre their early clock pins
+and every path between an end and the centre its skew. A trunk along the
+spine with branches of equal delay to each bank and to each end is the next
+step.
