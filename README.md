@@ -18,7 +18,9 @@ and setup stays open by 10.6 ps on five of its 297 outputs at SS. The top has no
 planned spine of 36.45 um its global route did not converge, and a spine
 sized for the top's logic as well as its buses (72.63 um) brings the
 overflow from 261,981 to 6,043, but leaves the redirect and commit ports
-about 100 ps short on the wider die. The top has therefore no GDS, sign-off
+about 100 ps short on the wider die, and the top's clock tree reaches the
+ends of that die about 680 ps after its centre (-227.5 ps setup and -96.1 ps
+hold after the tree, run top-cts-4). The top has therefore no GDS, sign-off
 run, flat timing or final-netlist simulation yet. Open items stand in
 `signoff/pending`, and the runs are recorded in `runs/`.
 
