@@ -125,6 +125,18 @@ repair then inserted 2,967 buffers. The stage ended after 36 minutes at
 -227.5 ps setup (SS) and -96.1 ps hold (FF), at 40% utilization (74,746 um2
 with the banks).
 
+The shift-mode hold stage then started at -337.9 ps on the ``dec_`` outputs,
+whose registers at the centre of the spine are clocked about 300 ps ahead of
+the mean arrival that the port budgets count from, and stopped when its
+buffer allowance was spent::
+
+        0 |       0 |       0 |            0 |    +0.0% | -337.914 | -188584.031 | dec_instr[156]
+    final |      57 |    3242 |            0 |    +0.4% | -211.308 | -78168.953 | dec_instr[158]
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Buffers cannot repair a skew of this size, so the run went no further than
+a global route of the tree's database for its congestion.
+
 6. What follows
 ===============
 

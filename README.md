@@ -14,15 +14,22 @@ partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
 and its hand-off views (run bank-route-6, commit ba0a12f). Its sign-off run
 gives SIGNOFF OPEN: 27 checks pass, among them DRC, LVS, routing,
 equivalence, gate-level simulation, static IR drop, clocks and the record,
-and setup stays open by 10.6 ps on five of its 297 outputs at SS. The top has not been routed. On the
-planned spine of 36.45 um its global route did not converge, and a spine
-sized for the top's logic as well as its buses (72.63 um) brings the
-overflow from 261,981 to 6,043, but leaves the redirect and commit ports
-about 100 ps short on the wider die, and the top's clock tree reaches the
-ends of that die about 680 ps after its centre (-227.5 ps setup and -96.1 ps
-hold after the tree, run top-cts-4). The top has therefore no GDS, sign-off
-run, flat timing or final-netlist simulation yet. Open items stand in
-`signoff/pending`, and the runs are recorded in `runs/`.
+and setup stays open by 10.6 ps on five of its 297 outputs at SS.
+
+The top has not been routed. On the planned spine of 36.45 um its global
+route did not converge. A spine sized for the top's logic as well as its
+buses (72.63 um) brings the overflow from 261,981 to 6,043, but leaves the
+redirect and commit ports about 100 ps short on the wider die, and the top's
+clock tree reaches the ends of that die about 680 ps after its centre
+(-227.5 ps setup and -96.1 ps hold after the tree, run top-cts-4). The top
+therefore has no GDS, sign-off run, flat timing or final-netlist simulation
+yet. Its placement on the taller spine is shown in `runs/ftq_top_place.png`.
+Open items stand in `signoff/pending`, and the runs are recorded in `runs/`.
+
+Later commits changed flow scripts that the bank shares with the top (the
+clock pin code, the top's scan false path at resize, fixed flops through the
+scan swap). They leave the bank's stages as they were, but `make` at a later
+commit builds the bank again from those stages.
 
 ## Targets and results
 
