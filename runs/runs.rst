@@ -42,6 +42,7 @@ top-route-9        ftq_top    global route     -42 [5]     n/r           n/m    
 top-cts-3          ftq_top    shift hold       -324.4      n/r           -4.7    n/m       n/m    67,560       ``top_cts.rst``
 top-place-4        ftq_top    detail place     -114.8      -1.19         n/m     n/m       n/m    73,909       ``top_place.rst``
 top-cts-4          ftq_top    clock tree       -227.5      n/r           -96.1   n/m       n/m    74,746       ``top_cts.rst``
+top-route-10       ftq_top    global route     -227.5      n/r           -96.1   n/r [3]   n/m    74,746       ``top_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ================================
-Top global route, runs 1 to 9
+Top global route, runs 1 to 10
 ================================
 
 1. The problem
@@ -125,3 +125,23 @@ Setup after resize (ps, SS)    +0.77          -958
 Global route overflow          261,981        6,043
 Global route time              18 min         13 min
 =============================  =============  ===============
+
+5. Run top-route-10: the taller spine with its clock tree
+=========================================================
+
+Run top-route-10 ran the same global route of 10 iterations on the database
+of run top-cts-4, which adds the clock tree and 2,967 hold buffers to the
+placement of run top-place-4. The router did not end: after its first 10
+iterations it kept starting new rounds, each time taking the non-default
+rule off more clock nets to win tracks::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk
+    [INFO GRT-0102] Start extra iteration 1/10
+
+It was stopped after 41 minutes of routing (37 extra iterations, nine clock
+nets stripped of their rule), with no congestion report. The taller spine's
+overflow of 6,043 therefore held only for the bare placement. The clock
+tree's long branches to the ends of the die and the hold buffers add the
+demand that the next floorplan must leave room for, together with the
+redirect register stage of finding T1.

@@ -21,9 +21,10 @@ route did not converge. A spine sized for the top's logic as well as its
 buses (72.63 um) brings the overflow from 261,981 to 6,043, but leaves the
 redirect and commit ports about 100 ps short on the wider die, and the top's
 clock tree reaches the ends of that die about 680 ps after its centre
-(-227.5 ps setup and -96.1 ps hold after the tree, run top-cts-4). The top
-therefore has no GDS, sign-off run, flat timing or final-netlist simulation
-yet. Its placement on the taller spine is shown in `runs/ftq_top_place.png`.
+(-227.5 ps setup and -96.1 ps hold after the tree, run top-cts-4). With
+that tree and its hold buffers, the global route on the taller spine did not
+converge either (run top-route-10). The top therefore has no GDS, sign-off
+run, flat timing or final-netlist simulation yet. Its placement on the taller spine is shown in `runs/ftq_top_place.png`.
 Open items stand in `signoff/pending`, and the runs are recorded in `runs/`.
 
 Later commits changed flow scripts that the bank shares with the top (the
