@@ -14,7 +14,7 @@ export TMPDIR     := /tmp
 
 include flow/asap7.mk
 
-# Helpers of a run elsewhere: make BUILD=/path/to/folder
+# A run in another folder: make BUILD=/path/to/folder
 export BUILD ?= build
 OPENROAD := openroad -exit -no_init -threads 4
 SIGNOFF  := signoff run -j 4
