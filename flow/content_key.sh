@@ -12,7 +12,11 @@ for input in "$@"; do
 done
 
 mkdir -p "$(dirname "$key")"
-sums=$(sha256sum "$@")
+# Paths are written relative to the checkout, so a second checkout of the
+# same sources finds its keys current.
+sums=$(for input in "$@"; do
+  echo "$(sha256sum < "$input" | cut -d" " -f1)  $(realpath -m -s --relative-to=. "$input")"
+done)
 if [[ ! -f $key ]] || [[ $(cat "$key") != "$sums" ]]; then
   echo "$sums" > "$key"
 fi

@@ -86,6 +86,46 @@ if {$worst > -0.5 * $period} {
   puts [format "resize: worst slack %.0f ps is logic depth, left to the RTL" $worst]
 }
 
+# Output drivers
+# The repair leaves the port buffer of an output at BUFx2 and the inverter
+# ahead of it (the scan flop has only QN) at INVx1, and together they drive
+# the wire to the pin. Five bank outputs missed by 10.6 ps at sign-off that
+# way, so both are set to a fixed strong size here.
+set sized 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set port_buffer [$driver getInst]
+  if {![regexp {^output\d+$} [$port_buffer getName]]} {
+    continue
+  }
+  set chain [list $port_buffer]
+  foreach iterm [$port_buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set ahead [[$iterm getNet] getFirstOutput]
+      if {$ahead ne "NULL" && [llength [[$iterm getNet] getITerms]] == 2} {
+        lappend chain [$ahead getInst]
+      }
+    }
+  }
+  foreach inst $chain {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUFx(2|3)_(ASAP7_75t_\w+)$} $master -> size tail]} {
+      replace_cell [$inst getName] BUFx4_$tail
+      incr sized
+    } elseif {[regexp {^INVx(1|2)_(ASAP7_75t_\w+)$} $master -> size tail]} {
+      replace_cell [$inst getName] INVx3_$tail
+      incr sized
+    }
+  }
+}
+puts "resize: $sized output drivers set to BUFx4 or INVx3"
+
 report_worst_slack -max
 report_tns
 
