@@ -189,18 +189,23 @@ Each accepted block takes the next tag, counted modulo 256 from 0 after
 reset. Every packet of the block carries it on ``dec_block_tag``. The back end
 commits blocks in order, one for each cycle with ``be_commit_valid`` high. A
 tag counts as uncommitted from the cycle in which its block is transferred on
-the ``bp_`` port. ``bp_ready`` is high only when at most 254 tags are
-uncommitted at the end of the cycle before, so at most 255 tags are ever
-uncommitted and a tag is never reused inside the back end.
+the ``bp_`` port until the cycle in which its commit is sampled. The top sees
+a commit two cycles after it is sampled, through the register stage at the
+east edge, so ``bp_ready`` is high in cycle c only when at most 254 tags are
+uncommitted at the end of cycle c-1 with the commits sampled in cycles c-2 and
+c-1 not yet counted. At most 255 tags are therefore ever uncommitted, and a
+tag is never reused inside the back end.
 
-A redirect sets the next tag to ``be_redirect_tag`` + 1. ``be_redirect_tag``
-names the youngest block that the back end keeps, which is the block of the
-redirecting instruction when that instruction still commits. When the back end
-keeps no uncommitted block it gives the tag of the last committed block (255
-when nothing has been committed since reset). A commit in the same cycle as a
-redirect is counted first. The uncommitted count then becomes
-``be_redirect_tag`` + 1 minus the commit pointer, plus one for a block
-transferred in cycle t+1.
+A redirect sampled in cycle t sets the next tag to ``be_redirect_tag`` + 1,
+so the first block transferred after cycle t takes that tag.
+``be_redirect_tag`` names the youngest block that the back end keeps, which is
+the block of the redirecting instruction when that instruction still commits.
+When the back end keeps no uncommitted block it gives the tag of the last
+committed block (255 when nothing has been committed since reset). A commit in
+the same cycle as a redirect is counted first. The uncommitted tags after the
+redirect are those from the oldest uncommitted tag (after the commits sampled
+up to cycle t) to ``be_redirect_tag``, and the tags of the blocks transferred
+after cycle t.
 
 5. Packets
 ==========
@@ -234,12 +239,27 @@ which ``dec_valid`` and ``dec_ready`` are both high.
 
 A redirect sampled in cycle t (``be_redirect_valid`` high) discards every
 block transferred on the ``bp_`` port in cycles up to and including t, and
-keeps every block transferred in cycle t+1 or later. ``dec_valid`` is low from
-cycle t+2 until the first packet of a kept block. A packet accepted by decode
-in cycle t+1 belongs to a discarded block, and decode must drop it. A packet
-accepted in cycle t or earlier is delivered. ``bp_ready`` may be low in cycles
-t+1 and t+2. With ``be_redirect_invalidate`` high, every line in the buffer is
-invalidated as well (section 6.4).
+keeps every block transferred in cycle t+1 or later. The back-end inputs pass
+a register stage at the east edge before they cross the die, and the
+predictor's inputs pass one more register stage at the west edge, so that both
+sides of the redirect move by the same cycle. Packets accepted by decode in
+cycles t+1 and t+2 belong to discarded blocks, and decode must drop them.
+``dec_valid`` is low from cycle t+3 until the first packet of a kept block. A
+packet accepted in cycle t or earlier is delivered. ``bp_ready`` may be low in
+cycles t+1 to t+3. With ``be_redirect_invalidate`` high, every line in the
+buffer is invalidated as well (section 6.4).
+
+The cycles around a redirect sampled in cycle t are listed below.
+
+===========  ====================================  ===============================
+Cycle        Block transferred on ``bp_``          Packet accepted by decode
+===========  ====================================  ===============================
+up to t      discarded                             delivered
+t+1          kept, first block of the new path     dropped by decode
+t+2          kept                                  dropped by decode
+t+3 on       kept                                  kept blocks only (``dec_valid``
+                                                   low until the first of them)
+===========  ====================================  ===============================
 
 5.4 Instructions across a page end
 ----------------------------------
@@ -305,7 +325,7 @@ is a protocol error of the cache and is dropped.
 6.4 Flush and invalidate
 ------------------------
 
-A redirect (section 5.3) takes effect in cycle t+1. A beat in that cycle acts
+A redirect (section 5.3) takes effect in cycle t+2. A beat in that cycle acts
 first, and the flush then acts on the result. Every queued entry and every
 packet in flight is discarded, no row is reserved in that cycle, and the epoch
 advances by one, modulo 4. Rows in flight whose request is in the ``ic_req_``
@@ -343,8 +363,8 @@ Redirect between the two beats of a line           The row turns stale. The uppe
 Invalidate with a line outstanding                 As a redirect, and every resident row becomes free.
 Redirect and commit in one cycle                   The commit is counted first, then the next tag is set.
 Redirect in the cycle a block is transferred       The block is discarded (section 5.3).
-Redirect in the cycle a packet is accepted         The packet is delivered. One accepted a cycle later is dropped
-                                                   by decode.
+Redirect in the cycle a packet is accepted         The packet is delivered. Packets accepted in the next two
+                                                   cycles are dropped by decode.
 MBIST_START during traffic                         Section 8.3.
 Ring update during traffic                         Section 7.2.
 Slot of a resident entry taken by a new line       The window becomes pending and is looked up again. A read

@@ -76,6 +76,25 @@ receives the fault with each instruction. The row's error bit is set by such
 a beat and by any read that reports a fault. Rows with an error bit become
 free at the next redirect, so the line is requested again after the trap.
 
+2.4 Window buses
+----------------
+
+A block's two windows are one lower half (an even bank) and one upper half
+(an odd bank), so at most one even and one odd bank deliver read data in any
+cycle. The read data of each bank (256 data bits, 16 length bits and 8 fault
+bits, 280 in all) leave the bank's output register with its read-valid. Beside
+each bank, ``ftq_window_merge`` gates the data with the read-valid and ORs
+them into the bus of the bank's parity, which passes from bank to bank from
+each end of the row towards the centre: the lower bus runs 0 to 2 and 6 to 4,
+the upper bus 1 to 3 and 7 to 5. At the centre the crossbar ORs the two
+halves of each bus, puts the two windows in the block's order and registers
+them into the window buffer. Every cut of the spine then carries 2 x 280 read
+wires. The top presents no read to a bank in the cycle in which its buffered
+beat has priority, and the bank masks its read enable then as well, so every
+read is done in the cycle in which it is presented and the OR never joins two
+windows of one parity. The testbench asserts that at most one even and one odd
+bank assert read-valid in any cycle.
+
 3. Units
 ========
 
@@ -84,14 +103,16 @@ The top contains the units listed below.
 =====================  ==========================================================================
 Unit                   Function
 =====================  ==========================================================================
-``ftq_input``          predictor port registers, block checks, tags, commit and redirect counting
+``ftq_edge_stage``     register stage beside the ``bp_`` pins (west) and the ``be_`` pins (east)
+``ftq_input``          predictor input register, block checks, tags, commit and redirect counting
 ``ftq_queue``          16 entries in flops with enqueue, prefetch, fetch and free pointers
 ``ftq_prefetch``       lookups ahead of the fetch pointer, line requests, epoch, fill credits
 ``ftq_rows``           row-state table, allocation and the bypass of lookups in flight
 ``ftq_return``         match of each fill beat against the windows of all 16 entries in one cycle
 ``ftq_fetch``          read commands for the windows of the entry at the fetch pointer
 ``ftq_fill``           fill port register and broadcast to the banks
-``ftq_crossbar``       eight-to-two crossbar and window buffer
+``ftq_window_merge``   one per bank: read data gated by the bank's read-valid, merged into its bus
+``ftq_crossbar``       window buses joined at the centre, window order and window buffer
 ``ftq_aligner``        rotation, boundary search, compaction and the decode port
 ``ring_segment``       the top's ring stages (prefetch depth) and the update toggle
 ``tap_controller``     IEEE 1149.1 TAP with BYPASS, IDCODE, MBIST_START and MBIST_STATUS
@@ -129,28 +150,33 @@ that finds no older entry waiting for fetch.
 =======  ======================================================================
 Cycle    Stage
 =======  ======================================================================
-0        fetch block in the input register
-1        enqueue, lookup of its lines issued from the input register
-2        lookup in the bank input registers
-3        match in the bank, registered at the bank outputs
-4        result at the top, checked against the row table and its bypass,
+0        fetch block in the west-edge register, beside the ``bp_`` pins
+1        block checks, fetch block in the input register at the centre
+2        enqueue, lookup of its lines issued from the input register
+3        lookup in the bank input registers
+4        match in the bank, registered at the bank outputs
+5        result at the top, checked against the row table and its bypass,
          entry marked resident, read commands registered
-5        read commands address both SRAMs of each bank read
-6        SRAM data (218 ps) registered at the bank outputs
-7        crossbar, registered into the window buffer
-8        aligner rotation and boundary search
-9        compaction, packet registered at the ``dec_`` port
-10       packet accepted by decode
+6        read commands address both SRAMs of each bank read
+7        SRAM data (218 ps) registered at the bank outputs
+8        window buses gated and merged along the spine, registered into the
+         window buffer at the centre
+9        aligner rotation and boundary search
+10       compaction, packet registered at the ``dec_`` port
+11       packet accepted by decode
 =======  ======================================================================
 
 4.2 Latency budget
 ------------------
 
-The requirement is a first packet at most 12 cycles after cycle 0. The path
-above accepts it in cycle 10, so two cycles are held for register stages that
-placement may call for on the long wires. A stage added to the cycle-4
-decision or to the crossbar uses one of them, and the design keeps at least
-one in reserve.
+The requirement is a first packet at most 12 cycles after cycle 0. The first
+pass held two cycles for register stages that placement might call for on the
+long wires. Its top placement put the predictor's input register at the
+centre, about 500 um from the ``bp_`` pins, and the back end's 610 ps input
+budget leaves 501 ps for the wire from the east edge, which missed by about
+100 ps (run top-place-4). One of the two cycles is therefore spent on the
+west-edge register of cycle 0, and the path accepts the first packet in cycle
+11. The other cycle stays in reserve.
 
 4.3 Throughput
 --------------
@@ -228,12 +254,26 @@ cycle, the beat acts first and a flush then acts on the result.
 5.3 Redirect timing
 -------------------
 
-A redirect sampled in cycle t is registered at the east edge and takes effect
-across the die in cycle t+1. Blocks transferred up to cycle t are discarded,
-including the one in the input register in cycle t+1, and the block transferred
-in cycle t+1 is captured into the input register as the first block of the new
-path. ``dec_valid`` is low from cycle t+2, so decode drops a packet accepted in
-cycle t+1.
+The back-end inputs (``be_redirect_valid``, ``be_redirect_invalidate``,
+``be_redirect_tag`` and ``be_commit_valid``) are registered at the east edge
+(``ftq_edge_stage``, instance ``u_east_stage``) and registered again at each
+unit that uses them, so a redirect sampled in cycle t takes effect across the
+die in cycle t+2. The predictor's inputs pass the west-edge register of the
+same kind (``u_west_stage``) ahead of the input register, so both sides of the
+redirect move together. A block transferred in cycle t is in the west-edge
+register in cycle t+1 and in the input register in cycle t+2, where the flush
+discards it. The block transferred in cycle t+1 is in the west-edge register
+in cycle t+2, which the flush does not touch, and becomes the first block of
+the new path. The rule at the ``bp_`` port is therefore the same as before the
+edge stages.
+
+On the decode side the packet pipeline is cleared at the end of cycle t+2. A
+packet of the old path loaded into the ``dec_`` register at the end of cycle t
+or t+1 can be accepted in cycle t+1 or t+2, so decode drops packets accepted
+in those two cycles, and ``dec_valid`` is low from cycle t+3. Commits pass the
+same east-edge register, so the tag count sees a commit two cycles after it is
+sampled. ``bp_ready`` counts that delay in, as the interface specification
+states (section 4.2).
 
 6. Clocks, resets and modes
 ===========================
@@ -435,12 +475,27 @@ estimate.
 9. Size
 =======
 
-The planned sizes are 21,000 cells for a bank and 19,000 for the top, 187,000
-in all. ``BANK_ROWS`` (64, accepted 32 to 64) moves the size most, through the
-line-address flops and match ports in the banks and the row-state table at the
-top, and the maximum prefetch depth is ``BANK_ROWS``/4 entries. The SRAMs stay
-64 rows deep at every setting. Cells are counted at the first synthesis, and
-``BANK_ROWS`` is set then to come nearest the planned size.
+The first estimate was 21,000 cells for a bank and 19,000 for the top,
+187,000 in all. ``BANK_ROWS`` (64, accepted 32 to 64) moves the size most,
+through the line-address flops and match ports in the banks and the row-state
+table at the top, and the maximum prefetch depth is ``BANK_ROWS``/4 entries.
+The SRAMs stay 64 rows deep at every setting. Cells were counted at the first
+synthesis, and ``BANK_ROWS`` is set to 64, the largest accepted value, which
+comes nearest the estimate.
+
+The corrected planned sizes are the measured ones at ``BANK_ROWS`` = 64,
+listed below. The bank comes in under the estimate because it holds no row
+state, and the top over it because it holds the row-state table (about 13,500
+cells) and the window buffer. Nothing is added to reach a size, and no
+function is cut. The sign-off limits on cell count are twice these figures.
+
+==========  ==============  ==================  ==================
+Level       First estimate  Corrected (cells)   Measured at
+==========  ==============  ==================  ==================
+bank        21,000          10,100              synthesis, 10,080
+top         19,000          42,000              synthesis, 41,977
+all         187,000         123,000
+==========  ==============  ==================  ==================
 
 10. Verification
 ================
