@@ -87,44 +87,37 @@ if {$worst > -0.5 * $period} {
 }
 
 # Output drivers
-# The repair leaves the port buffer of an output at BUFx2 and the inverter
-# ahead of it (the scan flop has only QN) at INVx1, and together they drive
-# the wire to the pin. Five bank outputs missed by 10.6 ps at sign-off that
-# way, so both are set to a fixed strong size here.
+# The scan flop has only QN, so an inverter stands between each output
+# register and its port buffer, and the repair leaves it at INVx1 with the
+# wire to the buffer on it. Five bank outputs missed by 10.6 ps at sign-off
+# that way, with the flow's estimate showing slack, so each such inverter is
+# set to INVx2. Setting the port buffers to BUFx4 as well crowded the bank's
+# south edge until its global route overflowed.
 set sized 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
     continue
   }
   set driver [[$bterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || ![regexp {^output\d+$} [[$driver getInst] getName]]} {
     continue
   }
-  set port_buffer [$driver getInst]
-  if {![regexp {^output\d+$} [$port_buffer getName]]} {
-    continue
-  }
-  set chain [list $port_buffer]
-  foreach iterm [$port_buffer getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set ahead [[$iterm getNet] getFirstOutput]
-      if {$ahead ne "NULL" && [llength [[$iterm getNet] getITerms]] == 2} {
-        lappend chain [$ahead getInst]
-      }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
     }
-  }
-  foreach inst $chain {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^BUFx(2|3)_(ASAP7_75t_\w+)$} $master -> size tail]} {
-      replace_cell [$inst getName] BUFx4_$tail
-      incr sized
-    } elseif {[regexp {^INVx(1|2)_(ASAP7_75t_\w+)$} $master -> size tail]} {
-      replace_cell [$inst getName] INVx3_$tail
+    set ahead [[$iterm getNet] getFirstOutput]
+    if {$ahead eq "NULL" || [llength [[$iterm getNet] getITerms]] != 2} {
+      continue
+    }
+    set inst [$ahead getInst]
+    if {[regexp {^INVx1_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> tail]} {
+      replace_cell [$inst getName] INVx2_$tail
       incr sized
     }
   }
 }
-puts "resize: $sized output drivers set to BUFx4 or INVx3"
+puts "resize: $sized output inverters set to INVx2"
 
 report_worst_slack -max
 report_tns
