@@ -64,7 +64,9 @@ While ``rst_n`` is low, ``bp_ready``, ``dec_valid``, ``ic_req_valid`` and
 outputs come from flops, so ``bp_ready`` rises in the second cycle with
 ``rst_n`` high, and a fetch block can be transferred in that cycle. The first
 credit pulse comes in the same cycle. The instruction cache is reset with the core, so it holds no
-credit and no outstanding request at that point. While ``ring_rst_n`` is low,
+credit and no outstanding request at that point. A redirect or commit sampled
+while ``rst_n`` is low is ignored, and one sampled in the first cycle with
+``rst_n`` high acts. While ``ring_rst_n`` is low,
 ``ring_shift`` and ``ring_update`` are ignored.
 
 3. Port list
@@ -223,7 +225,7 @@ queue entry is freed when decode accepts its block's last packet.
 While the lines of a loop of blocks are resident and ``dec_ready`` is high,
 one packet is sent every cycle. A block whose lines are resident and that finds
 no older entry waiting for fetch is sent at most 12 cycles after the cycle in
-which it is in the input register (the cycle after its transfer), counted to
+which it is in the west-edge register (the cycle after its transfer), counted to
 the cycle in which decode accepts its first packet. A block behind others waits
 one cycle for each packet owed ahead of it.
 
@@ -400,8 +402,9 @@ last, and ``ring_update`` is then pulsed.
 The core takes the whole shadow word through a synchronized update strobe
 after each ``ring_update`` and after each ring reset. The ring master must not
 pulse ``ring_update`` again within four ``ring_clk`` cycles. The core applies
-the word at the next redirect or in the first cycle in which the queue is
-empty and no lookup is in flight, so a word never changes the bank of a line
+the word at the next redirect or in the first cycle in which the queue, the
+west-edge register and the input register hold no block and no lookup is in
+flight, so a word never changes the bank of a line
 while an entry depends on it. A depth of 0 is taken as 1, and a depth above 16
 as 16. A word that enables no pair is taken as all pairs enabled. A line's pair
 is PA[7:6], or the next enabled pair above it, modulo 4, when that pair is
@@ -445,7 +448,8 @@ Bit         Meaning
 
 MBIST_START first drains traffic. ``bp_ready`` falls and stays low, while
 lookups, requests, fills and packets go on. The engines start when the queue,
-the request queue and the packet pipeline are empty, no bank holds a beat and
+the west-edge register, the input register, the request queue and the packet
+pipeline are empty, no lookup is in flight, no bank holds a beat and
 no row is in flight or stale. Decode must keep accepting packets for the queue
 to empty. Every bank then runs March C- on both SRAMs at the core clock:
 {up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}. When all

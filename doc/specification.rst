@@ -275,6 +275,17 @@ same east-edge register, so the tag count sees a commit two cycles after it is
 sampled. ``bp_ready`` counts that delay in, as the interface specification
 states (section 4.2).
 
+The east-edge register has no reset. ``rst_n`` enters at the west edge with
+half the period as its budget, and the east edge lies 850 um or more away,
+so the register could not take it in the same cycle. Each unit instead takes
+the stage's outputs only when its own copy of ``rst_n``, delayed to the
+cycle in which the east register sampled the port, was high. A redirect or
+commit sampled in reset is thus ignored, and one sampled in the first cycle
+after reset acts. The west-edge register needs no such rule, because it takes
+a block only while ``bp_ready`` is high, and ``bp_ready`` is low in reset.
+The MBIST drain and a new ring word wait until the west-edge register and the
+input register hold no block (interface sections 7.2 and 8.3).
+
 6. Clocks, resets and modes
 ===========================
 
@@ -510,8 +521,9 @@ is a sustained resident loop that prints two figures:
   while every line of the loop is resident, ``dec_ready`` is high and the
   back end commits each block 20 cycles after its last packet (at least 1,000
   is required);
-- ``FIGURE block_latency_cycles N``, the largest number of cycles from a
-  block's cycle in the input register to the cycle in which decode accepts its
+- ``FIGURE block_latency_cycles N``, the largest number of cycles from the
+  cycle after a block's transfer (cycle 0 of section 4.1, in the west-edge
+  register) to the cycle in which decode accepts its
   first packet, over blocks whose lines are resident and that find no older
   entry waiting for fetch (at most 12 is required).
 
