@@ -12,6 +12,8 @@
     "rtl/bank/bank_predecode.sv",
     "rtl/bank/bank_mbist.sv",
     "rtl/bank/ftq_bank.sv",
+    "rtl/top/ftq_edge_stage.sv",
+    "rtl/top/ftq_window_merge.sv",
     "rtl/top/ftq_input.sv",
     "rtl/top/ftq_queue.sv",
     "rtl/top/ftq_prefetch.sv",

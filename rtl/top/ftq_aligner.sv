@@ -58,15 +58,16 @@ module ftq_aligner (
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The flop takes the port as it is, and the local reset copy masks a
-  // redirect sampled in reset, so no reset gate sits on the port's path. The
-  // keep stops synthesis from merging the copies after flattening.
+  // The flop takes the east-edge register, which has no reset, only while the
+  // local reset copy is high. The copy is then rst_n of the cycle in which
+  // the east register sampled the port, so a redirect sampled in reset never
+  // acts. The keep stops synthesis from merging the copies after flattening.
   logic flush_sampled;
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    flush_sampled <= flush_request;
+    flush_sampled <= flush_request && local_rst_n;
   end
 
   assign flush = flush_sampled && local_rst_n;

@@ -1,5 +1,5 @@
 // ============================================================================
-// ftq_crossbar.sv: bank read crossbar and window buffer
+// ftq_crossbar.sv: window bus join, window order and buffer
 // ============================================================================
 
 module ftq_crossbar (
@@ -22,10 +22,14 @@ module ftq_crossbar (
   input  logic [7:0]            cmd_tag,
   input  logic                  cmd_malformed,
 
-  input  logic [7:0]            bank_read_valid,
-  input  logic [7:0][255:0]     bank_read_data,
-  input  logic [7:0][15:0]      bank_read_length,
-  input  logic [7:0][7:0]       bank_read_fault,
+  input  logic [1:0]            lower_valid,
+  input  logic [1:0][255:0]     lower_data,
+  input  logic [1:0][15:0]      lower_length,
+  input  logic [1:0][7:0]       lower_fault,
+  input  logic [1:0]            upper_valid,
+  input  logic [1:0][255:0]     upper_data,
+  input  logic [1:0][15:0]      upper_length,
+  input  logic [1:0][7:0]       upper_fault,
 
   output logic                  window_valid,
   input  logic                  window_ready,
@@ -70,15 +74,16 @@ module ftq_crossbar (
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The flop takes the port as it is, and the local reset copy masks a
-  // redirect sampled in reset, so no reset gate sits on the port's path. The
-  // keep stops synthesis from merging the copies after flattening.
+  // The flop takes the east-edge register, which has no reset, only while the
+  // local reset copy is high. The copy is then rst_n of the cycle in which
+  // the east register sampled the port, so a redirect sampled in reset never
+  // acts. The keep stops synthesis from merging the copies after flattening.
   logic flush_sampled;
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    flush_sampled <= flush_request;
+    flush_sampled <= flush_request && local_rst_n;
   end
 
   assign flush = flush_sampled && local_rst_n;
@@ -165,58 +170,42 @@ module ftq_crossbar (
   assign page_follows = first_start[11:1] == 11'd0 && is_successor(first_start[47:12], prior_page);
 
   // --------------------------------------------------------------------------
-  // Select decode
+  // Fold select
   // --------------------------------------------------------------------------
 
-  logic [3:0]       offset;
-  logic [3:0]       lower_select;
-  logic [3:0]       upper_select;
-  logic [15:0]      fold_upper;
-  logic [15:0][7:0] take;
-  logic [11:0]      block_end;
+  logic [3:0]  offset;
+  logic [15:0] fold_upper;
+  logic [11:0] block_end;
 
   assign offset    = first_start[4:1];
   assign block_end = {1'b0, first_start[11:1]} + {7'd0, first_length};
 
+  // parcels below the start offset come from window 1
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      lower_select[p] = first_lower_pair == p[1:0];
-      upper_select[p] = first_upper_pair == p[1:0];
-    end
-
-    // parcels below the start offset come from window 1
     for (int i = 0; i < 16; i++)
       fold_upper[i] = first_first_upper ^ (i[3:0] < offset);
-
-    // each parcel of the fold takes one bank: a lower window comes from an
-    // even bank and an upper window from an odd one
-    for (int i = 0; i < 16; i++)
-      for (int b = 0; b < 8; b++)
-        take[i][b] = b[0] ? fold_upper[i] && upper_select[b / 2] : !fold_upper[i] && lower_select[b / 2];
   end
 
   // --------------------------------------------------------------------------
   // Command delay, second stage
   // --------------------------------------------------------------------------
 
-  logic             second_valid;
-  logic [3:0]       second_lower_select;
-  logic [3:0]       second_upper_select;
-  logic [15:0][7:0] second_take;
-  logic [15:0]      second_offset_hot;
-  logic [1:0]       second_lower_pair;
-  logic [1:0]       second_upper_pair;
-  logic [5:0]       second_lower_row;
-  logic [5:0]       second_upper_row;
-  logic             second_lower_used;
-  logic             second_upper_used;
-  logic [47:1]      second_start;
-  logic [4:0]       second_length;
-  logic             second_taken;
-  logic [7:0]       second_tag;
-  logic             second_malformed;
-  logic             second_page_first;
-  logic             second_page_end;
+  logic         second_valid;
+  logic [15:0]  second_fold_upper;
+  logic [15:0]  second_offset_hot;
+  logic [1:0]   second_lower_pair;
+  logic [1:0]   second_upper_pair;
+  logic [5:0]   second_lower_row;
+  logic [5:0]   second_upper_row;
+  logic         second_lower_used;
+  logic         second_upper_used;
+  logic [47:1]  second_start;
+  logic [4:0]   second_length;
+  logic         second_taken;
+  logic [7:0]   second_tag;
+  logic         second_malformed;
+  logic         second_page_first;
+  logic         second_page_end;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
@@ -227,9 +216,7 @@ module ftq_crossbar (
   end
 
   always_ff @(posedge clk) begin
-    second_lower_select <= lower_select;
-    second_upper_select <= upper_select;
-    second_take         <= take;
+    second_fold_upper   <= fold_upper;
     second_offset_hot   <= 16'd1 << offset;
     second_lower_pair   <= first_lower_pair;
     second_upper_pair   <= first_upper_pair;
@@ -247,41 +234,39 @@ module ftq_crossbar (
   end
 
   // --------------------------------------------------------------------------
-  // Half-line buses and window fold
+  // Window buses and window fold
   // --------------------------------------------------------------------------
+
+  // Each bus arrives in two halves, one from each end of the bank row, and
+  // only the bank that read drives its half, so the halves join in one OR.
+  logic [255:0] lower_window_data;
+  logic [15:0]  lower_window_length;
+  logic [7:0]   lower_window_fault;
+  logic [255:0] upper_window_data;
+  logic [15:0]  upper_window_length;
+  logic [7:0]   upper_window_fault;
+
+  assign lower_window_data   = lower_data[0] | lower_data[1];
+  assign lower_window_length = lower_length[0] | lower_length[1];
+  assign lower_window_fault  = lower_fault[0] | lower_fault[1];
+  assign upper_window_data   = upper_data[0] | upper_data[1];
+  assign upper_window_length = upper_length[0] | upper_length[1];
+  assign upper_window_fault  = upper_fault[0] | upper_fault[1];
 
   // Both windows are merged into one 32-byte vector: parcel i is taken from
   // window 0 at and above the start offset and from window 1 below it, so a
   // block of up to 16 parcels sits at parcels offset, offset+1, ... mod 16.
-  // Each parcel takes its bank through one AND-OR of the eight banks, in a
-  // form that can be built as a chain along the banks. The fault words of
-  // each window are kept apart for the fault reports.
+  // The fault words of each window stay apart for the fault reports.
   logic [255:0] fold_data;
   logic [15:0]  fold_length;
   logic [15:0]  fold_fault;
   logic [15:0]  rotated_length;
-  logic [7:0]   lower_fault;
-  logic [7:0]   upper_fault;
 
   always_comb begin
-    fold_data   = '0;
-    fold_length = '0;
-    fold_fault  = '0;
     for (int i = 0; i < 16; i++) begin
-      for (int b = 0; b < 8; b++) begin
-        fold_data[16*i +: 16] = fold_data[16*i +: 16] | ({16{second_take[i][b]}} & bank_read_data[b][16*i +: 16]);
-        fold_length[i]        = fold_length[i] | (second_take[i][b] & bank_read_length[b][i]);
-        fold_fault[i]         = fold_fault[i] | (second_take[i][b] & bank_read_fault[b][i/2]);
-      end
-    end
-  end
-
-  always_comb begin
-    lower_fault = '0;
-    upper_fault = '0;
-    for (int p = 0; p < 4; p++) begin
-      lower_fault = lower_fault | ({8{second_lower_select[p]}} & bank_read_fault[2*p]);
-      upper_fault = upper_fault | ({8{second_upper_select[p]}} & bank_read_fault[2*p+1]);
+      fold_data[16*i +: 16] = second_fold_upper[i] ? upper_window_data[16*i +: 16] : lower_window_data[16*i +: 16];
+      fold_length[i]        = second_fold_upper[i] ? upper_window_length[i] : lower_window_length[i];
+      fold_fault[i]         = second_fold_upper[i] ? upper_window_fault[i/2] : lower_window_fault[i/2];
     end
   end
 
@@ -480,8 +465,8 @@ module ftq_crossbar (
   logic [5:0] pending_row;
   logic       pending_half;
 
-  assign lower_report = arrival && second_lower_used && |lower_fault;
-  assign upper_report = arrival && second_upper_used && |upper_fault;
+  assign lower_report = arrival && second_lower_used && |lower_window_fault;
+  assign upper_report = arrival && second_upper_used && |upper_window_fault;
 
   // One report leaves per cycle. A second one waits in the pending register,
   // and a third in the same cycle is dropped: its row is reported again on
@@ -529,21 +514,15 @@ module ftq_crossbar (
   // Checks
   // --------------------------------------------------------------------------
 
-  logic [3:0] lower_present;
-  logic [3:0] upper_present;
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      lower_present[p] = bank_read_valid[2*p];
-      upper_present[p] = bank_read_valid[2*p+1];
-    end
-  end
-
   // every used window was read
   always_ff @(posedge clk)
     if (rst_n && arrival)
-      assert ((!second_lower_used || |(second_lower_select & lower_present))
-           && (!second_upper_used || |(second_upper_select & upper_present)));
+      assert ((!second_lower_used || |lower_valid) && (!second_upper_used || |upper_valid));
+
+  // the two halves of a bus never carry a window each
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(&lower_valid) && !(&upper_valid));
 
   // fetch stayed within read_allowed
   always_ff @(posedge clk)

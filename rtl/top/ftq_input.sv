@@ -1,23 +1,25 @@
 // ============================================================================
-// ftq_input.sv: predictor port register, block checks and tags
+// ftq_input.sv: predictor input register, block checks and tags
 // ============================================================================
 
 module ftq_input (
   input  logic         clk,
   input  logic         rst_n,
 
-  input  logic         bp_valid,
+  input  logic         bp_transfer,
   output logic         bp_ready,
-  input  logic [47:1]  bp_start,
-  input  logic [47:12] bp_page,
-  input  logic [4:0]   bp_fallthrough,
-  input  logic         bp_taken,
-  input  logic [3:0]   bp_taken_slot,
 
-  input  logic [7:0]   be_redirect_tag,
-  input  logic         be_commit_valid,
+  input  logic         west_valid,
+  input  logic [47:1]  west_start,
+  input  logic [47:12] west_page,
+  input  logic [4:0]   west_fallthrough,
+  input  logic         west_taken,
+  input  logic [3:0]   west_taken_slot,
 
   input  logic         flush_request,
+  input  logic [7:0]   flush_tag,
+  input  logic         commit_request,
+
   input  logic         hold,
   input  logic [4:0]   queue_count_next,
 
@@ -57,21 +59,48 @@ module ftq_input (
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The flop takes the port as it is, and the local reset copy masks a
-  // redirect sampled in reset, so no reset gate sits on the port's path. The
-  // keep stops synthesis from merging the copies after flattening.
+  // The flop takes the east-edge register, which has no reset, only while the
+  // local reset copy is high. The copy is then rst_n of the cycle in which
+  // the east register sampled the port, so a redirect sampled in reset never
+  // acts. The keep stops synthesis from merging the copies after flattening.
   logic flush_sampled;
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    flush_sampled <= flush_request;
+    flush_sampled <= flush_request && local_rst_n;
   end
 
   assign flush = flush_sampled && local_rst_n;
 
   // --------------------------------------------------------------------------
-  // Port register
+  // Block checks
+  // --------------------------------------------------------------------------
+
+  // The block reaches this unit from the west-edge register, about 500 um
+  // away, and the checks run on the way, ahead of the input register. The
+  // block then leaves the input register for the queue and the lookup with
+  // little left to compute. Whether the block starts in its page's last
+  // half-line is found here as well, apart from the next-line increment
+  // below, whose carry synthesis would otherwise share.
+  logic length_bad;
+  logic taken_bad;
+  logic half_crossed;
+
+  // A block crosses its first half-line when its length exceeds the parcels
+  // left in it, compared for each start offset so that no adder is needed
+  always_comb begin
+    half_crossed = 1'b0;
+    for (int offset = 0; offset < 16; offset++) begin
+      half_crossed = half_crossed || (west_start[4:1] == 4'(offset) && west_fallthrough > 5'(16 - offset));
+    end
+  end
+
+  assign length_bad = (west_fallthrough == 5'd0) || (west_fallthrough > 5'd16);
+  assign taken_bad  = west_taken && ({1'b0, west_taken_slot} >= west_fallthrough);
+
+  // --------------------------------------------------------------------------
+  // Input register
   // --------------------------------------------------------------------------
 
   logic         block_valid;
@@ -83,50 +112,27 @@ module ftq_input (
   logic         block_length_bad;
   logic         block_taken_bad;
   logic         block_half_crossed;
+  logic         page_crossed;
+  logic         malformed;
 
+  // The west-edge register is left alone by a flush, so the block in it when
+  // the flush acts is the first block of the new path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_valid <= 1'b0;
     end else begin
-      block_valid <= bp_valid && bp_ready;
+      block_valid <= west_valid;
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Block checks and windows
-  // --------------------------------------------------------------------------
-
-  // The checks on the block's fields are made before the register, beside
-  // the predictor pins, so that the block leaves the register for the queue
-  // and the lookup with little left to compute. Whether the block starts in
-  // its page's last half-line is found there as well, apart from the
-  // next-line increment below, whose carry synthesis would otherwise share.
-  logic length_bad;
-  logic taken_bad;
-  logic half_crossed;
-  logic page_crossed;
-  logic malformed;
-
-  // A block crosses its first half-line when its length exceeds the parcels
-  // left in it, compared for each start offset so that no adder is needed
-  always_comb begin
-    half_crossed = 1'b0;
-    for (int offset = 0; offset < 16; offset++) begin
-      half_crossed = half_crossed || (bp_start[4:1] == 4'(offset) && bp_fallthrough > 5'(16 - offset));
-    end
-  end
-
-  assign length_bad = (bp_fallthrough == 5'd0) || (bp_fallthrough > 5'd16);
-  assign taken_bad  = bp_taken && ({1'b0, bp_taken_slot} >= bp_fallthrough);
 
   // A block stays here one cycle only, because bp_ready is granted only when
-  // the queue has an entry for it in the next cycle
+  // the queue has an entry for it
   always_ff @(posedge clk) begin
-    block_start        <= bp_start;
-    block_page         <= bp_page;
-    block_length       <= bp_fallthrough;
-    block_taken        <= bp_taken;
-    block_page_last    <= &bp_start[11:5];
+    block_start        <= west_start;
+    block_page         <= west_page;
+    block_length       <= west_fallthrough;
+    block_taken        <= west_taken;
+    block_page_last    <= &west_start[11:5];
     block_length_bad   <= length_bad;
     block_taken_bad    <= taken_bad;
     block_half_crossed <= half_crossed;
@@ -151,7 +157,7 @@ module ftq_input (
   assign enqueue_lower_index = block_start[11:6] + {5'd0, block_start[5]};
   assign enqueue_line        = {block_page, block_start[11:6]};
   assign enqueue_first_upper = block_start[5];
-  assign input_empty         = !block_valid;
+  assign input_empty         = !block_valid && !west_valid;
 
   // --------------------------------------------------------------------------
   // Tags
@@ -166,15 +172,14 @@ module ftq_input (
   logic [7:0] uncommitted_next;
 
   always_ff @(posedge clk) begin
-    redirect_tag <= be_redirect_tag;
+    redirect_tag <= flush_tag;
   end
 
-  // The commit is registered like the redirect, without a reset gate on the
-  // port's path
+  // The commit is registered and masked like the redirect
   logic commit_sampled;
 
   always_ff @(posedge clk) begin
-    commit_sampled <= be_commit_valid;
+    commit_sampled <= commit_request && local_rst_n;
   end
 
   assign commit_pulse = commit_sampled && local_rst_n;
@@ -201,16 +206,20 @@ module ftq_input (
   // Ready
   // --------------------------------------------------------------------------
 
-  // A block transferred now is counted as queued and as uncommitted, so the
-  // one that bp_ready admits next always finds an entry and a free tag. The
-  // late transfer only chooses between the two limits.
-  logic transfer;
-  logic queue_room;
-  logic tag_room;
+  // The block in the west-edge register and the one transferred now are
+  // both counted as queued and as uncommitted, so the one that bp_ready
+  // admits next always finds an entry and a free tag. The late transfer only
+  // chooses between the two limits. Commits reach the count two cycles after
+  // they are sampled, which errs on the safe side.
+  logic [4:0] queue_ahead;
+  logic [8:0] tags_ahead;
+  logic       queue_room;
+  logic       tag_room;
 
-  assign transfer   = bp_valid && bp_ready;
-  assign queue_room = transfer ? queue_count_next < 5'd15 : queue_count_next < 5'd16;
-  assign tag_room   = transfer ? uncommitted_next < 8'd254 : uncommitted_next < 8'd255;
+  assign queue_ahead = queue_count_next + {4'd0, west_valid};
+  assign tags_ahead  = {1'b0, uncommitted_next} + {8'd0, west_valid};
+  assign queue_room  = bp_transfer ? queue_ahead < 5'd15 : queue_ahead < 5'd16;
+  assign tag_room    = bp_transfer ? tags_ahead < 9'd254 : tags_ahead < 9'd255;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -35,6 +35,7 @@ module ftq_prefetch (
   input  logic              enqueue_upper_used,
   input  logic [5:0]        enqueue_lower_index,
   input  logic              input_empty,
+  output logic              lookups_idle,
 
   output logic              enqueue_lookup,
   output logic [1:0]        enqueue_lower_pair,
@@ -122,15 +123,16 @@ module ftq_prefetch (
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The flop takes the port as it is, and the local reset copy masks a
-  // redirect sampled in reset, so no reset gate sits on the port's path. The
-  // keep stops synthesis from merging the copies after flattening.
+  // The flop takes the east-edge register, which has no reset, only while the
+  // local reset copy is high. The copy is then rst_n of the cycle in which
+  // the east register sampled the port, so a redirect sampled in reset never
+  // acts. The keep stops synthesis from merging the copies after flattening.
   logic flush_sampled;
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    flush_sampled <= flush_request;
+    flush_sampled <= flush_request && local_rst_n;
   end
 
   assign flush = flush_sampled && local_rst_n;
@@ -150,7 +152,6 @@ module ftq_prefetch (
   logic [3:0]      pair_enabled;
   logic [3:0]      pair_usable;
   logic [3:0][1:0] pair_map_next;
-  logic            lookups_idle;
   logic [4:0]      depth_next;
 
   assign apply        = staged_valid && (flush || (queue_empty && input_empty && lookups_idle));

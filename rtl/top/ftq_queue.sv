@@ -7,7 +7,7 @@ module ftq_queue (
   input  logic              rst_n,
   input  logic              scan_en,
 
-  input  logic              be_redirect_valid,
+  input  logic              flush_request,
 
   input  logic              enqueue_valid,
   input  logic [47:1]       enqueue_start,
@@ -100,15 +100,16 @@ module ftq_queue (
   // Flush pulse
   // --------------------------------------------------------------------------
 
-  // The redirect is registered as it is, and the local reset copy masks one
-  // sampled in reset, so no reset gate sits on the port's path. The keep
-  // stops synthesis from merging the flop with the other units' copies.
+  // The redirect comes from the east-edge register, which has no reset, and
+  // is taken only while the local reset copy is high. The copy is then rst_n
+  // of the cycle in which the east register sampled the port. The keep stops
+  // synthesis from merging the flop with the other units' copies.
   logic flush_sampled;
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    flush_sampled <= be_redirect_valid;
+    flush_sampled <= flush_request && local_rst_n;
   end
 
   assign flush = flush_sampled && local_rst_n;

@@ -70,6 +70,21 @@ module ftq_top (
   // Signals
   // --------------------------------------------------------------------------
 
+  logic              bp_transfer;
+  logic [92:0]       west_payload;
+  logic              west_valid;
+  logic [47:1]       west_start;
+  logic [47:12]      west_page;
+  logic [4:0]        west_fallthrough;
+  logic              west_taken;
+  logic [3:0]        west_taken_slot;
+
+  logic [1:0]        east_valid;
+  logic [8:0]        east_payload;
+  logic              east_redirect_valid;
+  logic              east_redirect_invalidate;
+  logic [7:0]        east_redirect_tag;
+  logic              east_commit_valid;
 
   logic              enqueue_valid;
   logic [47:1]       enqueue_start;
@@ -85,6 +100,7 @@ module ftq_top (
   logic              enqueue_first_upper;
   logic              enqueue_lookup;
   logic              input_empty;
+  logic              lookups_idle;
 
   logic [1:0]        enqueue_lower_pair;
   logic [1:0]        enqueue_upper_pair;
@@ -242,6 +258,10 @@ module ftq_top (
   logic [7:0][255:0] bank_read_data;
   logic [7:0][15:0]  bank_read_length;
   logic [7:0][7:0]   bank_read_fault;
+  logic [7:0]        window_bus_valid;
+  logic [7:0][255:0] window_bus_data;
+  logic [7:0][15:0]  window_bus_length;
+  logic [7:0][7:0]   window_bus_fault;
   logic              read_allowed;
   logic              fault_report_valid;
   logic [1:0]        fault_report_pair;
@@ -294,22 +314,69 @@ module ftq_top (
   // verilator lint_on UNUSEDSIGNAL
 
   // --------------------------------------------------------------------------
-  // Predictor port and queue
+  // Edge registers
+  // --------------------------------------------------------------------------
+
+  assign bp_transfer = bp_valid && bp_ready;
+
+  ftq_edge_stage #(
+    .VALID_WIDTH   (1),
+    .PAYLOAD_WIDTH (93),
+    .VALID_RESET   (1)
+  ) u_west_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .valid_in    (bp_transfer),
+    .payload_in  ({bp_start, bp_page, bp_fallthrough, bp_taken, bp_taken_slot}),
+    .valid_out   (west_valid),
+    .payload_out (west_payload)
+  );
+
+  assign west_start       = west_payload[92:46];
+  assign west_page        = west_payload[45:10];
+  assign west_fallthrough = west_payload[9:5];
+  assign west_taken       = west_payload[4];
+  assign west_taken_slot  = west_payload[3:0];
+
+  // The east-edge register lies 850 um or more from the rst_n pin, beyond
+  // the reach of the pin's half-cycle budget, so it has no reset. Each unit
+  // takes its outputs only while the unit's own reset copy is high.
+  ftq_edge_stage #(
+    .VALID_WIDTH   (2),
+    .PAYLOAD_WIDTH (9),
+    .VALID_RESET   (0)
+  ) u_east_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .valid_in    ({be_commit_valid, be_redirect_valid}),
+    .payload_in  ({be_redirect_invalidate, be_redirect_tag}),
+    .valid_out   (east_valid),
+    .payload_out (east_payload)
+  );
+
+  assign east_redirect_valid      = east_valid[0];
+  assign east_commit_valid        = east_valid[1];
+  assign east_redirect_invalidate = east_payload[8];
+  assign east_redirect_tag        = east_payload[7:0];
+
+  // --------------------------------------------------------------------------
+  // Predictor input and queue
   // --------------------------------------------------------------------------
 
   ftq_input u_input (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .bp_valid            (bp_valid),
+    .bp_transfer         (bp_transfer),
     .bp_ready            (bp_ready),
-    .bp_start            (bp_start),
-    .bp_page             (bp_page),
-    .bp_fallthrough      (bp_fallthrough),
-    .bp_taken            (bp_taken),
-    .bp_taken_slot       (bp_taken_slot),
-    .be_redirect_tag     (be_redirect_tag),
-    .be_commit_valid     (be_commit_valid),
-    .flush_request       (be_redirect_valid),
+    .west_valid          (west_valid),
+    .west_start          (west_start),
+    .west_page           (west_page),
+    .west_fallthrough    (west_fallthrough),
+    .west_taken          (west_taken),
+    .west_taken_slot     (west_taken_slot),
+    .flush_request       (east_redirect_valid),
+    .flush_tag           (east_redirect_tag),
+    .commit_request      (east_commit_valid),
     .hold                (mbist_hold),
     .queue_count_next    (count_next),
     .enqueue_valid       (enqueue_valid),
@@ -331,7 +398,7 @@ module ftq_top (
     .clk                    (clk),
     .rst_n                  (rst_n),
     .scan_en                (scan_en),
-    .be_redirect_valid      (be_redirect_valid),
+    .flush_request          (east_redirect_valid),
     .enqueue_valid          (enqueue_valid),
     .enqueue_start          (enqueue_start),
     .enqueue_page           (enqueue_page),
@@ -401,7 +468,7 @@ module ftq_top (
     .clk                       (clk),
     .rst_n                     (rst_n),
     .scan_en                   (scan_en),
-    .flush_request             (be_redirect_valid),
+    .flush_request             (east_redirect_valid),
     .mbist_finish              (mbist_finish),
     .staged_valid              (staged_valid),
     .staged_depth              (staged_depth),
@@ -427,6 +494,7 @@ module ftq_top (
     .enqueue_upper_used        (enqueue_upper_used),
     .enqueue_lower_index       (enqueue_lower_index),
     .input_empty               (input_empty),
+    .lookups_idle              (lookups_idle),
     .enqueue_lookup            (enqueue_lookup),
     .enqueue_lower_pair        (enqueue_lower_pair),
     .enqueue_upper_pair        (enqueue_upper_pair),
@@ -489,8 +557,8 @@ module ftq_top (
   ftq_rows u_rows (
     .clk                       (clk),
     .rst_n                     (rst_n),
-    .flush_request             (be_redirect_valid),
-    .invalidate_request        (be_redirect_invalidate),
+    .flush_request             (east_redirect_valid),
+    .invalidate_request        (east_redirect_invalidate),
     .mbist_finish              (mbist_finish),
     .check_entry               (check_entry),
     .check_lower_valid         (check_lower_valid),
@@ -619,7 +687,7 @@ module ftq_top (
   ftq_fetch u_fetch (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .flush_request        (be_redirect_valid),
+    .flush_request        (east_redirect_valid),
     .read_allowed         (read_allowed),
     .head_valid           (head_valid),
     .head_entry           (head_entry),
@@ -669,7 +737,7 @@ module ftq_top (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .flush_request      (be_redirect_valid),
+    .flush_request      (east_redirect_valid),
     .cmd_valid          (cmd_valid),
     .cmd_lower_pair     (cmd_lower_pair),
     .cmd_upper_pair     (cmd_upper_pair),
@@ -683,10 +751,14 @@ module ftq_top (
     .cmd_taken          (cmd_taken),
     .cmd_tag            (cmd_tag),
     .cmd_malformed      (cmd_malformed),
-    .bank_read_valid    (bank_read_valid),
-    .bank_read_data     (bank_read_data),
-    .bank_read_length   (bank_read_length),
-    .bank_read_fault    (bank_read_fault),
+    .lower_valid        ({window_bus_valid[4], window_bus_valid[2]}),
+    .lower_data         ({window_bus_data[4], window_bus_data[2]}),
+    .lower_length       ({window_bus_length[4], window_bus_length[2]}),
+    .lower_fault        ({window_bus_fault[4], window_bus_fault[2]}),
+    .upper_valid        ({window_bus_valid[5], window_bus_valid[3]}),
+    .upper_data         ({window_bus_data[5], window_bus_data[3]}),
+    .upper_length       ({window_bus_length[5], window_bus_length[3]}),
+    .upper_fault        ({window_bus_fault[5], window_bus_fault[3]}),
     .window_valid       (window_valid),
     .window_ready       (window_ready),
     .window_data        (window_data),
@@ -712,7 +784,7 @@ module ftq_top (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .flush_request    (be_redirect_valid),
+    .flush_request    (east_redirect_valid),
     .window_valid     (window_valid),
     .window_ready     (window_ready),
     .window_data      (window_data),
@@ -1100,6 +1172,135 @@ module ftq_top (
     .scan_in         (scan_in[31:28]),
     .scan_out        (bank_scan_out[7])
   );
+
+  // --------------------------------------------------------------------------
+  // Window buses
+  // --------------------------------------------------------------------------
+
+  // Each merge sits under its bank. The lower bus runs from bank 0 to 2 and
+  // from 6 to 4, the upper bus from 1 to 3 and from 7 to 5, and the crossbar
+  // joins the halves at the centre.
+
+  ftq_window_merge u_window_merge0 (
+    .read_valid      (bank_read_valid[0]),
+    .read_data       (bank_read_data[0]),
+    .read_length     (bank_read_length[0]),
+    .read_fault      (bank_read_fault[0]),
+    .incoming_valid  (1'b0),
+    .incoming_data   ('0),
+    .incoming_length ('0),
+    .incoming_fault  ('0),
+    .outgoing_valid  (window_bus_valid[0]),
+    .outgoing_data   (window_bus_data[0]),
+    .outgoing_length (window_bus_length[0]),
+    .outgoing_fault  (window_bus_fault[0])
+  );
+
+  ftq_window_merge u_window_merge1 (
+    .read_valid      (bank_read_valid[1]),
+    .read_data       (bank_read_data[1]),
+    .read_length     (bank_read_length[1]),
+    .read_fault      (bank_read_fault[1]),
+    .incoming_valid  (1'b0),
+    .incoming_data   ('0),
+    .incoming_length ('0),
+    .incoming_fault  ('0),
+    .outgoing_valid  (window_bus_valid[1]),
+    .outgoing_data   (window_bus_data[1]),
+    .outgoing_length (window_bus_length[1]),
+    .outgoing_fault  (window_bus_fault[1])
+  );
+
+  ftq_window_merge u_window_merge2 (
+    .read_valid      (bank_read_valid[2]),
+    .read_data       (bank_read_data[2]),
+    .read_length     (bank_read_length[2]),
+    .read_fault      (bank_read_fault[2]),
+    .incoming_valid  (window_bus_valid[0]),
+    .incoming_data   (window_bus_data[0]),
+    .incoming_length (window_bus_length[0]),
+    .incoming_fault  (window_bus_fault[0]),
+    .outgoing_valid  (window_bus_valid[2]),
+    .outgoing_data   (window_bus_data[2]),
+    .outgoing_length (window_bus_length[2]),
+    .outgoing_fault  (window_bus_fault[2])
+  );
+
+  ftq_window_merge u_window_merge3 (
+    .read_valid      (bank_read_valid[3]),
+    .read_data       (bank_read_data[3]),
+    .read_length     (bank_read_length[3]),
+    .read_fault      (bank_read_fault[3]),
+    .incoming_valid  (window_bus_valid[1]),
+    .incoming_data   (window_bus_data[1]),
+    .incoming_length (window_bus_length[1]),
+    .incoming_fault  (window_bus_fault[1]),
+    .outgoing_valid  (window_bus_valid[3]),
+    .outgoing_data   (window_bus_data[3]),
+    .outgoing_length (window_bus_length[3]),
+    .outgoing_fault  (window_bus_fault[3])
+  );
+
+  ftq_window_merge u_window_merge4 (
+    .read_valid      (bank_read_valid[4]),
+    .read_data       (bank_read_data[4]),
+    .read_length     (bank_read_length[4]),
+    .read_fault      (bank_read_fault[4]),
+    .incoming_valid  (window_bus_valid[6]),
+    .incoming_data   (window_bus_data[6]),
+    .incoming_length (window_bus_length[6]),
+    .incoming_fault  (window_bus_fault[6]),
+    .outgoing_valid  (window_bus_valid[4]),
+    .outgoing_data   (window_bus_data[4]),
+    .outgoing_length (window_bus_length[4]),
+    .outgoing_fault  (window_bus_fault[4])
+  );
+
+  ftq_window_merge u_window_merge5 (
+    .read_valid      (bank_read_valid[5]),
+    .read_data       (bank_read_data[5]),
+    .read_length     (bank_read_length[5]),
+    .read_fault      (bank_read_fault[5]),
+    .incoming_valid  (window_bus_valid[7]),
+    .incoming_data   (window_bus_data[7]),
+    .incoming_length (window_bus_length[7]),
+    .incoming_fault  (window_bus_fault[7]),
+    .outgoing_valid  (window_bus_valid[5]),
+    .outgoing_data   (window_bus_data[5]),
+    .outgoing_length (window_bus_length[5]),
+    .outgoing_fault  (window_bus_fault[5])
+  );
+
+  ftq_window_merge u_window_merge6 (
+    .read_valid      (bank_read_valid[6]),
+    .read_data       (bank_read_data[6]),
+    .read_length     (bank_read_length[6]),
+    .read_fault      (bank_read_fault[6]),
+    .incoming_valid  (1'b0),
+    .incoming_data   ('0),
+    .incoming_length ('0),
+    .incoming_fault  ('0),
+    .outgoing_valid  (window_bus_valid[6]),
+    .outgoing_data   (window_bus_data[6]),
+    .outgoing_length (window_bus_length[6]),
+    .outgoing_fault  (window_bus_fault[6])
+  );
+
+  ftq_window_merge u_window_merge7 (
+    .read_valid      (bank_read_valid[7]),
+    .read_data       (bank_read_data[7]),
+    .read_length     (bank_read_length[7]),
+    .read_fault      (bank_read_fault[7]),
+    .incoming_valid  (1'b0),
+    .incoming_data   ('0),
+    .incoming_length ('0),
+    .incoming_fault  ('0),
+    .outgoing_valid  (window_bus_valid[7]),
+    .outgoing_data   (window_bus_data[7]),
+    .outgoing_length (window_bus_length[7]),
+    .outgoing_fault  (window_bus_fault[7])
+  );
+
   // --------------------------------------------------------------------------
   // Configuration ring
   // --------------------------------------------------------------------------
@@ -1197,7 +1398,7 @@ module ftq_top (
     .status_pass        (mbist_status_pass)
   );
 
-  assign drain_queue_empty = queue_empty && input_empty;
+  assign drain_queue_empty = queue_empty && input_empty && lookups_idle;
 
   mbist_control u_mbist (
     .clk                 (clk),

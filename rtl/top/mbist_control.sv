@@ -86,9 +86,9 @@ module mbist_control (
 
   // The drain condition is registered, as its sources lie across the die.
   // bp_ready is a flop, so a block can still be transferred in the first
-  // drain cycle and reach the input register in the second. The condition is
-  // therefore taken only from the third drain cycle on, when it includes
-  // that block, and nothing enters after it.
+  // drain cycle and reach the west-edge register in the second. The
+  // condition is therefore taken only from the third drain cycle on, when it
+  // includes that block, and nothing enters after it.
   logic [1:0] drain_age;
 
   always_ff @(posedge clk) begin
