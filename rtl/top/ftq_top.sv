@@ -1301,6 +1301,18 @@ module ftq_top (
     .outgoing_fault  (window_bus_fault[7])
   );
 
+  // The buses are merged by OR, so at most one even and one odd bank may
+  // deliver read data in any cycle.
+  logic [3:0] even_read_valid;
+  logic [3:0] odd_read_valid;
+
+  assign even_read_valid = {bank_read_valid[6], bank_read_valid[4], bank_read_valid[2], bank_read_valid[0]};
+  assign odd_read_valid  = {bank_read_valid[7], bank_read_valid[5], bank_read_valid[3], bank_read_valid[1]};
+
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert ((even_read_valid & (even_read_valid - 4'd1)) == 4'd0 && (odd_read_valid & (odd_read_valid - 4'd1)) == 4'd0);
+
   // --------------------------------------------------------------------------
   // Configuration ring
   // --------------------------------------------------------------------------
