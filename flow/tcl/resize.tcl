@@ -86,14 +86,25 @@ if {$worst > -0.5 * $period} {
   puts [format "resize: worst slack %.0f ps is logic depth, left to the RTL" $worst]
 }
 
-# Output drivers
+# Output registers at their pins
 # The scan flop has only QN, so an inverter stands between each output
-# register and its port buffer, and the repair leaves it at INVx1 with the
-# wire to the buffer on it. Five bank outputs missed by 10.6 ps at sign-off
-# that way, with the flow's estimate showing slack, so each such inverter is
-# set to INVx2. Setting the port buffers to BUFx4 as well crowded the bank's
-# south edge until its global route overflowed.
-set sized 0
+# register and its port buffer. Placement left the registers of the bank's
+# read data well inside the bank, and the flop or the INVx1 then drove up to
+# 9 fF of wire towards the pin: five outputs missed by 10.6 ps at sign-off,
+# and by 21.8 ps after global routing once the inverters were set to INVx2.
+# The registers take their data from the SRAM with over 900 ps of slack, so
+# each output register and its inverter are moved onto their port buffer
+# here, and the detailed placement that follows legalizes them beside it.
+proc single_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 3} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+set moved 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
     continue
@@ -102,22 +113,21 @@ foreach bterm [$block getBTerms] {
   if {$driver eq "NULL" || ![regexp {^output\d+$} [[$driver getInst] getName]]} {
     continue
   }
-  foreach iterm [[$driver getInst] getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set ahead [[$iterm getNet] getFirstOutput]
-    if {$ahead eq "NULL" || [llength [[$iterm getNet] getITerms]] != 2} {
-      continue
-    }
-    set inst [$ahead getInst]
-    if {[regexp {^INVx1_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> tail]} {
-      replace_cell [$inst getName] INVx2_$tail
-      incr sized
-    }
+  set port_buffer [$driver getInst]
+  set inverter [single_driver [$port_buffer findITerm A]]
+  if {$inverter eq "NULL" || ![string match INV* [[$inverter getMaster] getName]]} {
+    continue
   }
+  set register [single_driver [$inverter findITerm A]]
+  if {$register eq "NULL" || ![[$register getMaster] isSequential]} {
+    continue
+  }
+  lassign [$port_buffer getLocation] x y
+  $inverter setLocation $x $y
+  $register setLocation $x $y
+  incr moved
 }
-puts "resize: $sized output inverters set to INVx2"
+puts "resize: $moved output registers moved to their port buffers"
 
 report_worst_slack -max
 report_tns
