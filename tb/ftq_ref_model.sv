@@ -510,6 +510,35 @@ package ftq_ref_model;
       return 1'b1;
     endfunction
 
+    // The packet that decode is to see next, left in place
+    function bit peek_packet(output packet_t packet);
+      if (packets.size() == 0) begin
+        if (blocks.size() == 0) return 1'b0;
+        expand_next();
+      end
+      packet = packets[0];
+      return 1'b1;
+    endfunction
+
+    // A copy that goes on along the path a redirect has just left
+    function ftq_reference copy();
+      ftq_reference twin;
+      twin                 = new();
+      twin.next_tag        = next_tag;
+      twin.blocks          = blocks;
+      twin.block_tags      = block_tags;
+      twin.block_serials   = block_serials;
+      twin.packets         = packets;
+      twin.held_valid      = held_valid;
+      twin.held_parcel     = held_parcel;
+      twin.held_fault      = held_fault;
+      twin.held_next_start = held_next_start;
+      twin.line_rows       = line_rows;
+      twin.ring_word       = ring_word;
+      twin.complaint       = complaint;
+      return twin;
+    endfunction
+
   endclass
 
 endpackage

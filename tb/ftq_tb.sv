@@ -191,10 +191,11 @@ module ftq_tb;
 
   // blocks
   typedef struct {
-    longint transfer_cycle;
-    bit     probe;
-    longint first_accept;
-    longint last_accept;
+    longint     transfer_cycle;
+    bit         probe;
+    longint     first_accept;
+    longint     last_accept;
+    logic [7:0] delivered_tag;
   } block_info_t;
 
   block_info_t  block_info[int unsigned];
@@ -241,6 +242,9 @@ module ftq_tb;
   longint       packets_accepted;
   longint       packets_dropped;
   longint       last_accept_cycle;
+  longint       last_drop_cycle;
+  longint       last_dec_valid_cycle;
+  longint       decode_open_cycle;
   longint       last_progress_cycle;
   bit           dec_waiting;
   logic [47:1]  dec_last_pc;
@@ -258,9 +262,12 @@ module ftq_tb;
   backend_entry_t backend_list[$];
   int           commit_delay;
   bit           commit_hold;
+  longint       commit_open_cycle;
   logic [7:0]   commit_ptr;
   int           uncommitted;
+  int           tag_view;
   bit           commit_now;
+  longint       last_commit_cycle;
   bit           redirect_requested;
   bit           redirect_invalidate_request;
   int           redirect_tag_mode;
@@ -275,6 +282,24 @@ module ftq_tb;
   longint       last_redirect_cycle;
   longint       redirects;
   longint       redirects_with_commit;
+
+  // redirect in flight: the flush two cycles on, and the path decode still sees
+  longint       flush_cycles[$];
+  bit           flush_invalidates[$];
+  longint       old_path_cycles[$];
+  ftq_reference old_paths[$];
+  logic [2:0]   redirect_recent;
+  logic [1:0]   commit_recent;
+  bit           dec_quiet;
+
+  // directed redirect cases
+  bit           case_logging;
+  longint       delivered_pc_cycle[logic [47:1]];
+  bit           watch_transfer;
+  longint       watched_cycle;
+  int unsigned  watched_serial;
+  longint       ready_back_from;
+  longint       ready_back_cycle;
 
   // instruction cache
   typedef struct {
@@ -324,6 +349,7 @@ module ftq_tb;
   logic [1:0]   bench_epoch;
   longint       last_flush_cycle;
   bit           old_request_on_port;
+  logic [1:0]   old_request_epoch;
   bit           mbist_epoch_pending;
   bit           request_waiting;
   logic [41:0]  request_last_line;
@@ -635,6 +661,13 @@ module ftq_tb;
     backend_list.delete();
     commit_ptr         = 8'd0;
     uncommitted        = 0;
+    commit_recent      = 2'b00;
+    redirect_recent    = 3'b000;
+    flush_cycles.delete();
+    flush_invalidates.delete();
+    old_path_cycles.delete();
+    old_paths.delete();
+    dec_quiet          = 1'b0;
     bench_epoch        = 2'd0;
     last_flush_cycle   = -100;
     last_redirect_cycle = -100;
@@ -662,10 +695,16 @@ module ftq_tb;
   // ==========================================================================
 
   function automatic void check_outputs();
-    // tag limit
-    if (bp_ready && uncommitted >= 255) begin
-      fail($sformatf("bp_ready high with %0d tags uncommitted", uncommitted));
+    packet_t      expected;
+    ftq_reference path;
+
+    // tag limit, counted without the commits of the last two cycles
+    tag_view = uncommitted + int'(commit_recent[0]) + int'(commit_recent[1]);
+    if (bp_ready === 1'b1 && tag_view >= 255) begin
+      fail($sformatf("bp_ready high with %0d tags uncommitted, %0d more before the commits of the last two cycles",
+                     uncommitted, tag_view - uncommitted));
     end
+    if (ready_back_cycle < 0 && cycle > ready_back_from && bp_ready === 1'b1) ready_back_cycle = cycle;
     if (cycle == reset_end_cycle + 1 && bp_ready !== 1'b1) begin
       fail("bp_ready low in the first cycle after reset");
     end
@@ -690,16 +729,27 @@ module ftq_tb;
       end
     end
 
-    // packets held while decode stalls
-    if (dec_waiting && cycle > last_redirect_cycle + 3) begin
+    // packets held while decode stalls, up to the cycle that the flush empties
+    if (dec_waiting && !redirect_recent[2]) begin
       if (dec_valid !== 1'b1 || dec_pc != dec_last_pc || dec_instr != dec_last_instr
           || dec_slot_valid != dec_last_valid || dec_block_tag != dec_last_tag) begin
         fail("dec_ packet changed or dropped while dec_ready was low");
       end
     end
 
-    if (cycle == last_flush_cycle + 1 || cycle == last_flush_cycle + 2) begin
-      if (ic_req_valid && ic_req_epoch != bench_epoch) old_request_on_port = 1'b1;
+    // from t+3 on, dec_valid stays low until the first packet of a kept block
+    if (redirect_recent[2]) dec_quiet = 1'b1;
+    if (dec_quiet && dec_valid === 1'b1) begin
+      path = old_path_now();
+      if (path == null) path = reference;
+      if (!path.peek_packet(expected)) begin
+        $display("  received %s", packet_text(dec_pc, dec_instr, dec_slot_valid, dec_rvc, dec_fault,
+                                            dec_block_tag, dec_taken));
+        fail($sformatf("dec_valid high %0d cycles after a redirect with no kept block to send",
+                       cycle - last_redirect_cycle));
+      end
+      check_packet(expected, "the first packet after a redirect");
+      dec_quiet = 1'b0;
     end
   endfunction
 
@@ -721,26 +771,62 @@ module ftq_tb;
                      {pc, 1'b0}, tag, valid, rvc, fault, taken, instr);
   endfunction
 
-  function automatic void mismatch(input string field, input packet_t expected);
+  function automatic void mismatch(input string field, input packet_t expected, input string what);
     $display("  expected %s", packet_text(expected.pc, expected.instr, expected.slot_valid, expected.rvc,
                                           expected.fault, expected.tag, expected.taken));
     $display("  fault mask %02h rvc mask %02h pc known %b taken known %b", expected.fault_mask,
              expected.rvc_mask, expected.pc_known, expected.taken_known);
     $display("  received %s", packet_text(dec_pc, dec_instr, dec_slot_valid, dec_rvc, dec_fault,
                                           dec_block_tag, dec_taken));
-    fail($sformatf("packet %0d differs from the reference model in %s", packets_accepted, field));
+    fail($sformatf("%s differs from the reference model in %s", what, field));
+  endfunction
+
+  function automatic void check_packet(input packet_t expected, input string what);
+    if (dec_block_tag !== expected.tag) mismatch("dec_block_tag", expected, what);
+    if (dec_slot_valid !== expected.slot_valid) mismatch("dec_slot_valid", expected, what);
+    if (expected.pc_known && dec_pc !== expected.pc) mismatch("dec_pc", expected, what);
+    if (expected.taken_known && dec_taken !== expected.taken) mismatch("dec_taken", expected, what);
+    for (int s = 0; s < 8; s++) begin
+      if (expected.slot_valid[s]) begin
+        if (dec_instr[32*s +: 32] !== expected.instr[32*s +: 32]) mismatch($sformatf("dec_instr slot %0d", s), expected, what);
+        if (expected.rvc_mask[s] && dec_rvc[s] !== expected.rvc[s]) mismatch($sformatf("dec_rvc slot %0d", s), expected, what);
+        if (expected.fault_mask[s] && dec_fault[s] !== expected.fault[s]) mismatch($sformatf("dec_fault slot %0d", s), expected, what);
+      end
+    end
+  endfunction
+
+  // The path that a redirect of one or two cycles back has left, which decode
+  // still sees and drops; the older one while two overlap
+  function automatic ftq_reference old_path_now();
+    foreach (old_path_cycles[i]) begin
+      if (old_path_cycles[i] < cycle && cycle <= old_path_cycles[i] + 2) return old_paths[i];
+    end
+    return null;
   endfunction
 
   function automatic void accept_packet();
-    packet_t expected;
-    int      latency;
+    packet_t      expected;
+    ftq_reference path;
+    int           latency;
 
-    if (cycle == last_redirect_cycle + 1) begin
+    // t+1 and t+2: the next packet of the discarded path, dropped by decode
+    path = old_path_now();
+    if (path != null) begin
+      if (!path.next_packet(expected)) begin
+        $display("  received %s", packet_text(dec_pc, dec_instr, dec_slot_valid, dec_rvc, dec_fault,
+                                            dec_block_tag, dec_taken));
+        fail($sformatf("packet accepted %0d cycles after a redirect belongs to no discarded block",
+                       cycle - last_redirect_cycle));
+      end
+      if (path.complaint != "") fail(path.complaint);
+      check_packet(expected, $sformatf("packet dropped %0d cycles after a redirect", cycle - last_redirect_cycle));
       packets_dropped++;
+      last_drop_cycle = cycle;
       if (trace) $display("%0d drop   %s", cycle, packet_text(dec_pc, dec_instr, dec_slot_valid, dec_rvc,
                                                               dec_fault, dec_block_tag, dec_taken));
       return;
     end
+
     if (!reference.next_packet(expected)) begin
       $display("  received %s", packet_text(dec_pc, dec_instr, dec_slot_valid, dec_rvc, dec_fault,
                                           dec_block_tag, dec_taken));
@@ -749,29 +835,20 @@ module ftq_tb;
     if (reference.complaint != "") fail(reference.complaint);
     if (trace) $display("%0d packet %s", cycle, packet_text(dec_pc, dec_instr, dec_slot_valid, dec_rvc,
                                                            dec_fault, dec_block_tag, dec_taken));
-
-    // compare
-    if (dec_block_tag !== expected.tag) mismatch("dec_block_tag", expected);
-    if (dec_slot_valid !== expected.slot_valid) mismatch("dec_slot_valid", expected);
-    if (expected.pc_known && dec_pc !== expected.pc) mismatch("dec_pc", expected);
-    if (expected.taken_known && dec_taken !== expected.taken) mismatch("dec_taken", expected);
-    for (int s = 0; s < 8; s++) begin
-      if (expected.slot_valid[s]) begin
-        if (dec_instr[32*s +: 32] !== expected.instr[32*s +: 32]) mismatch($sformatf("dec_instr slot %0d", s), expected);
-        if (expected.rvc_mask[s] && dec_rvc[s] !== expected.rvc[s]) mismatch($sformatf("dec_rvc slot %0d", s), expected);
-        if (expected.fault_mask[s] && dec_fault[s] !== expected.fault[s]) mismatch($sformatf("dec_fault slot %0d", s), expected);
-      end
-    end
+    check_packet(expected, $sformatf("packet %0d", packets_accepted));
 
     packets_accepted++;
     last_accept_cycle   = cycle;
     last_progress_cycle = cycle;
     if (window_active) window_packets++;
+    if (case_logging) delivered_pc_cycle[dec_pc] = cycle;
 
     // latency and back end
     if (block_info.exists(expected.serial)) begin
       if (expected.first) begin
-        block_info[expected.serial].first_accept = cycle;
+        block_info[expected.serial].first_accept  = cycle;
+        block_info[expected.serial].delivered_tag = dec_block_tag;
+        // from cycle 0, the block in the west-edge register
         latency = int'(cycle - block_info[expected.serial].transfer_cycle - 1);
         if (block_info[expected.serial].probe) begin
           probe_count++;
@@ -789,7 +866,8 @@ module ftq_tb;
   endfunction
 
   function automatic void decode_step();
-    dec_ready = decode_hold ? 1'b0 : chance(dec_ready_percent);
+    dec_ready = decode_hold ? cycle == decode_open_cycle : chance(dec_ready_percent);
+    if (dec_valid === 1'b1) last_dec_valid_cycle = cycle;
     if (dec_valid === 1'b1 && dec_ready) accept_packet();
     dec_waiting    = dec_valid === 1'b1 && !dec_ready;
     dec_last_pc    = dec_pc;
@@ -834,18 +912,23 @@ module ftq_tb;
     line_last_id[line] = id;
     if (trace) $display("%0d request line %h id %02h epoch %0d", cycle, line, id, epoch);
 
-    // epoch
+    // epoch: a request taken up to the flush cycle is of the old path, and
+    // one left on the port by the flush keeps its old epoch
     stale = 1'b0;
-    if (epoch == bench_epoch && !old_request_on_port) begin
-      stale = 1'b0;
+    if (old_request_on_port) begin
+      if (epoch != old_request_epoch) begin
+        fail($sformatf("request left on the port by a flush has epoch %0d, %0d when the flush came", epoch,
+                       old_request_epoch));
+      end
+      stale               = 1'b1;
+      old_request_on_port = 1'b0;
+    end else if (epoch == bench_epoch) begin
+      stale = flush_cycles.size() > 0;
     end else if (mbist_epoch_pending && epoch == bench_epoch + 2'd1) begin
       mbist_finished();
-    end else if (old_request_on_port || (epoch == bench_epoch - 2'd1 && cycle <= last_flush_cycle + 2)) begin
-      stale = 1'b1;
     end else begin
       fail($sformatf("request for line %h with epoch %0d, current epoch %0d", line, epoch, bench_epoch));
     end
-    old_request_on_port = 1'b0;
 
     // one outstanding request per id
     if (cache_active && cache_line.id == id) fail($sformatf("id %02h requested while its line %h is returning", id, cache_line.line));
@@ -1057,7 +1140,8 @@ module ftq_tb;
     serial      = next_serial;
     next_serial = next_serial + 1;
     tag         = reference.push_block(block, serial);
-    block_info[serial] = '{transfer_cycle: cycle, probe: probe_next, first_accept: -1, last_accept: -1};
+    block_info[serial] = '{transfer_cycle: cycle, probe: probe_next, first_accept: -1, last_accept: -1,
+                           delivered_tag: 8'hxx};
     probe_next  = 1'b0;
     transfers++;
     last_transfer_cycle = cycle;
@@ -1088,7 +1172,8 @@ module ftq_tb;
     be_redirect_invalidate = 1'(random_word());
     be_redirect_tag        = 8'(random_word());
 
-    if (!commit_hold && backend_list.size() > 0 && backend_list[0].complete && backend_list[0].commit_cycle <= cycle) begin
+    if ((!commit_hold || cycle == commit_open_cycle) && backend_list.size() > 0 && backend_list[0].complete
+        && backend_list[0].commit_cycle <= cycle) begin
       commit_now = 1'b1;
     end
     if (redirect_requested) begin
@@ -1104,7 +1189,8 @@ module ftq_tb;
 
     // commit first, then the redirect
     if (commit_now) begin
-      be_commit_valid = 1'b1;
+      be_commit_valid   = 1'b1;
+      last_commit_cycle = cycle;
       void'(backend_list.pop_front());
       commit_ptr  = commit_ptr + 8'd1;
       uncommitted = uncommitted - 1;
@@ -1171,30 +1257,18 @@ module ftq_tb;
     return count;
   endfunction
 
+  // Blocks and tags change path at once; decode sees the old path for two
+  // more cycles, and the line buffer flushes two cycles on.
   function automatic void apply_redirect();
     silent_loss_budget = silent_loss_budget + lines_waiting_for_rows();
+    old_path_cycles.push_back(cycle);
+    old_paths.push_back(reference.copy());
     reference.redirect(redirect_tag);
     flush_count         = flush_count + 1;
     uncommitted         = int'(8'(redirect_tag + 8'd1 - commit_ptr));
-    bench_epoch         = bench_epoch + 2'd1;
-    last_flush_cycle    = cycle;
     last_redirect_cycle = cycle;
-    old_request_on_port = 1'b0;
-    // a line returning across the redirect may complete, so it is left open
-    foreach (cache_requests[i]) begin
-      if (!cache_requests[i].stale) reference.release_line(cache_requests[i].line, cache_requests[i].id);
-      cache_requests[i].stale = 1'b1;
-    end
-    if (cache_active) cache_line.stale = 1'b1;
-    forget_residency(redirect_invalidate_now);
-    reference.release_rows(redirect_invalidate_now);
-
-    // A word captured by now is applied at this flush. One whose update
-    // reaches the core in this cycle is still in the synchronizer.
-    foreach (config_pending[i]) begin
-      if (config_pending[i].seen_cycle < cycle) config_pending[i].eligible = 1'b1;
-    end
-    apply_captured_word();
+    flush_cycles.push_back(cycle + 2);
+    flush_invalidates.push_back(redirect_invalidate_now);
 
     // the predictor follows the new path
     presenting = 1'b0;
@@ -1203,6 +1277,40 @@ module ftq_tb;
       gen_pc           = choose_target(1'b0);
       gen_continuation = 1'b0;
     end
+  endfunction
+
+  // The flush in cycle t+2 acts on the rows after the beats captured up to
+  // t+1, which the fill register holds in t+2. A row still waiting for a
+  // beat turns stale.
+  function automatic void flush_rows(input bit invalidate);
+    foreach (cache_requests[i]) begin
+      if (!cache_requests[i].stale) reference.release_line(cache_requests[i].line, cache_requests[i].id);
+      cache_requests[i].stale = 1'b1;
+    end
+    if (cache_active) begin
+      if (!cache_line.stale) reference.release_line(cache_line.line, cache_line.id);
+      cache_line.stale = 1'b1;
+    end
+    forget_residency(invalidate);
+    reference.release_rows(invalidate);
+  endfunction
+
+  // After the requests of the flush cycle: the epoch moves on, and a request
+  // still on the port stays there with the old one
+  function automatic void flush_epoch();
+    if (request_waiting && !old_request_on_port) begin
+      old_request_on_port = 1'b1;
+      old_request_epoch   = bench_epoch;
+    end
+    bench_epoch         = bench_epoch + 2'd1;
+    last_flush_cycle    = cycle;
+
+    // A word captured by t is applied at this flush. One whose update
+    // reaches the core later is still in the synchronizer.
+    foreach (config_pending[i]) begin
+      if (config_pending[i].seen_cycle < cycle - 1) config_pending[i].eligible = 1'b1;
+    end
+    apply_captured_word();
   endfunction
 
   // ==========================================================================
@@ -1252,14 +1360,30 @@ module ftq_tb;
     end
     if (dut_in_reset) reset_end_cycle = cycle;
 
+    while (old_path_cycles.size() > 0 && old_path_cycles[0] + 2 < cycle) begin
+      void'(old_path_cycles.pop_front());
+      void'(old_paths.pop_front());
+    end
+
     check_outputs();
     if (trace && reference.ring_word != config_applied) $display("%0d ring   applied word %h", cycle, config_applied);
     reference.ring_word = config_applied;
     decode_step();
+    if (flush_cycles.size() > 0 && flush_cycles[0] == cycle) flush_rows(flush_invalidates[0]);
     cache_step();
+    if (flush_cycles.size() > 0 && flush_cycles[0] == cycle) begin
+      flush_epoch();
+      void'(flush_cycles.pop_front());
+      void'(flush_invalidates.pop_front());
+    end
     predictor_step();
     backend_step();
 
+    if (transfer_now && watch_transfer) begin
+      watch_transfer = 1'b0;
+      watched_cycle  = cycle;
+      watched_serial = next_serial;
+    end
     if (transfer_now) begin
       if (redirect_now) begin
         discarded_transfers++;
@@ -1293,13 +1417,15 @@ module ftq_tb;
 
     // windows and watchdog
     if (window_active) window_cycles++;
-    if (tag_limit_check && bp_valid && !transfer_now && !redirect_now && cycle > last_redirect_cycle + 3) begin
-      if (uncommitted == 255) begin
+    if (tag_limit_check && bp_valid && bp_ready !== 1'b1 && redirect_recent == 3'b000) begin
+      if (tag_view >= 255) begin
         cycles_at_limit++;
       end else begin
         ready_low_below_limit++;
       end
     end
+    commit_recent   = {commit_recent[0], commit_now};
+    redirect_recent = {redirect_recent[1:0], redirect_now};
     if (reference.idle() || decode_hold || dec_ready_percent == 0) last_progress_cycle = cycle;
     if (cycle - last_progress_cycle > 8000) fail("no packet for 8000 cycles with blocks outstanding");
   endfunction
@@ -1372,6 +1498,7 @@ module ftq_tb;
     ring_load(word);
     repeat (30) @(posedge clk);
     request_redirect(1'b0, 1);
+    wait_flush();
     if (config_applied != word) fail($sformatf("ring word %h not taken at the redirect", word));
   endtask
 
@@ -1496,7 +1623,8 @@ module ftq_tb;
   task automatic wait_idle(input int timeout = 30000);
     int waited;
     waited = 0;
-    while (presenting || bp_queue.size() > 0 || loop_mode || generator_on || redirect_requested || !reference.idle()) begin
+    while (presenting || bp_queue.size() > 0 || loop_mode || generator_on || redirect_requested || !reference.idle()
+           || flush_cycles.size() > 0) begin
       @(posedge clk);
       waited++;
       if (waited > timeout) begin
@@ -1530,6 +1658,10 @@ module ftq_tb;
       waited++;
       if (waited > 5000) fail("a requested redirect never found its cycle");
     end
+  endtask
+
+  task automatic wait_flush();
+    while (flush_cycles.size() > 0) @(posedge clk);
   endtask
 
   task automatic core_reset(input int length);
@@ -1739,27 +1871,34 @@ module ftq_tb;
     end
   endtask
 
-  // A redirect around the cycle of an upper beat
+  // A redirect around the cycle of an upper beat, u cycles before the beat.
+  // The flush of a redirect in t acts in t+2 on the beat of t+1, which the
+  // fill register holds then, so the row ends resident up to u = 1 and is
+  // found in flight at u = 2.
   task automatic case_flush_upper_beat();
     logic [41:0] line_a;
     longint      transferred;
     longint      requested;
     int          earlier;
+    int          delay;
     line_a = 42'(48'h1000 >> 6);
-    for (int d = -1; d <= 1; d++) begin
+    for (int u = -1; u <= 2; u++) begin
       core_reset(4);
-      cache_plans[line_a] = '{delay: 1, gap: 1, hold: 1'b0};
+      delay = (u > 1) ? 2 : 1;
+      cache_plans[line_a] = '{delay: delay, gap: 1, hold: 1'b0};
       earlier = requests_of(line_a);
       send_block(case_block(48'h1000, 8), transferred);
       wait_request_of(line_a, earlier + 1, requested);
-      redirect_not_before = requested + 2 + d;
+      redirect_not_before = requested + delay + 1 - u;
       request_redirect(1'b0, 1);
-      wait_for_cycle(requested + 6 + d);
+      if (last_redirect_cycle != requested + delay + 1 - u) fail("the redirect missed its cycle beside the upper beat");
+      wait_for_cycle(last_redirect_cycle + 4);
       bp_queue.push_back(case_block(48'h1000, 8));
       wait_idle();
       cache_plans.delete(line_a);
-      if (requests_of(line_a) != earlier + ((d < 0) ? 2 : 1)) begin
-        fail($sformatf("redirect %0d cycles from the upper beat: line requested %0d times", d, requests_of(line_a) - earlier));
+      if (requests_of(line_a) != earlier + ((u > 1) ? 2 : 1)) begin
+        fail($sformatf("redirect %0d cycles before the upper beat: line requested %0d times", u,
+                       requests_of(line_a) - earlier));
       end
     end
   endtask
@@ -1909,6 +2048,199 @@ module ftq_tb;
   endtask
 
   // ==========================================================================
+  // Redirect cases
+  // ==========================================================================
+
+  function automatic void schedule_redirect(input longint at, input bit invalidate, input int tag_mode,
+                                            input bit with_commit);
+    redirect_invalidate_request = invalidate;
+    redirect_tag_mode           = tag_mode;
+    redirect_at_transfer        = 1'b0;
+    redirect_with_commit        = with_commit;
+    redirect_not_before         = at;
+    redirect_requested          = 1'b1;
+    if (with_commit) commit_open_cycle = at;
+  endfunction
+
+  function automatic string offset_text(input longint offset);
+    return (offset < 0) ? $sformatf("t%0d", offset) : $sformatf("t+%0d", offset);
+  endfunction
+
+  task automatic wait_watched_transfer(input int timeout = 300);
+    int waited;
+    waited = 0;
+    while (watch_transfer) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) fail("the block of a redirect case was never transferred");
+    end
+  endtask
+
+  task automatic check_case_redirect(input longint t, input bit with_commit);
+    if (last_redirect_cycle != t) fail($sformatf("the redirect of a case came in cycle %0d, not %0d", last_redirect_cycle, t));
+    if (with_commit && last_commit_cycle != t) fail("no commit in the cycle of the case's redirect");
+  endtask
+
+  // One block transferred at t+offset around a redirect in t. Up to t it is
+  // discarded; from t+1 it is kept and takes the tag after the redirect's.
+  // A second block twelve cycles after t shows where the count goes on.
+  task automatic redirect_transfer_case(input int offset, input bit invalidate, input int tag_mode,
+                                        input bit with_commit, input fetch_block_t probe,
+                                        input fetch_block_t follower);
+    longint      t;
+    longint      landed;
+    int unsigned probe_serial;
+    int unsigned follower_serial;
+    logic [7:0]  kept_tag;
+    logic [7:0]  follower_tag;
+
+    wait_idle();
+    case_logging = 1'b1;
+    delivered_pc_cycle.delete();
+    t = cycle + 6;
+    schedule_redirect(t, invalidate, tag_mode, with_commit);
+    if (offset <= 0) begin
+      wait_for_cycle(t + offset);
+      watch_transfer = 1'b1;
+      bp_queue.push_back(probe);
+      wait_watched_transfer();
+    end
+    wait_for_cycle(t + 1);
+    check_case_redirect(t, with_commit);
+    kept_tag = redirect_tag + 8'd1;
+    if (offset > 0) begin
+      wait_for_cycle(t + offset);
+      watch_transfer = 1'b1;
+      bp_queue.push_back(probe);
+      wait_watched_transfer();
+    end
+    landed       = watched_cycle - t;
+    probe_serial = watched_serial;
+    if (landed != offset) begin
+      if (offset <= 0) fail($sformatf("a block aimed at %s was transferred in %s", offset_text(offset), offset_text(landed)));
+      $display("redirect case: block aimed at %s waited for bp_ready until %s", offset_text(offset), offset_text(landed));
+    end
+
+    wait_for_cycle(t + 12);
+    watch_transfer = 1'b1;
+    bp_queue.push_back(follower);
+    wait_watched_transfer();
+    follower_serial = watched_serial;
+    wait_idle();
+    case_logging = 1'b0;
+
+    if (landed >= 1) begin
+      if (block_info[probe_serial].first_accept < 0) fail($sformatf("block transferred in %s was never delivered", offset_text(landed)));
+      if (block_info[probe_serial].delivered_tag !== kept_tag) begin
+        fail($sformatf("block transferred in %s came with tag %02h, %02h after the redirect's tag", offset_text(landed),
+                       block_info[probe_serial].delivered_tag, kept_tag));
+      end
+      follower_tag = kept_tag + 8'd1;
+    end else begin
+      if (delivered_pc_cycle.exists(probe.start)) begin
+        fail($sformatf("block transferred in %s was delivered in cycle %0d after a redirect in %0d", offset_text(landed),
+                       delivered_pc_cycle[probe.start], t));
+      end
+      follower_tag = kept_tag;
+    end
+    if (block_info[follower_serial].first_accept < 0 || block_info[follower_serial].delivered_tag !== follower_tag) begin
+      fail($sformatf("block after the redirect case came with tag %02h, %02h expected", block_info[follower_serial].delivered_tag,
+                     follower_tag));
+    end
+    $display("redirect case: block at %s %s (redirect tag %02h, invalidate %b, commit %b), next block tag %02h", offset_text(landed),
+             (landed >= 1) ? $sformatf("kept as tag %02h", kept_tag) : "discarded", kept_tag - 8'd1, invalidate, with_commit,
+             follower_tag);
+  endtask
+
+  // Decode, held behind a full packet pipeline, accepts one packet at
+  // t+offset around a redirect in t. Up to t the packet is delivered, in t+1
+  // and t+2 it is the old path's next one and dropped, and from t+3
+  // dec_valid is low until the block transferred in t+1 sends its packet.
+  task automatic redirect_accept_case(input int offset, input bit invalidate, input bit with_commit,
+                                      input fetch_block_t backlog[$], input fetch_block_t kept_block);
+    longint      t;
+    longint      landed;
+    int          waited;
+    int unsigned kept_serial;
+    logic [7:0]  kept_tag;
+    string       outcome;
+
+    wait_idle();
+    decode_hold       = 1'b1;
+    decode_open_cycle = -1;
+    push_blocks(backlog);
+    waited = 0;
+    while (bp_queue.size() > 0 || presenting || last_dec_valid_cycle != cycle) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) fail("no packet waiting for decode ahead of a redirect case");
+    end
+    wait_cycles(24);
+
+    t = cycle + 4;
+    decode_open_cycle = t + offset;
+    schedule_redirect(t, invalidate, 1, with_commit);
+    wait_for_cycle(t + 1);
+    check_case_redirect(t, with_commit);
+    kept_tag       = redirect_tag + 8'd1;
+    watch_transfer = 1'b1;
+    bp_queue.push_back(kept_block);
+    wait_for_cycle(t + 4);
+
+    if (offset <= 0) begin
+      if (last_accept_cycle != t + offset || last_drop_cycle >= t - 2) begin
+        fail($sformatf("the packet accepted in %s was not delivered (last delivered %0d, last dropped %0d, t %0d)",
+                       offset_text(offset), last_accept_cycle, last_drop_cycle, t));
+      end
+      outcome = "delivered";
+    end else if (offset <= 2) begin
+      if (last_drop_cycle != t + offset || last_accept_cycle >= t - 2) begin
+        fail($sformatf("no packet dropped in %s (last delivered %0d, last dropped %0d, t %0d)", offset_text(offset),
+                       last_accept_cycle, last_drop_cycle, t));
+      end
+      outcome = "dropped";
+    end else begin
+      if (last_dec_valid_cycle >= t + 3 || last_accept_cycle >= t - 2 || last_drop_cycle >= t - 2) begin
+        fail($sformatf("a packet offered or accepted in %s", offset_text(offset)));
+      end
+      outcome = "none offered";
+    end
+
+    decode_hold       = 1'b0;
+    decode_open_cycle = -1;
+    wait_watched_transfer();
+    landed      = watched_cycle - t;
+    kept_serial = watched_serial;
+    wait_idle();
+    if (block_info[kept_serial].first_accept < 0 || block_info[kept_serial].delivered_tag !== kept_tag) begin
+      fail($sformatf("block transferred in %s came with tag %02h, %02h after the redirect's tag", offset_text(landed),
+                     block_info[kept_serial].delivered_tag, kept_tag));
+    end
+    $display("redirect case: packet accepted in %s %s (invalidate %b, commit %b), block at %s kept as tag %02h, first packet %0d cycles after t",
+             offset_text(offset), outcome, invalidate, with_commit, offset_text(landed), kept_tag,
+             block_info[kept_serial].first_accept - t);
+  endtask
+
+  // Offsets t-2 to t+3, on the first twelve blocks of a resident loop. The
+  // kept block of a case differs from every block that the redirect
+  // discards, so that a packet of the old path cannot pass for it.
+  task automatic redirect_transfer_sweep(input bit invalidate, input bit with_commit);
+    for (int offset = -2; offset <= 3; offset++) begin
+      redirect_transfer_case(offset, invalidate, (offset + 3) % 3, with_commit, loop_blocks[2 * (offset + 2)],
+                             loop_blocks[2 * (offset + 2) + 1]);
+    end
+  endtask
+
+  task automatic redirect_accept_sweep(input bit invalidate, input bit with_commit);
+    fetch_block_t backlog[$];
+    for (int offset = -2; offset <= 3; offset++) begin
+      backlog.delete();
+      for (int i = 0; i < 6; i++) backlog.push_back(loop_blocks[6 + (offset + 2 + i) % 6]);
+      redirect_accept_case(offset, invalidate, with_commit, backlog, loop_blocks[offset + 2]);
+    end
+  endtask
+
+  // ==========================================================================
   // Test: workload
   // ==========================================================================
 
@@ -2045,6 +2377,7 @@ module ftq_tb;
     ring_cycle(1'b0, 1'b0, 1'b0);
     wait_cycles(40);
     request_redirect(1'b0, 0);
+    wait_flush();
     if (config_applied != RING_DEFAULT) fail("ring defaults not taken after ring reset");
     wait_cycles(300);
 
@@ -2126,8 +2459,17 @@ module ftq_tb;
       request_redirect(i % 5 == 0, i % 3, 1'b1);
     end
     stop_traffic();
-    $display("flush: %0d packets dropped in t+1, %0d blocks kept from t+1",
+    $display("flush: %0d packets dropped in t+1 and t+2, %0d blocks kept from t+1",
              packets_dropped - dropped_at_start, kept_after_redirect - kept_at_start);
+
+    // a transfer and an acceptance aimed at each cycle from t-2 to t+3
+    set_defaults();
+    build_loop({code_page(37, 0, 0), 11'h200}, 24, 8);
+    warm_loop();
+    redirect_transfer_sweep(1'b0, 1'b0);
+    redirect_accept_sweep(1'b0, 1'b0);
+    redirect_transfer_sweep(1'b1, 1'b0);
+    redirect_accept_sweep(1'b1, 1'b0);
 
     // stale lower beat with the pair full: the upper beat is withheld while
     // a miss in that pair waits for a row
@@ -2601,9 +2943,10 @@ module ftq_tb;
       wait_idle();
     end
 
-    // An update that reaches the core in the cycle of a redirect is still in
-    // the synchronizer at that flush, so the blocks behind the redirect keep
-    // the old word until the queue next empties or another redirect comes.
+    // A redirect in the cycle in which an update reaches the core flushes two
+    // cycles later, when the word may just have left the synchronizer, so the
+    // blocks behind the redirect take either word until the queue next
+    // empties or another redirect comes.
     start_generator();
     for (int i = 0; i < 4; i++) begin
       wait_cycles(150);
@@ -2890,14 +3233,14 @@ module ftq_tb;
   // Test: tags
   // ==========================================================================
 
-  task automatic wait_tag_limit();
+  task automatic reach_tag_limit(input int cycles);
     int waited;
     waited = 0;
     commit_hold           = 1'b1;
     cycles_at_limit       = 0;
     ready_low_below_limit = 0;
     tag_limit_check       = 1'b1;
-    while (cycles_at_limit < 60) begin
+    while (cycles_at_limit < cycles) begin
       @(posedge clk);
       waited++;
       if (waited > 3000) fail($sformatf("the tag count never reached 255 (now %0d)", uncommitted));
@@ -2906,6 +3249,46 @@ module ftq_tb;
     if (ready_low_below_limit > 40) begin
       fail($sformatf("bp_ready low for %0d cycles below the tag limit", ready_low_below_limit));
     end
+  endtask
+
+  task automatic wait_tag_limit();
+    reach_tag_limit(60);
+    commit_hold = 1'b0;
+  endtask
+
+  // At the limit of 255 uncommitted tags one commit lets one block in, and a
+  // redirect with a commit in its cycle counts the commit first
+  task automatic tag_limit_case();
+    longint k;
+    longint t;
+
+    reach_tag_limit(20);
+    if (uncommitted != 255) fail($sformatf("the tag count stopped at %0d, not 255", uncommitted));
+    k = cycle + 3;
+    commit_open_cycle = k;
+    ready_back_from   = k;
+    ready_back_cycle  = -1;
+    wait_for_cycle(k + 10);
+    ready_back_from = 64'h7fff_ffff_ffff_ffff;
+    if (last_commit_cycle != k) fail("the commit at the tag limit missed its cycle");
+    if (ready_back_cycle < 0) fail("bp_ready did not come back within nine cycles of a commit at the tag limit");
+    $display("tags: bp_ready back %0d cycles after a single commit at the limit", ready_back_cycle - k);
+
+    // The redirect keeps every delivered block and the commit frees one tag,
+    // which bp_ready may hold back only up to t+3.
+    reach_tag_limit(20);
+    t = cycle + 3;
+    schedule_redirect(t, 1'b0, 1, 1'b1);
+    ready_back_from  = t;
+    ready_back_cycle = -1;
+    wait_for_cycle(t + 6);
+    ready_back_from = 64'h7fff_ffff_ffff_ffff;
+    check_case_redirect(t, 1'b1);
+    if (ready_back_cycle < 0 || ready_back_cycle > t + 4) begin
+      fail($sformatf("bp_ready still low in t+4 after a redirect and a commit at the tag limit (first high %0d, t %0d)",
+                     ready_back_cycle, t));
+    end
+    $display("tags: bp_ready back in t+%0d after a redirect with a commit at the limit", ready_back_cycle - t);
     commit_hold = 1'b0;
   endtask
 
@@ -2914,7 +3297,18 @@ module ftq_tb;
     commit_delay = 6;
     build_loop({code_page(110, 0, 0), 11'h040}, 12, 8);
     warm_loop();
-    loop_mode = 1'b1;
+
+    // a transfer and an acceptance aimed at each cycle from t-2 to t+3, with
+    // a commit in the redirect's cycle
+    commit_delay = 2;
+    commit_hold  = 1'b1;
+    push_blocks(loop_blocks);
+    wait_idle();
+    redirect_transfer_sweep(1'b0, 1'b1);
+    redirect_accept_sweep(1'b0, 1'b1);
+    commit_hold  = 1'b0;
+    commit_delay = 6;
+    loop_mode    = 1'b1;
 
     // the limit of 255 uncommitted tags, twice round the tag space
     wait_tag_limit();
@@ -2931,6 +3325,10 @@ module ftq_tb;
     wait_cycles(50);
     request_redirect(1'b0, 1);
     wait_tag_limit();
+
+    // one commit and one redirect at the limit
+    wait_cycles(50);
+    tag_limit_case();
 
     // random tags on frequent redirects
     random_redirect_per_mille = 30;
@@ -3014,6 +3412,15 @@ module ftq_tb;
     hot_pages.delete();
     packets_accepted      = 0;
     packets_dropped       = 0;
+    last_drop_cycle       = -1;
+    last_dec_valid_cycle  = -1;
+    last_commit_cycle     = -1;
+    decode_open_cycle     = -1;
+    commit_open_cycle     = -1;
+    case_logging          = 1'b0;
+    watch_transfer        = 1'b0;
+    ready_back_from       = 64'h7fff_ffff_ffff_ffff;
+    ready_back_cycle      = 0;
     requests_accepted     = 0;
     beats_sent            = 0;
     redirects             = 0;
