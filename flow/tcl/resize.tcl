@@ -95,6 +95,7 @@ if {$worst > -0.5 * $period} {
 # The registers take their data from the SRAM with over 900 ps of slack, so
 # each output register and its inverter are moved onto their port buffer
 # here, and the detailed placement that follows legalizes them beside it.
+# The top's output registers sit beside their pins in the spine already.
 proc single_driver {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 3} {
@@ -104,9 +105,22 @@ proc single_driver {iterm} {
   return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
 }
 
+# The rows beneath the bank's SRAMs are few and carry the pins' wires out
+# from under the macro, and registers moved there overflowed the global
+# route, so ports beneath a macro keep their registers where they are.
+proc under_macro {x} {
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set moved 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+  if {$level ne "ftq_bank" || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
     continue
   }
   set driver [[$bterm getNet] getFirstOutput]
@@ -123,6 +137,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lassign [$port_buffer getLocation] x y
+  if {[under_macro $x]} {
+    continue
+  }
   $inverter setLocation $x $y
   $register setLocation $x $y
   incr moved
