@@ -95,7 +95,7 @@ if {$worst > -0.5 * $period} {
 # The registers take their data from the SRAM with over 900 ps of slack, so
 # each output register and its inverter are moved onto their port buffer
 # here, and the detailed placement that follows legalizes them beside it.
-# The top's output registers sit beside their pins in the spine already.
+# The move is made in the bank only.
 proc single_driver {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 3} {
