@@ -86,66 +86,6 @@ if {$worst > -0.5 * $period} {
   puts [format "resize: worst slack %.0f ps is logic depth, left to the RTL" $worst]
 }
 
-# Output registers at their pins
-# The scan flop has only QN, so an inverter stands between each output
-# register and its port buffer. Placement left the registers of the bank's
-# read data well inside the bank, and the flop or the INVx1 then drove up to
-# 9 fF of wire towards the pin: five outputs missed by 10.6 ps at sign-off,
-# and by 21.8 ps after global routing once the inverters were set to INVx2.
-# The registers take their data from the SRAM with over 900 ps of slack, so
-# each output register and its inverter are moved onto their port buffer
-# here, and the detailed placement that follows legalizes them beside it.
-# The move is made in the bank only.
-proc single_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 3} {
-    return NULL
-  }
-  set driver [$net getFirstOutput]
-  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-}
-
-# The rows beneath the bank's SRAMs are few and carry the pins' wires out
-# from under the macro, and registers moved there overflowed the global
-# route, so ports beneath a macro keep their registers where they are.
-proc under_macro {x} {
-  foreach inst [$::block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set moved 0
-foreach bterm [$block getBTerms] {
-  if {$level ne "ftq_bank" || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set driver [[$bterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^output\d+$} [[$driver getInst] getName]]} {
-    continue
-  }
-  set port_buffer [$driver getInst]
-  set inverter [single_driver [$port_buffer findITerm A]]
-  if {$inverter eq "NULL" || ![string match INV* [[$inverter getMaster] getName]]} {
-    continue
-  }
-  set register [single_driver [$inverter findITerm A]]
-  if {$register eq "NULL" || ![[$register getMaster] isSequential]} {
-    continue
-  }
-  lassign [$port_buffer getLocation] x y
-  if {[under_macro $x]} {
-    continue
-  }
-  $inverter setLocation $x $y
-  $register setLocation $x $y
-  incr moved
-}
-puts "resize: $moved output registers moved to their port buffers"
-
 report_worst_slack -max
 report_tns
 
