@@ -189,6 +189,15 @@ module ftq_tb;
   bit          reset_redirect_low;
   longint      core_resets;
 
+  // commands aimed at the end of reset
+  bit          reset_backend_quiet;
+  longint      forced_commit_cycle;
+  longint      forced_redirect_cycle;
+  logic [7:0]  forced_redirect_tag;
+  int          commits_ahead;
+  bit          first_request_seen;
+  logic [1:0]  first_request_epoch;
+
   // blocks
   typedef struct {
     longint     transfer_cycle;
@@ -257,6 +266,7 @@ module ftq_tb;
     logic [7:0] tag;
     bit         complete;
     longint     commit_cycle;
+    bit         precommitted;
   } backend_entry_t;
 
   backend_entry_t backend_list[$];
@@ -298,8 +308,19 @@ module ftq_tb;
   bit           watch_transfer;
   longint       watched_cycle;
   int unsigned  watched_serial;
+  longint       watched_dec_valid_cycle;
+  longint       watched_requests;
   longint       ready_back_from;
   longint       ready_back_cycle;
+
+  // one block offered in one cycle only, and the fall of bp_ready
+  bit           aim_armed;
+  bit           aim_once;
+  longint       aim_cycle;
+  fetch_block_t aim_block;
+  bit           ready_fall_watch;
+  longint       ready_fall_cycle;
+  int           mbist_lag;
 
   // instruction cache
   typedef struct {
@@ -661,6 +682,7 @@ module ftq_tb;
     backend_list.delete();
     commit_ptr         = 8'd0;
     uncommitted        = 0;
+    commits_ahead      = 0;
     commit_recent      = 2'b00;
     redirect_recent    = 3'b000;
     flush_cycles.delete();
@@ -674,6 +696,7 @@ module ftq_tb;
     old_request_on_port = 1'b0;
     mbist_epoch_pending = 1'b0;
     request_waiting    = 1'b0;
+    first_request_seen = 1'b0;
     dec_waiting        = 1'b0;
     redirect_requested = 1'b0;
     redirect_not_before = 0;
@@ -698,13 +721,24 @@ module ftq_tb;
     packet_t      expected;
     ftq_reference path;
 
-    // tag limit, counted without the commits of the last two cycles
-    tag_view = uncommitted + int'(commit_recent[0]) + int'(commit_recent[1]);
+    // Tag limit, counted without the commits of the last two cycles. Tags
+    // count modulo 256 from the commit pointer, so a commit that runs ahead
+    // of every transfer leaves 255 counted.
+    tag_view = (uncommitted + int'(commit_recent[0]) + int'(commit_recent[1]) + 256) % 256;
     if (bp_ready === 1'b1 && tag_view >= 255) begin
-      fail($sformatf("bp_ready high with %0d tags uncommitted, %0d more before the commits of the last two cycles",
-                     uncommitted, tag_view - uncommitted));
+      fail($sformatf("bp_ready high with %0d tags uncommitted before the %0d commits of the last two cycles",
+                     tag_view, int'(commit_recent[0]) + int'(commit_recent[1])));
     end
     if (ready_back_cycle < 0 && cycle > ready_back_from && bp_ready === 1'b1) ready_back_cycle = cycle;
+    if (ready_fall_watch && bp_ready !== 1'b1) begin
+      ready_fall_cycle = cycle;
+      ready_fall_watch = 1'b0;
+    end
+    if (cycle == reset_end_cycle
+        && (bp_ready !== 1'b0 || dec_valid !== 1'b0 || ic_req_valid !== 1'b0 || ic_fill_credit !== 1'b0)) begin
+      fail($sformatf("outputs of the first cycle with rst_n high not at reset values: bp_ready %b dec_valid %b ic_req_valid %b ic_fill_credit %b",
+                     bp_ready, dec_valid, ic_req_valid, ic_fill_credit));
+    end
     if (cycle == reset_end_cycle + 1 && bp_ready !== 1'b1) begin
       fail("bp_ready low in the first cycle after reset");
     end
@@ -858,7 +892,9 @@ module ftq_tb;
       if (expected.last) block_info[expected.serial].last_accept = cycle;
     end
     if (expected.first) begin
-      backend_list.push_back('{tag: expected.tag, complete: expected.last, commit_cycle: cycle + commit_delay});
+      backend_list.push_back('{tag: expected.tag, complete: expected.last, commit_cycle: cycle + commit_delay,
+                               precommitted: commits_ahead > 0});
+      if (commits_ahead > 0) commits_ahead--;
     end else if (expected.last && backend_list.size() > 0) begin
       backend_list[backend_list.size() - 1].complete     = 1'b1;
       backend_list[backend_list.size() - 1].commit_cycle = cycle + commit_delay;
@@ -910,6 +946,10 @@ module ftq_tb;
     line_request_count[line] = line_request_count.exists(line) ? line_request_count[line] + 1 : 1;
     line_request_cycle[line] = cycle;
     line_last_id[line] = id;
+    if (!first_request_seen) begin
+      first_request_seen  = 1'b1;
+      first_request_epoch = epoch;
+    end
     if (trace) $display("%0d request line %h id %02h epoch %0d", cycle, line, id, epoch);
 
     // epoch: a request taken up to the flush cycle is of the old path, and
@@ -1095,6 +1135,13 @@ module ftq_tb;
 
   function automatic void predictor_step();
     transfer_now = 1'b0;
+    if (aim_armed && cycle == aim_cycle) begin
+      if (presenting) fail("the predictor was busy in the cycle of an aimed block");
+      presented  = aim_block;
+      presenting = 1'b1;
+      aim_armed  = 1'b0;
+      aim_once   = 1'b1;
+    end
     if (!presenting && !chance(bp_gap_percent)) begin
       if (bp_queue.size() > 0) begin
         presented  = bp_queue.pop_front();
@@ -1128,6 +1175,12 @@ module ftq_tb;
       transfer_now   = 1'b1;
       transfer_block = presented;
       presenting     = 1'b0;
+    end
+
+    // an aimed block not taken in its cycle is withdrawn
+    if (aim_once) begin
+      aim_once   = 1'b0;
+      presenting = 1'b0;
     end
   endfunction
 
@@ -1172,11 +1225,19 @@ module ftq_tb;
     be_redirect_invalidate = 1'(random_word());
     be_redirect_tag        = 8'(random_word());
 
+    while (backend_list.size() > 0 && backend_list[0].precommitted && backend_list[0].complete) begin
+      void'(backend_list.pop_front());
+    end
     if ((!commit_hold || cycle == commit_open_cycle) && backend_list.size() > 0 && backend_list[0].complete
-        && backend_list[0].commit_cycle <= cycle) begin
+        && !backend_list[0].precommitted && backend_list[0].commit_cycle <= cycle) begin
       commit_now = 1'b1;
     end
-    if (redirect_requested) begin
+    if (cycle == forced_commit_cycle) commit_now = 1'b1;
+    if (cycle == forced_redirect_cycle) begin
+      redirect_now                = 1'b1;
+      redirect_invalidate_request = 1'b0;
+      redirect_tag_mode           = 3;
+    end else if (redirect_requested) begin
       if ((!redirect_at_transfer || transfer_now) && (!redirect_with_commit || commit_now)
           && cycle >= redirect_not_before) begin
         redirect_now = 1'b1;
@@ -1187,11 +1248,16 @@ module ftq_tb;
       redirect_tag_mode           = 0;
     end
 
-    // commit first, then the redirect
+    // commit first, then the redirect; a commit with nothing delivered
+    // belongs to the next block transferred
     if (commit_now) begin
       be_commit_valid   = 1'b1;
       last_commit_cycle = cycle;
-      void'(backend_list.pop_front());
+      if (backend_list.size() > 0) begin
+        void'(backend_list.pop_front());
+      end else begin
+        commits_ahead++;
+      end
       commit_ptr  = commit_ptr + 8'd1;
       uncommitted = uncommitted - 1;
     end
@@ -1200,10 +1266,21 @@ module ftq_tb;
       case (redirect_tag_mode)
         1:       keep = backend_list.size();
         2:       keep = 0;
+        3:       keep = 0;
         default: keep = int'(random_below(backend_list.size() + 1));
       endcase
       redirect_tag = (keep == 0) ? commit_ptr - 8'd1 : backend_list[keep - 1].tag;
       while (backend_list.size() > keep) void'(backend_list.pop_back());
+
+      // A tag given outright claims every tag from the commit pointer up to
+      // it, never delivered, which the back end commits in turn.
+      if (redirect_tag_mode == 3) begin
+        redirect_tag = forced_redirect_tag;
+        for (int i = 0; i < int'(8'(redirect_tag + 8'd1 - commit_ptr)); i++) begin
+          backend_list.push_back('{tag: commit_ptr + 8'(i), complete: 1'b1, commit_cycle: cycle + commit_delay,
+                                   precommitted: 1'b0});
+        end
+      end
       if (keep > 0 && !backend_list[keep - 1].complete) begin
         backend_list[keep - 1].complete     = 1'b1;
         backend_list[keep - 1].commit_cycle = cycle + commit_delay;
@@ -1266,6 +1343,7 @@ module ftq_tb;
     reference.redirect(redirect_tag);
     flush_count         = flush_count + 1;
     uncommitted         = int'(8'(redirect_tag + 8'd1 - commit_ptr));
+    commits_ahead       = 0;
     last_redirect_cycle = cycle;
     flush_cycles.push_back(cycle + 2);
     flush_invalidates.push_back(redirect_invalidate_now);
@@ -1351,10 +1429,17 @@ module ftq_tb;
       ic_fill_id             = 8'(random_word());
       ic_fill_epoch          = 2'(random_word());
       ic_fill_beat           = 1'(random_word());
-      be_commit_valid        = 1'(random_word());
-      be_redirect_valid      = 1'(random_word()) && !reset_redirect_low;
-      be_redirect_invalidate = 1'(random_word());
-      be_redirect_tag        = 8'(random_word());
+      if (reset_backend_quiet) begin
+        be_commit_valid        = cycle == forced_commit_cycle;
+        be_redirect_valid      = cycle == forced_redirect_cycle;
+        be_redirect_invalidate = 1'b0;
+        be_redirect_tag        = forced_redirect_tag;
+      end else begin
+        be_commit_valid        = 1'(random_word());
+        be_redirect_valid      = 1'(random_word()) && !reset_redirect_low;
+        be_redirect_invalidate = 1'(random_word());
+        be_redirect_tag        = 8'(random_word());
+      end
       last_progress_cycle    = cycle;
       return;
     end
@@ -1380,9 +1465,11 @@ module ftq_tb;
     backend_step();
 
     if (transfer_now && watch_transfer) begin
-      watch_transfer = 1'b0;
-      watched_cycle  = cycle;
-      watched_serial = next_serial;
+      watch_transfer          = 1'b0;
+      watched_cycle           = cycle;
+      watched_serial          = next_serial;
+      watched_dec_valid_cycle = last_dec_valid_cycle;
+      watched_requests        = requests_accepted;
     end
     if (transfer_now) begin
       if (redirect_now) begin
@@ -2066,13 +2153,13 @@ module ftq_tb;
     return (offset < 0) ? $sformatf("t%0d", offset) : $sformatf("t+%0d", offset);
   endfunction
 
-  task automatic wait_watched_transfer(input int timeout = 300);
+  task automatic wait_watched_transfer(input int timeout = 300, input string what = "the block of a redirect case");
     int waited;
     waited = 0;
     while (watch_transfer) begin
       @(posedge clk);
       waited++;
-      if (waited > timeout) fail("the block of a redirect case was never transferred");
+      if (waited > timeout) fail($sformatf("%s was never transferred", what));
     end
   endtask
 
@@ -2290,6 +2377,126 @@ module ftq_tb;
   // Test: resets
   // ==========================================================================
 
+  function automatic string reset_edge_text(input int offset);
+    case (offset)
+      0:       return "the last cycle with rst_n low";
+      1:       return "the first cycle with rst_n high";
+      default: return "the second cycle with rst_n high";
+    endcase
+  endfunction
+
+  // A commit, or a redirect with a random tag, sampled in the last cycle
+  // with rst_n low (offset 0) or in the first or second cycle with rst_n
+  // high, with or without a block in the first cycle that bp_ready allows.
+  // Only the one in reset is ignored. A commit that acts with no block
+  // transferred runs ahead of every tag and leaves 255 counted, so bp_ready
+  // stays low until a redirect names the committed tag.
+  task automatic reset_edge_case(input bit redirect, input int offset, input bit with_block);
+    fetch_block_t probe;
+    fetch_block_t first_block;
+    logic [41:0]  line;
+    longint       low_end;
+    longint       presented_from;
+    longint       transfers_before;
+    int unsigned  first_serial;
+    bit           acted;
+    bit           probe_kept;
+    bit           recovered;
+    logic [7:0]   expected_tag;
+    logic [1:0]   expected_epoch;
+    string        what;
+    string        outcome;
+
+    wait_idle();
+    acted       = offset >= 1;
+    recovered   = !redirect && acted && !with_block;
+    probe_kept  = with_block && !(redirect && offset == 2);
+    probe       = fresh_line_block(int'(random_below(4)), int'(random_below(2)), line);
+    first_block = fresh_line_block(int'(random_below(4)), int'(random_below(2)), line);
+
+    // four cycles low, the last one low_end
+    reset_backend_quiet = 1'b1;
+    low_end             = cycle + 4;
+    reset_cycles_left   = 4;
+    core_resets++;
+    if (redirect) begin
+      forced_redirect_tag   = 8'(random_below(253));
+      forced_redirect_cycle = low_end + offset;
+    end else begin
+      forced_commit_cycle = low_end + offset;
+    end
+    // the block goes in after a redirect of the first cycle has cleared the predictor
+    wait_for_cycle(low_end + 2);
+    if (with_block) begin
+      watch_transfer = 1'b1;
+      bp_queue.push_back(probe);
+    end
+    wait_for_cycle(low_end + 3);
+    reset_backend_quiet   = 1'b0;
+    forced_commit_cycle   = -1;
+    forced_redirect_cycle = -1;
+    what = redirect ? $sformatf("redirect with tag %02h", forced_redirect_tag) : "commit";
+    what = {what, " in ", reset_edge_text(offset)};
+    if (with_block) begin
+      what = {what, ", block in the second cycle with rst_n high"};
+    end else begin
+      what = {what, ", no block"};
+    end
+    if (with_block && (watch_transfer || watched_cycle != low_end + 2)) begin
+      fail($sformatf("%s: the block was not transferred in the second cycle with rst_n high", what));
+    end
+    first_serial = watched_serial;
+
+    if (recovered) begin
+      wait_for_cycle(low_end + 6);
+      transfers_before = transfers;
+      bp_queue.push_back(probe);
+      wait_for_cycle(low_end + 40);
+      if (transfers != transfers_before) fail($sformatf("%s: a block was taken with 255 tags counted", what));
+      request_redirect(1'b0, 2);
+    end
+
+    // first block of the new path
+    if (!probe_kept) begin
+      if (cycle < low_end + 5) wait_for_cycle(low_end + 6);
+      presented_from = cycle + 1;
+      watch_transfer = 1'b1;
+      bp_queue.push_back(first_block);
+      wait_watched_transfer(40, $sformatf("%s: the first block, offered for 40 cycles,", what));
+      first_serial = watched_serial;
+      if (watched_cycle != presented_from) begin
+        $display("resets: %s: first block offered %0d cycles after reset waited %0d cycles for bp_ready", what,
+                 presented_from - low_end, watched_cycle - presented_from);
+      end
+    end
+    wait_idle();
+
+    expected_tag   = (redirect && acted) ? forced_redirect_tag + 8'd1 : recovered ? 8'd1 : 8'd0;
+    expected_epoch = ((redirect && acted) || recovered) ? 2'd1 : 2'd0;
+    if (block_info[first_serial].first_accept < 0) fail($sformatf("%s: the first block was never delivered", what));
+    if (block_info[first_serial].delivered_tag !== expected_tag) begin
+      fail($sformatf("%s: first block delivered with tag %02h, %02h expected", what,
+                     block_info[first_serial].delivered_tag, expected_tag));
+    end
+    if (!first_request_seen) fail($sformatf("%s: no line request after reset", what));
+    if (first_request_epoch != expected_epoch) begin
+      fail($sformatf("%s: first line request in epoch %0d, %0d expected", what, first_request_epoch, expected_epoch));
+    end
+
+    // the count reaches 255 exactly, and bp_ready comes back once commits go on
+    push_blocks(loop_blocks);
+    wait_idle();
+    loop_index = 0;
+    loop_mode  = 1'b1;
+    reach_tag_limit(20);
+    commit_hold = 1'b0;
+    wait_cycles(100);
+    stop_traffic();
+    outcome = acted ? "acted" : "ignored";
+    $display("resets: %s: %s, first tag %02h, first request epoch %0d, limit at 255", what, outcome, expected_tag,
+             expected_epoch);
+  endtask
+
   task automatic test_resets();
     logic [3:0]  captured;
     logic [31:0] value;
@@ -2395,6 +2602,16 @@ module ftq_tb;
     tap_check_idcode();
 
     stop_traffic();
+
+    // commits and redirects around the end of reset
+    set_defaults();
+    build_loop({code_page(26, 0, 0), 11'h0c0}, 12, 8);
+    for (int redirect = 0; redirect < 2; redirect++) begin
+      for (int offset = 0; offset <= 2; offset++) begin
+        reset_edge_case(1'(redirect), offset, 1'b0);
+        reset_edge_case(1'(redirect), offset, 1'b1);
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -3076,6 +3293,145 @@ module ftq_tb;
   // Test: mbist
   // ==========================================================================
 
+  // March C- takes ten accesses to each of the 64 rows
+  localparam int MARCH_CYCLES = 640;
+
+  // MBIST_START with one block offered in the cycle predicted to be the last
+  // with bp_ready high. The request's first clk flop takes it at the first
+  // rising edge after the TAP edge that leaves Update-DR, so the cycle is
+  // counted from that edge with the lag that the last start showed.
+  task automatic mbist_start_aimed(input bit aim, input fetch_block_t probe, output longint sampled);
+    logic [3:0]  captured;
+    logic [31:0] value;
+    int          waited;
+    tap_instruction(IR_MBIST_START, captured);
+    waited = 0;
+    while (bp_ready !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) fail("bp_ready low before an MBIST start");
+    end
+    mbist_epoch_pending = 1'b1;
+    ready_fall_cycle    = -1;
+    ready_fall_watch    = 1'b1;
+    tap_data(32'h1, 1, value);
+    sampled = (clk === 1'b1) ? cycle + 1 : cycle;
+    if (aim) begin
+      aim_cycle = sampled + longint'(mbist_lag);
+      if (aim_cycle <= cycle) fail($sformatf("MBIST lag of %0d cycles leaves no time to aim a block", mbist_lag));
+      aim_block      = probe;
+      aim_armed      = 1'b1;
+      watch_transfer = 1'b1;
+    end
+  endtask
+
+  task automatic wait_ready_fall();
+    int waited;
+    waited = 0;
+    while (ready_fall_watch) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 500) fail("bp_ready never fell after MBIST_START");
+    end
+  endtask
+
+  task automatic mbist_calibrate();
+    logic [16:0] status;
+    fetch_block_t none;
+    longint      sampled;
+    wait_idle();
+    mbist_start_aimed(1'b0, none, sampled);
+    wait_ready_fall();
+    mbist_lag = int'(ready_fall_cycle - 1 - sampled);
+    tap_wait_done(status);
+    if (status[16:1] != 16'hffff) fail($sformatf("MBIST fails on clean memories: %h", status[16:1]));
+    wait_idle();
+    $display("mbist: bp_ready last high %0d cycles after the first clk edge that sees the start", mbist_lag);
+  endtask
+
+  // A block transferred in the last cycle with bp_ready high, its lines
+  // resident or missing. Its packets must reach decode before the engines
+  // start, nothing may leave while they run, and traffic resumes after.
+  // A start whose fall comes another cycle is aimed again.
+  task automatic mbist_block_case(input bit resident);
+    fetch_block_t probe;
+    fetch_block_t follower;
+    logic [41:0]  line;
+    logic [16:0]  status;
+    longint       sampled;
+    longint       last_high;
+    longint       landed;
+    longint       ready_back;
+    longint       requests_at_start;
+    longint       transfers_at_fall;
+    int unsigned  probe_serial;
+    int           offset;
+    bit           transferred;
+    bit           hit;
+    string        kind;
+
+    if (resident) begin
+      kind = "lines resident";
+    end else begin
+      kind = "lines missing";
+    end
+    hit  = 1'b0;
+    for (int attempt = 0; attempt < 4 && !hit; attempt++) begin
+      probe    = fresh_line_block(int'(random_below(4)), int'(random_below(2)), line);
+      follower = fresh_line_block(int'(random_below(4)), int'(random_below(2)), line);
+      if (resident) bp_queue.push_back(probe);
+      wait_idle();
+      wait_cycles(10);
+
+      requests_at_start = requests_accepted;
+      mbist_start_aimed(1'b1, probe, sampled);
+      wait_ready_fall();
+      while (cycle <= aim_cycle) @(posedge clk);
+      last_high         = ready_fall_cycle - 1;
+      offset            = int'(aim_cycle - last_high);
+      transferred       = !watch_transfer;
+      watch_transfer    = 1'b0;
+      landed            = watched_cycle;
+      probe_serial      = watched_serial;
+      transfers_at_fall = transfers;
+      hit               = transferred && landed == last_high;
+
+      // the next block waits through the run
+      watch_transfer = 1'b1;
+      bp_queue.push_back(follower);
+      tap_wait_done(status);
+      if (status[16:1] != 16'hffff) fail($sformatf("MBIST with a block in the drain fails on clean memories: %h", status[16:1]));
+      wait_watched_transfer(20000, "the block offered through MBIST");
+      ready_back = watched_cycle;
+
+      if (transfers != transfers_at_fall + 1) fail("a block was taken while MBIST ran");
+      if (ready_back - ready_fall_cycle < MARCH_CYCLES) begin
+        fail($sformatf("bp_ready back %0d cycles after it fell, shorter than a March C- run", ready_back - ready_fall_cycle));
+      end
+      if (transferred) begin
+        if (block_info[probe_serial].last_accept < 0) fail($sformatf("block in the MBIST drain (%s) never delivered", kind));
+        if (block_info[probe_serial].last_accept >= ready_back - MARCH_CYCLES) begin
+          fail($sformatf("block in the MBIST drain delivered in cycle %0d, inside the engines' run before bp_ready rose in %0d",
+                         block_info[probe_serial].last_accept, ready_back));
+        end
+        if (watched_dec_valid_cycle > block_info[probe_serial].last_accept) begin
+          fail($sformatf("dec_valid in cycle %0d, after the last packet of the drain and before MBIST ended",
+                         watched_dec_valid_cycle));
+        end
+        if (resident && watched_requests != requests_at_start) fail("a resident block in the MBIST drain requested a line");
+        if (!resident && watched_requests == requests_at_start) fail("a block with missing lines in the MBIST drain requested nothing");
+      end
+      wait_idle();
+
+      $display("mbist: block (%s) aimed at the last cycle with bp_ready high, offset %0d: %s; bp_ready low %0d to %0d%s",
+               kind, offset, transferred ? $sformatf("transferred %0d cycles from it", landed - last_high)
+                                         : "not transferred", ready_fall_cycle, ready_back - 1,
+               transferred ? $sformatf(", last packet in %0d", block_info[probe_serial].last_accept) : "");
+      if (!hit) mbist_lag = mbist_lag - offset;
+    end
+    if (!hit) fail($sformatf("no block (%s) landed in the last cycle with bp_ready high in four starts", kind));
+  endtask
+
   task automatic test_mbist();
     logic [16:0] status;
     logic [41:0] held_line;
@@ -3126,6 +3482,13 @@ module ftq_tb;
     tap_wait_done(status);
     sram_fault_pkg::clear_all();
     if (status[16:1] != 16'h0000) fail($sformatf("MBIST pass bits %h with a stuck bit in every macro", status[16:1]));
+    random_traffic(600);
+
+    // a block in the last cycle with bp_ready high, resident and missing
+    set_defaults();
+    mbist_calibrate();
+    mbist_block_case(1'b1);
+    mbist_block_case(1'b0);
     random_traffic(600);
 
     // core reset clears the status
@@ -3444,6 +3807,16 @@ module ftq_tb;
     ring_cycles_since_update = 10;
     redirect_on_update       = 1'b0;
     reset_redirect_low       = 1'b0;
+    reset_backend_quiet      = 1'b0;
+    forced_commit_cycle      = -1;
+    forced_redirect_cycle    = -1;
+    forced_redirect_tag      = 8'd0;
+    aim_armed                = 1'b0;
+    aim_once                 = 1'b0;
+    aim_cycle                = -1;
+    ready_fall_watch         = 1'b0;
+    ready_fall_cycle         = -1;
+    mbist_lag                = -1;
     set_defaults();
 
     // inputs before the first edge
