@@ -208,3 +208,61 @@ T2     The taller spine's global route still overflows (6,043),   high      The 
                                                                             first
 T3     Section 8.2 gave two spine rules and two outlines          low       One derivation with the measured outline                     ``doc/specification.rst`` section 8.2
 =====  =========================================================  ========  ===========================================================  ==========================================
+
+10. Review of the revision after the first full pass
+====================================================
+
+The first full pass reached GDS for the bank but not for the top, and the
+plan was revised: window buses merged along the spine, the top's logic in
+regions by data flow, a designed clock trunk, register stages at the east and
+west edges and corrected sizes. The revised plan and the specification that
+carries it were reviewed in the same way, by a pass that had only the
+requirements and the revised plan. Its six findings are listed below.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+N1     A block transferred in the last cycle with ``bp_ready``    high      The drain also waits for the west-edge register, the input   ``test=mbist`` (a block transferred in
+       high is still in the west-edge register when the drain              register and every lookup in flight, and a new ring word     the last ``bp_ready`` cycle, resident
+       condition first holds, so it reads SRAMs that the March             waits the same way                                           and missing)
+       engines own
+N2     A commit sampled in the last reset cycle passes the        medium    The east register has no reset. Each unit takes its          ``test=resets`` (commit and redirect in
+       unreset east register and acts after reset, leaving the             outputs only when its own ``rst_n`` copy, delayed to the     the last reset cycle and the first two
+       tag count at 255 with nothing uncommitted                           sampling cycle, was high                                     after), ``scripts/reset_sim``
+N3     The centre region cannot hold the queue, row table and     medium    The centre region is sized from its units' area and a        ``scripts/check_floorplan`` (cells in
+       window buffer at the low end of the spine range, and the            stated density, and the track count takes the allocation,    their regions), the top's global route
+       track count leaves out about 140 allocation and lookup              clear and lookup-result wires                                
+       wires
+N4     Bank 0's clock pin, 312 um from the ``clk`` pin, can see   medium    The specification derives a floor on the top's register      ``scripts/check_implementation`` on the
+       no arrival earlier than about 238 ps, so the pin rule               insertion from the bank latency and the wire to the          routed top (each bank pin against its
+       needs the top's register insertion above that plus the              farthest bank pin, and the trunk is built to it              target)
+       bank's latency
+N5     A second register stage on the ``bp_`` path behind the     low       None needed in the design: the only added stage is the       ``test=flush`` and ``test=tags`` (blocks
+       west-edge register would keep a block transferred in the            west-edge register. The latency figure now counts from the   at every cycle from t-2 to t+3),
+       redirect's cycle, and the latency figure counted from the           cycle after the transfer                                     ``test=workload`` (11 cycles)
+       input register reads one cycle short
+N6     The corrected bank outline gives 52.6% at the estimated    low       None: the routed bank measured 52.9% (run bank-route-6),     ``scripts/check_implementation``
+       19% growth, not the 54% target                                       within the 2 points that the utilization check allows        (utilization), the locked die-area goal
+=====  =========================================================  ========  ===========================================================  ==========================================
+
+The findings below came from an earlier review of the same revision, and each
+is covered by its own test or run.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+V1     With a balanced trunk the top's registers are clocked      high      None needed: port budgets count from the mean register       the top's sign-off ``slack`` and
+       late, so ``ic_fill_credit`` seems to miss its 610 ps by              arrival, so the insertion is common to a port path and its   ``clocks`` checks, every mode, SS and FF
+       38 to 125 ps at the north edge                                       budget. Only the derate on the unshared tree remains
+V2     A redirect registered at the east edge clears the packet   high      The decode rule now drops packets accepted in t+1 and t+2,   ``test=flush``, ``test=tags`` (packet
+       pipeline a cycle later, so an old-path packet can be                 and ``dec_valid`` is low from t+3 (interface section 5.3)    acceptances at every cycle from t-2 to
+       accepted in t+2 as well as t+1                                                                                                    t+3)
+V3     MBIST restarts with queued windows that point at rows      medium    None needed: only ``bp_ready`` falls, and the engines start  ``test=mbist`` (start in mid-traffic)
+       that were freed                                                      when the queue, the registers ahead of it and the request
+                                                                            queue are empty and no row is in flight or stale
+V4     At the first estimate's cell size, 10,100 cells fill the   medium    None needed: the outline is derived from the measured        ``scripts/check_implementation``
+       79 x 104 um bank to 36%                                              2,071 um2 at synthesis and 19% growth                        (utilization), the locked die-area goal
+V5     A bank that holds a read behind a fill beat would read     medium    None needed: the top presents no read to a bank in the       the top's read-valid assertion in every
+       together with another bank of its parity, and the OR                 cycle in which its beat has priority, and the bank masks     bench run, ``test=returns``
+       merge would join two windows                                         its read enable then as well
+=====  =========================================================  ========  ===========================================================  ==========================================

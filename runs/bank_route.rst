@@ -270,3 +270,39 @@ no SLVT cell, the four-state reset simulation (7 controls known 201 cycles
 after reset) and the scan shift simulation through all four chains. The scan
 wire share was 4.85% of 103,769 um, of which 1,270 um are scan nets of their
 own, most of them behind hold buffers.
+
+9. Run 7: output drivers
+========================
+
+Run bank-route-7 tried to mend the setup miss of run bank-route-6 on the
+bank's outputs in the resize stage, before routing, from the same synthesized
+netlist. The path of the worst output at sign-off was::
+
+    u_read.read_length[15]$_DFF_P_/QN   65.5 ps   1.5 fF
+    _09585_/Y (INVx1)                   67.8 ps   7.9 fF
+    output1409/Y (BUFx2)                78.1 ps   6.2 fF
+    slack                               -10.6 ps
+
+Four variants were run up to global routing, each from the placement of run
+bank-route-6. They are listed below.
+
+==========================================================  ===================================================
+Change in the resize stage                                  Result at global routing
+==========================================================  ===================================================
+port buffers of all 297 outputs to BUFx4, inverters ahead   overflow below the 64x28 SRAM (GRT-0116)
+to INVx3
+inverters ahead of the port buffers to INVx2 (290 cells)    routed, -21.8 ps on ``read_data[196]``: the flop now
+                                                            drove 8.8 fF of wire to an inverter placed near the pin
+output registers and their inverters moved onto their port  overflow below the 64x28 SRAM (GRT-0116)
+buffers (290 registers)
+the same, except ports beneath an SRAM (46 registers)       overflow below the 64x28 SRAM, 95 cells of the report,
+                                                            at x 60 to 80 um and y 0 to 15 um
+==========================================================  ===================================================
+
+The corner of the bank below its predecode SRAM is at the edge of
+routability: every variant that moved or grew cells near the south edge
+overflowed there, mostly vertically. The resize stage was taken back to its
+form of run bank-route-6, which then gave the same global route again
+(-81.0 ps before repair, -9.4 ps after). The output miss stays open, and its
+fix has to give the corner room first (pins or the SRAM's place), which
+takes a new floorplan for the bank.
