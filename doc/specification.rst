@@ -530,6 +530,35 @@ is a sustained resident loop that prints two figures:
 The line protocol is model-checked in two Murphi models under ``model/``
 (``make model``), section 11.
 
+The mutant runs of the sign-off command (commit c9ed25e) leave the three
+survivors listed below. None of them changes what the ports show within the
+rules of this specification, so no test can be written that kills them, and
+they are kept as listed misses.
+
+==============================================  ==========================================================
+Survivor                                        Why the ports cannot tell it apart
+==============================================  ==========================================================
+``capture_rst_n`` inverted (``ftq_top``)        the ring word is then staged in every cycle after reset
+                                                instead of at the synchronized strobe; the word is the
+                                                shadow word either way, and the specification gives no
+                                                cycle for its application beyond the next flush or empty
+                                                queue
+clock of one match row's clock gate inverted    the row's line is written half a cycle early; the top
+(bank 5, row 47)                                never uses a bank's match result on a row that it
+                                                allocated in the same cycle, because its bypass decides
+                                                such lookups
+``!fill_valid`` stuck at 1 in the bank's        it differs only when a beat arrives while another waits
+write priority                                  unwritten, which the one beat in two cycles per bank
+                                                rules out (section 5.1)
+==============================================  ==========================================================
+
+The testbench has these known weaknesses. The cycle aimed at by the MBIST
+start case is found by measuring the TAP's delay in a first start, not from
+the specification. The reset cases require ``bp_ready`` high in the second
+cycle after reset even when a redirect in the first cycle acts, which is
+stricter than the interface's rule. Each MBIST start case has only one block
+in flight.
+
 11. Protocol models
 ===================
 
