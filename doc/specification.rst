@@ -571,14 +571,16 @@ of 300 s each). The message model covers requests, beats, credits, flushes
 with a wrapping 2-bit epoch, invalidates and out-of-order returns at two
 entries and two rows. The pipeline model follows section 4.1 cycle by cycle,
 with the queue, the row-state table and its bypass, the request table, the
-fill register, the bank write buffer and the reads. The results of the
-committed models are listed below, with two checker threads.
+fill register, the bank write buffer, the reads and the packets up to the
+``dec_`` register, and with the redirect's east-edge register and each unit's
+own register (section 5.3). The results of the committed models are listed
+below, with two checker threads.
 
 =================  ========================================  ===========  ==========
 Model              Size                                      States       Time
 =================  ========================================  ===========  ==========
-``ftq_messages``   2 entries, 2 rows, 3 lines, 2 credits     1,449,424    about 135 s
-``ftq_pipeline``   2 entries, 2 rows, 2 lines, 2 credits     249,866      about 132 s
+``ftq_messages``   2 entries, 2 rows, 3 lines, 2 credits     1,449,424    about 115 s
+``ftq_pipeline``   2 entries, 2 rows, 2 lines, 2 credits     343,300      about 200 s
 =================  ========================================  ===========  ==========
 
 Both models check that no two outstanding requests share an id, that a line is
@@ -586,8 +588,12 @@ valid in at most one row, that no window is made resident from a row holding
 another line, that no window waits on a half already written, that credits are
 conserved and that no message arrives that its state does not expect. The
 pipeline model also checks the data of every read and that packets leave in
-order. Deadlock is checked as liveness: once the predictor stops, a state
-with an empty queue and every row settled must be reachable.
+order. For a redirect sampled in cycle t it checks that the flush discards
+only blocks transferred up to cycle t, that decode accepts packets of those
+blocks only in cycles t+1 and t+2 and none later, and that every packet it
+accepts in those two cycles belongs to one of them. Deadlock is checked as
+liveness: once the predictor stops, a state with an empty queue and every row
+settled must be reachable.
 
 11.2 Findings
 -------------
@@ -608,6 +614,18 @@ beat, and the fetch stall behind a held bank write) was taken out of a model
 in turn, and each removal gave a counterexample. Every counterexample is kept
 as a directed case in ``tests/cases/model_*.txt``.
 
+The edge stages of section 5.3 were checked the same way in the pipeline
+model. With the flush at t+1, as before the stages, and the west-edge register
+kept, the block transferred in cycle t is enqueued after the flush and decode
+accepts its packet. With the flush at t+3, the block transferred in t+1 is in
+the input register and is discarded. Without the west-edge register the flush
+at t+2 discards that block too, and a flush that leaves the ``dec_`` register
+loaded gives decode an old packet in t+3. If decode dropped only the packets
+of t+1, the old packet accepted in t+2 would be delivered. With the redirect,
+the port and decode all at their former single cycle the model passes, and
+the rule that a beat acts before the flush of its cycle still gives its
+counterexample when taken out. These runs have no directed cases.
+
 11.3 Decisions and omissions
 ----------------------------
 
@@ -619,9 +637,37 @@ cycles before it and of its own cycle, and the beat matched in its own cycle.
 Every row in flight carries the current epoch, so the row state alone decides
 what a beat does.
 
+The pipeline model samples a redirect into the east-edge register in cycle t
+and flushes from the units' registers in t+2, after the beat of that cycle.
+The west-edge and input registers hold no state in the model: the block
+offered in a cycle is the one in the input register, transferred two cycles
+before. Each block, read and packet carries the number of cycles since the
+first redirect sampled in or after the block's transfer, which only the checks
+read. Decode takes the ``dec_`` register in every cycle, the flush cycle
+included, and the queue frees an entry only outside the flush cycle. The
+invalidate bit is chosen in the flush cycle, since nothing reads it before. No
+modelled unit acts on a redirect before its flush, so the extra stage adds no
+line-buffer state that the model could not reach before; it changes which
+blocks and packets belong to the old path, and the new checks look there. The
+message model is unchanged, because its flush is one step and the cycle in
+which the redirect was sampled plays no part in it.
+
+Carrying both redirect kinds through the registers, with redirects in
+consecutive cycles, gave about 2.2 million states and did not finish within
+the time limit. The pipeline model therefore drops from its state whatever a
+pending flush discards before anything reads it: lookups due for their check
+in or after the flush cycle, and in the flush cycle the whole queue, whose
+blocks are checked against the path when they are dropped. This loses no
+behaviour of the line buffer. It also samples a redirect only while both registers are
+empty, so redirects are at least three cycles apart, and lets the predictor
+stop for the liveness check only then.
+
 Both models leave out error bits, the reference bit and the round-robin
 pointer (a reservation may take any free or resident row, which covers the
 real allocator), more than one pair, malformed blocks, tags, MBIST and the
 ring. The pipeline model also leaves out epoch values (the message model checks
-them), decode backpressure, two-packet blocks and the ``bp_`` input register.
-Liveness shows that a drain can be reached, not that every fair run drains.
+them), decode backpressure, two-packet blocks, the contents of the west-edge
+and input registers, ``bp_ready`` (so also its low cycles after a redirect),
+the delayed commit count, and two redirects sampled less than three cycles
+apart, whose flushes would fall less than three cycles apart. Liveness shows
+that a drain can be reached, not that every fair run drains.

@@ -6,6 +6,13 @@
 -- that cycle. Registers are read as they stood at the start of the cycle (old)
 -- and written for the next one.
 --
+-- A redirect sampled in cycle t passes the east-edge register and each unit's
+-- own register, and flushes in t+2. The west-edge and input registers hold no
+-- state here: the block offered in a cycle is the one in the input register,
+-- transferred on bp_ two cycles before. Each block carries a path age, the
+-- cycles since the first redirect sampled in or after its transfer, which
+-- only the checks read.
+--
 -- Left out to keep the check under five minutes:
 --   dec_ready low, the aligner window buffer and blocks of two packets
 --   epoch values, because a row's state alone decides what a beat does here
@@ -15,8 +22,10 @@
 --   resident row, chosen by an input, which covers the real allocator)
 --   more than one pair, pair remapping, prefetch depth below the queue size
 --   malformed blocks, tag values (only their order is kept), MBIST and the ring
---   the bp_ input register (cycle 0): a block is offered straight into the
---   register from which it is enqueued and looked up
+--   the contents of the west-edge and input registers, and bp_ready (a block
+--   is offered only when the queue has room for it)
+--   a redirect sampled while another is in the registers, and traffic
+--   stopping for the drain while one is
 
 -- ============================================================================
 -- Sizes
@@ -30,12 +39,14 @@ const
   CREDIT_COUNT     : 2;
   REQUEST_DEPTH    : ROW_COUNT;
   BROADCAST_STAGES : 3;    -- allocations a lookup in flight cannot see
+  LOOKUP_STAGES    : 3;    -- issue to check
   PACKET_STAGES    : 5;    -- SRAM output to the dec_ register
+  REDIRECT_STAGES  : 2;    -- east-edge register, then each unit's own
+  PORT_STAGES      : 2;    -- bp_ transfer to the input register
+  DROP_CYCLES      : 2;    -- cycles after a redirect whose packets decode drops
+  HISTORY_DEPTH    : 2;    -- at least PORT_STAGES and DROP_CYCLES
   LOWER            : 0;
   UPPER            : 1;
-  NO_REDIRECT      : 0;
-  FLUSH            : 1;
-  INVALIDATE       : 2;
 
 type
   row_id          : scalarset(ROW_COUNT);
@@ -49,7 +60,9 @@ type
   credit_count    : 0..CREDIT_COUNT;
   broadcast_stage : 1..BROADCAST_STAGES;
   packet_stage    : 1..PACKET_STAGES;
-  redirect_kind   : 0..2;
+  redirect_stage  : 1..REDIRECT_STAGES;
+  history_index   : 1..HISTORY_DEPTH;
+  path_age        : 0..DROP_CYCLES+1;
   block_kind      : 1..3;
   small_count     : 0..8;
 
@@ -68,6 +81,7 @@ type
   entry : record
     fetched : boolean;
     windows : array [window_index] of window;
+    age     : path_age;
   end;
 
   lookup : record
@@ -131,11 +145,13 @@ type
     valid  : boolean;
     offset : entry_index;
     bank   : array [half_index] of bank_read;
+    age    : path_age;
   end;
 
   packet : record
     valid  : boolean;
     offset : entry_index;
+    age    : path_age;
   end;
 
   design : record
@@ -156,6 +172,7 @@ type
     sram            : array [row_id] of array [half_index] of line_address;
     read            : read_command;
     packets         : array [packet_stage] of packet;
+    redirects       : array [redirect_stage] of boolean;
   end;
 
 -- ============================================================================
@@ -163,8 +180,9 @@ type
 -- ============================================================================
 
 var
-  ftq   : design;
-  quiet : boolean;
+  ftq     : design;
+  samples : array [history_index] of boolean;    -- redirect sampled k cycles ago
+  quiet   : boolean;
 
 -- ============================================================================
 -- Helpers
@@ -208,12 +226,47 @@ begin
   return !isundefined(d.sram[r][h]) & d.sram[r][h] = line;
 end;
 
+function registers_empty() : boolean;
+begin
+  return forall k : redirect_stage do !ftq.redirects[k] end;
+end;
+
 function idle() : boolean;
 begin
   return ftq.queue_used = 0 & ftq.requests_used = 0 &
          forall r : row_id do
            ftq.rows[r].state != row_in_flight & ftq.rows[r].state != row_stale
-         end;
+         end &
+         registers_empty();
+end;
+
+-- path age of the block in the input register
+function offered_age() : path_age;
+var age : path_age;
+begin
+  age := 0;
+  for k : history_index do
+    if k <= PORT_STAGES & samples[k] then
+      age := k;
+    end;
+  end;
+  return age;
+end;
+
+function decode_drops() : boolean;
+begin
+  return exists k : history_index do k <= DROP_CYCLES & samples[k] end;
+end;
+
+procedure advance_age(var age : path_age; sampled : boolean);
+begin
+  if age > 0 then
+    if age <= DROP_CYCLES then
+      age := age + 1;
+    end;
+  elsif sampled then
+    age := 1;
+  end;
 end;
 
 function cache_may_send(r : row_id) : boolean;
@@ -309,7 +362,32 @@ begin
 end;
 
 procedure forget_unused_data();
+var until_flush : 0..LOOKUP_STAGES;
 begin
+  -- What a pending flush discards before anything reads it is dropped now:
+  -- lookups due for their check in or after the flush cycle, and in the
+  -- flush cycle itself the whole queue. A change to what the flush discards
+  -- must be made here as well.
+  until_flush := LOOKUP_STAGES;
+  for k : redirect_stage do
+    if ftq.redirects[k] & REDIRECT_STAGES - k < until_flush then
+      until_flush := REDIRECT_STAGES - k;
+    end;
+  end;
+  if until_flush < LOOKUP_STAGES then
+    no_lookup(ftq.look_presented);
+  end;
+  if until_flush <= 1 then
+    no_lookup(ftq.look_bank);
+  end;
+  if until_flush = 0 then
+    assert forall i : entry_index do i >= ftq.queue_used | ftq.queue[i].age > 0 end
+      "flush discards a block of the new path";
+    no_lookup(ftq.look_result);
+    undefine ftq.queue;
+    ftq.queue_used := 0;
+  end;
+
   for r : row_id do
     switch ftq.rows[r].state
     case row_free:
@@ -370,7 +448,7 @@ end;
 
 procedure clock(offered : boolean; block : entry; ready : boolean;
                 send : boolean; send_row : row_id;
-                redirect : redirect_kind; preferred : row_id);
+                redirect : boolean; invalidate : boolean; preferred : row_id);
 var
   old        : design;
   flush      : boolean;
@@ -389,7 +467,7 @@ var
   count      : small_count;
 begin
   old := ftq;
-  flush := redirect != NO_REDIRECT;
+  flush := old.redirects[REDIRECT_STAGES];
 
   -- --------------------------------------------------------------------------
   -- Request port
@@ -617,6 +695,7 @@ begin
     if readable then
       ftq.read.valid := true;
       ftq.read.offset := fetch;
+      ftq.read.age := old.queue[fetch].age;
       for h : half_index do
         ftq.read.bank[h].used := false;
       end;
@@ -672,6 +751,15 @@ begin
   -- Decode
   -- --------------------------------------------------------------------------
 
+  -- Decode takes the dec_ register in every cycle, and drops what it takes
+  -- in the cycles after a redirect without looking at it.
+  if old.packets[PACKET_STAGES].valid then
+    assert old.packets[PACKET_STAGES].age <= DROP_CYCLES
+      "packet of a discarded block accepted after the flush";
+    assert old.packets[PACKET_STAGES].age > 0 | !decode_drops()
+      "packet of a kept block accepted while decode drops";
+  end;
+
   leaving := old.packets[PACKET_STAGES].valid & !flush;
   if leaving then
     assert old.packets[PACKET_STAGES].offset = 0 & old.queue_used > 0 &
@@ -689,6 +777,7 @@ begin
   if old.read.valid then
     ftq.packets[1].valid := true;
     ftq.packets[1].offset := old.read.offset;
+    ftq.packets[1].age := old.read.age;
   end;
 
   -- --------------------------------------------------------------------------
@@ -777,6 +866,12 @@ begin
   -- --------------------------------------------------------------------------
 
   if flush then
+    assert (forall i : entry_index do i >= old.queue_used | old.queue[i].age > 0 end) &
+           (!old.read.valid | old.read.age > 0) &
+           (forall k : packet_stage do !old.packets[k].valid | old.packets[k].age > 0 end) &
+           (!offered | offered_age() > 0)
+      "flush discards a block of the new path";
+
     undefine ftq.queue;
     ftq.queue_used := 0;
     no_lookup(ftq.look_presented);
@@ -808,11 +903,11 @@ begin
         ftq.rows[r].state := row_stale;
         undefine ftq.rows[r].filled;
         undefine ftq.sram[r];
-      elsif ftq.rows[r].state = row_resident & redirect = INVALIDATE then
+      elsif ftq.rows[r].state = row_resident & invalidate then
         free_row(ftq, r);
       end;
     end;
-    if redirect = INVALIDATE then
+    if invalidate then
       ftq.broadcasts[1].clear_all := true;
     end;
   end;
@@ -851,6 +946,7 @@ begin
   if offered & !flush then
     assert ftq.queue_used < ENTRY_COUNT "queue overrun";
     ftq.queue[ftq.queue_used] := block;
+    ftq.queue[ftq.queue_used].age := offered_age();
     if issue_input then
       ftq.look_presented.entry := ftq.queue_used;
       for w : window_index do
@@ -862,6 +958,35 @@ begin
     ftq.queue_used := ftq.queue_used + 1;
   end;
 
+  -- --------------------------------------------------------------------------
+  -- Redirect registers and path ages
+  -- --------------------------------------------------------------------------
+
+  for k : redirect_stage do
+    if k > 1 then
+      ftq.redirects[k] := old.redirects[k-1];
+    end;
+  end;
+  ftq.redirects[1] := redirect;
+
+  for i : entry_index do
+    if i < ftq.queue_used then
+      advance_age(ftq.queue[i].age, redirect);
+    end;
+  end;
+  if ftq.read.valid then
+    advance_age(ftq.read.age, redirect);
+  end;
+  for k : packet_stage do
+    if ftq.packets[k].valid then
+      advance_age(ftq.packets[k].age, redirect);
+    end;
+  end;
+  for k := HISTORY_DEPTH to 2 by -1 do
+    samples[k] := samples[k-1];
+  end;
+  samples[1] := redirect;
+
   forget_unused_data();
 end;
 
@@ -870,12 +995,16 @@ end;
 -- ============================================================================
 
 -- While traffic is stopped the cache accepts every request and sends a beat
--- whenever it holds one.
-function inputs_allowed(ready : boolean; redirect : redirect_kind; preferred : row_id) : boolean;
+-- whenever it holds one. A redirect is sampled only while none is in the
+-- registers, and its invalidate bit is chosen in the cycle the flush acts,
+-- since nothing reads it before.
+function inputs_allowed(ready : boolean; redirect : boolean; invalidate : boolean;
+                        preferred : row_id) : boolean;
 begin
-  return (!ready | ftq.requests_used > 0) &
-         (redirect = NO_REDIRECT | !quiet) &
+  return (!invalidate | ftq.redirects[REDIRECT_STAGES]) &
+         (!ready | ftq.requests_used > 0) &
          (!quiet | ready = (ftq.requests_used > 0)) &
+         (!redirect | !quiet & registers_empty()) &
          choice_allowed(preferred);
 end;
 
@@ -913,99 +1042,101 @@ begin
   set_window(block.windows[1], second, LOWER);
 end;
 
-ruleset ready : boolean; redirect : redirect_kind; preferred : row_id do
+ruleset ready : boolean; redirect : boolean; invalidate : boolean; preferred : row_id do
 
   rule "cycle"
-    inputs_allowed(ready, redirect, preferred) & beat_withheld()
+    inputs_allowed(ready, redirect, invalidate, preferred) & beat_withheld()
   ==>
   var block : entry;
       nobody : row_id;
   begin
     undefine block;
     undefine nobody;
-    clock(false, block, ready, false, nobody, redirect, preferred);
+    clock(false, block, ready, false, nobody, redirect, invalidate, preferred);
   end;
 
   ruleset sender : row_id do
     rule "cycle with beat"
-      inputs_allowed(ready, redirect, preferred) & cache_may_send(sender)
+      inputs_allowed(ready, redirect, invalidate, preferred) & cache_may_send(sender)
     ==>
     var block : entry;
     begin
       undefine block;
-      clock(false, block, ready, true, sender, redirect, preferred);
+      clock(false, block, ready, true, sender, redirect, invalidate, preferred);
     end;
   end;
 
   ruleset line : line_address; half : half_index do
     rule "cycle with block in one window"
-      block_allowed() & inputs_allowed(ready, redirect, preferred)
+      block_allowed() & inputs_allowed(ready, redirect, invalidate, preferred)
     ==>
     var block : entry;
         nobody : row_id;
     begin
       one_window(block, line, half);
       undefine nobody;
-      clock(true, block, ready, false, nobody, redirect, preferred);
+      clock(true, block, ready, false, nobody, redirect, invalidate, preferred);
     end;
 
     ruleset sender : row_id do
       rule "cycle with block in one window and beat"
-        block_allowed() & inputs_allowed(ready, redirect, preferred) & cache_may_send(sender)
+        block_allowed() & inputs_allowed(ready, redirect, invalidate, preferred) &
+        cache_may_send(sender)
       ==>
       var block : entry;
       begin
         one_window(block, line, half);
-        clock(true, block, ready, true, sender, redirect, preferred);
+        clock(true, block, ready, true, sender, redirect, invalidate, preferred);
       end;
     end;
   end;
 
   ruleset line : line_address do
     rule "cycle with block in both halves of a line"
-      block_allowed() & inputs_allowed(ready, redirect, preferred)
+      block_allowed() & inputs_allowed(ready, redirect, invalidate, preferred)
     ==>
     var block : entry;
         nobody : row_id;
     begin
       one_line(block, line);
       undefine nobody;
-      clock(true, block, ready, false, nobody, redirect, preferred);
+      clock(true, block, ready, false, nobody, redirect, invalidate, preferred);
     end;
 
     ruleset sender : row_id do
       rule "cycle with block in both halves of a line and beat"
-        block_allowed() & inputs_allowed(ready, redirect, preferred) & cache_may_send(sender)
+        block_allowed() & inputs_allowed(ready, redirect, invalidate, preferred) &
+        cache_may_send(sender)
       ==>
       var block : entry;
       begin
         one_line(block, line);
-        clock(true, block, ready, true, sender, redirect, preferred);
+        clock(true, block, ready, true, sender, redirect, invalidate, preferred);
       end;
     end;
   end;
 
   ruleset first : line_address; second : line_address do
     rule "cycle with crossing block"
-      first != second & block_allowed() & inputs_allowed(ready, redirect, preferred)
+      first != second & block_allowed() & inputs_allowed(ready, redirect, invalidate, preferred)
     ==>
     var block : entry;
         nobody : row_id;
     begin
       crossing(block, first, second);
       undefine nobody;
-      clock(true, block, ready, false, nobody, redirect, preferred);
+      clock(true, block, ready, false, nobody, redirect, invalidate, preferred);
     end;
 
     ruleset sender : row_id do
       rule "cycle with crossing block and beat"
-        first != second & block_allowed() & inputs_allowed(ready, redirect, preferred) &
+        first != second & block_allowed() & inputs_allowed(ready, redirect, invalidate, preferred) &
         cache_may_send(sender)
       ==>
       var block : entry;
       begin
         crossing(block, first, second);
-        clock(true, block, ready, true, sender, redirect, preferred);
+        clock(true, block, ready, true, sender, redirect, invalidate, preferred);
       end;
     end;
   end;
@@ -1018,7 +1149,7 @@ end;
 -- Once quiet is set no block or redirect arrives, so the liveness property
 -- below can only be met by fills and packets.
 rule "traffic stops"
-  !quiet
+  !quiet & registers_empty()
 ==>
 begin
   quiet := true;
@@ -1059,6 +1190,12 @@ begin
   ftq.read.valid := false;
   for k : packet_stage do
     ftq.packets[k].valid := false;
+  end;
+  for k : redirect_stage do
+    ftq.redirects[k] := false;
+  end;
+  for k : history_index do
+    samples[k] := false;
   end;
   quiet := false;
 end;
