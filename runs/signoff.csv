@@ -1,5 +1,5 @@
 name,figure,value
-ftq_bank,bench_block_latency_cycles,10
+ftq_bank,bench_block_latency_cycles,11
 ftq_bank,bench_packets_per_kilocycle,1000
 ftq_bank,cell_area_um2,2453.92
 ftq_bank,core_area_um2,7806.48
@@ -8,7 +8,7 @@ ftq_bank,excepted_endpoints,0
 ftq_bank,exceptions,8
 ftq_bank,hold_slack_ns,0.007819
 ftq_bank,period_ns,1.111
-ftq_bank,power_mw,10.7284
+ftq_bank,power_mw,10.7275
 ftq_bank,setup_slack_ns,-0.010627
 ftq_bank,synth_cells,10080
 ftq_bank,timed_endpoints,33585
