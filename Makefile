@@ -207,7 +207,7 @@ $(eval $(call stage,ftq_top,3_1_place_global,flow/tcl/place_global.tcl,$(TOP)/2_
 $(eval $(call stage,ftq_top,3_2_resize,flow/tcl/resize.tcl,$(TOP)/3_1_place_global.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,3_3_place_detail,flow/tcl/place_detail.tcl,$(TOP)/3_2_resize.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,3_4_scan_chains,flow/tcl/scan_chains.tcl,$(TOP)/3_3_place_detail.odb $(BANK)/scan_chains.json $(TOP_SDC)))
-$(eval $(call stage,ftq_top,4_1_cts,flow/tcl/cts.tcl,$(TOP)/3_4_scan_chains.odb $(BANK)/ftq_bank_clock_slow.txt $(BANK)/ftq_bank_clock_fast.txt $(TOP_SDC)))
+$(eval $(call stage,ftq_top,4_1_cts,flow/tcl/top_cts.tcl,$(TOP)/3_4_scan_chains.odb $(BANK)/ftq_bank_clock_slow.txt $(BANK)/ftq_bank_clock_fast.txt $(TOP_SDC)))
 $(eval $(call stage,ftq_top,4_2_shift_hold,flow/tcl/shift_hold.tcl,$(TOP)/4_1_cts.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,5_1_route_global,flow/tcl/route_global.tcl,$(TOP)/4_2_shift_hold.odb flow/tcl/routing.tcl $(TOP_SDC)))
 $(eval $(call stage,ftq_top,5_2_route_detail,flow/tcl/route_detail.tcl,$(TOP)/5_1_route_global.odb flow/tcl/routing.tcl $(TOP_SDC)))
@@ -259,10 +259,14 @@ check-chains: $(BANK)/6_final.odb
 	LEVEL=ftq_bank $(OPENROAD) flow/tcl/check_chains.tcl
 	if [[ -f $(TOP)/6_final.odb ]]; then LEVEL=ftq_top $(OPENROAD) flow/tcl/check_chains.tcl; fi
 
-.PHONY: check-floorplan
+# CI places only the bank. The top's floorplan check places the top first.
+.PHONY: check-floorplan check-floorplan-top
 check-floorplan: $(BANK)/3_4_scan_chains.odb
 	scripts/check_floorplan $(BANK)/3_3_place_detail.odb
 	LEVEL=ftq_bank CHAIN_DB=$< $(OPENROAD) flow/tcl/check_chains.tcl
+
+check-floorplan-top: $(TOP)/3_3_place_detail.odb
+	scripts/check_floorplan $<
 
 .PHONY: ci
 ci:

@@ -306,18 +306,14 @@ tree is built and joined to the leaf of the register tree nearest to each
 pin. Only a leaf with no clock gate or clock mux between it and the ``clk``
 port is taken.
 
-On a leaf, a bank's registers are clocked one bank insertion delay (about
-290 ps at SS) after the top's leaves, so its inputs needed about 95 ps of
-hold at FF and its outputs lost that much of the cycle. Once the tree stands,
-each bank's pin therefore moves to the net of the ungated tree, with its
-driver within 60 um, whose arrival comes nearest to the mean arrival at the
-top's registers less the bank's own latency. That latency is the mean
-arrival at the bank's ``clk`` registers, late at SS and early at FF, which
-the bank's view sessions write beside its timing views
-(``ftq_bank_clock_slow.txt`` and ``ftq_bank_clock_fast.txt``). The clock tree
-paths of the timing view do not serve, because they run from the SRAM pins,
-which are clocked early. The hold repair at the top covers what remains on the
-paths into the banks.
+A bank's registers are clocked one bank insertion delay after its ``clk``
+pin, so each bank's pin is driven where the top's clock arrives that much
+ahead of the top's mean register arrival. That latency is the mean arrival at
+the bank's ``clk`` registers, late at SS and early at FF, which the bank's
+view sessions write beside its timing views (``ftq_bank_clock_slow.txt`` and
+``ftq_bank_clock_fast.txt``). The clock tree paths of the timing view do not
+serve, because they run from the SRAM pins, which are clocked early. At the
+top the pins hang on the designed trunk of section 6.2.
 
 Once the tree stands and arrivals can be read, the SRAMs' pins move again,
 to the net of the ungated tree that arrives 60 ps (FF) ahead of the mean
@@ -362,6 +358,141 @@ Both resets are synchronous and active low. The crossings are these:
   another, so that a reset of either domain alone never starts a run;
 - the MBIST done bit into ``tap_tck`` through a two-flop synchronizer, and
   the pass bits captured only while done is set.
+
+6.1 Top clock targets
+---------------------
+
+The targets below bind the routed top (``scripts/check_implementation
+ftq_top``). Times count from the ``clk`` port, late at SS and early at FF, as
+the flow hangs the banks' pins.
+
+The sign-off clock check holds every register on a port path within
+max(5% of 1.111 ns, 30 ps) = 55.6 ps of the mean arrival, at every corner.
+Sign-off times the layout flat, so that mean takes in the banks' registers as
+well: 8 x 3,432 of them against the top's 8,813, or 76%. Banks whose
+registers arrive d after the top's mean therefore move the flat mean by
+0.76 d, and the top's port registers keep what is left of the 55.6 ps.
+
+=====================================================  ===============
+Target                                                 Limit
+=====================================================  ===============
+bank ``clk`` pin: bank registers from the top's mean   15 ps
+top port registers from the top's mean                 44 ps
+skew across the top's ``clk`` registers                88 ps
+mean insertion, SS / FF                                600 / 350 ps
+=====================================================  ===============
+
+The bank limit of 15 ps moves the flat mean by at most 11.4 ps, which leaves
+55.6 - 11.4 = 44 ps for the top's port registers. The skew limit is twice
+that, so that any register of the top would meet the port bound if a port
+reached it.
+
+The insertion follows from the banks. A bank's registers arrive 231.2 ps
+(late, SS) and 130.0 ps (early, FF) after its ``clk`` pin, and the top's
+registers must arrive with them, so their mean insertion is the bank latency
+plus the trunk's arrival at the bank pins. Those lie about 410 um of trunk
+from the ``clk`` pin at the south centre, which the placement estimate
+crosses in about 330 ps at SS, so the banks alone ask for 560 ps. The end
+regions lie about 580 um from the pin, and on the placed top the west end's
+registers set the target, 5 ps after the banks. The limits allow 25 ps above
+what the trunk gives there (section 6.2).
+
+That insertion is the price of the bank latency, paid through the 5% derates,
+early and late, on cells and nets:
+
+- Two registers whose clock paths part at a node of the trunk lose
+  0.05 x (u1 + u2) of setup at SS, u1 and u2 being their insertions below
+  the node, and the same share of their FF insertions in hold. Registers of
+  one tap part below its tap buffer (about 200 ps at SS, 20 ps of setup).
+  Registers of two taps part in the trunk, up to about 500 ps below the
+  centre node (50 ps of setup at SS, and 28 ps of hold at FF on top of the
+  8 ps of uncertainty).
+- A port path is timed from the reference register of the mean, late,
+  against its own register, early, and the timer removes no common
+  pessimism there, so every port budget loses about 0.1 of the insertion
+  (56 ps at SS).
+
+6.2 Top clock trunk
+-------------------
+
+``flow/tcl/top_cts.tcl`` builds the top's ``clk`` tree in stage 4_1_cts.
+Every place is read from the layout: the core, the banks' outlines and
+``clk`` pins, the rows and the ``clk`` port.
+
+=====================================  =====================================================
+Part                                   As built
+=====================================  =====================================================
+root                                   BUFx16f at the ``clk`` pin
+trunk                                  H-tree of BUFx16f over the eight bank ``clk`` pins,
+                                       which stand one bank pitch (89.1 um) apart
+trunk nodes                            middle of the spine; centre between the pins of banks
+                                       3 and 4, halves 2 pitches and quarters 1 pitch
+                                       either side, then a buffer beside each bank pin
+runs between buffers                   about 60 um from the root to the centre, then 178.2,
+                                       89.1 and about 80 um (44.5 along the spine, 36 up to
+                                       the pin); a run longer than two pitches takes buffers
+                                       at equal spacing
+depth                                  five buffers from the port to each bank pin
+end regions                            a buffer beside the centre, then a run to the middle
+                                       of the end region in three equal steps of about
+                                       165 um; only an end region that holds clock pins
+non-default rule                       ``clock_trunk``: twice the width and spacing on M4 to
+                                       M7, the top's clock layers, on every trunk net
+taps                                   BUFx12 beside each trunk node; every register and
+                                       clock gate goes to the nearest tap point, the middle
+                                       of a bank's column or of an end region
+delay lines                            BUFx4 between trunk node and tap buffer, the last one
+                                       sized BUFx2 to BUFx8, until the tap's registers meet
+                                       the target arrival
+bank drivers                           one buffer beside each bank pin, on the trunk node or
+                                       a net of the tap's delay line, in the drive (BUFx2 to
+                                       BUFx12) that brings the bank's registers nearest the
+                                       top's mean
+clock gates                            on the net of their tap's tree, within 60 um, whose
+                                       arrival less the gate's own leaf latency meets the
+                                       mean of the taps' registers
+leaf trees                             clock_tree_synthesis -clk_nets on the tap nets, every
+                                       gated net and the ring and TAP clocks; clock wires
+                                       estimated on M5 (19 ohm/um)
+=====================================  =====================================================
+
+The target arrival is the later of two: the bank registers' arrival with
+each bank driver on its trunk node, and the latest tap's registers with no
+delay line. Every tap is then delayed to it. The taps carry from 11 to 2,316
+registers, and the end regions lie further from the port than any bank, so
+the delay lines hold from none to seven buffers. The taps and the bank
+drivers are fitted twice, the second time on legal places and against the FF
+mean as well, and each clock gate twice more, since a gate loads the net it
+moves to. Where the corners disagree, the larger miss is made least.
+
+On the placed top of 8,813 ``clk`` registers (the older RTL, with no
+registers in the east end region), against the stock tree of run top-cts-4,
+both read by ``scripts/check_implementation`` with clock wires on M5:
+
+=====================================  ============================  ============================
+Figure                                 designed trunk                top-cts-4 (stock)
+=====================================  ============================  ============================
+insertion, SS (min / mean / max)       556.3 / 576.4 / 601.8 ps      565.7 / 617.2 / 914.0 ps
+insertion, FF (min / mean / max)       317.1 / 326.1 / 365.8 ps      306.4 / 326.9 / 543.9 ps
+skew, SS / FF                          45.5 / 48.7 ps                348.3 / 237.5 ps
+port registers from the mean, SS / FF  25.4 / 39.7 ps                296.8 / 217.0 ps
+bank registers from the mean, SS       -4.2 to +2.0 ps               +27.4 to +353.1 ps
+bank registers from the mean, FF       +7.4 to +10.6 ps              +20.4 to +235.3 ps
+hold buffers                           2,821                         2,967
+worst setup slack, SS                  -143.7 ps                     -227.5 ps
+worst hold slack, FF                   +1.3 ps                       -96.1 ps
+=====================================  ============================  ============================
+
+The FF column is the weaker: the end region's long runs are mostly wire,
+which the FF corner does not speed up, so its registers come 22 ps late at
+FF while on target at SS. The placement estimate puts every clock wire on
+M5. The trunk's runs on the non-default rule are faster, and the end
+regions' longer runs gain the most, so the balance is to be read again on
+the routed top.
+
+The hold buffers no longer follow the skew: 2,689 of the 2,821 end at a scan
+flop's SI pin, on the chains' own shift paths, which the functional mode
+times with ``scan_en`` held at 0.
 
 7. Test
 =======

@@ -1,0 +1,881 @@
+# ============================================================================
+# top_cts.tcl: top clock trunk and leaf trees, then repair
+# ============================================================================
+
+set timing_corners {slow fast}
+source flow/tcl/load.tcl
+source flow/tcl/measure.tcl
+
+open_stage 3_4_scan_chains
+
+set block [ord::get_db_block]
+set tech  [ord::get_db]
+set vt    [vt_tag [lindex $::env(ASAP7_USE_VT) 0]]
+
+set trunk_master [$tech findMaster BUFx16f_ASAP7_75t_$vt]
+set tap_master   [$tech findMaster BUFx12_ASAP7_75t_$vt]
+set line_master  [$tech findMaster BUFx4_ASAP7_75t_$vt]
+
+# ----------------------------------------------------------------------------
+# Netlist helpers
+# ----------------------------------------------------------------------------
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc pin_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+proc sta_pin {iterm} {
+  set name [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+# Late at SS and early at FF, in ps
+proc arrivals {iterm} {
+  set pin [sta_pin $iterm]
+  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+# The legalizer takes each buffer to the nearest free site afterwards.
+proc clock_buffer {name master at input} {
+  lassign $at x y
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc move_pin {pin net} {
+  $pin disconnect
+  $pin connect $net
+}
+
+# ----------------------------------------------------------------------------
+# Clock pins off the clk net
+# ----------------------------------------------------------------------------
+
+# As in the bank's stage, the banks' clk pins and the ring clock mux's test
+# input leave the net before any tree is built, and are hung by arrival
+# once the leaf trees stand.
+set clock_net [[$block findBTerm clk] getNet]
+set late_pins {}
+foreach pin [$clock_net getITerms] {
+  set master [[$pin getInst] getMaster]
+  if {[$master isBlock] || (![$master isSequential] && [$pin isInputSignal])} {
+    dict set late_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] $pin
+  }
+}
+dict for {name pin} $late_pins {
+  $pin disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+
+set banks {}
+foreach inst [macro_insts] {
+  if {[$inst findITerm clk] ne "NULL"} {
+    lappend banks [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set banks      [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
+set bank_names [lmap bank $banks {$bank getName}]
+set first_bank [[lindex $banks 0] getBBox]
+set last_bank  [[lindex $banks end] getBBox]
+
+set spine_top  [tcl::mathfunc::min {*}[lmap bank $banks {[$bank getBBox] yMin}]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set trunk_y    [expr {([$core yMin] + $spine_top) / 2}]
+set middle_y   [expr {([$core yMin] + [$core yMax]) / 2}]
+set bank_pitch [expr {([$last_bank xMin] - [$first_bank xMin]) / ([llength $banks] - 1)}]
+
+lassign [pin_centre [lindex [$clock_net getBTerms] 0]] clock_x clock_y
+set root_at [list $clock_x [expr {max($clock_y, [$core yMin] + $row_height / 2)}]]
+
+# A tap under the middle of each bank and one in the middle of each end
+# region gather the registers and clock gates nearest to them.
+set taps {}
+foreach bank $banks {
+  set box [$bank getBBox]
+  dict set taps [$bank getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] $trunk_y]
+}
+dict set taps west [list [expr {([$core xMin] + [$first_bank xMin]) / 2}] $middle_y]
+dict set taps east [list [expr {([$last_bank xMax] + [$core xMax]) / 2}] $middle_y]
+
+set tap_sinks {}
+foreach pin [$clock_net getITerms] {
+  set at      [pin_centre $pin]
+  set nearest ""
+  dict for {name tap} $taps {
+    if {$nearest eq "" || [distance $at $tap] < [distance $at [dict get $taps $nearest]]} {
+      set nearest $name
+    }
+  }
+  dict lappend tap_sinks $nearest $pin
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# The H-tree is drawn over the banks' clk pins, which stand one bank pitch
+# apart, so that every bank pin sits at the end of an equal branch. Its
+# nodes lie on the middle of the spine, and no run between two buffers is
+# longer than two bank pitches.
+set trunk_spacing [expr {2 * $bank_pitch}]
+set trunk_nets    {}
+set trunk_count   0
+set tap_nodes     {}
+set bank_pins     {}
+
+foreach bank $banks {
+  lassign [pin_centre [$bank findITerm clk]] x y
+  dict set bank_pins [$bank getName] [list $x [expr {[[$bank getBBox] yMin] - $row_height}]]
+}
+
+# A run goes along x first, then along y, with its buffers at equal
+# spacing and the last one at the far end.
+proc trunk_run {input from to} {
+  set length [distance $from $to]
+  set steps  [expr {max(1, int(ceil($length / double($::trunk_spacing) - 1e-6)))}]
+  lassign $from x0 y0
+  lassign $to   x1 y1
+  set dx  [expr {abs($x1 - $x0)}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set along [expr {$length * $step / double($steps)}]
+    if {$along <= $dx} {
+      set at [list [expr {$x0 + ($x1 > $x0 ? $along : -$along)}] $y0]
+    } else {
+      set at [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]]
+    }
+    set net [clock_buffer clock_trunk_[incr ::trunk_count] $::trunk_master $at $net]
+    lappend ::trunk_nets $net
+  }
+  return $net
+}
+
+# Each node halves the banks beneath it, and the last nodes drive the
+# buffers beside the bank pins.
+proc trunk_branch {input from names} {
+  set half [expr {[llength $names] / 2}]
+  foreach part [list [lrange $names 0 $half-1] [lrange $names $half end]] {
+    if {[llength $part] == 1} {
+      dict set ::tap_nodes $part [trunk_run $input $from [dict get $::bank_pins $part]]
+      continue
+    }
+    set west_x [lindex [dict get $::bank_pins [lindex $part 0]] 0]
+    set east_x [lindex [dict get $::bank_pins [lindex $part end]] 0]
+    set node   [list [expr {($west_x + $east_x) / 2}] $::trunk_y]
+    trunk_branch [trunk_run $input $from $node] $node $part
+  }
+}
+
+set centre_x [expr {([lindex [dict get $bank_pins [lindex $bank_names 0]] 0] + \
+                     [lindex [dict get $bank_pins [lindex $bank_names end]] 0]) / 2}]
+set centre   [list $centre_x $trunk_y]
+set root_net [clock_buffer clock_trunk_root $trunk_master $root_at $clock_net]
+lappend trunk_nets $root_net
+set centre_net [trunk_run $root_net $root_at $centre]
+trunk_branch $centre_net $centre $bank_names
+
+# An end region with clock pins hangs on a buffer of its own beside the
+# centre, which keeps its long run off the bank branches.
+foreach end {west east} {
+  if {[dict exists $tap_sinks $end]} {
+    set end_net [clock_buffer clock_trunk_[incr trunk_count] $trunk_master $centre $centre_net]
+    lappend trunk_nets $end_net
+    dict set tap_nodes $end [trunk_run $end_net $centre [dict get $taps $end]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# Each bank's pin has a driver of its own beside it, on its trunk node for
+# now. A tap buffer beside the trunk node roots each leaf tree, and the
+# delay line between the two stays empty until the trees can be timed.
+foreach bank $banks {
+  set name [$bank getName]
+  set pin  [$bank findITerm clk]
+  $pin connect [clock_buffer clock_bank_$name $line_master [pin_centre $pin] [dict get $tap_nodes $name]]
+}
+
+set tap_nets {}
+dict for {name pins} $tap_sinks {
+  set node [dict get $tap_nodes $name]
+  set net  [clock_buffer clock_tap_$name $tap_master [pin_centre [net_driver $node]] $node]
+  dict set tap_nets $name $net
+  foreach pin $pins {
+    move_pin $pin $net
+  }
+  puts [format "top_cts: tap %-8s at (%.1f, %.1f) um, %d clock pins" $name \
+    {*}[lmap value [dict get $taps $name] {dbu_to_um $value}] [llength $pins]]
+}
+
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+global_connect
+detailed_placement
+
+# The tree builder moves the driver of a listed net, so the trunk and tap
+# buffers are fixed where the legalizer left them.
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]] || [string match clock_tap_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+
+# Only the listed nets get a tree, so the list holds the taps, every net
+# behind a clock gate and the other clocks' nets. Left off it, the trunk
+# would be buffered again. The tree builder splits the list at spaces and
+# looks up the names as the database spells them, so it takes a string.
+# Its repair of long clock wires would rebuffer the trunk, so that stays
+# off.
+set leaf_nets [dict values $tap_nets]
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![$pin isInputSignal] || [[$pin getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {$net ni $leaf_nets && $net ni $trunk_nets} {
+      lappend leaf_nets $net
+    }
+  }
+}
+
+# The platform estimates clock wires at 51 ohm/um, and M5 has 19.
+set_wire_rc -clock -layer M5
+
+set clock_buffers {}
+foreach drive {4 8 12} {
+  lappend clock_buffers BUFx${drive}_ASAP7_75t_$vt
+}
+
+clock_tree_synthesis \
+  -clk_nets [join [lmap net $leaf_nets {$net getName}]] \
+  -buf_list $clock_buffers \
+  -root_buf BUFx12_ASAP7_75t_$vt \
+  -sink_clustering_enable
+
+# ----------------------------------------------------------------------------
+# Timing with the tree
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, so the
+# constraints are read again now that the tree is built.
+set ::clock_tree_built 1
+read_sdc constraints/$level\_func.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register groups
+# ----------------------------------------------------------------------------
+
+# Each register of clk belongs to the tap or the clock gate that its leaf
+# tree grows from.
+proc clock_source {net} {
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[string match clock_tap_* [$inst getName]]} {
+      return [list tap [string range [$inst getName] 10 end]]
+    }
+    if {[is_gate $inst]} {
+      return [list gate $inst]
+    }
+    if {![is_buffer $inst]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set groups {}
+set gates  {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set source [clock_source [$pin getNet]]
+  if {![llength $source]} {
+    continue
+  }
+  if {[is_gate $inst]} {
+    lappend gates $inst
+  } else {
+    dict lappend groups $source $pin
+  }
+}
+
+proc mean_arrival {pins} {
+  set late  0.0
+  set early 0.0
+  foreach pin $pins {
+    lassign [arrivals $pin] slow fast
+    set late  [expr {$late + $slow}]
+    set early [expr {$early + $fast}]
+  }
+  return [list [expr {$late / [llength $pins]}] [expr {$early / [llength $pins]}]]
+}
+
+proc all_registers_mean {} {
+  set pins {}
+  dict for {source members} $::groups {
+    lappend pins {*}$members
+  }
+  return [mean_arrival $pins]
+}
+
+# A bank's mean register latency comes with its views, late at SS and early
+# at FF.
+proc read_bank_latency {corner side} {
+  set channel [open $::build_root/ftq_bank/ftq_bank_clock_$corner.txt]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$side\\s+(\\S+)\$" $text -> latency] || ![string is double -strict $latency]} {
+    error "top_cts: no $side latency in the bank's $corner clock file"
+  }
+  return $latency
+}
+
+set bank_latency [list [read_bank_latency slow late] [read_bank_latency fast early]]
+
+# ----------------------------------------------------------------------------
+# Target arrival
+# ----------------------------------------------------------------------------
+
+# Every tap's registers are delayed to one arrival: the latest of a bank's
+# registers, with its driver on its trunk node, and of each tap's own.
+set bank_bound 0.0
+foreach bank $banks {
+  set bank_bound [expr {max($bank_bound, [lindex [arrivals [$bank findITerm clk]] 0] + [lindex $bank_latency 0])}]
+}
+set late_target $bank_bound
+dict for {source members} $groups {
+  if {[lindex $source 0] eq "tap"} {
+    set late_target [expr {max($late_target, [lindex [mean_arrival $members] 0])}]
+  }
+}
+puts [format "top_cts: target register arrival %.1f ps at SS (%.1f from the banks)" $late_target $bank_bound]
+
+# The FF target follows once the lines are fitted at SS.
+set target [list $late_target {}]
+
+# ----------------------------------------------------------------------------
+# Delay lines
+# ----------------------------------------------------------------------------
+
+# A line grows at its trunk node, beside the tap buffer, so that a bank's
+# driver can hang on any of its nets. Its new nets are a few um long and
+# need no estimate of their own.
+proc line_input {name} {
+  return [[$::block findInst clock_tap_$name] findITerm A]
+}
+
+proc line_step {name {drive 4}} {
+  set input  [line_input $name]
+  set cell   clock_line_${name}_[expr {[llength [dict get $::lines $name]] + 1}]
+  set source [$input getNet]
+  $input disconnect
+  $input connect [clock_buffer $cell [$::tech findMaster BUFx${drive}_ASAP7_75t_$::vt] [pin_centre $input] $source]
+  dict lappend ::lines $name [$::block findInst $cell]
+}
+
+# Only a buffer that drives the tap buffer alone can go again.
+proc line_removable {name} {
+  set cells [dict get $::lines $name]
+  return [expr {[llength $cells] && [llength [[[[lindex $cells end] findITerm Y] getNet] getITerms]] == 2}]
+}
+
+proc line_undo {name} {
+  set cell   [lindex [dict get $::lines $name] end]
+  set source [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  [line_input $name] connect $source
+  dict set ::lines $name [lrange [dict get $::lines $name] 0 end-1]
+}
+
+# The tap's registers against the target, at SS, and at FF once the FF
+# target is known.
+proc line_offsets {name lead} {
+  set offsets {}
+  foreach arrival [arrivals [line_input $name]] own $lead aim $::target {
+    if {$aim ne ""} {
+      lappend offsets [expr {$arrival + $own - $aim}]
+    }
+  }
+  return $offsets
+}
+
+proc line_miss {name lead} {
+  return [tcl::mathfunc::max {*}[lmap value [line_offsets $name $lead] {expr {abs($value)}}]]
+}
+
+# Buffers go in while the tap's registers come early at SS and out while
+# they come late, and the last one then takes whichever drive brings them
+# nearest the target, or goes.
+proc fit_line {name lead} {
+  while {[lindex [line_offsets $name $lead] 0] < 0} {
+    line_step $name
+  }
+  while {[lindex [line_offsets $name $lead] 0] > 0 && [line_removable $name]} {
+    line_undo $name
+  }
+  if {[lindex [line_offsets $name $lead] 0] < 0} {
+    line_step $name
+  }
+  if {![llength [dict get $::lines $name]]} {
+    return
+  }
+  set cell    [lindex [dict get $::lines $name] end]
+  set options {}
+  foreach drive {2 3 4 6f 8} {
+    $cell swapMaster [$::tech findMaster BUFx${drive}_ASAP7_75t_$::vt]
+    lappend options [list [line_miss $name $lead] $drive]
+  }
+  lassign [lindex [lsort -real -index 0 $options] 0] miss drive
+  $cell swapMaster [$::tech findMaster BUFx${drive}_ASAP7_75t_$::vt]
+  if {[line_removable $name]} {
+    line_undo $name
+    if {[line_miss $name $lead] > $miss} {
+      line_step $name $drive
+    }
+  }
+}
+
+proc fit_lines {} {
+  dict for {source members} $::groups {
+    lassign $source kind name
+    if {$kind ne "tap"} {
+      continue
+    }
+    set lead [lmap mean [mean_arrival $members] own [arrivals [line_input $name]] {expr {$mean - $own}}]
+    fit_line $name $lead
+    puts [format "top_cts: tap %-8s %2d line buffers, registers %s ps off the target" \
+      $name [llength [dict get $::lines $name]] [join [lmap value [line_offsets $name $lead] {format %+.1f $value}] " and "]]
+  }
+}
+
+set lines {}
+dict for {name tap} $tap_nets {
+  dict set lines $name {}
+}
+fit_lines
+
+# ----------------------------------------------------------------------------
+# Clock gates by arrival
+# ----------------------------------------------------------------------------
+
+# The nets of the clk tree below the trunk, each with its driver's place.
+proc leaf_candidates {} {
+  set found {}
+  set queue [list $::clock_net]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_buffer $inst]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lappend queue $output
+      if {$output ni $::trunk_nets} {
+        lappend found [list $output [pin_centre [$inst findITerm Y]]]
+      }
+    }
+  }
+  return $found
+}
+
+# A pin goes to the candidate net whose driver's arrival comes nearest to
+# its target, late at SS and early at FF, and to the nearest such net where
+# several lie within 10 ps. The wire from its present driver counts on every
+# candidate.
+proc hang_by_arrival {name pin candidates target {reach 0}} {
+  set at   [pin_centre $pin]
+  set wire {0.0 0.0}
+  if {[$pin getNet] ne "NULL" && [net_driver [$pin getNet]] ne "NULL"} {
+    set wire [lmap after [arrivals $pin] before [arrivals [net_driver [$pin getNet]]] {expr {$after - $before}}]
+  }
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net location
+    set length [dbu_to_um [distance $at $location]]
+    if {$reach > 0 && $length > $reach} {
+      continue
+    }
+    set offsets [lmap arrival [arrivals [net_driver $net]] delay $wire time $target {expr {$arrival + $delay - $time}}]
+    set off     [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]
+    lappend best [list $off $length $net $offsets]
+  }
+  if {![llength $best]} {
+    error "top_cts: no clock net within $reach um of $name"
+  }
+  set least [lindex [lsort -real -index 0 $best] 0 0]
+  set near  {}
+  foreach candidate $best {
+    if {[lindex $candidate 0] <= $least + 10.0} {
+      lappend near $candidate
+    }
+  }
+  lassign [lindex [lsort -real -index 1 $near] 0] off length net offsets
+  move_pin $pin $net
+  puts [format "top_cts: %s on %s, %+.1f ps at SS and %+.1f ps at FF off its target, %.1f um from its driver" \
+    $name [$net getName] {*}$offsets $length]
+}
+
+proc tap_mean {} {
+  set pins {}
+  dict for {source members} $::groups {
+    if {[lindex $source 0] eq "tap"} {
+      lappend pins {*}$members
+    }
+  }
+  return [mean_arrival $pins]
+}
+
+# A gate is aimed at the mean arrival of the taps' own registers less the
+# latency of its leaf tree.
+proc hang_gates {} {
+  set candidates [leaf_candidates]
+  foreach gate $::gates {
+    set pin [$gate findITerm CLK]
+    set aim [lmap mean [mean_arrival [dict get $::groups [list gate $gate]]] own [arrivals $pin] ungated [tap_mean] {
+      expr {$ungated - ($mean - $own)}
+    }]
+    hang_by_arrival [$gate getName] $pin $candidates $aim $::gate_reach
+  }
+}
+
+# Leaf buffers whose clock gates have all moved away
+proc remove_idle_buffers {} {
+  set idle 1
+  while {$idle} {
+    set idle 0
+    foreach inst [$::block getInsts] {
+      if {![is_buffer $inst] || ![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr idle
+      }
+    }
+  }
+}
+
+set gate_reach 60.0
+hang_gates
+remove_idle_buffers
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Banks by arrival
+# ----------------------------------------------------------------------------
+
+# A bank's driver tries its trunk node and each net of its tap's delay
+# line, in each drive, and keeps the one that brings the bank's registers
+# nearest the mean arrival of the top's, late at SS and early at FF. Where
+# the two corners disagree, the larger miss is made least.
+proc hang_banks {} {
+  set mean [all_registers_mean]
+  foreach bank $::banks {
+    set name   [$bank getName]
+    set driver [$::block findInst clock_bank_$name]
+    set input  [$driver findITerm A]
+    set choice [list [dict get $::tap_nodes $name]]
+    if {[dict exists $::lines $name]} {
+      foreach cell [dict get $::lines $name] {
+        lappend choice [[$cell findITerm Y] getNet]
+      }
+    }
+    set options {}
+    foreach net $choice {
+      move_pin $input $net
+      foreach drive {2 3 4 6f 8 12} {
+        $driver swapMaster [$::tech findMaster BUFx${drive}_ASAP7_75t_$::vt]
+        set offsets [lmap arrival [arrivals [$bank findITerm clk]] latency $::bank_latency average $mean {
+          expr {$arrival + $latency - $average}
+        }]
+        lappend options [list [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]] $net $drive $offsets]
+      }
+    }
+    lassign [lindex [lsort -real -index 0 $options] 0] off net drive offsets
+    move_pin $input $net
+    $driver swapMaster [$::tech findMaster BUFx${drive}_ASAP7_75t_$::vt]
+    puts [format "top_cts: %s/clk by BUFx%s on %s, %+.1f ps at SS and %+.1f ps at FF off its target" \
+      $name $drive [$net getName] {*}$offsets]
+  }
+}
+
+hang_banks
+
+# Placing the new buffers moves their wires, so the gates, lines and banks
+# are fitted once more on legal places, now against the FF mean as well.
+# A gate that moves loads its new net, so the gates go round twice.
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
+set target [list $late_target [lindex [tap_mean] 1]]
+foreach pass {1 2} {
+  hang_gates
+  remove_idle_buffers
+  estimate_parasitics -placement
+}
+fit_lines
+hang_banks
+
+# ----------------------------------------------------------------------------
+# Ring clock mux by arrival
+# ----------------------------------------------------------------------------
+
+set register_mean [all_registers_mean]
+
+# In test mode the ring flops take clk through the mux and the small tree
+# beneath it. The ring ports are timed from the mean arrival, so the mux's
+# test input is aimed there, less the delay of the mux and its tree, which
+# is read on the functional path from ring_clk through the same cells.
+proc first_register {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $iterm
+    }
+    if {![is_buffer $inst] || [[$inst findITerm Y] getNet] eq "NULL"} {
+      continue
+    }
+    set found [first_register [[$inst findITerm Y] getNet]]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return NULL
+}
+
+dict for {name pin} $late_pins {
+  set inst [$pin getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set func_pin NULL
+  set output   NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {$iterm ne $pin && [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [get_property [sta_pin $iterm] clocks]]} {
+      set func_pin $iterm
+    }
+  }
+  set sink [first_register [$output getNet]]
+  if {$func_pin eq "NULL" || $sink eq "NULL"} {
+    error "top_cts: no functional clock or register behind $name"
+  }
+  set aim [lmap mean $register_mean sink_time [arrivals $sink] func_time [arrivals $func_pin] {
+    expr {$mean - ($sink_time - $func_time)}
+  }]
+  hang_by_arrival $name $pin [leaf_candidates] $aim
+}
+estimate_parasitics -placement
+
+# The resizer leaves the trunk as it stands.
+foreach net $trunk_nets {
+  set_dont_touch [get_nets [$net getName]]
+  set_dont_touch [get_cells [[[net_driver $net] getInst] getName]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree summary
+# ----------------------------------------------------------------------------
+
+# The registers that a port's budget reaches
+proc port_registers {} {
+  set clock_pins {}
+  dict for {source members} $::groups {
+    foreach pin $members {
+      dict set clock_pins [string map {\\ {}} [[$pin getInst] getName]] $pin
+    }
+  }
+  # The paths of one search are gone once the next one starts.
+  set found {}
+  set searches [list [list -from [all_inputs -no_clocks] -endpoint_path_count 1] \
+                     [list -to [all_outputs] -endpoint_path_count 1000]]
+  foreach search $searches {
+    foreach path [find_timing_paths {*}$search -path_delay max -group_path_count 100000] {
+      foreach end {startpoint endpoint} {
+        set pin  [string map {\\ {}} [get_full_name [get_property $path $end]]]
+        set name [string range $pin 0 [string last / $pin]-1]
+        if {[dict exists $clock_pins $name]} {
+          dict set found $name [dict get $clock_pins $name]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Sign-off holds port registers within 5% of the period, or 30 ps, of the
+# mean.
+set port_bound [expr {max(0.05 * [get_property [get_clocks clk] period], 30.0)}]
+
+proc clock_summary {} {
+  set report {}
+  set pins  {}
+  dict for {source members} $::groups {
+    lappend pins {*}$members
+  }
+  set late  [lmap pin $pins {lindex [arrivals $pin] 0}]
+  set early [lmap pin $pins {lindex [arrivals $pin] 1}]
+  set means {}
+  foreach corner {SS FF} values [list $late $early] {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    lappend means $mean
+    lappend report [format "clk registers at %s: %d, insertion %.1f / %.1f / %.1f ps (min / mean / max), skew %.1f ps" \
+      $corner [llength $values] $low $mean $high [expr {$high - $low}]]
+  }
+  set ports [port_registers]
+  foreach corner {SS FF} index {0 1} {
+    set worst 0.0
+    set over  0
+    foreach pin $ports {
+      set off [expr {abs([lindex [arrivals $pin] $index] - [lindex $means $index])}]
+      set worst [expr {max($worst, $off)}]
+      if {$off > $::port_bound} {
+        incr over
+      }
+    }
+    lappend report [format "port registers at %s: %d, at most %.1f ps from the mean, %d over %.1f ps" \
+      $corner [llength $ports] $worst $over $::port_bound]
+  }
+  foreach bank $::banks {
+    set driver [$::block findInst clock_bank_[$bank getName]]
+    lassign [arrivals [$bank findITerm clk]] slow fast
+    lappend report [format "%s/clk by %s on %s: %+.1f ps at SS, %+.1f ps at FF off its target" \
+      [$bank getName] [[$driver getMaster] getName] [[[$driver findITerm A] getNet] getName] \
+      [expr {$slow + [lindex $::bank_latency 0] - [lindex $means 0]}] \
+      [expr {$fast + [lindex $::bank_latency 1] - [lindex $means 1]}]]
+  }
+  set hold 0
+  foreach inst [$::block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr hold
+    }
+  }
+  lappend report "hold buffers: $hold"
+  return [join $report \n]
+}
+
+puts [clock_summary]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
+
+# Hold is repaired at the fast corner with 5 ps of margin for the flat
+# timing inside the banks. The kit's delay cells fall under the *xp* bar and
+# are freed for this repair alone, and setup is repaired again afterwards
+# without taking the hold buffers out.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 4_1_cts
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set timing  [report_file cts_timing.rpt]
+set summary [clock_summary]
+set channel [open $timing w]
+puts $channel $summary
+close $channel
+puts $summary
+
+report_clock_skew >> $timing
+report_worst_slack -max -digits 1 >> $timing
+report_worst_slack -min -digits 1 >> $timing
+report_tns -max -digits 1 >> $timing
+report_tns -min -digits 1 >> $timing
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $timing
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
