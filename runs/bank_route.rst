@@ -306,3 +306,23 @@ form of run bank-route-6, which then gave the same global route again
 (-81.0 ps before repair, -9.4 ps after). The output miss stays open, and its
 fix has to give the corner room first (pins or the SRAM's place), which
 takes a new floorplan for the bank.
+
+10. Run 8: the rebuild at the revision's commit
+===============================================
+
+Run bank-route-8 rebuilt the bank from synthesis at commit f264ef1, whose
+flow differs from that of run bank-route-6 only in code that the bank does
+not execute (the scan swap's handling of fixed flops and the top's scan false
+path). Every stage gave the same result as run bank-route-6: -81.0 ps before
+and -9.4 ps after the repair at global routing, the same GDS, views and clock
+files (231.2 ps late at SS, 130.0 ps early at FF). Its sign-off run, at commit
+5e0b98d with the revised testbench, gave::
+
+    SIGNOFF OPEN ftq_bank (not signed off): 27 passed; open: slack; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+with the die-area goal passed (8,196.5 um2 against 8,200) and the figures
+written again to ``runs/signoff.csv``, since the latency figure had moved from
+10 to 11 cycles with the west-edge register. Setup stays at -10.6 ps on the
+five outputs, hold at +7.8 ps at FF. The mutant run caught 30 of 30 and 17 of
+20 in control logic.

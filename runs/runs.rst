@@ -43,6 +43,9 @@ top-cts-3          ftq_top    shift hold       -324.4      n/r           -4.7   
 top-place-4        ftq_top    detail place     -114.8      -1.19         n/m     n/m       n/m    73,909       ``top_place.rst``
 top-cts-4          ftq_top    clock tree       -227.5      n/r           -96.1   n/m       n/m    74,746       ``top_cts.rst``
 top-route-10       ftq_top    global route     -227.5      n/r           -96.1   n/r [3]   n/m    74,746       ``top_route.rst``
+bank-route-7       ftq_bank   global route     -21.8 [6]   -0.03         n/r     [6]       n/m    n/r          ``bank_route.rst``
+bank-route-8       ftq_bank   GDS, sign-off    -10.6       -0.04         +7.8    0         0      4,130        ``bank_route.rst``
+top-cts-5          ftq_top    shift hold       -143.7      -2.63         +1.3    n/m       n/m    74,872       ``top_cts.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a
@@ -52,4 +55,6 @@ routes, before the run was stopped. [5] The worst path outside the scan
 inputs' RTL wiring, after a resize whose repair was forced. The top-route runs
 give their timing after placement and their overflow after a global route of
 2 or 10 iterations (see the record). bank-route-4 and bank-route-6 give the sign-off
-command's figures. n/m: not measured at this stage. n/r: not recorded by the run.
+command's figures. [6] Four variants of the output drivers, each to
+global routing: three overflowed (GRT-0116), and the one that routed gave
+-21.8 ps. n/m: not measured at this stage. n/r: not recorded by the run.

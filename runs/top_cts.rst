@@ -137,12 +137,52 @@ buffer allowance was spent::
 Buffers cannot repair a skew of this size, so the run went no further than
 a global route of the tree's database for its congestion.
 
-6. What follows
+6. Run top-cts-5: the designed trunk
+====================================
+
+Run top-cts-5 built the top's ``clk`` tree with ``flow/tcl/top_cts.tcl``
+(specification section 6.2) on the placed database of run top-place-4, that
+is on the RTL before the edge stages and the window buses and on the 72.63 um
+spine, so that it compares with run top-cts-4 on one placement. The bank views
+were those of run bank-route-6. The stage took 1,784 s on 4 threads, on a
+machine shared with a bank route.
+
+The figures below are read by ``scripts/check_implementation`` with every
+clock wire estimated on M5, before routing.
+
+=====================================  ============================  ============================
+Figure                                 top-cts-5 (designed trunk)    top-cts-4 (stock tree)
+=====================================  ============================  ============================
+insertion, SS (min / mean / max)       556.3 / 576.4 / 601.8 ps      565.7 / 617.2 / 914.0 ps
+insertion, FF (min / mean / max)       317.1 / 326.1 / 365.8 ps      306.4 / 326.9 / 543.9 ps
+skew, SS / FF                          45.5 / 48.7 ps                348.3 / 237.5 ps
+port registers from the mean, SS / FF  25.4 / 39.7 ps                296.8 / 217.0 ps
+bank registers from the mean, SS       -4.2 to +2.0 ps               +27.4 to +353.1 ps
+bank registers from the mean, FF       +7.4 to +10.6 ps              +20.4 to +235.3 ps
+hold buffers                           2,821                         2,967
+worst setup slack, SS                  -143.7 ps                     -227.5 ps
+worst hold slack, FF                   +1.3 ps                       -96.1 ps
+=====================================  ============================  ============================
+
+The trunk removed the skew, and every bank pin came within 11 ps of its
+target, but the hold buffers barely fell: 2,689 of the 2,821 end at a scan
+flop's SI pin. The functional mode times the shift paths with ``scan_en``
+held at 0, and neighbouring flops of a chain on different taps differ by up
+to the tree's skew, so the hold repair buffers the chains. The worst setup
+path was ``be_redirect_valid`` to ``u_input.flush_sampled``, the path that
+the east-edge register of the new RTL takes out.
+
+The shift-mode hold stage then completed on this database: it started at
+-98.2 ps, inserted 1,503 buffers and ended at -1.6 ps in 744 s, where run
+top-cts-4 had stopped at -211.3 ps with RSZ-0060. ``scripts/check_implementation``
+passed all 15 of its clock items on this database and failed 14 of them on
+the database of run top-cts-4. The run was not routed.
+
+7. What follows
 ===============
 
-The top's tree must be balanced along the whole spine before its timing can
-be judged. On both floorplans its ends arrive 380 to 680 ps after its
-centre, which costs the banks away from the centre their early clock pins
-and every path between an end and the centre its skew. A trunk along the
-spine with branches of equal delay to each bank and to each end is the next
-step.
+The trunk of run top-cts-5 is the top's clock stage from here on. Its
+balance rests on wires estimated on M5 and is to be read again on the routed
+top, and the hold buffers on the chains' SI pins, which also count against
+the scan wire share, are the next cause to remove, by ordering each chain
+within one tap.
