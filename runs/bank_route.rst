@@ -310,10 +310,11 @@ takes a new floorplan for the bank.
 10. Run 8: the rebuild at the revision's commit
 ===============================================
 
-Run bank-route-8 rebuilt the bank from synthesis at commit f264ef1, whose
-flow differs from that of run bank-route-6 only in code that the bank does
-not execute (the scan swap's handling of fixed flops and the top's scan false
-path). Every stage gave the same result as run bank-route-6: -81.0 ps before
+Run bank-route-8 rebuilt the bank from its scan swap (stage 2_5, the first
+whose script had changed) at commit f264ef1, on the synthesized netlist of
+run bank-route-6. Its flow differs from that of run bank-route-6 only in code
+that the bank does not execute (the scan swap's handling of fixed flops and
+the top's scan false path). Every stage gave the same result as run bank-route-6: -81.0 ps before
 and -9.4 ps after the repair at global routing, the same GDS, views and clock
 files (231.2 ps late at SS, 130.0 ps early at FF). Its sign-off run, at commit
 5e0b98d with the revised testbench, gave::
