@@ -661,8 +661,9 @@ is a sustained resident loop that prints two figures:
 The line protocol is model-checked in two Murphi models under ``model/``
 (``make model``), section 11.
 
-The mutant runs of the sign-off command (commit c9ed25e) leave the three
-survivors listed below. None of them changes what the ports show within the
+The mutant runs of the sign-off command leave the survivors listed below
+(top at commit c9ed25e, bank at commit 5e0b98d). The bank's mutants are
+applied to every bank at once. None of them changes what the ports show within the
 rules of this specification, so no test can be written that kills them, and
 they are kept as listed misses.
 
@@ -681,6 +682,13 @@ clock of one match row's clock gate inverted    the row's line is written half a
 ``!fill_valid`` stuck at 1 in the bank's        it differs only when a beat arrives while another waits
 write priority                                  unwritten, which the one beat in two cycles per bank
                                                 rules out (section 5.1)
+bank's ``write_priority`` stuck at 0            the priority matters only when a read meets the waiting
+                                                beat in its priority cycle, and the top presents no read
+                                                to that bank then (section 5.2)
+bank enable's ring-reset default inverted       inverted in all eight banks, the word after a ring reset
+                                                enables no pair, which is taken as all pairs enabled, the
+                                                default itself; one bank inverted alone is caught by
+                                                ``test=resets``
 ==============================================  ==========================================================
 
 The testbench has these known weaknesses. The cycle aimed at by the MBIST

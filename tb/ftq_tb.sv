@@ -1589,6 +1589,48 @@ module ftq_tb;
     if (config_applied != word) fail($sformatf("ring word %h not taken at the redirect", word));
   endtask
 
+  // Ring reset with shift and update held high, which the ring must ignore
+  task automatic ring_reset(input int length);
+    @(negedge ring_clk);
+    ring_rst_n  = 1'b0;
+    ring_shift  = 1'b1;
+    ring_update = 1'b1;
+    ring_in     = 1'b1;
+    repeat (length) @(negedge ring_clk);
+    ring_rst_n  = 1'b1;
+    ring_update = 1'b0;
+    ring_cycles_since_update = 0;
+    // first ring cycle after reset: shift, reading the defaults out
+    for (int i = 12; i >= 0; i--) ring_cycle(1'b1, 1'b0, RING_DEFAULT[i]);
+    ring_cycle(1'b0, 1'b0, 1'b0);
+  endtask
+
+  // Under the default word every line is requested in pair PA[7:6], which
+  // the ring-reset value of every bank enable decides
+  task automatic check_default_pairs(input string after);
+    logic [41:0] lines[$];
+    logic [41:0] line;
+    logic [1:0]  pair;
+    longint      at;
+
+    if (config_applied != RING_DEFAULT) fail($sformatf("ring defaults not taken after %s", after));
+    for (int k = 0; k < 3; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        bp_queue.push_back(fresh_line_block(p, k % 2, line));
+        lines.push_back(line);
+      end
+    end
+
+    foreach (lines[i]) begin
+      wait_request_of(lines[i], 1, at);
+      pair = line_last_id[lines[i]][7:6];
+      if (pair != lines[i][1:0]) begin
+        fail($sformatf("after %s, line %h of pair %0d was requested in pair %0d", after, lines[i], lines[i][1:0],
+                       pair));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // TAP driver
   // ==========================================================================
@@ -2500,7 +2542,6 @@ module ftq_tb;
   task automatic test_resets();
     logic [3:0]  captured;
     logic [31:0] value;
-    logic [12:0] word;
     bit          tdo;
 
     set_defaults();
@@ -2566,27 +2607,27 @@ module ftq_tb;
     if (transfers_after_reset != 3) fail($sformatf("%0d of 3 resets had a transfer in the first cycle after", transfers_after_reset));
     wait_cycles(400);
 
-    // ring reset alone in mid-traffic
+    // ring reset alone in mid-traffic, from a word without pair 2, with the
+    // defaults taken at a redirect
     ring_apply(ring_word(8'b1100_1111, 8));
     wait_cycles(200);
-    @(negedge ring_clk);
-    ring_rst_n  = 1'b0;
-    ring_shift  = 1'b1;
-    ring_update = 1'b1;
-    ring_in     = 1'b1;
-    repeat (3) @(negedge ring_clk);
-    ring_rst_n  = 1'b1;
-    ring_update = 1'b0;
-    ring_cycles_since_update = 0;
-    // first ring cycle after reset: shift, reading the defaults out
-    word = ring_word(8'hff, 16);
-    for (int i = 12; i >= 0; i--) ring_cycle(1'b1, 1'b0, word[i]);
-    ring_cycle(1'b0, 1'b0, 1'b0);
+    ring_reset(3);
     wait_cycles(40);
     request_redirect(1'b0, 0);
     wait_flush();
-    if (config_applied != RING_DEFAULT) fail("ring defaults not taken after ring reset");
+    check_default_pairs("a ring reset from pairs 0, 1 and 3");
     wait_cycles(300);
+
+    // again from a word with pair 1 alone, the defaults taken once the queue
+    // empties
+    ring_apply(ring_word(8'b0000_1100, 4));
+    wait_cycles(200);
+    ring_reset(2);
+    stop_traffic();
+    wait_cycles(20);
+    start_generator();
+    check_default_pairs("a ring reset from pair 1 alone");
+    wait_cycles(200);
 
     // Test-Logic-Reset in mid-traffic, once from Shift-IR
     tap_step(1'b1, 1'b0, tdo);
