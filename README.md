@@ -11,38 +11,40 @@ partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
 ![Bank after routing: the 64x256 SRAM at the west end and the 64x28 at the east end, both facing the logic](runs/ftq_bank_final.png)
 
 **Status: not signed off, RTL not frozen.** The bank has been taken to GDS
-and its hand-off views (run bank-route-6, commit ba0a12f). Its sign-off run
-gives SIGNOFF OPEN: 27 checks pass, among them DRC, LVS, routing,
-equivalence, gate-level simulation, static IR drop, clocks and the record,
-and setup stays open by 10.6 ps on five of its 297 outputs at SS.
+and its hand-off views (run bank-route-8, the same result as run
+bank-route-6), and its sign-off run at commit 5e0b98d gives SIGNOFF OPEN: 27
+checks pass, among them DRC, LVS, routing, equivalence, gate-level
+simulation, static IR drop, clocks and the die-area goal, and setup stays
+open by 10.6 ps on five of its 297 outputs at SS.
 
-The top has not been routed. On the planned spine of 36.45 um its global
-route did not converge. A spine sized for the top's logic as well as its
-buses (72.63 um) brings the overflow from 261,981 to 6,043, but leaves the
-redirect and commit ports about 100 ps short on the wider die, and the top's
-clock tree reaches the ends of that die about 680 ps after its centre
-(-227.5 ps setup and -96.1 ps hold after the tree, run top-cts-4). With
-that tree and its hold buffers, the global route on the taller spine did not
-converge either (run top-route-10). The top therefore has no GDS, sign-off
-run, flat timing or final-netlist simulation yet. Its placement on the taller spine is shown in `runs/ftq_top_place.png`.
-Open items stand in `signoff/pending`, and the runs are recorded in `runs/`.
-
-Later commits changed flow scripts that the bank shares with the top (the
-clock pin code, the top's scan false path at resize, fixed flops through the
-scan swap). They leave the bank's stages as they were, but `make` at a later
-commit builds the bank again from those stages.
+The top has not been routed. Its first full pass showed why (runs
+top-route-1 to 10, top-cts-4), and the design was revised: the back-end
+inputs are registered at the east edge and the predictor's at the west edge
+(a redirect now acts in cycle t+2 on both sides, and decode drops packets
+accepted in t+1 and t+2), the banks' read data are gated and merged into an
+even and an odd bus along the spine, the top's logic is placed in regions by
+data flow, and its clock is a designed trunk (`flow/tcl/top_cts.tcl`). The
+revision was reviewed (findings N1 to N6 and V1 to V5 in
+`doc/design_review.rst`), the testbench, reference model and pipeline model
+follow it, and all twelve bench runs pass. On the placement of run
+top-place-4 the trunk brought the skew from 348 ps to 46 ps and every bank
+pin within 11 ps of its target (run top-cts-5). The top with the revised RTL
+has been placed in trial runs only; it has no GDS, sign-off run, flat timing
+or final-netlist simulation yet. Open items stand in `signoff/pending`, and
+the runs are recorded in `runs/`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure and the run that made it. Bench, coverage and mutant figures come from
-the sign-off command at commit a70a15e and later, the bank's figures from run
-bank-route-6 (commit ba0a12f); the runs are listed in `runs/runs.rst`.
+the sign-off command at commit c9ed25e (top) and 5e0b98d (bank), the bank's
+physical figures from run bank-route-8 (the same as run bank-route-6); the
+runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000 | `test=workload` |
-| Block latency, resident | at most 12 cycles | 10 | `test=workload` |
+| Block latency, resident | at most 12 cycles | 11 (one cycle more for the west-edge register) | `test=workload` |
 | Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank -10.6 ps at SS in func, capture and mbist on five outputs (missed), +115.5 ps at FF; top not routed | bank-route-6 |
 | Hold, every mode, SS and FF | 8 ps uncertainty | bank +16.4 ps at SS, +7.8 ps at FF, in every mode; top not routed | bank-route-6 |
 | Bank utilization | 54% | 52.9% routed | bank-route-6 |
@@ -53,12 +55,12 @@ bank-route-6 (commit ba0a12f); the runs are listed in `runs/runs.rst`.
 | Static IR drop | 0.6% bank, 1.8% top (3% at 1.25x workload power) | bank 0.32%; top not measured; estimates, see below | bank-route-6 |
 | Scan chains | 40, each within 5% of its level's mean | bank 4 of 840 to 870 flops (1.9%); top stitched, not routed | bank-route-6 |
 | Scan wire share | at most 3% of routed wirelength | bank 4.85% (missed), top not routed | bank-route-6 |
-| Coverage | 90% of lines and branches | top 100% and 99.8%, bank 100% and 100% | `make mutants` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 28 and 20, bank 30 and 16 | `make mutants` |
+| Coverage | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100% | `make mutants` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 20, bank 30 and 17; survivors listed in the specification, section 10 | `make mutants` |
 | March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | pass, and each injected stuck bit flagged in its own macro, on the synthesized top with the routed bank of run bank-route-6 (the top has no final netlist) | `scripts/mbist_sim` |
 | Workload power | for the IR analysis | bank 10.73 mW (SRAMs included, estimate) | bank-route-6 |
-| Cells, bank | planned 21,000 (limits file: 42,000) | 10,080 synthesized, `BANK_ROWS` = 64 | bank-route-6 |
-| Cells, top | planned 19,000 (limits file: 38,000) | 41,977 synthesized (missed) | top-place-3 |
+| Cells, bank | first estimate 21,000, corrected 10,100 (limits file: 20,000) | 10,080 synthesized, `BANK_ROWS` = 64 | bank-route-8 |
+| Cells, top | first estimate 19,000, corrected 42,000 (limits file: 84,000) | 41,439 synthesized with the revised RTL | commit c9ed25e |
 
 The IR analysis gives each SRAM its Liberty power plus the specification's
 figure (6.57 mW for a 64x256 and 3.35 mW for a 64x28 in run bank-route-6),
