@@ -46,6 +46,9 @@ top-route-10       ftq_top    global route     -227.5      n/r           -96.1  
 bank-route-7       ftq_bank   global route     -21.8 [6]   -0.03         n/r     [6]       n/m    n/r          ``bank_route.rst``
 bank-route-8       ftq_bank   GDS, sign-off    -10.6       -0.04         +7.8    0         0      4,130        ``bank_route.rst``
 top-cts-5          ftq_top    shift hold       -143.7      -2.63         +1.3    n/m       n/m    74,872       ``top_cts.rst``
+top-place-5        ftq_top    global route     n/r         n/r           n/m     1         n/m    n/r          ``top_place.rst``
+top-place-6        ftq_top    global route     -1,009 [7]  n/r           n/m     298       n/m    n/r          ``top_place.rst``
+top-place-7        ftq_top    clock tree       -150.1      -85.18        -88.7   n/r [3]   n/m    n/r          ``top_place.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a
@@ -57,4 +60,5 @@ give their timing after placement and their overflow after a global route of
 2 or 10 iterations (see the record). bank-route-4 and bank-route-6 give the sign-off
 command's figures. [6] Four variants of the output drivers, each to
 global routing: three overflowed (GRT-0116), and the one that routed gave
--21.8 ps. n/m: not measured at this stage. n/r: not recorded by the run.
+-21.8 ps. [7] After detailed placement, on an MBIST state register placed
+800 um from its bank and on the scan inputs' RTL wiring. n/m: not measured at this stage. n/r: not recorded by the run.

@@ -169,3 +169,43 @@ WNS after resize (ps)           +0.8              -114.8
 TNS after resize (ns)           0                 -1.19
 Utilization (flow figure, %)    61                39
 ==============================  ================  ================
+
+7. Runs 5 to 7: regions by data flow on the revised RTL
+=======================================================
+
+Runs top-place-5 to 7 placed the revised RTL (east- and west-edge registers,
+window buses merged beside each bank, 41,439 cells at synthesis) on the
+routed bank's views of run bank-route-8, with the top's cells in regions by
+data flow (``flow/tcl/top_macros.tcl``): the west end, a strip under each
+bank for its read gating and bus merge, a centre region of 39,462 cells
+across the channel between banks 3 and 4 at a density of 0.42, and the east
+end. Cells are assigned by instance name and then by their fan-in cone. They
+were trial runs in a build of their own, at the commit of the revised RTL
+with the floorplan scripts not yet committed.
+
+=================================  ==================  ==================  ==================
+Figure                             top-place-5         top-place-6         top-place-7
+=================================  ==================  ==================  ==================
+Spine (um)                         71.55               63.99               71.55
+Die (um)                           1,064.4 x 177.4     1,019.1 x 169.8     1,064.4 x 177.4
+Clock tree                         none                none                designed trunk
+Global route overflow              1 (M5)              298                 not finished
+Hold buffers                       n/m                 n/m                 153
+Worst setup after the stage (ps)   n/r                 -1,009 [1]          -150.1
+Worst hold after the stage (ps)    n/m                 n/m                 -88.7
+=================================  ==================  ==================  ==================
+
+[1] After detailed placement, on the path from bank 7 to the MBIST state
+register ``mbist_active[7]``, which the regions put in the west end, 800 um
+away, and on the scan inputs' RTL wiring to the banks, which the chain stage
+replaces.
+
+The taller spine routed bare with an overflow of one, against 6,043 for the
+same spine without regions (run top-route-9), so the regions remove the
+congestion that the central cluster made. At 63.99 um the overflow came back
+(298). With the designed trunk the clock stage inserted 153 hold buffers,
+against 2,967 with the stock tree (run top-cts-4), but setup stood at
+-150.1 ps on the window buffer (``u_crossbar.head``) with about 2,750
+endpoints short before repair, and hold at -88.7 ps. Those paths, the MBIST
+state registers' region and the global route with the tree are the next
+work. No run went past global routing.

@@ -26,8 +26,9 @@ set row_width   [expr {[llength $banks] * $bank_width + ([llength $banks] - 1) *
 # Spine
 # ----------------------------------------------------------------------------
 
-# West of the centre, the spine carries both window buses, the fill
-# broadcast, both lookup buses and both read commands side by side.
+# Every cut of the spine carries both window buses (2 x 280 read wires and
+# their valids), the fill broadcast, both lookup buses and the read
+# commands side by side.
 proc bank_bits {master pattern direction} {
   set bits 0
   foreach mterm [$master getMTerms] {
@@ -42,23 +43,40 @@ set window_bits  [bank_bits $bank read_* OUTPUT]
 set fill_bits    [bank_bits $bank fill_* INPUT]
 set lookup_bits  [bank_bits $bank lookup_line* INPUT]
 set command_bits [bank_bits $bank read_* INPUT]
-set tracks [expr {2 * $window_bits + $fill_bits + 2 * $lookup_bits + 2 * $command_bits}]
+set bus_tracks [expr {2 * $window_bits + $fill_bits + 2 * $lookup_bits + 2 * $command_bits}]
 
-# Horizontal tracks on M4 and M6. The buses may take 35% of them, and the
-# logic beneath them the rest: with 70% for the buses (a 36.45 um spine) the
-# global route overflowed by 262,000 in the spine and at the bank pins, and
-# with 35% (72.63 um) by 6,043, for the same wire length (runs top-route-1
-# and top-route-9).
+# Horizontal tracks per um of spine on M4 and M6, as the global router
+# counts them: routing.tcl takes 25% off every layer, and the M6 straps of
+# top_pdn.tcl (two of 0.288 um with 0.096 um between, every 5.4 um) block
+# M6 tracks.
+set adjustment  0.25
+set strap_share [expr {(2 * 0.288 + 0.096) / 5.4}]
 set tracks_per_um 0.0
 foreach layer {M4 M6} {
   set pitch [dbu_to_um [[$tech findLayer $layer] getPitch]]
-  set tracks_per_um [expr {$tracks_per_um + 1.0 / $pitch}]
+  set open  [expr {$layer eq "M6" ? 1.0 - $strap_share : 1.0}]
+  set tracks_per_um [expr {$tracks_per_um + $open / $pitch}]
 }
-set usable 0.35
-set spine_height [snap_up [expr {$tracks / ($tracks_per_um * $usable)}] 0.27]
+set tracks_per_um [expr {$tracks_per_um * (1.0 - $adjustment)}]
 
-puts [format "spine: %d tracks (windows %d, fill %d, lookup %d, commands %d), %.2f um" \
-  $tracks $window_bits $fill_bits $lookup_bits $command_bits $spine_height]
+# The buses take this share of the tracks at a cut, and the logic's own
+# wires, the clock tree and the hold buffers the rest. At the bisection of
+# the centre region the logic's wires outnumber the buses. A bare global
+# route of the placed top left 1 overflow at 0.50 and 298 at 0.56.
+set bus_share 0.50
+
+# The buses alone at 70% of the raw tracks give the floor, and the tallest
+# spine tried the ceiling.
+set spine_floor   36.45
+set spine_ceiling 72.63
+set spine_height  [snap_up [expr {$bus_tracks / ($tracks_per_um * $bus_share)}] 0.27]
+set spine_height  [expr {max($spine_height, $spine_floor)}]
+if {$spine_height > $spine_ceiling} {
+  error [format "top: the spine rule asks %.2f um, above the %.2f um tried" $spine_height $spine_ceiling]
+}
+
+puts [format "spine: %d bus tracks (windows %d, fill %d, lookup %d, commands %d), %.2f tracks/um, bus share %.2f, %.2f um" \
+  $bus_tracks $window_bits $fill_bits $lookup_bits $command_bits $tracks_per_um $bus_share $spine_height]
 
 # ----------------------------------------------------------------------------
 # Outline
