@@ -19,3 +19,8 @@ export VERILOG_FILES         ?= $(shell python3 $(PROJECT)/flow/design_files.py 
                                   $(PROJECT)/designs/ftq_top.json --exclude rtl/bank/)
 export ADDITIONAL_LEFS        = $(abspath $(or $(BUILD),$(PROJECT)/build))/ftq_bank/early/ftq_bank.lef
 export ADDITIONAL_LIBS        = $(abspath $(or $(BUILD),$(PROJECT)/build))/ftq_bank/early/ftq_bank_slow.lib
+
+# The window merges are gates only, so a flat synthesis leaves no cell with
+# their names, and the floorplan places each one under its bank by name. The
+# front end names each instance's module apart.
+export SYNTH_KEEP_MODULES = $(foreach bank,0 1 2 3 4 5 6 7,ftq_window_merge$$ftq_top.u_window_merge$(bank))

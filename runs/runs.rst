@@ -60,5 +60,5 @@ give their timing after placement and their overflow after a global route of
 2 or 10 iterations (see the record). bank-route-4 and bank-route-6 give the sign-off
 command's figures. [6] Four variants of the output drivers, each to
 global routing: three overflowed (GRT-0116), and the one that routed gave
--21.8 ps. [7] After detailed placement, on an MBIST state register placed
-800 um from its bank and on the scan inputs' RTL wiring. n/m: not measured at this stage. n/r: not recorded by the run.
+-21.8 ps. [7] After detailed placement, on the MBIST loop from the banks' done pins
+to the west end and back, and on the scan inputs' RTL wiring. n/m: not measured at this stage. n/r: not recorded by the run.

@@ -181,7 +181,9 @@ bank for its read gating and bus merge, a centre region of 39,462 cells
 across the channel between banks 3 and 4 at a density of 0.42, and the east
 end. Cells are assigned by instance name and then by their fan-in cone. They
 were trial runs in a build of their own, at the commit of the revised RTL
-with the floorplan scripts not yet committed.
+with the floorplan scripts not yet committed, and with the eight window
+merges kept as modules in synthesis (42,704 cells), so that the floorplan can
+find their cells by name.
 
 =================================  ==================  ==================  ==================
 Figure                             top-place-5         top-place-6         top-place-7
@@ -195,10 +197,13 @@ Worst setup after the stage (ps)   n/r                 -1,009 [1]          -150.
 Worst hold after the stage (ps)    n/m                 n/m                 -88.7
 =================================  ==================  ==================  ==================
 
-[1] After detailed placement, on the path from bank 7 to the MBIST state
-register ``mbist_active[7]``, which the regions put in the west end, 800 um
-away, and on the scan inputs' RTL wiring to the banks, which the chain stage
-replaces.
+[1] After detailed placement, on the MBIST loop: ``mbist_control`` at the
+west end decodes its next state from the eight banks' done pins and drives
+the per-bank ``mbist_active`` flops under the banks in the same cycle, about
+1,700 um there and back from bank 7. The done bits are to be registered in
+``mbist_control`` before they are decoded, an RTL change that has not been
+made. The scan inputs' RTL wiring to the banks, which the chain stage
+replaces, misses by as much.
 
 The taller spine routed bare with an overflow of one, against 6,043 for the
 same spine without regions (run top-route-9), so the regions remove the
@@ -207,5 +212,4 @@ congestion that the central cluster made. At 63.99 um the overflow came back
 against 2,967 with the stock tree (run top-cts-4), but setup stood at
 -150.1 ps on the window buffer (``u_crossbar.head``) with about 2,750
 endpoints short before repair, and hold at -88.7 ps. Those paths, the MBIST
-state registers' region and the global route with the tree are the next
-work. No run went past global routing.
+loop and the global route with the tree are the next work. No run went past global routing.
