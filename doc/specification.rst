@@ -558,38 +558,218 @@ floorplan gives a core of 76.896 um by 101.52 um (die 79.056 um by
 8.2 Top outline and spine
 -------------------------
 
-The top outline is 6:1. The banks sit in one row along the north edge with
-10 um channels, bank 0 at the west end, and the aligner spine runs along the
-south edge. The spine's height is set by the horizontal tracks that cross it
-at the centre, listed below.
+The top outline is 6:1. The eight banks sit in one row along the north edge
+with 10 um channels, bank 0 at the west end, all in orientation R0 so that
+their pins face south. The spine of standard-cell rows runs along the south
+edge below the bank row, and the end regions lie west and east of the row.
+The die is the bank height plus the spine height plus a margin of 1.08 um
+on each side, and six times as wide, rounded up to 0.432 um.
 
-=====================================  ========
-Bus                                    Tracks
-=====================================  ========
-two window buses (2 x 284)             568
-fill broadcast                         270
-two lookup buses (2 x 42)              84
-read commands                          about 20
-total                                  about 940
-=====================================  ========
+8.2.1 Tracks at a cut of the spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-M4 and M6 give 36.46 horizontal tracks per um (pitches 0.048 and 0.064 um).
-The spine also carries the wiring of the top's own logic, which has 41,977
-cells (19,000 were planned), so the buses are given 35% of its tracks, and
-the spine needs 924 / (36.46 x 0.35) = 72.4 um, 269 rows or 72.63 um. With the
-bank of 79.056 um by 103.68 um the die is 1,070.9 um by 178.5 um, with end
-regions of about 183 um (run top-place-4). The west end holds the predictor registers, the TAP,
-the ring and MBIST control and the scan-out flops, and the east end the
-back-end registers. The queue, prefetch engine, row-state table, return match
-and aligner sit at the centre of the spine, with the fill register below the
-centre channel between banks 3 and 4.
+Every vertical cut of the spine carries the buses listed below side by side.
+The floorplan stage counts them on the bank's pins.
 
-The 70% share of the first plan gave a spine of 36.45 um (die 815.2 um by
-135.8 um, run top-place-3), whose global route did not converge (overflow
-261,981, run top-route-1). With the 35% share and the bank of run
-bank-route-4, a global route of 10 iterations ended at an overflow of 6,043
-(run top-route-9). The floorplan stays open until a global route ends with
-no overflow.
+=========================================  ========
+Bus                                        Tracks
+=========================================  ========
+two window buses (2 x 281, with valid)     562
+fill broadcast                             264
+two lookup buses (2 x 42)                  84
+read commands (2 x 7)                      14
+total                                      924
+=========================================  ========
+
+The spine's horizontal routing layers are M4 (pitch 0.048 um) and M6 (pitch
+0.064 um), 36.46 tracks per um of spine height. The global router takes 25%
+off every layer, and the M6 straps (two of 0.288 um with 0.096 um between
+them in every 5.4 um) block a further 12.4% of M6, so the router offers
+25.89 tracks per um. M2 is left out of the count, because the cells' own
+wiring takes most of it, but it carries part of the logic's wiring all the
+same.
+
+8.2.2 Spine rule
+~~~~~~~~~~~~~~~~
+
+The spine height is
+
+    H = B / (R x s), rounded up to whole rows of 0.27 um,
+
+where B is the bus tracks at a cut (924), R the tracks per um that the
+router offers (25.89) and s the buses' share of them. The rest carries the
+logic's own wiring across the cut, the clock tree and the hold buffers. H
+is held between 36.45 um, the buses alone at 70% of the raw tracks, and
+72.63 um, the tallest spine tried. A rule that asks for more stops the
+floorplan stage.
+
+The share follows from the wire demand at the worst cut, which is measured
+on a placed trial as the number of nets whose pins lie on both sides of the
+cut. With the regions of section 8.2.3 the worst cut lies at the bisection
+of the centre logic, just west of the channel between banks 3 and 4, and
+there the logic's own wires outnumber the buses. The share is 0.50 (H =
+71.55 um, 265 rows), at which the bare placement's global route ended with
+one unit of overflow, against 298 at 0.56.
+The figures are listed below. Runs top-place-5 and top-place-6 place the
+netlist with the window merges and edge stages.
+
+=================  ========  =====  =================  ===============  =======================
+Run                Spine     s      Die (um)           Worst cut        Global route overflow
+=================  ========  =====  =================  ===============  =======================
+top-route-1        36.45     0.98   815.2 x 135.8      not measured     261,981 (10 iterations)
+top-route-9        72.63     0.49   1,058.0 x 176.3    not measured     6,043 (10 iterations)
+top-place-5      71.55     0.50   1,064.4 x 177.4    2,419 nets       1 (20 iterations)
+top-place-6      63.99     0.56   1,019.1 x 169.8    2,338 nets       298 (20 iterations)
+=================  ========  =====  =================  ===============  =======================
+
+Runs top-route-1 and top-route-9 had no placement regions. In run
+top-place-5 the worst cut lies at x = 511 um, where 2,419 nets cross the
+65.6 um of the centre region (36.9 nets per um), 483 of them with a bank
+pin. Every gcell that the router left at or over its capacity lies on a
+line at x = 490 to 515 um through the centre region, with horizontal
+capacities of 12 to 24 tracks. In run top-place-6 the centre region is
+57.5 um tall and 2,338 nets cross it at x = 486 um (40.7 per um), and the
+298 units of overflow lie on the same kind of line at x = 460 to 520 um,
+mostly on M6, M4 and M2. The bisection's crossings hardly fall as the
+spine shrinks, so the wires per um of spine rise, and the spine cannot be
+lowered much below 71.55 um with this logic. The global routes were bare:
+the placed database without the clock tree, the hold buffers and the scan
+chains, with 20 extra iterations.
+
+8.2.3 Placement regions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's units are held by data flow in placement regions, which the
+macro stage (``flow/tcl/top_macros.tcl``) creates once the banks are
+placed. Each region is a group of cells and one or more boxes. The regions
+are listed below.
+
+=========  ==============================================================  ========  ====================================
+Region     Units                                                           Density   Boxes
+=========  ==============================================================  ========  ====================================
+west       ``u_west_stage``, ``u_tap``, ``u_ring``, ``u_ring_clock_mux``,  0.50      one, against the west edge of the
+           ``u_update_sync``, ``u_mbist``                                            core, the height of the spine
+bank k     ``u_window_merge<k>``, the bank's reset copy and MBIST flops    0.50      one strip across bank k's width,
+           (``bank_rst_n[k]``, ``mbist_active[k]``,                                  below its 1.08 um keep-out
+           ``mbist_bank_start[k]``)
+centre     ``u_input``, ``u_queue``, ``u_prefetch``, ``u_rows``,           0.50      stripes centred on the channel
+           ``u_fetch``, ``u_fill``, ``u_crossbar``, ``u_aligner``                    between banks 3 and 4
+east       ``u_east_stage``                                                0.50      one, against the east edge of the
+                                                                                     core, the height of the spine
+=========  ==============================================================  ========  ====================================
+
+A cell belongs to a unit when its name is the unit's, or starts with it and
+a hierarchy separator (``.`` or ``/``) or the ``$`` of a synthesized flop.
+A flat netlist names only its flops and clock gates after their units, so a
+nameless gate joins the one region whose registers its outputs reach, or,
+when its outputs reach no register, the one region whose registers drive
+it. A gate that serves two regions, or an unassigned register, joins none.
+The return match (``u_return``) is gates only and is placed through its
+cones, which lie in the centre. A unit that matches no cell stops the
+stage.
+
+The window merge is gates only as well, and a flat synthesis leaves no
+cell with its name and merges the eight instances into one OR tree. The
+top is therefore synthesized with the eight merges kept as modules of their
+own. The synthesis front end names each instance's module apart, so the
+kept modules are ``ftq_window_merge$ftq_top.u_window_merge0`` to
+``...u_window_merge7`` (``SYNTH_KEEP_MODULES``). Kept, the merges hold 312
+cells each, and the netlist 42,704 cells against 41,439 flat.
+
+Each region is sized from its cells' area, each cell widened by the one
+site of padding on each side that the global placer adds, at the density
+in the table. A bank strip is as wide as its bank and at least four rows
+tall. The end regions are as tall as the centre region and at least two of
+their widest cells and an endcap wide.
+
+8.2.4 Regions in the placers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placers were tried on the bank's placement with one region of each
+type. The global placer places each group inside its region's bounding box,
+in a placement of its own, whatever the region's type, and places the other
+cells over the rest of the core, where some of them still overlap a region.
+The detailed placer keeps each group inside its region's boxes and moves
+every other cell out of every region, again whatever the type: after
+legalization no outside cell stood in an inclusive, an exclusive or a
+suggested region, and buffers inserted at a region's centre were moved to
+its nearest edge. The regions are therefore made exclusive, which is what
+the legalizer does with them.
+
+Cells created after the macro stage join no group. These are the repair
+buffers, the clock tree and the hold buffers, the scan port flops and
+lockup latches, and the scan flops, which the scan swap
+(``flow/tcl/scan_flops.tcl``) destroys and creates again under the same
+name. The scan swap must carry each flop's group over to its scan twin, or
+the flops leave their regions at the first legalization. The other new
+cells are legalized outside every region, so the floorplan leaves room for
+them close to their nets:
+
+- The resize stage adds about 30% to the cell area (10,096 buffers, 1,556
+  um2, against the centre's 5,629 um2 in run top-place-5). The centre is
+  therefore cut into stripes of about 8.1 um with free rows between them,
+  sized for 40% growth at 60% density, so that a buffer placed inside moves
+  at most half a stripe. With columns 21.6 um wide and lanes of 2.16 um
+  between them instead, 256 repair buffers found no free site within the
+  legalizer's reach (a first attempt).
+  With the stripes, the mean move was 0.9 um and the largest 28 um.
+- A band of 2.16 um below the bank strips takes the buffers of the
+  instruction-cache pins, which the resize stage moves straight down from
+  the north edge, and a band of 1.08 um above the south edge takes those of
+  the decode pins.
+- Under the 324 cache pins, which stand two M7 tracks apart above the
+  channel between banks 3 and 4, the band alone was not enough: their port
+  buffers, output registers and repeaters filled its eight rows over 54 um
+  (a trial run), and the clock tree builder put the root buffers of
+  the register tree in that channel, where the legalizer then found no
+  site for them. The top stripe of the centre therefore leaves a notch
+  under the cache pins, as wide as the pins and 5.4 um on each side, and
+  the centre region is widened by the notch's area.
+
+Buffers that the resizer puts on a net inside a kept module take the
+module's name (``u_window_merge3/wire123``). They join no group and lie
+along the window buses between the strips.
+
+8.2.5 Regions as built
+~~~~~~~~~~~~~~~~~~~~~~
+
+The regions of run top-place-7 (spine 71.55 um, die 1,064.448 x
+177.390 um, 42,704 cells) are listed below. Of the cells, 11,244 joined a
+region by name, 31,322 by their cones and 138 none.
+
+=========  ======  ==========  =============  ===========================================
+Region     Cells   Area (um2)  Density        Boxes (um)
+=========  ======  ==========  =============  ===========================================
+west       533     88.2        0.42 (0.49)    x 1.080 to 4.266, y 2.160 to 68.310
+bank k     320     30.5        0.36 (0.47)    bank k's width, y 70.470 to 71.550
+centre     39,462  5,629.0     0.42 (0.50)    7 stripes of 7.29 um with 2.43 um between,
+                                              x 395.280 to 668.520, y 2.700 to 68.310,
+                                              the top one with a 52.3 um notch
+east       11      3.2         0.02 (0.02)    x 1061.100 to 1063.368, y 2.160 to 68.310
+=========  ======  ==========  =============  ===========================================
+
+The density is the cells' area over the boxes' area, and in parentheses
+the padded area over the boxes' area.
+
+8.2.6 Timing after placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placed worst slack of run top-place-5 is -1,081.5 ps (TNS -291.4
+ns), on the MBIST loop: ``mbist_control`` decodes its next state from the
+eight ``mbist_done`` pins in the same cycle and sends ``active_next`` back
+to the per-bank flops, which the floorplan places under the banks, while
+the control sits at the west end. From bank 7 the loop is about 1,700 um
+long. The resize stage leaves a miss of more than half the period to the
+RTL, so this one loop also stops the setup repair of every other path,
+which then stand at -389.3 ps. The MBIST done bits are to be registered in
+``mbist_control`` before they are decoded.
+
+A trial run repeated the resize and placement stages of run
+top-place-5 with the loop cut by a false path, as it will be once the
+done bits are registered. Its setup repair ended at -65.5 ps, and the
+placed worst slack is -70.8 ps (TNS -12.6 ns), on ``ic_req_valid`` and
+``ic_fill_credit``. Both figures leave out the scan inputs, which the RTL
+wires straight to the banks until the chain stage replaces those wires.
 
 The 324 instruction-cache pins are on M7 on the north edge above banks 3 and
 4, about 50 um centred on that channel, and run down on M7 over the banks.
