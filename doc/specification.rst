@@ -609,7 +609,10 @@ cut. With the regions of section 8.2.3 the worst cut lies at the bisection
 of the centre logic, just west of the channel between banks 3 and 4, and
 there the logic's own wires outnumber the buses. The share is 0.50 (H =
 71.55 um, 265 rows), at which the bare placement's global route ended with
-one unit of overflow, against 298 at 0.56.
+one unit of overflow, against 298 at 0.56. With the clock tree, the
+chains and the hold buffers the same spine overflowed by 24,320 (run
+top-place-7, stock tree), so the share holds for the bare placement only and
+the spine stays open.
 The figures are listed below. Runs top-place-5 and top-place-6 place the
 netlist with the window merges and edge stages.
 

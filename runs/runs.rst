@@ -48,7 +48,7 @@ bank-route-8       ftq_bank   GDS, sign-off    -10.6       -0.04         +7.8   
 top-cts-5          ftq_top    shift hold       -143.7      -2.63         +1.3    n/m       n/m    74,872       ``top_cts.rst``
 top-place-5        ftq_top    global route     n/r         n/r           n/m     1         n/m    n/r          ``top_place.rst``
 top-place-6        ftq_top    global route     -1,009 [7]  n/r           n/m     298       n/m    n/r          ``top_place.rst``
-top-place-7        ftq_top    clock tree       -150.1      -85.18        -88.7   n/r [3]   n/m    n/r          ``top_place.rst``
+top-place-7        ftq_top    global route     -150.1      -85.18        -88.7   24,320    n/m    n/r          ``top_place.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a

@@ -183,15 +183,20 @@ end. Cells are assigned by instance name and then by their fan-in cone. They
 were trial runs in a build of their own, at the commit of the revised RTL
 with the floorplan scripts not yet committed, and with the eight window
 merges kept as modules in synthesis (42,704 cells), so that the floorplan can
-find their cells by name.
+find their cells by name. Their scan swap carried each flop's region group
+over to its scan twin, which ``flow/tcl/scan_flops.tcl`` does from the
+commit of this record on. Without it 8,713 grouped flops fell to
+66, the east region was left empty and global placement stopped (GPL-0304).
+Run top-place-7 took the stock clock stage (``flow/tcl/cts.tcl``) with a
+false path to the per-bank MBIST flops, not the designed trunk.
 
 =================================  ==================  ==================  ==================
 Figure                             top-place-5         top-place-6         top-place-7
 =================================  ==================  ==================  ==================
 Spine (um)                         71.55               63.99               71.55
 Die (um)                           1,064.4 x 177.4     1,019.1 x 169.8     1,064.4 x 177.4
-Clock tree                         none                none                designed trunk
-Global route overflow              1 (M5)              298                 not finished
+Clock tree                         none                none                stock tree
+Global route overflow              1 (M5)              298                 24,320 [2]
 Hold buffers                       n/m                 n/m                 153
 Worst setup after the stage (ps)   n/r                 -1,009 [1]          -150.1
 Worst hold after the stage (ps)    n/m                 n/m                 -88.7
@@ -205,11 +210,25 @@ the per-bank ``mbist_active`` flops under the banks in the same cycle, about
 made. The scan inputs' RTL wiring to the banks, which the chain stage
 replaces, misses by as much.
 
+[2] With the tree, the scan chains and the hold buffers. With the clock
+trees' non-default rules on, the router kept taking the rule off one root
+net and starting again, as in run top-route-10, and was stopped after 47
+minutes. The figure comes from a second route with the rules removed from
+all 102 clock nets.
+
 The taller spine routed bare with an overflow of one, against 6,043 for the
 same spine without regions (run top-route-9), so the regions remove the
 congestion that the central cluster made. At 63.99 um the overflow came back
-(298). With the designed trunk the clock stage inserted 153 hold buffers,
-against 2,967 with the stock tree (run top-cts-4), but setup stood at
--150.1 ps on the window buffer (``u_crossbar.head``) with about 2,750
-endpoints short before repair, and hold at -88.7 ps. Those paths, the MBIST
-loop and the global route with the tree are the next work. No run went past global routing.
+(298). Every congested gcell of both lies on a vertical line through the
+centre region at x = 460 to 520 um, the bisection of the centre logic,
+where about 2,400 nets cross, so the limit is the centre's own wiring and
+not the buses. In run top-place-7 the clock stage's hold repair stopped
+after 153 buffers (RSZ-0064), its first misses being the ``bp_`` inputs into
+the west-edge register at -379 ps, which points at the constraints of those
+inputs. Setup stood at -150.1 ps on the window buffer (``u_crossbar.head``)
+and hold at -88.7 ps. Its global route with the tree overflowed by 24,320,
+in and under the channel between banks 3 and 4 (cache pins, the clock root,
+the cache-pin buffers) and along the bisection. The spine with the tree is
+not closed. The next work is the designed trunk on this placement, room
+under the cache pins, the MBIST loop in the RTL and the ``bp_`` input
+constraints. No run went past global routing.

@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
   set status   [$inst getPlacementStatus]
   set location [$inst getLocation]
   set orient   [$inst getOrient]
+  set group    [$inst getGroup]
   odb::dbInst_destroy $inst
 
   set flop [odb::dbInst_create $block $scan $name]
@@ -53,6 +54,11 @@ foreach inst [$block getInsts] {
     $flop setOrient $orient
     $flop setLocation {*}$location
     $flop setPlacementStatus FIRM
+  }
+
+  # A flop in a placement region stays in its group
+  if {$group ne "NULL"} {
+    $group addInst $flop
   }
   [$flop findITerm SE] connect $scan_en
   [$flop findITerm SI] connect [dict get $nets QN]

@@ -291,18 +291,18 @@ foreach name $region_names {
   set strip_foot [expr {min($strip_foot, $strip_top - $height)}]
 }
 
-set spine_top    [grid_y [expr {$strip_foot - $top_band}] down]
-set spine_bottom [grid_y [expr {$core_south + $bottom_band}] up]
-set spine_height [expr {$spine_top - $spine_bottom}]
-if {$spine_height < $stripe_height} {
-  error "top_macros: [format %.2f $spine_height] um left for the centre region under the bank strips"
+set region_top    [grid_y [expr {$strip_foot - $top_band}] down]
+set region_bottom [grid_y [expr {$core_south + $bottom_band}] up]
+set region_height [expr {$region_top - $region_bottom}]
+if {$region_height < $stripe_height} {
+  error "top_macros: [format %.2f $region_height] um left for the centre region under the bank strips"
 }
 
 # Centre stripes, centred on the channel between banks 3 and 4
 set centre_density [expr {$area(centre) / [footprint centre]}]
 set gap     [snap_up [expr {$stripe_height * $growth * $centre_density / $free_density}] $row_height]
-set stripes [expr {max(1, round(($spine_height + $gap) / ($stripe_height + $gap)))}]
-set height  [snap_down [expr {($spine_height - ($stripes - 1) * $gap) / $stripes}] $row_height]
+set stripes [expr {max(1, round(($region_height + $gap) / ($stripe_height + $gap)))}]
+set height  [snap_down [expr {($region_height - ($stripes - 1) * $gap) / $stripes}] $row_height]
 set channel_centre [expr {([dbu_to_um [[[lindex $banks 3] getBBox] xMax]] + \
   [dbu_to_um [[[lindex $banks 4] getBBox] xMin]]) / 2}]
 
@@ -328,7 +328,7 @@ if {$west < $core_west || $east > $core_east || $notch_west < $west || $notch_ea
   error "top_macros: the centre region needs [format %.1f $width] um of the spine"
 }
 set boxes(centre) {}
-set y $spine_top
+set y $region_top
 for {set stripe 0} {$stripe < $stripes} {incr stripe} {
   if {$stripe == 0} {
     lappend boxes(centre) [list $west [expr {$y - $height}] $notch_west $y]
@@ -348,11 +348,11 @@ proc end_width {name} {
     set widest [expr {max($widest, [dbu_to_um [[$inst getMaster] getWidth]])}]
   }
   set endcap [dbu_to_um [[[ord::get_db] findMaster $::tap_cell] getWidth]]
-  set width  [expr {max([footprint $name] / $::spine_height, 2 * $widest + $endcap)}]
+  set width  [expr {max([footprint $name] / $::region_height, 2 * $widest + $endcap)}]
   return [snap_up $width $::site_width]
 }
-set boxes(west) [list [list $core_west $spine_bottom [grid_x [expr {$core_west + [end_width west]}] up] $spine_top]]
-set boxes(east) [list [list [grid_x [expr {$core_east - [end_width east]}] down] $spine_bottom $core_east $spine_top]]
+set boxes(west) [list [list $core_west $region_bottom [grid_x [expr {$core_west + [end_width west]}] up] $region_top]]
+set boxes(east) [list [list [grid_x [expr {$core_east - [end_width east]}] down] $region_bottom $core_east $region_top]]
 
 # ----------------------------------------------------------------------------
 # Regions and groups
