@@ -103,8 +103,26 @@ module mbist_control (
     end
   end
 
-  assign all_done  = &bank_done;
-  assign none_done = ~|bank_done;
+  // The done and pass bits come from banks up to 850 um away, and the next
+  // state goes back to the per-bank flops under the banks, so the bits are
+  // registered here before they are decoded. A run then ends a cycle later,
+  // and pass is taken with done from the same cycle. CLEAR already waits for
+  // the registered done bits of the previous run to fall.
+  logic [7:0]  done_q;
+  logic [15:0] pass_q;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      done_q <= '0;
+      pass_q <= '0;
+    end else begin
+      done_q <= bank_done;
+      pass_q <= bank_pass;
+    end
+  end
+
+  assign all_done  = &done_q;
+  assign none_done = ~|done_q;
 
   // CLEAR waits for the done flags of the previous run to fall, so a register
   // stage on the way to or from the banks cannot end the test early.
@@ -181,7 +199,7 @@ module mbist_control (
       status_pass <= '0;
     end else if (state == WAIT && all_done) begin
       status_done <= 1'b1;
-      status_pass <= bank_pass;
+      status_pass <= pass_q;
     end
   end
 
