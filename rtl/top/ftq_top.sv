@@ -292,9 +292,9 @@ module ftq_top (
   logic              mbist_request;
   logic              mbist_acknowledge;
   logic              mbist_hold;
-  logic              mbist_active_next;
+  logic              mbist_active_sent;
   logic [7:0]        mbist_active;
-  logic              mbist_bank_start_next;
+  logic              mbist_bank_start_sent;
   logic [7:0]        mbist_bank_start;
   logic              mbist_finish;
   logic [7:0]        mbist_bank_done;
@@ -837,9 +837,9 @@ module ftq_top (
   end
 
   // The BIST mux select goes straight to each bank's SRAM inputs, so every
-  // bank takes it, and the start pulse, from flops of its own, loaded with
-  // the next state's values and reset with the bank's own reset copy. The
-  // keep stops synthesis from merging the eight copies.
+  // bank takes it, and the start pulse, from flops of its own, reset with
+  // the bank's own reset copy. The keep stops synthesis from merging the
+  // eight copies.
   for (genvar b = 0; b < 8; b++) begin : g_bank_mbist
     (* keep *)
     always_ff @(posedge clk) begin
@@ -847,8 +847,8 @@ module ftq_top (
         mbist_active[b]     <= 1'b0;
         mbist_bank_start[b] <= 1'b0;
       end else begin
-        mbist_active[b]     <= mbist_active_next;
-        mbist_bank_start[b] <= mbist_bank_start_next;
+        mbist_active[b]     <= mbist_active_sent;
+        mbist_bank_start[b] <= mbist_bank_start_sent;
       end
     end
   end
@@ -1423,8 +1423,8 @@ module ftq_top (
     .write_buffers_empty (write_buffers_empty),
     .pipeline_empty      (pipeline_empty),
     .hold                (mbist_hold),
-    .active_next         (mbist_active_next),
-    .bank_start_next     (mbist_bank_start_next),
+    .active              (mbist_active_sent),
+    .bank_start          (mbist_bank_start_sent),
     .bank_done           (mbist_bank_done),
     .bank_pass           (mbist_bank_pass),
     .finish              (mbist_finish),

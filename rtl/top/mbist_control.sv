@@ -13,8 +13,8 @@ module mbist_control (
   input  logic        write_buffers_empty,
   input  logic        pipeline_empty,
   output logic        hold,
-  output logic        active_next,
-  output logic        bank_start_next,
+  output logic        active,
+  output logic        bank_start,
   input  logic [7:0]  bank_done,
   input  logic [15:0] bank_pass,
   output logic        finish,
@@ -167,13 +167,22 @@ module mbist_control (
     end
   end
 
-  // The banks take the BIST mux select straight into their SRAM inputs, so
-  // the top registers it beside each bank from the next state's value, and
-  // the start pulse likewise
-  assign active_next = (state_next == START) | (state_next == CLEAR) | (state_next == WAIT);
+  assign hold = (state != IDLE);
 
-  assign hold       = (state != IDLE);
-  assign bank_start_next = (state_next == START);
+  // The BIST mux select and the start pulse leave from flops here and are
+  // registered again beside each bank, because the banks lie up to 350 um
+  // from the control and the next state's logic fills most of the cycle.
+  // Both take the same two stages, and CLEAR waits for the done bits to
+  // fall, so the extra cycle cannot end a run early.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      active     <= 1'b0;
+      bank_start <= 1'b0;
+    end else begin
+      active     <= (state_next == START) | (state_next == CLEAR) | (state_next == WAIT);
+      bank_start <= (state_next == START);
+    end
+  end
 
   // The finish pulse reaches every row of the row table, so it leaves a flop
   // loaded with the next state's value
