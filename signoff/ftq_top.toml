@@ -51,180 +51,176 @@ sdc  = ["constraints/ftq_top_mbist.sdc"]
 # generated again when the top outline changes.
 [power]
 sources.VDD = [
-  ["M9", 38.58, 6.23], ["M9", 38.58, 10.23], ["M9", 38.58, 14.23], ["M9", 38.58, 18.23], ["M9", 38.58, 22.23],
-  ["M9", 38.58, 56.23], ["M9", 38.58, 60.23], ["M9", 38.58, 64.23], ["M9", 38.58, 68.23], ["M9", 38.58, 72.23],
-  ["M9", 38.58, 106.23], ["M9", 38.58, 110.23], ["M9", 38.58, 114.23], ["M9", 38.58, 118.23], ["M9", 38.58, 122.23],
-  ["M9", 38.58, 156.24], ["M9", 38.58, 160.24], ["M9", 38.58, 164.24], ["M9", 38.58, 168.24], ["M9", 38.58, 172.24],
-  ["M9", 88.58, 6.23], ["M9", 88.58, 10.23], ["M9", 88.58, 14.23], ["M9", 88.58, 18.23], ["M9", 88.58, 22.23],
-  ["M9", 88.58, 56.23], ["M9", 88.58, 60.23], ["M9", 88.58, 64.23], ["M9", 88.58, 68.23], ["M9", 88.58, 72.23],
-  ["M9", 88.58, 106.23], ["M9", 88.58, 110.23], ["M9", 88.58, 114.23], ["M9", 88.58, 118.23], ["M9", 88.58, 122.23],
-  ["M9", 88.58, 156.24], ["M9", 88.58, 160.24], ["M9", 88.58, 164.24], ["M9", 88.58, 168.24], ["M9", 88.58, 172.24],
-  ["M9", 138.58, 6.23], ["M9", 138.58, 10.23], ["M9", 138.58, 14.23], ["M9", 138.58, 18.23], ["M9", 138.58, 22.23],
-  ["M9", 138.58, 56.23], ["M9", 138.58, 60.23], ["M9", 138.58, 64.23], ["M9", 138.58, 68.23], ["M9", 138.58, 72.23],
-  ["M9", 138.58, 106.23], ["M9", 138.58, 110.23], ["M9", 138.58, 114.23], ["M9", 138.58, 118.23], ["M9", 138.58, 122.23],
-  ["M9", 138.58, 156.24], ["M9", 138.58, 160.24], ["M9", 138.58, 164.24], ["M9", 138.58, 168.24], ["M9", 138.58, 172.24],
-  ["M9", 188.58, 6.23], ["M9", 188.58, 10.23], ["M9", 188.58, 14.23], ["M9", 188.58, 18.23], ["M9", 188.58, 22.23],
-  ["M9", 188.58, 56.23], ["M9", 188.58, 60.23], ["M9", 188.58, 64.23], ["M9", 188.58, 68.23], ["M9", 188.58, 72.23],
-  ["M9", 188.58, 106.23], ["M9", 188.58, 110.23], ["M9", 188.58, 114.23], ["M9", 188.58, 118.23], ["M9", 188.58, 122.23],
-  ["M9", 188.58, 156.24], ["M9", 188.58, 160.24], ["M9", 188.58, 164.24], ["M9", 188.58, 168.24], ["M9", 188.58, 172.24],
-  ["M9", 238.58, 6.23], ["M9", 238.58, 10.23], ["M9", 238.58, 14.23], ["M9", 238.58, 18.23], ["M9", 238.58, 22.23],
-  ["M9", 238.58, 56.23], ["M9", 238.58, 60.23], ["M9", 238.58, 64.23], ["M9", 238.58, 68.23], ["M9", 238.58, 72.23],
-  ["M9", 238.58, 106.23], ["M9", 238.58, 110.23], ["M9", 238.58, 114.23], ["M9", 238.58, 118.23], ["M9", 238.58, 122.23],
-  ["M9", 238.58, 156.24], ["M9", 238.58, 160.24], ["M9", 238.58, 164.24], ["M9", 238.58, 168.24], ["M9", 238.58, 172.24],
-  ["M9", 288.58, 6.23], ["M9", 288.58, 10.23], ["M9", 288.58, 14.23], ["M9", 288.58, 18.23], ["M9", 288.58, 22.23],
-  ["M9", 288.58, 56.23], ["M9", 288.58, 60.23], ["M9", 288.58, 64.23], ["M9", 288.58, 68.23], ["M9", 288.58, 72.23],
-  ["M9", 288.58, 106.23], ["M9", 288.58, 110.23], ["M9", 288.58, 114.23], ["M9", 288.58, 118.23], ["M9", 288.58, 122.23],
-  ["M9", 288.58, 156.24], ["M9", 288.58, 160.24], ["M9", 288.58, 164.24], ["M9", 288.58, 168.24], ["M9", 288.58, 172.24],
-  ["M9", 338.58, 6.23], ["M9", 338.58, 10.23], ["M9", 338.58, 14.23], ["M9", 338.58, 18.23], ["M9", 338.58, 22.23],
-  ["M9", 338.58, 56.23], ["M9", 338.58, 60.23], ["M9", 338.58, 64.23], ["M9", 338.58, 68.23], ["M9", 338.58, 72.23],
-  ["M9", 338.58, 106.23], ["M9", 338.58, 110.23], ["M9", 338.58, 114.23], ["M9", 338.58, 118.23], ["M9", 338.58, 122.23],
-  ["M9", 338.58, 156.24], ["M9", 338.58, 160.24], ["M9", 338.58, 164.24], ["M9", 338.58, 168.24], ["M9", 338.58, 172.24],
-  ["M9", 388.58, 6.23], ["M9", 388.58, 10.23], ["M9", 388.58, 14.23], ["M9", 388.58, 18.23], ["M9", 388.58, 22.23],
-  ["M9", 388.58, 56.23], ["M9", 388.58, 60.23], ["M9", 388.58, 64.23], ["M9", 388.58, 68.23], ["M9", 388.58, 72.23],
-  ["M9", 388.58, 106.23], ["M9", 388.58, 110.23], ["M9", 388.58, 114.23], ["M9", 388.58, 118.23], ["M9", 388.58, 122.23],
-  ["M9", 388.58, 156.24], ["M9", 388.58, 160.24], ["M9", 388.58, 164.24], ["M9", 388.58, 168.24], ["M9", 388.58, 172.24],
-  ["M9", 438.58, 6.23], ["M9", 438.58, 10.23], ["M9", 438.58, 14.23], ["M9", 438.58, 18.23], ["M9", 438.58, 22.23],
-  ["M9", 438.58, 56.23], ["M9", 438.58, 60.23], ["M9", 438.58, 64.23], ["M9", 438.58, 68.23], ["M9", 438.58, 72.23],
-  ["M9", 438.58, 106.23], ["M9", 438.58, 110.23], ["M9", 438.58, 114.23], ["M9", 438.58, 118.23], ["M9", 438.58, 122.23],
-  ["M9", 438.58, 156.24], ["M9", 438.58, 160.24], ["M9", 438.58, 164.24], ["M9", 438.58, 168.24], ["M9", 438.58, 172.24],
-  ["M9", 488.58, 6.23], ["M9", 488.58, 10.23], ["M9", 488.58, 14.23], ["M9", 488.58, 18.23], ["M9", 488.58, 22.23],
-  ["M9", 488.58, 56.23], ["M9", 488.58, 60.23], ["M9", 488.58, 64.23], ["M9", 488.58, 68.23], ["M9", 488.58, 72.23],
-  ["M9", 488.58, 106.23], ["M9", 488.58, 110.23], ["M9", 488.58, 114.23], ["M9", 488.58, 118.23], ["M9", 488.58, 122.23],
-  ["M9", 488.58, 156.24], ["M9", 488.58, 160.24], ["M9", 488.58, 164.24], ["M9", 488.58, 168.24], ["M9", 488.58, 172.24],
-  ["M9", 538.58, 6.23], ["M9", 538.58, 10.23], ["M9", 538.58, 14.23], ["M9", 538.58, 18.23], ["M9", 538.58, 22.23],
-  ["M9", 538.58, 56.23], ["M9", 538.58, 60.23], ["M9", 538.58, 64.23], ["M9", 538.58, 68.23], ["M9", 538.58, 72.23],
-  ["M9", 538.58, 106.23], ["M9", 538.58, 110.23], ["M9", 538.58, 114.23], ["M9", 538.58, 118.23], ["M9", 538.58, 122.23],
-  ["M9", 538.58, 156.24], ["M9", 538.58, 160.24], ["M9", 538.58, 164.24], ["M9", 538.58, 168.24], ["M9", 538.58, 172.24],
-  ["M9", 588.58, 6.23], ["M9", 588.58, 10.23], ["M9", 588.58, 14.23], ["M9", 588.58, 18.23], ["M9", 588.58, 22.23],
-  ["M9", 588.58, 56.23], ["M9", 588.58, 60.23], ["M9", 588.58, 64.23], ["M9", 588.58, 68.23], ["M9", 588.58, 72.23],
-  ["M9", 588.58, 106.23], ["M9", 588.58, 110.23], ["M9", 588.58, 114.23], ["M9", 588.58, 118.23], ["M9", 588.58, 122.23],
-  ["M9", 588.58, 156.24], ["M9", 588.58, 160.24], ["M9", 588.58, 164.24], ["M9", 588.58, 168.24], ["M9", 588.58, 172.24],
-  ["M9", 638.58, 6.23], ["M9", 638.58, 10.23], ["M9", 638.58, 14.23], ["M9", 638.58, 18.23], ["M9", 638.58, 22.23],
-  ["M9", 638.58, 56.23], ["M9", 638.58, 60.23], ["M9", 638.58, 64.23], ["M9", 638.58, 68.23], ["M9", 638.58, 72.23],
-  ["M9", 638.58, 106.23], ["M9", 638.58, 110.23], ["M9", 638.58, 114.23], ["M9", 638.58, 118.23], ["M9", 638.58, 122.23],
-  ["M9", 638.58, 156.24], ["M9", 638.58, 160.24], ["M9", 638.58, 164.24], ["M9", 638.58, 168.24], ["M9", 638.58, 172.24],
-  ["M9", 688.58, 6.23], ["M9", 688.58, 10.23], ["M9", 688.58, 14.23], ["M9", 688.58, 18.23], ["M9", 688.58, 22.23],
-  ["M9", 688.58, 56.23], ["M9", 688.58, 60.23], ["M9", 688.58, 64.23], ["M9", 688.58, 68.23], ["M9", 688.58, 72.23],
-  ["M9", 688.58, 106.23], ["M9", 688.58, 110.23], ["M9", 688.58, 114.23], ["M9", 688.58, 118.23], ["M9", 688.58, 122.23],
-  ["M9", 688.58, 156.24], ["M9", 688.58, 160.24], ["M9", 688.58, 164.24], ["M9", 688.58, 168.24], ["M9", 688.58, 172.24],
-  ["M9", 738.58, 6.23], ["M9", 738.58, 10.23], ["M9", 738.58, 14.23], ["M9", 738.58, 18.23], ["M9", 738.58, 22.23],
-  ["M9", 738.58, 56.23], ["M9", 738.58, 60.23], ["M9", 738.58, 64.23], ["M9", 738.58, 68.23], ["M9", 738.58, 72.23],
-  ["M9", 738.58, 106.23], ["M9", 738.58, 110.23], ["M9", 738.58, 114.23], ["M9", 738.58, 118.23], ["M9", 738.58, 122.23],
-  ["M9", 738.58, 156.24], ["M9", 738.58, 160.24], ["M9", 738.58, 164.24], ["M9", 738.58, 168.24], ["M9", 738.58, 172.24],
-  ["M9", 788.58, 6.23], ["M9", 788.58, 10.23], ["M9", 788.58, 14.23], ["M9", 788.58, 18.23], ["M9", 788.58, 22.23],
-  ["M9", 788.58, 56.23], ["M9", 788.58, 60.23], ["M9", 788.58, 64.23], ["M9", 788.58, 68.23], ["M9", 788.58, 72.23],
-  ["M9", 788.58, 106.23], ["M9", 788.58, 110.23], ["M9", 788.58, 114.23], ["M9", 788.58, 118.23], ["M9", 788.58, 122.23],
-  ["M9", 788.58, 156.24], ["M9", 788.58, 160.24], ["M9", 788.58, 164.24], ["M9", 788.58, 168.24], ["M9", 788.58, 172.24],
-  ["M9", 838.58, 6.23], ["M9", 838.58, 10.23], ["M9", 838.58, 14.23], ["M9", 838.58, 18.23], ["M9", 838.58, 22.23],
-  ["M9", 838.58, 56.23], ["M9", 838.58, 60.23], ["M9", 838.58, 64.23], ["M9", 838.58, 68.23], ["M9", 838.58, 72.23],
-  ["M9", 838.58, 106.23], ["M9", 838.58, 110.23], ["M9", 838.58, 114.23], ["M9", 838.58, 118.23], ["M9", 838.58, 122.23],
-  ["M9", 838.58, 156.24], ["M9", 838.58, 160.24], ["M9", 838.58, 164.24], ["M9", 838.58, 168.24], ["M9", 838.58, 172.24],
-  ["M9", 888.58, 6.23], ["M9", 888.58, 10.23], ["M9", 888.58, 14.23], ["M9", 888.58, 18.23], ["M9", 888.58, 22.23],
-  ["M9", 888.58, 56.23], ["M9", 888.58, 60.23], ["M9", 888.58, 64.23], ["M9", 888.58, 68.23], ["M9", 888.58, 72.23],
-  ["M9", 888.58, 106.23], ["M9", 888.58, 110.23], ["M9", 888.58, 114.23], ["M9", 888.58, 118.23], ["M9", 888.58, 122.23],
-  ["M9", 888.58, 156.24], ["M9", 888.58, 160.24], ["M9", 888.58, 164.24], ["M9", 888.58, 168.24], ["M9", 888.58, 172.24],
-  ["M9", 938.58, 6.23], ["M9", 938.58, 10.23], ["M9", 938.58, 14.23], ["M9", 938.58, 18.23], ["M9", 938.58, 22.23],
-  ["M9", 938.58, 56.23], ["M9", 938.58, 60.23], ["M9", 938.58, 64.23], ["M9", 938.58, 68.23], ["M9", 938.58, 72.23],
-  ["M9", 938.58, 106.23], ["M9", 938.58, 110.23], ["M9", 938.58, 114.23], ["M9", 938.58, 118.23], ["M9", 938.58, 122.23],
-  ["M9", 938.58, 156.24], ["M9", 938.58, 160.24], ["M9", 938.58, 164.24], ["M9", 938.58, 168.24], ["M9", 938.58, 172.24],
-  ["M9", 988.58, 6.23], ["M9", 988.58, 10.23], ["M9", 988.58, 14.23], ["M9", 988.58, 18.23], ["M9", 988.58, 22.23],
-  ["M9", 988.58, 56.23], ["M9", 988.58, 60.23], ["M9", 988.58, 64.23], ["M9", 988.58, 68.23], ["M9", 988.58, 72.23],
-  ["M9", 988.58, 106.23], ["M9", 988.58, 110.23], ["M9", 988.58, 114.23], ["M9", 988.58, 118.23], ["M9", 988.58, 122.23],
-  ["M9", 988.58, 156.24], ["M9", 988.58, 160.24], ["M9", 988.58, 164.24], ["M9", 988.58, 168.24], ["M9", 988.58, 172.24],
-  ["M9", 1038.58, 6.23], ["M9", 1038.58, 10.23], ["M9", 1038.58, 14.23], ["M9", 1038.58, 18.23], ["M9", 1038.58, 22.23],
-  ["M9", 1038.58, 56.23], ["M9", 1038.58, 60.23], ["M9", 1038.58, 64.23], ["M9", 1038.58, 68.23], ["M9", 1038.58, 72.23],
-  ["M9", 1038.58, 106.23], ["M9", 1038.58, 110.23], ["M9", 1038.58, 114.23], ["M9", 1038.58, 118.23], ["M9", 1038.58, 122.23],
-  ["M9", 1038.58, 156.24], ["M9", 1038.58, 160.24], ["M9", 1038.58, 164.24], ["M9", 1038.58, 168.24], ["M9", 1038.58, 172.24]
+  ["M9", 38.58, 5.69], ["M9", 38.58, 9.69], ["M9", 38.58, 13.69], ["M9", 38.58, 17.69], ["M9", 38.58, 21.69],
+  ["M9", 38.58, 55.69], ["M9", 38.58, 59.69], ["M9", 38.58, 63.69], ["M9", 38.58, 67.69], ["M9", 38.58, 71.69],
+  ["M9", 38.58, 105.69], ["M9", 38.58, 109.69], ["M9", 38.58, 113.69], ["M9", 38.58, 117.69], ["M9", 38.58, 121.69],
+  ["M9", 38.58, 155.69], ["M9", 38.58, 159.69], ["M9", 38.58, 163.69], ["M9", 38.58, 167.69], ["M9", 38.58, 171.69],
+  ["M9", 88.58, 5.69], ["M9", 88.58, 9.69], ["M9", 88.58, 13.69], ["M9", 88.58, 17.69], ["M9", 88.58, 21.69],
+  ["M9", 88.58, 55.69], ["M9", 88.58, 59.69], ["M9", 88.58, 63.69], ["M9", 88.58, 67.69], ["M9", 88.58, 71.69],
+  ["M9", 88.58, 105.69], ["M9", 88.58, 109.69], ["M9", 88.58, 113.69], ["M9", 88.58, 117.69], ["M9", 88.58, 121.69],
+  ["M9", 88.58, 155.69], ["M9", 88.58, 159.69], ["M9", 88.58, 163.69], ["M9", 88.58, 167.69], ["M9", 88.58, 171.69],
+  ["M9", 138.58, 5.69], ["M9", 138.58, 9.69], ["M9", 138.58, 13.69], ["M9", 138.58, 17.69], ["M9", 138.58, 21.69],
+  ["M9", 138.58, 55.69], ["M9", 138.58, 59.69], ["M9", 138.58, 63.69], ["M9", 138.58, 67.69], ["M9", 138.58, 71.69],
+  ["M9", 138.58, 105.69], ["M9", 138.58, 109.69], ["M9", 138.58, 113.69], ["M9", 138.58, 117.69], ["M9", 138.58, 121.69],
+  ["M9", 138.58, 155.69], ["M9", 138.58, 159.69], ["M9", 138.58, 163.69], ["M9", 138.58, 167.69], ["M9", 138.58, 171.69],
+  ["M9", 188.58, 5.69], ["M9", 188.58, 9.69], ["M9", 188.58, 13.69], ["M9", 188.58, 17.69], ["M9", 188.58, 21.69],
+  ["M9", 188.58, 55.69], ["M9", 188.58, 59.69], ["M9", 188.58, 63.69], ["M9", 188.58, 67.69], ["M9", 188.58, 71.69],
+  ["M9", 188.58, 105.69], ["M9", 188.58, 109.69], ["M9", 188.58, 113.69], ["M9", 188.58, 117.69], ["M9", 188.58, 121.69],
+  ["M9", 188.58, 155.69], ["M9", 188.58, 159.69], ["M9", 188.58, 163.69], ["M9", 188.58, 167.69], ["M9", 188.58, 171.69],
+  ["M9", 238.58, 5.69], ["M9", 238.58, 9.69], ["M9", 238.58, 13.69], ["M9", 238.58, 17.69], ["M9", 238.58, 21.69],
+  ["M9", 238.58, 55.69], ["M9", 238.58, 59.69], ["M9", 238.58, 63.69], ["M9", 238.58, 67.69], ["M9", 238.58, 71.69],
+  ["M9", 238.58, 105.69], ["M9", 238.58, 109.69], ["M9", 238.58, 113.69], ["M9", 238.58, 117.69], ["M9", 238.58, 121.69],
+  ["M9", 238.58, 155.69], ["M9", 238.58, 159.69], ["M9", 238.58, 163.69], ["M9", 238.58, 167.69], ["M9", 238.58, 171.69],
+  ["M9", 288.58, 5.69], ["M9", 288.58, 9.69], ["M9", 288.58, 13.69], ["M9", 288.58, 17.69], ["M9", 288.58, 21.69],
+  ["M9", 288.58, 55.69], ["M9", 288.58, 59.69], ["M9", 288.58, 63.69], ["M9", 288.58, 67.69], ["M9", 288.58, 71.69],
+  ["M9", 288.58, 105.69], ["M9", 288.58, 109.69], ["M9", 288.58, 113.69], ["M9", 288.58, 117.69], ["M9", 288.58, 121.69],
+  ["M9", 288.58, 155.69], ["M9", 288.58, 159.69], ["M9", 288.58, 163.69], ["M9", 288.58, 167.69], ["M9", 288.58, 171.69],
+  ["M9", 338.58, 5.69], ["M9", 338.58, 9.69], ["M9", 338.58, 13.69], ["M9", 338.58, 17.69], ["M9", 338.58, 21.69],
+  ["M9", 338.58, 55.69], ["M9", 338.58, 59.69], ["M9", 338.58, 63.69], ["M9", 338.58, 67.69], ["M9", 338.58, 71.69],
+  ["M9", 338.58, 105.69], ["M9", 338.58, 109.69], ["M9", 338.58, 113.69], ["M9", 338.58, 117.69], ["M9", 338.58, 121.69],
+  ["M9", 338.58, 155.69], ["M9", 338.58, 159.69], ["M9", 338.58, 163.69], ["M9", 338.58, 167.69], ["M9", 338.58, 171.69],
+  ["M9", 388.58, 5.69], ["M9", 388.58, 9.69], ["M9", 388.58, 13.69], ["M9", 388.58, 17.69], ["M9", 388.58, 21.69],
+  ["M9", 388.58, 55.69], ["M9", 388.58, 59.69], ["M9", 388.58, 63.69], ["M9", 388.58, 67.69], ["M9", 388.58, 71.69],
+  ["M9", 388.58, 105.69], ["M9", 388.58, 109.69], ["M9", 388.58, 113.69], ["M9", 388.58, 117.69], ["M9", 388.58, 121.69],
+  ["M9", 388.58, 155.69], ["M9", 388.58, 159.69], ["M9", 388.58, 163.69], ["M9", 388.58, 167.69], ["M9", 388.58, 171.69],
+  ["M9", 438.58, 5.69], ["M9", 438.58, 9.69], ["M9", 438.58, 13.69], ["M9", 438.58, 17.69], ["M9", 438.58, 21.69],
+  ["M9", 438.58, 55.69], ["M9", 438.58, 59.69], ["M9", 438.58, 63.69], ["M9", 438.58, 67.69], ["M9", 438.58, 71.69],
+  ["M9", 438.58, 105.69], ["M9", 438.58, 109.69], ["M9", 438.58, 113.69], ["M9", 438.58, 117.69], ["M9", 438.58, 121.69],
+  ["M9", 438.58, 155.69], ["M9", 438.58, 159.69], ["M9", 438.58, 163.69], ["M9", 438.58, 167.69], ["M9", 438.58, 171.69],
+  ["M9", 488.58, 5.69], ["M9", 488.58, 9.69], ["M9", 488.58, 13.69], ["M9", 488.58, 17.69], ["M9", 488.58, 21.69],
+  ["M9", 488.58, 55.69], ["M9", 488.58, 59.69], ["M9", 488.58, 63.69], ["M9", 488.58, 67.69], ["M9", 488.58, 71.69],
+  ["M9", 488.58, 105.69], ["M9", 488.58, 109.69], ["M9", 488.58, 113.69], ["M9", 488.58, 117.69], ["M9", 488.58, 121.69],
+  ["M9", 488.58, 155.69], ["M9", 488.58, 159.69], ["M9", 488.58, 163.69], ["M9", 488.58, 167.69], ["M9", 488.58, 171.69],
+  ["M9", 538.58, 5.69], ["M9", 538.58, 9.69], ["M9", 538.58, 13.69], ["M9", 538.58, 17.69], ["M9", 538.58, 21.69],
+  ["M9", 538.58, 55.69], ["M9", 538.58, 59.69], ["M9", 538.58, 63.69], ["M9", 538.58, 67.69], ["M9", 538.58, 71.69],
+  ["M9", 538.58, 105.69], ["M9", 538.58, 109.69], ["M9", 538.58, 113.69], ["M9", 538.58, 117.69], ["M9", 538.58, 121.69],
+  ["M9", 538.58, 155.69], ["M9", 538.58, 159.69], ["M9", 538.58, 163.69], ["M9", 538.58, 167.69], ["M9", 538.58, 171.69],
+  ["M9", 588.58, 5.69], ["M9", 588.58, 9.69], ["M9", 588.58, 13.69], ["M9", 588.58, 17.69], ["M9", 588.58, 21.69],
+  ["M9", 588.58, 55.69], ["M9", 588.58, 59.69], ["M9", 588.58, 63.69], ["M9", 588.58, 67.69], ["M9", 588.58, 71.69],
+  ["M9", 588.58, 105.69], ["M9", 588.58, 109.69], ["M9", 588.58, 113.69], ["M9", 588.58, 117.69], ["M9", 588.58, 121.69],
+  ["M9", 588.58, 155.69], ["M9", 588.58, 159.69], ["M9", 588.58, 163.69], ["M9", 588.58, 167.69], ["M9", 588.58, 171.69],
+  ["M9", 638.58, 5.69], ["M9", 638.58, 9.69], ["M9", 638.58, 13.69], ["M9", 638.58, 17.69], ["M9", 638.58, 21.69],
+  ["M9", 638.58, 55.69], ["M9", 638.58, 59.69], ["M9", 638.58, 63.69], ["M9", 638.58, 67.69], ["M9", 638.58, 71.69],
+  ["M9", 638.58, 105.69], ["M9", 638.58, 109.69], ["M9", 638.58, 113.69], ["M9", 638.58, 117.69], ["M9", 638.58, 121.69],
+  ["M9", 638.58, 155.69], ["M9", 638.58, 159.69], ["M9", 638.58, 163.69], ["M9", 638.58, 167.69], ["M9", 638.58, 171.69],
+  ["M9", 688.58, 5.69], ["M9", 688.58, 9.69], ["M9", 688.58, 13.69], ["M9", 688.58, 17.69], ["M9", 688.58, 21.69],
+  ["M9", 688.58, 55.69], ["M9", 688.58, 59.69], ["M9", 688.58, 63.69], ["M9", 688.58, 67.69], ["M9", 688.58, 71.69],
+  ["M9", 688.58, 105.69], ["M9", 688.58, 109.69], ["M9", 688.58, 113.69], ["M9", 688.58, 117.69], ["M9", 688.58, 121.69],
+  ["M9", 688.58, 155.69], ["M9", 688.58, 159.69], ["M9", 688.58, 163.69], ["M9", 688.58, 167.69], ["M9", 688.58, 171.69],
+  ["M9", 738.58, 5.69], ["M9", 738.58, 9.69], ["M9", 738.58, 13.69], ["M9", 738.58, 17.69], ["M9", 738.58, 21.69],
+  ["M9", 738.58, 55.69], ["M9", 738.58, 59.69], ["M9", 738.58, 63.69], ["M9", 738.58, 67.69], ["M9", 738.58, 71.69],
+  ["M9", 738.58, 105.69], ["M9", 738.58, 109.69], ["M9", 738.58, 113.69], ["M9", 738.58, 117.69], ["M9", 738.58, 121.69],
+  ["M9", 738.58, 155.69], ["M9", 738.58, 159.69], ["M9", 738.58, 163.69], ["M9", 738.58, 167.69], ["M9", 738.58, 171.69],
+  ["M9", 788.58, 5.69], ["M9", 788.58, 9.69], ["M9", 788.58, 13.69], ["M9", 788.58, 17.69], ["M9", 788.58, 21.69],
+  ["M9", 788.58, 55.69], ["M9", 788.58, 59.69], ["M9", 788.58, 63.69], ["M9", 788.58, 67.69], ["M9", 788.58, 71.69],
+  ["M9", 788.58, 105.69], ["M9", 788.58, 109.69], ["M9", 788.58, 113.69], ["M9", 788.58, 117.69], ["M9", 788.58, 121.69],
+  ["M9", 788.58, 155.69], ["M9", 788.58, 159.69], ["M9", 788.58, 163.69], ["M9", 788.58, 167.69], ["M9", 788.58, 171.69],
+  ["M9", 838.58, 5.69], ["M9", 838.58, 9.69], ["M9", 838.58, 13.69], ["M9", 838.58, 17.69], ["M9", 838.58, 21.69],
+  ["M9", 838.58, 55.69], ["M9", 838.58, 59.69], ["M9", 838.58, 63.69], ["M9", 838.58, 67.69], ["M9", 838.58, 71.69],
+  ["M9", 838.58, 105.69], ["M9", 838.58, 109.69], ["M9", 838.58, 113.69], ["M9", 838.58, 117.69], ["M9", 838.58, 121.69],
+  ["M9", 838.58, 155.69], ["M9", 838.58, 159.69], ["M9", 838.58, 163.69], ["M9", 838.58, 167.69], ["M9", 838.58, 171.69],
+  ["M9", 888.58, 5.69], ["M9", 888.58, 9.69], ["M9", 888.58, 13.69], ["M9", 888.58, 17.69], ["M9", 888.58, 21.69],
+  ["M9", 888.58, 55.69], ["M9", 888.58, 59.69], ["M9", 888.58, 63.69], ["M9", 888.58, 67.69], ["M9", 888.58, 71.69],
+  ["M9", 888.58, 105.69], ["M9", 888.58, 109.69], ["M9", 888.58, 113.69], ["M9", 888.58, 117.69], ["M9", 888.58, 121.69],
+  ["M9", 888.58, 155.69], ["M9", 888.58, 159.69], ["M9", 888.58, 163.69], ["M9", 888.58, 167.69], ["M9", 888.58, 171.69],
+  ["M9", 938.58, 5.69], ["M9", 938.58, 9.69], ["M9", 938.58, 13.69], ["M9", 938.58, 17.69], ["M9", 938.58, 21.69],
+  ["M9", 938.58, 55.69], ["M9", 938.58, 59.69], ["M9", 938.58, 63.69], ["M9", 938.58, 67.69], ["M9", 938.58, 71.69],
+  ["M9", 938.58, 105.69], ["M9", 938.58, 109.69], ["M9", 938.58, 113.69], ["M9", 938.58, 117.69], ["M9", 938.58, 121.69],
+  ["M9", 938.58, 155.69], ["M9", 938.58, 159.69], ["M9", 938.58, 163.69], ["M9", 938.58, 167.69], ["M9", 938.58, 171.69],
+  ["M9", 988.58, 5.69], ["M9", 988.58, 9.69], ["M9", 988.58, 13.69], ["M9", 988.58, 17.69], ["M9", 988.58, 21.69],
+  ["M9", 988.58, 55.69], ["M9", 988.58, 59.69], ["M9", 988.58, 63.69], ["M9", 988.58, 67.69], ["M9", 988.58, 71.69],
+  ["M9", 988.58, 105.69], ["M9", 988.58, 109.69], ["M9", 988.58, 113.69], ["M9", 988.58, 117.69], ["M9", 988.58, 121.69],
+  ["M9", 988.58, 155.69], ["M9", 988.58, 159.69], ["M9", 988.58, 163.69], ["M9", 988.58, 167.69], ["M9", 988.58, 171.69],
+  ["M9", 1038.58, 5.69], ["M9", 1038.58, 9.69], ["M9", 1038.58, 13.69], ["M9", 1038.58, 17.69], ["M9", 1038.58, 21.69],
+  ["M9", 1038.58, 55.69], ["M9", 1038.58, 59.69], ["M9", 1038.58, 63.69], ["M9", 1038.58, 67.69], ["M9", 1038.58, 71.69],
+  ["M9", 1038.58, 105.69], ["M9", 1038.58, 109.69], ["M9", 1038.58, 113.69], ["M9", 1038.58, 117.69], ["M9", 1038.58, 121.69],
+  ["M9", 1038.58, 155.69], ["M9", 1038.58, 159.69], ["M9", 1038.58, 163.69], ["M9", 1038.58, 167.69], ["M9", 1038.58, 171.69]
 ]
 sources.VSS = [
-  ["M9", 13.58, 6.23], ["M9", 13.58, 10.23], ["M9", 13.58, 14.23], ["M9", 13.58, 18.23], ["M9", 13.58, 22.23],
-  ["M9", 13.58, 56.23], ["M9", 13.58, 60.23], ["M9", 13.58, 64.23], ["M9", 13.58, 68.23], ["M9", 13.58, 72.23],
-  ["M9", 13.58, 106.23], ["M9", 13.58, 110.23], ["M9", 13.58, 114.23], ["M9", 13.58, 118.23], ["M9", 13.58, 122.23],
-  ["M9", 13.58, 156.24], ["M9", 13.58, 160.24], ["M9", 13.58, 164.24], ["M9", 13.58, 168.24], ["M9", 13.58, 172.24],
-  ["M9", 63.58, 6.23], ["M9", 63.58, 10.23], ["M9", 63.58, 14.23], ["M9", 63.58, 18.23], ["M9", 63.58, 22.23],
-  ["M9", 63.58, 56.23], ["M9", 63.58, 60.23], ["M9", 63.58, 64.23], ["M9", 63.58, 68.23], ["M9", 63.58, 72.23],
-  ["M9", 63.58, 106.23], ["M9", 63.58, 110.23], ["M9", 63.58, 114.23], ["M9", 63.58, 118.23], ["M9", 63.58, 122.23],
-  ["M9", 63.58, 156.24], ["M9", 63.58, 160.24], ["M9", 63.58, 164.24], ["M9", 63.58, 168.24], ["M9", 63.58, 172.24],
-  ["M9", 113.58, 6.23], ["M9", 113.58, 10.23], ["M9", 113.58, 14.23], ["M9", 113.58, 18.23], ["M9", 113.58, 22.23],
-  ["M9", 113.58, 56.23], ["M9", 113.58, 60.23], ["M9", 113.58, 64.23], ["M9", 113.58, 68.23], ["M9", 113.58, 72.23],
-  ["M9", 113.58, 106.23], ["M9", 113.58, 110.23], ["M9", 113.58, 114.23], ["M9", 113.58, 118.23], ["M9", 113.58, 122.23],
-  ["M9", 113.58, 156.24], ["M9", 113.58, 160.24], ["M9", 113.58, 164.24], ["M9", 113.58, 168.24], ["M9", 113.58, 172.24],
-  ["M9", 163.58, 6.23], ["M9", 163.58, 10.23], ["M9", 163.58, 14.23], ["M9", 163.58, 18.23], ["M9", 163.58, 22.23],
-  ["M9", 163.58, 56.23], ["M9", 163.58, 60.23], ["M9", 163.58, 64.23], ["M9", 163.58, 68.23], ["M9", 163.58, 72.23],
-  ["M9", 163.58, 106.23], ["M9", 163.58, 110.23], ["M9", 163.58, 114.23], ["M9", 163.58, 118.23], ["M9", 163.58, 122.23],
-  ["M9", 163.58, 156.24], ["M9", 163.58, 160.24], ["M9", 163.58, 164.24], ["M9", 163.58, 168.24], ["M9", 163.58, 172.24],
-  ["M9", 213.58, 6.23], ["M9", 213.58, 10.23], ["M9", 213.58, 14.23], ["M9", 213.58, 18.23], ["M9", 213.58, 22.23],
-  ["M9", 213.58, 56.23], ["M9", 213.58, 60.23], ["M9", 213.58, 64.23], ["M9", 213.58, 68.23], ["M9", 213.58, 72.23],
-  ["M9", 213.58, 106.23], ["M9", 213.58, 110.23], ["M9", 213.58, 114.23], ["M9", 213.58, 118.23], ["M9", 213.58, 122.23],
-  ["M9", 213.58, 156.24], ["M9", 213.58, 160.24], ["M9", 213.58, 164.24], ["M9", 213.58, 168.24], ["M9", 213.58, 172.24],
-  ["M9", 263.58, 6.23], ["M9", 263.58, 10.23], ["M9", 263.58, 14.23], ["M9", 263.58, 18.23], ["M9", 263.58, 22.23],
-  ["M9", 263.58, 56.23], ["M9", 263.58, 60.23], ["M9", 263.58, 64.23], ["M9", 263.58, 68.23], ["M9", 263.58, 72.23],
-  ["M9", 263.58, 106.23], ["M9", 263.58, 110.23], ["M9", 263.58, 114.23], ["M9", 263.58, 118.23], ["M9", 263.58, 122.23],
-  ["M9", 263.58, 156.24], ["M9", 263.58, 160.24], ["M9", 263.58, 164.24], ["M9", 263.58, 168.24], ["M9", 263.58, 172.24],
-  ["M9", 313.58, 6.23], ["M9", 313.58, 10.23], ["M9", 313.58, 14.23], ["M9", 313.58, 18.23], ["M9", 313.58, 22.23],
-  ["M9", 313.58, 56.23], ["M9", 313.58, 60.23], ["M9", 313.58, 64.23], ["M9", 313.58, 68.23], ["M9", 313.58, 72.23],
-  ["M9", 313.58, 106.23], ["M9", 313.58, 110.23], ["M9", 313.58, 114.23], ["M9", 313.58, 118.23], ["M9", 313.58, 122.23],
-  ["M9", 313.58, 156.24], ["M9", 313.58, 160.24], ["M9", 313.58, 164.24], ["M9", 313.58, 168.24], ["M9", 313.58, 172.24],
-  ["M9", 363.58, 6.23], ["M9", 363.58, 10.23], ["M9", 363.58, 14.23], ["M9", 363.58, 18.23], ["M9", 363.58, 22.23],
-  ["M9", 363.58, 56.23], ["M9", 363.58, 60.23], ["M9", 363.58, 64.23], ["M9", 363.58, 68.23], ["M9", 363.58, 72.23],
-  ["M9", 363.58, 106.23], ["M9", 363.58, 110.23], ["M9", 363.58, 114.23], ["M9", 363.58, 118.23], ["M9", 363.58, 122.23],
-  ["M9", 363.58, 156.24], ["M9", 363.58, 160.24], ["M9", 363.58, 164.24], ["M9", 363.58, 168.24], ["M9", 363.58, 172.24],
-  ["M9", 413.58, 6.23], ["M9", 413.58, 10.23], ["M9", 413.58, 14.23], ["M9", 413.58, 18.23], ["M9", 413.58, 22.23],
-  ["M9", 413.58, 56.23], ["M9", 413.58, 60.23], ["M9", 413.58, 64.23], ["M9", 413.58, 68.23], ["M9", 413.58, 72.23],
-  ["M9", 413.58, 106.23], ["M9", 413.58, 110.23], ["M9", 413.58, 114.23], ["M9", 413.58, 118.23], ["M9", 413.58, 122.23],
-  ["M9", 413.58, 156.24], ["M9", 413.58, 160.24], ["M9", 413.58, 164.24], ["M9", 413.58, 168.24], ["M9", 413.58, 172.24],
-  ["M9", 463.58, 6.23], ["M9", 463.58, 10.23], ["M9", 463.58, 14.23], ["M9", 463.58, 18.23], ["M9", 463.58, 22.23],
-  ["M9", 463.58, 56.23], ["M9", 463.58, 60.23], ["M9", 463.58, 64.23], ["M9", 463.58, 68.23], ["M9", 463.58, 72.23],
-  ["M9", 463.58, 106.23], ["M9", 463.58, 110.23], ["M9", 463.58, 114.23], ["M9", 463.58, 118.23], ["M9", 463.58, 122.23],
-  ["M9", 463.58, 156.24], ["M9", 463.58, 160.24], ["M9", 463.58, 164.24], ["M9", 463.58, 168.24], ["M9", 463.58, 172.24],
-  ["M9", 513.58, 6.23], ["M9", 513.58, 10.23], ["M9", 513.58, 14.23], ["M9", 513.58, 18.23], ["M9", 513.58, 22.23],
-  ["M9", 513.58, 56.23], ["M9", 513.58, 60.23], ["M9", 513.58, 64.23], ["M9", 513.58, 68.23], ["M9", 513.58, 72.23],
-  ["M9", 513.58, 106.23], ["M9", 513.58, 110.23], ["M9", 513.58, 114.23], ["M9", 513.58, 118.23], ["M9", 513.58, 122.23],
-  ["M9", 513.58, 156.24], ["M9", 513.58, 160.24], ["M9", 513.58, 164.24], ["M9", 513.58, 168.24], ["M9", 513.58, 172.24],
-  ["M9", 563.58, 6.23], ["M9", 563.58, 10.23], ["M9", 563.58, 14.23], ["M9", 563.58, 18.23], ["M9", 563.58, 22.23],
-  ["M9", 563.58, 56.23], ["M9", 563.58, 60.23], ["M9", 563.58, 64.23], ["M9", 563.58, 68.23], ["M9", 563.58, 72.23],
-  ["M9", 563.58, 106.23], ["M9", 563.58, 110.23], ["M9", 563.58, 114.23], ["M9", 563.58, 118.23], ["M9", 563.58, 122.23],
-  ["M9", 563.58, 156.24], ["M9", 563.58, 160.24], ["M9", 563.58, 164.24], ["M9", 563.58, 168.24], ["M9", 563.58, 172.24],
-  ["M9", 613.58, 6.23], ["M9", 613.58, 10.23], ["M9", 613.58, 14.23], ["M9", 613.58, 18.23], ["M9", 613.58, 22.23],
-  ["M9", 613.58, 56.23], ["M9", 613.58, 60.23], ["M9", 613.58, 64.23], ["M9", 613.58, 68.23], ["M9", 613.58, 72.23],
-  ["M9", 613.58, 106.23], ["M9", 613.58, 110.23], ["M9", 613.58, 114.23], ["M9", 613.58, 118.23], ["M9", 613.58, 122.23],
-  ["M9", 613.58, 156.24], ["M9", 613.58, 160.24], ["M9", 613.58, 164.24], ["M9", 613.58, 168.24], ["M9", 613.58, 172.24],
-  ["M9", 663.58, 6.23], ["M9", 663.58, 10.23], ["M9", 663.58, 14.23], ["M9", 663.58, 18.23], ["M9", 663.58, 22.23],
-  ["M9", 663.58, 56.23], ["M9", 663.58, 60.23], ["M9", 663.58, 64.23], ["M9", 663.58, 68.23], ["M9", 663.58, 72.23],
-  ["M9", 663.58, 106.23], ["M9", 663.58, 110.23], ["M9", 663.58, 114.23], ["M9", 663.58, 118.23], ["M9", 663.58, 122.23],
-  ["M9", 663.58, 156.24], ["M9", 663.58, 160.24], ["M9", 663.58, 164.24], ["M9", 663.58, 168.24], ["M9", 663.58, 172.24],
-  ["M9", 713.58, 6.23], ["M9", 713.58, 10.23], ["M9", 713.58, 14.23], ["M9", 713.58, 18.23], ["M9", 713.58, 22.23],
-  ["M9", 713.58, 56.23], ["M9", 713.58, 60.23], ["M9", 713.58, 64.23], ["M9", 713.58, 68.23], ["M9", 713.58, 72.23],
-  ["M9", 713.58, 106.23], ["M9", 713.58, 110.23], ["M9", 713.58, 114.23], ["M9", 713.58, 118.23], ["M9", 713.58, 122.23],
-  ["M9", 713.58, 156.24], ["M9", 713.58, 160.24], ["M9", 713.58, 164.24], ["M9", 713.58, 168.24], ["M9", 713.58, 172.24],
-  ["M9", 763.58, 6.23], ["M9", 763.58, 10.23], ["M9", 763.58, 14.23], ["M9", 763.58, 18.23], ["M9", 763.58, 22.23],
-  ["M9", 763.58, 56.23], ["M9", 763.58, 60.23], ["M9", 763.58, 64.23], ["M9", 763.58, 68.23], ["M9", 763.58, 72.23],
-  ["M9", 763.58, 106.23], ["M9", 763.58, 110.23], ["M9", 763.58, 114.23], ["M9", 763.58, 118.23], ["M9", 763.58, 122.23],
-  ["M9", 763.58, 156.24], ["M9", 763.58, 160.24], ["M9", 763.58, 164.24], ["M9", 763.58, 168.24], ["M9", 763.58, 172.24],
-  ["M9", 813.58, 6.23], ["M9", 813.58, 10.23], ["M9", 813.58, 14.23], ["M9", 813.58, 18.23], ["M9", 813.58, 22.23],
-  ["M9", 813.58, 56.23], ["M9", 813.58, 60.23], ["M9", 813.58, 64.23], ["M9", 813.58, 68.23], ["M9", 813.58, 72.23],
-  ["M9", 813.58, 106.23], ["M9", 813.58, 110.23], ["M9", 813.58, 114.23], ["M9", 813.58, 118.23], ["M9", 813.58, 122.23],
-  ["M9", 813.58, 156.24], ["M9", 813.58, 160.24], ["M9", 813.58, 164.24], ["M9", 813.58, 168.24], ["M9", 813.58, 172.24],
-  ["M9", 863.58, 6.23], ["M9", 863.58, 10.23], ["M9", 863.58, 14.23], ["M9", 863.58, 18.23], ["M9", 863.58, 22.23],
-  ["M9", 863.58, 56.23], ["M9", 863.58, 60.23], ["M9", 863.58, 64.23], ["M9", 863.58, 68.23], ["M9", 863.58, 72.23],
-  ["M9", 863.58, 106.23], ["M9", 863.58, 110.23], ["M9", 863.58, 114.23], ["M9", 863.58, 118.23], ["M9", 863.58, 122.23],
-  ["M9", 863.58, 156.24], ["M9", 863.58, 160.24], ["M9", 863.58, 164.24], ["M9", 863.58, 168.24], ["M9", 863.58, 172.24],
-  ["M9", 913.58, 6.23], ["M9", 913.58, 10.23], ["M9", 913.58, 14.23], ["M9", 913.58, 18.23], ["M9", 913.58, 22.23],
-  ["M9", 913.58, 56.23], ["M9", 913.58, 60.23], ["M9", 913.58, 64.23], ["M9", 913.58, 68.23], ["M9", 913.58, 72.23],
-  ["M9", 913.58, 106.23], ["M9", 913.58, 110.23], ["M9", 913.58, 114.23], ["M9", 913.58, 118.23], ["M9", 913.58, 122.23],
-  ["M9", 913.58, 156.24], ["M9", 913.58, 160.24], ["M9", 913.58, 164.24], ["M9", 913.58, 168.24], ["M9", 913.58, 172.24],
-  ["M9", 963.58, 6.23], ["M9", 963.58, 10.23], ["M9", 963.58, 14.23], ["M9", 963.58, 18.23], ["M9", 963.58, 22.23],
-  ["M9", 963.58, 56.23], ["M9", 963.58, 60.23], ["M9", 963.58, 64.23], ["M9", 963.58, 68.23], ["M9", 963.58, 72.23],
-  ["M9", 963.58, 106.23], ["M9", 963.58, 110.23], ["M9", 963.58, 114.23], ["M9", 963.58, 118.23], ["M9", 963.58, 122.23],
-  ["M9", 963.58, 156.24], ["M9", 963.58, 160.24], ["M9", 963.58, 164.24], ["M9", 963.58, 168.24], ["M9", 963.58, 172.24],
-  ["M9", 1013.58, 6.23], ["M9", 1013.58, 10.23], ["M9", 1013.58, 14.23], ["M9", 1013.58, 18.23], ["M9", 1013.58, 22.23],
-  ["M9", 1013.58, 56.23], ["M9", 1013.58, 60.23], ["M9", 1013.58, 64.23], ["M9", 1013.58, 68.23], ["M9", 1013.58, 72.23],
-  ["M9", 1013.58, 106.23], ["M9", 1013.58, 110.23], ["M9", 1013.58, 114.23], ["M9", 1013.58, 118.23], ["M9", 1013.58, 122.23],
-  ["M9", 1013.58, 156.24], ["M9", 1013.58, 160.24], ["M9", 1013.58, 164.24], ["M9", 1013.58, 168.24], ["M9", 1013.58, 172.24],
-  ["M9", 1063.58, 6.23], ["M9", 1063.58, 10.23], ["M9", 1063.58, 14.23], ["M9", 1063.58, 18.23], ["M9", 1063.58, 22.23],
-  ["M9", 1063.58, 56.23], ["M9", 1063.58, 60.23], ["M9", 1063.58, 64.23], ["M9", 1063.58, 68.23], ["M9", 1063.58, 72.23],
-  ["M9", 1063.58, 106.23], ["M9", 1063.58, 110.23], ["M9", 1063.58, 114.23], ["M9", 1063.58, 118.23], ["M9", 1063.58, 122.23],
-  ["M9", 1063.58, 156.24], ["M9", 1063.58, 160.24], ["M9", 1063.58, 164.24], ["M9", 1063.58, 168.24], ["M9", 1063.58, 172.24]
+  ["M9", 13.58, 5.69], ["M9", 13.58, 9.69], ["M9", 13.58, 13.69], ["M9", 13.58, 17.69], ["M9", 13.58, 21.69],
+  ["M9", 13.58, 55.69], ["M9", 13.58, 59.69], ["M9", 13.58, 63.69], ["M9", 13.58, 67.69], ["M9", 13.58, 71.69],
+  ["M9", 13.58, 105.69], ["M9", 13.58, 109.69], ["M9", 13.58, 113.69], ["M9", 13.58, 117.69], ["M9", 13.58, 121.69],
+  ["M9", 13.58, 155.69], ["M9", 13.58, 159.69], ["M9", 13.58, 163.69], ["M9", 13.58, 167.69], ["M9", 13.58, 171.69],
+  ["M9", 63.58, 5.69], ["M9", 63.58, 9.69], ["M9", 63.58, 13.69], ["M9", 63.58, 17.69], ["M9", 63.58, 21.69],
+  ["M9", 63.58, 55.69], ["M9", 63.58, 59.69], ["M9", 63.58, 63.69], ["M9", 63.58, 67.69], ["M9", 63.58, 71.69],
+  ["M9", 63.58, 105.69], ["M9", 63.58, 109.69], ["M9", 63.58, 113.69], ["M9", 63.58, 117.69], ["M9", 63.58, 121.69],
+  ["M9", 63.58, 155.69], ["M9", 63.58, 159.69], ["M9", 63.58, 163.69], ["M9", 63.58, 167.69], ["M9", 63.58, 171.69],
+  ["M9", 113.58, 5.69], ["M9", 113.58, 9.69], ["M9", 113.58, 13.69], ["M9", 113.58, 17.69], ["M9", 113.58, 21.69],
+  ["M9", 113.58, 55.69], ["M9", 113.58, 59.69], ["M9", 113.58, 63.69], ["M9", 113.58, 67.69], ["M9", 113.58, 71.69],
+  ["M9", 113.58, 105.69], ["M9", 113.58, 109.69], ["M9", 113.58, 113.69], ["M9", 113.58, 117.69], ["M9", 113.58, 121.69],
+  ["M9", 113.58, 155.69], ["M9", 113.58, 159.69], ["M9", 113.58, 163.69], ["M9", 113.58, 167.69], ["M9", 113.58, 171.69],
+  ["M9", 163.58, 5.69], ["M9", 163.58, 9.69], ["M9", 163.58, 13.69], ["M9", 163.58, 17.69], ["M9", 163.58, 21.69],
+  ["M9", 163.58, 55.69], ["M9", 163.58, 59.69], ["M9", 163.58, 63.69], ["M9", 163.58, 67.69], ["M9", 163.58, 71.69],
+  ["M9", 163.58, 105.69], ["M9", 163.58, 109.69], ["M9", 163.58, 113.69], ["M9", 163.58, 117.69], ["M9", 163.58, 121.69],
+  ["M9", 163.58, 155.69], ["M9", 163.58, 159.69], ["M9", 163.58, 163.69], ["M9", 163.58, 167.69], ["M9", 163.58, 171.69],
+  ["M9", 213.58, 5.69], ["M9", 213.58, 9.69], ["M9", 213.58, 13.69], ["M9", 213.58, 17.69], ["M9", 213.58, 21.69],
+  ["M9", 213.58, 55.69], ["M9", 213.58, 59.69], ["M9", 213.58, 63.69], ["M9", 213.58, 67.69], ["M9", 213.58, 71.69],
+  ["M9", 213.58, 105.69], ["M9", 213.58, 109.69], ["M9", 213.58, 113.69], ["M9", 213.58, 117.69], ["M9", 213.58, 121.69],
+  ["M9", 213.58, 155.69], ["M9", 213.58, 159.69], ["M9", 213.58, 163.69], ["M9", 213.58, 167.69], ["M9", 213.58, 171.69],
+  ["M9", 263.58, 5.69], ["M9", 263.58, 9.69], ["M9", 263.58, 13.69], ["M9", 263.58, 17.69], ["M9", 263.58, 21.69],
+  ["M9", 263.58, 55.69], ["M9", 263.58, 59.69], ["M9", 263.58, 63.69], ["M9", 263.58, 67.69], ["M9", 263.58, 71.69],
+  ["M9", 263.58, 105.69], ["M9", 263.58, 109.69], ["M9", 263.58, 113.69], ["M9", 263.58, 117.69], ["M9", 263.58, 121.69],
+  ["M9", 263.58, 155.69], ["M9", 263.58, 159.69], ["M9", 263.58, 163.69], ["M9", 263.58, 167.69], ["M9", 263.58, 171.69],
+  ["M9", 313.58, 5.69], ["M9", 313.58, 9.69], ["M9", 313.58, 13.69], ["M9", 313.58, 17.69], ["M9", 313.58, 21.69],
+  ["M9", 313.58, 55.69], ["M9", 313.58, 59.69], ["M9", 313.58, 63.69], ["M9", 313.58, 67.69], ["M9", 313.58, 71.69],
+  ["M9", 313.58, 105.69], ["M9", 313.58, 109.69], ["M9", 313.58, 113.69], ["M9", 313.58, 117.69], ["M9", 313.58, 121.69],
+  ["M9", 313.58, 155.69], ["M9", 313.58, 159.69], ["M9", 313.58, 163.69], ["M9", 313.58, 167.69], ["M9", 313.58, 171.69],
+  ["M9", 363.58, 5.69], ["M9", 363.58, 9.69], ["M9", 363.58, 13.69], ["M9", 363.58, 17.69], ["M9", 363.58, 21.69],
+  ["M9", 363.58, 55.69], ["M9", 363.58, 59.69], ["M9", 363.58, 63.69], ["M9", 363.58, 67.69], ["M9", 363.58, 71.69],
+  ["M9", 363.58, 105.69], ["M9", 363.58, 109.69], ["M9", 363.58, 113.69], ["M9", 363.58, 117.69], ["M9", 363.58, 121.69],
+  ["M9", 363.58, 155.69], ["M9", 363.58, 159.69], ["M9", 363.58, 163.69], ["M9", 363.58, 167.69], ["M9", 363.58, 171.69],
+  ["M9", 413.58, 5.69], ["M9", 413.58, 9.69], ["M9", 413.58, 13.69], ["M9", 413.58, 17.69], ["M9", 413.58, 21.69],
+  ["M9", 413.58, 55.69], ["M9", 413.58, 59.69], ["M9", 413.58, 63.69], ["M9", 413.58, 67.69], ["M9", 413.58, 71.69],
+  ["M9", 413.58, 105.69], ["M9", 413.58, 109.69], ["M9", 413.58, 113.69], ["M9", 413.58, 117.69], ["M9", 413.58, 121.69],
+  ["M9", 413.58, 155.69], ["M9", 413.58, 159.69], ["M9", 413.58, 163.69], ["M9", 413.58, 167.69], ["M9", 413.58, 171.69],
+  ["M9", 463.58, 5.69], ["M9", 463.58, 9.69], ["M9", 463.58, 13.69], ["M9", 463.58, 17.69], ["M9", 463.58, 21.69],
+  ["M9", 463.58, 55.69], ["M9", 463.58, 59.69], ["M9", 463.58, 63.69], ["M9", 463.58, 67.69], ["M9", 463.58, 71.69],
+  ["M9", 463.58, 105.69], ["M9", 463.58, 109.69], ["M9", 463.58, 113.69], ["M9", 463.58, 117.69], ["M9", 463.58, 121.69],
+  ["M9", 463.58, 155.69], ["M9", 463.58, 159.69], ["M9", 463.58, 163.69], ["M9", 463.58, 167.69], ["M9", 463.58, 171.69],
+  ["M9", 513.58, 5.69], ["M9", 513.58, 9.69], ["M9", 513.58, 13.69], ["M9", 513.58, 17.69], ["M9", 513.58, 21.69],
+  ["M9", 513.58, 55.69], ["M9", 513.58, 59.69], ["M9", 513.58, 63.69], ["M9", 513.58, 67.69], ["M9", 513.58, 71.69],
+  ["M9", 513.58, 105.69], ["M9", 513.58, 109.69], ["M9", 513.58, 113.69], ["M9", 513.58, 117.69], ["M9", 513.58, 121.69],
+  ["M9", 513.58, 155.69], ["M9", 513.58, 159.69], ["M9", 513.58, 163.69], ["M9", 513.58, 167.69], ["M9", 513.58, 171.69],
+  ["M9", 563.58, 5.69], ["M9", 563.58, 9.69], ["M9", 563.58, 13.69], ["M9", 563.58, 17.69], ["M9", 563.58, 21.69],
+  ["M9", 563.58, 55.69], ["M9", 563.58, 59.69], ["M9", 563.58, 63.69], ["M9", 563.58, 67.69], ["M9", 563.58, 71.69],
+  ["M9", 563.58, 105.69], ["M9", 563.58, 109.69], ["M9", 563.58, 113.69], ["M9", 563.58, 117.69], ["M9", 563.58, 121.69],
+  ["M9", 563.58, 155.69], ["M9", 563.58, 159.69], ["M9", 563.58, 163.69], ["M9", 563.58, 167.69], ["M9", 563.58, 171.69],
+  ["M9", 613.58, 5.69], ["M9", 613.58, 9.69], ["M9", 613.58, 13.69], ["M9", 613.58, 17.69], ["M9", 613.58, 21.69],
+  ["M9", 613.58, 55.69], ["M9", 613.58, 59.69], ["M9", 613.58, 63.69], ["M9", 613.58, 67.69], ["M9", 613.58, 71.69],
+  ["M9", 613.58, 105.69], ["M9", 613.58, 109.69], ["M9", 613.58, 113.69], ["M9", 613.58, 117.69], ["M9", 613.58, 121.69],
+  ["M9", 613.58, 155.69], ["M9", 613.58, 159.69], ["M9", 613.58, 163.69], ["M9", 613.58, 167.69], ["M9", 613.58, 171.69],
+  ["M9", 663.58, 5.69], ["M9", 663.58, 9.69], ["M9", 663.58, 13.69], ["M9", 663.58, 17.69], ["M9", 663.58, 21.69],
+  ["M9", 663.58, 55.69], ["M9", 663.58, 59.69], ["M9", 663.58, 63.69], ["M9", 663.58, 67.69], ["M9", 663.58, 71.69],
+  ["M9", 663.58, 105.69], ["M9", 663.58, 109.69], ["M9", 663.58, 113.69], ["M9", 663.58, 117.69], ["M9", 663.58, 121.69],
+  ["M9", 663.58, 155.69], ["M9", 663.58, 159.69], ["M9", 663.58, 163.69], ["M9", 663.58, 167.69], ["M9", 663.58, 171.69],
+  ["M9", 713.58, 5.69], ["M9", 713.58, 9.69], ["M9", 713.58, 13.69], ["M9", 713.58, 17.69], ["M9", 713.58, 21.69],
+  ["M9", 713.58, 55.69], ["M9", 713.58, 59.69], ["M9", 713.58, 63.69], ["M9", 713.58, 67.69], ["M9", 713.58, 71.69],
+  ["M9", 713.58, 105.69], ["M9", 713.58, 109.69], ["M9", 713.58, 113.69], ["M9", 713.58, 117.69], ["M9", 713.58, 121.69],
+  ["M9", 713.58, 155.69], ["M9", 713.58, 159.69], ["M9", 713.58, 163.69], ["M9", 713.58, 167.69], ["M9", 713.58, 171.69],
+  ["M9", 763.58, 5.69], ["M9", 763.58, 9.69], ["M9", 763.58, 13.69], ["M9", 763.58, 17.69], ["M9", 763.58, 21.69],
+  ["M9", 763.58, 55.69], ["M9", 763.58, 59.69], ["M9", 763.58, 63.69], ["M9", 763.58, 67.69], ["M9", 763.58, 71.69],
+  ["M9", 763.58, 105.69], ["M9", 763.58, 109.69], ["M9", 763.58, 113.69], ["M9", 763.58, 117.69], ["M9", 763.58, 121.69],
+  ["M9", 763.58, 155.69], ["M9", 763.58, 159.69], ["M9", 763.58, 163.69], ["M9", 763.58, 167.69], ["M9", 763.58, 171.69],
+  ["M9", 813.58, 5.69], ["M9", 813.58, 9.69], ["M9", 813.58, 13.69], ["M9", 813.58, 17.69], ["M9", 813.58, 21.69],
+  ["M9", 813.58, 55.69], ["M9", 813.58, 59.69], ["M9", 813.58, 63.69], ["M9", 813.58, 67.69], ["M9", 813.58, 71.69],
+  ["M9", 813.58, 105.69], ["M9", 813.58, 109.69], ["M9", 813.58, 113.69], ["M9", 813.58, 117.69], ["M9", 813.58, 121.69],
+  ["M9", 813.58, 155.69], ["M9", 813.58, 159.69], ["M9", 813.58, 163.69], ["M9", 813.58, 167.69], ["M9", 813.58, 171.69],
+  ["M9", 863.58, 5.69], ["M9", 863.58, 9.69], ["M9", 863.58, 13.69], ["M9", 863.58, 17.69], ["M9", 863.58, 21.69],
+  ["M9", 863.58, 55.69], ["M9", 863.58, 59.69], ["M9", 863.58, 63.69], ["M9", 863.58, 67.69], ["M9", 863.58, 71.69],
+  ["M9", 863.58, 105.69], ["M9", 863.58, 109.69], ["M9", 863.58, 113.69], ["M9", 863.58, 117.69], ["M9", 863.58, 121.69],
+  ["M9", 863.58, 155.69], ["M9", 863.58, 159.69], ["M9", 863.58, 163.69], ["M9", 863.58, 167.69], ["M9", 863.58, 171.69],
+  ["M9", 913.58, 5.69], ["M9", 913.58, 9.69], ["M9", 913.58, 13.69], ["M9", 913.58, 17.69], ["M9", 913.58, 21.69],
+  ["M9", 913.58, 55.69], ["M9", 913.58, 59.69], ["M9", 913.58, 63.69], ["M9", 913.58, 67.69], ["M9", 913.58, 71.69],
+  ["M9", 913.58, 105.69], ["M9", 913.58, 109.69], ["M9", 913.58, 113.69], ["M9", 913.58, 117.69], ["M9", 913.58, 121.69],
+  ["M9", 913.58, 155.69], ["M9", 913.58, 159.69], ["M9", 913.58, 163.69], ["M9", 913.58, 167.69], ["M9", 913.58, 171.69],
+  ["M9", 963.58, 5.69], ["M9", 963.58, 9.69], ["M9", 963.58, 13.69], ["M9", 963.58, 17.69], ["M9", 963.58, 21.69],
+  ["M9", 963.58, 55.69], ["M9", 963.58, 59.69], ["M9", 963.58, 63.69], ["M9", 963.58, 67.69], ["M9", 963.58, 71.69],
+  ["M9", 963.58, 105.69], ["M9", 963.58, 109.69], ["M9", 963.58, 113.69], ["M9", 963.58, 117.69], ["M9", 963.58, 121.69],
+  ["M9", 963.58, 155.69], ["M9", 963.58, 159.69], ["M9", 963.58, 163.69], ["M9", 963.58, 167.69], ["M9", 963.58, 171.69],
+  ["M9", 1013.58, 5.69], ["M9", 1013.58, 9.69], ["M9", 1013.58, 13.69], ["M9", 1013.58, 17.69], ["M9", 1013.58, 21.69],
+  ["M9", 1013.58, 55.69], ["M9", 1013.58, 59.69], ["M9", 1013.58, 63.69], ["M9", 1013.58, 67.69], ["M9", 1013.58, 71.69],
+  ["M9", 1013.58, 105.69], ["M9", 1013.58, 109.69], ["M9", 1013.58, 113.69], ["M9", 1013.58, 117.69], ["M9", 1013.58, 121.69],
+  ["M9", 1013.58, 155.69], ["M9", 1013.58, 159.69], ["M9", 1013.58, 163.69], ["M9", 1013.58, 167.69], ["M9", 1013.58, 171.69]
 ]
 
 # ----------------------------------------------------------------------------

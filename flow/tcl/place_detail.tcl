@@ -12,6 +12,11 @@ detailed_placement
 # Legalizing the repair buffers costs the bank about 60 ps, so setup is
 # repaired once more on legal positions, under the same rule as before.
 estimate_parasitics -placement
+# The scan inputs' RTL wires are cut as in the resize stage, for the same
+# reason.
+if {$level eq "ftq_top"} {
+  set_false_path -from [get_ports scan_in*]
+}
 set period [get_property [get_clocks clk] period]
 if {[sta::worst_slack -max] < 0 && [sta::worst_slack -max] > -0.5 * $period} {
   repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_pin_swap

@@ -69,9 +69,9 @@ tapcell \
 #
 # region  density  units
 set region_table {
-  west    0.50     {u_west_stage u_tap u_ring u_ring_clock_mux u_update_sync u_mbist}
+  west    0.50     {u_west_stage u_tap u_ring u_ring_clock_mux u_update_sync}
   bank    0.50     {u_window_merge%d bank_rst_n[%d] mbist_active[%d] mbist_bank_start[%d]}
-  centre  0.50     {u_input u_queue u_prefetch u_rows u_fetch u_fill u_crossbar u_aligner}
+  centre  0.40     {u_input u_queue u_prefetch u_rows u_fetch u_fill u_crossbar u_aligner u_mbist}
   east    0.50     {u_east_stage}
 }
 
@@ -306,7 +306,7 @@ set height  [snap_down [expr {($region_height - ($stripes - 1) * $gap) / $stripe
 set channel_centre [expr {([dbu_to_um [[[lindex $banks 3] getBBox] xMax]] + \
   [dbu_to_um [[[lindex $banks 4] getBBox] xMin]]) / 2}]
 
-# The top stripe leaves a notch under the cache pins, which stand two M7
+# The top stripe leaves a notch under the cache pins, which stand six M7
 # tracks apart above that channel. Their port buffers and output registers
 # are moved down from the north edge, and they filled the band below the
 # banks there until the clock tree's root buffer found no site.
@@ -317,7 +317,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set m7_pitch    [dbu_to_um [[[[ord::get_db] getTech] findLayer M7] getPitch]]
-set notch_width [expr {$cache_pins * 2 * $m7_pitch + 2 * $notch_margin}]
+set notch_width [expr {$cache_pins * 6 * $m7_pitch + 2 * $notch_margin}]
 set notch_west  [grid_x [expr {$channel_centre - $notch_width / 2}] down]
 set notch_east  [grid_x [expr {$channel_centre + $notch_width / 2}] up]
 

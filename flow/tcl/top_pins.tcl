@@ -34,12 +34,15 @@ proc bank_box {name} {
 
 # The 324 cache pins don't fit above a channel on the layers that the banks
 # leave free, so they stand on M7 above banks 3 and 4, centred on the
-# channel between them, two M7 tracks apart, and run down over the banks.
+# channel between them, and run down over the banks. At two tracks apart
+# their wires took most of M7 beside the straps and came down into the
+# spine within 41 um, where run top-place-7 overflowed, so they stand six
+# tracks apart (the macro stage sizes its notch on the same step).
 set cache_pins [concat [signal_pins ic_fill_*] [signal_pins ic_req_*]]
 
 set m7     [$block findTrackGrid [$tech findLayer M7]]
 lassign [$m7 getGridPatternX 0] m7_origin m7_count m7_pitch
-set step   [expr {2 * $m7_pitch}]
+set step   [expr {6 * $m7_pitch}]
 set centre [expr {([[bank_box u_bank3] xMax] + [[bank_box u_bank4] xMin]) / 2}]
 set x      [expr {$centre - [llength $cache_pins] * $step / 2}]
 set x      [expr {$x - ($x - $m7_origin) % $m7_pitch}]
