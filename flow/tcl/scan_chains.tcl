@@ -126,6 +126,12 @@ proc drive_scan_port {port source_net} {
   set buffer [port_buffer $bterm]
   [$buffer findITerm A] connect $source_net
   $bterm disconnect
+
+  # The tie net can carry the port's own name, which a netlist reader would
+  # join to the port again, so it is renamed.
+  if {[$net getName] eq $port} {
+    $net rename [string map {[ _ ] {}} $port]_tie
+  }
   set port_net [odb::dbNet_create $::block [string map {[ _ ] {}} $port]_scan]
   $bterm connect $port_net
   [$buffer findITerm Y] connect $port_net
