@@ -207,6 +207,7 @@ $(eval $(call stage,ftq_top,3_1_place_global,flow/tcl/place_global.tcl,$(TOP)/2_
 $(eval $(call stage,ftq_top,3_2_resize,flow/tcl/resize.tcl,$(TOP)/3_1_place_global.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,3_3_place_detail,flow/tcl/place_detail.tcl,$(TOP)/3_2_resize.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,3_4_scan_chains,flow/tcl/scan_chains.tcl,$(TOP)/3_3_place_detail.odb $(BANK)/scan_chains.json $(TOP_SDC)))
+$(TOP)/scan_chains.json: $(TOP)/3_4_scan_chains.odb ;
 $(eval $(call stage,ftq_top,4_1_cts,flow/tcl/top_cts.tcl,$(TOP)/3_4_scan_chains.odb $(BANK)/ftq_bank_clock_slow.txt $(BANK)/ftq_bank_clock_fast.txt $(TOP_SDC)))
 $(eval $(call stage,ftq_top,4_2_shift_hold,flow/tcl/shift_hold.tcl,$(TOP)/4_1_cts.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,5_1_route_global,flow/tcl/route_global.tcl,$(TOP)/4_2_shift_hold.odb flow/tcl/routing.tcl $(TOP_SDC)))
@@ -280,7 +281,7 @@ ci:
 	$(MAKE) mutants
 
 .PHONY: signoff signoff-bank signoff-top
-signoff: signoff-bank signoff-top checks
+signoff: signoff-bank signoff-top checks handoff
 
 signoff-bank: gds-bank abstract-bank
 	$(SIGNOFF) signoff/ftq_bank.toml -D build=$(BUILD) --out $(BUILD)/signoff/ftq_bank
@@ -326,3 +327,9 @@ scan-top:
 	scripts/scan_shift_sim ftq_top 6_final
 mbist-top:
 	scripts/mbist_sim 6_final
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+include flow/handoff.mk
