@@ -103,7 +103,7 @@ module mbist_control (
     end
   end
 
-  // The done and pass bits come from banks up to 850 um away, and the next
+  // The done and pass bits come from banks up to 350 um away, and the next
   // state goes back to the per-bank flops under the banks, so the bits are
   // registered here before they are decoded. A run then ends a cycle later,
   // and pass is taken with done from the same cycle. CLEAR already waits for
