@@ -6,10 +6,40 @@ set timing_corners {slow fast}
 set ::clock_tree_built 1
 source flow/tcl/load.tcl
 
+# ----------------------------------------------------------------------------
+# Routing session
+# ----------------------------------------------------------------------------
+
+# Each routing attempt of the stage runs in a session of its own.
+set repaired_db $build/5_3_eco_repaired.odb
+set eco_script  [info script]
+
+if {[info exists ::env(ECO_ROUTE)]} {
+  read_db $repaired_db
+  source flow/tcl/routing.tcl
+
+  detailed_route \
+    -output_drc [report_file eco_drc.rpt] \
+    -verbose    1
+
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco: $violations violations after routing"
+  if {$violations > 0} {
+    error "eco: detailed routing left $violations violations, see [report_file eco_drc.rpt]"
+  }
+  save_stage 5_3_eco
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
+
 open_stage 5_2_route_detail
 source flow/tcl/routing.tcl
 
 set block [ord::get_db_block]
+set start [clock seconds]
 
 # The fanout count crashes the timer on an extracted database, so fanout is
 # left to the reports.
@@ -19,22 +49,14 @@ proc report_state {title} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# ----------------------------------------------------------------------------
-# Routed timing
-# ----------------------------------------------------------------------------
-
 exec env STAGE=5_2_route_detail openroad -exit -no_init -threads 4 flow/tcl/extract.tcl >@ stdout 2>@ stderr
 foreach timing_corner $timing_corners {
   read_spef -corner $timing_corner $build/5_2_route_detail.spef
 }
 report_state routed
 
-# Only hold, slew and capacitance decide a round. Setup misses that remain
-# after global routing's repair sit on the scan outputs, which the routed
-# repair can't mend. A round costs a detailed route of most of the bank,
-# which twice stopped on DRT-1231 at pins that no change had touched, so a
-# hold miss of a few picoseconds is left to the report.
-set repair [expr {[sta::worst_slack -min] < -5 ||
+set repair [expr {[sta::worst_slack -max] < 0 ||
+                  [sta::worst_slack -min] < 0 ||
                   [sta::max_slew_violation_count] > 0 ||
                   [sta::max_capacitance_violation_count] > 0}]
 
@@ -43,8 +65,8 @@ set repair [expr {[sta::worst_slack -min] < -5 ||
 # ----------------------------------------------------------------------------
 
 # Each instance's cell and place, and each net's pins, are noted before the
-# repair. Nets whose pins changed or moved lose their wires, and only those
-# and their neighbours are routed again.
+# repair. Nets on new or changed cells and nets whose pins changed lose their
+# wires, and only those are routed again.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -72,10 +94,17 @@ if {$repair} {
   global_route -start_incremental
 
   repair_design -slew_margin 10 -cap_margin 10
+
+  # Threshold swaps go first. The kit's LVT and RVT cells share outline and
+  # pins, so a swap moves no neighbour, while a larger cell can be legalized
+  # microns away. The resizer's swap still removes the wires of the cell's
+  # nets, which are routed again below.
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 
   # Only new and changed cells may move while they are legalized.
   set locked {}
@@ -92,33 +121,21 @@ if {$repair} {
     $inst setPlacementStatus PLACED
   }
 
-  # The router loses the access points of untouched pins beside new or
-  # changed cells (DRT-1231), so the nets of every cell within a micron of
-  # them are routed again too.
+  # Changed cells
+  set added   0
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne [inst_state $inst]} {
-      lappend changed [$inst getBBox]
+    if {![dict exists $insts_before $name]} {
+      incr added
+      dict set changed $name 1
+    } elseif {[dict get $insts_before $name] ne [inst_state $inst]} {
+      dict set changed $name 1
     }
   }
-  set reach [expr {[$block getDbUnitsPerMicron]}]
-  set near {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach other $changed {
-      if {[$box xMax] + $reach >= [$other xMin] && [$box xMin] - $reach <= [$other xMax] &&
-          [$box yMax] + $reach >= [$other yMin] && [$box yMin] - $reach <= [$other yMax]} {
-        dict set near [$inst getName] 1
-        break
-      }
-    }
-  }
+  puts "eco: [dict size $changed] cells new or changed, $added of them new"
 
-  set touched 0
+  # Wires of changed nets
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
       continue
@@ -129,27 +146,100 @@ if {$repair} {
       if {$dirty} {
         break
       }
-      set dirty [dict exists $near [[$iterm getInst] getName]]
+      set dirty [dict exists $changed [[$iterm getInst] getName]]
     }
     if {$dirty} {
       odb::dbWire_destroy [$net getWire]
-      incr touched
     }
   }
-  puts "eco: wires of $touched nets removed"
 
   global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
 
-  detailed_route \
-    -output_drc           [report_file eco_drc.rpt] \
-    -verbose 1
+  # Nets left without wires
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts "eco: $unrouted nets to route"
+}
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+# The router can stop on DRT-1231 at a pin whose net kept its wire. Its error
+# reaches Tcl as the bare message number, and the router holds its own copy
+# of the design between calls in a session, which a wire removed after the
+# stop may not reach. Each attempt therefore routes a saved copy in a session
+# of its own. After a stop, the net named in that session's log loses its
+# wire and the copy is saved again.
+set route_attempts 4
+
+if {$repair && $unrouted > 0} {
+  file mkdir $build/logs
+  write_db $repaired_db
+
+  for {set attempt 1} {1} {incr attempt} {
+    set attempt_start [clock seconds]
+    set route_log $build/logs/5_3_eco_route_$attempt.log
+    set failed [catch {
+      exec env ECO_ROUTE=1 openroad -exit -no_init -threads 4 $eco_script |& tee $route_log >@ stdout
+    }]
+    puts [format "eco: routing attempt %d took %.1f min" $attempt \
+      [expr {([clock seconds] - $attempt_start) / 60.0}]]
+    if {!$failed} {
+      break
+    }
+
+    # Net of the pin without access point
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "eco: detailed routing failed in attempt $attempt, see $route_log"
+    }
+    if {$attempt == $route_attempts} {
+      error "eco: detailed routing still stops on a pin without access point ($pin_name)\
+        after $route_attempts attempts, see $route_log"
+    }
+
+    set split [string last / $pin_name]
+    set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set iterm NULL
+    set net   NULL
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    }
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    }
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: detailed routing stopped at $pin_name, whose net has no wire to remove"
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+    puts "eco: wire of [$net getName] removed after DRT-1231 at $pin_name"
+    write_db $repaired_db
+  }
+  file delete $repaired_db
+  puts "eco: $unrouted nets routed in $attempt attempts"
+} elseif {$repair} {
+  puts "eco: every wire kept, no routing needed"
+  save_stage 5_3_eco
 } else {
   puts "eco: nothing to repair"
+  save_stage 5_3_eco
 }
 
-save_stage 5_3_eco
-
+# Repaired timing
 if {$repair} {
-  extract_routed
+  exec env STAGE=5_3_eco openroad -exit -no_init -threads 4 flow/tcl/extract.tcl >@ stdout 2>@ stderr
+  foreach timing_corner $timing_corners {
+    read_spef -corner $timing_corner $build/5_3_eco.spef
+  }
   report_state repaired
 }
+puts [format "eco: stage took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
