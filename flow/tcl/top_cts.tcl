@@ -12,6 +12,22 @@ set block [ord::get_db_block]
 set tech  [ord::get_db]
 set vt    [vt_tag [lindex $::env(ASAP7_USE_VT) 0]]
 
+# ----------------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------------
+
+# The regions have set the data flow, and every cell made from here on
+# (tree, repair and hold buffers) would join none of them. The legalizer
+# keeps such cells out of every region and piles them along the region
+# edges, where run top-place-7 overflowed, so the regions end here and the
+# new cells go beside their nets.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 set trunk_master [$tech findMaster BUFx16f_ASAP7_75t_$vt]
 set tap_master   [$tech findMaster BUFx12_ASAP7_75t_$vt]
 set line_master  [$tech findMaster BUFx4_ASAP7_75t_$vt]
@@ -690,7 +706,10 @@ set register_mean [all_registers_mean]
 # In test mode the ring flops take clk through the mux and the small tree
 # beneath it. The ring ports are timed from the mean arrival, so the mux's
 # test input is aimed there, less the delay of the mux and its tree, which
-# is read on the functional path from ring_clk through the same cells.
+# is read on the functional path from ring_clk through the same cells. The
+# estimate keeps the wire of the mux's present net, so the mux, like a
+# clock gate, takes only a net within reach: hung 425 um away, it brought
+# the ring flops 720 ps late in shift (run top-cts-6).
 proc first_register {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -732,7 +751,7 @@ dict for {name pin} $late_pins {
   set aim [lmap mean $register_mean sink_time [arrivals $sink] func_time [arrivals $func_pin] {
     expr {$mean - ($sink_time - $func_time)}
   }]
-  hang_by_arrival $name $pin [leaf_candidates] $aim
+  hang_by_arrival $name $pin [leaf_candidates] $aim $::gate_reach
 }
 estimate_parasitics -placement
 
