@@ -651,12 +651,13 @@ are listed below.
 Region     Units                                                           Density   Boxes
 =========  ==============================================================  ========  ====================================
 west       ``u_west_stage``, ``u_tap``, ``u_ring``, ``u_ring_clock_mux``,  0.50      one, against the west edge of the
-           ``u_update_sync``, ``u_mbist``                                            core, the height of the spine
+           ``u_update_sync``                                                         core, the height of the spine
 bank k     ``u_window_merge<k>``, the bank's reset copy and MBIST flops    0.50      one strip across bank k's width,
            (``bank_rst_n[k]``, ``mbist_active[k]``,                                  below its 1.08 um keep-out
            ``mbist_bank_start[k]``)
-centre     ``u_input``, ``u_queue``, ``u_prefetch``, ``u_rows``,           0.50      stripes centred on the channel
-           ``u_fetch``, ``u_fill``, ``u_crossbar``, ``u_aligner``                    between banks 3 and 4
+centre     ``u_input``, ``u_queue``, ``u_prefetch``, ``u_rows``,           0.40      stripes centred on the channel
+           ``u_fetch``, ``u_fill``, ``u_crossbar``, ``u_aligner``,                   between banks 3 and 4
+           ``u_mbist``
 east       ``u_east_stage``                                                0.50      one, against the east edge of the
                                                                                      core, the height of the spine
 =========  ==============================================================  ========  ====================================
@@ -720,8 +721,8 @@ them close to their nets:
   instruction-cache pins, which the resize stage moves straight down from
   the north edge, and a band of 1.08 um above the south edge takes those of
   the decode pins.
-- Under the 324 cache pins, which stand two M7 tracks apart above the
-  channel between banks 3 and 4, the band alone was not enough: their port
+- Under the 324 cache pins, which stood two M7 tracks apart above the
+  channel between banks 3 and 4 in runs top-place-5 to 7, the band alone was not enough: their port
   buffers, output registers and repeaters filled its eight rows over 54 um
   (a trial run), and the clock tree builder put the root buffers of
   the register tree in that channel, where the legalizer then found no
@@ -732,6 +733,15 @@ them close to their nets:
 Buffers that the resizer puts on a net inside a kept module take the
 module's name (``u_window_merge3/wire123``). They join no group and lie
 along the window buses between the strips.
+
+The regions end at the clock stage. By then they have set the data flow,
+and the cells that follow (the tree, its repair and the hold buffers)
+would join no region. Kept, they are legalized outside every region and
+gather along the region edges: in run top-place-7 the cells under the
+banks at x = 500 to 560 um were more than half ungrouped, at 60 to 77% of
+the area, and the global route overflowed most there. The clock stage
+therefore removes the groups and regions before it builds the tree, and
+every later cell is placed beside its nets.
 
 8.2.5 Regions as built
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -758,24 +768,32 @@ the padded area over the boxes' area.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The placed worst slack of run top-place-5 is -1,081.5 ps (TNS -291.4
-ns), on the MBIST loop: ``mbist_control`` decodes its next state from the
-eight ``mbist_done`` pins in the same cycle and sends ``active_next`` back
-to the per-bank flops, which the floorplan places under the banks, while
-the control sits at the west end. From bank 7 the loop is about 1,700 um
-long. The resize stage leaves a miss of more than half the period to the
-RTL, so this one loop also stops the setup repair of every other path,
-which then stand at -389.3 ps. The MBIST done bits are to be registered in
-``mbist_control`` before they are decoded.
+ns), on the MBIST loop: ``mbist_control`` decoded its next state from the
+eight ``mbist_done`` pins in the same cycle and sent the BIST mux select
+back to the per-bank flops under the banks, while the control sat at the
+west end, about 1,700 um there and back from bank 7. The resize stage
+leaves a miss of more than half the period to the RTL, so this one loop
+also stopped the setup repair of every other path.
 
-A trial run repeated the resize and placement stages of run
-top-place-5 with the loop cut by a false path, as it will be once the
-done bits are registered. Its setup repair ended at -65.5 ps, and the
-placed worst slack is -70.8 ps (TNS -12.6 ns), on ``ic_req_valid`` and
-``ic_fill_credit``. Both figures leave out the scan inputs, which the RTL
+The RTL now registers the done and pass bits in ``mbist_control`` before
+they are decoded, and sends the mux select and start pulse from flops
+there, which the per-bank flops register again. With only the done bits
+registered (run top-place-8) the next-state logic and 850 um of wire from
+the west end to bank 7 still missed by 559 ps, so the control also moved
+into the centre region. Run top-place-9 places the revised top at
+-45.5 ps (TNS -0.23 ns), on ``rst_n`` into the flops that take it
+directly (``dec_valid``, ``bp_ready``, the units' reset copies): the pin
+stands at the west end with half the period as its budget, 530 um from
+those flops. The next paths are from the west-edge register into the
+centre (-11.6 ps). The figures leave out the scan inputs, which the RTL
 wires straight to the banks until the chain stage replaces those wires.
 
 The 324 instruction-cache pins are on M7 on the north edge above banks 3 and
-4, about 50 um centred on that channel, and run down on M7 over the banks.
+4, six M7 tracks (0.384 um) apart over 124 um centred on that channel, and
+run down on M7 over the banks. At two tracks apart (41 um, runs top-place-5
+to 7) their wires took most of M7 between the straps there, and they came
+down into the spine in one place, where the global route of run
+top-place-7 overflowed most.
 
 8.3 Power grid and IR drop
 --------------------------

@@ -327,3 +327,75 @@ written again to ``runs/signoff.csv``, since the latency figure had moved from
 10 to 11 cycles with the west-edge register. Setup stays at -10.6 ps on the
 five outputs, hold at +7.8 ps at FF. The mutant run caught 30 of 30 and 17 of
 20 in control logic.
+
+11. Run 9: the ECO stage closes the outputs
+===========================================
+
+Every driver variant before routing had overflowed below the 64x28 SRAM
+(section 9), so the five outputs are mended on the routed database by the
+ECO stage (``flow/tcl/eco.tcl``), which ``make`` runs after detailed
+routing. The stage used to run a round only for hold misses worse than
+-5 ps, because its routing had twice stopped on DRT-1231 at pins that no
+change had touched. It now runs a round for any setup or hold miss. The
+round tries threshold swaps first: the kit's LVT and RVT cells have the
+same outline and pins, so a swap moves no neighbour. Only the nets of new
+or changed cells lose their wires. Each routing attempt runs in a session
+of its own on a saved copy, and a stop on DRT-1231 removes the wire of the
+net named in that attempt's log before the next attempt (at most four).
+
+Run bank-route-9 rebuilt the bank at commit 53a44cb. The scan chain stage
+gave the same database as before, so the tree and the routes were kept,
+and only the ECO stage and what follows ran again::
+
+    eco routed: setup -13.1 ps, hold 7.8 ps, tns -50.3 ps, slew 0, cap 0
+    eco: 12 cells new or changed, 0 of them new
+    eco: 22 nets to route
+    eco: 0 violations after routing
+    eco: routing attempt 1 took 39.1 min
+    eco repaired: setup 6.2 ps, hold 7.9 ps, tns 0.0 ps, slew 0, cap 0
+
+The twelve changes are threshold swaps from RVT to LVT, on the INVx1
+drivers and BUFx2 port buffers of the failing outputs. The router did not
+stop on DRT-1231, so the retry has not yet run on a real stop. The routing
+of 22 nets still takes a whole pass of the router over the bank, 39
+minutes on 4 threads.
+
+The figures before and after are listed below. The flow's figures come
+from the stage's own extraction, the sign-off command's from its run at
+commit 53a44cb.
+
+==================================  =====================  =====================
+Figure                              bank-route-8           bank-route-9
+==================================  =====================  =====================
+Setup, func, SS (flow)              -13.1 ps               +6.2 ps
+Setup, func, SS (sign-off)          -10.6 ps               +8.8 ps
+Hold, func, FF (sign-off)           +7.8 ps                +7.9 ps
+TNS, SS (sign-off)                  -0.04 ns               0
+Routing violations after the ECO    stage not run          0
+==================================  =====================  =====================
+
+The first sign-off run failed the slack check only because the pending row
+for the output miss still stood, with nothing left under it. With the row
+removed, the run at commit 92c3c87 gave::
+
+    SIGNOFF PASS ftq_bank: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+The worst slacks of the sign-off command are listed below, in ps. Every
+mode has a TNS of 0.
+
+=========  ===========  ===========  ==========  ==========
+Mode       Setup, SS    Setup, FF    Hold, SS    Hold, FF
+=========  ===========  ===========  ==========  ==========
+func       +8.8         +120.9       +16.5       +7.9
+capture    +9.1         +120.9       +16.5       +7.9
+mbist      +8.8         +120.9       +16.5       +7.9
+shift      +3,475.9     +3,849.6     +16.5       +7.9
+=========  ===========  ===========  ==========  ==========
+
+The setup figures are the worse of the register and output paths. The
+project's own checks on the final netlist (``make -k checks-bank``) passed
+the chain, reset and shift simulations and every item of
+``scripts/check_implementation`` but the scan wire share, 4.85% (1,270 um on
+793 hold-buffered chain nets and 3,766 um of branches on 3,430 shared nets,
+of 103,786 um).

@@ -49,6 +49,11 @@ top-cts-5          ftq_top    shift hold       -143.7      -2.63         +1.3   
 top-place-5        ftq_top    global route     n/r         n/r           n/m     1         n/m    n/r          ``top_place.rst``
 top-place-6        ftq_top    global route     -1,009 [7]  n/r           n/m     298       n/m    n/r          ``top_place.rst``
 top-place-7        ftq_top    global route     -150.1      -85.18        -88.7   24,320    n/m    n/r          ``top_place.rst``
+top-place-8        ftq_top    detail place     -576.0      -247.5        n/m     n/m       n/m    n/r          ``top_place.rst``
+top-place-9        ftq_top    detail place     -45.5       -0.23         n/m     n/m       n/m    n/r          ``top_place.rst``
+top-cts-6          ftq_top    clock tree       -70.7       -0.84         +1.7    n/m       n/m    74,553       ``top_cts.rst``
+top-cts-7          ftq_top    shift hold       -70.7       -0.85         +1.7    n/m       n/m    74,680       ``top_cts.rst``
+bank-route-9       ftq_bank   GDS, sign-off    +8.8        0             +7.9    0         0      4,130        ``bank_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a

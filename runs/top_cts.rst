@@ -186,3 +186,46 @@ balance rests on wires estimated on M5 and is to be read again on the routed
 top, and the hold buffers on the chains' SI pins, which also count against
 the scan wire share, are the next cause to remove, by ordering each chain
 within one tap.
+
+8. Runs top-cts-6 and 7: the trunk on the revised top
+======================================================
+
+Runs top-cts-6 and top-cts-7 built the trunk on the placement of run
+top-place-9 (revised RTL, regions by data flow, 71.55 um spine), with the
+routed bank's views of run bank-route-8, on 8 threads. The clock stage now
+removes the placement regions before it builds the tree (specification
+section 8.2.4).
+
+In run top-cts-6 the ring clock mux took its test input from the tap of
+bank 2, 425 um away, because the stage judges a candidate net by its
+driver's arrival and keeps the wire of the pin's present net. In shift the
+ring flops then took ``clk`` at 1,055 ps at FF against a mean of 335 ps,
+and the shift-mode hold stage started at -740.5 ps on ``scan_en`` into
+them. It was stopped. Run top-cts-7 hangs the mux, like a clock gate, only
+on a net within 60 um, and the mux took the west tap's leaf 36 um away,
++31.1 ps at SS and +25.4 ps at FF off its target.
+
+The figures are listed below, estimated with every clock wire on M5 before
+routing.
+
+=====================================  =======================  =======================
+Figure                                 top-cts-6                top-cts-7
+=====================================  =======================  =======================
+insertion, SS (min / mean / max)       549.2 / 591.2 / 649.3    549.2 / 590.1 / 638.9
+insertion, FF (min / mean / max)       312.0 / 335.3 / 376.1    312.0 / 334.6 / 376.6
+skew, SS / FF (target 88 ps)           100.1 / 64.0 ps          89.7 / 64.5 ps
+port registers from the mean, SS / FF  54.8 / 40.7 ps           37.7 / 41.9 ps
+bank pins off their target, SS / FF    -5.5 to -2.4 / +4.7 to   -4.4 to -1.3 / +5.5 to
+                                       +6.6 ps                  +7.4 ps
+hold buffers, clock stage              2,535                    2,499
+worst setup slack, SS                  -70.7 ps                 -70.7 ps
+worst hold slack, FF                   +1.7 ps                  +1.7 ps
+shift-mode hold stage                  stopped at -740.5 ps     -158.2 to +0.1 ps,
+                                                                1,289 buffers
+=====================================  =======================  =======================
+
+The skew is 1.7 ps over its target at SS, in the leaf trees of the wider
+centre region, and has not been worked on. The worst setup paths after the
+stage are ``rst_n`` into the flops that take it directly (-70.7 ps), as
+after placement.
+

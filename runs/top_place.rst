@@ -232,3 +232,55 @@ the cache-pin buffers) and along the bisection. The spine with the tree is
 not closed. The next work is the designed trunk on this placement, room
 under the cache pins, the MBIST loop in the RTL and the ``bp_`` input
 constraints. No run went past global routing.
+
+8. Runs 8 and 9: the MBIST loop, the cache pins and the centre's density
+========================================================================
+
+The global route of run top-place-7 overflowed by 24,320, every unit of it
+between x = 480 and 600 um. Binned by 40 x 20 um, 8,774 units lay in one
+bin just below the banks at x = 560 to 600 um, and 2,979 in the two bins at
+the north edge above the cache pins. The cell area there was 60 to 77% of
+the bins under the banks and 45 to 80% through the centre region, more than
+half of it in cells of no region (cache-pin buffers, tree, repair and hold
+buffers), which the legalizer keeps out of every region and piles along the
+region edges. The 324 cache pins stood two M7 tracks apart over 41 um, and
+their wires came down over the banks within the M7 left between the straps.
+
+Runs top-place-8 and top-place-9 took these causes on, each from synthesis,
+on the routed bank's views of run bank-route-8:
+
+- the cache pins stand six M7 tracks apart, over 124 um (469.6 to 593.7 um);
+- the centre region is sized at a density of 0.40 instead of 0.50 (padded),
+  which widens it from 273 to 334 um;
+- the clock stage removes the regions before it builds the tree, so that
+  the new cells go beside their nets (specification section 8.2.4);
+- the placement stage's setup repair cuts the scan inputs' RTL wires, as the
+  resize stage already did;
+- the MBIST done and pass bits are registered in ``mbist_control`` (run
+  top-place-8, commit fa1e782), and then the mux select and start pulse
+  leave from flops there and the control lies in the centre region (run
+  top-place-9, commit d2a5fd5).
+
+The placed figures are listed below.
+
+====================================  ======================  ======================
+Figure                                top-place-8             top-place-9
+====================================  ======================  ======================
+Cells at synthesis                    42,864                  43,311
+Centre region                         39,555 cells, 0.33      40,208 cells, 0.33
+                                      (padded 0.40), x 366.8  (padded 0.40), x 364.7
+                                      to 697.0 um             to 699.1 um
+Worst setup after resize (ps)         -559.4 (no repair)      -47.0
+Worst setup after placement (ps)      -576.0                  -45.5
+TNS after placement (ns)              -247.5                  -0.23
+``scripts/check_floorplan``           not run                 passed
+====================================  ======================  ======================
+
+In run top-place-8 the loop was still too long: ``mbist_control`` at the
+west end decoded its next state in 700 ps and the select then crossed 850
+um of wire to ``mbist_active[7]``, which left the resize stage's miss above
+half the period and so no setup repair at all. With the select sent from a
+flop and the control in the centre (run top-place-9) the repair ran, and the
+placed worst paths are ``rst_n`` into the flops that take it directly
+(-45.5 ps, the pin stands 530 um away at the west end with half the period
+as budget) and the west-edge register into ``u_prefetch`` (-11.6 ps).
