@@ -108,4 +108,18 @@ initialize_floorplan \
 
 source $platform/openRoad/make_tracks.tcl
 
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis gives every constant input one tie cell. The window merges at
+# the start of each bus chain keep their constant bus inputs as modules of
+# their own, so 1,125 pins hung on one tie net 690 um long under the banks
+# (run top-route-11). Each load gets a tie cell of its own.
+set vt [vt_tag [lindex $::env(ASAP7_USE_VT) 0]]
+foreach {cell port} [list TIELOx1_ASAP7_75t_$vt L TIEHIx1_ASAP7_75t_$vt H] {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
 save_stage 2_1_floorplan

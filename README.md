@@ -10,57 +10,59 @@ partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
 
 ![Bank after routing: the 64x256 SRAM at the west end and the 64x28 at the east end, both facing the logic](runs/ftq_bank_final.png)
 
-**Status: not signed off, RTL not frozen.** The bank has been taken to GDS
-and its hand-off views (run bank-route-8, the same result as run
-bank-route-6), and its sign-off run at commit 5e0b98d gives SIGNOFF OPEN: 27
-checks pass, among them DRC, LVS, routing, equivalence, gate-level
-simulation, static IR drop, clocks and the die-area goal, and setup stays
-open by 10.6 ps on five of its 297 outputs at SS.
+**Status: the bank is signed off, the top is not, and the RTL is not
+frozen.** The bank has been taken to GDS and its hand-off views, and its
+sign-off run at commit 92c3c87 gives SIGNOFF PASS: every check passes,
+setup by 8.8 ps at SS and hold by 7.9 ps at FF in every mode (run
+bank-route-9). Its last five output misses were mended by the ECO stage on
+the routed database (`flow/tcl/eco.tcl`). Of the project's own checks on the
+bank, only the scan wire share misses (4.85% against 3%).
 
 The top has not been routed. Its first full pass showed why (runs
 top-route-1 to 10, top-cts-4), and the design was revised: the back-end
 inputs are registered at the east edge and the predictor's at the west edge
 (a redirect now acts in cycle t+2 on both sides, and decode drops packets
 accepted in t+1 and t+2), the banks' read data are gated and merged into an
-even and an odd bus along the spine, the top's logic is placed in regions by
-data flow, and its clock is a designed trunk (`flow/tcl/top_cts.tcl`). The
-revision was reviewed (findings N1 to N6 and V1 to V5 in
-`doc/design_review.rst`), the testbench, reference model and pipeline model
-follow it, and all twelve bench runs pass. On the placement of run
-top-place-4 the trunk brought the skew from 348 ps to 46 ps and every bank
-pin within 11 ps of its target (run top-cts-5). The top with the revised RTL
-has been placed in trial runs only; it has no GDS, sign-off run, flat timing
-or final-netlist simulation yet. Open items stand in `signoff/pending`, and
-the runs are recorded in `runs/`.
+even and an odd bus along the spine, the MBIST done bits and mux select are
+registered, the top's logic is placed in regions by data flow, and its clock
+is a designed trunk (`flow/tcl/top_cts.tcl`). The revision was reviewed
+(findings N1 to N6 and V1 to V5 in `doc/design_review.rst`), the testbench,
+reference model and pipeline model follow it, and all twelve bench runs
+pass. The revised top places at -45.5 ps (run top-place-9), and its trunk
+gives 89.7 ps of skew at SS and 64.5 ps at FF, with every bank pin within
+7.4 ps of its target (run top-cts-7). It has no global route to zero
+overflow yet, and so no GDS, sign-off run, flat timing or final-netlist
+simulation. Open items stand in `signoff/pending`, and the runs are recorded
+in `runs/`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure and the run that made it. Bench, coverage and mutant figures come from
-the sign-off command at commit c9ed25e (top) and 5e0b98d (bank), the bank's
-physical figures from run bank-route-8 (the same as run bank-route-6); the
-runs are listed in `runs/runs.rst`.
+the sign-off command at commit 6a6b112 (CI's run), the bank's physical
+figures from run bank-route-9 (sign-off at commit 92c3c87) and the top's from
+runs top-place-9 and top-cts-7; the runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000 | `test=workload` |
 | Block latency, resident | at most 12 cycles | 11 (one cycle more for the west-edge register) | `test=workload` |
-| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank -10.6 ps at SS in func, capture and mbist on five outputs (missed), +115.5 ps at FF; top not routed | bank-route-6 |
-| Hold, every mode, SS and FF | 8 ps uncertainty | bank +16.4 ps at SS, +7.8 ps at FF, in every mode; top not routed | bank-route-6 |
-| Bank utilization | 54% | 52.9% routed | bank-route-6 |
+| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.8 ps at SS (capture +9.1), +120.9 ps at FF, shift +3,475.9 ps; top not routed, -70.7 ps after its clock stage on `rst_n` | bank-route-9, top-cts-7 |
+| Hold, every mode, SS and FF | 8 ps uncertainty | bank +16.5 ps at SS, +7.9 ps at FF, in every mode; top not routed, +1.7 ps at FF after its clock stage, +0.1 ps in shift | bank-route-9, top-cts-7 |
+| Bank utilization | 54% | 52.9% routed | bank-route-9 |
 | Bank outline | about 1:1.3 | 76.9 x 101.5 um core, 79.1 x 103.7 um die (1:1.32) | bank-route-6 |
-| Top outline | 6:1 | 1,070.9 x 178.5 um die (6.0:1) with the taller spine, not routed | top-place-4 |
-| Channels between partitions | at most 12 um | 10 um | top-place-4 |
-| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | bank-route-6 |
-| Static IR drop | 0.6% bank, 1.8% top (3% at 1.25x workload power) | bank 0.32%; top not measured; estimates, see below | bank-route-6 |
-| Scan chains | 40, each within 5% of its level's mean | bank 4 of 840 to 870 flops (1.9%); top stitched, not routed | bank-route-6 |
-| Scan wire share | at most 3% of routed wirelength | bank 4.85% (missed), top not routed | bank-route-6 |
-| Coverage | 90% of lines and branches | top 99.7% and 99.6%, bank 100% and 100% | `make mutants` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 20, bank 30 and 17; survivors listed in the specification, section 10 | `make mutants` |
+| Top outline | 6:1 | 1,064.4 x 177.4 um die (6.0:1), not routed | top-place-9 |
+| Channels between partitions | at most 12 um | 10 um | top-place-9 |
+| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | bank-route-9 |
+| Static IR drop | 0.6% bank, 1.8% top (3% at 1.25x workload power) | bank passes the sign-off command's IR check; top not measured; estimates, see below | bank-route-9 |
+| Scan chains | 40, each within 5% of its level's mean | bank 4 of 840 to 870 flops (1.9%); top stitched, not routed | bank-route-9 |
+| Scan wire share | at most 3% of routed wirelength | bank 4.85% (missed), top not routed | bank-route-9 |
+| Coverage | 90% of lines and branches | top 99.7% and 99.8%, bank 100% and 100% | `make mutants` at 6a6b112 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 20, bank 30 and 17; survivors listed in the specification, section 10 | `make mutants` at 6a6b112 |
 | March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | pass, and each of 16 injected stuck bits (8 at 0, 8 at 1) flagged in its own macro, zero-delay, on the synthesized top of commit c9ed25e with the routed bank netlist of run bank-route-8 (the top has no final netlist) | `scripts/mbist_sim` |
 | Workload power | for the IR analysis | bank 10.73 mW (SRAMs included, estimate) | bank-route-6 |
 | Cells, bank | first estimate 21,000, corrected 10,100 (limits file: 20,000) | 10,080 synthesized, `BANK_ROWS` = 64 | bank-route-8 |
-| Cells, top | first estimate 19,000, corrected 42,000 (limits file: 84,000) | 41,439 synthesized with the revised RTL | commit c9ed25e |
+| Cells, top | first estimate 19,000, corrected 42,000 (limits file: 84,000) | 43,311 synthesized with the revised RTL and the merges kept as modules | top-place-9 |
 
 The IR analysis gives each SRAM its Liberty power plus the specification's
 figure (6.57 mW for a 64x256 and 3.35 mW for a 64x28 in run bank-route-6),
