@@ -54,6 +54,8 @@ top-place-9        ftq_top    detail place     -45.5       -0.23         n/m    
 top-cts-6          ftq_top    clock tree       -70.7       -0.84         +1.7    n/m       n/m    74,553       ``top_cts.rst``
 top-cts-7          ftq_top    shift hold       -70.7       -0.85         +1.7    n/m       n/m    74,680       ``top_cts.rst``
 bank-route-9       ftq_bank   GDS, sign-off    +8.8        0             +7.9    0         0      4,130        ``bank_route.rst``
+top-place-10       ftq_top    detail place     +2.7        0             n/m     n/m       n/m    n/r          ``top_place.rst``
+top-cts-8          ftq_top    clock tree       -60.7       -0.43         +0.8    n/m       n/m    74,694       ``top_cts.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a

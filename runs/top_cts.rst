@@ -229,3 +229,31 @@ centre region, and has not been worked on. The worst setup paths after the
 stage are ``rst_n`` into the flops that take it directly (-70.7 ps), as
 after placement.
 
+Run top-cts-8 built the same stage on the placement of run top-place-10
+(a tie cell for each constant input). Its figures are skew 87.0 / 76.6 ps
+(SS / FF, target 88 ps), insertion 517.1 / 569.0 / 604.1 ps at SS and
+291.6 / 322.4 / 368.1 ps at FF, port registers within 21.6 / 45.7 ps of the
+mean (target 44 ps, missed at FF by 1.7 ps), 3,027 hold buffers, setup
+-60.7 ps (TNS -0.43 ns) and hold +0.8 ps.
+
+Every setup miss after the stage starts at ``rst_n``. The port's budget
+counts from the registers' mean arrival, late at SS (568.0 ps), while the
+flop takes its clock early (491.9 ps), and the 530 um from the west pin to
+``dec_valid`` take 488 ps of the 427 ps left::
+
+    555.5 1123.5 v input external delay
+     28.9 1159.1 v input1545/Y (BUFx16f_ASAP7_75t_L)
+    ...
+     20.8 1611.6 v _68182_/Y (OA21x2_ASAP7_75t_L)
+    491.9 1602.9   clock network delay (propagated)
+                             -60.7   slack (VIOLATED)
+
+The flops behind the miss either take ``rst_n`` directly, because their
+outputs must be low in the cycle after reset is sampled (``dec_valid``,
+``bp_ready``, ``ic_req_valid``, the credit count), or are the units' own
+reset copies (``local_rst_n``), which the regions hold in the centre. The
+copies could stand anywhere between the pin and their unit. The direct
+flops cannot, and the miss needs a register on ``rst_n`` at the west end,
+which delays the outputs' reset by one cycle and so changes the interface.
+Neither has been made.
+

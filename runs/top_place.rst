@@ -284,3 +284,20 @@ flop and the control in the centre (run top-place-9) the repair ran, and the
 placed worst paths are ``rst_n`` into the flops that take it directly
 (-45.5 ps, the pin stands 530 um away at the west end with half the period
 as budget) and the west-edge register into ``u_prefetch`` (-11.6 ps).
+
+9. Run 10: a tie cell for each constant input
+=============================================
+
+The global route of run top-route-11 (the clock-treed database of run
+top-cts-7) warned of one net with 1,125 pins, ``scan_out_0_tie``. The eight
+window merges are kept as modules in synthesis, so the constant bus inputs
+of the four merges at the start of each chain could not be folded into
+them, and synthesis hung all 1,120 AND-OR inputs, and the scan port
+buffers, on one tie cell. The net ran 690 um along the bank strips under
+the banks (x = 190.9 to 876.6 um, y = 69.0 to 71.4 um), the band where the
+earlier global routes overflowed most. The floorplan stage now gives each
+constant input a tie cell of its own (``repair_tie_fanout``, 1,164 cells).
+
+Run top-place-10 repeated runs top-place-9 and top-cts-7 from the
+floorplan with this change alone. It placed with a worst slack of +2.7 ps
+and a TNS of 0, on ``rst_n`` into ``dec_valid`` as before.

@@ -59,7 +59,7 @@ runs top-place-9 and top-cts-7; the runs are listed in `runs/runs.rst`.
 | Scan wire share | at most 3% of routed wirelength | bank 4.85% (missed), top not routed | bank-route-9 |
 | Coverage | 90% of lines and branches | top 99.7% and 99.8%, bank 100% and 100% | `make mutants` at 6a6b112 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 27 and 20, bank 30 and 17; survivors listed in the specification, section 10 | `make mutants` at 6a6b112 |
-| March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | pass, and each of 16 injected stuck bits (8 at 0, 8 at 1) flagged in its own macro, zero-delay, on the synthesized top of commit c9ed25e with the routed bank netlist of run bank-route-8 (the top has no final netlist) | `scripts/mbist_sim` |
+| March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | pass, and each of 16 injected stuck bits (8 at 0, 8 at 1) flagged in its own macro, zero-delay, on the synthesized top of commit d2a5fd5 (done bits and mux select registered) with the routed bank netlist of run bank-route-9 (the top has no final netlist) | `scripts/mbist_sim` |
 | Workload power | for the IR analysis | bank 10.73 mW (SRAMs included, estimate) | bank-route-6 |
 | Cells, bank | first estimate 21,000, corrected 10,100 (limits file: 20,000) | 10,080 synthesized, `BANK_ROWS` = 64 | bank-route-8 |
 | Cells, top | first estimate 19,000, corrected 42,000 (limits file: 84,000) | 43,311 synthesized with the revised RTL and the merges kept as modules | top-place-9 |
