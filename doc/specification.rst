@@ -899,6 +899,20 @@ cycle after reset even when a redirect in the first cycle acts, which is
 stricter than the interface's rule. Each MBIST start case has only one block
 in flight.
 
+The design and flow have these further known weaknesses, none of them
+covered by a test yet:
+
+- The TAP drives ``tap_tdo`` low outside the shift states instead of
+  releasing it, and the IDCODE's manufacturer field is 0.
+- The interface gives no minimum width for a ``rst_n`` pulse and no length
+  for an MBIST run.
+- An extraction inside a session that has two timing corners annotates only
+  one of them, so the detailed routing stage's own timing report on the bank
+  (89.7 ps) is not to be trusted. The ECO stage extracts in a session of its
+  own, and the sign-off command's figures stand.
+- No stage checks that every multi-pin net has a wire before fill and the
+  final stage, and an ECO that leaves nets unrouted goes on without error.
+
 11. Protocol models
 ===================
 
