@@ -910,8 +910,10 @@ covered by a test yet:
   one of them, so the detailed routing stage's own timing report on the bank
   (89.7 ps) is not to be trusted. The ECO stage extracts in a session of its
   own, and the sign-off command's figures stand.
-- No stage checks that every multi-pin net has a wire before fill and the
-  final stage, and an ECO that leaves nets unrouted goes on without error.
+- Until commit 3902604 no stage checked that every multi-pin net has a
+  wire, and an ECO that left nets unrouted went on without error. The final
+  stage now stops on such a net (it found none on the routed bank, and
+  13,414 on the bank's unrouted clock-stage database).
 
 11. Protocol models
 ===================

@@ -9,6 +9,18 @@ source flow/tcl/load.tcl
 open_stage 6_1_fill
 source flow/tcl/routing.tcl
 
+# Unrouted nets
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "final: [llength $unrouted] nets without wires, such as [lrange $unrouted 0 4]"
+}
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
