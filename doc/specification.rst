@@ -611,8 +611,11 @@ there the logic's own wires outnumber the buses. The share is 0.50 (H =
 71.55 um, 265 rows), at which the bare placement's global route ended with
 one unit of overflow, against 298 at 0.56. With the clock tree, the
 chains and the hold buffers the same spine overflowed by 24,320 (run
-top-place-7, stock tree), so the share holds for the bare placement only and
-the spine stays open.
+top-place-7, stock tree). With the designed trunk, a tie cell for each
+constant input and no rules of its own on the leaf trees, the clock-treed
+top with 4,727 hold buffers overflowed by 178 after 10 extra iterations, all
+of it on one column under the channel between banks 3 and 4 (run
+top-route-12). The spine is not closed until the routed top has none.
 The figures are listed below. Runs top-place-5 and top-place-6 place the
 netlist with the window merges and edge stages.
 

@@ -56,6 +56,8 @@ top-cts-7          ftq_top    shift hold       -70.7       -0.85         +1.7   
 bank-route-9       ftq_bank   GDS, sign-off    +8.8        0             +7.9    0         0      4,130        ``bank_route.rst``
 top-place-10       ftq_top    detail place     +2.7        0             n/m     n/m       n/m    n/r          ``top_place.rst``
 top-cts-8          ftq_top    clock tree       -60.7       -0.43         +0.8    n/m       n/m    74,694       ``top_cts.rst``
+top-route-11       ftq_top    global route     -70.7       n/r           +1.7    n/r [3]   n/m    74,680       ``top_route.rst``
+top-route-12       ftq_top    global route     -60.7       n/r           +0.8    178       n/m    74,694       ``top_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a

@@ -145,3 +145,52 @@ overflow of 6,043 therefore held only for the bare placement. The clock
 tree's long branches to the ends of the die and the hold buffers add the
 demand that the next floorplan must leave room for, together with the
 redirect register stage of finding T1.
+
+6. Runs top-route-11 and 12: the clock tree's non-default rules
+===============================================================
+
+Run top-route-11 started the global routing stage on the database of run
+top-cts-7, and it had not ended after 2 h 50 min, when it was stopped. Run
+top-route-12 then routed the database of run top-cts-8 (a tie cell for
+each constant input) by hand with 10 extra iterations, and showed the
+cause: after nine iterations the router took the non-default rule off one
+clock net and started its extra iterations again::
+
+    [INFO GRT-0102] Start extra iteration 9/10
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_prefetch.g_slot\[0\].slot_clk
+    [INFO GRT-0102] Start extra iteration 1/10
+
+The tree builder had given 98 nets (the roots of the leaf trees) rules of
+their own (``CTS_NDR_0`` to ``CTS_NDR_48``), beside the 24 trunk nets on
+``clock_trunk``. With 100 extra iterations a round, as the stage asks, the
+router cannot end while it strips them one by one, which also explains
+runs top-route-10 and top-place-7. The same database with the 98 leaf rules
+removed, and the trunk's kept, routed in 612 s on 4 threads::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3429799        643172           18.75%             1 /  0 / 22
+    M3             4312959        570133           13.22%             0 /  3 / 11
+    M4             3315869        627016           18.91%             3 /  0 / 49
+    M5             3175680        419607           13.21%             0 /  1 /  1
+    M6             2043045        357259           17.49%             2 /  0 / 94
+    M7             2036383        107307            5.27%             0 /  1 /  1
+    Total         18313735       2724494           14.88%             6 /  5 / 178
+
+against 24,320 for run top-place-7 with its tree. The remaining overflow
+lies on one column at x = 520 to 560 um, under the channel between banks 3
+and 4, from the south edge (the ``clk`` pin and the trunk's root) to the
+bank row. The clock stage now removes every rule but the trunk's after the
+tree is built. The global routing stage with its repair, detailed routing,
+and everything after it have not been run on the revised top.
+
+==============================  ====================  ====================
+Figure                          top-place-7           top-route-12
+==============================  ====================  ====================
+Database                        stock tree            trunk, run top-cts-8
+Hold buffers                    153                   4,727
+Clock nets with their own rule  102 (removed)         24 (trunk)
+Extra iterations                20                    10
+Total overflow                  24,320                178
+Wire length (um)                1,877,576             1,732,008
+Router time                     38 min                10 min
+==============================  ====================  ====================

@@ -311,6 +311,18 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_$vt \
   -sink_clustering_enable
 
+# The tree builder gives the root net of each leaf tree a non-default rule.
+# Where the global router cannot clear an overflow, it takes such a rule off
+# one net and starts its extra iterations again, so with 98 of them the
+# global route of runs top-route-11 and 12 never ended. The leaves keep the
+# default rule, and only the trunk keeps its own.
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Timing with the tree
 # ----------------------------------------------------------------------------

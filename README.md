@@ -28,11 +28,13 @@ registered, the top's logic is placed in regions by data flow, and its clock
 is a designed trunk (`flow/tcl/top_cts.tcl`). The revision was reviewed
 (findings N1 to N6 and V1 to V5 in `doc/design_review.rst`), the testbench,
 reference model and pipeline model follow it, and all twelve bench runs
-pass. The revised top places at -45.5 ps (run top-place-9), and its trunk
-gives 89.7 ps of skew at SS and 64.5 ps at FF, with every bank pin within
-7.4 ps of its target (run top-cts-7). It has no global route to zero
-overflow yet, and so no GDS, sign-off run, flat timing or final-netlist
-simulation. Open items stand in `signoff/pending`, and the runs are recorded
+pass. The revised top places at +2.7 ps (run top-place-10), its trunk gives
+87.0 ps of skew at SS and 76.6 ps at FF, with every bank pin within 7.4 ps
+of its target (run top-cts-8), and the clock-treed top's global route
+overflowed by 178 after 10 iterations (run top-route-12), against 24,320
+before. Setup misses by 60.7 ps on `rst_n`, whose pin stands 530 um from
+the flops that take it. The top has not been routed, and so has no GDS,
+sign-off run, flat timing or final-netlist simulation. Open items stand in `signoff/pending`, and the runs are recorded
 in `runs/`.
 
 ## Targets and results
@@ -41,14 +43,15 @@ The table gives each target of the specification against the latest measured
 figure and the run that made it. Bench, coverage and mutant figures come from
 the sign-off command at commit 6a6b112 (CI's run), the bank's physical
 figures from run bank-route-9 (sign-off at commit 92c3c87) and the top's from
-runs top-place-9 and top-cts-7; the runs are listed in `runs/runs.rst`.
+runs top-place-10, top-cts-8 and top-route-12; the runs are listed in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000 | `test=workload` |
 | Block latency, resident | at most 12 cycles | 11 (one cycle more for the west-edge register) | `test=workload` |
-| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.8 ps at SS (capture +9.1), +120.9 ps at FF, shift +3,475.9 ps; top not routed, -70.7 ps after its clock stage on `rst_n` | bank-route-9, top-cts-7 |
-| Hold, every mode, SS and FF | 8 ps uncertainty | bank +16.5 ps at SS, +7.9 ps at FF, in every mode; top not routed, +1.7 ps at FF after its clock stage, +0.1 ps in shift | bank-route-9, top-cts-7 |
+| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.8 ps at SS (capture +9.1), +120.9 ps at FF, shift +3,475.9 ps; top not routed, -60.7 ps after its clock stage on `rst_n` | bank-route-9, top-cts-8 |
+| Hold, every mode, SS and FF | 8 ps uncertainty | bank +16.5 ps at SS, +7.9 ps at FF, in every mode; top not routed, +0.8 ps at FF after its clock stage, +1.8 ps in shift | bank-route-9, top-cts-8 |
 | Bank utilization | 54% | 52.9% routed | bank-route-9 |
 | Bank outline | about 1:1.3 | 76.9 x 101.5 um core, 79.1 x 103.7 um die (1:1.32) | bank-route-6 |
 | Top outline | 6:1 | 1,064.4 x 177.4 um die (6.0:1), not routed | top-place-9 |
