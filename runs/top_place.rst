@@ -300,7 +300,8 @@ constant input a tie cell of its own (``repair_tie_fanout``, 1,164 cells).
 
 Run top-place-10 repeated runs top-place-9 and top-cts-7 from the
 floorplan with this change alone. It placed with a worst slack of +2.7 ps
-and a TNS of 0, on ``rst_n`` into ``dec_valid`` as before.
+and a TNS of 0, on ``rst_n`` into ``dec_valid`` as before, and
+``scripts/check_floorplan`` passed on it.
 
 The picture ``runs/ftq_top_place.png`` now shows the placement of run
 top-place-10, drawn by ``flow/layout_image.py`` from its DEF: the centre
