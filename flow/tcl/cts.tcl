@@ -16,11 +16,9 @@ set vt    [vt_tag [lindex $::env(ASAP7_USE_VT) 0]]
 # ----------------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, which clocks the SRAMs
-# well ahead of their flops, and at the top it balanced the banks' tree
-# against the registers' with a chain of about 100 delay buffers (2.5 ns).
-# It also padded the ring clock mux's test input with eleven delay buffers,
+# well ahead of their flops. It also padded the ring clock mux's test input with eleven delay buffers,
 # which clocked the ring flops 170 ps after the bank's other flops in test
-# mode. So the clk pins of SRAMs and banks, and the clk input of the ring
+# mode. So the clk pins of the SRAMs, and the clk input of the ring
 # clock mux, are taken off the net here and hung on the register tree once
 # it stands.
 set late_pins {}
@@ -156,7 +154,7 @@ estimate_parasitics -placement
 # SRAM and ring clocks by arrival
 # ----------------------------------------------------------------------------
 
-# Three kinds of pin move once more, now that arrivals can be read. Each goes
+# Two kinds of pin move once more, now that arrivals can be read. Each goes
 # to the net of the ungated clk tree whose arrival comes nearest to its
 # target, taken late at SS and early at FF, and the nearest such net where
 # several lie within 10 ps.
@@ -166,13 +164,6 @@ estimate_parasitics -placement
 # uncertainty, which on the nearest leaf took about five HB4 delay cells an
 # input (1,282 at the bank) and most of the setup slack into the SRAM. The
 # read data leave with over 300 ps of slack, which pays for the early clock.
-#
-# A bank's registers are clocked one bank insertion delay (about 290 ps at
-# SS) after its clk pin, and the top's own registers about as long after
-# the root, so on a leaf the banks ran a whole tree late: their inputs
-# needed about 95 ps of hold at FF and their outputs lost that much of the
-# cycle. Each bank's pin is therefore aimed at the mean arrival less the
-# bank's own latency, on a net whose driver lies within 60 um of it.
 #
 # In test mode the ring flops take clk through the mux and the small tree
 # beneath it, which the nearest leaf left about 100 ps late. The ring ports
@@ -207,7 +198,7 @@ proc first_register {net} {
   return NULL
 }
 
-proc hang_by_arrival {name pin root target {reach 0}} {
+proc hang_by_arrival {name pin root target} {
   lassign [pin_centre $pin] x y
   set candidates {}
   foreach net [$::block getNets] {
@@ -229,9 +220,6 @@ proc hang_by_arrival {name pin root target {reach 0}} {
     }
     lassign [pin_centre $driver] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$reach > 0 && [dbu_to_um $distance] > $reach} {
-      continue
-    }
     lappend candidates [list $off $distance $net]
   }
   if {![llength $candidates]} {
@@ -251,18 +239,6 @@ proc hang_by_arrival {name pin root target {reach 0}} {
     $name [$net getName] $off [dbu_to_um $distance]]
 }
 
-# A bank's mean register latency comes with its views, late at SS and early
-# at FF.
-proc bank_latency {corner side} {
-  set channel [open $::build_root/ftq_bank/ftq_bank_clock_$corner.txt]
-  set text [read $channel]
-  close $channel
-  if {![regexp -line "^$side\\s+(\\S+)\$" $text -> latency] || ![string is double -strict $latency]} {
-    error "cts: no $side latency in the bank's $corner clock file"
-  }
-  return $latency
-}
-
 set arrivals {arrival_max_rise arrival_min_rise}
 set mean_arrival {}
 foreach arrival $arrivals {
@@ -275,8 +251,7 @@ foreach arrival $arrivals {
   dict set mean_arrival $arrival [expr {$total / $count}]
 }
 
-set sram_lead  60.0
-set bank_reach 60.0
+set sram_lead 60.0
 dict for {name entry} $late_pins {
   lassign $entry pin root
   set inst [$pin getInst]
@@ -285,15 +260,6 @@ dict for {name entry} $late_pins {
     hang_by_arrival $name $pin $root [dict create arrival_min_rise $early]
     continue
   }
-  if {[[$inst getMaster] isBlock]} {
-    set target {}
-    foreach arrival $arrivals corner {slow fast} side {late early} {
-      dict set target $arrival [expr {[dict get $mean_arrival $arrival] - [bank_latency $corner $side]}]
-    }
-    hang_by_arrival $name $pin $root $target $bank_reach
-    continue
-  }
-
   set func_pin NULL
   set output   NULL
   foreach iterm [$inst getITerms] {
