@@ -59,15 +59,33 @@ Test-Logic-Reset      The instruction register takes IDCODE. An MBIST start requ
                       has not yet acknowledged is withdrawn. MBIST status is kept.
 ====================  ===========================================================================
 
-While ``rst_n`` is low, ``bp_ready``, ``dec_valid``, ``ic_req_valid`` and
-``ic_fill_credit`` are low, and every input transfer is ignored. These
-outputs come from flops, so ``bp_ready`` rises in the second cycle with
-``rst_n`` high, and a fetch block can be transferred in that cycle. The first
-credit pulse comes in the same cycle. The instruction cache is reset with the core, so it holds no
-credit and no outstanding request at that point. A redirect or commit sampled
-while ``rst_n`` is low is ignored, and one sampled in the first cycle with
-``rst_n`` high acts. While ``ring_rst_n`` is low,
-``ring_shift`` and ``ring_update`` are ignored.
+``rst_n`` is sampled by a register at the west edge and reaches every unit
+of the top and every bank through two more register stages, so the whole
+block enters and leaves reset three cycles after the pin. A reset pulse must
+be at least two cycles long. In the table below, ``rst_n`` is first low in
+cycle t and first high again in cycle u, with u at least t+2.
+
+===============  ==============================================================================
+Cycles           Ports
+===============  ==============================================================================
+t to t+2         Normal operation. Transfers in these cycles take place on the ports, and the
+                 reset then discards their effect inside the block.
+t+3 to u+2       In reset. ``bp_ready``, ``dec_valid``, ``ic_req_valid`` and
+                 ``ic_fill_credit`` are low, and every input transfer is ignored.
+u+3              Out of reset. ``bp_ready`` is high, so a fetch block can be transferred, and
+                 the first of the eight credit pulses is sent.
+===============  ==============================================================================
+
+A redirect or commit sampled before cycle u+3 has no effect after the reset,
+and one sampled in cycle u+3 or later acts. The instruction cache is reset
+with the core, so it holds no credit and no outstanding request when the
+block leaves reset, and it must ignore the request and credit outputs while
+``rst_n`` is low.
+
+``ring_rst_n``, ``ring_shift``, ``ring_update`` and ``ring_in`` pass through
+three register stages on the ring clock in the same way (section 7.1). While
+the ring's registered reset is low, the registered ``ring_shift`` and
+``ring_update`` are ignored.
 
 3. Port list
 ============
@@ -142,26 +160,29 @@ Port                         Dir    Width   Description
 3.5 Ring, TAP and test (west)
 -----------------------------
 
-==================  =====  =========  ==========================================================
-Port                Dir    Width      Description
-==================  =====  =========  ==========================================================
-``ring_clk``        in     1          ring clock
-``ring_rst_n``      in     1          ring reset
-``ring_shift``      in     1          shift the ring by one stage
-``ring_update``     in     1          copy the ring into its shadow word
-``ring_in``         in     1          serial input
-``ring_out``        out    1          serial output
-``tap_tck``         in     1          test clock
-``tap_tms``         in     1          test mode select
-``tap_tdi``         in     1          test data in
-``tap_tdo``         out    1          test data out, changes on the falling edge of ``tap_tck``
-``scan_en``         in     1          scan shift enable
-``test_mode``       in     1          test mode
-``scan_in``         in     [39:0]     scan chain inputs
-``scan_out``        out    [39:0]     scan chain outputs
-``clk``             in     1          core clock (south, centre)
-``rst_n``           in     1          core reset
-==================  =====  =========  ==========================================================
+===========================  =====  =========  ==========================================================
+Port                         Dir    Width      Description
+===========================  =====  =========  ==========================================================
+``ring_clk``                 in     1          ring clock
+``ring_rst_n``               in     1          ring reset
+``ring_shift``               in     1          shift the ring by one stage
+``ring_update``              in     1          copy the ring into its shadow word
+``ring_in``                  in     1          serial input
+``ring_out``                 out    1          serial output
+``tap_tck``                  in     1          test clock
+``tap_tms``                  in     1          test mode select
+``tap_tdi``                  in     1          test data in
+``tap_tdo``                  out    1          test data out, changes on the falling edge of ``tap_tck``
+``tap_tdo_en``               out    1          ``tap_tdo`` is active, high only in Shift-IR and Shift-DR
+``tap_idcode_version``       in     [3:0]      IDCODE version field, tied by the chip
+``tap_idcode_manufacturer``  in     [10:0]     IDCODE manufacturer identity field, tied by the chip
+``scan_en``                  in     1          scan shift enable
+``test_mode``                in     1          test mode
+``scan_in``                  in     [39:0]     scan chain inputs
+``scan_out``                 out    [39:0]     scan chain outputs
+``clk``                      in     1          core clock (south, centre)
+``rst_n``                    in     1          core reset
+===========================  =====  =========  ==========================================================
 
 4. Fetch blocks and tags
 ========================
@@ -379,22 +400,32 @@ Slot of a resident entry taken by a new line       The window becomes pending an
 7.1 Ring word
 -------------
 
-The ring is a 13-stage shift register on ``ring_clk``. The stages from
+The ring is a 15-stage shift register on ``ring_clk``. The stages from
 ``ring_in`` to ``ring_out`` are given below. A rising edge of ``ring_clk``
-with ``ring_shift`` high moves every stage one place towards ``ring_out``.
-A rising edge with ``ring_update`` high copies every stage into its shadow
-word. With both high, the shadow word takes the stages as they were before the
-shift.
+with the registered ``ring_shift`` high moves every stage one place towards
+``ring_out``. A rising edge with the registered ``ring_update`` high copies
+every field into its shadow word. With both high, the shadow word takes the
+stages as they were before the shift.
 
-=======  ====================  =======  ===================================================
-Stage    Field                 Default  Meaning
-=======  ====================  =======  ===================================================
-0 to 7   bank 0 to 7 enable    1        pair p is enabled when banks 2p and 2p+1 are
-8 to 12  depth[4] to depth[0]  16       prefetch depth in entries, ``ring_out`` is depth[0]
-=======  ====================  =======  ===================================================
+=========  ====================  =======  ===================================================
+Stage      Field                 Default  Meaning
+=========  ====================  =======  ===================================================
+0 to 7     bank 0 to 7 enable    1        pair p is enabled when banks 2p and 2p+1 are
+8 and 9    return stages         0        no field, they carry the ring from bank 7 back west
+10 to 14   depth[4] to depth[0]  16       prefetch depth in entries, ``ring_out`` is depth[0]
+=========  ====================  =======  ===================================================
 
-To load a word, the bits are shifted in from depth[0] first to bank 0 enable
-last, and ``ring_update`` is then pulsed.
+``ring_rst_n``, ``ring_shift``, ``ring_update`` and ``ring_in`` reach the
+ring through three register stages, so the ring acts at the end of ring cycle
+c+3 on the values sampled in cycle c. ``ring_in`` sampled in cycle c enters
+stage 0 when ``ring_shift`` was high in cycle c. ``ring_out`` is driven by
+stage 14, so a shift sampled in cycle c first shows on ``ring_out`` in cycle
+c+4. The ports' order and spacing are kept, and every bit comes out four
+cycles after the shift that moved it instead of one.
+
+To load a word, the bits are shifted in from depth[0] first, then two bits of
+any value for the return stages, then bank 7 enable to bank 0 enable last,
+and ``ring_update`` is then pulsed after the last shift.
 
 7.2 Applying a word
 -------------------
@@ -423,7 +454,7 @@ BYPASS.
 ================  ======  =========  ===================================================
 Instruction       Code    DR bits    Data register
 ================  ======  =========  ===================================================
-IDCODE            0001    32         ``0x14654001``, selected after Test-Logic-Reset
+IDCODE            0001    32         {version, ``0x4654``, manufacturer, 1}, selected after Test-Logic-Reset
 MBIST_START       0010    1          every Update-DR starts MBIST
 MBIST_STATUS      0011    17         captured status (section 8.2)
 BYPASS            1111    1          captures 0
@@ -433,7 +464,10 @@ BYPASS            1111    1          captures 0
 -------------------
 
 The status register is captured in Capture-DR and shifted out bit 0 first.
-The pass bits read as zero until done is set.
+A core reset or a new start clears done. The pass bits are loaded only in the
+cycle that sets done, and keep the result of the last run that finished until
+the next run finishes, so a read with done set always shows one run's result.
+The pass bits are undefined before the first run after power-up.
 
 ==========  ===========================================
 Bit         Meaning
@@ -454,8 +488,21 @@ no row is in flight or stale. Decode must keep accepting packets for the queue
 to empty. Every bank then runs March C- on both SRAMs at the core clock:
 {up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}. When all
 engines finish, every row is made free, every match entry is cleared, the
-epoch advances and ``bp_ready`` rises again. Done and pass stay readable until
-the next start or core reset.
+epoch advances and ``bp_ready`` rises again. Done stays set until the next
+start or core reset.
+
+8.4 TAP output and IDCODE
+-------------------------
+
+``tap_tdo`` and ``tap_tdo_en`` change on the falling edge of ``tap_tck``.
+``tap_tdo_en`` is high from the falling edge in a Shift-IR or Shift-DR state
+to the next falling edge, and low in every other TAP state, so that the chip
+can hold its own TDO output inactive then. ``tap_tdo`` carries no meaning
+while ``tap_tdo_en`` is low.
+
+The IDCODE register captures {``tap_idcode_version[3:0]``, ``0x4654``,
+``tap_idcode_manufacturer[10:0]``, 1}, with the version in bits [31:28] and
+the part number in bits [27:12]. The two tie inputs must be constant.
 
 9. Bank partition
 =================
