@@ -148,12 +148,13 @@ input_budget  $clk_edge  $backend_budget   [get_ports {be_redirect_valid be_redi
 input_budget  $ring_edge $ring_budget      [get_ports {ring_rst_n ring_shift ring_update ring_in}]
 output_budget $ring_edge $ring_budget      [get_ports ring_out]
 
-# TAP, west
-input_budget  $tck_edge  $tck_budget       [get_ports {tap_tms tap_tdi}]
+# TAP, west. The IDCODE fields are tied by the chip and timed like TMS.
+input_budget  $tck_edge  $tck_budget       [get_ports {tap_tms tap_tdi tap_idcode_version[*] tap_idcode_manufacturer[*]}]
 
-# TDO changes on the falling edge of TCK, so its budget counts from that edge.
-set_output_delay {*}$tck_edge -clock_fall -max $tck_budget [get_ports tap_tdo]
-set_output_delay {*}$tck_edge -clock_fall -min 0           [get_ports tap_tdo]
+# TDO and its enable change on the falling edge of TCK, so their budget counts
+# from that edge.
+set_output_delay {*}$tck_edge -clock_fall -max $tck_budget [get_ports {tap_tdo tap_tdo_en}]
+set_output_delay {*}$tck_edge -clock_fall -min 0           [get_ports {tap_tdo tap_tdo_en}]
 
 # Test, west
 input_budget  $clk_edge  $test_budget      [get_ports {scan_en test_mode scan_in[*]}]

@@ -273,7 +273,7 @@ reason = "MBIST done enters tap_tck through u_tap.u_done_sync"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.status_pass*"]
-reason = "the pass bits are held with done, and Capture-DR takes them only while the synchronized done is 1"
+reason = "the pass bits are loaded only in the cycle that sets done, and a new start clears done first, so they are held whenever the synchronized done reads 1"
 
 # ----------------------------------------------------------------------------
 # Test logic added after synthesis

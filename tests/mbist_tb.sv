@@ -13,6 +13,10 @@ module mbist_tb;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b0011;
   localparam int          MAX_POLLS       = 40;
 
+  // IDCODE fields as a chip would tie them, checked by scripts/mbist_sim
+  localparam logic [3:0]  IDCODE_VERSION      = 4'h1;
+  localparam logic [10:0] IDCODE_MANUFACTURER = 11'h2a5;
+
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
@@ -44,54 +48,57 @@ module mbist_tb;
   wire  tap_tdo;
 
   ftq_top dut (
-    .clk                    (clk),
-    .rst_n                  (rst_n),
-    .bp_valid               (1'b0),
-    .bp_ready               (),
-    .bp_start               (47'd0),
-    .bp_page                (36'd0),
-    .bp_fallthrough         (5'd0),
-    .bp_taken               (1'b0),
-    .bp_taken_slot          (4'd0),
-    .ic_req_valid           (),
-    .ic_req_ready           (1'b1),
-    .ic_req_line            (),
-    .ic_req_id              (),
-    .ic_req_epoch           (),
-    .ic_fill_valid          (1'b0),
-    .ic_fill_beat           (1'b0),
-    .ic_fill_id             (8'd0),
-    .ic_fill_epoch          (2'd0),
-    .ic_fill_data           (256'd0),
-    .ic_fill_error          (1'b0),
-    .ic_fill_credit         (),
-    .dec_valid              (),
-    .dec_ready              (1'b1),
-    .dec_pc                 (),
-    .dec_instr              (),
-    .dec_slot_valid         (),
-    .dec_rvc                (),
-    .dec_fault              (),
-    .dec_block_tag          (),
-    .dec_taken              (),
-    .be_redirect_valid      (1'b0),
-    .be_redirect_invalidate (1'b0),
-    .be_redirect_tag        (8'd0),
-    .be_commit_valid        (1'b0),
-    .ring_clk               (ring_clk),
-    .ring_rst_n             (ring_rst_n),
-    .ring_shift             (1'b0),
-    .ring_update            (1'b0),
-    .ring_in                (1'b0),
-    .ring_out               (),
-    .tap_tck                (tap_tck),
-    .tap_tms                (tap_tms),
-    .tap_tdi                (tap_tdi),
-    .tap_tdo                (tap_tdo),
-    .scan_en                (1'b0),
-    .test_mode              (1'b0),
-    .scan_in                (40'd0),
-    .scan_out               ()
+    .clk                     (clk),
+    .rst_n                   (rst_n),
+    .bp_valid                (1'b0),
+    .bp_ready                (),
+    .bp_start                (47'd0),
+    .bp_page                 (36'd0),
+    .bp_fallthrough          (5'd0),
+    .bp_taken                (1'b0),
+    .bp_taken_slot           (4'd0),
+    .ic_req_valid            (),
+    .ic_req_ready            (1'b1),
+    .ic_req_line             (),
+    .ic_req_id               (),
+    .ic_req_epoch            (),
+    .ic_fill_valid           (1'b0),
+    .ic_fill_beat            (1'b0),
+    .ic_fill_id              (8'd0),
+    .ic_fill_epoch           (2'd0),
+    .ic_fill_data            (256'd0),
+    .ic_fill_error           (1'b0),
+    .ic_fill_credit          (),
+    .dec_valid               (),
+    .dec_ready               (1'b1),
+    .dec_pc                  (),
+    .dec_instr               (),
+    .dec_slot_valid          (),
+    .dec_rvc                 (),
+    .dec_fault               (),
+    .dec_block_tag           (),
+    .dec_taken               (),
+    .be_redirect_valid       (1'b0),
+    .be_redirect_invalidate  (1'b0),
+    .be_redirect_tag         (8'd0),
+    .be_commit_valid         (1'b0),
+    .ring_clk                (ring_clk),
+    .ring_rst_n              (ring_rst_n),
+    .ring_shift              (1'b0),
+    .ring_update             (1'b0),
+    .ring_in                 (1'b0),
+    .ring_out                (),
+    .tap_tck                 (tap_tck),
+    .tap_tms                 (tap_tms),
+    .tap_tdi                 (tap_tdi),
+    .tap_tdo                 (tap_tdo),
+    .tap_tdo_en              (),
+    .tap_idcode_version      (IDCODE_VERSION),
+    .tap_idcode_manufacturer (IDCODE_MANUFACTURER),
+    .scan_en                 (1'b0),
+    .test_mode               (1'b0),
+    .scan_in                 (40'd0),
+    .scan_out                ()
   );
 
   // --------------------------------------------------------------------------
@@ -165,6 +172,10 @@ module mbist_tb;
 
   always @(posedge clk) cycle++;
 
+  // pass bits of the last run that finished
+  logic [15:0] last_pass;
+  bit          have_last = 1'b0;
+
   task automatic mbist_run(input string name, input int macro);
     logic [16:0] status;
     logic [3:0]  captured;
@@ -172,6 +183,7 @@ module mbist_tb;
     longint      started;
     int          polls;
     int          early;
+    bit          changed;
 
     clear_all();
     if (macro >= 0) begin
@@ -181,24 +193,35 @@ module mbist_tb;
       $display("MBIST FAULT macro %0d bit %0d value %0d", macro, stuck_bit[macro], stuck_value[macro]);
     end
 
+    // A core reset clears done and keeps the pass bits of the last run
     core_reset();
     read_status(status, captured);
-    $display("MBIST BEFORE %s status %05h capture_ir %b", name, status, captured);
+    $display("MBIST BEFORE %s status %05h done %b kept %0d capture_ir %b", name, status, status[0],
+             !have_last || status[16:1] === last_pass, captured);
 
     tap_instruction(IR_MBIST_START, captured);
     tap_data(32'h1, 1, value);
     started = cycle;
 
-    // Pass bits must read as zero until done is set
-    polls = 0;
-    early = 0;
+    // The pass bits must hold the last run's result until the run finishes.
+    // A read in the two TCK before done passes the synchronizer can show the
+    // new result with done still 0, so a change counts only when a later
+    // read still finds done at 0.
+    polls   = 0;
+    early   = 0;
+    changed = 1'b0;
     do begin
       read_status(status, captured);
       polls++;
-      if (!status[0] && status[16:1] != 16'h0) early++;
+      if (changed && !status[0]) early++;
+      changed = !status[0] && have_last && status[16:1] !== last_pass;
     end while (!status[0] && polls < MAX_POLLS);
     $display("MBIST STATUS %s macro %0d status %05h polls %0d early %0d cycles %0d", name, macro, status,
              polls, early, cycle - started);
+    if (status[0]) begin
+      last_pass = status[16:1];
+      have_last = 1'b1;
+    end
     clear_all();
   endtask
 

@@ -73,60 +73,64 @@ module reset_top_tb;
   logic         tap_tms;
   logic         tap_tdi;
   logic         tap_tdo;
+  logic         tap_tdo_en;
   logic         scan_en;
   logic         test_mode;
   logic [39:0]  scan_in;
   logic [39:0]  scan_out;
 
   ftq_top dut (
-    .clk                    (clk),
-    .rst_n                  (rst_n),
-    .bp_valid               (bp_valid),
-    .bp_ready               (bp_ready),
-    .bp_start               (bp_start),
-    .bp_page                (bp_page),
-    .bp_fallthrough         (bp_fallthrough),
-    .bp_taken               (bp_taken),
-    .bp_taken_slot          (bp_taken_slot),
-    .ic_req_valid           (ic_req_valid),
-    .ic_req_ready           (ic_req_ready),
-    .ic_req_line            (ic_req_line),
-    .ic_req_id              (ic_req_id),
-    .ic_req_epoch           (ic_req_epoch),
-    .ic_fill_valid          (ic_fill_valid),
-    .ic_fill_beat           (ic_fill_beat),
-    .ic_fill_id             (ic_fill_id),
-    .ic_fill_epoch          (ic_fill_epoch),
-    .ic_fill_data           (ic_fill_data),
-    .ic_fill_error          (ic_fill_error),
-    .ic_fill_credit         (ic_fill_credit),
-    .dec_valid              (dec_valid),
-    .dec_ready              (dec_ready),
-    .dec_pc                 (dec_pc),
-    .dec_instr              (dec_instr),
-    .dec_slot_valid         (dec_slot_valid),
-    .dec_rvc                (dec_rvc),
-    .dec_fault              (dec_fault),
-    .dec_block_tag          (dec_block_tag),
-    .dec_taken              (dec_taken),
-    .be_redirect_valid      (be_redirect_valid),
-    .be_redirect_invalidate (be_redirect_invalidate),
-    .be_redirect_tag        (be_redirect_tag),
-    .be_commit_valid        (be_commit_valid),
-    .ring_clk               (ring_clk),
-    .ring_rst_n             (ring_rst_n),
-    .ring_shift             (ring_shift),
-    .ring_update            (ring_update),
-    .ring_in                (ring_in),
-    .ring_out               (ring_out),
-    .tap_tck                (tap_tck),
-    .tap_tms                (tap_tms),
-    .tap_tdi                (tap_tdi),
-    .tap_tdo                (tap_tdo),
-    .scan_en                (scan_en),
-    .test_mode              (test_mode),
-    .scan_in                (scan_in),
-    .scan_out               (scan_out)
+    .clk                     (clk),
+    .rst_n                   (rst_n),
+    .bp_valid                (bp_valid),
+    .bp_ready                (bp_ready),
+    .bp_start                (bp_start),
+    .bp_page                 (bp_page),
+    .bp_fallthrough          (bp_fallthrough),
+    .bp_taken                (bp_taken),
+    .bp_taken_slot           (bp_taken_slot),
+    .ic_req_valid            (ic_req_valid),
+    .ic_req_ready            (ic_req_ready),
+    .ic_req_line             (ic_req_line),
+    .ic_req_id               (ic_req_id),
+    .ic_req_epoch            (ic_req_epoch),
+    .ic_fill_valid           (ic_fill_valid),
+    .ic_fill_beat            (ic_fill_beat),
+    .ic_fill_id              (ic_fill_id),
+    .ic_fill_epoch           (ic_fill_epoch),
+    .ic_fill_data            (ic_fill_data),
+    .ic_fill_error           (ic_fill_error),
+    .ic_fill_credit          (ic_fill_credit),
+    .dec_valid               (dec_valid),
+    .dec_ready               (dec_ready),
+    .dec_pc                  (dec_pc),
+    .dec_instr               (dec_instr),
+    .dec_slot_valid          (dec_slot_valid),
+    .dec_rvc                 (dec_rvc),
+    .dec_fault               (dec_fault),
+    .dec_block_tag           (dec_block_tag),
+    .dec_taken               (dec_taken),
+    .be_redirect_valid       (be_redirect_valid),
+    .be_redirect_invalidate  (be_redirect_invalidate),
+    .be_redirect_tag         (be_redirect_tag),
+    .be_commit_valid         (be_commit_valid),
+    .ring_clk                (ring_clk),
+    .ring_rst_n              (ring_rst_n),
+    .ring_shift              (ring_shift),
+    .ring_update             (ring_update),
+    .ring_in                 (ring_in),
+    .ring_out                (ring_out),
+    .tap_tck                 (tap_tck),
+    .tap_tms                 (tap_tms),
+    .tap_tdi                 (tap_tdi),
+    .tap_tdo                 (tap_tdo),
+    .tap_tdo_en              (tap_tdo_en),
+    .tap_idcode_version      (4'h1),
+    .tap_idcode_manufacturer (11'h000),
+    .scan_en                 (scan_en),
+    .test_mode               (test_mode),
+    .scan_in                 (scan_in),
+    .scan_out                (scan_out)
   );
 
   // --------------------------------------------------------------------------
@@ -164,6 +168,7 @@ module reset_top_tb;
     check("dec_valid",      dec_valid,      list);
     check("ring_out",       ring_out,       list);
     check("tap_tdo",        tap_tdo,        list);
+    check("tap_tdo_en",     tap_tdo_en,     list);
     samples++;
   endtask
 

@@ -69,11 +69,22 @@ tapcell \
 #
 # region  density  units
 set region_table {
-  west    0.50     {u_west_stage u_tap u_ring u_ring_clock_mux u_update_sync}
-  bank    0.50     {u_window_merge%d bank_rst_n[%d] mbist_active[%d] mbist_bank_start[%d]}
-  centre  0.40     {u_input u_queue u_prefetch u_rows u_fetch u_fill u_crossbar u_aligner u_mbist}
-  east    0.50     {u_east_stage}
+  west    0.50     {u_west_stage u_tap u_ring u_ring_clock_mux u_update_sync
+                    edge_rst_n west_relay_rst_n west_rst_n
+                    edge_ring_rst_n edge_ring_shift edge_ring_update edge_ring_in
+                    west_relay_ring_rst_n west_relay_ring_shift west_relay_ring_update
+                    west_ring_rst_n west_ring_shift west_ring_update ring_return_west}
+  bank    0.50     {u_window_merge%d bank_rst_n[%d] mbist_active[%d] mbist_bank_start[%d]
+                    g_bank_ring[%d] bank_ring_rst_n[%d] bank_ring_shift[%d] bank_ring_update[%d]}
+  centre  0.40     {u_input u_queue u_prefetch u_rows u_fetch u_fill u_crossbar u_aligner u_mbist
+                    centre_relay_rst_n centre_rst_n u_centre_ring_clock_mux
+                    centre_relay_ring_rst_n centre_relay_ring_shift centre_relay_ring_update
+                    centre_relay_ring_in centre_ring_rst_n centre_ring_shift ring_return_centre}
+  east    0.50     {u_east_stage east_rst_n}
 }
+
+# ring_in enters the ring at bank 0 alone.
+set bank_zero_units {bank_ring_in}
 
 set regions {}
 foreach {name density units} $region_table {
@@ -83,6 +94,9 @@ foreach {name density units} $region_table {
       set bank_units {}
       foreach unit $units {
         lappend bank_units [string map [list %d $index] $unit]
+      }
+      if {$index == 0} {
+        lappend bank_units {*}$bank_zero_units
       }
       dict set regions bank$index [dict create density $density units $bank_units bank $bank]
     }

@@ -5,6 +5,7 @@
 module ftq_aligner (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_n_early,
   input  logic           scan_en,
   input  logic           flush_request,
 
@@ -38,39 +39,22 @@ module ftq_aligner (
 );
 
   // --------------------------------------------------------------------------
-  // Reset pipeline
-  // --------------------------------------------------------------------------
-
-  // Flops here take reset one cycle late from a local copy of rst_n, so the
-  // reset net stays inside the unit. Flops that leave their reset value in
-  // the first cycle after reset, or that drive ports, stay on rst_n. The keep
-  // stops synthesis from merging the copies after flattening.
-  logic local_rst_n;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
-  end
-
-  // --------------------------------------------------------------------------
   // Flush copy
   // --------------------------------------------------------------------------
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The flop takes the east-edge register, which has no reset, only while the
-  // local reset copy is high. The copy is then rst_n of the cycle in which
-  // the east register sampled the port, so a redirect sampled in reset never
-  // acts. The keep stops synthesis from merging the copies after flattening.
-  logic flush_sampled;
+  // The keep stops synthesis from merging the copies after flattening.
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    flush_sampled <= flush_request && local_rst_n;
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_request;
+    end
   end
-
-  assign flush = flush_sampled && local_rst_n;
 
   // --------------------------------------------------------------------------
   // Instruction walk
@@ -278,7 +262,7 @@ module ftq_aligner (
   assign window_take  = window_valid && window_ready;
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       aligned_valid <= 1'b0;
       second_packet <= 1'b0;
       held_valid    <= 1'b0;
@@ -507,8 +491,10 @@ module ftq_aligner (
   assign output_free = !dec_valid || dec_ready;
   assign output_load = output_free && (skid_held || produce);
 
+  // The valid takes the reset one stage ahead of the unit's own, so that it
+  // falls in the first cycle of the unit's reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_early) begin
       dec_valid <= 1'b0;
     end else if (flush) begin
       dec_valid <= 1'b0;
@@ -522,7 +508,7 @@ module ftq_aligner (
   // keep stops synthesis from merging the two.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       skid_valid <= 1'b0;
       skid_held  <= 1'b0;
     end else if (flush) begin
@@ -572,7 +558,7 @@ module ftq_aligner (
 
   clock_gate u_dec_field_gate (
     .clk         (clk),
-    .enable      (output_load || !local_rst_n),
+    .enable      (output_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (dec_field_clk)
   );
@@ -584,7 +570,7 @@ module ftq_aligner (
   end
 
   always_ff @(posedge dec_field_clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       dec_slot_valid <= 8'd0;
       dec_rvc        <= 8'd0;
       dec_fault      <= 8'd0;
@@ -606,7 +592,7 @@ module ftq_aligner (
   // registered, and dropped in the flush cycle so that an old block's
   // acceptance never frees a new entry
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       block_done <= 1'b0;
     end else begin
       block_done <= dec_valid && dec_ready && dec_last && !flush;

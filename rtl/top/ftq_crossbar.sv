@@ -54,39 +54,22 @@ module ftq_crossbar (
 );
 
   // --------------------------------------------------------------------------
-  // Reset pipeline
-  // --------------------------------------------------------------------------
-
-  // Flops here take reset one cycle late from a local copy of rst_n, so the
-  // reset net stays inside the unit. Flops that leave their reset value in
-  // the first cycle after reset, or that see ports, stay on rst_n. The keep
-  // stops synthesis from merging the copies after flattening.
-  logic local_rst_n;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
-  end
-
-  // --------------------------------------------------------------------------
   // Flush copy
   // --------------------------------------------------------------------------
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The flop takes the east-edge register, which has no reset, only while the
-  // local reset copy is high. The copy is then rst_n of the cycle in which
-  // the east register sampled the port, so a redirect sampled in reset never
-  // acts. The keep stops synthesis from merging the copies after flattening.
-  logic flush_sampled;
+  // The keep stops synthesis from merging the copies after flattening.
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    flush_sampled <= flush_request && local_rst_n;
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_request;
+    end
   end
-
-  assign flush = flush_sampled && local_rst_n;
 
   localparam int ENTRY_WIDTH  = 352;
   localparam int BUFFER_DEPTH = 5;
@@ -128,7 +111,7 @@ module ftq_crossbar (
   logic         first_malformed;
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       first_valid <= 1'b0;
     end else begin
       first_valid <= cmd_valid && !flush;
@@ -208,7 +191,7 @@ module ftq_crossbar (
   logic         second_page_end;
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       second_valid <= 1'b0;
     end else begin
       second_valid <= first_valid && !flush;
@@ -337,7 +320,7 @@ module ftq_crossbar (
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       head_valid      <= 1'b0;
       store_count     <= 3'd0;
       store_write_hot <= 4'd1;
@@ -447,7 +430,7 @@ module ftq_crossbar (
                 + {3'd0, read_allowed};
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       read_allowed <= 1'b0;
     end else begin
       read_allowed <= claims < 4'(BUFFER_DEPTH);
@@ -472,7 +455,7 @@ module ftq_crossbar (
   // and a third in the same cycle is dropped: its row is reported again on
   // the next read that faults.
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       fault_report_valid <= 1'b0;
       pending_valid      <= 1'b0;
     end else if (flush) begin

@@ -58,39 +58,22 @@ module ftq_fetch (
 );
 
   // --------------------------------------------------------------------------
-  // Reset pipeline
-  // --------------------------------------------------------------------------
-
-  // Flops here take reset one cycle late from a local copy of rst_n, so the
-  // reset net stays inside the unit. Flops that leave their reset value in
-  // the first cycle after reset, or that see ports, stay on rst_n. The keep
-  // stops synthesis from merging the copies after flattening.
-  logic local_rst_n;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
-  end
-
-  // --------------------------------------------------------------------------
   // Flush copy
   // --------------------------------------------------------------------------
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The flop takes the east-edge register, which has no reset, only while the
-  // local reset copy is high. The copy is then rst_n of the cycle in which
-  // the east register sampled the port, so a redirect sampled in reset never
-  // acts. The keep stops synthesis from merging the copies after flattening.
-  logic flush_sampled;
+  // The keep stops synthesis from merging the copies after flattening.
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    flush_sampled <= flush_request && local_rst_n;
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_request;
+    end
   end
-
-  assign flush = flush_sampled && local_rst_n;
 
   localparam logic [1:0] WINDOW_RESIDENT = 2'd3;
 
@@ -105,7 +88,7 @@ module ftq_fetch (
   logic [7:0] bank_blocked;
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       fill_last <= 8'd0;
     end else begin
       fill_last <= fill_valid;
@@ -180,7 +163,7 @@ module ftq_fetch (
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       read_valid <= 8'd0;
       cmd_valid  <= 1'b0;
     end else begin

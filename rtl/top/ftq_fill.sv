@@ -5,6 +5,7 @@
 module ftq_fill (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_n_early,
 
   input  logic         ic_fill_valid,
   input  logic         ic_fill_beat,
@@ -34,32 +35,16 @@ module ftq_fill (
 );
 
   // --------------------------------------------------------------------------
-  // Reset pipeline
-  // --------------------------------------------------------------------------
-
-  // Flops here take reset one cycle late from a local copy of rst_n, so the
-  // reset net stays inside the unit. Flops that leave their reset value in
-  // the first cycle after reset, or that see ports, stay on rst_n. The keep
-  // stops synthesis from merging the copies after flattening.
-  logic local_rst_n;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
-  end
-
-  // --------------------------------------------------------------------------
   // Port register
   // --------------------------------------------------------------------------
 
   logic         beat_valid;
   logic [255:0] beat_data;
 
-  // The cache holds no credit until the first credit pulse in the second
-  // cycle after reset, so no beat can come in the first, and the capture
-  // takes the local reset copy
+  // The cache holds no credit until the first credit pulse, in the first
+  // cycle after reset, so no beat comes before the second
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= ic_fill_valid;
@@ -92,7 +77,7 @@ module ftq_fill (
   // table finds its beat with one gate and each flop drives one pair. The
   // keep stops synthesis from merging the offset copies.
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       beat_group_hot <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
@@ -126,21 +111,31 @@ module ftq_fill (
   // Credits
   // --------------------------------------------------------------------------
 
-  // Eight credits are owed after reset. Every captured beat owes one more,
-  // and one is paid back in each cycle while any is owed.
+  // Eight credits are owed after reset. The first is paid in the cycle in
+  // which the unit leaves reset, so the count starts at seven. Every
+  // captured beat owes one more, and one is paid back in each cycle while
+  // any is owed.
   logic [3:0] credits_owed;
 
   // A beat captured now owes one more and pays one back, so it leaves the
   // count as it is. The late beat valid only chooses between the two cases.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits_owed   <= 4'd8;
+      credits_owed <= 4'd7;
+    end else if (!ic_fill_valid) begin
+      credits_owed <= credits_owed - {3'd0, credits_owed != 4'd0};
+    end
+  end
+
+  // The credit takes the reset one stage ahead of the unit's own, so that it
+  // is low in exactly the cycles in which the unit is in reset. It is
+  // loaded high in the last of them, which pays the first credit in the
+  // first cycle out of reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n_early) begin
       ic_fill_credit <= 1'b0;
-    end else if (ic_fill_valid) begin
-      ic_fill_credit <= 1'b1;
     end else begin
-      credits_owed   <= credits_owed - {3'd0, credits_owed != 4'd0};
-      ic_fill_credit <= credits_owed != 4'd0;
+      ic_fill_credit <= !rst_n || ic_fill_valid || credits_owed != 4'd0;
     end
   end
 
@@ -169,7 +164,7 @@ module ftq_fill (
   logic [1:0] written_recently;
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       written_recently <= 2'b00;
     end else begin
       written_recently <= {written_recently[0], |fill_valid};

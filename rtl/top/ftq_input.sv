@@ -5,6 +5,7 @@
 module ftq_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_n_early,
 
   input  logic         bp_transfer,
   output logic         bp_ready,
@@ -39,39 +40,22 @@ module ftq_input (
 );
 
   // --------------------------------------------------------------------------
-  // Reset pipeline
-  // --------------------------------------------------------------------------
-
-  // Flops here take reset one cycle late from a local copy of rst_n, so the
-  // reset net stays inside the unit. Flops that leave their reset value in
-  // the first cycle after reset, or that drive ports, stay on rst_n. The keep
-  // stops synthesis from merging the copies after flattening.
-  logic local_rst_n;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
-  end
-
-  // --------------------------------------------------------------------------
   // Flush copy
   // --------------------------------------------------------------------------
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The flop takes the east-edge register, which has no reset, only while the
-  // local reset copy is high. The copy is then rst_n of the cycle in which
-  // the east register sampled the port, so a redirect sampled in reset never
-  // acts. The keep stops synthesis from merging the copies after flattening.
-  logic flush_sampled;
+  // The keep stops synthesis from merging the copies after flattening.
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    flush_sampled <= flush_request && local_rst_n;
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_request;
+    end
   end
-
-  assign flush = flush_sampled && local_rst_n;
 
   // --------------------------------------------------------------------------
   // Block checks
@@ -175,14 +159,14 @@ module ftq_input (
     redirect_tag <= flush_tag;
   end
 
-  // The commit is registered and masked like the redirect
-  logic commit_sampled;
-
+  // The commit is registered like the redirect
   always_ff @(posedge clk) begin
-    commit_sampled <= commit_request && local_rst_n;
+    if (!rst_n) begin
+      commit_pulse <= 1'b0;
+    end else begin
+      commit_pulse <= commit_request;
+    end
   end
-
-  assign commit_pulse = commit_sampled && local_rst_n;
 
   // The commit of the redirect cycle counts first; the redirect then only
   // moves the next tag, so the count follows from the two pointers.
@@ -191,7 +175,7 @@ module ftq_input (
   assign uncommitted_next = next_tag_next - commit_ptr_next;
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       next_tag   <= 8'd0;
       commit_ptr <= 8'd0;
     end else begin
@@ -221,8 +205,11 @@ module ftq_input (
   assign queue_room  = bp_transfer ? queue_ahead < 5'd15 : queue_ahead < 5'd16;
   assign tag_room    = bp_transfer ? tags_ahead < 9'd254 : tags_ahead < 9'd255;
 
+  // bp_ready takes the reset one stage ahead of the unit's own, so that it
+  // is low in exactly the cycles in which the unit is in reset and rises in
+  // the first cycle out of it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_early) begin
       bp_ready <= 1'b0;
     end else begin
       bp_ready <= !hold && queue_room && tag_room;

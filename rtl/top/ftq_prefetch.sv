@@ -5,6 +5,7 @@
 module ftq_prefetch (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_n_early,
   input  logic              scan_en,
   input  logic              flush_request,
   input  logic              mbist_finish,
@@ -103,39 +104,22 @@ module ftq_prefetch (
 );
 
   // --------------------------------------------------------------------------
-  // Reset pipeline
-  // --------------------------------------------------------------------------
-
-  // Flops here take reset one cycle late from a local copy of rst_n, so the
-  // reset net stays inside the unit. Flops that leave their reset value in
-  // the first cycle after reset, or that see ports, stay on rst_n. The keep
-  // stops synthesis from merging the copies after flattening.
-  logic local_rst_n;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
-  end
-
-  // --------------------------------------------------------------------------
   // Flush copy
   // --------------------------------------------------------------------------
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The flop takes the east-edge register, which has no reset, only while the
-  // local reset copy is high. The copy is then rst_n of the cycle in which
-  // the east register sampled the port, so a redirect sampled in reset never
-  // acts. The keep stops synthesis from merging the copies after flattening.
-  logic flush_sampled;
+  // The keep stops synthesis from merging the copies after flattening.
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    flush_sampled <= flush_request && local_rst_n;
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_request;
+    end
   end
-
-  assign flush = flush_sampled && local_rst_n;
 
   // Stages of a lookup: 0 presented to the banks, 1 in the bank match,
   // 2 bank result on its way to the top, 3 checked against the row table
@@ -188,7 +172,7 @@ module ftq_prefetch (
   assign depth_next = apply ? depth_clamped : depth;
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       depth    <= 5'd16;
       pair_map <= {2'd3, 2'd2, 2'd1, 2'd0};
     end else if (apply) begin
@@ -219,7 +203,7 @@ module ftq_prefetch (
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       in_depth <= 16'hffff;
     end else if (flush || apply) begin
       in_depth <= depth_around_enqueue;
@@ -445,7 +429,7 @@ module ftq_prefetch (
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       stage_valid  <= '0;
       lookup_valid <= 8'd0;
     end else if (flush) begin
@@ -561,7 +545,7 @@ module ftq_prefetch (
   // The next epoch goes to the fill port as well, which compares each beat
   // with the epoch of the cycle in which it acts before the beat register
   always_comb begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       epoch_next = 2'd0;
     end else if (flush || mbist_finish) begin
       epoch_next = epoch + 2'd1;
@@ -624,7 +608,7 @@ module ftq_prefetch (
   // A flush drops the queued requests, whose rows the row table frees. The
   // request in the ic_req_ register stays until the cache takes it.
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       fifo_head <= 3'd0;
       fifo_tail <= 3'd0;
     end else if (flush) begin
@@ -668,8 +652,10 @@ module ftq_prefetch (
   // Request port
   // --------------------------------------------------------------------------
 
+  // The valid takes the reset one stage ahead of the unit's own, so that it
+  // falls in the first cycle of the unit's reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_early) begin
       ic_req_valid <= 1'b0;
     end else begin
       ic_req_valid <= load || (ic_req_valid && !ic_req_ready);
@@ -677,7 +663,7 @@ module ftq_prefetch (
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       sent_valid <= 1'b0;
     end else begin
       sent_valid <= load;

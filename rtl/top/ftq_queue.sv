@@ -82,37 +82,22 @@ module ftq_queue (
   localparam logic [1:0] WINDOW_RESIDENT = 2'd3;
 
   // --------------------------------------------------------------------------
-  // Reset pipeline
-  // --------------------------------------------------------------------------
-
-  // Flops here take reset one cycle late from a local copy of rst_n, so the
-  // reset net stays inside the unit. Flops that leave their reset value in
-  // the first cycle after reset, or that drive ports, stay on rst_n. The keep
-  // stops synthesis from merging the copies after flattening.
-  logic local_rst_n;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
-  end
-
-  // --------------------------------------------------------------------------
   // Flush pulse
   // --------------------------------------------------------------------------
 
-  // The redirect comes from the east-edge register, which has no reset, and
-  // is taken only while the local reset copy is high. The copy is then rst_n
-  // of the cycle in which the east register sampled the port. The keep stops
-  // synthesis from merging the flop with the other units' copies.
-  logic flush_sampled;
+  // Each unit registers the redirect from the east-edge register itself, so
+  // that its flush comes from a flop beside its own logic. The keep stops
+  // synthesis from merging the copies.
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    flush_sampled <= flush_request && local_rst_n;
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_request;
+    end
   end
-
-  assign flush = flush_sampled && local_rst_n;
 
   // --------------------------------------------------------------------------
   // Pointers
@@ -137,7 +122,7 @@ module ftq_queue (
   assign count_next       = enqueue_ptr_next - free_ptr_next;
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       enqueue_ptr <= 5'd0;
       fetch_ptr   <= 5'd0;
       free_ptr    <= 5'd0;
@@ -158,7 +143,7 @@ module ftq_queue (
   // decoding, and a queued bit marks each entry from its enqueue up to its
   // fetch, so that prefetch finds its window without pointer arithmetic.
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       enqueue_hot <= 16'd1;
     end else if (enqueue_valid) begin
       enqueue_hot <= {enqueue_hot[14:0], enqueue_hot[15]};
@@ -166,7 +151,7 @@ module ftq_queue (
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       fetch_hot <= 16'd1;
     end else if (flush) begin
       fetch_hot <= enqueue_hot;
@@ -188,7 +173,7 @@ module ftq_queue (
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       entry_after_fetch <= 16'hffff;
     end else if (flush) begin
       entry_after_fetch <= after_enqueue;
@@ -198,7 +183,7 @@ module ftq_queue (
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       entry_queued <= 16'd0;
     end else if (flush) begin
       entry_queued <= 16'd0;
@@ -291,7 +276,7 @@ module ftq_queue (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (!local_rst_n) begin
+      if (!rst_n) begin
         lower_state[i] <= WINDOW_PENDING;
         upper_state[i] <= WINDOW_PENDING;
       end else if (write_entry[i]) begin

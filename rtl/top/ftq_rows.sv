@@ -93,39 +93,22 @@ module ftq_rows #(
 );
 
   // --------------------------------------------------------------------------
-  // Reset pipeline
-  // --------------------------------------------------------------------------
-
-  // Flops here take reset one cycle late from a local copy of rst_n, so the
-  // reset net stays inside the unit. Flops that leave their reset value in
-  // the first cycle after reset, or that see ports, stay on rst_n. The keep
-  // stops synthesis from merging the copies after flattening.
-  logic local_rst_n;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
-  end
-
-  // --------------------------------------------------------------------------
   // Flush copy
   // --------------------------------------------------------------------------
 
   // The redirect is registered here as well as in the queue, so that each
   // unit's flush comes from a flop of its own instead of one across the die.
-  // The flop takes the east-edge register, which has no reset, only while the
-  // local reset copy is high. The copy is then rst_n of the cycle in which
-  // the east register sampled the port, so a redirect sampled in reset never
-  // acts. The keep stops synthesis from merging the copies after flattening.
-  logic flush_sampled;
+  // The keep stops synthesis from merging the copies after flattening.
   logic flush;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    flush_sampled <= flush_request && local_rst_n;
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= flush_request;
+    end
   end
-
-  assign flush = flush_sampled && local_rst_n;
 
   // The invalidate that comes with the redirect is sampled here as well, as
   // it reaches every row
@@ -366,7 +349,7 @@ module ftq_rows #(
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       candidate_valid  <= 4'd0;
       hand             <= '0;
       hand_offset      <= '0;
@@ -538,7 +521,7 @@ module ftq_rows #(
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       candidate_hit <= 4'd0;
     end else begin
       for (int p = 0; p < 4; p++) begin
@@ -641,7 +624,7 @@ module ftq_rows #(
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       age_valid <= '0;
     end else begin
       age_valid <= {age_valid[RECORD_AGES-2:0], alloc_go};
@@ -670,7 +653,7 @@ module ftq_rows #(
   logic [3:0] upper_here;
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       lower_here <= 4'd0;
       upper_here <= 4'd0;
     end else begin
@@ -690,7 +673,7 @@ module ftq_rows #(
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       clear_all <= 1'b0;
     end else begin
       clear_all <= invalidate || mbist_finish;
@@ -761,20 +744,9 @@ module ftq_rows #(
     end
   end
 
-  // Each pair's rows take reset from a copy of the local reset of their own.
-  // The keep stops synthesis from merging the copies.
-  logic [3:0] pair_rst_n;
-
-  (* keep *)
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      pair_rst_n[p] <= rst_n;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (!pair_rst_n[p]) begin
+      if (!rst_n) begin
         row_state[p]     <= '0;
         row_error[p]     <= '0;
         row_reference[p] <= '0;
@@ -802,7 +774,7 @@ module ftq_rows #(
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       rows_quiet <= 1'b1;
     end else begin
       rows_quiet <= !busy_rows;

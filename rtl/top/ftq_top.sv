@@ -54,6 +54,9 @@ module ftq_top (
   input  logic         tap_tms,
   input  logic         tap_tdi,
   output logic         tap_tdo,
+  output logic         tap_tdo_en,
+  input  logic [3:0]   tap_idcode_version,
+  input  logic [10:0]  tap_idcode_manufacturer,
 
   input  logic         scan_en,
   input  logic         test_mode,
@@ -69,6 +72,14 @@ module ftq_top (
   // --------------------------------------------------------------------------
   // Signals
   // --------------------------------------------------------------------------
+
+  logic              edge_rst_n;
+  logic              west_relay_rst_n;
+  logic              centre_relay_rst_n;
+  logic              west_rst_n;
+  logic              centre_rst_n;
+  logic              east_rst_n;
+  logic [7:0]        bank_rst_n;
 
   logic              bp_transfer;
   logic [92:0]       west_payload;
@@ -302,16 +313,69 @@ module ftq_top (
   logic              mbist_status_done;
   logic [15:0]       mbist_status_pass;
 
+  logic              west_ring_clock;
+  logic              centre_ring_clock;
+  logic [7:0]        bank_ring_clock;
+  logic              edge_ring_rst_n;
+  logic              edge_ring_shift;
+  logic              edge_ring_update;
+  logic              edge_ring_in;
+  logic              west_relay_ring_rst_n;
+  logic              west_relay_ring_shift;
+  logic              west_relay_ring_update;
+  logic              centre_relay_ring_rst_n;
+  logic              centre_relay_ring_shift;
+  logic              centre_relay_ring_update;
+  logic              centre_relay_ring_in;
+  logic              west_ring_rst_n;
+  logic              west_ring_shift;
+  logic              west_ring_update;
+  logic              centre_ring_rst_n;
+  logic              centre_ring_shift;
+  logic [7:0]        bank_ring_rst_n;
+  logic [7:0]        bank_ring_shift;
+  logic [7:0]        bank_ring_update;
+  logic              bank_ring_in;
   logic [7:0]        ring_chain;
+  logic              ring_return_centre;
+  logic              ring_return_west;
   logic [7:0]        bank_ring_enable;
   logic [4:0]        ring_depth;
-  logic              ring_clock;
   logic              update_toggle;
 
   // bank chain ends are joined to scan_out by the scan insertion
   // verilator lint_off UNUSEDSIGNAL
   logic [7:0][3:0]   bank_scan_out;
   // verilator lint_on UNUSEDSIGNAL
+
+  // --------------------------------------------------------------------------
+  // Reset distribution
+  // --------------------------------------------------------------------------
+
+  // rst_n reaches every unit and bank through three registers: one at the
+  // west edge, one beside the trunk's centre, and a last copy in each
+  // placement region. The west region holds all three of its own, so that
+  // the whole block enters and leaves reset in the same cycle. The centre
+  // units' ready and valid outputs also take the centre's second register,
+  // one stage ahead of their own reset. The keep stops synthesis from
+  // merging the copies, and each bank's copy needs a block of its own for
+  // the keep to hold.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    edge_rst_n         <= rst_n;
+    west_relay_rst_n   <= edge_rst_n;
+    centre_relay_rst_n <= edge_rst_n;
+    west_rst_n         <= west_relay_rst_n;
+    centre_rst_n       <= centre_relay_rst_n;
+    east_rst_n         <= centre_relay_rst_n;
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_rst_n[b] <= centre_relay_rst_n;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Edge registers
@@ -321,11 +385,10 @@ module ftq_top (
 
   ftq_edge_stage #(
     .VALID_WIDTH   (1),
-    .PAYLOAD_WIDTH (93),
-    .VALID_RESET   (1)
+    .PAYLOAD_WIDTH (93)
   ) u_west_stage (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (west_rst_n),
     .valid_in    (bp_transfer),
     .payload_in  ({bp_start, bp_page, bp_fallthrough, bp_taken, bp_taken_slot}),
     .valid_out   (west_valid),
@@ -338,16 +401,14 @@ module ftq_top (
   assign west_taken       = west_payload[4];
   assign west_taken_slot  = west_payload[3:0];
 
-  // The east-edge register lies 850 um or more from the rst_n pin, beyond
-  // the reach of the pin's half-cycle budget, so it has no reset. Each unit
-  // takes its outputs only while the unit's own reset copy is high.
+  // A redirect or commit sampled while the east copy of the reset is low is
+  // dropped here, so none sampled before the block leaves reset acts
   ftq_edge_stage #(
     .VALID_WIDTH   (2),
-    .PAYLOAD_WIDTH (9),
-    .VALID_RESET   (0)
+    .PAYLOAD_WIDTH (9)
   ) u_east_stage (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (east_rst_n),
     .valid_in    ({be_commit_valid, be_redirect_valid}),
     .payload_in  ({be_redirect_invalidate, be_redirect_tag}),
     .valid_out   (east_valid),
@@ -365,7 +426,8 @@ module ftq_top (
 
   ftq_input u_input (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (centre_rst_n),
+    .rst_n_early         (centre_relay_rst_n),
     .bp_transfer         (bp_transfer),
     .bp_ready            (bp_ready),
     .west_valid          (west_valid),
@@ -396,7 +458,7 @@ module ftq_top (
 
   ftq_queue u_queue (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (centre_rst_n),
     .scan_en                (scan_en),
     .flush_request          (east_redirect_valid),
     .enqueue_valid          (enqueue_valid),
@@ -466,7 +528,8 @@ module ftq_top (
 
   ftq_prefetch u_prefetch (
     .clk                       (clk),
-    .rst_n                     (rst_n),
+    .rst_n                     (centre_rst_n),
+    .rst_n_early               (centre_relay_rst_n),
     .scan_en                   (scan_en),
     .flush_request             (east_redirect_valid),
     .mbist_finish              (mbist_finish),
@@ -556,7 +619,7 @@ module ftq_top (
 
   ftq_rows u_rows (
     .clk                       (clk),
-    .rst_n                     (rst_n),
+    .rst_n                     (centre_rst_n),
     .flush_request             (east_redirect_valid),
     .invalidate_request        (east_redirect_invalidate),
     .mbist_finish              (mbist_finish),
@@ -654,7 +717,8 @@ module ftq_top (
 
   ftq_fill u_fill (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (centre_rst_n),
+    .rst_n_early         (centre_relay_rst_n),
     .ic_fill_valid       (ic_fill_valid),
     .ic_fill_beat        (ic_fill_beat),
     .ic_fill_id          (ic_fill_id),
@@ -686,7 +750,7 @@ module ftq_top (
 
   ftq_fetch u_fetch (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (centre_rst_n),
     .flush_request        (east_redirect_valid),
     .read_allowed         (read_allowed),
     .head_valid           (head_valid),
@@ -735,7 +799,7 @@ module ftq_top (
 
   ftq_crossbar u_crossbar (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (centre_rst_n),
     .scan_en            (scan_en),
     .flush_request      (east_redirect_valid),
     .cmd_valid          (cmd_valid),
@@ -782,7 +846,8 @@ module ftq_top (
 
   ftq_aligner u_aligner (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (centre_rst_n),
+    .rst_n_early      (centre_relay_rst_n),
     .scan_en          (scan_en),
     .flush_request    (east_redirect_valid),
     .window_valid     (window_valid),
@@ -815,26 +880,6 @@ module ftq_top (
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
-
-  // Each bank takes reset two cycles late, from a root copy and then a flop
-  // of its own placed by the bank, so that no path runs from the west reset
-  // pin to the east banks in one cycle. No lookup, allocation, beat or read
-  // reaches a bank before the third cycle after reset. The keep stops
-  // synthesis from merging the reset copies.
-  logic       bank_reset_root;
-  logic [7:0] bank_rst_n;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    bank_reset_root <= rst_n;
-  end
-
-  for (genvar b = 0; b < 8; b++) begin : g_bank_reset
-    (* keep *)
-    always_ff @(posedge clk) begin
-      bank_rst_n[b] <= bank_reset_root;
-    end
-  end
 
   // The BIST mux select goes straight to each bank's SRAM inputs, so every
   // bank takes it, and the start pulse, from flops of its own, reset with
@@ -881,10 +926,10 @@ module ftq_top (
     .mbist_pass      (mbist_bank_pass[1:0]),
     .mbist_active    (mbist_active[0]),
     .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .ring_shift      (ring_shift),
-    .ring_update     (ring_update),
-    .ring_in         (ring_in),
+    .ring_rst_n      (bank_ring_rst_n[0]),
+    .ring_shift      (bank_ring_shift[0]),
+    .ring_update     (bank_ring_update[0]),
+    .ring_in         (bank_ring_in),
     .ring_out        (ring_chain[0]),
     .ring_enable     (bank_ring_enable[0]),
     .scan_en         (scan_en),
@@ -921,9 +966,9 @@ module ftq_top (
     .mbist_pass      (mbist_bank_pass[3:2]),
     .mbist_active    (mbist_active[1]),
     .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .ring_shift      (ring_shift),
-    .ring_update     (ring_update),
+    .ring_rst_n      (bank_ring_rst_n[1]),
+    .ring_shift      (bank_ring_shift[1]),
+    .ring_update     (bank_ring_update[1]),
     .ring_in         (ring_chain[0]),
     .ring_out        (ring_chain[1]),
     .ring_enable     (bank_ring_enable[1]),
@@ -961,9 +1006,9 @@ module ftq_top (
     .mbist_pass      (mbist_bank_pass[5:4]),
     .mbist_active    (mbist_active[2]),
     .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .ring_shift      (ring_shift),
-    .ring_update     (ring_update),
+    .ring_rst_n      (bank_ring_rst_n[2]),
+    .ring_shift      (bank_ring_shift[2]),
+    .ring_update     (bank_ring_update[2]),
     .ring_in         (ring_chain[1]),
     .ring_out        (ring_chain[2]),
     .ring_enable     (bank_ring_enable[2]),
@@ -1001,9 +1046,9 @@ module ftq_top (
     .mbist_pass      (mbist_bank_pass[7:6]),
     .mbist_active    (mbist_active[3]),
     .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .ring_shift      (ring_shift),
-    .ring_update     (ring_update),
+    .ring_rst_n      (bank_ring_rst_n[3]),
+    .ring_shift      (bank_ring_shift[3]),
+    .ring_update     (bank_ring_update[3]),
     .ring_in         (ring_chain[2]),
     .ring_out        (ring_chain[3]),
     .ring_enable     (bank_ring_enable[3]),
@@ -1041,9 +1086,9 @@ module ftq_top (
     .mbist_pass      (mbist_bank_pass[9:8]),
     .mbist_active    (mbist_active[4]),
     .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .ring_shift      (ring_shift),
-    .ring_update     (ring_update),
+    .ring_rst_n      (bank_ring_rst_n[4]),
+    .ring_shift      (bank_ring_shift[4]),
+    .ring_update     (bank_ring_update[4]),
     .ring_in         (ring_chain[3]),
     .ring_out        (ring_chain[4]),
     .ring_enable     (bank_ring_enable[4]),
@@ -1081,9 +1126,9 @@ module ftq_top (
     .mbist_pass      (mbist_bank_pass[11:10]),
     .mbist_active    (mbist_active[5]),
     .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .ring_shift      (ring_shift),
-    .ring_update     (ring_update),
+    .ring_rst_n      (bank_ring_rst_n[5]),
+    .ring_shift      (bank_ring_shift[5]),
+    .ring_update     (bank_ring_update[5]),
     .ring_in         (ring_chain[4]),
     .ring_out        (ring_chain[5]),
     .ring_enable     (bank_ring_enable[5]),
@@ -1121,9 +1166,9 @@ module ftq_top (
     .mbist_pass      (mbist_bank_pass[13:12]),
     .mbist_active    (mbist_active[6]),
     .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .ring_shift      (ring_shift),
-    .ring_update     (ring_update),
+    .ring_rst_n      (bank_ring_rst_n[6]),
+    .ring_shift      (bank_ring_shift[6]),
+    .ring_update     (bank_ring_update[6]),
     .ring_in         (ring_chain[5]),
     .ring_out        (ring_chain[6]),
     .ring_enable     (bank_ring_enable[6]),
@@ -1161,9 +1206,9 @@ module ftq_top (
     .mbist_pass      (mbist_bank_pass[15:14]),
     .mbist_active    (mbist_active[7]),
     .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .ring_shift      (ring_shift),
-    .ring_update     (ring_update),
+    .ring_rst_n      (bank_ring_rst_n[7]),
+    .ring_shift      (bank_ring_shift[7]),
+    .ring_update     (bank_ring_update[7]),
     .ring_in         (ring_chain[6]),
     .ring_out        (ring_chain[7]),
     .ring_enable     (bank_ring_enable[7]),
@@ -1310,30 +1355,111 @@ module ftq_top (
   assign odd_read_valid  = {bank_read_valid[7], bank_read_valid[5], bank_read_valid[3], bank_read_valid[1]};
 
   always_ff @(posedge clk)
-    if (rst_n)
+    if (centre_rst_n)
       assert ((even_read_valid & (even_read_valid - 4'd1)) == 4'd0 && (odd_read_valid & (odd_read_valid - 4'd1)) == 4'd0);
 
   // --------------------------------------------------------------------------
   // Configuration ring
   // --------------------------------------------------------------------------
 
+  // Each region that holds ring registers has a clock mux of its own, so
+  // that in test mode its ring registers hang on the nearest leaf of the clk
+  // trunk. One mux at the west edge would put a tree of about 800 um behind
+  // it and clock the centre and bank 7's ring registers far after the
+  // trunk's mean in capture mode.
   clock_mux u_ring_clock_mux (
     .clk_func    (ring_clk),
     .clk_test    (clk),
     .select_test (test_mode),
-    .clk_out     (ring_clock)
+    .clk_out     (west_ring_clock)
   );
 
+  clock_mux u_centre_ring_clock_mux (
+    .clk_func    (ring_clk),
+    .clk_test    (clk),
+    .select_test (test_mode),
+    .clk_out     (centre_ring_clock)
+  );
+
+  // The ring controls reach every ring stage through three registers on the
+  // ring clock, placed like those of rst_n. ring_in goes to bank 0 alone.
+  // The keep stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge west_ring_clock) begin
+    edge_ring_rst_n          <= ring_rst_n;
+    edge_ring_shift          <= ring_shift;
+    edge_ring_update         <= ring_update;
+    edge_ring_in             <= ring_in;
+
+    west_relay_ring_rst_n    <= edge_ring_rst_n;
+    west_relay_ring_shift    <= edge_ring_shift;
+    west_relay_ring_update   <= edge_ring_update;
+
+    west_ring_rst_n          <= west_relay_ring_rst_n;
+    west_ring_shift          <= west_relay_ring_shift;
+    west_ring_update         <= west_relay_ring_update;
+  end
+
+  (* keep *)
+  always_ff @(posedge centre_ring_clock) begin
+    centre_relay_ring_rst_n  <= edge_ring_rst_n;
+    centre_relay_ring_shift  <= edge_ring_shift;
+    centre_relay_ring_update <= edge_ring_update;
+    centre_relay_ring_in     <= edge_ring_in;
+
+    centre_ring_rst_n        <= centre_relay_ring_rst_n;
+    centre_ring_shift        <= centre_relay_ring_shift;
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank_ring
+    clock_mux u_ring_clock_mux (
+      .clk_func    (ring_clk),
+      .clk_test    (clk),
+      .select_test (test_mode),
+      .clk_out     (bank_ring_clock[b])
+    );
+
+    (* keep *)
+    always_ff @(posedge bank_ring_clock[b]) begin
+      bank_ring_rst_n[b]  <= centre_relay_ring_rst_n;
+      bank_ring_shift[b]  <= centre_relay_ring_shift;
+      bank_ring_update[b] <= centre_relay_ring_update;
+    end
+  end
+
+  always_ff @(posedge bank_ring_clock[0]) begin
+    bank_ring_in <= centre_relay_ring_in;
+  end
+
+  // Stages 8 and 9 carry bank 7's stage back west, one beside the centre and
+  // one at the west edge. They hold no field and have no shadow.
+  always_ff @(posedge centre_ring_clock) begin
+    if (!centre_ring_rst_n) begin
+      ring_return_centre <= 1'b0;
+    end else if (centre_ring_shift) begin
+      ring_return_centre <= ring_chain[7];
+    end
+  end
+
+  always_ff @(posedge west_ring_clock) begin
+    if (!west_ring_rst_n) begin
+      ring_return_west <= 1'b0;
+    end else if (west_ring_shift) begin
+      ring_return_west <= ring_return_centre;
+    end
+  end
+
+  // Depth, stages 10 to 14, the last of which drives ring_out
   ring_segment #(
     .WIDTH       (5),
     .DEFAULT     (5'd16),
     .OWNS_TOGGLE (1)
   ) u_ring (
-    .ring_clk      (ring_clock),
-    .ring_rst_n    (ring_rst_n),
-    .ring_shift    (ring_shift),
-    .ring_update   (ring_update),
-    .serial_in     (ring_chain[7]),
+    .ring_clk      (west_ring_clock),
+    .ring_rst_n    (west_ring_rst_n),
+    .ring_shift    (west_ring_shift),
+    .ring_update   (west_ring_update),
+    .serial_in     (ring_return_west),
     .serial_out    (ring_out),
     .shadow        (ring_depth),
     .update_toggle (update_toggle)
@@ -1346,40 +1472,31 @@ module ftq_top (
   // The ring master holds the shadow word for four ring cycles after an
   // update, so the word is stable when the synchronized toggle moves. In
   // core reset the word is taken as well, so the core starts from the ring's
-  // present configuration.
-  // The capture takes reset one cycle late from a local copy of rst_n, like
-  // the prefetch engine that applies the word, so the word taken in reset is
-  // applied in the second cycle after it. The keep stops synthesis from
-  // merging the reset copies.
-  logic capture_rst_n;
+  // present configuration, which the prefetch engine applies in the first
+  // cycle after reset.
+  // The synchronizer and the edge detector are not reset by the core reset.
+  // A word taken in reset while the shadow changes can be mixed, and the
+  // toggle of that change then arrives a few cycles later and takes the
+  // word again, during or after the reset.
   logic update_synced;
   logic update_seen;
   logic update_event;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    capture_rst_n <= rst_n;
-  end
-
   sync_cell u_update_sync (
     .clk      (clk),
-    .rst_n    (capture_rst_n),
+    .rst_n    (1'b1),
     .data_in  (update_toggle),
     .data_out (update_synced)
   );
 
   always_ff @(posedge clk) begin
-    if (!capture_rst_n) begin
-      update_seen <= 1'b0;
-    end else begin
-      update_seen <= update_synced;
-    end
+    update_seen <= update_synced;
   end
 
   assign update_event = update_synced != update_seen;
 
   always_ff @(posedge clk) begin
-    if (!capture_rst_n) begin
+    if (!west_rst_n) begin
       staged_valid <= 1'b1;
     end else if (update_event) begin
       staged_valid <= 1'b1;
@@ -1389,7 +1506,7 @@ module ftq_top (
   end
 
   always_ff @(posedge clk) begin
-    if (!capture_rst_n || update_event) begin
+    if (!west_rst_n || update_event) begin
       staged_depth  <= ring_depth;
       staged_enable <= bank_ring_enable;
     end
@@ -1400,21 +1517,24 @@ module ftq_top (
   // --------------------------------------------------------------------------
 
   tap_controller u_tap (
-    .tap_tck            (tap_tck),
-    .tap_tms            (tap_tms),
-    .tap_tdi            (tap_tdi),
-    .tap_tdo            (tap_tdo),
-    .mbist_request      (mbist_request),
-    .mbist_acknowledge  (mbist_acknowledge),
-    .status_done        (mbist_status_done),
-    .status_pass        (mbist_status_pass)
+    .tap_tck                 (tap_tck),
+    .tap_tms                 (tap_tms),
+    .tap_tdi                 (tap_tdi),
+    .tap_tdo                 (tap_tdo),
+    .tap_tdo_en              (tap_tdo_en),
+    .tap_idcode_version      (tap_idcode_version),
+    .tap_idcode_manufacturer (tap_idcode_manufacturer),
+    .mbist_request           (mbist_request),
+    .mbist_acknowledge       (mbist_acknowledge),
+    .status_done             (mbist_status_done),
+    .status_pass             (mbist_status_pass)
   );
 
   assign drain_queue_empty = queue_empty && input_empty && lookups_idle;
 
   mbist_control u_mbist (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (centre_rst_n),
     .start_request       (mbist_request),
     .start_acknowledge   (mbist_acknowledge),
     .queue_empty         (drain_queue_empty),

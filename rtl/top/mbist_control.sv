@@ -23,21 +23,6 @@ module mbist_control (
 );
 
   // --------------------------------------------------------------------------
-  // Reset pipeline
-  // --------------------------------------------------------------------------
-
-  // Nothing here leaves its reset value in the first cycle after reset, so
-  // the unit takes reset one cycle late from a local copy of rst_n, which
-  // keeps the reset net inside the unit. The keep stops synthesis from
-  // merging the copies after flattening.
-  logic local_rst_n;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
-  end
-
-  // --------------------------------------------------------------------------
   // Start request from the TAP
   // --------------------------------------------------------------------------
 
@@ -46,7 +31,7 @@ module mbist_control (
 
   sync_cell u_request_sync (
     .clk      (clk),
-    .rst_n    (local_rst_n),
+    .rst_n    (rst_n),
     .data_in  (start_request),
     .data_out (request_sync)
   );
@@ -54,7 +39,7 @@ module mbist_control (
   // The acknowledge follows the synchronized request in every state, so a
   // start during a run is acknowledged without starting a second run.
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       start_acknowledge <= 1'b0;
     end else begin
       start_acknowledge <= request_sync;
@@ -96,7 +81,7 @@ module mbist_control (
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n || state != DRAIN) begin
+    if (!rst_n || state != DRAIN) begin
       drain_age <= 2'd0;
     end else if (drain_age != 2'd3) begin
       drain_age <= drain_age + 2'd1;
@@ -112,7 +97,7 @@ module mbist_control (
   logic [15:0] pass_q;
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       done_q <= '0;
       pass_q <= '0;
     end else begin
@@ -160,7 +145,7 @@ module mbist_control (
   end
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       state <= IDLE;
     end else begin
       state <= state_next;
@@ -175,7 +160,7 @@ module mbist_control (
   // Both take the same two stages, and CLEAR waits for the done bits to
   // fall, so the extra cycle cannot end a run early.
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       active     <= 1'b0;
       bank_start <= 1'b0;
     end else begin
@@ -187,7 +172,7 @@ module mbist_control (
   // The finish pulse reaches every row of the row table, so it leaves a flop
   // loaded with the next state's value
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       finish <= 1'b0;
     end else begin
       finish <= state_next == FINISH;
@@ -199,15 +184,26 @@ module mbist_control (
   // Status for the TAP
   // --------------------------------------------------------------------------
 
+  // A core reset and a new start clear only done. The pass bits have no
+  // reset and change only in the cycle that sets done, so they keep the
+  // last finished run's result for the TAP, which reads them without a
+  // synchronizer once it sees done.
+  logic done_set;
+
+  assign done_set = state == WAIT && all_done;
+
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       status_done <= 1'b0;
-      status_pass <= '0;
     end else if (state == IDLE && new_request) begin
       status_done <= 1'b0;
-      status_pass <= '0;
-    end else if (state == WAIT && all_done) begin
+    end else if (done_set) begin
       status_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && done_set) begin
       status_pass <= pass_q;
     end
   end

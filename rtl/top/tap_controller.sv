@@ -7,6 +7,9 @@ module tap_controller (
   input  logic        tap_tms,
   input  logic        tap_tdi,
   output logic        tap_tdo,
+  output logic        tap_tdo_en,
+  input  logic [3:0]  tap_idcode_version,
+  input  logic [10:0] tap_idcode_manufacturer,
   output logic        mbist_request,
   input  logic        mbist_acknowledge,
   input  logic        status_done,
@@ -21,7 +24,7 @@ module tap_controller (
   localparam logic [3:0]  INSTRUCTION_MBIST_START  = 4'b0010;
   localparam logic [3:0]  INSTRUCTION_MBIST_STATUS = 4'b0011;
   localparam logic [3:0]  IR_CAPTURE_VALUE         = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE             = 32'h1465_4001;
+  localparam logic [15:0] IDCODE_PART              = 16'h4654;
 
   // --------------------------------------------------------------------------
   // TAP state machine
@@ -134,14 +137,16 @@ module tap_controller (
     .data_out (done_sync)
   );
 
-  // Capture values, zero for BYPASS and MBIST_START
+  // Capture values, zero for BYPASS and MBIST_START. The pass bits are read
+  // without a synchronizer: they change only as done rises, and are held
+  // until done has fallen and risen again.
   always_comb begin
     dr_capture = '0;
     if (select_idcode) begin
-      dr_capture = IDCODE_VALUE;
+      dr_capture = {tap_idcode_version, IDCODE_PART, tap_idcode_manufacturer, 1'b1};
     end
     if (select_status) begin
-      dr_capture[16:0] = {status_pass & {16{done_sync}}, done_sync};
+      dr_capture[16:0] = {status_pass, done_sync};
     end
   end
 
@@ -201,6 +206,10 @@ module tap_controller (
     end else begin
       tap_tdo <= 1'b0;
     end
+  end
+
+  always_ff @(negedge tap_tck) begin
+    tap_tdo_en <= state == SHIFT_IR || state == SHIFT_DR;
   end
 
 endmodule
