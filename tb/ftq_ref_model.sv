@@ -138,8 +138,12 @@ package ftq_ref_model;
   // Ring word
   // ==========================================================================
 
-  // Stage k of the ring is bit k: bank enables in 7:0, depth[4] to depth[0] in 8 to 12
-  function automatic logic [1:0] line_pair(input logic [41:0] line, input logic [12:0] word);
+  // Stage k of the ring is bit k: bank enables in 0 to 7, the two return
+  // stages in 8 and 9, depth[4] to depth[0] in 10 to 14
+  localparam logic [14:0] RING_DEFAULT = 15'h04ff;
+  localparam logic [14:0] RING_FIELDS  = 15'h7cff;
+
+  function automatic logic [1:0] line_pair(input logic [41:0] line, input logic [14:0] word);
     logic [3:0] enabled;
     logic [1:0] pair;
     for (int p = 0; p < 4; p++) begin
@@ -154,12 +158,95 @@ package ftq_ref_model;
     return pair;
   endfunction
 
-  function automatic int word_depth(input logic [12:0] word);
+  function automatic int word_depth(input logic [14:0] word);
     int depth;
-    depth = int'({word[8], word[9], word[10], word[11], word[12]});
+    depth = int'({word[10], word[11], word[12], word[13], word[14]});
     if (depth == 0) depth = 1;
     if (depth > 16) depth = 16;
     return depth;
+  endfunction
+
+  // The ring behind its three input register stages. Each rising edge of
+  // ring_clk acts on the controls sampled three edges earlier.
+  class ring_reference;
+
+    logic [3:0]  sampled[3];
+    logic [14:0] stages;
+    logic [14:0] shadow;
+    bit          known;
+    bit          in_reset;
+
+    function new();
+      for (int i = 0; i < 3; i++) sampled[i] = 4'bxxxx;
+      stages   = RING_DEFAULT;
+      shadow   = RING_DEFAULT;
+      known    = 1'b0;
+      in_reset = 1'b0;
+    endfunction
+
+    // One rising edge with the port values {ring_rst_n, ring_shift,
+    // ring_update, ring_in}. Returns 1 when the shadow word was written.
+    function bit clock(input logic [3:0] ports, output bit entered_reset, output bit left_reset);
+      logic [3:0] acting;
+      bit         updated;
+      acting     = sampled[2];
+      sampled[2] = sampled[1];
+      sampled[1] = sampled[0];
+      sampled[0] = ports;
+
+      entered_reset = 1'b0;
+      left_reset    = 1'b0;
+      updated       = 1'b0;
+      if (acting[3] === 1'b0) begin
+        entered_reset = !in_reset;
+        stages   = RING_DEFAULT;
+        shadow   = RING_DEFAULT;
+        known    = 1'b1;
+        in_reset = 1'b1;
+        return 1'b0;
+      end
+      if (!known || acting[3] !== 1'b1) return 1'b0;
+      left_reset = in_reset;
+      in_reset   = 1'b0;
+      if (acting[1]) begin
+        shadow  = stages & RING_FIELDS;
+        updated = 1'b1;
+      end
+      if (acting[2]) stages = {stages[13:0], acting[0]};
+      return updated;
+    endfunction
+
+    function logic ring_out();
+      return stages[14];
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Core reset cycles
+  // ==========================================================================
+
+  // rst_n reaches every unit through three register stages. With rst_n first
+  // low in cycle t and high again in u, cycles t to t+2 run normally, t+3 to
+  // u+2 are in reset, and u+3 is the first cycle out of it. low_history[k]
+  // is set when rst_n was low k cycles back, bit 0 being this cycle.
+  typedef enum logic [1:0] {
+    CORE_RUNNING,
+    CORE_HELD,
+    CORE_LEAVING
+  } core_phase_t;
+
+  localparam int RESET_STAGES = 3;
+
+  function automatic core_phase_t core_phase(input logic [7:0] low_history);
+    if (low_history[RESET_STAGES]) return CORE_HELD;
+    if (low_history[RESET_STAGES + 1]) return CORE_LEAVING;
+    return CORE_RUNNING;
+  endfunction
+
+  // A redirect or commit sampled before u+3 has no effect after the reset
+  function automatic bit survives_reset(input longint sampled_cycle, input longint first_high);
+    return sampled_cycle >= first_high + longint'(RESET_STAGES);
   endfunction
 
   // ==========================================================================
@@ -182,7 +269,7 @@ package ftq_ref_model;
 
     // latest current-epoch request of each line in each pair, keyed {pair, line}
     row_record_t  line_rows[logic [43:0]];
-    logic [12:0]  ring_word;
+    logic [14:0]  ring_word;
     string        complaint;
 
     function new();
@@ -198,7 +285,7 @@ package ftq_ref_model;
       held_valid = 1'b0;
       line_rows.delete();
       complaint  = "";
-      ring_word  = 13'h01ff;
+      ring_word  = RING_DEFAULT;
     endfunction
 
     // ------------------------------------------------------------------------

@@ -118,6 +118,9 @@ module ftq_tb;
   logic         tap_tms;
   logic         tap_tdi;
   logic         tap_tdo;
+  logic         tap_tdo_en;
+  logic [3:0]   tap_idcode_version;
+  logic [10:0]  tap_idcode_manufacturer;
   logic         scan_en;
   logic         test_mode;
   logic [39:0]  scan_in;
@@ -168,6 +171,9 @@ module ftq_tb;
     .tap_tms                (tap_tms),
     .tap_tdi                (tap_tdi),
     .tap_tdo                (tap_tdo),
+    .tap_tdo_en             (tap_tdo_en),
+    .tap_idcode_version     (tap_idcode_version),
+    .tap_idcode_manufacturer(tap_idcode_manufacturer),
     .scan_en                (scan_en),
     .test_mode              (test_mode),
     .scan_in                (scan_in),
@@ -182,11 +188,17 @@ module ftq_tb;
 
   // reset
   int          reset_cycles_left;
-  bit          dut_in_reset;
-  bit          reset_now;
-  longint      reset_end_cycle;
+  realtime     reset_due_ns;
+  logic [7:0]  reset_low_history;
+  core_phase_t core_state;
+  bit          core_known;
+  longint      reset_first_low;
+  longint      reset_first_high;
+  longint      reset_exit_cycle;
+  realtime     reset_sample_time;
   int          credit_grant_left;
   bit          reset_redirect_low;
+  bit          reset_junk_from_t;
   longint      core_resets;
 
   // commands aimed at the end of reset
@@ -378,26 +390,65 @@ module ftq_tb;
   logic [1:0]   request_last_epoch;
 
   // configuration ring
-  localparam logic [12:0] RING_DEFAULT = 13'h01ff;
-
   typedef struct {
-    logic [12:0] word;
+    logic [14:0] word;
     longint      ready_cycle;
     bit          forced;
     bit          eligible;
     longint      seen_cycle;
   } config_pending_t;
 
-  logic [12:0]     config_applied;
+  // A forced word must be taken by the core, any other one may be
+  typedef struct {
+    logic [14:0] word;
+    bit          forced;
+  } ring_event_t;
+
+  logic [14:0]     config_applied;
   config_pending_t config_pending[$];
-  logic [12:0]     ring_stages;
-  logic [12:0]     ring_shadow;
-  logic [12:0]     ring_events[$];
+  ring_reference   ring_model;
+  ring_event_t     ring_events[$];
+  logic [14:0]     ring_expected;
   int              idle_cycles;
   bit              ring_checking;
-  bit              ring_was_in_reset;
   bit              redirect_on_update;
   int              ring_cycles_since_update;
+
+  // TAP
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t   tap_state;
+  bit           tap_state_known;
+  int           tap_tms_high_count;
+  logic [15:0]  tap_states_seen;
+  logic [31:0]  tap_arcs_seen;
+  bit           tap_enable_expected;
+  bit           tap_output_checking = 1'b0;
+  realtime      tap_fall_time;
+  realtime      tap_capture_dr_time;
+  longint       tap_enable_checks;
+
+  // MBIST status
+  bit           mbist_running;
+  bit           mbist_result_known;
+  logic [15:0]  mbist_last_pass;
 
   // race of a lookup and its line's return
   bit           race_armed;
@@ -640,10 +691,10 @@ module ftq_tb;
   // Configuration word
   // ==========================================================================
 
-  function automatic logic [12:0] ring_word(input logic [7:0] enables, input int depth);
+  function automatic logic [14:0] ring_word(input logic [7:0] enables, input int depth);
     logic [4:0] depth_bits;
     depth_bits = 5'(depth);
-    return {depth_bits[0], depth_bits[1], depth_bits[2], depth_bits[3], depth_bits[4], enables};
+    return {depth_bits[0], depth_bits[1], depth_bits[2], depth_bits[3], depth_bits[4], 2'b00, enables};
   endfunction
 
   function automatic void check_pair(input logic [41:0] line, input logic [1:0] pair);
@@ -705,8 +756,8 @@ module ftq_tb;
     // the core restarts on the defaults and takes the shadow word as after an update
     config_applied     = RING_DEFAULT;
     config_pending.delete();
-    if (ring_shadow != RING_DEFAULT) begin
-      config_pending.push_back('{word: ring_shadow, ready_cycle: cycle + 12, forced: 1'b1, eligible: 1'b1,
+    if (ring_model.shadow != RING_DEFAULT) begin
+      config_pending.push_back('{word: ring_model.shadow, ready_cycle: cycle + 12, forced: 1'b1, eligible: 1'b1,
                                  seen_cycle: cycle});
     end
     flush_count        = flush_count + 1;
@@ -734,24 +785,18 @@ module ftq_tb;
       ready_fall_cycle = cycle;
       ready_fall_watch = 1'b0;
     end
-    if (cycle == reset_end_cycle
-        && (bp_ready !== 1'b0 || dec_valid !== 1'b0 || ic_req_valid !== 1'b0 || ic_fill_credit !== 1'b0)) begin
-      fail($sformatf("outputs of the first cycle with rst_n high not at reset values: bp_ready %b dec_valid %b ic_req_valid %b ic_fill_credit %b",
-                     bp_ready, dec_valid, ic_req_valid, ic_fill_credit));
-    end
-    if (cycle == reset_end_cycle + 1 && bp_ready !== 1'b1) begin
-      fail("bp_ready low in the first cycle after reset");
+    if (cycle == reset_exit_cycle && bp_ready !== 1'b1) begin
+      fail($sformatf("bp_ready %b in u+3, the first cycle out of reset", bp_ready));
     end
 
-    // credits granted after reset
+    // eight credits granted after reset, one in each cycle from u+3
     if (credit_grant_left > 0) begin
-      if (ic_fill_credit) begin
-        if (credit_grant_left == 8 && cycle > reset_end_cycle + 2) fail("first credit after reset is late");
+      if (ic_fill_credit === 1'b1) begin
         credit_grant_left--;
-      end else if (credit_grant_left < 8) begin
+      end else if (credit_grant_left == 8) begin
+        fail($sformatf("ic_fill_credit %b in u+3, the first cycle out of reset", ic_fill_credit));
+      end else begin
         fail($sformatf("credit grant after reset stopped with %0d left", credit_grant_left));
-      end else if (cycle > reset_end_cycle + 2) begin
-        fail("no credit in the first cycles after reset");
       end
     end
 
@@ -787,10 +832,11 @@ module ftq_tb;
     end
   endfunction
 
+  // t+3 to u+2
   function automatic void check_reset_outputs();
     if (bp_ready !== 1'b0 || dec_valid !== 1'b0 || ic_req_valid !== 1'b0 || ic_fill_credit !== 1'b0) begin
-      fail($sformatf("outputs not at reset values during reset: bp_ready %b dec_valid %b ic_req_valid %b ic_fill_credit %b",
-                     bp_ready, dec_valid, ic_req_valid, ic_fill_credit));
+      fail($sformatf("in reset %0d cycles after rst_n fell: bp_ready %b dec_valid %b ic_req_valid %b ic_fill_credit %b",
+                     cycle - reset_first_low, bp_ready, dec_valid, ic_req_valid, ic_fill_credit));
     end
   endfunction
 
@@ -1051,6 +1097,23 @@ module ftq_tb;
     int eligible[$];
     int pick;
 
+    // The cache is reset with the core, so from t it sends nothing and
+    // ignores the request and credit outputs. The block still runs until
+    // t+2, and a request must stay on the port until it is taken.
+    if (!rst_n) begin
+      cache_requests.delete();
+      cache_active       = 1'b0;
+      credits            = 0;
+      ic_req_ready       = chance(req_ready_percent);
+      request_waiting    = ic_req_valid === 1'b1 && !ic_req_ready;
+      request_last_line  = ic_req_line;
+      request_last_id    = ic_req_id;
+      request_last_epoch = ic_req_epoch;
+      ic_fill_valid      = 1'b0;
+      ic_fill_error      = 1'b0;
+      return;
+    end
+
     // requests
     ic_req_ready = chance(req_ready_percent);
     if (ic_req_valid === 1'b1 && ic_req_ready) accept_request();
@@ -1201,7 +1264,7 @@ module ftq_tb;
     uncommitted++;
     if (uncommitted > 255) fail("more than 255 tags uncommitted");
     if (cycle == last_redirect_cycle + 1) kept_after_redirect++;
-    if (cycle == reset_end_cycle + 1) transfers_after_reset++;
+    if (cycle == reset_exit_cycle) transfers_after_reset++;
     if (!block_malformed(block)) begin
       if (block_lines(block, first, second) == 2) needed_lines[second] = flush_count;
       needed_lines[first] = flush_count;
@@ -1229,7 +1292,7 @@ module ftq_tb;
       void'(backend_list.pop_front());
     end
     if ((!commit_hold || cycle == commit_open_cycle) && backend_list.size() > 0 && backend_list[0].complete
-        && !backend_list[0].precommitted && backend_list[0].commit_cycle <= cycle) begin
+        && !backend_list[0].precommitted && backend_list[0].commit_cycle <= cycle && !reset_backend_quiet) begin
       commit_now = 1'b1;
     end
     if (cycle == forced_commit_cycle) commit_now = 1'b1;
@@ -1237,6 +1300,8 @@ module ftq_tb;
       redirect_now                = 1'b1;
       redirect_invalidate_request = 1'b0;
       redirect_tag_mode           = 3;
+    end else if (reset_backend_quiet) begin
+      redirect_now = 1'b0;
     end else if (redirect_requested) begin
       if ((!redirect_at_transfer || transfer_now) && (!redirect_with_commit || commit_now)
           && cycle >= redirect_not_before) begin
@@ -1398,37 +1463,62 @@ module ftq_tb;
   // Inputs change at the falling edge of clk, and every transfer of the
   // cycle is known then because each output comes from a flop.
   function automatic void step();
+    ring_event_t ring_event;
+
     cycle++;
-    dut_in_reset = !rst_n;
+    if (reset_due_ns >= 0.0 && $realtime + period_ns / 2.0 >= reset_due_ns) begin
+      reset_cycles_left = 3;
+      reset_due_ns      = -1.0;
+    end
     if (reset_cycles_left > 0) begin
       rst_n = 1'b0;
       reset_cycles_left--;
     end else begin
       rst_n = 1'b1;
     end
-    reset_now = !rst_n;
+    reset_low_history = {reset_low_history[6:0], !rst_n};
+    core_state        = core_phase(reset_low_history);
+    if (reset_low_history[1:0] == 2'b01) begin
+      reset_first_low   = cycle;
+      reset_sample_time = $realtime + period_ns / 2.0;
+    end
+    if (reset_low_history[1:0] == 2'b10) reset_first_high = cycle;
 
     while (ring_events.size() > 0) begin
-      if (trace) $display("%0d ring   shadow word %h", cycle, ring_events[0]);
-      config_pending.push_back('{word: ring_events.pop_front(), ready_cycle: cycle + 12, forced: 1'b1, eligible: 1'b0,
-                                 seen_cycle: cycle});
-      if (redirect_on_update) begin
+      ring_event = ring_events.pop_front();
+      if (trace) $display("%0d ring   shadow word %h%s", cycle, ring_event.word, ring_event.forced ? "" : " (may be taken)");
+      config_pending.push_back('{word: ring_event.word, ready_cycle: cycle + 12, forced: ring_event.forced,
+                                 eligible: 1'b0, seen_cycle: cycle});
+      if (redirect_on_update && ring_event.forced) begin
         redirect_requested = 1'b1;
         redirect_on_update = 1'b0;
       end
     end
 
-    // reset: every input transfer is ignored
-    if (reset_now) begin
-      if (dut_in_reset && cycle > 3) check_reset_outputs();
+    // outputs are judged only once reset has reached the block
+    if (core_state == CORE_HELD) core_known = 1'b1;
+    if (!core_known) return;
+
+    // From t+3 to u+2 every input transfer is ignored. The neighbours are
+    // reset from t and may drive anything from then on, because transfers up
+    // to t+2 are discarded by the reset.
+    if (core_state == CORE_HELD || (!rst_n && reset_junk_from_t)) begin
+      if (core_state == CORE_HELD) check_reset_outputs();
       reset_models();
       bp_valid               = 1'b1;
+      bp_start               = {random_word(), 15'(random_word())};
+      bp_page                = {random_word(), 4'(random_word())};
+      bp_fallthrough         = 5'(random_word());
+      bp_taken               = 1'(random_word());
+      bp_taken_slot          = 4'(random_word());
       dec_ready              = 1'(random_word());
       ic_req_ready           = 1'(random_word());
       ic_fill_valid          = 1'(random_word());
       ic_fill_id             = 8'(random_word());
       ic_fill_epoch          = 2'(random_word());
       ic_fill_beat           = 1'(random_word());
+      ic_fill_error          = 1'(random_word());
+      for (int i = 0; i < 8; i++) ic_fill_data[32*i +: 32] = random_word();
       if (reset_backend_quiet) begin
         be_commit_valid        = cycle == forced_commit_cycle;
         be_redirect_valid      = cycle == forced_redirect_cycle;
@@ -1443,7 +1533,7 @@ module ftq_tb;
       last_progress_cycle    = cycle;
       return;
     end
-    if (dut_in_reset) reset_end_cycle = cycle;
+    if (core_state == CORE_LEAVING) reset_exit_cycle = cycle;
 
     while (old_path_cycles.size() > 0 && old_path_cycles[0] + 2 < cycle) begin
       void'(old_path_cycles.pop_front());
@@ -1526,45 +1616,76 @@ module ftq_tb;
   // ==========================================================================
 
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      ring_stages       <= RING_DEFAULT;
-      ring_shadow       <= RING_DEFAULT;
-      ring_was_in_reset <= 1'b1;
-    end else begin
-      if (ring_was_in_reset) ring_events.push_back(RING_DEFAULT);
-      ring_was_in_reset <= 1'b0;
-      if (ring_update) begin
-        ring_shadow <= ring_stages;
-        ring_events.push_back(ring_stages);
-      end
-      if (ring_shift) ring_stages <= {ring_stages[11:0], ring_in};
+    bit entered_reset;
+    bit left_reset;
+    if (ring_model.clock({ring_rst_n, ring_shift, ring_update, ring_in}, entered_reset, left_reset)) begin
+      ring_events.push_back('{word: ring_model.shadow, forced: 1'b1});
     end
+
+    // The core takes the default word after a ring reset, at its start or at
+    // its end, so it may take it from the first edge in reset on.
+    if (entered_reset) ring_events.push_back('{word: RING_DEFAULT, forced: 1'b0});
+    if (left_reset) ring_events.push_back('{word: RING_DEFAULT, forced: 1'b1});
   end
 
   always @(negedge ring_clk) begin
-    if (ring_checking && !finished && ring_out !== ring_stages[12]) begin
-      fail($sformatf("ring_out %b, the ring holds %b at depth[0]", ring_out, ring_stages[12]));
+    if (ring_checking && ring_model.known && !finished && ring_out !== ring_model.ring_out()) begin
+      fail($sformatf("ring_out %b, stage 14 of the ring holds %b", ring_out, ring_model.ring_out()));
     end
   end
 
-  task automatic ring_cycle(input bit shift, input bit update, input bit data);
+  // One ring cycle: ring_out as it stands in this cycle, then the controls
+  // for the edge that ends it
+  task automatic ring_drive(input bit reset_n, input bit shift, input bit update, input bit data, output logic seen);
     @(negedge ring_clk);
+    seen        = ring_out;
+    ring_rst_n  = reset_n;
     ring_shift  = shift;
     ring_update = update;
     ring_in     = data;
     ring_cycles_since_update++;
   endtask
 
-  task automatic ring_load(input logic [12:0] word);
-    for (int i = 12; i >= 0; i--) ring_cycle(1'b1, 1'b0, word[i]);
-    while (ring_cycles_since_update < 6) ring_cycle(1'b0, 1'b0, 1'b0);
-    ring_cycle(1'b0, 1'b1, 1'b0);
-    ring_cycles_since_update = 0;
+  task automatic ring_cycle(input bit shift, input bit update, input bit data);
+    logic seen;
+    ring_drive(1'b1, shift, update, data, seen);
+  endtask
+
+  // Shift a word in, depth[0] first and bank 0 enable last, with any value
+  // for the return stages, and pulse ring_update after the last shift. The
+  // old word comes out on ring_out, stage 14 first, from three cycles after
+  // the first shift.
+  task automatic ring_load(input logic [14:0] word, input bit update = 1'b1);
+    logic [14:0] loaded;
+    logic [14:0] read_back;
+    logic        seen;
+    bit          updated;
+
+    loaded      = word;
+    loaded[9:8] = 2'(random_word());
+    updated     = !update;
+    for (int j = 0; j < 18 || !updated; j++) begin
+      if (j < 15) begin
+        ring_drive(1'b1, 1'b1, 1'b0, loaded[14 - j], seen);
+      end else if (!updated && ring_cycles_since_update >= 6) begin
+        ring_drive(1'b1, 1'b0, 1'b1, 1'b0, seen);
+        ring_cycles_since_update = 0;
+        updated = 1'b1;
+      end else begin
+        ring_drive(1'b1, 1'b0, 1'b0, 1'b0, seen);
+      end
+      if (j >= 3 && j < 18) read_back[17 - j] = seen;
+    end
     ring_cycle(1'b0, 1'b0, 1'b0);
+
+    if (ring_checking && read_back !== ring_expected) begin
+      fail($sformatf("ring_out gave %h while word %h was shifted in, the ring held %h", read_back, loaded, ring_expected));
+    end
+    ring_expected = loaded;
   endtask
 
   // Load a word with a redirect in the cycle in which its update is seen
-  task automatic ring_load_at_redirect(input logic [12:0] word);
+  task automatic ring_load_at_redirect(input logic [14:0] word);
     int waited;
     redirect_invalidate_request = 1'b0;
     redirect_tag_mode           = 0;
@@ -1581,7 +1702,7 @@ module ftq_tb;
   endtask
 
   // Apply a ring word through the crossing and a redirect
-  task automatic ring_apply(input logic [12:0] word);
+  task automatic ring_apply(input logic [14:0] word);
     ring_load(word);
     repeat (30) @(posedge clk);
     request_redirect(1'b0, 1);
@@ -1589,20 +1710,15 @@ module ftq_tb;
     if (config_applied != word) fail($sformatf("ring word %h not taken at the redirect", word));
   endtask
 
-  // Ring reset with shift and update held high, which the ring must ignore
-  task automatic ring_reset(input int length);
-    @(negedge ring_clk);
-    ring_rst_n  = 1'b0;
-    ring_shift  = 1'b1;
-    ring_update = 1'b1;
-    ring_in     = 1'b1;
-    repeat (length) @(negedge ring_clk);
-    ring_rst_n  = 1'b1;
-    ring_update = 1'b0;
+  // Ring reset for length cycles with shift, update and ring_in held high,
+  // which the ring must ignore, then a word shifted in from the first cycle
+  // with ring_rst_n high, reading the defaults out
+  task automatic ring_reset(input int length, input logic [14:0] word, input bit update);
+    logic seen;
+    for (int i = 0; i < length; i++) ring_drive(1'b0, 1'b1, 1'b1, 1'b1, seen);
+    ring_expected            = RING_DEFAULT;
     ring_cycles_since_update = 0;
-    // first ring cycle after reset: shift, reading the defaults out
-    for (int i = 12; i >= 0; i--) ring_cycle(1'b1, 1'b0, RING_DEFAULT[i]);
-    ring_cycle(1'b0, 1'b0, 1'b0);
+    ring_load(word, update);
   endtask
 
   // Under the default word every line is requested in pair PA[7:6], which
@@ -1706,11 +1822,24 @@ module ftq_tb;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
+  function automatic logic [31:0] idcode_expected();
+    return {tap_idcode_version, 16'h4654, tap_idcode_manufacturer, 1'b1};
+  endfunction
+
   task automatic tap_check_idcode();
     logic [31:0] value;
     tap_data(32'h0, 32, value);
-    if (value != 32'h1465_4001) fail($sformatf("IDCODE reads %h", value));
+    if (value != idcode_expected()) fail($sformatf("IDCODE reads %h, %h expected", value, idcode_expected()));
   endtask
+
+  // With no run under way the pass bits show the last run that finished,
+  // with done set or cleared by a core reset
+  function automatic void check_status(input logic [16:0] status, input string when);
+    if (mbist_result_known && !mbist_running && status[16:1] != mbist_last_pass) begin
+      fail($sformatf("MBIST_STATUS %s reads done %b with pass bits %h, the last run gave %h", when, status[0],
+                     status[16:1], mbist_last_pass));
+    end
+  endfunction
 
   task automatic tap_read_status(output logic [16:0] status);
     logic [3:0]  captured;
@@ -1719,7 +1848,7 @@ module ftq_tb;
     if (captured != 4'b0001) fail($sformatf("Capture-IR gives %b", captured));
     tap_data(32'h0, 17, value);
     status = value[16:0];
-    if (!status[0] && status[16:1] != 16'h0) fail($sformatf("MBIST pass bits %h read before done", status[16:1]));
+    check_status(status, "");
   endtask
 
   task automatic tap_start_mbist();
@@ -1727,6 +1856,7 @@ module ftq_tb;
     logic [31:0] value;
     tap_instruction(IR_MBIST_START, captured);
     mbist_epoch_pending = 1'b1;
+    mbist_running       = 1'b1;
     tap_data(32'h1, 1, value);
   endtask
 
@@ -1739,6 +1869,120 @@ module ftq_tb;
       if (polls > 40) fail("MBIST never reports done");
     end while (!status[0]);
     if (mbist_epoch_pending) mbist_finished();
+    mbist_running      = 1'b0;
+    mbist_result_known = 1'b1;
+    mbist_last_pass    = status[16:1];
+  endtask
+
+  // ==========================================================================
+  // TAP monitor
+  // ==========================================================================
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input bit tms);
+    case (state)
+      TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        return tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return tms ? UPDATE_IR : SHIFT_IR;
+      default:          return tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // The state is known once five rising edges with tap_tms high have
+  // reached Test-Logic-Reset
+  always @(posedge tap_tck) begin
+    if (tap_output_checking && !finished && tap_tdo_en !== tap_enable_expected) begin
+      fail($sformatf("tap_tdo_en %b in %s, %b since the last falling edge", tap_tdo_en, tap_state.name(),
+                     tap_enable_expected));
+    end
+    if (tap_output_checking) tap_enable_checks++;
+    if (tap_state_known && tap_state == CAPTURE_DR) tap_capture_dr_time = $realtime;
+    if (tap_state_known) tap_arcs_seen[2 * int'(tap_state) + int'(tap_tms)] = 1'b1;
+
+    tap_tms_high_count = (tap_tms === 1'b1) ? tap_tms_high_count + 1 : 0;
+    if (tap_state_known) tap_state = tap_next(tap_state, tap_tms);
+    if (tap_tms_high_count >= 5) begin
+      tap_state       = TEST_LOGIC_RESET;
+      tap_state_known = 1'b1;
+    end
+    if (tap_state_known) tap_states_seen[tap_state] = 1'b1;
+  end
+
+  // tap_tdo_en is high from the falling edge in Shift-IR or Shift-DR to the next one
+  always @(negedge tap_tck) begin
+    tap_fall_time = $realtime;
+    if (tap_state_known) begin
+      tap_enable_expected = tap_state inside {SHIFT_DR, SHIFT_IR};
+      tap_output_checking = 1'b1;
+    end
+  end
+
+  always @(tap_tdo_en or tap_tdo) begin
+    if (tap_output_checking && !finished && $realtime != tap_fall_time) begin
+      fail($sformatf("tap_tdo or tap_tdo_en changed %.3f ns after the falling edge of tap_tck",
+                     $realtime - tap_fall_time));
+    end
+  end
+
+  // First move on a shortest path to an arc not yet taken
+  function automatic bit tap_next_move(input tap_state_t from);
+    tap_state_t queue[$];
+    tap_state_t state;
+    tap_state_t next;
+    bit         visited[16];
+    bit         first_move[16];
+
+    foreach (visited[i]) visited[i] = 1'b0;
+    queue.push_back(from);
+    visited[from] = 1'b1;
+    while (queue.size() > 0) begin
+      state = queue.pop_front();
+      for (int tms = 0; tms < 2; tms++) begin
+        if (!tap_arcs_seen[2 * int'(state) + tms]) return (state == from) ? 1'(tms) : first_move[state];
+      end
+      for (int tms = 0; tms < 2; tms++) begin
+        next = tap_next(state, 1'(tms));
+        if (!visited[next]) begin
+          visited[next]    = 1'b1;
+          first_move[next] = (state == from) ? 1'(tms) : first_move[state];
+          queue.push_back(next);
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Every arc of the state diagram, with tap_tdi high so that an instruction
+  // loaded on the way is IDCODE or BYPASS and no Update-DR starts MBIST.
+  // Ends in Run-Test/Idle.
+  task automatic tap_walk_arcs();
+    int moves;
+    moves = 0;
+    while (tap_arcs_seen != '1) begin
+      @(negedge tap_tck);
+      tap_tms = tap_next_move(tap_state);
+      tap_tdi = 1'b1;
+      moves++;
+      if (moves > 200) fail("the walk of the TAP state diagram does not end");
+    end
+    tap_reset();
+    $display("tap: %0d moves took every arc of the state diagram", moves);
+  endtask
+
+  task automatic check_tap_coverage(input string where);
+    if (tap_states_seen != '1) fail($sformatf("TAP states %b not visited in %s", ~tap_states_seen, where));
+    $display("tap: all 16 states visited, tap_tdo_en checked on %0d rising edges", tap_enable_checks);
   endtask
 
   // ==========================================================================
@@ -2419,25 +2663,25 @@ module ftq_tb;
   // Test: resets
   // ==========================================================================
 
-  function automatic string reset_edge_text(input int offset);
-    case (offset)
-      0:       return "the last cycle with rst_n low";
-      1:       return "the first cycle with rst_n high";
-      default: return "the second cycle with rst_n high";
-    endcase
+  // Cycles of a reset case by their place in the reset table
+  function automatic string reset_cycle_text(input int offset, input int length);
+    if (offset == 0) return "t";
+    if (offset <= 2) return $sformatf("t+%0d", offset);
+    if (offset == length) return "u";
+    return $sformatf("u+%0d", offset - length);
   endfunction
 
-  // A commit, or a redirect with a random tag, sampled in the last cycle
-  // with rst_n low (offset 0) or in the first or second cycle with rst_n
-  // high, with or without a block in the first cycle that bp_ready allows.
-  // Only the one in reset is ignored. A commit that acts with no block
+  // A commit, or a redirect with a random tag, sampled in cycle t+offset of
+  // a reset of length cycles, with or without a block offered in u+3 alone.
+  // Only a command sampled in u+3 acts. A commit that acts with no block
   // transferred runs ahead of every tag and leaves 255 counted, so bp_ready
   // stays low until a redirect names the committed tag.
-  task automatic reset_edge_case(input bit redirect, input int offset, input bit with_block);
+  task automatic reset_edge_case(input bit redirect, input int length, input int offset, input bit with_block);
     fetch_block_t probe;
     fetch_block_t first_block;
     logic [41:0]  line;
-    longint       low_end;
+    longint       t;
+    longint       exit;
     longint       presented_from;
     longint       transfers_before;
     int unsigned  first_serial;
@@ -2450,65 +2694,66 @@ module ftq_tb;
     string        outcome;
 
     wait_idle();
-    acted       = offset >= 1;
-    recovered   = !redirect && acted && !with_block;
-    probe_kept  = with_block && !(redirect && offset == 2);
     probe       = fresh_line_block(int'(random_below(4)), int'(random_below(2)), line);
     first_block = fresh_line_block(int'(random_below(4)), int'(random_below(2)), line);
+    t           = cycle + 4;
+    exit        = t + length + 3;
+    acted       = survives_reset(t + offset, t + length);
+    recovered   = !redirect && acted && !with_block;
+    probe_kept  = with_block && !(redirect && acted);
 
-    // four cycles low, the last one low_end
     reset_backend_quiet = 1'b1;
-    low_end             = cycle + 4;
-    reset_cycles_left   = 4;
-    core_resets++;
     if (redirect) begin
       forced_redirect_tag   = 8'(random_below(253));
-      forced_redirect_cycle = low_end + offset;
+      forced_redirect_cycle = t + offset;
     end else begin
-      forced_commit_cycle = low_end + offset;
+      forced_commit_cycle = t + offset;
     end
-    // the block goes in after a redirect of the first cycle has cleared the predictor
-    wait_for_cycle(low_end + 2);
     if (with_block) begin
+      aim_cycle      = exit;
+      aim_block      = probe;
+      aim_armed      = 1'b1;
       watch_transfer = 1'b1;
-      bp_queue.push_back(probe);
     end
-    wait_for_cycle(low_end + 3);
+    wait_for_cycle(t);
+    reset_cycles_left = length;
+    core_resets++;
+    wait_for_cycle(exit + 1);
     reset_backend_quiet   = 1'b0;
     forced_commit_cycle   = -1;
     forced_redirect_cycle = -1;
+
     what = redirect ? $sformatf("redirect with tag %02h", forced_redirect_tag) : "commit";
-    what = {what, " in ", reset_edge_text(offset)};
-    if (with_block) begin
-      what = {what, ", block in the second cycle with rst_n high"};
-    end else begin
-      what = {what, ", no block"};
+    what = $sformatf("rst_n low for %0d cycles, %s in %s", length, what, reset_cycle_text(offset, length));
+    what = {what, with_block ? ", block in u+3" : ", no block"};
+    if (reset_first_low != t || reset_first_high != t + length || reset_exit_cycle != exit) begin
+      fail($sformatf("%s: the case lost its cycles", what));
     end
-    if (with_block && (watch_transfer || watched_cycle != low_end + 2)) begin
-      fail($sformatf("%s: the block was not transferred in the second cycle with rst_n high", what));
+    if (with_block && (watch_transfer || watched_cycle != exit)) begin
+      fail($sformatf("%s: the block offered in u+3 alone was not transferred", what));
     end
     first_serial = watched_serial;
 
     if (recovered) begin
-      wait_for_cycle(low_end + 6);
+      wait_for_cycle(exit + 5);
       transfers_before = transfers;
       bp_queue.push_back(probe);
-      wait_for_cycle(low_end + 40);
+      wait_for_cycle(exit + 40);
       if (transfers != transfers_before) fail($sformatf("%s: a block was taken with 255 tags counted", what));
       request_redirect(1'b0, 2);
     end
 
     // first block of the new path
     if (!probe_kept) begin
-      if (cycle < low_end + 5) wait_for_cycle(low_end + 6);
+      if (cycle < exit + 3) wait_for_cycle(exit + 4);
       presented_from = cycle + 1;
       watch_transfer = 1'b1;
       bp_queue.push_back(first_block);
       wait_watched_transfer(40, $sformatf("%s: the first block, offered for 40 cycles,", what));
       first_serial = watched_serial;
       if (watched_cycle != presented_from) begin
-        $display("resets: %s: first block offered %0d cycles after reset waited %0d cycles for bp_ready", what,
-                 presented_from - low_end, watched_cycle - presented_from);
+        $display("resets: %s: first block offered in u+%0d waited %0d cycles for bp_ready", what,
+                 presented_from - exit + 3, watched_cycle - presented_from);
       end
     end
     wait_idle();
@@ -2539,6 +2784,49 @@ module ftq_tb;
              expected_epoch);
   endtask
 
+  // A core reset of length cycles in traffic, started after a cycle with a
+  // line between its two beats, more requests outstanding, a packet offered
+  // and a block offered. Decode or the request port may be held from t, with
+  // a packet or request left waiting on it, which must stay there to t+2.
+  // With junk, every input is random from t instead.
+  task automatic reset_in_traffic(input int length, input bit hold_decode, input bit hold_requests, input bit junk);
+    int     waited;
+    int     ready_percent;
+    longint t;
+    longint transfers_before;
+    string  held;
+
+    // With the request port held, a new request waits while older ones return
+    ready_percent = req_ready_percent;
+    waited        = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) fail("traffic never had a line returning, requests outstanding and a packet offered at once");
+      if (hold_requests) req_ready_percent = (cache_active || cache_requests.size() > 0) ? 0 : ready_percent;
+    end while (!((cache_active || request_waiting) && (cache_active || cache_requests.size() > 0)
+                 && last_dec_valid_cycle == cycle && presenting && !reference.idle()
+                 && (!hold_decode || dec_waiting) && (!hold_requests || request_waiting)));
+
+    t                 = cycle + 1;
+    decode_open_cycle = -1;
+    decode_hold       = hold_decode;
+    reset_junk_from_t = junk;
+    transfers_before  = transfers_after_reset;
+    reset_cycles_left = length;
+    core_resets++;
+    wait_for_cycle(t + length + 4);
+    decode_hold       = 1'b0;
+    reset_junk_from_t = 1'b0;
+    req_ready_percent = ready_percent;
+    if (transfers_after_reset != transfers_before + 1) begin
+      fail($sformatf("no block transferred in u+3 of a %0d-cycle reset", length));
+    end
+
+    held = hold_decode ? ", decode held" : hold_requests ? ", the request port held" : junk ? ", random inputs from t" : "";
+    $display("resets: rst_n low for %0d cycles in traffic%s, block transferred in u+3", length, held);
+  endtask
+
   task automatic test_resets();
     logic [3:0]  captured;
     logic [31:0] value;
@@ -2561,7 +2849,7 @@ module ftq_tb;
     tap_scan_paused(1'b1, {28'h0, IR_IDCODE}, 4, 2, value);
     if (value[3:0] != 4'b0001) fail($sformatf("Capture-IR gives %b through Pause-IR", value[3:0]));
     tap_scan_paused(1'b0, 32'h0, 32, 13, value);
-    if (value != 32'h1465_4001) fail($sformatf("IDCODE reads %h through Pause-DR", value));
+    if (value != idcode_expected()) fail($sformatf("IDCODE reads %h through Pause-DR, %h expected", value, idcode_expected()));
 
     // Capture-IR straight to Update-IR loads the captured IDCODE, and
     // Capture-DR through Exit1-DR and Pause-DR keeps the captured word
@@ -2584,34 +2872,56 @@ module ftq_tb;
     end
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
-    if (value != 32'h1465_4001) fail($sformatf("IDCODE reads %h after Capture-IR and Capture-DR went to Exit1", value));
+    if (value != idcode_expected()) begin
+      fail($sformatf("IDCODE reads %h after Capture-IR and Capture-DR went to Exit1, %h expected", value,
+                     idcode_expected()));
+    end
 
-    // core reset alone in mid-traffic, three times, the second one with the
-    // packet pipeline full and no redirect while reset is low
+    // every arc of the state diagram, then an instruction scan straight
+    // after Test-Logic-Reset reached with tap_tms high for five cycles and
+    // for eight
+    tap_walk_arcs();
+    for (int length = 5; length <= 8; length += 3) begin
+      tap_instruction(IR_BYPASS, captured);
+      for (int i = 0; i < length; i++) tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_instruction(IR_BYPASS, captured);
+      if (captured != 4'b0001) fail($sformatf("Capture-IR gives %b straight after Test-Logic-Reset", captured));
+      tap_data(32'hffff_fffe, 8, value);
+      if (value[7:0] != 8'hfc) fail($sformatf("BYPASS loaded straight after Test-Logic-Reset shifts %h for ff fe", value[7:0]));
+    end
+
+    // Core reset alone in mid-traffic, with BYPASS left in the TAP, which
+    // the reset must keep. A block is offered through every reset, so one
+    // is transferred in u+3.
     start_generator();
     dec_ready_percent = 80;
-    for (int i = 0; i < 3; i++) begin
-      wait_cycles(300 + 97 * i);
-      if (i == 1) begin
-        decode_hold = 1'b1;
-        wait_cycles(12);
-        reset_redirect_low = 1'b1;
-      end
-      reset_cycles_left = 3 + i;
-      core_resets++;
-      wait_cycles(8 + i);
-      decode_hold        = 1'b0;
-      reset_redirect_low = 1'b0;
-    end
-    // bp_valid stays high through reset, so the first cycle after it transfers
-    if (transfers_after_reset != 3) fail($sformatf("%0d of 3 resets had a transfer in the first cycle after", transfers_after_reset));
-    wait_cycles(400);
+    tap_instruction(IR_BYPASS, captured);
+    reset_in_traffic(3, 1'b0, 1'b0, 1'b0);
+    wait_cycles(300);
+    reset_in_traffic(4, 1'b1, 1'b0, 1'b0);
+    wait_cycles(300);
+    reset_in_traffic(5, 1'b0, 1'b1, 1'b0);
+    wait_cycles(300);
+    reset_redirect_low = 1'b1;
+    reset_in_traffic(8, 1'b0, 1'b0, 1'b0);
+    reset_redirect_low = 1'b0;
+    wait_cycles(300);
+    reset_in_traffic(3, 1'b1, 1'b0, 1'b0);
+    wait_cycles(300);
+    reset_in_traffic(3, 1'b0, 1'b0, 1'b1);
+    wait_cycles(300);
+    reset_in_traffic(6, 1'b0, 1'b0, 1'b1);
+    wait_cycles(300);
+    tap_data(32'hffff_fffe, 8, value);
+    if (value[7:0] != 8'hfc) fail($sformatf("BYPASS shifts %h for ff fe after core resets", value[7:0]));
+    wait_cycles(200);
 
     // ring reset alone in mid-traffic, from a word without pair 2, with the
     // defaults taken at a redirect
     ring_apply(ring_word(8'b1100_1111, 8));
     wait_cycles(200);
-    ring_reset(3);
+    ring_reset(3, RING_DEFAULT, 1'b0);
     wait_cycles(40);
     request_redirect(1'b0, 0);
     wait_flush();
@@ -2622,12 +2932,30 @@ module ftq_tb;
     // empties
     ring_apply(ring_word(8'b0000_1100, 4));
     wait_cycles(200);
-    ring_reset(2);
+    ring_reset(2, RING_DEFAULT, 1'b0);
     stop_traffic();
     wait_cycles(20);
     start_generator();
     check_default_pairs("a ring reset from pair 1 alone");
     wait_cycles(200);
+
+    // a ring reset that cuts a load short, and a new word shifted in from
+    // the first ring cycle after the reset and updated after its last shift
+    ring_apply(ring_word(8'b1111_0011, 6));
+    for (int i = 0; i < 7; i++) ring_cycle(1'b1, 1'b0, 1'b0);
+    ring_reset(4, ring_word(8'b1100_1100, 12), 1'b1);
+    wait_cycles(40);
+    request_redirect(1'b0, 0);
+    wait_flush();
+    if (config_applied != ring_word(8'b1100_1100, 12)) begin
+      fail("the word loaded from the first cycle after a ring reset was not taken");
+    end
+    wait_cycles(300);
+    ring_reset(2, RING_DEFAULT, 1'b1);
+    wait_cycles(40);
+    request_redirect(1'b0, 0);
+    wait_flush();
+    check_default_pairs("a ring reset and an update of the defaults");
 
     // Test-Logic-Reset in mid-traffic, once from Shift-IR
     tap_step(1'b1, 1'b0, tdo);
@@ -2644,15 +2972,18 @@ module ftq_tb;
 
     stop_traffic();
 
-    // commits and redirects around the end of reset
+    // commits and redirects from t to u+3, with reset pulses of three and five cycles
     set_defaults();
     build_loop({code_page(26, 0, 0), 11'h0c0}, 12, 8);
-    for (int redirect = 0; redirect < 2; redirect++) begin
-      for (int offset = 0; offset <= 2; offset++) begin
-        reset_edge_case(1'(redirect), offset, 1'b0);
-        reset_edge_case(1'(redirect), offset, 1'b1);
+    for (int length = 3; length <= 5; length += 2) begin
+      for (int offset = 0; offset <= length + 3; offset++) begin
+        for (int redirect = 0; redirect < 2; redirect++) begin
+          reset_edge_case(1'(redirect), length, offset, 1'b0);
+          reset_edge_case(1'(redirect), length, offset, 1'b1);
+        end
       end
     end
+    check_tap_coverage("the resets test");
   endtask
 
   // ==========================================================================
@@ -3144,7 +3475,8 @@ module ftq_tb;
     longint       earlier;
     int           depths[4];
     int           effective;
-    logic [12:0]  word;
+    logic [14:0]  word;
+    logic         seen[6];
 
     set_defaults();
     hot_window = 512;
@@ -3219,14 +3551,27 @@ module ftq_tb;
 
     // update and shift in the same ring cycle: the shadow takes the old stages
     word = ring_word(8'b0011_1100, 9);
-    for (int i = 12; i >= 1; i--) ring_cycle(1'b1, 1'b0, word[i]);
+    for (int i = 14; i >= 1; i--) ring_cycle(1'b1, 1'b0, word[i]);
     while (ring_cycles_since_update < 6) ring_cycle(1'b0, 1'b0, 1'b0);
     ring_cycle(1'b1, 1'b1, word[0]);
     ring_cycles_since_update = 0;
-    ring_cycle(1'b0, 1'b0, 1'b0);
+    repeat (4) ring_cycle(1'b0, 1'b0, 1'b0);
+    ring_expected = word;
     wait_cycles(30);
     request_redirect(1'b0, 0);
     random_traffic(600);
+
+    // A single shift sampled in ring cycle c, with depth[1] unlike depth[0],
+    // changes ring_out first in c+4
+    ring_load(ring_word(8'hff, 5));
+    ring_drive(1'b1, 1'b1, 1'b0, 1'b0, seen[0]);
+    for (int k = 1; k < 6; k++) ring_drive(1'b1, 1'b0, 1'b0, 1'b0, seen[k]);
+    if (seen[0] !== 1'b1 || seen[1] !== 1'b1 || seen[2] !== 1'b1 || seen[3] !== 1'b1 || seen[4] !== 1'b0
+        || seen[5] !== 1'b0) begin
+      fail($sformatf("ring_out %b%b%b%b%b%b in ring cycles c to c+5 after a shift in c, 111100 expected", seen[0],
+                     seen[1], seen[2], seen[3], seen[4], seen[5]));
+    end
+    ring_expected = {ring_expected[13:0], 1'b0};
 
     ring_apply(RING_DEFAULT);
   endtask
@@ -3353,6 +3698,7 @@ module ftq_tb;
       if (waited > 2000) fail("bp_ready low before an MBIST start");
     end
     mbist_epoch_pending = 1'b1;
+    mbist_running       = 1'b1;
     ready_fall_cycle    = -1;
     ready_fall_watch    = 1'b1;
     tap_data(32'h1, 1, value);
@@ -3473,6 +3819,50 @@ module ftq_tb;
     if (!hit) fail($sformatf("no block (%s) landed in the last cycle with bp_ready high in four starts", kind));
   endtask
 
+  // A core reset after a passing run clears done, which reaches tap_tck
+  // through a synchronizer. MBIST_STATUS captured from 20 to 220 ns after
+  // the edge that samples rst_n low reads done clear, or done set with the
+  // passing result, and never done with other pass bits.
+  task automatic mbist_status_after_reset();
+    logic [3:0]  captured;
+    logic [31:0] value;
+    logic [16:0] status;
+    bit          tdo;
+    int          deltas[8];
+    int          stale;
+    realtime     delta;
+
+    deltas = '{20, 45, 70, 95, 120, 145, 170, 220};
+    stale  = 0;
+    foreach (deltas[i]) begin
+      tap_start_mbist();
+      tap_wait_done(status);
+      if (status[16:1] != 16'hffff) fail($sformatf("MBIST fails on clean memories: %h", status[16:1]));
+      tap_instruction(IR_MBIST_STATUS, captured);
+
+      // Four cycles in Run-Test/Idle put Capture-DR at the seventh rising
+      // edge after the next falling edge, 20 ns on
+      reset_due_ns = $realtime + 20.0 + 260.0 - real'(deltas[i]);
+      for (int k = 0; k < 4; k++) tap_step(1'b0, 1'b0, tdo);
+      tap_data(32'h0, 17, value);
+      core_resets++;
+
+      status = value[16:0];
+      delta  = tap_capture_dr_time - reset_sample_time;
+      if (status[0] && status[16:1] != 16'hffff) begin
+        fail($sformatf("MBIST_STATUS captured %.1f ns after a core reset reads done with pass bits %h", delta,
+                       status[16:1]));
+      end
+      check_status(status, $sformatf("captured %.1f ns after a core reset", delta));
+      if (status[0]) stale++;
+      $display("mbist: status captured %.1f ns after a core reset reads done %b, pass bits %h", delta, status[0],
+               status[16:1]);
+    end
+    tap_read_status(status);
+    if (status[0]) fail("MBIST done still set a microsecond after a core reset");
+    $display("mbist: %0d of %0d status reads after a core reset still saw done", stale, $size(deltas));
+  endtask
+
   task automatic test_mbist();
     logic [16:0] status;
     logic [41:0] held_line;
@@ -3523,6 +3913,12 @@ module ftq_tb;
     tap_wait_done(status);
     sram_fault_pkg::clear_all();
     if (status[16:1] != 16'h0000) fail($sformatf("MBIST pass bits %h with a stuck bit in every macro", status[16:1]));
+
+    // Test-Logic-Reset keeps the status
+    tap_reset();
+    tap_check_idcode();
+    tap_read_status(status);
+    if (!status[0]) fail("MBIST done cleared by Test-Logic-Reset");
     random_traffic(600);
 
     // a block in the last cycle with bp_ready high, resident and missing
@@ -3532,10 +3928,14 @@ module ftq_tb;
     mbist_block_case(1'b0);
     random_traffic(600);
 
-    // core reset clears the status
+    // core reset clears done and keeps the pass bits
     core_reset(4);
     tap_read_status(status);
-    if (status != 17'h0) fail($sformatf("MBIST status %h after core reset", status));
+    if (status[0]) fail($sformatf("MBIST status %h after core reset", status));
+    random_traffic(300);
+
+    // status reads in the first TCK cycles after a core reset
+    mbist_status_after_reset();
     random_traffic(300);
   endtask
 
@@ -3836,7 +4236,12 @@ module ftq_tb;
     last_accept_cycle     = -1;
     last_beat_cycle       = -1;
     last_progress_cycle   = 0;
-    reset_end_cycle       = -100;
+    reset_exit_cycle      = -100;
+    reset_first_low       = -100;
+    reset_first_high      = -100;
+    reset_low_history     = '0;
+    reset_due_ns          = -1.0;
+    core_known            = 1'b0;
     presenting            = 1'b0;
     probe_next            = 1'b0;
     race_armed            = 1'b0;
@@ -3848,6 +4253,7 @@ module ftq_tb;
     ring_cycles_since_update = 10;
     redirect_on_update       = 1'b0;
     reset_redirect_low       = 1'b0;
+    reset_junk_from_t        = 1'b0;
     reset_backend_quiet      = 1'b0;
     forced_commit_cycle      = -1;
     forced_redirect_cycle    = -1;
@@ -3858,7 +4264,28 @@ module ftq_tb;
     ready_fall_watch         = 1'b0;
     ready_fall_cycle         = -1;
     mbist_lag                = -1;
+    mbist_running            = 1'b0;
+    mbist_result_known       = 1'b0;
+    mbist_last_pass          = '0;
+    tap_state                = TEST_LOGIC_RESET;
+    tap_state_known          = 1'b0;
+    tap_tms_high_count       = 0;
+    tap_states_seen          = '0;
+    tap_arcs_seen            = '0;
+    tap_enable_expected      = 1'b0;
+    tap_output_checking      = 1'b0;
+    tap_enable_checks        = 0;
+    ring_model               = new();
+    ring_expected            = RING_DEFAULT;
     set_defaults();
+
+    // The IDCODE fields are tied for the whole run, to complementary values
+    // in the two runs that read them
+    case (test_name)
+      "resets": {tap_idcode_version, tap_idcode_manufacturer} = {4'h5, 11'h2a5};
+      "mbist":  {tap_idcode_version, tap_idcode_manufacturer} = {4'ha, 11'h55a};
+      default:  {tap_idcode_version, tap_idcode_manufacturer} = {4'h1, 11'h000};
+    endcase
 
     // inputs before the first edge
     rst_n                  = 1'b0;
@@ -3889,9 +4316,6 @@ module ftq_tb;
     scan_en                = 1'b0;
     test_mode              = 1'b0;
     scan_in                = '0;
-    ring_stages            = RING_DEFAULT;
-    ring_shadow            = RING_DEFAULT;
-    ring_was_in_reset      = 1'b1;
     reset_models();
     reset_cycles_left      = 1_000_000;
     bench_started          = 1'b1;
