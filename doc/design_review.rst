@@ -223,23 +223,23 @@ requirements and the revised plan. Its six findings are listed below.
 Id     Failing case                                               Severity  Fix                                                          Covered by
 =====  =========================================================  ========  ===========================================================  ==========================================
 N1     A block transferred in the last cycle with ``bp_ready``    high      The drain also waits for the west-edge register, the input   ``test=mbist`` (a block transferred in
-       high is still in the west-edge register when the drain              register and every lookup in flight, and a new ring word     the last ``bp_ready`` cycle, resident
-       condition first holds, so it reads SRAMs that the March             waits the same way                                           and missing)
+       high is still in the west-edge register when the drain               register and every lookup in flight, and a new ring word     the last ``bp_ready`` cycle, resident
+       condition first holds, so it reads SRAMs that the March              waits the same way                                           and missing)
        engines own
 N2     A commit sampled in the last reset cycle passes the        medium    The east register has no reset. Each unit takes its          ``test=resets`` (commit and redirect in
-       unreset east register and acts after reset, leaving the             outputs only when its own ``rst_n`` copy, delayed to the     the last reset cycle and the first two
-       tag count at 255 with nothing uncommitted                           sampling cycle, was high                                     after), ``scripts/reset_sim``
+       unreset east register and acts after reset, leaving the              outputs only when its own ``rst_n`` copy, delayed to the     the last reset cycle and the first two
+       tag count at 255 with nothing uncommitted                            sampling cycle, was high                                     after), ``scripts/reset_sim``
 N3     The centre region cannot hold the queue, row table and     medium    The centre region is sized from its units' area and a        ``scripts/check_floorplan`` (cells in
-       window buffer at the low end of the spine range, and the            stated density, and the track count takes the allocation,    their regions), the top's global route
-       track count leaves out about 140 allocation and lookup              clear and lookup-result wires                                
+       window buffer at the low end of the spine range, and the             stated density, and the track count takes the allocation,    their regions), the top's global route
+       track count leaves out about 140 allocation and lookup               clear and lookup-result wires                                
        wires
 N4     Bank 0's clock pin, 312 um from the ``clk`` pin, can see   medium    The specification derives a floor on the top's register      ``scripts/check_implementation`` on the
-       no arrival earlier than about 238 ps, so the pin rule               insertion from the bank latency and the wire to the          routed top (each bank pin against its
-       needs the top's register insertion above that plus the              farthest bank pin, and the trunk is built to it              target)
+       no arrival earlier than about 238 ps, so the pin rule                insertion from the bank latency and the wire to the          routed top (each bank pin against its
+       needs the top's register insertion above that plus the               farthest bank pin, and the trunk is built to it              target)
        bank's latency
 N5     A second register stage on the ``bp_`` path behind the     low       None needed in the design: the only added stage is the       ``test=flush`` and ``test=tags`` (blocks
-       west-edge register would keep a block transferred in the            west-edge register. The latency figure now counts from the   at every cycle from t-2 to t+3),
-       redirect's cycle, and the latency figure counted from the           cycle after the transfer                                     ``test=workload`` (11 cycles)
+       west-edge register would keep a block transferred in the             west-edge register. The latency figure now counts from the   at every cycle from t-2 to t+3),
+       redirect's cycle, and the latency figure counted from the            cycle after the transfer                                     ``test=workload`` (11 cycles)
        input register reads one cycle short
 N6     The corrected bank outline gives 52.6% at the estimated    low       None: the routed bank measured 52.9% (run bank-route-6),     ``scripts/check_implementation``
        19% growth, not the 54% target                                       within the 2 points that the utilization check allows        (utilization), the locked die-area goal

@@ -88,8 +88,8 @@ test        ``scan_en``, ``test_mode``, ``scan_in``,            ``clk``      555
 ring        ``ring_rst_n``, ``ring_shift``, ``ring_update``,    see below    5,000 ps      5,000 ps
             ``ring_in``, ``ring_out``                                        (555.5 ps in
                                                                              capture)
-TAP         ``tap_tms``, ``tap_tdi``                            ``tap_tck``  20,000 ps     20,000 ps
-TAP         ``tap_tdo``, from the falling edge                  ``tap_tck``  20,000 ps     20,000 ps
+TAP         ``tap_tms``, ``tap_tdi``, ``tap_idcode_*``          ``tap_tck``  20,000 ps     20,000 ps
+TAP         ``tap_tdo``, ``tap_tdo_en``, from the falling edge  ``tap_tck``  20,000 ps     20,000 ps
 ==========  ==================================================  ===========  ============  ==========
 
 The ring ports are timed on ``ring_clk`` in the functional and MBIST modes.
@@ -160,9 +160,19 @@ take the default ring word as a new update, and traffic continues. The
 effect of each reset on the core, the ring and the TAP is given in the
 interface specification, section 2.
 
-Inside the block, every bank takes ``rst_n`` two ``clk`` cycles late, from a
-root copy and a flop of its own, and the MBIST control takes it one cycle
-late. ``bp_ready`` rises in the second cycle with ``rst_n`` high.
+Inside the block, ``rst_n`` passes three registers before it reaches any unit
+or bank: one beside its pin, one beside the clock trunk's centre and one in
+each placement region. The whole block therefore enters and leaves reset
+three cycles after the pin. A ``rst_n`` pulse must be at least three cycles
+long. With ``rst_n`` first low in cycle t and first high again in cycle u,
+the ports run normally up to cycle t+2, hold ``bp_ready``, ``dec_valid``,
+``ic_req_valid`` and ``ic_fill_credit`` low from t+3 to u+2, and raise
+``bp_ready`` and send the first of eight credits in cycle u+3. The
+predictor, the instruction cache, decode and the back end must take the
+same ``rst_n`` and be out of reset by cycle u+3. ``ring_rst_n``,
+``ring_shift``, ``ring_update`` and ``ring_in`` pass three registers on the
+ring clock in the same way, and ``ring_out`` shows each bit four ring cycles
+after the shift that moved it (interface specification, section 7.1).
 
 5. Power
 ========
@@ -322,22 +332,25 @@ BYPASS            1111    1 bit             captures 0
 
 Data registers are shifted least significant bit first, and ``tap_tdi``
 enters at the most significant bit of the selected register. ``tap_tdo``
-changes on the falling edge of ``tap_tck`` and is driven low outside
-Shift-IR and Shift-DR, not released.
+and ``tap_tdo_en`` change on the falling edge of ``tap_tck``. The enable is
+high only in Shift-IR and Shift-DR, and the chip's TDO driver must be
+inactive while it is low. ``tap_tdo`` carries no meaning then.
 
 8.2 IDCODE
 ----------
 
-The IDCODE register captures ``0x14654001``. Its fields are listed below.
+The IDCODE register's fields are listed below. The version and the
+manufacturer identity come from inputs that the chip ties to constants, and
+the part number is fixed in the design.
 
-=========  =========  =========================
-Bits       Value      Field
-=========  =========  =========================
-[31:28]    0x1        version
-[27:12]    0x4654     part number
-[11:1]     0x000      manufacturer identity
-[0]        1          fixed by IEEE 1149.1
-=========  =========  =========================
+=========  ==================================  =========================
+Bits       Value                               Field
+=========  ==================================  =========================
+[31:28]    ``tap_idcode_version[3:0]``         version
+[27:12]    0x4654                              part number
+[11:1]     ``tap_idcode_manufacturer[10:0]``   manufacturer identity
+[0]        1                                   fixed by IEEE 1149.1
+=========  ==================================  =========================
 
 8.3 Data registers
 ------------------
@@ -348,7 +361,7 @@ The data register that each instruction selects is listed below.
 Register        Bits    Capture-DR and Update-DR
 ==============  ======  =======================================================
 BYPASS          1       captures 0
-IDCODE          32      captures ``0x14654001``
+IDCODE          32      captures the IDCODE fields (section 8.2)
 MBIST_START     1       captures 0, Update-DR requests a run
 MBIST_STATUS    17      captures the status (section 8.4)
 ==============  ======  =======================================================
@@ -376,10 +389,11 @@ Bit   Meaning                          Bit   Meaning
 
 The MBIST control in the core registers the banks' done and pass bits for one
 ``clk`` cycle before it decodes them. A run therefore ends one cycle after
-the last engine, and pass is taken with done from the same cycle. Done enters ``tap_tck`` through a
-two-flop synchronizer, and Capture-DR takes the pass bits only while the
-synchronized done is set. Done and pass stay readable until the next start
-or core reset.
+the last engine, and pass is taken with done from the same cycle. Done enters
+``tap_tck`` through a two-flop synchronizer. The pass bits are loaded only in
+the cycle that sets done and have no reset, so a core reset or a new start
+clears done and keeps the last finished run's pass bits. The pass bits are
+undefined before the first run after power-up.
 
 8.5 MBIST sequence
 ------------------
@@ -396,7 +410,7 @@ result is listed below, each step from and back to Run-Test/Idle, with
 Step  Action                       ``tap_tms`` (``tap_tdi``)                      Result
 ====  ===========================  =============================================  ==============================
 1     Test-Logic-Reset             1 1 1 1 1 0                                    IDCODE selected
-2     read IDCODE (optional)       1 0 0, 31 x 0, 1, 1 0                          ``0x14654001`` on ``tap_tdo``
+2     read IDCODE (optional)       1 0 0, 31 x 0, 1, 1 0                          IDCODE on ``tap_tdo``
 3     load MBIST_START             1 1 0 0, 0 (0) 0 (1) 0 (0) 1 (0), 1 0          instruction ``0010``
 4     request the run              1 0 0, 1, 1 0                                  run requested at Update-DR
 5     load MBIST_STATUS            1 1 0 0, 0 (1) 0 (1) 0 (0) 1 (0), 1 0          instruction ``0011``
@@ -408,7 +422,7 @@ Step  Action                       ``tap_tms`` (``tap_tdi``)                    
 The interface specification gives no run length, so the result is polled. A
 start during a run is acknowledged without a second run. Test-Logic-Reset
 withdraws a request that the core has not yet acknowledged, and a core reset
-clears the status.
+clears done and keeps the pass bits.
 
 9. Hand-off folder
 ==================

@@ -50,8 +50,8 @@ Reset                 Effect
 ``rst_n``             Queue, packet pipeline, request queue and line buffer are emptied (every
                       row free). The epoch, the next tag and the commit pointer return to 0. The
                       core takes the ring's current shadow word as after an update. Eight credits
-                      are granted again. The ring and the TAP keep their state. MBIST status is
-                      cleared.
+                      are granted again. The ring and the TAP keep their state. MBIST done is
+                      cleared, and the pass bits are kept.
 ``ring_rst_n``        The ring's shift and shadow registers take their defaults, and the core
                       takes the default word as a new update (section 7).
                       Traffic continues.
@@ -62,8 +62,9 @@ Test-Logic-Reset      The instruction register takes IDCODE. An MBIST start requ
 ``rst_n`` is sampled by a register at the west edge and reaches every unit
 of the top and every bank through two more register stages, so the whole
 block enters and leaves reset three cycles after the pin. A reset pulse must
-be at least two cycles long. In the table below, ``rst_n`` is first low in
-cycle t and first high again in cycle u, with u at least t+2.
+be at least three cycles long, so that the block's neighbours are themselves
+in reset while the block still runs. In the table below, ``rst_n`` is first
+low in cycle t and first high again in cycle u, with u at least t+3.
 
 ===============  ==============================================================================
 Cycles           Ports
@@ -77,10 +78,11 @@ u+3              Out of reset. ``bp_ready`` is high, so a fetch block can be tra
 ===============  ==============================================================================
 
 A redirect or commit sampled before cycle u+3 has no effect after the reset,
-and one sampled in cycle u+3 or later acts. The instruction cache is reset
-with the core, so it holds no credit and no outstanding request when the
-block leaves reset, and it must ignore the request and credit outputs while
-``rst_n`` is low.
+and one sampled in cycle u+3 or later acts. The predictor, the instruction
+cache, decode and the back end are reset by the same ``rst_n``. They keep no
+block, request, credit, packet or tag from before the reset, ignore the
+block's outputs while ``rst_n`` is low, and must be out of reset by cycle
+u+3, in which the first credit pulse comes.
 
 ``ring_rst_n``, ``ring_shift``, ``ring_update`` and ``ring_in`` pass through
 three register stages on the ring clock in the same way (section 7.1). While
@@ -421,10 +423,13 @@ c+3 on the values sampled in cycle c. ``ring_in`` sampled in cycle c enters
 stage 0 when ``ring_shift`` was high in cycle c. ``ring_out`` is driven by
 stage 14, so a shift sampled in cycle c first shows on ``ring_out`` in cycle
 c+4. The ports' order and spacing are kept, and every bit comes out four
-cycles after the shift that moved it instead of one.
+cycles after the shift that moved it instead of one. ``ring_out`` is read
+back by the ring master, which allows for this latency, so the ring of one
+block must not be chained into the ``ring_in`` of another.
 
-To load a word, the bits are shifted in from depth[0] first, then two bits of
-any value for the return stages, then bank 7 enable to bank 0 enable last,
+To load a word, the bits are shifted in from depth[0] first to depth[4],
+then two bits of any value for the return stages, then bank 7 enable to
+bank 0 enable last,
 and ``ring_update`` is then pulsed after the last shift.
 
 7.2 Applying a word
@@ -432,7 +437,10 @@ and ``ring_update`` is then pulsed after the last shift.
 
 The core takes the whole shadow word through a synchronized update strobe
 after each ``ring_update`` and after each ring reset. The ring master must not
-pulse ``ring_update`` again within four ``ring_clk`` cycles. The core applies
+pulse ``ring_update`` again within four ``ring_clk`` cycles, nor within four
+``ring_clk`` cycles after it releases ``ring_rst_n``. An update whose strobe
+reaches the core during a core reset is taken again after the reset, so the
+core never keeps a word that the ring no longer holds. The core applies
 the word at the next redirect or in the first cycle in which the queue, the
 west-edge register and the input register hold no block and no lookup is in
 flight, so a word never changes the bank of a line
@@ -464,7 +472,8 @@ BYPASS            1111    1          captures 0
 -------------------
 
 The status register is captured in Capture-DR and shifted out bit 0 first.
-A core reset or a new start clears done. The pass bits are loaded only in the
+A core reset clears done, and so does a start, in the cycle in which the core
+takes it. The pass bits are loaded only in the
 cycle that sets done, and keep the result of the last run that finished until
 the next run finishes, so a read with done set always shows one run's result.
 The pass bits are undefined before the first run after power-up.
@@ -490,6 +499,11 @@ to empty. Every bank then runs March C- on both SRAMs at the core clock:
 engines finish, every row is made free, every match entry is cleared, the
 epoch advances and ``bp_ready`` rises again. Done stays set until the next
 start or core reset.
+
+A start that arrives while a drain or a run is under way is acknowledged and
+starts nothing. A start request that the TAP still holds across a core reset
+starts a run once the block leaves reset, and a run under way when a core
+reset comes is abandoned with done clear.
 
 8.4 TAP output and IDCODE
 -------------------------

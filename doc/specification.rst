@@ -275,16 +275,14 @@ same east-edge register, so the tag count sees a commit two cycles after it is
 sampled. ``bp_ready`` counts that delay in, as the interface specification
 states (section 4.2).
 
-The east-edge register has no reset. ``rst_n`` enters at the west edge with
-half the period as its budget, and the east edge lies 850 um or more away,
-so the register could not take it in the same cycle. Each unit instead takes
-the stage's outputs only when its own copy of ``rst_n``, delayed to the
-cycle in which the east register sampled the port, was high. A redirect or
-commit sampled in reset is thus ignored, and one sampled in the first cycle
-after reset acts. The west-edge register needs no such rule, because it takes
-a block only while ``bp_ready`` is high, and ``bp_ready`` is low in reset.
-The MBIST drain and a new ring word wait until the west-edge register and the
-input register hold no block (interface sections 7.2 and 8.3).
+The east-edge register is reset from the east end's copy of ``rst_n``
+(section 6.3), which falls and rises with every unit's reset. A redirect or
+commit that the register samples while that copy is low is dropped there,
+so none sampled before the block leaves reset acts. The west-edge register
+is reset from the west end's copy and takes a block only while ``bp_ready``
+is high. The MBIST drain and a new ring word wait until the west-edge
+register and the input register hold no block (interface sections 7.2 and
+8.3).
 
 6. Clocks, resets and modes
 ===========================
@@ -357,7 +355,8 @@ Both resets are synchronous and active low. The crossings are these:
   synchronizer, and the core's acknowledge back into ``tap_tck`` through
   another, so that a reset of either domain alone never starts a run;
 - the MBIST done bit into ``tap_tck`` through a two-flop synchronizer, and
-  the pass bits captured only while done is set.
+  the pass bits read directly, because they change only in the cycle that
+  sets done and a new start clears done first (section 7).
 
 6.1 Top clock targets
 ---------------------
@@ -494,6 +493,114 @@ The hold buffers no longer follow the skew: 2,689 of the 2,821 end at a scan
 flop's SI pin, on the chains' own shift paths, which the functional mode
 times with ``scan_en`` held at 0.
 
+6.3 Reset and ring controls
+---------------------------
+
+``rst_n`` is sampled by a register beside its pin at the west edge,
+registered again beside the trunk's centre (between banks 3 and 4), and
+registered a last time in each placement region. The west end takes its
+second and third registers locally. Every unit of the top and every bank
+therefore sees the pin through exactly three registers, and the whole block
+enters and leaves reset in the same cycle (interface section 2). No flop
+takes the pin directly, and no unit keeps a copy of its own. The registers
+are listed below with the placement region of each.
+
+=======================  =====  =======  ================================================================
+Register                 Stage  Region   Drives
+=======================  =====  =======  ================================================================
+``edge_rst_n``           1      west     the two registers of stage 2
+``west_relay_rst_n``     2      west     ``west_rst_n``
+``centre_relay_rst_n``   2      centre   the stage 3 registers of the centre, the east end and the banks,
+                                         and the four ready and valid outputs
+``west_rst_n``           3      west     ``u_west_stage`` and the ring word capture (``staged_valid``,
+                                         ``staged_depth``, ``staged_enable``)
+``centre_rst_n``         3      centre   ``u_input``, ``u_queue``, ``u_prefetch``, ``u_rows``, ``u_fill``,
+                                         ``u_fetch``, ``u_crossbar``, ``u_aligner``, ``u_mbist``
+``east_rst_n``           3      east     ``u_east_stage``
+``bank_rst_n[k]``        3      bank k   bank k's ``rst_n`` pin, ``mbist_active[k]``,
+                                         ``mbist_bank_start[k]``
+=======================  =====  =======  ================================================================
+
+The stage count follows from the longest hops, about 530 um each, from the
+west edge to the trunk's centre and from the centre to the east end. The
+design's long port paths measured 0.9 to 1.2 ps/um, so such a hop takes 480
+to 640 ps, or 672 ps with the 5% late derate. One cycle of 1,111 ps less the
+33 ps uncertainty leaves about 400 ps beyond that for the launching flop's
+clock-to-output and the capturing flop's setup. A single hop from the west
+edge to the east end, about 1,060 um, takes 950 to 1,270 ps and does not
+fit. The pin's budget of half the period reaches only a register beside the
+pin. Three stages are therefore needed: the pin's register, a hop to the
+centre and a hop from the centre to the furthest region.
+
+The units are in reset from cycle t+3 to u+2 (``rst_n`` first low in cycle
+t and first high again in cycle u). The pulse is at least three cycles long,
+so that the block's neighbours, which take the same pin, are in reset in
+every cycle from t to t+2 in which the block still runs. The four outputs that carry a transfer
+must be low in exactly those cycles and still come from flops, so each flop
+is reset by ``centre_relay_rst_n``, one stage ahead of its unit's reset. In
+cycle u+2 the flops are loaded from their units' reset state, as listed
+below.
+
+=====================  ==============  ==============================================================
+Output                 Unit            Loaded in cycle u+2
+=====================  ==============  ==============================================================
+``bp_ready``           ``u_input``     high from the empty queue and tag count, so a block can be
+                                       transferred in u+3
+``dec_valid``          ``u_aligner``   low, the packet pipeline being empty
+``ic_req_valid``       ``u_prefetch``  low, the request queue being empty
+``ic_fill_credit``     ``u_fill``      high, while the count of credits owed is reset to seven, so
+                                       the eight credits go out in cycles u+3 to u+10
+=====================  ==============  ==============================================================
+
+Each unit's registered copy of the redirect and the commit is reset with the
+unit, and the east-edge register with the east end, so a redirect or commit
+sampled before cycle u+3 never acts.
+
+The ring controls (``ring_rst_n``, ``ring_shift``, ``ring_update`` and
+``ring_in``) pass three registers in the same way on the ring clock. Each
+region that holds ring registers has a clock mux of its own
+(``u_ring_clock_mux`` at the west end, ``u_centre_ring_clock_mux`` and
+``g_bank_ring[k].u_ring_clock_mux``), which gives ``clk`` in test mode, so
+that the clock stage hangs each region's ring registers on the nearest leaf
+of the trunk. A single mux at the west edge would put a tree of about 800 um
+behind it, and in capture mode the centre's and bank 7's ring registers
+would be clocked far after the trunk's mean. Every bank's
+ring pins and the top's own ring stages take the third register of their
+region, so the whole ring acts in the same ring cycle. ``ring_in`` goes to
+bank 0 alone. Bank 7's stage returns west through two stages that hold no
+field and have no shadow (ring stages 8 and 9), one beside the centre
+(``ring_return_centre``) and one at the west edge (``ring_return_west``),
+which shift with their region's registered
+``ring_shift`` and are reset by its registered ring reset. The top's depth
+segment (``u_ring``, stages 10 to 14) follows, and its last stage drives
+``ring_out``. The ring therefore has 15 stages, acts three ring cycles after
+its ports, and shows each bit on ``ring_out`` four ring cycles after the
+shift that moved it (interface section 7.1). The ring registers are listed
+below.
+
+=========================================================  =====  =======  ==========================
+Registers                                                  Stage  Region   Drive
+=========================================================  =====  =======  ==========================
+``edge_ring_rst_n``, ``edge_ring_shift``,                  1      west     the registers of stage 2
+``edge_ring_update``, ``edge_ring_in``
+``west_relay_ring_rst_n``, ``west_relay_ring_shift``,      2      west     the west registers of
+``west_relay_ring_update``                                                 stage 3
+``centre_relay_ring_rst_n``, ``centre_relay_ring_shift``,  2      centre   the centre and bank
+``centre_relay_ring_update``, ``centre_relay_ring_in``                     registers of stage 3
+``west_ring_rst_n``, ``west_ring_shift``,                  3      west     ``ring_return_west`` and
+``west_ring_update``                                                       ``u_ring``
+``centre_ring_rst_n``, ``centre_ring_shift``               3      centre   ``ring_return_centre``
+``bank_ring_rst_n[k]``, ``bank_ring_shift[k]``,            3      bank k   bank k's ring pins
+``bank_ring_update[k]``
+``bank_ring_in``                                           3      bank 0   bank 0's ``ring_in``
+=========================================================  =====  =======  ==========================
+
+The ring word capture's synchronizer (``u_update_sync``) and edge detector
+(``update_seen``) are not reset by the core reset. The word is taken in every
+cycle of a core reset, and one taken while the shadow changes can be mixed.
+The toggle of that change reaches the core a few cycles later and takes the
+word again, during or after the reset.
+
 7. Test
 =======
 
@@ -525,6 +632,21 @@ Every clock gate is an ``ICGx1`` with its test enable on ``scan_en``.
 Each bank's March C- engine runs both SRAMs at 900 MHz through the BIST muxes
 and keeps one pass bit for each. The MBIST sequence and its drain are given in
 the interface specification, section 8.3.
+
+``mbist_control`` holds the status for the TAP. A core reset or a new start
+clears the done bit only. The sixteen pass bits have no reset and are loaded
+only in the cycle that sets done, from the banks' registered pass bits, so
+they keep the last finished run's result through a core reset. The TAP reads
+done through a two-flop synchronizer and the pass bits directly. The pass
+bits cannot change while the synchronized done reads 1, because done is
+cleared by the next start first and a run lasts far longer than the
+synchronizer's two ``tap_tck`` cycles.
+
+The TAP drives ``tap_tdo`` and ``tap_tdo_en`` from flops on the falling edge
+of ``tap_tck``. The enable is high only in Shift-IR and Shift-DR, so that the
+chip can hold its TDO driver inactive in every other state. The IDCODE
+register captures the chip's two tie inputs around the part number
+``0x4654`` (interface section 8.4).
 
 8. Floorplan and power
 ======================
@@ -624,8 +746,8 @@ Run                Spine     s      Die (um)           Worst cut        Global r
 =================  ========  =====  =================  ===============  =======================
 top-route-1        36.45     0.98   815.2 x 135.8      not measured     261,981 (10 iterations)
 top-route-9        72.63     0.49   1,058.0 x 176.3    not measured     6,043 (10 iterations)
-top-place-5      71.55     0.50   1,064.4 x 177.4    2,419 nets       1 (20 iterations)
-top-place-6      63.99     0.56   1,019.1 x 169.8    2,338 nets       298 (20 iterations)
+top-place-5        71.55     0.50   1,064.4 x 177.4    2,419 nets       1 (20 iterations)
+top-place-6        63.99     0.56   1,019.1 x 169.8    2,338 nets       298 (20 iterations)
 =================  ========  =====  =================  ===============  =======================
 
 Runs top-route-1 and top-route-9 had no placement regions. In run
@@ -654,14 +776,17 @@ are listed below.
 Region     Units                                                           Density   Boxes
 =========  ==============================================================  ========  ====================================
 west       ``u_west_stage``, ``u_tap``, ``u_ring``, ``u_ring_clock_mux``,  0.50      one, against the west edge of the
-           ``u_update_sync``                                                         core, the height of the spine
-bank k     ``u_window_merge<k>``, the bank's reset copy and MBIST flops    0.50      one strip across bank k's width,
-           (``bank_rst_n[k]``, ``mbist_active[k]``,                                  below its 1.08 um keep-out
-           ``mbist_bank_start[k]``)
+           ``u_update_sync``, and the west reset and ring registers                  core, the height of the spine
+           (section 6.3)
+bank k     ``u_window_merge<k>``, the bank's reset, MBIST and ring         0.50      one strip across bank k's width,
+           registers (``bank_rst_n[k]``, ``mbist_active[k]``,                        below its 1.08 um keep-out
+           ``mbist_bank_start[k]``, ``bank_ring_*[k]``), its ring clock
+           mux (``g_bank_ring[k]``), and ``bank_ring_in`` in bank 0
 centre     ``u_input``, ``u_queue``, ``u_prefetch``, ``u_rows``,           0.40      stripes centred on the channel
            ``u_fetch``, ``u_fill``, ``u_crossbar``, ``u_aligner``,                   between banks 3 and 4
-           ``u_mbist``
-east       ``u_east_stage``                                                0.50      one, against the east edge of the
+           ``u_mbist``, ``u_centre_ring_clock_mux``, and the centre
+           reset and ring registers (section 6.3)
+east       ``u_east_stage``, ``east_rst_n``                                0.50      one, against the east edge of the
                                                                                      core, the height of the spine
 =========  ==============================================================  ========  ====================================
 
@@ -897,18 +1022,13 @@ bank enable's ring-reset default inverted       inverted in all eight banks, the
 
 The testbench has these known weaknesses. The cycle aimed at by the MBIST
 start case is found by measuring the TAP's delay in a first start, not from
-the specification. The reset cases require ``bp_ready`` high in the second
-cycle after reset even when a redirect in the first cycle acts, which is
-stricter than the interface's rule. Each MBIST start case has only one block
+the specification. Each MBIST start case has only one block
 in flight.
 
 The design and flow have these further known weaknesses, none of them
 covered by a test yet:
 
-- The TAP drives ``tap_tdo`` low outside the shift states instead of
-  releasing it, and the IDCODE's manufacturer field is 0.
-- The interface gives no minimum width for a ``rst_n`` pulse and no length
-  for an MBIST run.
+- The interface gives no length for an MBIST run.
 - An extraction inside a session that has two timing corners annotates only
   one of them, so the detailed routing stage's own timing report on the bank
   (89.7 ps) is not to be trusted. The ECO stage extracts in a session of its
