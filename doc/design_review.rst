@@ -266,3 +266,80 @@ V5     A bank that holds a read behind a fill beat would read     medium    None
        together with another bank of its parity, and the OR                 cycle in which its beat has priority, and the bank masks     bench run, ``test=returns``
        merge would join two windows                                         its read enable then as well
 =====  =========================================================  ========  ===========================================================  ==========================================
+
+11. Review of the revision before RTL freeze
+============================================
+
+Run top-cts-8 showed ``rst_n`` taken from its pin by flops up to 530 um away
+(-60.7 ps), and the plan was revised before RTL freeze: a three-stage reset
+distribution, the same for the ring controls with return stages for
+``ring_out``, a TAP output enable, IDCODE fields on tie inputs, MBIST status
+that keeps its pass bits across a core reset, and scan chains ordered after
+the clock tree. A pass that had the requirements, the revised plan and the
+specification reported the five findings below, and the plan took all five
+fixes.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+W1     With a west-edge register and one per region, the hop to   medium    A middle stage beside the trunk's centre, so the longest     ``test=resets``, the top's sign-off setup
+       the east end is about 1,056 um in one cycle, which misses            hop is about 530 um, with stages added on the short side so  check in func, capture and mbist
+       by up to 300 ps at 1.2 ps/um                                         that every unit leaves reset in the same cycle
+W2     In capture mode the ring ports have half of 1.111 ns to    high      The ring controls are registered at the west edge, the       ``test=ring`` (``ring_out`` four cycles
+       reach bank 7's ring segment, about 800 um away, and                  centre and in each region, and ``ring_out`` returns through  after its shift), the top's sign-off port
+       ``ring_out`` the same back                                           two return stages                                            and setup checks in capture
+W3     A lockup latch at a bank chain's end leaves 555 ps for     medium    Latches stand only where they take no half cycle from a      ``scripts/scan_shift_sim``, the top's
+       the 800 um link to its scan port flop, which is timed at             link timed at speed. Long links stay flop to flop            sign-off setup in capture and hold in
+       speed in capture                                                                                                                  shift
+W4     After a passing run, a core reset clears done and pass     low       A core reset or a start clears only done, and the pass bits  ``test=mbist`` (status read at eight
+       bits together, but the TAP sees done through a                       load only in the cycle that sets done                        points 20 to 220 ns after a core reset
+       synchronizer, so a read just after it shows "done, every                                                                          that follows a passing run)
+       macro failed"
+W5     IDCODE's manufacturer and version are fixed at synthesis,  low       Both fields come in on ``tap_`` inputs that the chip ties,   ``test=resets`` and ``test=mbist`` (IDCODE
+       and a hand-off as a layout cannot change them                        and the part number stays fixed                              with complementary tie values)
+=====  =========================================================  ========  ===========================================================  ==========================================
+
+The reset distribution replaces the fix of N2 (section 10). The east
+register now takes the east end's copy of the reset, which rises in the same
+cycle as every unit's, so a commit or redirect sampled before the block
+leaves reset is dropped there.
+
+The interface written for this revision was then reviewed by a second fresh
+pass, which had only the requirements, the revised plan and the interface.
+Its findings, and what was done about each, are listed below.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+X1     A two-cycle reset pulse lets the cache and the predictor   high      The reset pulse is at least three cycles long, so every      ``test=resets`` (pulses of 3 to 8 cycles
+       leave reset in cycle t+2 while the block still runs, so a            neighbour is in reset while the block still runs             in mid-traffic, a block in u+3)
+       request or block accepted then is lost and a request id
+       is used twice
+X2     Nothing said that the back end and decode are reset with   medium    The interface states that every neighbour takes ``rst_n``,   ``test=resets`` (a commit or redirect in
+       the core, so commits kept across a reset would count the             keeps nothing from before it and is out of reset by cycle    each cycle from t to u+3, 64 cases)
+       new tags as committed                                                u+3
+X3     A ring update near a core reset can leave the core with a  medium    The update synchronizer and its edge detector are not reset  no test yet: the race needs an update
+       word taken while the shadow changed, and the strobe that             by the core reset, so the strobe of that change takes the    strobe in the last reset cycles
+       follows is cleared by the reset                                      word again during or after the reset
+X4     Two blocks whose rings are chained lose bits, because      medium    The interface states that ``ring_out`` is read back by the   none: a rule for the chip (interface
+       ``ring_out`` moves four cycles after its shift                       ring master and that rings are not chained                   section 7.1)
+X5     ``tap_tdo`` launched on the falling edge has no time left  medium    None needed: the constraints time ``tap_tdo`` and            the top's sign-off port check in every
+       under a 20 ns output delay to the rising edge                        ``tap_tdo_en`` from the falling edge of ``tap_tck``          mode
+X6     One ring clock mux at the west edge puts about 800 um of   medium    A ring clock mux in each region that holds ring registers    the top's sign-off setup and hold in
+       tree behind it, so in capture mode the centre and bank               (west, centre and each bank strip), each hung by the clock   capture and shift
+       ring registers are clocked far after the trunk's mean                stage on the nearest leaf
+X7     Section 2 of the interface said that a core reset clears   low       Section 2 now says that done is cleared and the pass bits    ``test=mbist``
+       the MBIST status, against section 8.2                                are kept
+X8     When a start clears done, and what a start during a run    low       Done is cleared in the cycle in which the core takes the     ``test=mbist`` for the clear; a start
+       or one pending across a core reset does, were not stated             start. A start during a drain or run starts nothing, and     during a run and one across a reset have
+                                                                            one that the TAP holds across a core reset starts a run      no test yet
+                                                                            after it (interface section 8.3)
+X9     Output flops reset by the unit's own copy would leave      low       None needed: the ready, valid and credit flops take the      ``test=resets`` (every output in every
+       ``dec_valid`` high in t+3 and ``bp_ready`` low in u+3                reset one stage ahead of their unit                          reset cycle)
+X10    An update pulsed as the ring reset ends merges with the    low       The ring master must not pulse ``ring_update`` within four   none: a rule for the ring master, which
+       reset's own strobe, and the core misses the new word                 ring cycles after it releases ``ring_rst_n``                 the bench follows
+X11    The plan says that the ring runs on ``clk`` in MBIST, but  low       None needed in the design: the ring runs on ``clk`` in       the top's sign-off timing in the mbist
+       ``test_mode`` is 0 there, so the ring is on ``ring_clk``             shift and capture only, as the specification states          mode
+X12    The 178 units of overflow on the column below the channel  low       Addressed in the top's routing record (runs/top_route.rst)   the top's global route
+       between banks 3 and 4 are not addressed
+=====  =========================================================  ========  ===========================================================  ==========================================

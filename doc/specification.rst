@@ -1029,6 +1029,9 @@ The design and flow have these further known weaknesses, none of them
 covered by a test yet:
 
 - The interface gives no length for an MBIST run.
+- No test places a ring update strobe in the last cycles of a core reset,
+  and none starts MBIST during a run or holds a start request across a core
+  reset.
 - An extraction inside a session that has two timing corners annotates only
   one of them, so the detailed routing stage's own timing report on the bank
   (89.7 ps) is not to be trusted. The ECO stage extracts in a session of its
