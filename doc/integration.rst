@@ -419,7 +419,10 @@ Step  Action                       ``tap_tms`` (``tap_tdi``)                    
       is 1                                                                        passes
 ====  ===========================  =============================================  ==============================
 
-The interface specification gives no run length, so the result is polled. A
+With no traffic to drain, a run sets done 661 ``clk`` cycles after the core
+takes the start, and a status read 21 ``tap_tck`` cycles after the start's
+Update-DR finds it set (interface specification, section 8.3). Traffic to
+drain lengthens the run, so the result is polled. A
 start during a run is acknowledged without a second run. Test-Logic-Reset
 withdraws a request that the core has not yet acknowledged, and a core reset
 clears done and keeps the pass bits.

@@ -500,6 +500,18 @@ engines finish, every row is made free, every match entry is cleared, the
 epoch advances and ``bp_ready`` rises again. Done stays set until the next
 start or core reset.
 
+A run takes 640 SRAM operations in each bank, and with no traffic to drain
+``bp_ready`` stays low for 661 ``clk`` cycles (0.73 us) from the cycle after
+the core takes the start to the cycle in which done is set (bench run
+``test=mbist``). The start takes two ``clk`` cycles to reach the core after
+the Update-DR of MBIST_START, and done takes two ``tap_tck`` cycles to reach
+the TAP. With no traffic, a Capture-DR of MBIST_STATUS 21 ``tap_tck``
+cycles (840 ns at 25 MHz) or more after that Update-DR therefore reads done
+set. This bound is derived from the figures above, and the bench polls
+instead of testing it.
+Traffic to drain adds the time that decode and the cache take to empty the
+queue and the packet pipeline.
+
 A start that arrives while a drain or a run is under way is acknowledged and
 starts nothing. A start request that the TAP still holds across a core reset
 starts a run once the block leaves reset, and a run under way when a core

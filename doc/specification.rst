@@ -1028,7 +1028,6 @@ in flight.
 The design and flow have these further known weaknesses, none of them
 covered by a test yet:
 
-- The interface gives no length for an MBIST run.
 - No test places a ring update strobe in the last cycles of a core reset,
   and none starts MBIST during a run or holds a start request across a core
   reset.
