@@ -7,7 +7,6 @@ module ftq_input (
   input  logic         rst_n,
   input  logic         rst_n_early,
 
-  input  logic         bp_transfer,
   output logic         bp_ready,
 
   input  logic         west_valid,
@@ -190,11 +189,14 @@ module ftq_input (
   // Ready
   // --------------------------------------------------------------------------
 
-  // The block in the west-edge register and the one transferred now are
-  // both counted as queued and as uncommitted, so the one that bp_ready
-  // admits next always finds an entry and a free tag. The late transfer only
-  // chooses between the two limits. Commits reach the count two cycles after
-  // they are sampled, which errs on the safe side.
+  // The block in the west-edge register and the one that bp_ready may admit
+  // now are both counted as queued and as uncommitted, so the one that
+  // bp_ready admits next always finds an entry and a free tag. Commits reach
+  // the count two cycles after they are sampled, which errs on the safe side.
+  // A cycle with bp_ready high counts as a transfer whether or not bp_valid
+  // is high. bp_valid arrives from the west pin with 445 ps of its cycle
+  // gone, and its 530 um to this register missed by 50.4 ps (run top-cts-9).
+  // Near a limit, bp_ready can then fall for one cycle that takes no block.
   logic [4:0] queue_ahead;
   logic [8:0] tags_ahead;
   logic       queue_room;
@@ -202,8 +204,8 @@ module ftq_input (
 
   assign queue_ahead = queue_count_next + {4'd0, west_valid};
   assign tags_ahead  = {1'b0, uncommitted_next} + {8'd0, west_valid};
-  assign queue_room  = bp_transfer ? queue_ahead < 5'd15 : queue_ahead < 5'd16;
-  assign tag_room    = bp_transfer ? tags_ahead < 9'd254 : tags_ahead < 9'd255;
+  assign queue_room  = bp_ready ? queue_ahead < 5'd15 : queue_ahead < 5'd16;
+  assign tag_room    = bp_ready ? tags_ahead < 9'd254 : tags_ahead < 9'd255;
 
   // bp_ready takes the reset one stage ahead of the unit's own, so that it
   // is low in exactly the cycles in which the unit is in reset and rises in

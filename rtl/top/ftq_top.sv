@@ -428,7 +428,6 @@ module ftq_top (
     .clk                 (clk),
     .rst_n               (centre_rst_n),
     .rst_n_early         (centre_relay_rst_n),
-    .bp_transfer         (bp_transfer),
     .bp_ready            (bp_ready),
     .west_valid          (west_valid),
     .west_start          (west_start),
