@@ -13,6 +13,9 @@ source flow/tcl/load.tcl
 
 open_stage 4_1_cts shift
 
+# The platform estimates clock wires at 51 ohm/um, as the clock stage found,
+# so the tree is estimated on M5 here as there.
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
