@@ -257,3 +257,60 @@ flops cannot, and the miss needs a register on ``rst_n`` at the west end,
 which delays the outputs' reset by one cycle and so changes the interface.
 Neither has been made.
 
+
+9. Run top-cts-9: the reset distribution and the shift stage's clock wires
+==========================================================================
+
+Run top-cts-9 built the clock stage on the RTL of commit 2a06f42, in which
+``rst_n`` and the ring controls pass three registers (west edge, trunk
+centre, region) and each region with ring registers has its own ring clock
+mux. The top synthesized to 40,844 cells of its own and placed at +1.65 ps
+(run top-place-11). The stage gave these figures::
+
+    clk registers at SS: 8824, insertion 529.4 / 590.5 / 622.2 ps (min / mean / max), skew 92.8 ps
+    clk registers at FF: 8824, insertion 298.8 / 334.0 / 377.6 ps (min / mean / max), skew 78.8 ps
+    port registers at SS: 930, at most 25.6 ps from the mean, 0 over 55.6 ps
+    port registers at FF: 930, at most 43.6 ps from the mean, 0 over 55.6 ps
+    hold buffers: 3472
+
+The port registers now keep within the 44 ps target at FF (45.7 ps in run
+top-cts-8). The skew at SS is 4.8 ps over its 88 ps target. The ``rst_n``
+path is gone. The worst setup path (-50.4 ps) runs from ``bp_valid``, which
+arrives with 445 ps of its cycle used, 530 um to the ready register in the
+centre, where it chose between the queue's two limits. The ready register
+now counts every cycle with ``bp_ready`` high as a transfer (commit
+759ed1e), so ``bp_valid`` no longer reaches it.
+
+The shift-mode hold stage first started at -134.4 ps with 1,029 endpoints
+and put delay cells on ``bp_valid`` and the scan inputs, which then missed
+setup in the functional mode by 274 ps::
+
+    445.0 1030.2 v input external delay
+    118.4 1151.6 v hold15870/Y (HB4xp67_ASAP7_75t_R)
+     29.3 1180.9 v input1269/Y (BUFx6f_ASAP7_75t_L)
+    127.7 1308.6 v hold15871/Y (HB4xp67_ASAP7_75t_R)
+                             -274.1   slack (VIOLATED)
+
+The stage estimated the tree with the platform's clock wires of 51 ohm/um,
+while the clock stage had built and repaired it with M5's 19 ohm/um, so the
+registers' clocks looked late and their inputs short of hold. With M5 in the
+shift stage as well (commit f623822), it started at -33.5 ps with 160
+endpoints, inserted 102 delay cells and ended at +5.0 ps.
+
+``flow/tcl/mode_timing.tcl`` then timed the shift stage's database in every
+mode, at SS for setup and FF for hold, with placement parasitics. The
+functional, capture and MBIST modes give the same worst paths, the ring
+registers and the BIST mux select leave none of their own, and shift has
+over 359 ps of setup.
+
+==========  ==========  ==========  ============
+Mode        Setup (ps)  Hold (ps)   TNS (ns)
+==========  ==========  ==========  ============
+func        -44.9       +5.0        -0.08
+capture     -44.9       +5.0        -0.08
+mbist       -44.9       +5.0        -0.08
+shift       +359.5      +5.0        0
+==========  ==========  ==========  ============
+
+Besides ``bp_valid``, the misses are bank 0's and bank 3's read data into the
+crossbar's head register at the centre, at most 6.5 ps.

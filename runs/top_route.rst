@@ -194,3 +194,38 @@ Total overflow                  24,320                178
 Wire length (um)                1,877,576             1,732,008
 Router time                     38 min                10 min
 ==============================  ====================  ====================
+
+7. Run top-route-13: the global routing stage on the clock-treed top
+=====================================================================
+
+Run top-route-13 ran the global routing stage on the database of run
+top-cts-8 with 30 extra iterations, allowed to end congested. The router
+took 41 minutes and ended with 66 units of overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3429799        665100           19.39%             1 /  0 / 13
+    M4             3315869        624267           18.83%             1 /  0 / 31
+    M5             3175680        415787           13.09%             0 /  1 /  2
+    M6             2043045        339177           16.60%             2 /  0 / 20
+    Total         18313735       2739748           14.96%             4 /  1 / 66
+
+Of the 63 units on horizontal layers, 51 lie in the single gcell column at
+x = 524.97 to 525.54 um, from the spine's south edge to the bank row, where
+each gcell has 19 to 22 horizontal tracks and carries one or two more wires.
+The column lies 7 um west of the channel between banks 3 and 4, where both
+window buses, the fill broadcast and the centre logic cross, so the spine's
+horizontal demand is highest there. It also holds both straps of one M5
+supply pair (VSS at 525.12 um, VDD at 525.31 um), whose via stacks down to
+the M2 rails take M2 and M4 tracks in every row. Pairs stand every 5.4 um,
+and in most columns the gcell edge splits them.
+
+The repair that follows the route then ran on the congested grid. Each
+repeater that ``repair_design`` inserted routed its nets again with the
+router's congestion iterations, and after 56 minutes it had not finished
+one pass, so the run was stopped. Its worst setup slack on global-route
+parasitics before repair was -500.0 ps, which was not read further.
+
+The top's routing is 15% used, and the one full column is short by one or
+two tracks a gcell, so the global route of the top keeps 15% of M2, M4 and
+M6 in reserve for the detailed router instead of 25% (commit f623822). The
+bank keeps 25%.
