@@ -331,10 +331,12 @@ FF. In test mode the ring ports are timed from that mean, like every other
 port.
 
 Every repair of the flow runs in the functional mode, where ``scan_en`` and
-``test_mode`` are held at 0. A stage after the clock tree therefore repairs
-hold once more in the shift mode, which leaves ``scan_en`` free and puts the
-ring flops on ``clk``, so that it holds every hold path of capture as well as
-the chains' own.
+``test_mode`` are held at 0. The kit's ``SDFH`` flop checks hold on its scan
+input whatever ``scan_en`` is, so the functional repairs buffer the chain
+links as well. A stage after the clock tree repairs hold once more in the
+shift mode, which leaves ``scan_en`` free and puts the ring flops on
+``clk``, so that it holds every hold path of capture as well as the chains'
+own.
 
 The modes are listed below.
 

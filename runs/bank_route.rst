@@ -399,3 +399,49 @@ the chain, reset and shift simulations and every item of
 ``scripts/check_implementation`` but the scan wire share, 4.85% (1,270 um on
 793 hold-buffered chain nets and 3,766 um of branches on 3,430 shared nets,
 of 103,786 um).
+
+12. Run 10: scan order after the clock tree
+===========================================
+
+The chains were stitched before the tree, so neighbours on a chain hung on
+different leaves and the shift stage buffered their links. Run
+bank-route-10 tried the third way to the scan wire share: a stage after the
+clock tree (``4_2_scan_order``, with the shift stage moved to 4_3) took the
+chains apart, removed the old latches and the 479 cells that served only a
+chain link, and stitched them again by placement and by the clock skew of
+each link, within 2% of the mean length. A lockup latch went wherever the
+clock root changed or a change of leaf left under 10 ps of hold at FF. The
+stage ran on a copy of the bank's build from run bank-route-9 and was not
+committed to the flow, because it missed the target.
+
+The kit's ``SDFH`` checks hold on its scan input whatever ``scan_en`` is,
+so the functional repairs had buffered the links as well: 474 of the clock
+stage's 851 hold cells and 240 of the global routing stage's 241 sat on
+them. The figures are listed below.
+
+=========================================  ==========================  ==========================
+Figure                                     bank-route-9                bank-route-10
+=========================================  ==========================  ==========================
+Scan inputs behind a buffer or delay cell  770                         14
+Lockup latches                             6                           345
+Scan wire share (check_implementation)     4.85% (5,036 of 103,786)    5.35% (5,571 of 104,083)
+Shift hold at FF after its repair          +3.7 ps (57 cells added)    +9.1 ps (4 cells added)
+Setup, func, SS, global route              -9.4 ps                     +10.8 ps
+Setup and hold at the final stage          +6.2 / +7.9 ps              +5.1 / +9.5 ps
+Cells other than the SRAMs                 13,072                      12,650
+Chain lengths                              840, 852, 870, 864          840, 865, 873, 848
+=========================================  ==========================  ==========================
+
+The share rose, although the hold-buffered links almost vanished, because a
+latched link costs about 3.7 um of wire against 2.1 um for a buffered one
+and 1.2 um for a direct one, and the skew-aware order lengthened the direct
+links by about 350 um. Flops under different clock gates are interleaved
+on the die: the sum of the shortest trees inside each leaf is 4,871 um
+against 3,274 um over all flops, so a strict order by leaf would cost more.
+The shortest order by distance alone is about 3,340 um, 3.2% of the routed
+wire, so no chain order on this placement meets 3%. The limit needs the
+chains to be known when the cells are placed. The ECO stage stopped once on
+DRT-1231 at ``u_match.g_row[25].line[16]/SE``, removed that net's wire and
+routed clean in its second attempt (29.6 and 39.6 min), the first real use
+of the retry. The run took about 2 hours from the tree to GDS, and the
+chain, reset and shift simulations passed on its final netlist.
