@@ -14,10 +14,10 @@ source flow/tcl/routing.tcl
 # ----------------------------------------------------------------------------
 
 # Layer assignment by wire resistance for the most critical tenth of the
-# nets. Without it the top's long nets took M2 and M3 (46 and 36 ohm/um
-# against 12 on M6 and M7), and setup on the global routes read -270.1 ps
-# against -44.9 ps after placement (run top-route-14); with it, -85.7 ps
-# (run top-route-15).
+# nets, since M2 and M3 have 46 and 36 ohm/um against 12 on M6 and M7.
+# Without it, setup on the top's global routes read -270.1 ps against
+# -44.9 ps after placement (run top-route-14); with it, -85.7 ps (run
+# top-route-15).
 pin_access
 global_route -congestion_iterations 100 -critical_nets_percentage 10 -resistance_aware \
   -congestion_report_file [report_file congestion.rpt]
