@@ -51,9 +51,11 @@ module ftq_tb;
   // Clocks
   // ==========================================================================
 
-  logic clk;
-  logic ring_clk;
-  logic tap_tck;
+  logic    clk;
+  logic    ring_clk;
+  logic    tap_tck;
+  bit      ring_clock_held = 1'b0;
+  realtime clk_rises[2] = '{0.0, 0.0};
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
@@ -61,10 +63,20 @@ module ftq_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // the last two rising edges of clk, the latest first
+  always @(posedge clk) begin
+    clk_rises[1] = clk_rises[0];
+    clk_rises[0] = $realtime;
+  end
+
+  // ring_clk may be held low, and it keeps its phase when released
   initial begin
     ring_clk = 1'b0;
     #3.7;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever begin
+      #5.0;
+      if (ring_clk || !ring_clock_held) ring_clk = ~ring_clk;
+    end
   end
 
   initial begin
@@ -189,6 +201,7 @@ module ftq_tb;
   // reset
   int          reset_cycles_left;
   realtime     reset_due_ns;
+  int          reset_due_length;
   logic [7:0]  reset_low_history;
   core_phase_t core_state;
   bit          core_known;
@@ -396,12 +409,14 @@ module ftq_tb;
     bit          forced;
     bit          eligible;
     longint      seen_cycle;
+    realtime     edge_time;
   } config_pending_t;
 
   // A forced word must be taken by the core, any other one may be
   typedef struct {
     logic [14:0] word;
     bit          forced;
+    realtime     edge_time;
   } ring_event_t;
 
   logic [14:0]     config_applied;
@@ -413,6 +428,15 @@ module ftq_tb;
   bit              ring_checking;
   bit              redirect_on_update;
   int              ring_cycles_since_update;
+
+  // commands aimed at the ring edge that writes the shadow word
+  realtime         update_due_ns;
+  bit              reset_at_update;
+  int              reset_update_offset;
+  bit              redirect_at_update;
+  longint          aimed_redirect_cycle;
+  fetch_block_t    aimed_blocks[$];
+  longint          update_edge_cycle;
 
   // TAP
   typedef enum logic [3:0] {
@@ -463,6 +487,8 @@ module ftq_tb;
   bit           tag_limit_check;
   int           ready_low_below_limit;
   int           cycles_at_limit;
+  int           ready_falls;
+  bit           ready_was_high;
 
   // ==========================================================================
   // Addresses and blocks
@@ -719,6 +745,10 @@ module ftq_tb;
   // ==========================================================================
 
   function automatic void reset_models();
+    realtime now;
+
+    // taken apart from the pattern, which would truncate $realtime to whole ns
+    now = $realtime;
     reference.reset();
     block_info.delete();
     needed_lines.delete();
@@ -758,7 +788,7 @@ module ftq_tb;
     config_pending.delete();
     if (ring_model.shadow != RING_DEFAULT) begin
       config_pending.push_back('{word: ring_model.shadow, ready_cycle: cycle + 12, forced: 1'b1, eligible: 1'b1,
-                                 seen_cycle: cycle});
+                                 seen_cycle: cycle, edge_time: now});
     end
     flush_count        = flush_count + 1;
     idle_cycles        = 0;
@@ -785,6 +815,8 @@ module ftq_tb;
       ready_fall_cycle = cycle;
       ready_fall_watch = 1'b0;
     end
+    if (ready_was_high && bp_ready !== 1'b1) ready_falls++;
+    ready_was_high = bp_ready === 1'b1;
     if (cycle == reset_exit_cycle && bp_ready !== 1'b1) begin
       fail($sformatf("bp_ready %b in u+3, the first cycle out of reset", bp_ready));
     end
@@ -1448,10 +1480,11 @@ module ftq_tb;
     bench_epoch         = bench_epoch + 2'd1;
     last_flush_cycle    = cycle;
 
-    // A word captured by t is applied at this flush. One whose update
-    // reaches the core later is still in the synchronizer.
+    // A word may be applied at this flush once two rising edges of clk
+    // have followed the ring edge that wrote it, the least that a
+    // synchronizer takes. One written later is still in the synchronizer.
     foreach (config_pending[i]) begin
-      if (config_pending[i].seen_cycle < cycle - 1) config_pending[i].eligible = 1'b1;
+      if (config_pending[i].edge_time < clk_rises[1]) config_pending[i].eligible = 1'b1;
     end
     apply_captured_word();
   endfunction
@@ -1464,10 +1497,16 @@ module ftq_tb;
   // cycle is known then because each output comes from a flop.
   function automatic void step();
     ring_event_t ring_event;
+    realtime     clk_period;
 
     cycle++;
+    clk_period = clk_rises[0] - clk_rises[1];
+    if (reset_at_update && update_due_ns >= 0.0) begin
+      reset_due_ns    = update_due_ns - real'(reset_due_length + 2 - reset_update_offset) * clk_period;
+      reset_at_update = 1'b0;
+    end
     if (reset_due_ns >= 0.0 && $realtime + period_ns / 2.0 >= reset_due_ns) begin
-      reset_cycles_left = 3;
+      reset_cycles_left = reset_due_length;
       reset_due_ns      = -1.0;
     end
     if (reset_cycles_left > 0) begin
@@ -1488,7 +1527,8 @@ module ftq_tb;
       ring_event = ring_events.pop_front();
       if (trace) $display("%0d ring   shadow word %h%s", cycle, ring_event.word, ring_event.forced ? "" : " (may be taken)");
       config_pending.push_back('{word: ring_event.word, ready_cycle: cycle + 12, forced: ring_event.forced,
-                                 eligible: 1'b0, seen_cycle: cycle});
+                                 eligible: 1'b0, seen_cycle: cycle, edge_time: ring_event.edge_time});
+      update_edge_cycle = (ring_event.edge_time < clk_rises[0]) ? cycle - 1 : cycle;
       if (redirect_on_update && ring_event.forced) begin
         redirect_requested = 1'b1;
         redirect_on_update = 1'b0;
@@ -1505,6 +1545,7 @@ module ftq_tb;
     if (core_state == CORE_HELD || (!rst_n && reset_junk_from_t)) begin
       if (core_state == CORE_HELD) check_reset_outputs();
       reset_models();
+      ready_was_high         = 1'b0;
       bp_valid               = 1'b1;
       bp_start               = {random_word(), 15'(random_word())};
       bp_page                = {random_word(), 4'(random_word())};
@@ -1552,6 +1593,19 @@ module ftq_tb;
       void'(flush_invalidates.pop_front());
     end
     predictor_step();
+
+    // A redirect whose flush comes in the cycle after the first rising edge
+    // of clk that follows the ring edge writing a new shadow word
+    if (redirect_at_update && update_due_ns >= 0.0 && $realtime + 1.5 * clk_period > update_due_ns) begin
+      redirect_invalidate_request = 1'b0;
+      redirect_tag_mode           = 0;
+      redirect_at_transfer        = 1'b0;
+      redirect_with_commit        = 1'b0;
+      redirect_not_before         = 0;
+      redirect_requested          = 1'b1;
+      redirect_at_update          = 1'b0;
+      aimed_redirect_cycle        = cycle;
+    end
     backend_step();
 
     if (transfer_now && watch_transfer) begin
@@ -1578,6 +1632,11 @@ module ftq_tb;
       end
     end
     if (redirect_now) apply_redirect();
+    if (cycle == aimed_redirect_cycle) begin
+      if (!redirect_now) fail("no redirect in the cycle aimed at a ring update");
+      foreach (aimed_blocks[i]) bp_queue.push_back(aimed_blocks[i]);
+      watch_transfer = 1'b1;
+    end
 
     // a captured word is applied once the queue stays empty
     if (reference.idle()) begin
@@ -1615,29 +1674,66 @@ module ftq_tb;
   // Configuration ring: mirror and master
   // ==========================================================================
 
-  always @(posedge ring_clk) begin
-    bit entered_reset;
-    bit left_reset;
+  function automatic void ring_edge();
+    bit          entered_reset;
+    bit          left_reset;
+    ring_event_t ring_event;
+
+    // fields one by one, because an assignment pattern truncates $realtime
+    ring_event.edge_time = $realtime;
     if (ring_model.clock({ring_rst_n, ring_shift, ring_update, ring_in}, entered_reset, left_reset)) begin
-      ring_events.push_back('{word: ring_model.shadow, forced: 1'b1});
+      ring_event.word   = ring_model.shadow;
+      ring_event.forced = 1'b1;
+      ring_events.push_back(ring_event);
     end
 
     // The core takes the default word after a ring reset, at its start or at
     // its end, so it may take it from the first edge in reset on.
-    if (entered_reset) ring_events.push_back('{word: RING_DEFAULT, forced: 1'b0});
-    if (left_reset) ring_events.push_back('{word: RING_DEFAULT, forced: 1'b1});
-  end
+    ring_event.word = RING_DEFAULT;
+    if (entered_reset) begin
+      ring_event.forced = 1'b0;
+      ring_events.push_back(ring_event);
+    end
+    if (left_reset) begin
+      ring_event.forced = 1'b1;
+      ring_events.push_back(ring_event);
+    end
 
-  always @(negedge ring_clk) begin
+    // an update sampled now writes the shadow word three edges on
+    if (test_mode !== 1'b1 && ring_rst_n === 1'b1 && ring_update === 1'b1) update_due_ns = $realtime + 30.0;
+  endfunction
+
+  function automatic void check_ring_out();
     if (ring_checking && ring_model.known && !finished && ring_out !== ring_model.ring_out()) begin
       fail($sformatf("ring_out %b, stage 14 of the ring holds %b", ring_out, ring_model.ring_out()));
     end
+  endfunction
+
+  // The ring runs on ring_clk, and on clk while test_mode is 1
+  always @(posedge ring_clk) begin
+    if (test_mode !== 1'b1) ring_edge();
+  end
+
+  always @(posedge clk) begin
+    if (test_mode === 1'b1) ring_edge();
+  end
+
+  always @(negedge ring_clk) begin
+    if (test_mode !== 1'b1) check_ring_out();
+  end
+
+  always @(negedge clk) begin
+    if (test_mode === 1'b1) check_ring_out();
   end
 
   // One ring cycle: ring_out as it stands in this cycle, then the controls
   // for the edge that ends it
   task automatic ring_drive(input bit reset_n, input bit shift, input bit update, input bit data, output logic seen);
-    @(negedge ring_clk);
+    if (test_mode === 1'b1) begin
+      @(negedge clk);
+    end else begin
+      @(negedge ring_clk);
+    end
     seen        = ring_out;
     ring_rst_n  = reset_n;
     ring_shift  = shift;
@@ -1721,15 +1817,14 @@ module ftq_tb;
     ring_load(word, update);
   endtask
 
-  // Under the default word every line is requested in pair PA[7:6], which
-  // the ring-reset value of every bank enable decides
-  task automatic check_default_pairs(input string after);
+  // Lines of every pair, each requested in the pair that the word gives it
+  task automatic check_word_pairs(input logic [14:0] word, input string after);
     logic [41:0] lines[$];
     logic [41:0] line;
     logic [1:0]  pair;
     longint      at;
 
-    if (config_applied != RING_DEFAULT) fail($sformatf("ring defaults not taken after %s", after));
+    if (config_applied != word) fail($sformatf("ring word %h not taken after %s", word, after));
     for (int k = 0; k < 3; k++) begin
       for (int p = 0; p < 4; p++) begin
         bp_queue.push_back(fresh_line_block(p, k % 2, line));
@@ -1740,11 +1835,31 @@ module ftq_tb;
     foreach (lines[i]) begin
       wait_request_of(lines[i], 1, at);
       pair = line_last_id[lines[i]][7:6];
-      if (pair != lines[i][1:0]) begin
-        fail($sformatf("after %s, line %h of pair %0d was requested in pair %0d", after, lines[i], lines[i][1:0],
-                       pair));
+      if (pair != line_pair(lines[i], word)) begin
+        fail($sformatf("after %s, line %h of pair %0d was requested in pair %0d, word %h gives pair %0d", after,
+                       lines[i], lines[i][1:0], pair, word, line_pair(lines[i], word)));
       end
     end
+  endtask
+
+  // Under the default word every line is requested in pair PA[7:6], which
+  // the ring-reset value of every bank enable decides
+  task automatic check_default_pairs(input string after);
+    check_word_pairs(RING_DEFAULT, after);
+  endtask
+
+  // The ring runs on clk while test_mode is 1. ring_clk is held low, and
+  // test_mode changes while clk is low, so neither clock gives the ring an
+  // extra edge. The controls rest for four cycles on either side.
+  task automatic ring_test_mode(input bit enter);
+    repeat (4) ring_cycle(1'b0, 1'b0, 1'b0);
+    ring_clock_held = 1'b1;
+    if (ring_clk === 1'b1) @(negedge ring_clk);
+    @(negedge clk);
+    test_mode       = enter;
+    scan_en         = 1'b0;
+    ring_clock_held = enter;
+    repeat (4) ring_cycle(1'b0, 1'b0, 1'b0);
   endtask
 
   // ==========================================================================
@@ -2666,7 +2781,7 @@ module ftq_tb;
   // Cycles of a reset case by their place in the reset table
   function automatic string reset_cycle_text(input int offset, input int length);
     if (offset == 0) return "t";
-    if (offset <= 2) return $sformatf("t+%0d", offset);
+    if (offset < length) return $sformatf("t+%0d", offset);
     if (offset == length) return "u";
     return $sformatf("u+%0d", offset - length);
   endfunction
@@ -2827,6 +2942,40 @@ module ftq_tb;
     $display("resets: rst_n low for %0d cycles in traffic%s, block transferred in u+3", length, held);
   endtask
 
+  // A ring update whose shadow word is written offset cycles before u+2,
+  // the last cycle in reset, or after it for a negative offset. The strobe
+  // then reaches the core in or after the last cycles of the reset, and the
+  // core must end with the word that the ring holds.
+  task automatic reset_update_case(input int offset, input logic [14:0] word);
+    int length;
+    int written;
+
+    length = 8;
+    wait_idle();
+    update_due_ns       = -1.0;
+    update_edge_cycle   = -1;
+    reset_due_length    = length;
+    reset_update_offset = offset;
+    reset_at_update     = 1'b1;
+    ring_load(word);
+    while (reset_at_update || reset_due_ns >= 0.0 || reset_cycles_left > 0 || core_state != CORE_RUNNING
+           || update_edge_cycle < 0) begin
+      @(posedge clk);
+    end
+    core_resets++;
+    reset_due_length = 3;
+    written = int'(reset_first_high + 2 - update_edge_cycle);
+    if (reset_first_high - reset_first_low != length || written < offset - 1 || written > offset + 1) begin
+      fail($sformatf("a ring update aimed at %0d cycles before u+2 came %0d cycles before it", offset, written));
+    end
+
+    wait_cycles(20);
+    check_word_pairs(word, $sformatf("a ring update written %0d cycles before u+2 of a core reset", written));
+    wait_idle();
+    $display("resets: ring update written in %s of an %0d-cycle core reset, word %h taken",
+             reset_cycle_text(length + 2 - written, length), length, word);
+  endtask
+
   task automatic test_resets();
     logic [3:0]  captured;
     logic [31:0] value;
@@ -2982,6 +3131,11 @@ module ftq_tb;
           reset_edge_case(1'(redirect), length, offset, 1'b1);
         end
       end
+    end
+
+    // ring updates around the end of a core reset
+    for (int offset = -4; offset <= 10; offset++) begin
+      reset_update_case(offset, (offset % 2 == 0) ? ring_word(8'b1111_0000, 16) : ring_word(8'b0000_1111, 16));
     end
     check_tap_coverage("the resets test");
   endtask
@@ -3466,6 +3620,59 @@ module ftq_tb;
   // Test: ring
   // ==========================================================================
 
+  // A redirect whose flush comes in the cycle after the first rising edge of
+  // clk that follows the ring edge writing a new word. No synchronized
+  // strobe can have reached the core by then, so the blocks kept by the
+  // redirect are requested in the pairs of the old word. The first of them
+  // is offered from t+1. Once it is taken in t+1 or t+2, a block stands in
+  // the west-edge register or the queue from the flush on, and the word
+  // waits for the queue to empty. bp_ready may stay low until t+3, and the
+  // case then checks nothing beyond the usual rules.
+  task automatic ring_update_at_flush(input logic [14:0] old_word, input logic [14:0] new_word);
+    logic [41:0] lines[$];
+    logic [41:0] line;
+    longint      at;
+    longint      flush;
+    bit          formed;
+
+    wait_idle();
+    if (config_applied != old_word) fail($sformatf("ring word %h not applied before a case", old_word));
+    aimed_blocks.delete();
+    for (int p = 0; p < 4; p++) begin
+      aimed_blocks.push_back(fresh_line_block(p, 0, line));
+      lines.push_back(line);
+    end
+    update_due_ns      = -1.0;
+    redirect_at_update = 1'b1;
+    ring_load(new_word);
+    while (redirect_at_update || cycle < aimed_redirect_cycle + 4) @(posedge clk);
+    flush = aimed_redirect_cycle + 2;
+    if (update_edge_cycle != flush - 1) begin
+      fail($sformatf("the shadow word was written before the edge ending cycle %0d, the flush came in %0d",
+                     update_edge_cycle, flush));
+    end
+    formed         = !watch_transfer && watched_cycle <= aimed_redirect_cycle + 2;
+    watch_transfer = 1'b0;
+
+    foreach (lines[i]) begin
+      wait_request_of(lines[i], 1, at);
+      if (formed && line_last_id[lines[i]][7:6] != line_pair(lines[i], old_word)) begin
+        fail($sformatf("line %h requested in pair %0d after a flush that came before the strobe of word %h",
+                       lines[i], line_last_id[lines[i]][7:6], new_word));
+      end
+    end
+    wait_idle();
+    wait_cycles(20);
+    if (config_applied != new_word) fail($sformatf("ring word %h not applied once the queue was empty", new_word));
+    if (formed) begin
+      $display("ring: word %h written before the edge ending %0d, flush in %0d, blocks from t+%0d in the old pairs",
+               new_word, flush - 1, flush, watched_cycle - aimed_redirect_cycle);
+    end else begin
+      $display("ring: word %h written before the edge ending %0d, flush in %0d, no block in t+1 or t+2",
+               new_word, flush - 1, flush);
+    end
+  endtask
+
   task automatic test_ring();
     fetch_block_t block;
     logic [41:0]  line;
@@ -3544,6 +3751,17 @@ module ftq_tb;
     end
     stop_traffic();
 
+    // a flush just after the ring edge of an update, on either value of
+    // the update toggle
+    ring_apply(ring_word(8'b0000_1111, 16));
+    for (int i = 0; i < 4; i++) begin
+      if (i % 2 == 0) begin
+        ring_update_at_flush(ring_word(8'b0000_1111, 16), ring_word(8'b1111_0000, 16));
+      end else begin
+        ring_update_at_flush(ring_word(8'b1111_0000, 16), ring_word(8'b0000_1111, 16));
+      end
+    end
+
     // one pair enabled
     ring_apply(ring_word(8'b1100_0000, 16));
     random_redirect_per_mille = 8;
@@ -3572,6 +3790,20 @@ module ftq_tb;
                      seen[1], seen[2], seen[3], seen[4], seen[5]));
     end
     ring_expected = {ring_expected[13:0], 1'b0};
+
+    // Capture mode with traffic idle: two words loaded and read back on clk,
+    // then the second taken through a core reset after test mode
+    stop_traffic();
+    ring_test_mode(1'b1);
+    ring_load(ring_word(8'b0101_1010, 21));
+    ring_load(ring_word(8'b1100_0011, 6));
+    ring_test_mode(1'b0);
+    core_reset(4);
+    core_resets++;
+    wait_cycles(20);
+    check_word_pairs(ring_word(8'b1100_0011, 6), "a load in test mode and a core reset");
+    wait_idle();
+    $display("ring: two words loaded and read back in test mode, the second applied after a core reset");
 
     ring_apply(RING_DEFAULT);
   endtask
@@ -3863,8 +4095,114 @@ module ftq_tb;
     $display("mbist: %0d of %0d status reads after a core reset still saw done", stale, $size(deltas));
   endtask
 
+  // A second MBIST_START in the drain of the first, with a line held back,
+  // or in its run. It is acknowledged and starts nothing, so bp_ready falls
+  // and rises once and done stays set.
+  task automatic mbist_start_twice(input bit in_drain);
+    logic [3:0]  captured;
+    logic [31:0] value;
+    logic [16:0] status;
+    logic [41:0] line;
+    longint      earlier;
+    longint      second;
+    int          falls;
+    string       during;
+
+    during = in_drain ? "drain" : "run";
+    wait_idle();
+    if (in_drain) begin
+      earlier           = requests_accepted;
+      hold_next_request = 1'b1;
+      bp_queue.push_back(fresh_line_block(int'(random_below(4)), 0, line));
+      wait_requests(earlier + 1);
+    end
+    tap_instruction(IR_MBIST_START, captured);
+    falls               = ready_falls;
+    ready_fall_cycle    = -1;
+    ready_fall_watch    = 1'b1;
+    mbist_epoch_pending = 1'b1;
+    mbist_running       = 1'b1;
+    tap_data(32'h1, 1, value);
+    wait_ready_fall();
+    if (!in_drain) wait_cycles(100);
+
+    // the second start, with MBIST_START still in the instruction register
+    tap_data(32'h1, 1, value);
+    second           = cycle;
+    ready_back_from  = second;
+    ready_back_cycle = -1;
+    if (bp_ready === 1'b1) fail($sformatf("bp_ready high when a second MBIST_START was meant for the %s", during));
+    if (in_drain) begin
+      wait_cycles(100);
+      cache_release(1'b0, line);
+    end
+    tap_wait_done(status);
+    if (status[16:1] != 16'hffff) fail($sformatf("MBIST fails on clean memories: %h", status[16:1]));
+
+    // time for another drain and run
+    wait_cycles(3 * MARCH_CYCLES);
+    tap_read_status(status);
+    if (!status[0]) fail($sformatf("MBIST done cleared after a second start in the %s", during));
+    if (ready_falls != falls + 1) fail($sformatf("bp_ready fell %0d times for two starts", ready_falls - falls));
+    if (ready_back_cycle - ready_fall_cycle < MARCH_CYCLES) begin
+      fail($sformatf("bp_ready back %0d cycles after it fell, shorter than a March C- run",
+                     ready_back_cycle - ready_fall_cycle));
+    end
+    $display("mbist: second start in the %s in cycle %0d, bp_ready low %0d to %0d, one run", during, second,
+             ready_fall_cycle, ready_back_cycle - 1);
+    ready_back_from = 64'h7fff_ffff_ffff_ffff;
+  endtask
+
+  // MBIST_START taken by the TAP while the core is held in reset, which
+  // ends hold cycles after the TAP edge that leaves Update-DR. The TAP keeps
+  // the request, so one run starts once the block leaves reset.
+  task automatic mbist_start_in_reset(input int hold);
+    logic [3:0]  captured;
+    logic [16:0] status;
+    bit          tdo;
+    int          falls;
+
+    wait_idle();
+    tap_instruction(IR_MBIST_START, captured);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+
+    // Exit1-DR, then Update-DR and Run-Test/Idle with the core held
+    reset_cycles_left = 1000;
+    core_resets++;
+    wait_cycles(6);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (core_state != CORE_HELD) fail("the core left reset before the TAP took MBIST_START");
+    reset_cycles_left = hold;
+    falls             = ready_falls;
+    ready_fall_cycle  = -1;
+    ready_fall_watch  = 1'b1;
+    while (core_state != CORE_RUNNING) @(posedge clk);
+
+    mbist_epoch_pending = 1'b1;
+    mbist_running       = 1'b1;
+    wait_ready_fall();
+    ready_back_from  = ready_fall_cycle;
+    ready_back_cycle = -1;
+    tap_wait_done(status);
+    if (status[16:1] != 16'hffff) fail($sformatf("MBIST fails on clean memories: %h", status[16:1]));
+    wait_cycles(3 * MARCH_CYCLES);
+    if (ready_falls != falls + 1) fail($sformatf("bp_ready fell %0d times after one start", ready_falls - falls));
+    if (ready_back_cycle - ready_fall_cycle < MARCH_CYCLES) begin
+      fail($sformatf("bp_ready back %0d cycles after it fell, shorter than a March C- run",
+                     ready_back_cycle - ready_fall_cycle));
+    end
+    $display("mbist: start taken in reset, rst_n high %0d cycles after Update-DR, bp_ready low u+%0d to u+%0d",
+             hold, ready_fall_cycle - reset_first_high, ready_back_cycle - 1 - reset_first_high);
+    ready_back_from = 64'h7fff_ffff_ffff_ffff;
+  endtask
+
   task automatic test_mbist();
     logic [16:0] status;
+    int          holds[4];
     logic [41:0] held_line;
     longint      earlier;
     longint      transfers_at_start;
@@ -3937,6 +4275,12 @@ module ftq_tb;
     // status reads in the first TCK cycles after a core reset
     mbist_status_after_reset();
     random_traffic(300);
+
+    // second starts in a drain and in a run, and starts taken in reset
+    mbist_start_twice(1'b1);
+    mbist_start_twice(1'b0);
+    holds = '{120, 8, 2, 0};
+    foreach (holds[i]) mbist_start_in_reset(holds[i]);
   endtask
 
   // ==========================================================================
@@ -4241,6 +4585,15 @@ module ftq_tb;
     reset_first_high      = -100;
     reset_low_history     = '0;
     reset_due_ns          = -1.0;
+    reset_due_length      = 3;
+    ready_falls           = 0;
+    ready_was_high        = 1'b0;
+    update_due_ns         = -1.0;
+    reset_at_update       = 1'b0;
+    reset_update_offset   = 0;
+    redirect_at_update    = 1'b0;
+    aimed_redirect_cycle  = -1;
+    update_edge_cycle     = -1;
     core_known            = 1'b0;
     presenting            = 1'b0;
     probe_next            = 1'b0;
