@@ -420,7 +420,7 @@ Step  Action                       ``tap_tms`` (``tap_tdi``)                    
 ====  ===========================  =============================================  ==============================
 
 With no traffic to drain, a run sets done 661 ``clk`` cycles after the core
-takes the start, and a status read 21 ``tap_tck`` cycles after the start's
+takes the start, and a status read 22 ``tap_tck`` cycles after the start's
 Update-DR finds it set (interface specification, section 8.3). Traffic to
 drain lengthens the run, so the result is polled. A
 start during a run is acknowledged without a second run. Test-Logic-Reset

@@ -503,11 +503,11 @@ start or core reset.
 A run takes 640 SRAM operations in each bank, and with no traffic to drain
 ``bp_ready`` stays low for 661 ``clk`` cycles (0.73 us) from the cycle after
 the core takes the start to the cycle in which done is set (bench run
-``test=mbist``). The start takes two ``clk`` cycles to reach the core after
-the Update-DR of MBIST_START, and done takes two ``tap_tck`` cycles to reach
-the TAP. With no traffic, a Capture-DR of MBIST_STATUS 21 ``tap_tck``
-cycles (840 ns at 25 MHz) or more after that Update-DR therefore reads done
-set. This bound is derived from the figures above, and the bench polls
+``test=mbist``). The start reaches the core one ``tap_tck`` cycle and two
+``clk`` cycles after the Update-DR of MBIST_START, and done takes two
+``tap_tck`` cycles to reach the TAP. With no traffic, a Capture-DR of
+MBIST_STATUS 22 ``tap_tck`` cycles (880 ns at 25 MHz) or more after that
+Update-DR therefore reads done set. This bound is derived from the figures above, and the bench polls
 instead of testing it.
 Traffic to drain adds the time that decode and the cache take to empty the
 queue and the packet pipeline.

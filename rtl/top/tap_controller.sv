@@ -181,15 +181,28 @@ module tap_controller (
     .data_out (acknowledge_sync)
   );
 
-  // A start is dropped while the last acknowledge is still high, so the
-  // request never rises before the core has seen it fall. That lasts about
-  // three TCK, while the core is normally still in the run of the last start.
-  // Test-Logic-Reset clears the request even when it is acknowledged, so the
-  // flop is known after the reset; an acknowledged request falls anyway.
+  // A start waits while the last acknowledge is still high, so the request
+  // never rises before the core has seen it fall. That lasts about three
+  // TCK, and a start that came then was lost when the last run had just
+  // ended. Test-Logic-Reset clears a waiting start and the request even when
+  // it is acknowledged, so both flops are known after the reset; an
+  // acknowledged request falls anyway.
+  logic start_waiting;
+
+  always_ff @(posedge tap_tck) begin
+    if (state == TEST_LOGIC_RESET) begin
+      start_waiting <= 1'b0;
+    end else if (state == UPDATE_DR && select_start) begin
+      start_waiting <= 1'b1;
+    end else if (!acknowledge_sync && !mbist_request) begin
+      start_waiting <= 1'b0;
+    end
+  end
+
   always_ff @(posedge tap_tck) begin
     if (state == TEST_LOGIC_RESET || acknowledge_sync) begin
       mbist_request <= 1'b0;
-    end else if (state == UPDATE_DR && select_start) begin
+    end else if (start_waiting) begin
       mbist_request <= 1'b1;
     end
   end
