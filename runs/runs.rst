@@ -62,6 +62,8 @@ top-route-13       ftq_top    global route     -500.0 [8]  n/r           -24.6  
 top-place-11       ftq_top    detail place     +1.7        0             n/m     n/m       n/m    73,894       ``top_cts.rst``
 top-cts-9          ftq_top    shift hold       -44.9       -0.08         +5.0    n/m       n/m    74,782       ``top_cts.rst``
 bank-route-10      ftq_bank   GDS              +5.1 [9]    0             +9.5    0         0      4,127        ``bank_route.rst``
+top-route-14       ftq_top    global route     -270.1 [8]  -108.4        -38.8   0         n/m    74,782       ``top_route.rst``
+top-route-15       ftq_top    global route     -85.7 [8]   -15.4         +1.0    0         n/m    74,782       ``top_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a
@@ -74,5 +76,4 @@ give their timing after placement and their overflow after a global route of
 command's figures. [6] Four variants of the output drivers, each to
 global routing: three overflowed (GRT-0116), and the one that routed gave
 -21.8 ps. [7] After detailed placement, on the MBIST loop from the banks' done pins
-to the west end and back, and on the scan inputs' RTL wiring. [8] On global-route parasitics before repair, which was stopped
-(see the record). [9] The flow's own figure after its ECO stage; the sign-off command was not run on this trial. n/m: not measured at this stage. n/r: not recorded by the run.
+to the west end and back, and on the scan inputs' RTL wiring. [8] On global-route parasitics before repair (see the record). [9] The flow's own figure after its ECO stage; the sign-off command was not run on this trial. n/m: not measured at this stage. n/r: not recorded by the run.

@@ -229,3 +229,51 @@ The top's routing is 15% used, and the one full column is short by one or
 two tracks a gcell, so the global route of the top keeps 15% of M2, M4 and
 M6 in reserve for the detailed router instead of 25% (commit f623822). The
 bank keeps 25%.
+
+8. Runs top-route-14 and 15: no overflow, and layers chosen by resistance
+==========================================================================
+
+Run top-route-14 ran the global routing stage on the clock-treed database of
+run top-cts-9, with 15% of the horizontal layers in reserve. The route ended
+with no overflow after 9 extra iterations, in 9 minutes of routing and 18
+minutes with the pin access before it::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3963360        654780           16.52%             0 /  0 /  0
+    M3             4312959        477166           11.06%             0 /  0 /  0
+    M4             3698293        601321           16.26%             0 /  0 /  0
+    M5             3175680        323271           10.18%             0 /  0 /  0
+    M6             2321029        385362           16.60%             0 /  0 /  0
+    M7             2036383         83876            4.12%             0 /  0 /  0
+    Total         19507704       2525776           12.95%             0 /  0 /  0
+
+On the global routes, setup read -270.1 ps with a TNS of -108.4 ns, against
+-44.9 ps and -0.08 ns on the same database with placement parasitics, and
+hold -38.8 ps. The stage's ``repair_design`` inserted 458 buffers, and its
+``repair_timing`` started at -246.7 ps on 1,734 endpoints (worst at
+``u_bank7/read_row[2]``) and printed no second line in 30 minutes, so the
+stage was stopped after 66 minutes. The route alone was then saved as the
+stage's database for the detailed routing of the first whole pass.
+
+Run top-route-15 routed the same database with resistance-aware layer
+assignment for the most critical tenth of the nets. It also ended with no
+overflow, in 19 minutes of routing. Demand moved from M3 and M5 to M6 and
+M7, and the wire length fell by 2.7%::
+
+    M3             4312959        427529            9.91%             0 /  0 /  0
+    M5             3175680        273551            8.61%             0 /  0 /  0
+    M6             2321029        424402           18.29%             0 /  0 /  0
+    M7             2036383        102735            5.04%             0 /  0 /  0
+    Total         19507704       2442444           12.52%             0 /  0 /  0
+
+==============================  ===============  ===============
+Figure                          top-route-14     top-route-15
+==============================  ===============  ===============
+Overflow                        0                0
+Wire length (um)                1,604,344        1,561,289
+Setup on global routes (ps)     -270.1           -85.7
+TNS (ns)                        -108.4           -15.4
+Hold on global routes (ps)      -38.8            +1.0
+==============================  ===============  ===============
+
+The global routing stage now assigns layers this way (commit 9ef7f57).
