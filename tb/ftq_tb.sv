@@ -57,6 +57,8 @@ module ftq_tb;
   bit      ring_clock_held = 1'b0;
   realtime clk_rises[2] = '{0.0, 0.0};
 
+  localparam real TAP_PERIOD_NS = 40.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
     clk = 1'b0;
@@ -82,7 +84,7 @@ module ftq_tb;
   initial begin
     tap_tck = 1'b0;
     #11.3;
-    forever #20.0 tap_tck = ~tap_tck;
+    forever #(TAP_PERIOD_NS / 2.0) tap_tck = ~tap_tck;
   end
 
   // ==========================================================================
@@ -346,6 +348,7 @@ module ftq_tb;
   bit           ready_fall_watch;
   longint       ready_fall_cycle;
   int           mbist_lag;
+  int           mbist_end_lag;
 
   // instruction cache
   typedef struct {
@@ -488,6 +491,7 @@ module ftq_tb;
   int           ready_low_below_limit;
   int           cycles_at_limit;
   int           ready_falls;
+  longint       last_ready_fall;
   bit           ready_was_high;
 
   // ==========================================================================
@@ -815,7 +819,10 @@ module ftq_tb;
       ready_fall_cycle = cycle;
       ready_fall_watch = 1'b0;
     end
-    if (ready_was_high && bp_ready !== 1'b1) ready_falls++;
+    if (ready_was_high && bp_ready !== 1'b1) begin
+      ready_falls++;
+      last_ready_fall = cycle;
+    end
     ready_was_high = bp_ready === 1'b1;
     if (cycle == reset_exit_cycle && bp_ready !== 1'b1) begin
       fail($sformatf("bp_ready %b in u+3, the first cycle out of reset", bp_ready));
@@ -4200,9 +4207,172 @@ module ftq_tb;
     ready_back_from = 64'h7fff_ffff_ffff_ffff;
   endtask
 
+  // Number of the first rising edge of clk at or after time t. A thousandth
+  // of a period is taken off so that rounding never moves t past an edge.
+  function automatic longint clk_edge_at(input realtime t);
+    realtime clk_period;
+    realtime next_rise;
+    longint  next_edge;
+    clk_period = clk_rises[0] - clk_rises[1];
+    next_rise  = clk_rises[0] + clk_period;
+    next_edge  = (clk === 1'b1) ? cycle + 1 : cycle;
+    if (t <= next_rise) return next_edge;
+    return next_edge + longint'($ceil((t - next_rise) / clk_period - 0.001));
+  endfunction
+
+  // A line requested and held back, so that a drain lasts until its release
+  task automatic mbist_hold_line(output logic [41:0] line);
+    longint earlier;
+    wait_idle();
+    earlier           = requests_accepted;
+    hold_next_request = 1'b1;
+    bp_queue.push_back(fresh_line_block(int'(random_below(4)), 0, line));
+    wait_requests(earlier + 1);
+  endtask
+
+  // The end of a run is placed to the clk cycle by the release of a line
+  // held through the drain. This measures the lag from that release to the
+  // rise of bp_ready.
+  task automatic mbist_calibrate_end();
+    logic [41:0] line;
+    logic [16:0] status;
+    longint      released;
+    int          waited;
+
+    mbist_hold_line(line);
+    ready_fall_cycle = -1;
+    ready_fall_watch = 1'b1;
+    tap_start_mbist();
+    wait_ready_fall();
+    released = cycle + 10;
+    wait_for_cycle(released);
+    cache_release(1'b0, line);
+    ready_back_from  = released;
+    ready_back_cycle = -1;
+    waited = 0;
+    while (ready_back_cycle < 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) fail("bp_ready still low 3000 cycles after the line held through an MBIST drain returned");
+    end
+    mbist_end_lag = int'(ready_back_cycle - released);
+    tap_wait_done(status);
+    if (status[16:1] != 16'hffff) fail($sformatf("MBIST fails on clean memories: %h", status[16:1]));
+    ready_back_from = 64'h7fff_ffff_ffff_ffff;
+    $display("mbist: bp_ready back %0d cycles after the release of a line held through the drain", mbist_end_lag);
+  endtask
+
+  // With MBIST_START in the instruction register, a start whose Update-DR
+  // comes lead cycles ahead of the rise of bp_ready at the end of a run,
+  // and a second one straight after it through Exit1-DR or one Shift-DR bit.
+  // The second comes after the run, so exactly one more run must follow,
+  // whichever of the two starts it.
+  task automatic mbist_start_after_run(input int lead, input bit shift);
+    logic [41:0] line;
+    logic [16:0] status;
+    bit          tdo;
+    int          falls;
+    int          idle;
+    int          waited;
+    longint      released;
+    longint      aimed;
+    longint      first_seen;
+    longint      second_seen;
+    longint      run_end;
+    longint      fall;
+    string       path;
+
+    path = shift ? "one Shift-DR bit" : "Exit1-DR";
+    mbist_hold_line(line);
+    falls            = ready_falls;
+    ready_fall_cycle = -1;
+    ready_fall_watch = 1'b1;
+    tap_start_mbist();
+    wait_ready_fall();
+
+    // The first start leaves Update-DR at the sixth TCK edge after the idle
+    // ones, so the idle count is the least that leaves time for the release
+    tap_step(1'b0, 1'b0, tdo);
+    idle = 0;
+    do begin
+      idle++;
+      aimed    = clk_edge_at($realtime + real'(idle + 6) * TAP_PERIOD_NS);
+      released = aimed + longint'(lead) - longint'(mbist_end_lag);
+    end while (released < cycle + 4);
+
+    ready_back_from  = ready_fall_cycle;
+    ready_back_cycle = -1;
+    fork
+      begin
+        wait_for_cycle(released);
+        cache_release(1'b0, line);
+      end
+      begin
+        repeat (idle) tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b1, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+
+        // straight on to Select-DR, leaving Update-DR
+        tap_step(1'b1, 1'b0, tdo);
+        first_seen = (clk === 1'b1) ? cycle + 1 : cycle;
+        tap_step(1'b0, 1'b0, tdo);
+        if (shift) tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b1, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        second_seen = (clk === 1'b1) ? cycle + 1 : cycle;
+      end
+    join
+
+    run_end = ready_back_cycle;
+    if (run_end < 0 || run_end > second_seen) begin
+      fail($sformatf("the start meant for after the end of the run came in cycle %0d with bp_ready still low", second_seen));
+    end
+    if (run_end - first_seen > lead + 2 || run_end - first_seen < lead - 2) begin
+      fail($sformatf("the first start came %0d cycles before bp_ready rose, %0d aimed", run_end - first_seen, lead));
+    end
+    mbist_finished();
+    mbist_epoch_pending = 1'b1;
+    mbist_running       = 1'b1;
+
+    // One more run, with done cleared while it lasts. The status read
+    // captures about 15 TCK (540 cycles) after the fall, inside March C-.
+    waited = 0;
+    while (ready_falls == falls + 1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 500) begin
+        fail($sformatf("no MBIST run after a start %0d cycles after the end of the last run, through %s",
+                       second_seen - run_end, path));
+      end
+    end
+    fall             = last_ready_fall;
+    ready_back_from  = fall;
+    ready_back_cycle = -1;
+    tap_read_status(status);
+    if (status[0]) fail($sformatf("MBIST done set %0d cycles after bp_ready fell for a new run", cycle - fall));
+    tap_wait_done(status);
+    if (status[16:1] != 16'hffff) fail($sformatf("MBIST fails on clean memories: %h", status[16:1]));
+    if (ready_back_cycle < 0) fail("MBIST done set with bp_ready still low");
+    if (ready_falls != falls + 2) begin
+      fail($sformatf("bp_ready fell %0d times after starts %0d cycles before and %0d after the end of a run",
+                     ready_falls - falls - 1, run_end - first_seen, second_seen - run_end));
+    end
+    if (ready_back_cycle - fall < MARCH_CYCLES) begin
+      fail($sformatf("bp_ready back %0d cycles after it fell, shorter than a March C- run", ready_back_cycle - fall));
+    end
+    $display("mbist: starts %0d cycles before and %0d after the end of a run (%s), bp_ready low %0d to %0d, one run",
+             run_end - first_seen, second_seen - run_end, path, fall, ready_back_cycle - 1);
+    ready_back_from = 64'h7fff_ffff_ffff_ffff;
+  endtask
+
   task automatic test_mbist();
     logic [16:0] status;
     int          holds[4];
+    int          leads[5];
     logic [41:0] held_line;
     longint      earlier;
     longint      transfers_at_start;
@@ -4281,6 +4451,14 @@ module ftq_tb;
     mbist_start_twice(1'b0);
     holds = '{120, 8, 2, 0};
     foreach (holds[i]) mbist_start_in_reset(holds[i]);
+
+    // a start just before the end of a run and another just after it
+    mbist_calibrate_end();
+    leads = '{6, 33, 60, 87, 114};
+    foreach (leads[i]) begin
+      mbist_start_after_run(leads[i], 1'b0);
+      mbist_start_after_run(leads[i], 1'b1);
+    end
   endtask
 
   // ==========================================================================
@@ -4587,6 +4765,7 @@ module ftq_tb;
     reset_due_ns          = -1.0;
     reset_due_length      = 3;
     ready_falls           = 0;
+    last_ready_fall       = -1;
     ready_was_high        = 1'b0;
     update_due_ns         = -1.0;
     reset_at_update       = 1'b0;
@@ -4617,6 +4796,7 @@ module ftq_tb;
     ready_fall_watch         = 1'b0;
     ready_fall_cycle         = -1;
     mbist_lag                = -1;
+    mbist_end_lag            = -1;
     mbist_running            = 1'b0;
     mbist_result_known       = 1'b0;
     mbist_last_pass          = '0;
