@@ -318,8 +318,8 @@ X1     A two-cycle reset pulse lets the cache and the predictor   high      The 
 X2     Nothing said that the back end and decode are reset with   medium    The interface states that every neighbour takes ``rst_n``,   ``test=resets`` (a commit or redirect in
        the core, so commits kept across a reset would count the             keeps nothing from before it and is out of reset by cycle    each cycle from t to u+3, 64 cases)
        new tags as committed                                                u+3
-X3     A ring update near a core reset can leave the core with a  medium    The update synchronizer and its edge detector are not reset  no test yet: the race needs an update
-       word taken while the shadow changed, and the strobe that             by the core reset, so the strobe of that change takes the    strobe in the last reset cycles
+X3     A ring update near a core reset can leave the core with a  medium    The update synchronizer and its edge detector are not reset  ``test=resets`` (the new word's strobe in
+       word taken while the shadow changed, and the strobe that             by the core reset, so the strobe of that change takes the    each cycle from t to u+6 of a reset)
        follows is cleared by the reset                                      word again during or after the reset
 X4     Two blocks whose rings are chained lose bits, because      medium    The interface states that ``ring_out`` is read back by the   none: a rule for the chip (interface
        ``ring_out`` moves four cycles after its shift                       ring master and that rings are not chained                   section 7.1)
@@ -330,9 +330,9 @@ X6     One ring clock mux at the west edge puts about 800 um of   medium    A ri
        ring registers are clocked far after the trunk's mean                stage on the nearest leaf
 X7     Section 2 of the interface said that a core reset clears   low       Section 2 now says that done is cleared and the pass bits    ``test=mbist``
        the MBIST status, against section 8.2                                are kept
-X8     When a start clears done, and what a start during a run    low       Done is cleared in the cycle in which the core takes the     ``test=mbist`` for the clear; a start
-       or one pending across a core reset does, were not stated             start. A start during a drain or run starts nothing, and     during a run and one across a reset have
-                                                                            one that the TAP holds across a core reset starts a run      no test yet
+X8     When a start clears done, and what a start during a run    low       Done is cleared in the cycle in which the core takes the     ``test=mbist`` (starts during a drain and
+       or one pending across a core reset does, were not stated             start. A start during a drain or run starts nothing, and     a run, a start held across a reset, and
+                                                                            one that the TAP holds across a core reset starts a run      starts just after a run)
                                                                             after it (interface section 8.3)
 X9     Output flops reset by the unit's own copy would leave      low       None needed: the ready, valid and credit flops take the      ``test=resets`` (every output in every
        ``dec_valid`` high in t+3 and ``bp_ready`` low in u+3                reset one stage ahead of their unit                          reset cycle)

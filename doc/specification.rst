@@ -993,7 +993,8 @@ The line protocol is model-checked in two Murphi models under ``model/``
 (``make model``), section 11.
 
 The mutant runs of the sign-off command leave the survivors listed below
-(top at commit c9ed25e, bank at commit 5e0b98d). The bank's mutants are
+(top at commit e74d9d5, 28 of 30 and 20 of 20 in control logic; bank at
+commit 2a06f42, 30 of 30 and 17 of 20). The bank's mutants are
 applied to every bank at once. None of them changes what the ports show within the
 rules of this specification, so no test can be written that kills them, and
 they are kept as listed misses.
@@ -1001,11 +1002,6 @@ they are kept as listed misses.
 ==============================================  ==========================================================
 Survivor                                        Why the ports cannot tell it apart
 ==============================================  ==========================================================
-``capture_rst_n`` inverted (``ftq_top``)        the ring word is then staged in every cycle after reset
-                                                instead of at the synchronized strobe; the word is the
-                                                shadow word either way, and the specification gives no
-                                                cycle for its application beyond the next flush or empty
-                                                queue
 clock of one match row's clock gate inverted    the row's line is written half a cycle early; the top
 (bank 5, row 47)                                never uses a bank's match result on a row that it
                                                 allocated in the same cycle, because its bypass decides
@@ -1030,9 +1026,6 @@ in flight.
 The design and flow have these further known weaknesses, none of them
 covered by a test yet:
 
-- No test places a ring update strobe in the last cycles of a core reset,
-  and none starts MBIST during a run or holds a start request across a core
-  reset.
 - An extraction inside a session that has two timing corners annotates only
   one of them, so the detailed routing stage's own timing report on the bank
   (89.7 ps) is not to be trusted. The ECO stage extracts in a session of its
