@@ -64,6 +64,8 @@ top-cts-9          ftq_top    shift hold       -44.9       -0.08         +5.0   
 bank-route-10      ftq_bank   GDS              +5.1 [9]    0             +9.5    0         0      4,127        ``bank_route.rst``
 top-route-14       ftq_top    global route     -270.1 [8]  -108.4        -38.8   0         n/m    74,782       ``top_route.rst``
 top-route-15       ftq_top    global route     -85.7 [8]   -15.4         +1.0    0         n/m    74,782       ``top_route.rst``
+top-place-12       ftq_top    detail place     +0.2        0             n/m     n/m       n/m    73,837       ``top_cts.rst``
+top-cts-10         ftq_top    shift hold       -15.9       -0.10         +3.7    n/m       n/m    74,757       ``top_cts.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a

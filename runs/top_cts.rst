@@ -314,3 +314,40 @@ shift       +359.5      +5.0        0
 
 Besides ``bp_valid``, the misses are bank 0's and bank 3's read data into the
 crossbar's head register at the centre, at most 6.5 ps.
+
+10. Run top-cts-10: the rebuild with the ready register mended
+==============================================================
+
+Run top-cts-10 rebuilt the top from synthesis at commit f623822, with the
+ready register that no longer takes ``bp_valid`` and the shift stage's M5
+clock wires. It placed at +0.2 ps with no TNS (run top-place-12). The clock
+stage gave these figures::
+
+    clk registers at SS: 8826, insertion 521.5 / 568.8 / 601.7 ps (min / mean / max), skew 80.1 ps
+    clk registers at FF: 8826, insertion 294.7 / 322.5 / 369.2 ps (min / mean / max), skew 74.5 ps
+    port registers at SS: 930, at most 23.5 ps from the mean, 0 over 55.6 ps
+    port registers at FF: 930, at most 46.7 ps from the mean, 0 over 55.6 ps
+    hold buffers: 3643
+
+The skew now meets its 88 ps target at both corners, and every bank pin
+lies within 6.9 ps of its target. The port registers keep within the
+sign-off bound of 55.6 ps but miss the specification's 44 ps at FF by
+2.7 ps (43.6 ps in run top-cts-9), so that target moves with each
+placement and is not yet closed. The shift stage started at -45.5 ps with
+321 endpoints and ended at +3.7 ps with 267 delay cells. The stage's
+database timed in every mode as listed below, at SS for setup and FF for
+hold.
+
+==========  ==========  ==========  ============
+Mode        Setup (ps)  Hold (ps)   TNS (ns)
+==========  ==========  ==========  ============
+func        -15.9       +3.7        -0.10
+capture     -15.9       +3.7        -0.10
+mbist       -15.9       +3.7        -0.10
+shift       +466.7      +3.7        0
+==========  ==========  ==========  ============
+
+The worst paths run from the west-edge register's valid flop to the
+prefetch engine's depth counters at the centre (-15.9 ps) and from banks 0
+and 3 into the crossbar (-10.2 ps). Both are wire and logic that the
+repairs can shorten, and no path needs the RTL.
