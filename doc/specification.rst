@@ -739,7 +739,10 @@ top-place-7, stock tree). With the designed trunk, a tie cell for each
 constant input and no rules of its own on the leaf trees, the clock-treed
 top with 4,727 hold buffers overflowed by 178 after 10 extra iterations, all
 of it on one column under the channel between banks 3 and 4 (run
-top-route-12). The spine is not closed until the routed top has none.
+top-route-12). On the revised RTL, with 15% of the horizontal layers kept
+in reserve instead of 25% for that column, the global route of the
+clock-treed top ends with no overflow (runs top-route-14 to 16), so the
+spine of 71.55 um stands until detailed routing shows otherwise.
 The figures are listed below. Runs top-place-5 and top-place-6 place the
 netlist with the window merges and edge stages.
 

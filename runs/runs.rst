@@ -66,6 +66,8 @@ top-route-14       ftq_top    global route     -270.1 [8]  -108.4        -38.8  
 top-route-15       ftq_top    global route     -85.7 [8]   -15.4         +1.0    0         n/m    74,782       ``top_route.rst``
 top-place-12       ftq_top    detail place     +0.2        0             n/m     n/m       n/m    73,837       ``top_cts.rst``
 top-cts-10         ftq_top    shift hold       -15.9       -0.10         +3.7    n/m       n/m    74,757       ``top_cts.rst``
+top-route-16       ftq_top    global route     -105.6      -3.11         -41.8   0         n/m    74,862       ``top_route.rst``
+top-route-17       ftq_top    detail route     n/m         n/m           n/m     0         [10]   74,782       ``top_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a
@@ -78,4 +80,4 @@ give their timing after placement and their overflow after a global route of
 command's figures. [6] Four variants of the output drivers, each to
 global routing: three overflowed (GRT-0116), and the one that routed gave
 -21.8 ps. [7] After detailed placement, on the MBIST loop from the banks' done pins
-to the west end and back, and on the scan inputs' RTL wiring. [8] On global-route parasitics before repair (see the record). [9] The flow's own figure after its ECO stage; the sign-off command was not run on this trial. n/m: not measured at this stage. n/r: not recorded by the run.
+to the west end and back, and on the scan inputs' RTL wiring. [8] On global-route parasitics before repair (see the record). [9] The flow's own figure after its ECO stage; the sign-off command was not run on this trial. [10] 57,606 routing violations after the router's first pass; the run was stopped in its second. n/m: not measured at this stage. n/r: not recorded by the run.

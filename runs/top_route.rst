@@ -277,3 +277,58 @@ Hold on global routes (ps)      -38.8            +1.0
 ==============================  ===============  ===============
 
 The global routing stage now assigns layers this way (commit 9ef7f57).
+
+9. Run top-route-16: the global routing stage on the rebuild
+=============================================================
+
+Run top-route-16 ran the whole global routing stage, resistance-aware layer
+assignment included, on the database of run top-cts-10. The route ended with
+no overflow. On the global routes setup read -76.3 ps and hold -0.8 ps, and
+the stage's repairs then ran in 60 minutes: ``repair_design`` inserted 302
+buffers, the setup repair left two endpoints at -76.3 ps on bank 7's
+``scan_in[1]`` pin, and the hold repair inserted 316 delay cells. After the
+incremental route and the legalization that follow, the stage read::
+
+    Design area 74862 um^2 40% utilization.
+    worst slack max -105.6
+    worst slack min -41.8
+    tns max -3108.1
+
+The worst setup paths run from bank 0's read data to bit 128 of the
+crossbar's head and store registers at the centre (-105.6 to -98.5 ps), and
+from ``ic_fill_id[4]`` to the fill unit's beat group register (-79.9 ps).
+Setup and hold were both better before the legalization of the repairs'
+cells than after it, so the stage's last steps lose what its repairs gained.
+The stage's own reports stopped on a broken line in the hand-copied script
+of this run, after the database was saved; the committed script is whole.
+Detailed routing has not been run on this database.
+
+10. Run top-route-17: the first detailed route of the top
+==========================================================
+
+Run top-route-17 detail-routed the global route of run top-route-14 (the
+revised RTL of commit 2a06f42, no repair after the global route) on 8
+threads as the top's first whole pass. The router's first pass took 65
+minutes and 25 GB and ended with 57,606 violations::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1151      0    702      0    192      0     23      0
+    EOL                  0   2980      0   1239      0    932      0    105      0     15      0      0
+    Metal Spacing      134   1517      0   2741      0   1701      0    181      0     34      0      5
+    Recheck             29   4507      0   2914      0   1311      0    407      0    156      0     15
+    Short                1   6438    311   2102     60   2317     69    387     44    530     18     15
+    eolKeepOut           0  12636      0   3990      0   4762      0    515      0     84      0      0
+
+The violations rose in three steps of the pass (at 20%, 50% and 70% of its
+work, each step taking over 10 minutes), and 28,078 of them lie on M2, which
+also carries the rails and most pin access. The second pass stood at 57,234
+after a tenth of its work, so the run was stopped after 76 minutes as not
+converging in the time left. The routed wire came to 1,461,240 um, 351,038
+um of it on M2.
+
+The global route that fed it kept only 15% of M2 in reserve, against 25%
+before, so the router may place more wire on M2 than the detailed router can
+finish beside the rails and pins. Where the violations lie has not yet been
+read from the router's report. The next attempt keeps more of M2 in reserve
+and judges the change by the global route's overflow and the first detailed
+pass's count. No GDS, fill, final stage or sign-off run exists for the top.
