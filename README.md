@@ -67,7 +67,7 @@ are listed in `runs/runs.rst`.
 | Scan wire share | at most 3% of routed wirelength | bank 4.85% (missed after three attempts, best 4.65% to 5.35%; about 3.2% is the least any chain order gives on the placement); top not routed | bank-route-9, bank-route-10 |
 | Coverage | 90% of lines and branches | top 99.49% and 99.44%, bank 100% and 100% | sign-off command, top at e74d9d5, bank at 2a06f42 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 28 and 20, bank 30 and 17; survivors listed in the specification, section 10 | sign-off command, top at e74d9d5, bank at 2a06f42 |
-| March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | on the RTL of commit 2a06f42 (zero-delay): pass, and a stuck bit in each of the 16 macros flagged in its own macro; no final top netlist yet | `scripts/mbist_sim rtl` |
+| March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | on the RTL of commit bc36d27 (zero-delay, 71 s): pass, and a stuck bit in each of the 16 macros flagged in its own macro; no final top netlist yet | `scripts/mbist_sim rtl` |
 | Workload power | for the IR analysis | bank 10.73 mW (SRAMs included, estimate) | bank-route-6 |
 | Cells, bank | first estimate 21,000, corrected 10,100 (limits file: 20,000) | 10,080 synthesized, `BANK_ROWS` = 64 | bank-route-8 |
 | Cells, top | first estimate 19,000, corrected 42,000 (limits file: 84,000) | 40,430 synthesized of its own, plus the window merges, at commit f623822 | top-place-12 |
