@@ -948,6 +948,19 @@ and 1.8% from the bumps to the bank pins and the top's cells. Each 64x256 SRAM
 is taken to draw 4.0 mW and each 64x28 SRAM 0.8 mW, so every IR figure is an
 estimate.
 
+The estimates measured so far are listed below. The bank's come from the
+sign-off command at commit 796c6e1, at 10.73 mW of workload power with the
+bumps 50 um apart, and the 1.25 times figures scale them linearly. The top's
+drop has not been measured, because the top is not routed.
+
+=====  ======  ====================  ==========================  ======================
+Level  Rail    Drop at the workload  Drop at 1.25 times        Share of the 3% limit
+=====  ======  ====================  ==========================  ======================
+bank   VDD     0.32%                 0.39%                       0.75%
+bank   VSS     0.29%                 0.36%                       0.75%
+top    both    not measured          not measured                2.25%
+=====  ======  ====================  ==========================  ======================
+
 9. Size
 =======
 
