@@ -954,7 +954,7 @@ bumps 50 um apart, and the 1.25 times figures scale them linearly. The top's
 drop has not been measured, because the top is not routed.
 
 =====  ======  ====================  ==========================  ======================
-Level  Rail    Drop at the workload  Drop at 1.25 times        Share of the 3% limit
+Level  Rail    Drop at the workload  Drop at 1.25 times          Share of the 3% limit
 =====  ======  ====================  ==========================  ======================
 bank   VDD     0.32%                 0.39%                       0.75%
 bank   VSS     0.29%                 0.36%                       0.75%
