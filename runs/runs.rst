@@ -68,6 +68,7 @@ top-place-12       ftq_top    detail place     +0.2        0             n/m    
 top-cts-10         ftq_top    shift hold       -15.9       -0.10         +3.7    n/m       n/m    74,757       ``top_cts.rst``
 top-route-16       ftq_top    global route     -105.6      -3.11         -41.8   0         n/m    74,862       ``top_route.rst``
 top-route-17       ftq_top    detail route     n/m         n/m           n/m     0         [10]   74,782       ``top_route.rst``
+top-route-18       ftq_top    global route     -74.7 [8]   -22.8         +1.0    0         n/m    74,757       ``top_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a

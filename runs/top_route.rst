@@ -332,3 +332,21 @@ finish beside the rails and pins. Where the violations lie has not yet been
 read from the router's report. The next attempt keeps more of M2 in reserve
 and judges the change by the global route's overflow and the first detailed
 pass's count. No GDS, fill, final stage or sign-off run exists for the top.
+
+11. Run top-route-18: more of M2 in reserve
+===========================================
+
+Run top-route-18 routed the clock-treed database of run top-cts-10 globally
+as run top-route-16 did, but with 30% of M2 in reserve (M4 and M6 at 15%).
+It ended with no overflow after 16 extra iterations and 23 minutes of
+routing, and M2 carried 15% less demand than in run top-route-15::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3209775        556012           17.32%             0 /  0 /  0
+    M4             3698293        641965           17.36%             0 /  0 /  0
+    M6             2321029        429280           18.50%             0 /  0 /  0
+    Total         18754119       2479079           13.22%             0 /  0 /  0
+
+On its global routes setup read -74.7 ps (TNS -22.8 ns) and hold +1.0 ps,
+before any repair. Whether the detailed router finishes M2 with this
+reserve has not been tried, and the flow still keeps 15% of M2.
