@@ -285,9 +285,9 @@ west edge. They are listed below.
 ==========  ==================================================================  ================================
 Chains      Elements from ``scan_in[k]``                                        Length
 ==========  ==================================================================  ================================
-0 to 31     a flop beside ``scan_in[k]``, a lockup latch beside the bank's       bank chain plus 3 flops
-            pins, bank k/4's chain k mod 4, a flop beside the bank's scan
-            pins, a flop beside ``scan_out[k]``
+0 to 31     a flop beside ``scan_in[k]``, a flop and a lockup latch beside the   bank chain plus 4 flops
+            bank's pins, bank k/4's chain k mod 4, a flop beside the bank's
+            scan pins, a flop beside ``scan_out[k]``
 32 to 39    a flop beside ``scan_in[k]``, the top's own flops, a flop beside    within 5% of the mean of the
             ``scan_out[k]``                                                     eight
 ==========  ==================================================================  ================================

@@ -621,10 +621,14 @@ carry a bit between the west edge and a far bank or a chain end in the
 spine. Every top
 chain therefore starts in a flop beside its ``scan_in[k]`` pin and ends in a
 flop beside its ``scan_out[k]`` pin, which drives the port. A bank chain
-enters its bank through a lockup latch beside the bank's pins, because the
-bank's registers are clocked later than the top's by the bank's own tree. A
-bank chain's top chain thus holds three flops and a latch more than the bank
-chain. These flops are plain ``DFFHQN`` flops, clocked by ``clk`` like the
+enters its bank through an entry flop and a lockup latch beside the bank's
+pins. The latch stands there because the bank's registers are clocked later
+than the top's by the bank's own tree. The entry flop ends the long link
+from the west edge, so that the link has a whole cycle in every mode: ended
+at the latch, the link and the bank's own scan input shared one cycle, and
+bank 7's ``scan_in[1]`` missed setup by 76.3 ps on the global routes of run
+top-route-16 in the functional mode. A bank chain's top chain thus holds
+four flops and a latch more than the bank chain. These flops are plain ``DFFHQN`` flops, clocked by ``clk`` like the
 chains. The bank's ``scan_out`` pins leave from the lockup latches, which
 open at the falling edge, so their budget is a tenth of the period to the
 top flop beside them, and not half of it.

@@ -308,7 +308,7 @@ dict for {number spec} $chains {
 # Description
 # ----------------------------------------------------------------------------
 
-set kind_names {flop "scan flop" port_flop "port flop" output_flop "output flop" lockup "lockup latch"}
+set kind_names {flop "scan flop" port_flop "port flop" entry_flop "entry flop" output_flop "output flop" lockup "lockup latch"}
 
 # Rows of the element table: position, flop number, level, instance, cell,
 # kind, clock branch and edge.

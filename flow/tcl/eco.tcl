@@ -17,6 +17,7 @@ set eco_script  [info script]
 if {[info exists ::env(ECO_ROUTE)]} {
   read_db $repaired_db
   source flow/tcl/routing.tcl
+  set_thread_count [route_threads]
 
   detailed_route \
     -output_drc [report_file eco_drc.rpt] \

@@ -8,10 +8,13 @@ source flow/tcl/load.tcl
 
 open_stage 5_1_route_global
 source flow/tcl/routing.tcl
+set_thread_count [route_threads]
 
+# The markers are written after every pass, so that the count and the
+# place of the violations can be read at the end of each completed pass.
 detailed_route \
   -output_drc           [report_file route_drc.rpt] \
-  -drc_report_iter_step 10 \
+  -drc_report_iter_step 1 \
   -verbose 1
 
 check_antennas

@@ -16,12 +16,29 @@ set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 # column at the channel between banks 3 and 4, where both window buses, the
 # fill broadcast and the centre logic cross and an M5 supply pair's via
 # stacks take horizontal tracks. With 0.25 the global route kept 66 units
-# of overflow there after 30 iterations (run top-route-13), so the
-# horizontal layers keep less in reserve for the detailed router.
+# of overflow there after 30 iterations (run top-route-13), so M4 and M6
+# keep less in reserve for the detailed router. M2 also carries the rails
+# and most pin access: with 0.15 on it the first detailed routing pass left
+# 28,078 of its 57,606 violations on M2 (run top-route-17), and with 0.30
+# the global route still had no overflow and M2 carried 15% less demand
+# (run top-route-18).
 if {$level eq "ftq_top"} {
-  foreach layer {M2 M4 M6} {
+  set_global_routing_layer_adjustment M2 0.30
+  foreach layer {M4 M6} {
     set_global_routing_layer_adjustment $layer 0.15
   }
+}
+
+# Detailed routing has a thread count of its own, pinned so that runs
+# repeat. Every other stage keeps the four threads of load.tcl. The top's
+# first routing pass took 65 minutes with four threads and peaked at 25.9 GB
+# (run top-route-17). Twelve threads leave three cores and about 20 GB for
+# the runs beside it on the 15-core, 48 GB machine. The bank keeps four.
+proc route_threads {} {
+  if {$::level eq "ftq_top"} {
+    return 12
+  }
+  return 4
 }
 
 # The kit's extraction rules hold a single process corner, so one

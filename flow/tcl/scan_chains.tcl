@@ -857,10 +857,15 @@ foreach chain $chain_ports members $chain_orders {
 # Bank chains at the top
 # ----------------------------------------------------------------------------
 
-# Top chain k runs from a flop beside scan_in[k] and a lockup latch beside
-# the bank's pins through bank k/4's chain k mod 4, then through a flop
-# beside the bank's scan pins, which takes the bank's lockup latch on a
-# rising edge, and a flop beside scan_out[k].
+# Top chain k runs from a flop beside scan_in[k], an entry flop and a
+# lockup latch beside the bank's pins through bank k/4's chain k mod 4, then
+# through a flop beside the bank's scan pins, which takes the bank's lockup
+# latch on a rising edge, and a flop beside scan_out[k]. The long link from
+# the west edge to the bank thus runs flop to flop, with a whole cycle in
+# every mode. Without the entry flop it ended at the latch, which left it
+# and the bank's own scan input one cycle between them, and bank 7's
+# scan_in[1] missed setup by 76.3 ps on the global routes in the functional
+# mode (run top-route-16).
 if {$level eq "ftq_top"} {
   set bank_json [read [open $build_root/ftq_bank/scan_chains.json]]
   set bank_inverting {}
@@ -886,6 +891,12 @@ if {$level eq "ftq_top"} {
       $bank_input disconnect
       lassign [port_flop scan_in\[$chain\] [scan_source_net scan_in\[$chain\]]] input_flop input_net
       set input_box [$bank_input getBBox]
+      set entry_flop [odb::dbInst_create $block $output_master scan_entry_flop_$chain]
+      place_near $entry_flop [$input_box xMin] [expr {[$bank_box yMin] - 6 * [$output_master getHeight]}]
+      [$entry_flop findITerm CLK] connect $clock_net
+      [$entry_flop findITerm D] connect $input_net
+      set input_net [odb::dbNet_create $block scan_chain_${chain}_entry_flop]
+      [$entry_flop findITerm QN] connect $input_net
       set entry [new_lockup $chain entry $clock_net [$input_box xMin] \
         [expr {[$bank_box yMin] - 4 * [$lockup_master getHeight]}]]
       [$entry findITerm D] connect $input_net
@@ -905,12 +916,12 @@ if {$level eq "ftq_top"} {
       drive_scan_port scan_out\[$chain\] $source_net
 
       set bank_length [regexp -inline "\"chain\": $bank_chain, \[^\\n\]*\"length\": (\\d+)" $bank_json]
-      set length [expr {[lindex $bank_length 1] + 3}]
-      set inverting [expr {[dict get $bank_inverting $bank_chain] eq "true" ? 0 : 1}]
+      set length [expr {[lindex $bank_length 1] + 4}]
+      set inverting [expr {[dict get $bank_inverting $bank_chain] eq "true"}]
       puts [format "scan chain %2d: %4d flops through %s" $chain $length [$inst getName]]
       lappend chain_json [list $chain [format "    {\"chain\": %d, \"scan_in\": \"scan_in\[%d\]\", \"scan_out\": \"scan_out\[%d\]\", \"length\": %d, \"inverting\": %s,\n     \"elements\": \[\n      %s,\n      %s\n     \]}" \
         $chain $chain $chain $length [expr {$inverting ? "true" : "false"}] \
-        "[element_json $input_flop port_flop 1 $clock_net],\n      [element_json $entry lockup 0 $clock_net],\n      [format {{"instance": "%s", "cell": "ftq_bank", "kind": "bank_chain", "bank_chain": %d}} [$inst getName] $bank_chain]" \
+        "[element_json $input_flop port_flop 1 $clock_net],\n      [element_json $entry_flop entry_flop 1 $clock_net],\n      [element_json $entry lockup 0 $clock_net],\n      [format {{"instance": "%s", "cell": "ftq_bank", "kind": "bank_chain", "bank_chain": %d}} [$inst getName] $bank_chain]" \
         "[element_json $flop output_flop 1 $clock_net],\n      [element_json $output_flop port_flop 1 $clock_net]"]]
     }
   }
