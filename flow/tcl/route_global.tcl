@@ -31,6 +31,38 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 set block [ord::get_db_block]
+
+# A port net that reaches a pin far from every row runs over a macro or a
+# bank, where a repair buffer has no site: at the top, the instruction
+# cache's pins sit on the north edge, 105 um above the spine's rows. The
+# repairs put 17 buffers on such stretches, and their legalization moved
+# each 54 to 78 um down to the spine, which took setup from 0 to -352.6 ps
+# (run top-route-19). Those nets are kept as they are.
+proc far_from_rows {block bterm reach} {
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set dx [expr {max(0, [$row_box xMin] - $x, $x - [$row_box xMax])}]
+    set dy [expr {max(0, [$row_box yMin] - $y, $y - [$row_box yMax])}]
+    if {$dx <= $reach && $dy <= $reach} {
+      return 0
+    }
+  }
+  return 1
+}
+set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [far_from_rows $block $bterm $reach]} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "route_global: $kept port nets far from the rows kept out of repair"
+
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -49,8 +81,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer
 # did not touch stay where they are. Legalizing every cell moved cells near
 # the SRAM pins by up to 14 um at the bank and left its read_data outputs
 # 86 ps short, which took a second round of setup repair and legalization.
-# At the top the stage then ended 29.3 ps worse than the global routes
-# before any repair (-105.6 against -76.3 ps, run top-route-16).
+# At the top that stage ended 29.3 ps worse than the global routes before
+# any repair (-105.6 against -76.3 ps, run top-route-16), while its repairs
+# alone had reached 0 ps before the legalization (run top-route-19).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
