@@ -307,8 +307,10 @@ Detailed routing has not been run on this database.
 ==========================================================
 
 Run top-route-17 detail-routed the global route of run top-route-14 (the
-revised RTL of commit 2a06f42, no repair after the global route) on 8
-threads as the top's first whole pass. The router's first pass took 65
+revised RTL of commit 2a06f42, no repair after the global route) as the
+top's first whole pass. Eight threads were asked for on the command line,
+but ``flow/tcl/load.tcl`` sets four for every stage, and the log shows that
+the router ran on four (4 h 13 min of processor time in 65 min). The router's first pass took 65
 minutes and 25 GB and ended with 57,606 violations::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
@@ -350,3 +352,41 @@ routing, and M2 carried 15% less demand than in run top-route-15::
 On its global routes setup read -74.7 ps (TNS -22.8 ns) and hold +1.0 ps,
 before any repair. Whether the detailed router finishes M2 with this
 reserve has not been tried, and the flow still keeps 15% of M2.
+
+12. Run top-route-19: what the global routing stage does, step by step
+=======================================================================
+
+Run top-route-19 ran the steps of the global routing stage of commit
+d656741 one at a time on the clock-treed database of run top-cts-10, with
+30% of M2 in reserve as in run top-route-18, and timed the design in the
+functional mode after each step (setup at SS, hold at FF, on the global
+routes):
+
+=============================================  ==========  ========  =========  =======
+Step                                           Setup (ps)  TNS (ns)  Hold (ps)  Minutes
+=============================================  ==========  ========  =========  =======
+global route, no repair                        -74.7       -22.77    +1.0       31
+``repair_design`` (341 buffers, 277 nets)      -74.7       -22.32    -17.3      10
+setup repair                                   0.0         0         -17.3      6
+hold repair, 10 ps margin                      0.0         0         +6.0       7
+setup repair again                             0.0         0         +6.0       0.2
+legalization of every cell, incremental route  -352.6      -57.52    +1.5       8.5
+setup repair, 10 ps margin                     -36.5       -2.66     +0.9       16
+legalization of every cell, incremental route  -132.1      -4.59     +1.5       3
+=============================================  ==========  ========  =========  =======
+
+The repairs alone met setup. The legalization took it back to -352.6 ps:
+it moved 3,017 cells, all but 17 of them by under 5 um, and those 17 were
+new repair buffers (``BUFx12f``) that the repairs had put at 124 to 148 um
+up the channels between banks 2 and 3, 3 and 4, and 4 and 5, on the nets
+of the instruction cache's pins on the north edge. No rows lie there, so
+each moved 54 to 78 um down to the spine. The worst paths then ended at
+the banks' ``alloc_line[30]`` inputs (-352.6 ps at bank 7). The stage's
+second round of setup repair and legalization ended at -132.1 ps, as run
+top-route-16 (15% of M2 in reserve) had ended at -105.6 ps.
+
+The stage now keeps the 324 nets of ports far from any row out of the
+repairs, and legalizes only new and resized cells (commits 559c283 and
+6766af9). On the bank's database the changed stage ends at +1.0 ps setup
+and +10.0 ps hold, where the old one ended at -12.7 ps.
+

@@ -56,7 +56,38 @@ foreach timing_corner $timing_corners {
 }
 report_state routed
 
-set repair [expr {[sta::worst_slack -max] < 0 ||
+# The tree builder cloned two of the top's ring clock muxes while their test
+# clock inputs were off the clock net (flow/tcl/top_cts.tcl takes them off
+# for the build), and the clones kept those inputs open, so two lockup
+# latches had no clock in shift. Each input that a clone lacks takes the net
+# of the same pin on its original.
+proc open_clone_inputs {} {
+  set open {}
+  foreach inst [$::block getInsts] {
+    if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} {
+      continue
+    }
+    set original [$::block findInst $original_name]
+    if {$original eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        set source [$original findITerm [[$iterm getMTerm] getName]]
+        if {$source eq "NULL" || [$source getNet] eq "NULL"} {
+          error "eco: [$inst getName]/[[$iterm getMTerm] getName] is open and its original's pin has no net"
+        }
+        lappend open [list $iterm [$source getNet]]
+      }
+    }
+  }
+  return $open
+}
+set clone_inputs [open_clone_inputs]
+puts "eco: [llength $clone_inputs] open inputs of cloned cells"
+
+set repair [expr {[llength $clone_inputs] > 0 ||
+                  [sta::worst_slack -max] < 0 ||
                   [sta::worst_slack -min] < 0 ||
                   [sta::max_slew_violation_count] > 0 ||
                   [sta::max_capacitance_violation_count] > 0}]
@@ -93,6 +124,12 @@ if {$repair} {
   }
 
   global_route -start_incremental
+
+  foreach entry $clone_inputs {
+    lassign $entry iterm net
+    $iterm connect $net
+    puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] connected to [$net getName]"
+  }
 
   repair_design -slew_margin 10 -cap_margin 10
 

@@ -21,9 +21,41 @@ if {[llength $unrouted]} {
   error "final: [llength $unrouted] nets without wires, such as [lrange $unrouted 0 4]"
 }
 
+# Open cell inputs
+set block [ord::get_db_block]
+set open {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      lappend open [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $open]} {
+  error "final: [llength $open] cell inputs are open, such as [lrange $open 0 4]"
+}
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
+
+# Each buffer of the top's clock trunk shares its name with its output net
+# (flow/tcl/top_cts.tcl), which a Verilog module does not allow, so such a
+# net takes a suffix before any view is written.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+      error "final: net $name shares its name with an instance and cannot take the suffix _net"
+    }
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances of the same name"
 
 # Extraction drops the router's patches, so the layout is written first.
 save_stage 6_final
