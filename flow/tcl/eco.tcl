@@ -123,7 +123,8 @@ if {$repair} {
     dict set insts_before [$inst getName] [inst_state $inst]
   }
 
-  global_route -start_incremental
+  # Layers by resistance, as in the global routing stage
+  global_route -start_incremental -critical_nets_percentage 10 -resistance_aware
 
   foreach entry $clone_inputs {
     lassign $entry iterm net
@@ -191,7 +192,8 @@ if {$repair} {
     }
   }
 
-  global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
+  global_route -end_incremental -critical_nets_percentage 10 -resistance_aware \
+    -congestion_report_file [report_file congestion_eco.rpt]
 
   # Nets left without wires
   set unrouted 0

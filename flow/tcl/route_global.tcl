@@ -93,12 +93,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_route -start_incremental
+# Each call of global_route sets the layer assignment anew, and without the
+# flags an incremental route gives the repaired nets M2 and M3 again. On the
+# top the stage then ended at -240.6 ps after its repairs had reached
+# +0.3 ps with at most 5.1 um of legalization (run top-route-20).
+global_route -start_incremental -critical_nets_percentage 10 -resistance_aware
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
+global_route -end_incremental -critical_nets_percentage 10 -resistance_aware \
+  -congestion_report_file [report_file congestion_repair.rpt]
 
 save_stage 5_1_route_global
 
