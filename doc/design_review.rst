@@ -343,3 +343,36 @@ X11    The plan says that the ring runs on ``clk`` in MBIST, but  low       None
 X12    The 178 units of overflow on the column below the channel  low       Addressed in the top's routing record (runs/top_route.rst)   the top's global route
        between banks 3 and 4 are not addressed
 =====  =========================================================  ========  ===========================================================  ==========================================
+
+12. Findings from the first routed pass of the top
+==================================================
+
+Reading the runs of the first whole pass of the top (top-route-13 to 18)
+gave the seven findings below. Each names the run or test that covers it,
+and the figures stand in the run records.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+P1     A detailed route was judged inside a pass, where the       medium    Routes are judged only on the counts at the end of           the pass table of run top-route-22 in
+       count says nothing of convergence (run top-route-17 was              completed passes. The router writes its markers after every  ``runs/top_route.rst``
+       stopped a tenth into its second pass)                                pass, and ``scripts/route_passes`` tabulates the passes
+                                                                            from the log
+P2     Every stage ran on four threads, so the top's first        medium    Detailed routing and the ECO stage's routing take a pinned   run top-route-22, whose log shows 12
+       routing pass took 65 minutes although eight were asked               thread count of their own, 12 at the top and 4 at the bank   threads
+       for                                                                  (``flow/tcl/routing.tcl``)
+P3     The global routing stage lost its repairs: legalizing      high      Port nets far from any row are kept out of the repairs.      runs top-route-19 (each step timed), top-
+       every cell moved 17 repair buffers 54 to 78 um out of the            Only new and resized cells are legalized, and every          route-20 and top-route-21
+       row-less channels (-352.6 ps), and the incremental routes            incremental route keeps ``-resistance_aware``
+       dropped the layer assignment by resistance (-240.6 ps)
+P4     Bank 7's ``scan_in[1]`` link ran from the west edge to     medium    An entry flop beside each bank's scan pins ends the long     ``scripts/scan_shift_sim`` (four top flops
+       the entry latch beside the bank and shared one cycle with            link, so it runs flop to flop with a whole cycle in every    on each bank chain), the top's sign-off
+       the bank's own scan input, -76.3 ps in the functional                mode, and no timing exception is needed                      setup in every mode
+       mode
+P5     ``ic_fill_id[4]`` to the fill unit's beat group register   medium    The path is read in the routed top (record of run top-       the routed top's timing in every mode
+       missed by 79.9 ps after the old global routing stage                 route-22)
+P6     Where the first pass's violations lie was not read, so     medium    ``flow/route_markers.py`` draws the markers of a completed   the marker picture and region table of run
+       the cure (more reserve or more room) was a guess                     pass and counts them by region                               top-route-22
+P7     The bank's sign-off was older than the shared shift and    medium    The bank is rebuilt and signed off at the commit that        run bank-route-11
+       global routing stages                                                routes the top
+=====  =========================================================  ========  ===========================================================  ==========================================

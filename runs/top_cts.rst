@@ -351,3 +351,49 @@ The worst paths run from the west-edge register's valid flop to the
 prefetch engine's depth counters at the centre (-15.9 ps) and from banks 0
 and 3 into the crossbar (-10.2 ps). Both are wire and logic that the
 repairs can shorten, and no path needs the RTL.
+
+11. Run top-cts-11: the rebuild at the RTL of the TAP fix
+=========================================================
+
+Run top-cts-11 rebuilt the top from synthesis at commit d656741, whose RTL
+holds the TAP's start fix of commit bc36d27, with the entry flop beside each
+bank's scan pins of commit 783a782. Synthesis gave 40,089 cells, and the
+detailed placement ended at -2.2 ps with -3.9 ps of TNS (run top-place-13).
+The chains hold 8,727 flops and 50 lockup latches. The clock stage gave
+these figures::
+
+    clk registers at SS: 8856, insertion 519.2 / 562.2 / 609.4 ps (min / mean / max), skew 90.2 ps
+    clk registers at FF: 8856, insertion 291.1 / 318.2 / 369.8 ps (min / mean / max), skew 78.8 ps
+    port registers at SS: 930, at most 40.3 ps from the mean, 0 over 55.6 ps
+    port registers at FF: 930, at most 51.6 ps from the mean, 0 over 55.6 ps
+    hold buffers: 2852
+
+The skew misses its 88 ps target at SS by 2.2 ps, and the port registers
+miss the specification's 44 ps at FF by 7.6 ps while they keep within the
+sign-off bound of 55.6 ps. Every bank pin lies within 8.5 ps of its target.
+After the tree setup read -20.8 ps (TNS -0.20 ns) and hold +1.6 ps, and the
+shift stage took hold from -45.3 ps to +4.9 ps with 315 delay cells.
+
+The stages took these wall times on four threads:
+
+=====================  ==========
+Stage                  Time (s)
+=====================  ==========
+synthesis              about 180
+floorplan to pins      79
+power grid, scan swap  37
+global placement       70
+resize                 394
+detailed placement     760
+scan chains            266
+clock tree             1,189
+shift hold             139
+=====================  ==========
+
+The tree builder cloned two of the ring clock muxes (those of bank strips 0
+and 2) while the stage had their test clock inputs off the clock net, and
+the clones kept those inputs open. The scan shift simulation of the shift
+stage's netlist found it: chains 32 and 34 shifted only unknown values from
+the lockup latch behind each clone, and the other 38 chains shifted
+correctly. The ECO stage now connects such inputs to the net of the
+original's pin, and the final stage stops on any open cell input.

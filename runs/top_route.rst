@@ -390,3 +390,89 @@ repairs, and legalizes only new and resized cells (commits 559c283 and
 6766af9). On the bank's database the changed stage ends at +1.0 ps setup
 and +10.0 ps hold, where the old one ended at -12.7 ps.
 
+
+13. Run top-route-20: the changed stage on the rebuild
+======================================================
+
+Run top-route-20 ran the global routing stage of commit 6766af9 on the
+database of run top-cts-11, with 30% of M2 in reserve. The route ended
+with no overflow, and on the global routes setup read -118.6 ps and hold
+-15.3 ps. The stage kept the 324 instruction-cache port nets out of the
+repairs. ``repair_design`` inserted 399 buffers, the setup repair reached
++0.3 ps, and the hold repair took hold to +10.0 ps with 447 delay cells.
+The legalization moved only the 1,383 new and resized cells, by 5.1 um at
+most. After the incremental route the stage still read::
+
+    Design area 74820 um^2 40% utilization.
+    worst slack max -240.6
+    worst slack min 10.0
+    tns max -20707.4
+
+The worst path runs from bank 0's ``read_data_valid`` through the window
+merges to the crossbar's store registers, and two of its stages, a
+``BUFx12f`` and an ``OR3x2`` with 37 fF and 12 fF of load, took 248 ps and
+232 ps, almost all of it in the wires before them. Each call of
+``global_route`` sets its layer assignment anew, and the stage called the
+incremental route without ``-resistance_aware``, so the nets that the
+repairs and the legalization had changed went back to M2 and M3. Both
+incremental calls, and those of the ECO stage, now carry the flags (commit
+e6a6ab2). The stage took 57 minutes.
+
+14. Run top-route-22: detailed routing of the rebuild
+=====================================================
+
+Run top-route-22 detail-routed the database of run top-route-20 with the
+router's own thread count of 12. Its completed passes, from
+``scripts/route_passes``, were:
+
+====  ==========  =========  =======  =======  =======
+Pass  Violations  Wall time  Total    Peak GB  Threads
+====  ==========  =========  =======  =======  =======
+0     55,270      0:25:20    0:25:20  27.1     12
+1     23,663      0:19:57    0:45:17  28.8     12
+====  ==========  =========  =======  =======  =======
+
+With 30% of M2 in reserve the first pass left 23,592 violations on M2,
+against 28,080 with 15% (run top-route-17), and twelve threads took its
+time from 65 to 25 minutes. The second pass more than halved the count,
+so the route was converging. By layer and type the first pass left:
+
+=============  ===  =====  ===  =====  ====  =====  ===  ====  ===  ====  ===  ===  =====
+Pass 0         M1   M2     V2   M3     V3    M4     V4   M5    V5   M6    V6   M7   Total
+=============  ===  =====  ===  =====  ====  =====  ===  ====  ===  ====  ===  ===  =====
+CutSpcTbl      0    0      0    0      1040  0      769  0     342  0     187  0    2338
+EOL            0    2400   0    1001   0     1042   0    147   0    46    0    9    4645
+Metal Spacing  131  1255   0    2488   0     1388   0    212   0    288   0    26   5788
+NS Metal       0    0      0    0      0     0      0    0     0    3     0    0    3
+Recheck        21   5034   0    3213   0     1552   0    648   0    309   0    56   10833
+Rect Only      0    0      0    0      0     72     0    508   0    166   0    35   781
+Short          0    4018   262  1766   46    2350   90   437   69   1146  30   111  10325
+eolKeepOut     0    10885  0    3229   0     5405   0    768   0    240   0    30   20557
+Total          152  23592  262  11697  1086  11809  859  2720  411  2198  217  267  55270
+=============  ===  =====  ===  =====  ====  =====  ===  ====  ===  ====  ===  ===  =====
+
+The router writes no marker file for its first pass, so the picture below
+shows the 22,693 markers of the second (``runs/ftq_top_route_markers.png``,
+drawn by ``flow/route_markers.py``). Each marker is counted in the first of
+these regions that holds its centre:
+
+================  ========  ==================================
+Region            Markers   Largest layers
+================  ========  ==================================
+M5 supply stacks  5,500     M3 2,162, M4 1,643, M2 1,372
+bank pins         395       M4 146, M2 102, M5 49
+channels          7         M5 6
+over banks        0
+centre cluster    14,962    M2 5,420, M4 3,703, M3 3,255
+spine elsewhere   1,829     M2 661, M4 437, M3 273
+Total             22,693
+================  ========  ==================================
+
+.. image:: ftq_top_route_markers.png
+
+Two thirds of the markers lie in the dense cluster of the spine's centre,
+and the bands within 0.3 um of the vertical M5 supply straps, 14.7% of the
+die's width, hold a quarter. The spine's two ends are nearly empty of
+cells and of markers. The cure is room for the centre cluster, by a lower
+placement density there or by spreading the units along the spine, rather
+than more routing reserve.

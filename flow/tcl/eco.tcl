@@ -132,7 +132,45 @@ if {$repair} {
     puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] connected to [$net getName]"
   }
 
+  # The tree builder put the ring clock's root buffer beside its sinks at
+  # the top, about 420 um from the pin, and left the wire between them
+  # unbuffered (1,577 ps of slew at placement, run top-route-21). Repeaters
+  # every 150 um or so along it keep the slew within the limit.
+  if {$level eq "ftq_top"} {
+    set dbu      [$block getDbUnitsPerMicron]
+    set port     [$block findBTerm ring_clk]
+    set net      [$port getNet]
+    set port_box [$port getBBox]
+    set load_box [[lindex [$net getITerms] 0] getBBox]
+    set px [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+    set py [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+    set lx [expr {([$load_box xMin] + [$load_box xMax]) / 2.0 / $dbu}]
+    set ly [expr {([$load_box yMin] + [$load_box yMax]) / 2.0 / $dbu}]
+    set count [expr {int((abs($lx - $px) + abs($ly - $py)) / 150.0)}]
+    if {[llength [$net getITerms]] != 1} {
+      set count 0
+    }
+    for {set index 1} {$index <= $count} {incr index} {
+      set fraction [expr {double($index) / ($count + 1)}]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$net getName] \
+        -location [list [expr {$px + ($lx - $px) * $fraction}] [expr {$py + ($ly - $py) * $fraction}]] \
+        -buffer_name ring_clk_repeater_$index -net_name ring_clk_repeated_$index
+      foreach inst [$block getInsts] {
+        if {[string match ring_clk_repeater_${index}* [$inst getName]]} {
+          set net [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    puts "eco: $count repeaters on ring_clk"
+  }
+
+  # Case analysis holds test_mode in every mode, so the resizer leaves the
+  # nets that it makes constant, such as the ring clock muxes' selects, but
+  # their slew is limited all the same (1,450 ps at a clone's select on the
+  # global routes of run top-route-21). The repair runs with test_mode free.
+  unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
 
   # Threshold swaps go first. The kit's LVT and RVT cells share outline and
   # pins, so a swap moves no neighbour, while a larger cell can be legalized
