@@ -4820,6 +4820,10 @@ module ftq_tb;
       default:  {tap_idcode_version, tap_idcode_manufacturer} = {4'h1, 11'h000};
     endcase
 
+    // Registers start unknown in gate-level runs, so the design's checks wait
+    // until rst_n has reached every unit through its three register stages
+    $assertoff;
+
     // inputs before the first edge
     rst_n                  = 1'b0;
     bp_valid               = 1'b0;
@@ -4855,6 +4859,7 @@ module ftq_tb;
 
     // ring and TAP out of reset while the core is still held
     repeat (3) @(negedge ring_clk);
+    $asserton;
     ring_rst_n = 1'b1;
     @(negedge ring_clk);
     ring_checking = 1'b1;
