@@ -348,31 +348,48 @@ X12    The 178 units of overflow on the column below the channel  low       Addr
 ==================================================
 
 Reading the runs of the first whole pass of the top (top-route-13 to 18)
-gave the seven findings below. Each names the run or test that covers it,
+gave findings P1 to P7 below, and the runs and simulations of the rebuild
+that followed gave P8 to P11. Each names the run or test that covers it,
 and the figures stand in the run records.
 
 =====  =========================================================  ========  ===========================================================  ==========================================
 Id     Failing case                                               Severity  Fix                                                          Covered by
 =====  =========================================================  ========  ===========================================================  ==========================================
-P1     A detailed route was judged inside a pass, where the       medium    Routes are judged only on the counts at the end of           the pass table of run top-route-22 in
-       count says nothing of convergence (run top-route-17 was              completed passes. The router writes its markers after every  ``runs/top_route.rst``
+P1     A detailed route was judged inside a pass, where the       medium    Routes are judged only on the counts at the end of           the pass tables of runs top-route-22 and
+       count says nothing of convergence (run top-route-17 was              completed passes. The router writes its markers after every  23 in ``runs/top_route.rst``
        stopped a tenth into its second pass)                                pass, and ``scripts/route_passes`` tabulates the passes
                                                                             from the log
-P2     Every stage ran on four threads, so the top's first        medium    Detailed routing and the ECO stage's routing take a pinned   run top-route-22, whose log shows 12
-       routing pass took 65 minutes although eight were asked               thread count of their own, 12 at the top and 4 at the bank   threads
+P2     Every stage ran on four threads, so the top's first        medium    Detailed routing and the ECO stage's routing take a pinned   runs top-route-22 and 23 (first pass 17 to
+       routing pass took 65 minutes although eight were asked               thread count of their own, 12 at the top and 4 at the bank   25 minutes on 12 threads, against 65 on 4)
        for                                                                  (``flow/tcl/routing.tcl``)
 P3     The global routing stage lost its repairs: legalizing      high      Port nets far from any row are kept out of the repairs.      runs top-route-19 (each step timed), top-
        every cell moved 17 repair buffers 54 to 78 um out of the            Only new and resized cells are legalized, and every          route-20 and top-route-21
        row-less channels (-352.6 ps), and the incremental routes            incremental route keeps ``-resistance_aware``
        dropped the layer assignment by resistance (-240.6 ps)
-P4     Bank 7's ``scan_in[1]`` link ran from the west edge to     medium    An entry flop beside each bank's scan pins ends the long     ``scripts/scan_shift_sim`` (four top flops
-       the entry latch beside the bank and shared one cycle with            link, so it runs flop to flop with a whole cycle in every    on each bank chain), the top's sign-off
-       the bank's own scan input, -76.3 ps in the functional                mode, and no timing exception is needed                      setup in every mode
-       mode
-P5     ``ic_fill_id[4]`` to the fill unit's beat group register   medium    The path is read in the routed top (record of run top-       the routed top's timing in every mode
-       missed by 79.9 ps after the old global routing stage                 route-22)
+P4     Bank 7's ``scan_in[1]`` link ran from the west edge to     medium    An entry flop beside each bank's scan pins ends the long     run top-route-21 (+301.2 and +216.7 ps in
+       the entry latch beside the bank and shared one cycle with            link, so it runs flop to flop with a whole cycle in every    func, capture and mbist with placement
+       the bank's own scan input, -76.3 ps in the functional                mode, and no timing exception is needed                      parasitics), ``scripts/scan_shift_sim``
+       mode                                                                                                                              (four top flops on each bank chain)
+P5     ``ic_fill_id[4]`` to the fill unit's beat group register   medium    The repairs no longer move its input buffer, so its pin net  run top-route-21 (+12.5 ps with placement
+       missed by 79.9 ps after the old global routing stage                 fell from 48.8 to 19.3 fF. The rest of its margin goes to    parasitics), the routed top not yet timed
+                                                                            its register, clocked 76.5 ps before the mean
 P6     Where the first pass's violations lie was not read, so     medium    ``flow/route_markers.py`` draws the markers of a completed   the marker picture and region table of run
        the cure (more reserve or more room) was a guess                     pass and counts them by region                               top-route-22
-P7     The bank's sign-off was older than the shared shift and    medium    The bank is rebuilt and signed off at the commit that        run bank-route-11
-       global routing stages                                                routes the top
+P7     The bank's sign-off was older than the shared shift and    medium    The bank is rebuilt and signed off at the commit that        run bank-route-11 (SIGNOFF PASS at
+       global routing stages                                                routes the top                                               fa62028)
+P8     The tree builder cloned two ring clock muxes while their   high      The ECO stage connects every open input of a clone to its    ``scripts/scan_shift_sim`` on the netlist
+       test clock inputs were off the clock net, and the clones             original's net, and the final stage stops on any open cell   of run top-cts-11 (38 of 40 chains, all 40
+       kept them open, so two lockup latches had no clock in                input                                                        with the inputs connected)
+       shift and chains 32 and 34 shifted only unknown values
+P9     From random and all-ones starts the design's checks read   medium    The testbench starts the design's checks once ``rst_n`` has  the bank's sign-off run at fa62028 (24 of
+       a unit reset that had not yet passed its three register              reached every unit                                           24 gate-level runs)
+       stages, and the bank's gate-level runs failed
+P10    Each trunk buffer of the top shares its name with its      medium    The final stage gives such nets a suffix before any view is  ``scripts/scan_shift_sim``,
+       output net, which a Verilog module does not allow, so the            written                                                      ``scripts/reset_sim`` and
+       top's netlists did not compile                                                                                                    ``scripts/mbist_sim`` on the netlist of
+                                                                                                                                         run top-cts-11
+P11    The ring clock's root buffer stands 420 um from its pin    medium    The ECO stage puts repeaters on the ring clock's wire and    a trial of both repairs on the database of
+       on an unbuffered wire, and case analysis on ``test_mode``            runs its electrical repair with ``test_mode`` free           run top-route-21 (no slew miss left on
+       hid the slew of the ring clock muxes' selects from the                                                                            those nets); the routed top not yet
+       resizer (up to 1,577 ps)                                                                                                          repaired
 =====  =========================================================  ========  ===========================================================  ==========================================

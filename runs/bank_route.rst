@@ -445,3 +445,48 @@ DRT-1231 at ``u_match.g_row[25].line[16]/SE``, removed that net's wire and
 routed clean in its second attempt (29.6 and 39.6 min), the first real use
 of the retry. The run took about 2 hours from the tree to GDS, and the
 chain, reset and shift simulations passed on its final netlist.
+
+13. Run 11: the bank on the flow that routes the top
+=====================================================
+
+Run bank-route-11 rebuilt the bank from its clock stage with the shift,
+global routing, detailed routing, ECO and final stages of commit 34f0b31,
+which both levels share. The clock stage's database was byte-identical to
+run bank-route-9's. The changed global routing stage (only new and resized
+cells legalized, layers by resistance on its incremental routes) ended at
++1.0 ps setup and +10.0 ps hold, where the old stage had ended at
+-12.7 ps. Detailed routing on four threads converged as below.
+
+====  ==========  =========  =======  =======  =======
+Pass  Violations  Wall time  Total    Peak GB  Threads
+====  ==========  =========  =======  =======  =======
+0     3,727       0:14:12    0:14:12  5.6      4
+1     539         0:13:52    0:28:04  6.2      4
+2     258         0:06:15    0:34:19  6.2      4
+3     2           0:02:56    0:37:15  6.2      4
+4     0           0:00:07    0:37:22  6.2      4
+====  ==========  =========  =======  =======  =======
+
+The ECO stage found setup at -15.2 ps on the routed database, swapped or
+resized 16 cells, routed their 30 nets in one attempt (29.7 min) and ended
+at +6.6 ps setup and +8.4 ps hold with no slew or capacitance miss.
+
+The first sign-off run failed only its gate-level check: from a random and
+an all-ones start, the top's read-valid check fired in the second cycle,
+before ``rst_n`` had passed its three register stages, so the check read a
+reset that was still unknown. The testbench now starts the design's checks
+once the reset has reached every unit (commit fa62028), and the sign-off
+run at that commit gives SIGNOFF PASS (28 checks passed) with these
+figures:
+
+==========  ==============  ==============  ==============  ==============
+Mode        Setup SS (ps)   Setup FF (ps)   Hold SS (ps)    Hold FF (ps)
+==========  ==============  ==============  ==============  ==============
+func        +8.0            +119.2          +17.0           +8.4
+capture     +8.1            +119.1          +17.0           +8.4
+mbist       +8.0            +119.2          +17.0           +8.4
+shift       +3,488.2        +3,856.9        +17.0           +8.4
+==========  ==============  ==============  ==============  ==============
+
+The static drop is 0.316% of VDD and 0.290% of VSS, the mutant runs catch
+30 of 30 and 17 of 20, and coverage is 100% of lines and branches.

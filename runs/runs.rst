@@ -69,6 +69,14 @@ top-cts-10         ftq_top    shift hold       -15.9       -0.10         +3.7   
 top-route-16       ftq_top    global route     -105.6      -3.11         -41.8   0         n/m    74,862       ``top_route.rst``
 top-route-17       ftq_top    detail route     n/m         n/m           n/m     0         [10]   74,782       ``top_route.rst``
 top-route-18       ftq_top    global route     -74.7 [8]   -22.8         +1.0    0         n/m    74,757       ``top_route.rst``
+top-route-19       ftq_top    global route     -132.1      -4.59         +1.5    0         n/m    n/r          ``top_route.rst``
+top-place-13       ftq_top    detail place     -2.2        -0.004        n/m     n/m       n/m    73,833       ``top_cts.rst``
+top-cts-11         ftq_top    shift hold       -20.8 [11]  -0.20         +4.9    n/m       n/m    74,685       ``top_cts.rst``
+top-route-20       ftq_top    global route     -240.6      -20.71        +10.0   0         n/m    74,820       ``top_route.rst``
+top-route-21       ftq_top    global route     -17.3       -0.20         +10.0   0         n/m    74,820       ``top_route.rst``
+top-route-22       ftq_top    detail route     n/m         n/m           n/m     0         [12]   74,820       ``top_route.rst``
+bank-route-11      ftq_bank   GDS, sign-off    +8.0        0             +8.4    0         0      4,130        ``bank_route.rst``
+top-route-23       ftq_top    detail route     n/m         n/m           n/m     0         [13]   74,820       ``top_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a
@@ -81,4 +89,4 @@ give their timing after placement and their overflow after a global route of
 command's figures. [6] Four variants of the output drivers, each to
 global routing: three overflowed (GRT-0116), and the one that routed gave
 -21.8 ps. [7] After detailed placement, on the MBIST loop from the banks' done pins
-to the west end and back, and on the scan inputs' RTL wiring. [8] On global-route parasitics before repair (see the record). [9] The flow's own figure after its ECO stage; the sign-off command was not run on this trial. [10] 57,606 routing violations after the router's first pass; the run was stopped in its second. n/m: not measured at this stage. n/r: not recorded by the run.
+to the west end and back, and on the scan inputs' RTL wiring. [8] On global-route parasitics before repair (see the record). [9] The flow's own figure after its ECO stage; the sign-off command was not run on this trial. [10] 57,606 routing violations after the router's first pass; the run was stopped in its second. [11] After the clock stage; hold after the shift stage. [12] 23,663 routing violations after the router's second pass; the run was stopped in its third. [13] 4,213 routing violations after the router's eighth pass; the route was still running when this table was written. n/m: not measured at this stage. n/r: not recorded by the run.

@@ -396,4 +396,12 @@ the clones kept those inputs open. The scan shift simulation of the shift
 stage's netlist found it: chains 32 and 34 shifted only unknown values from
 the lockup latch behind each clone, and the other 38 chains shifted
 correctly. The ECO stage now connects such inputs to the net of the
-original's pin, and the final stage stops on any open cell input.
+original's pin, and the final stage stops on any open cell input. With
+the two inputs connected in a copy of the netlist, all 40 chains shifted
+as traced. On the same netlist ``scripts/reset_sim`` passed (seven control
+outputs known within 201 cycles, 109 s), and ``scripts/mbist_sim`` passed
+the clean run and flagged each of the 16 stuck bits in its own macro
+(zero-delay, one job, 31 minutes). Before any of these could compile, the
+trunk buffers' output nets had to be renamed, since each shared its
+buffer's name, which a Verilog module does not allow; the final stage now
+does this.

@@ -434,8 +434,9 @@ Pass  Violations  Wall time  Total    Peak GB  Threads
 
 With 30% of M2 in reserve the first pass left 23,592 violations on M2,
 against 28,080 with 15% (run top-route-17), and twelve threads took its
-time from 65 to 25 minutes. The second pass more than halved the count,
-so the route was converging. By layer and type the first pass left:
+time from 65 to 25 minutes. The second pass more than halved the count.
+The route was stopped in its third pass, when the database of run
+top-route-21 replaced its input. By layer and type the first pass left:
 
 =============  ===  =====  ===  =====  ====  =====  ===  ====  ===  ====  ===  ===  =====
 Pass 0         M1   M2     V2   M3     V3    M4     V4   M5    V5   M6    V6   M7   Total
@@ -476,3 +477,68 @@ die's width, hold a quarter. The spine's two ends are nearly empty of
 cells and of markers. The cure is room for the centre cluster, by a lower
 placement density there or by spreading the units along the spine, rather
 than more routing reserve.
+
+15. Run top-route-21: the stage with resistance-aware incremental routes
+========================================================================
+
+Run top-route-21 ran the global routing stage of commit e6a6ab2, which
+keeps ``-resistance_aware`` on both incremental routes, on the same
+database as run top-route-20. The repairs were the same as there (399 and
+46 buffers, 500 cells resized, 447 delay cells, 1,383 cells legalized by
+5.1 um at most), and the stage now ended at::
+
+    Design area 74820 um^2 40% utilization.
+    worst slack max -17.3
+    worst slack min 10.0
+    tns max -195.5
+
+The worst path runs from ``ic_fill_valid`` to the fill unit's credit
+counter (-17.3 ps). Three paths named in earlier records read as follows on
+this database, timed with placement parasitics in a session a mode (setup
+at SS):
+
+=================================================  =========  =========  =========  ==========
+Path                                               func (ps)  capture    mbist      shift
+=================================================  =========  =========  =========  ==========
+``scan_in[29]`` to the entry flop beside bank 7    +301.2     +301.2     +301.2     +9,190.2
+entry latch to bank 7's ``scan_in[1]``             +216.7     +216.7     +216.7     +4,661.2
+``ic_fill_id[4]`` to ``beat_group_hot[29]``        +12.5      +12.5      +12.5      +4,511.5
+=================================================  =========  =========  =========  ==========
+
+``ic_fill_id[4]``'s pin net now carries 19.3 fF (48.8 fF in run
+top-route-16), because the repairs no longer move its input buffer. The
+path has two buffers and three gates after the pin, and its register is
+clocked 76.5 ps before the mean arrival that the port budget counts from,
+so it is the skew of that register that takes most of the path's margin.
+These paths have not yet been timed on routed parasitics.
+
+The route of run top-route-20 was stopped in its third pass, and this
+database was detail-routed instead (run top-route-23).
+
+16. Run top-route-23: detailed routing of the changed stage's database
+======================================================================
+
+Run top-route-23 detail-routes the database of run top-route-21 on 12
+threads. Its completed passes when this record was written were:
+
+====  ==========  =========  =======  =======  =======
+Pass  Violations  Wall time  Total    Peak GB  Threads
+====  ==========  =========  =======  =======  =======
+0     57,141      0:16:42    0:16:42  27.2     12
+1     27,336      0:20:40    0:37:22  29.4     12
+2     26,797      0:14:09    0:51:31  29.4     12
+3     9,658       0:13:11    1:04:42  29.4     12
+4     6,686       0:07:52    1:12:34  29.4     12
+5     5,528       0:06:47    1:19:21  29.4     12
+6     5,104       0:06:23    1:25:44  29.4     12
+7     4,213       0:05:59    1:31:43  29.4     12
+====  ==========  =========  =======  =======  =======
+
+The count fell by half or more in the second and fourth passes and by 8%
+to 31% a pass after that, so the route converges, slowly, in the centre
+cluster that run top-route-22 showed. The route had not ended when this
+record was written. Its database will be ``5_2_route_detail.odb`` and its
+log ``logs/5_2_route_detail.log`` in the top's build folder, and the passes
+can be read from the log with ``scripts/route_passes``. The ECO, fill and
+final stages, the GDS, the sign-off run and the simulations of the final
+netlists follow from it.
