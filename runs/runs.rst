@@ -89,4 +89,4 @@ give their timing after placement and their overflow after a global route of
 command's figures. [6] Four variants of the output drivers, each to
 global routing: three overflowed (GRT-0116), and the one that routed gave
 -21.8 ps. [7] After detailed placement, on the MBIST loop from the banks' done pins
-to the west end and back, and on the scan inputs' RTL wiring. [8] On global-route parasitics before repair (see the record). [9] The flow's own figure after its ECO stage; the sign-off command was not run on this trial. [10] 57,606 routing violations after the router's first pass; the run was stopped in its second. [11] After the clock stage; hold after the shift stage. [12] 23,663 routing violations after the router's second pass; the run was stopped in its third. [13] 4,213 routing violations after the router's eighth pass; the route was still running when this table was written. n/m: not measured at this stage. n/r: not recorded by the run.
+to the west end and back, and on the scan inputs' RTL wiring. [8] On global-route parasitics before repair (see the record). [9] The flow's own figure after its ECO stage; the sign-off command was not run on this trial. [10] 57,606 routing violations after the router's first pass; the run was stopped in its second. [11] After the clock stage; hold after the shift stage. [12] 23,663 routing violations after the router's second pass; the run was stopped in its third. [13] 1,442 routing violations after the router's twelfth pass; the route was still running when this table was written. n/m: not measured at this stage. n/r: not recorded by the run.

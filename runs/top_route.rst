@@ -532,10 +532,14 @@ Pass  Violations  Wall time  Total    Peak GB  Threads
 5     5,528       0:06:47    1:19:21  29.4     12
 6     5,104       0:06:23    1:25:44  29.4     12
 7     4,213       0:05:59    1:31:43  29.4     12
+8     3,491       0:08:23    1:40:06  29.4     12
+9     2,951       0:06:45    1:46:51  29.4     12
+10    1,743       0:08:42    1:55:33  29.4     12
+11    1,442       0:06:56    2:02:29  29.4     12
 ====  ==========  =========  =======  =======  =======
 
 The count fell by half or more in the second and fourth passes and by 8%
-to 31% a pass after that, so the route converges, slowly, in the centre
+to 41% a pass after that, so the route converges, slowly, in the centre
 cluster that run top-route-22 showed. The route had not ended when this
 record was written. Its database will be ``5_2_route_detail.odb`` and its
 log ``logs/5_2_route_detail.log`` in the top's build folder, and the passes

@@ -30,7 +30,7 @@ assignment by resistance on its incremental routes. It now ends with no
 overflow at -17.3 ps of setup and +10.0 ps of hold, where it ended at
 -105.6 ps and -41.8 ps before. Detailed routing has a pinned thread count
 of its own (12 at the top) and converges: its passes went from 57,141
-violations to 4,213 in the eighth (run top-route-23), two thirds of them
+violations to 1,442 in the twelfth (run top-route-23), two thirds of them
 in the dense cluster at the centre of the spine (run top-route-22). That
 route had not ended when this revision was committed, so the top still has
 no GDS, sign-off run, flat timing or final-netlist simulation.
