@@ -67,6 +67,11 @@ tapcell \
 # match (u_return) is gates only and keeps no name in a flat netlist, so it
 # is left to its cones, which lie in the centre.
 #
+# The centre's density was 0.40 until run top-route-22, whose second
+# detailed routing pass left two thirds of its markers in the cell cloud at
+# the middle of the centre region, while the spine's ends stayed empty. At
+# 0.34 the region is about a sixth wider.
+#
 # region  density  units
 set region_table {
   west    0.50     {u_west_stage u_tap u_ring u_ring_clock_mux u_update_sync
@@ -76,7 +81,7 @@ set region_table {
                     west_ring_rst_n west_ring_shift west_ring_update ring_return_west}
   bank    0.50     {u_window_merge%d bank_rst_n[%d] mbist_active[%d] mbist_bank_start[%d]
                     g_bank_ring[%d] bank_ring_rst_n[%d] bank_ring_shift[%d] bank_ring_update[%d]}
-  centre  0.40     {u_input u_queue u_prefetch u_rows u_fetch u_fill u_crossbar u_aligner u_mbist
+  centre  0.34     {u_input u_queue u_prefetch u_rows u_fetch u_fill u_crossbar u_aligner u_mbist
                     centre_relay_rst_n centre_rst_n u_centre_ring_clock_mux
                     centre_relay_ring_rst_n centre_relay_ring_shift centre_relay_ring_update
                     centre_relay_ring_in centre_ring_rst_n centre_ring_shift ring_return_centre}
