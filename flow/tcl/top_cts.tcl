@@ -165,8 +165,11 @@ foreach pin [$clock_net getITerms] {
 # The H-tree is drawn over the banks' clk pins, which stand one bank pitch
 # apart, so that every bank pin sits at the end of an equal branch. Its
 # nodes lie on the middle of the spine, and no run between two buffers is
-# longer than two bank pitches.
-set trunk_spacing [expr {2 * $bank_pitch}]
+# longer than one and a half bank pitches (133 um). With two pitches the
+# runs from the centre to the half nodes were 178 um long in one piece, and
+# the inputs of those nodes' buffers read 321 to 329 ps of slew against the
+# limit of 320 ps after the global route (run top-route-21).
+set trunk_spacing [expr {1.5 * $bank_pitch}]
 set trunk_nets    {}
 set trunk_count   0
 set tap_nodes     {}
@@ -322,6 +325,104 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# ----------------------------------------------------------------------------
+# Long leaf nets
+# ----------------------------------------------------------------------------
+
+# The tree builder gave the ring clock two leaf buffers, each driving ten
+# pins spread over 360 to 380 um of the spine, and the far ring clock mux
+# inputs read 355 to 365 ps of slew against the limit of 320 ps (run
+# top-cts-11's database, placement estimate). The tree builder's own repair
+# of long wires stays off, since it would buffer the trunk again. So every
+# leaf net of a tree that does not grow from the clk trunk hands its pins
+# farther than split_reach from its driver to buffers of their own: the far
+# pins are taken in order along the spine, in groups no wider than
+# split_span, and a buffer at each group's centre drives it. The clk trees,
+# gated ones included, are left to the tree builder and to the fitting that
+# follows, which balance them: a buffer on the far branch of one of them
+# would delay those registers against the rest of their gate's group.
+set split_reach 100.0
+set split_span  100.0
+set split_count 0
+
+proc split_long_leaf {net} {
+  set driver [net_driver $net]
+  set from   [pin_centre $driver]
+  set far    {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    set at [pin_centre $iterm]
+    if {[dbu_to_um [distance $from $at]] > $::split_reach} {
+      lappend far [list [lindex $at 0] [lindex $at 1] $iterm]
+    }
+  }
+  set far [lsort -integer -index 0 $far]
+  while {[llength $far]} {
+    set west  [lindex $far 0 0]
+    set group {}
+    while {[llength $far] && [dbu_to_um [expr {[lindex $far 0 0] - $west}]] <= $::split_span} {
+      lappend group [lindex $far 0]
+      set far [lrange $far 1 end]
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double([llength $group]))}]
+    # A group farther than split_reach gets repeaters on the way, since a
+    # single buffer 212 um from its driver read 332 ps at its input.
+    set length [dbu_to_um [distance $from [list $x $y]]]
+    set steps  [expr {max(1, int(ceil($length / $::split_reach - 1e-6)))}]
+    set source $net
+    lassign $from x0 y0
+    set dx [expr {abs($x - $x0)}]
+    for {set step 1} {$step < $steps} {incr step} {
+      set along [expr {[distance $from [list $x $y]] * $step / double($steps)}]
+      if {$along <= $dx} {
+        set at [list [expr {round($x0 + ($x > $x0 ? $along : -$along))}] $y0]
+      } else {
+        set at [list $x [expr {round($y0 + ($y > $y0 ? 1 : -1) * ($along - $dx))}]]
+      }
+      set source [clock_buffer clock_split_[incr ::split_count] $::tap_master $at $source]
+    }
+    set name   clock_split_[incr ::split_count]
+    set output [clock_buffer $name $::tap_master [list $x $y] $source]
+    foreach pin $group {
+      move_pin [lindex $pin 2] $output
+    }
+    puts [format "top_cts: %s takes %d pins of %s, %.1f um from its driver, %d repeaters on the way" \
+      $name [llength $group] [$net getName] $length [expr {$steps - 1}]]
+  }
+}
+
+# The net at the root of a clock net's tree, through buffers and gates
+proc clock_root {net} {
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst] && ![is_gate $inst]} {
+      return $net
+    }
+    set input [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
+    if {[$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]
+      || [clock_root $net] eq $clock_net} {
+    continue
+  }
+  split_long_leaf $net
+}
+puts "top_cts: $split_count buffers on long leaf nets"
 
 # ----------------------------------------------------------------------------
 # Timing with the tree
