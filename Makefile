@@ -203,7 +203,7 @@ $(eval $(call stage,ftq_top,2_2_macros,flow/tcl/top_macros.tcl,$(TOP)/2_1_floorp
 $(eval $(call stage,ftq_top,2_3_pins,flow/tcl/top_pins.tcl,$(TOP)/2_2_macros.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,2_4_pdn,flow/tcl/top_pdn.tcl,$(TOP)/2_3_pins.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,2_5_scan,flow/tcl/scan_flops.tcl,$(TOP)/2_4_pdn.odb $(TOP_SDC)))
-$(eval $(call stage,ftq_top,3_1_place_global,flow/tcl/place_global.tcl,$(TOP)/2_5_scan.odb $(TOP_SDC)))
+$(eval $(call stage,ftq_top,3_1_place_global,flow/tcl/top_place_global.tcl,$(TOP)/2_5_scan.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,3_2_resize,flow/tcl/resize.tcl,$(TOP)/3_1_place_global.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,3_3_place_detail,flow/tcl/place_detail.tcl,$(TOP)/3_2_resize.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,3_4_scan_chains,flow/tcl/scan_chains.tcl,$(TOP)/3_3_place_detail.odb $(BANK)/scan_chains.json $(TOP_SDC)))

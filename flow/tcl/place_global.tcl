@@ -17,18 +17,7 @@ if {$level eq "ftq_bank"} {
 
 # One site of padding on each side leaves room near the SRAM pins for the
 # hold buffers that come later.
-#
-# At the top the target density sets how tightly the centre's cells pack
-# inside their region. At 0.60 they filled about 60% of it, in a cloud that
-# held two thirds of the second detailed routing pass's markers (run
-# top-route-22). At 0.40 they spread over most of the region. A region whose
-# own density lies above the target (the bank strips) has its target raised
-# by the placer, as it already did at 0.60 (GPL-0302).
-set density 0.60
-if {$level eq "ftq_top"} {
-  set density 0.40
-}
-global_placement -density $density -pad_left 1 -pad_right 1 {*}$mode_options
+global_placement -density 0.60 -pad_left 1 -pad_right 1 {*}$mode_options
 
 estimate_parasitics -placement
 report_worst_slack -max
