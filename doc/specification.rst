@@ -429,14 +429,15 @@ trunk                                  H-tree of BUFx16f over the eight bank ``c
 trunk nodes                            middle of the spine; centre between the pins of banks
                                        3 and 4, halves 2 pitches and quarters 1 pitch
                                        either side, then a buffer beside each bank pin
-runs between buffers                   about 60 um from the root to the centre, then 178.2,
-                                       89.1 and about 80 um (44.5 along the spine, 36 up to
-                                       the pin); a run longer than two pitches takes buffers
-                                       at equal spacing
-depth                                  five buffers from the port to each bank pin
+runs between buffers                   about 60 um from the root to the centre, then two
+                                       of 89.1 to each half, then 89.1 and about 80 um
+                                       (44.5 along the spine, 36 up to the pin); a run
+                                       longer than one and a half pitches (133.7 um) takes
+                                       buffers at equal spacing
+depth                                  six buffers from the port to each bank pin
 end regions                            a buffer beside the centre, then a run to the middle
-                                       of the end region in three equal steps of about
-                                       165 um; only an end region that holds clock pins
+                                       of the end region in four equal steps of about
+                                       123 um; only an end region that holds clock pins
 non-default rule                       ``clock_trunk``: twice the width and spacing on M4 to
                                        M7, the top's clock layers, on every trunk net
 taps                                   BUFx12 beside each trunk node; every register and
@@ -455,7 +456,26 @@ clock gates                            on the net of their tap's tree, within 60
 leaf trees                             clock_tree_synthesis -clk_nets on the tap nets, every
                                        gated net and the ring and TAP clocks; clock wires
                                        estimated on M5 (19 ohm/um)
+long leaves                            on a tree that does not grow from the trunk (the
+                                       ring and TAP clocks), the pins of a leaf net farther
+                                       than 100 um from its driver go to BUFx12 buffers of
+                                       their own, in groups at most 100 um wide along the
+                                       spine, with a BUFx12 repeater every 100 um on the way
 =====================================  =====================================================
+
+The trunk's runs were two bank pitches long up to run top-cts-11. After
+that run's global route, the inputs of the buffers at the two half nodes,
+178 um from the centre, read 321 to 329 ps of slew against the limit of
+320 ps, so the runs were shortened to one and a half pitches, which puts a
+buffer in the middle of each of those runs. On the same database the ring
+clock's tree had two leaf nets, each driving ten pins over 360 to 380 um
+of the spine, and the far ring clock mux inputs read 355 to 365 ps. The
+tree builder's own repair of long wires would buffer the trunk again, so
+the clock stage splits such leaf nets itself, on every tree that does not
+grow from the trunk. The ``clk`` trees, gated ones included, are left to the
+tree builder and to the fitting below, which balance them: a buffer on the
+far branch of one of them would delay those registers against the rest of
+their gate's group.
 
 The target arrival is the later of two: the bank registers' arrival with
 each bank driver on its trunk node, and the latest tap's registers with no
@@ -791,7 +811,7 @@ bank k     ``u_window_merge<k>``, the bank's reset, MBIST and ring         0.50 
            registers (``bank_rst_n[k]``, ``mbist_active[k]``,                        below its 1.08 um keep-out
            ``mbist_bank_start[k]``, ``bank_ring_*[k]``), its ring clock
            mux (``g_bank_ring[k]``), and ``bank_ring_in`` in bank 0
-centre     ``u_input``, ``u_queue``, ``u_prefetch``, ``u_rows``,           0.40      stripes centred on the channel
+centre     ``u_input``, ``u_queue``, ``u_prefetch``, ``u_rows``,           0.34      stripes centred on the channel
            ``u_fetch``, ``u_fill``, ``u_crossbar``, ``u_aligner``,                   between banks 3 and 4
            ``u_mbist``, ``u_centre_ring_clock_mux``, and the centre
            reset and ring registers (section 6.3)
@@ -819,7 +839,18 @@ cells each, and the netlist 42,704 cells against 41,439 flat.
 
 Each region is sized from its cells' area, each cell widened by the one
 site of padding on each side that the global placer adds, at the density
-in the table. A bank strip is as wide as its bank and at least four rows
+in the table. The centre's density was 0.40 up to run top-place-13. In
+the detailed route of that placement (run top-route-22) two thirds of the
+second pass's markers lay in the cloud of cells at the middle of the
+centre region, while the ends of the spine stayed empty, so the centre was
+made about a sixth wider.
+
+The global placer packs a region's cells to its target density, not to the
+region's: at the target of 0.60 the centre's cells filled about 60% of its
+boxes. The top is therefore placed at a target of 0.40, so that they
+spread over most of the region. The bank strips, whose own padded density
+lies near 0.50, get a raised target from the placer (GPL-0302), as they
+did at 0.60. The bank keeps 0.60. A bank strip is as wide as its bank and at least four rows
 tall. The end regions are as tall as the centre region and at least two of
 their widest cells and an endcap wide.
 

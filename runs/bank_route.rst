@@ -490,3 +490,41 @@ shift       +3,488.2        +3,856.9        +17.0           +8.4
 
 The static drop is 0.316% of VDD and 0.290% of VSS, the mutant runs catch
 30 of 30 and 17 of 20, and coverage is 100% of lines and branches.
+
+14. Run 12: a detailed route in pieces (trial)
+==============================================
+
+A stop ends a running route, and the router writes its database only at
+its end, so the top's route of run top-route-23 was lost after two hours.
+Run bank-route-12 tried on the bank whether a route can be cut into pieces
+that each end in a saved database. It started from the global routing
+database of run bank-route-11, in sessions of two threads, with the
+router's ``-droute_end_iter`` option to end a piece after a given pass.
+
+=========================================  ==========  ===================================================
+Piece                                      Wall time   Result
+=========================================  ==========  ===================================================
+pass 0 alone (``-droute_end_iter 0``)      17:33       3,727 violations and 103,170 um of wire, the same
+                                                       figures as pass 0 of the unbroken route (4 threads)
+the same database routed again             6:43        stopped in its first pass, 20% in:
+                                                       ``[ERROR DRT-1231] Pin u_match.g_row\[40\].line\[35\]$_DFF_P_/D
+                                                       does not have access point``
+again with ``-no_pin_access``              4:04        the same error on the same pin
+again with that pin's net unrouted         11:10       the same error on another pin,
+                                                       ``u_match.g_row\[34\].valid$_SDFFE_PN0P_/D``
+=========================================  ==========  ===================================================
+
+A second call of the router on a partly routed database analyses pin
+access again, assigns tracks again and starts its pass schedule at pass 0,
+whose first pass rips up every net in each window, with the violations
+counted from zero. Where the first piece's wires cover a pin's access
+points, it stops with DRT-1231, on a different pin once a net is unrouted.
+A route cannot therefore go on from a database saved after a completed
+pass in this version of the router: a piece repeats the first passes'
+work, and it stops on pins that the earlier piece has covered.
+
+So a stop still costs a route. The top's route is started only where it
+can end before the session does, the thread count stays pinned at 12 so
+that its pass times repeat (the rerun of run top-route-23 matched its
+first passes to the violation), and the route is shortened by the
+placement instead (``runs/top_route.rst``).

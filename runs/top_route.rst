@@ -546,3 +546,94 @@ log ``logs/5_2_route_detail.log`` in the top's build folder, and the passes
 can be read from the log with ``scripts/route_passes``. The ECO, fill and
 final stages, the GDS, the sign-off run and the simulations of the final
 netlists follow from it.
+
+17. Runs top-place-14, top-cts-12 and top-route-25: room for the centre
+=======================================================================
+
+Two thirds of the second detailed routing pass's markers lay in the cloud
+of cells at the middle of the centre region (run top-route-22), and the
+hot spots that remained after twelve passes lay there too, under the
+channel between banks 3 and 4. The global placer packs a region's cells to
+its target density, 0.60, whatever the region's own density, so the cloud
+filled about 60% of the centre region. Run top-place-14 placed the top
+again from its macro stage with the centre region at 0.34 (was 0.40), about
+a sixth wider, and a target density of 0.40 at the top (1d8ec83). Run
+top-cts-12 built its clock tree with the clock stage of cbac24f: trunk
+runs of at most one and a half bank pitches, and the long leaf nets of the
+ring clock split (finding G3, ``doc/specification.rst`` section 6.2). Run
+top-route-25 is its global routing stage. All three ran by hand on the
+stage scripts, with the bank views of run bank-route-11, beside the
+detailed route of run top-route-24 (three to four threads left).
+
+The placements, old (run top-place-13) above and new below:
+
+.. image:: ftq_top_place13.png
+
+.. image:: ftq_top_place14.png
+
+The cells now fill the wider region evenly. The demand map of the global
+routes, drawn by ``flow/guide_demand.py`` from the route guides of each
+database (``flow/tcl/guide_demand.tcl``), shows run top-route-21 above and
+run top-route-25 below, on one scale:
+
+.. image:: ftq_top_gr_demand.png
+
+The index counts route guides over tracks in 5.4 um bins, averaged over M2
+to M7. It compares the two placements and is no track count:
+
+=====================================  =============  =============
+Spine bins                             top-route-21   top-route-25
+=====================================  =============  =============
+mean of the hottest 10                 4.54           3.59
+mean of the hottest 50                 3.96           2.93
+mean of the hottest 200                3.05           2.27
+over half the scale (2.25)             202            67
+=====================================  =============  =============
+
+The band along the bank strips under banks 3 and 4 stays as hot in both:
+it carries the window buses and the fill broadcast into the centre, and
+the density inside the centre does not change it.
+
+Timing, stage by stage (setup at SS, hold at FF, ``clk`` group):
+
+==========================  ======================  ======================
+Stage                       old (runs 13, 11, 21)   new (runs 14, 12, 25)
+==========================  ======================  ======================
+placement                   -2.2 ps, TNS -0.004 ns  +1.1 ps, TNS 0
+clock stage                 -20.8 ps, -0.197 ns     -11.7 ps, -0.030 ns
+shift stage, hold           +4.9 ps                 +3.0 ps
+global routing stage        -17.3 ps, -0.196 ns,    -20.2 ps, -0.136 ns,
+                            hold +10.0 ps           hold +7.9 ps
+hold buffers, clock stage   2,852                   2,175
+hold buffers, global route  447                     2
+==========================  ======================  ======================
+
+The clock stage's summary (placement parasitics):
+
+==========================  ======================  ======================
+Figure                      run top-cts-11          run top-cts-12
+==========================  ======================  ======================
+clk registers, SS           517.8 / 560.9 / 607.4,  528.7 / 578.6 / 681.2,
+                            skew 89.6 ps            skew 152.5 ps
+clk registers, FF           skew 78.9 ps            skew 95.5 ps
+port registers from mean    39.6 ps SS, 52.0 FF     33.7 ps SS, 31.9 FF
+ring clock slew over limit  4 pins (355 to 365 ps)  none
+==========================  ======================  ======================
+
+The port registers now lie within the specification's 44 ps of the mean at
+both corners, but the skew at SS rose from 89.6 to 152.5 ps. Its cause is
+the crossbar: at the lower target density its store registers spread over
+about 184 by 43 um instead of 60 by 29 (the tree builder's sink regions of
+``u_crossbar.g_store[0].store_clk``), the gated trees grew from two or
+three levels to three or four, and the five crossbar gates came 75 to
+93 ps later than the taps' mean, on the earliest net that they could reach.
+This is a closure item: the gated trees need an earlier net within reach,
+or the crossbar's registers a tighter group. The new placement has not yet
+been detail-routed; it follows once the route of run top-route-24 has
+ended.
+
+The stage times of the new run (4 threads, one run at a time beside the
+route): floorplan to scan chains 14 min 28 s (pins 1 min 23 s, placement
+44 s, resize 1 min 54 s, detailed placement 6 min 31 s, chains 3 min
+28 s), clock
+stage 19 min 33 s, shift stage 2 min, global routing stage 43 min.
