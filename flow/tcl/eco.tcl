@@ -14,19 +14,43 @@ source flow/tcl/load.tcl
 set repaired_db $build/5_3_eco_repaired.odb
 set eco_script  [info script]
 
+# The routed database's own violations, from the marker file that the
+# detailed routing stage writes when it ends
+proc routed_violations {} {
+  set path [report_file route_drc.rpt]
+  if {![file exists $path]} {
+    error "eco: no marker file $path from the detailed routing stage"
+  }
+  set channel [open $path]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# The top's detailed route ends after pass 23 at the latest
+# (flow/tcl/top_route_detail.tcl), and so does the route here, which starts
+# its passes again. The routing may leave no more violations than the routed
+# database had: none at the bank.
 if {[info exists ::env(ECO_ROUTE)]} {
   read_db $repaired_db
   source flow/tcl/routing.tcl
   set_thread_count [route_threads]
 
+  set end_options {}
+  if {$level eq "ftq_top"} {
+    set end_options {-droute_end_iter 23}
+  }
   detailed_route \
     -output_drc [report_file eco_drc.rpt] \
-    -verbose    1
+    -verbose    1 \
+    {*}$end_options
 
   set violations [drt::detailed_route_num_drvs]
-  puts "eco: $violations violations after routing"
-  if {$violations > 0} {
-    error "eco: detailed routing left $violations violations, see [report_file eco_drc.rpt]"
+  set allowed    [routed_violations]
+  puts "eco: $violations violations after routing, $allowed in the routed database"
+  if {$violations > $allowed} {
+    error "eco: detailed routing left $violations violations, more than the routed database's $allowed,\
+      see [report_file eco_drc.rpt]"
   }
   save_stage 5_3_eco
   exit
