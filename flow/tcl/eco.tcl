@@ -74,9 +74,34 @@ proc report_state {title} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-exec env STAGE=5_2_route_detail openroad -exit -no_init -threads 4 flow/tcl/extract.tcl >@ stdout 2>@ stderr
+# Each buffer of the top's clock trunk shares its name with its output net
+# (flow/tcl/top_cts.tcl). The SPEF reader takes such a net's nodes
+# (clock_trunk_1:65) for pins of the instance and drops the net's
+# parasitics, so the clock trunk and taps were timed without their wires
+# and the routed top read -172.6 ps of setup here (run top-route-26). Such
+# a net takes the suffix _net before the extraction, as the final stage
+# does before it writes the views, and the renamed database is extracted.
+# The bank has no such net.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+      error "eco: net $name shares its name with an instance and cannot take the suffix _net"
+    }
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from instances of the same name"
+set extract_stage 5_2_route_detail
+if {$renamed > 0} {
+  set extract_stage 5_3_eco_input
+  save_stage $extract_stage
+}
+
+exec env STAGE=$extract_stage openroad -exit -no_init -threads 4 flow/tcl/extract.tcl >@ stdout 2>@ stderr
 foreach timing_corner $timing_corners {
-  read_spef -corner $timing_corner $build/5_2_route_detail.spef
+  read_spef -corner $timing_corner $build/$extract_stage.spef
 }
 report_state routed
 
