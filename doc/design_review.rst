@@ -393,3 +393,54 @@ P11    The ring clock's root buffer stands 420 um from its pin    medium    The 
        hid the slew of the ring clock muxes' selects from the                                                                            those nets); the routed top not yet
        resizer (up to 1,577 ps)                                                                                                          repaired
 =====  =========================================================  ========  ===========================================================  ==========================================
+
+13. Findings from the top's detailed routing and its clock stage
+=================================================================
+
+Reading the records up to commit 03160c4 gave findings G1 to G3 below, and
+the runs that answered them gave G4 to G7. Each names the run or test that covers
+it, and the figures stand in the run records.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+G1     A stop lost two hours of the top's detailed route, since   high      Tried on the bank: a second call of the router on a          run bank-route-12 (pieces against the
+       the router writes its database only when it ends                     database saved after pass 0 repeats pin access and track     unbroken route of run bank-route-11: 3,727
+                                                                            assignment, starts its passes again from pass 0 and stops    violations and 103,170 um after pass 0 in
+                                                                            with DRT-1231 on a pin that the first piece's wires cover,   both), run top-route-24 (same passes as
+                                                                            on another pin once that net is unrouted. A route in pieces  top-route-23)
+                                                                            is not possible in this router. The top's route instead
+                                                                            ends after pass 23 at the latest, so that it writes a
+                                                                            database within the session, and the thread count stays
+                                                                            pinned (a rerun repeated every pass to the violation)
+G2     Two thirds of the markers lay in the dense centre cluster  high      The centre region at 0.34 (was 0.40) and the top placed at   runs top-place-14, top-cts-12 and top-
+       while the spine's ends stayed empty, and the top's route             a target density of 0.40 (was 0.60), so that the centre's    route-25 against 13, 11 and 21 (placement
+       took over two hours with no end in sight                             cells spread over a sixth more of the spine. The hottest     pictures and demand map in
+                                                                            global-routing demand fell by 21 to 26%, the global routing  runs/top_route.rst section 17), run top-
+                                                                            stage ends at -20.2 ps and -0.136 ns TNS (was -17.3 ps and   route-26 (1 h 28 min to pass 23, 180
+                                                                            -0.196 ns), with no overflow                                 violations left, against 1,111 after pass
+                                                                                                                                         13 and 2 h 12 min)
+G3     The clk trunk's half-node buffers read 321 to 329 ps of    medium    Trunk runs of at most one and a half bank pitches, and on    run top-route-25's database (placement
+       slew at their inputs and the ring clock's far mux inputs             trees that do not grow from the clk trunk, buffers with      parasitics, func and shift): no slew over
+       355 to 365 ps, against 320 ps, with no repair by the                 repeaters for leaf pins farther than 100 um from their       the limit on the trunk or the ring clock's
+       resizer                                                              driver. The ring clock's port wire to its root buffer and    leaves; the sign-off run's max-slew check
+                                                                            the ring clock mux selects stay with the ECO stage (finding  on the routed top follows the route of run
+                                                                            P11)                                                         top-route-26
+G4     With the centre spread, the crossbar's store registers     high      Open. A gate reach of 80 um instead of 60 let the gates      run top-cts-12 (clock stage summary), run
+       lie over about 184 by 43 um instead of 60 by 29, their               take the tap's delay line and meet their target, but skew    top-cts-13 (the longer reach, stopped);
+       gated trees grew a level, and the five crossbar clock                rose to 173.6 ps and port registers to 87.3 ps from the      open item top_backend
+       gates came 75 to 93 ps later than the taps' mean on the              mean at SS, so it was taken back. The gates need an earlier
+       earliest net within their reach: skew at SS 152.5 ps                 net of their own within reach, or the crossbar's registers
+       against 88                                                           a tighter group
+G5     The trunk's double-width wires leave Rect Only violations  high      Open. The plan routes the trunk on M6 and M7; the clock      run top-route-26 (marker file of the last
+       that the router cannot clear: 180 at the end of run top-             stage's rule also widens it on M4 and M5. The trunk rule is  pass); open item top_backend
+       route-26 (M5 147, M4 30, M6 3), all on clock_trunk nets              to keep double width to M6 and M7
+G6     The detailed routing stage's own timing report, extracted  medium    Open in the stage. The routed timing is read from the ECO    runs top-route-26 and bank-route-11 (both
+       in the routing session, reads far better than a separate             stage's separate extraction and from the sign-off run, not   reports)
+       extraction: +26.5 against -172.5 ps at the top, +89.7                from the routing stage's report
+       against -15.2 ps at the bank
+G7     Each trunk and tap buffer of the top shares its name with  high      The ECO stage renames such nets with the suffix _net before  run top-route-26's ECO stage (no STA-1652
+       its output net, and the SPEF reader took those nets'                 its extraction (c2e2b46), as the final stage does before it  warning after the rename, 101 nets
+       nodes for instance pins and dropped their parasitics, so             writes the views                                             renamed)
+       the ECO stage timed the top without its clock wires
+=====  =========================================================  ========  ===========================================================  ==========================================

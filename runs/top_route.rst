@@ -536,16 +536,16 @@ Pass  Violations  Wall time  Total    Peak GB  Threads
 9     2,951       0:06:45    1:46:51  29.4     12
 10    1,743       0:08:42    1:55:33  29.4     12
 11    1,442       0:06:56    2:02:29  29.4     12
+12    1,223       0:06:37    2:09:06  29.8     12
 ====  ==========  =========  =======  =======  =======
 
-The count fell by half or more in the second and fourth passes and by 8%
+The twelfth pass (1,223) ended after this record was first written, and
+the session's stop ended the route during its thirteenth, with no
+database. The count fell by half or more in the second and fourth passes and by 8%
 to 41% a pass after that, so the route converges, slowly, in the centre
 cluster that run top-route-22 showed. The route had not ended when this
-record was written. Its database will be ``5_2_route_detail.odb`` and its
-log ``logs/5_2_route_detail.log`` in the top's build folder, and the passes
-can be read from the log with ``scripts/route_passes``. The ECO, fill and
-final stages, the GDS, the sign-off run and the simulations of the final
-netlists follow from it.
+record was written. The same database was routed again in run
+top-route-24 (section 18).
 
 17. Runs top-place-14, top-cts-12 and top-route-25: room for the centre
 =======================================================================
@@ -627,13 +627,160 @@ about 184 by 43 um instead of 60 by 29 (the tree builder's sink regions of
 ``u_crossbar.g_store[0].store_clk``), the gated trees grew from two or
 three levels to three or four, and the five crossbar gates came 75 to
 93 ps later than the taps' mean, on the earliest net that they could reach.
-This is a closure item: the gated trees need an earlier net within reach,
-or the crossbar's registers a tighter group. The new placement has not yet
-been detail-routed; it follows once the route of run top-route-24 has
-ended.
+The tap's buffer and delay line for bank 4 stand beside the bank's pin at
+the north edge of the spine. On the old placement the crossbar's first
+store gate stood 27 um from them and hung on the tap's net; on the new one
+it stands 71 um away, and the earliest net within the gates' reach of
+60 um, the root of the tap's register tree, comes 47 ps after the tap's
+own. Run top-cts-13 repeated the clock stage on the same placement with a
+reach of 80 um: the crossbar's gates then took nets of the delay line and
+met their target within -17 to +30 ps, but the whole tree got worse (skew
+173.6 ps at SS and 102.2 at FF, port registers up to 87.3 ps from the mean
+at SS, 194 of them over 55.6 ps) and the first repair started from
+-226.0 ps with 1,447 failing endpoints, against -157.2 ps and 642. That
+run was stopped in its repair and the reach stays at 60 um. This is a
+closure item: the crossbar's gates need an earlier net of their own
+within reach, or its registers a tighter group.
+
+The new placement was detail-routed in run top-route-26 (section 19).
 
 The stage times of the new run (4 threads, one run at a time beside the
 route): floorplan to scan chains 14 min 28 s (pins 1 min 23 s, placement
 44 s, resize 1 min 54 s, detailed placement 6 min 31 s, chains 3 min
 28 s), clock
 stage 19 min 33 s, shift stage 2 min, global routing stage 43 min.
+
+18. Run top-route-24: the same route again, stopped after its fourteenth pass
+=============================================================================
+
+Run top-route-24 detail-routed the database of run top-route-21 again,
+with the same stage and the same 12 threads, after the stop had ended run
+top-route-23. Its passes repeated those of run top-route-23 to the
+violation, so the pinned thread count makes a route repeat:
+
+====  ==========  =========  =======  =======  =======
+Pass  Violations  Wall time  Total    Peak GB  Threads
+====  ==========  =========  =======  =======  =======
+0     57,141      0:14:05    0:14:05  27.5     12
+1     27,336      0:19:10    0:33:15  29.2     12
+2     26,797      0:12:57    0:46:12  29.2     12
+3     9,658       0:14:39    1:00:51  29.2     12
+4     6,686       0:08:22    1:09:13  29.2     12
+5     5,528       0:07:10    1:16:23  29.2     12
+6     5,104       0:05:37    1:22:00  29.2     12
+7     4,213       0:05:01    1:27:01  29.2     12
+8     3,491       0:07:07    1:34:08  29.2     12
+9     2,951       0:06:40    1:40:48  29.2     12
+10    1,743       0:08:19    1:49:07  29.2     12
+11    1,442       0:07:16    1:56:23  29.2     12
+12    1,223       0:07:08    2:03:31  29.2     12
+13    1,111       0:08:28    2:11:59  29.2     12
+====  ==========  =========  =======  =======  =======
+
+The markers of the thirteenth pass, counted by ``flow/route_markers.py``:
+
+================  ========  ========================================
+Region            Markers   By layer
+================  ========  ========================================
+M5 supply stacks  225       M3 98, M2 63, M4 54, V3 6
+bank pins         33        M5 27, M6 3, M4 3
+channels          6         M5 6
+over banks        0
+centre cluster    748       M2 234, M3 204, M4 175, M5 81
+spine elsewhere   99        M5 84, M4 12, M6 3
+================  ========  ========================================
+
+Two thirds of them still lay in the centre cluster, most in a few hot
+spots at the top of the centre under the channel between banks 3 and 4.
+After the tenth pass the count fell by only 8 to 17% a pass, so the route
+would have gone on to the router's last pass (64), some five hours more at
+this pace, and a stop would have ended it with no database (run
+bank-route-12). The route was therefore stopped during its fifteenth pass,
+and the placement with room for the centre (run top-place-14, section 17)
+was routed instead, with the top's route now ending after pass 23 at the
+latest (``flow/tcl/top_route_detail.tcl``, 076da29), so that it writes a
+database within about four hours. This database was not routed to its
+end.
+
+19. Run top-route-26: the placement with room for the centre, routed
+====================================================================
+
+Run top-route-26 detail-routed the database of run top-route-25 (the
+placement of run top-place-14) with the top's routing stage of 076da29,
+which ends after pass 23 at the latest, on 12 threads:
+
+====  ==========  =========  =======  =======  =======
+Pass  Violations  Wall time  Total    Peak GB  Threads
+====  ==========  =========  =======  =======  =======
+0     38,853      0:16:09    0:16:09  26.6     12
+1     11,344      0:18:58    0:35:07  28.8     12
+2     10,319      0:12:25    0:47:32  28.8     12
+3     1,995       0:05:53    0:53:25  28.8     12
+4     1,100       0:02:18    0:55:43  28.8     12
+5     719         0:01:38    0:57:21  28.8     12
+6     594         0:01:25    0:58:46  28.8     12
+7     548         0:01:28    1:00:14  28.8     12
+8     531         0:01:39    1:01:53  28.8     12
+9     495         0:01:44    1:03:37  28.8     12
+10    453         0:02:20    1:05:57  28.8     12
+11    395         0:01:55    1:07:52  28.9     12
+12    299         0:01:56    1:09:48  29.9     12
+13    251         0:01:41    1:11:29  29.9     12
+14    206         0:01:29    1:12:58  30.7     12
+15    206         0:02:29    1:15:27  32.1     12
+16    187         0:01:46    1:17:13  32.6     12
+17    260         0:01:44    1:18:57  32.6     12
+18    203         0:01:09    1:20:06  33.9     12
+19    199         0:01:03    1:21:09  33.9     12
+20    195         0:01:04    1:22:13  33.9     12
+21    189         0:01:03    1:23:16  33.9     12
+22    183         0:01:05    1:24:21  33.9     12
+23    180         0:01:09    1:25:30  33.9     12
+====  ==========  =========  =======  =======  =======
+
+The route took 1 h 28 min, against 2 h 12 min for the first thirteen
+passes of the old placement (run top-route-24), and its passes fell much
+faster: 38,853 after the first (57,141 before), 1,995 after the fourth
+(9,658) and under 500 from the tenth. It ended at pass 23 with 180
+violations, all of one kind::
+
+    [('Rect Only', 180)]  M5 147, M4 30, M6 3, all on clock_trunk nets
+
+They are the router's LEF58 rule that a shape on these layers be a single
+rectangle. The trunk's nets carry the ``clock_trunk`` rule of twice the
+width and spacing on M4 to M7, and where a double-width wire meets a via
+or turns, the union is no rectangle. The router cannot clear them with
+the rule as it stands: they were 222 of the 495 markers after pass 9 and
+all 180 at the end. The plan routes the trunk on M6 and M7 only, where the
+tree stage's rule gives M4 and M5 as well; that is the next change to the
+trunk (finding G5).
+
+The stage's own timing report, extracted in the routing session, read
++26.5 ps of setup. The ECO stage, which extracts the routed database in a
+session of its own, read -172.5 ps, with a TNS of -89.3 ns and 332 slew
+misses, once the trunk's nets had been renamed apart from their buffers
+(``eco: 101 nets renamed apart from instances of the same name``). Before
+that rename the SPEF reader took the trunk nets' nodes for instance pins
+and dropped their parasitics (1,000 STA-1652 warnings, then suppressed).
+The bank's stages show the same gap (+89.7 ps in the routing stage's
+report, -15.2 ps in the ECO stage's, run bank-route-11), so the routing
+stage's own figure is not to be read as the routed timing (finding G6).
+
+The worst routed paths all run from bank 0's ``read_data_valid`` through
+the window merges of banks 0 and 2 to the crossbar's head register, the
+specification's risk of the banks at the ends feeding the aligner::
+
+    320.2  320.2   clock network delay (propagated)
+    384.1  704.3 v u_bank0/read_data_valid (ftq_bank)
+    ...
+    148.8 1009.0 v clone16387/Y (BUFx4_ASAP7_75t_R)
+     79.3 1088.3 v u_window_merge0/_140_/Y (AO21x2_ASAP7_75t_R)
+    112.0 1335.9 v u_window_merge2/_140_/Y (AO21x2_ASAP7_75t_R)
+    120.9 1602.3 v _43983_/Y (OR3x2_ASAP7_75t_L)
+          1766.8   data arrival time
+          1594.3   data required time
+          -172.5   slack (VIOLATED)
+
+The global routing stage had put this class near -20 ps. Its repair by
+the ECO stage, and the first sign-off run of the top, follow in the next
+section.
