@@ -84,6 +84,7 @@ top-cts-12         ftq_top    shift hold       -11.7 [11]  -0.03         +3.0   
 top-route-25       ftq_top    global route     -20.2       -0.14         +7.9    0         n/m    74,998       ``top_route.rst``
 top-cts-13         ftq_top    clock tree       n/m         n/m           n/m     n/m       n/m    n/r          ``top_route.rst``
 top-route-26       ftq_top    detail route     [16]        -89.3         -2.8    0         180    n/r          ``top_route.rst``
+bank-route-13      ftq_bank   GDS, sign-off    +8.0        0             +8.4    0         0      4,130        ``bank_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a

@@ -10,66 +10,66 @@ partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
 
 ![Bank after routing: the 64x256 SRAM at the west end and the 64x28 at the east end, both facing the logic](runs/ftq_bank_final.png)
 
-**Status: the bank is signed off, the top is being detail-routed, and the
-RTL is not frozen.** The bank's sign-off run at commit fa62028 gives
-SIGNOFF PASS (28 checks passed), with setup met by 8.0 ps at SS and hold
-by 8.4 ps at FF in every mode (run bank-route-11). It was rebuilt on the
-shift, global routing, detailed routing, ECO and final stages that the top
-uses. Of the project's own checks on the bank, only the scan wire share
-misses (4.85% against 3% in run bank-route-9), after three attempts (runs
-bank-route-4, 6 and 10).
+**Status: the bank is signed off, the top is detail-routed and in its ECO
+stage, and the RTL is not frozen.** The bank's sign-off run at commit
+c2e2b46 gives SIGNOFF PASS (28 checks passed), with setup met by 8.0 ps at
+SS and hold by 8.4 ps at FF in every mode (runs bank-route-11 and 13). The
+bank's stages were rebuilt on the ECO stage that the top now uses, and gave
+a byte-identical database. Of the project's own checks on the bank, only
+the scan wire share misses (4.85% against 3% in run bank-route-9), after
+three attempts (runs bank-route-4, 6 and 10).
 
-The top was rebuilt at the RTL of the TAP fix (runs top-place-13 and
-top-cts-11): it places at -2.2 ps, its trunk gives 90.2 ps of skew at SS
-and 78.8 ps at FF against 88 ps, and an entry flop beside each bank's scan
-pins now ends the long scan links from the west edge. The global routing
-stage no longer loses its repairs (runs top-route-19 to 21): it keeps the
-instruction cache's port nets, which run over the banks, out of the
-repairs, legalizes only new and resized cells, and keeps the layer
-assignment by resistance on its incremental routes. It now ends with no
-overflow at -17.3 ps of setup and +10.0 ps of hold, where it ended at
--105.6 ps and -41.8 ps before. Detailed routing has a pinned thread count
-of its own (12 at the top) and converges: its passes went from 57,141
-violations to 1,442 in the twelfth (run top-route-23), two thirds of them
-in the dense cluster at the centre of the spine (run top-route-22). That
-route had not ended when this revision was committed, so the top still has
-no GDS, sign-off run, flat timing or final-netlist simulation.
+The top's centre now has room: its region is a sixth wider and the top is
+placed at a target density of 0.40, so the cells no longer pack into a
+dense cloud at the middle of the spine (run top-place-14). The hottest
+global-routing demand fell by a fifth to a quarter, and the detailed route
+took 1 h 28 min on 12 threads to its last pass, against more than two
+hours for thirteen passes of the old placement (runs top-route-24 and 26).
+It ended with 180 violations, all of the router's rectangle rule on the
+clock trunk's double-width wires. The clock stage now splits the trunk's
+runs at one and a half bank pitches and buffers the ring clock's long leaf
+nets, which removed their slew misses (run top-cts-12). A detailed route
+cannot be resumed from a saved database in this router (run
+bank-route-12), so the top's route ends after pass 23 at the latest.
 
-The scan shift simulation of the top's clock-treed netlist found two ring
-clock mux clones that the tree builder had left without their test clock,
-so two lockup latches had no clock in shift. The ECO stage now connects
-such inputs, and the final stage stops on any open cell input. The same
-netlist passes the reset simulation and the TAP-driven MBIST simulation
-(zero-delay, clean and with a stuck bit in each of the 16 macros). Open
-items stand in `signoff/pending`, and the runs are recorded in `runs/`.
+The routed top read -172.5 ps of setup on bank 0's read-valid path through
+the window merges to the crossbar, the specification's risk of the end
+banks feeding the aligner (the global routing stage had put it near
+-20 ps). The ECO stage's repairs brought it to -10.8 ps before its hold
+repair and its route, which was running when this revision was committed.
+The spread placement also raised the clock skew at SS to 152.5 ps, through
+the crossbar's gated trees (run top-cts-12). So the top still has no
+final database, GDS, sign-off run, flat timing or final-netlist
+simulation. Open items stand in `signoff/pending`, and the runs are
+recorded in `runs/`.
 
-![Top during detailed routing: the violation markers of the second pass (red) crowd the dense cluster at the centre of the spine, below the eight banks](runs/ftq_top_route_markers.png)
+![Top placement with room for the centre (run top-place-14): the cells fill a wider region evenly below the eight banks](runs/ftq_top_place14.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run that made it. Bench, coverage and mutant figures come from
-the sign-off command at commit fa62028, the bank's physical figures from its
-sign-off run at that commit (run bank-route-11), and the top's from runs
-top-place-13, top-cts-11 and top-route-21 to 23; the runs are listed in
-`runs/runs.rst`.
+figure and the run that made it. The bank's figures come from its sign-off
+run at commit c2e2b46 (runs bank-route-11 and 13), the top's bench, coverage
+and mutant figures from the sign-off command's logic checks on the same RTL
+(commit 03160c4), and the top's physical figures from runs top-place-14,
+top-cts-12 and top-route-25 and 26; the runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000 | `test=workload` |
 | Block latency, resident | at most 12 cycles | 11 (one cycle more for the west-edge register) | `test=workload` |
-| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.0 ps at SS (capture +8.1), +119.1 ps at FF, shift +3,488.2 ps; top not yet detail-routed: -20.8 ps after its clock stage, -17.3 ps after its global routing stage | bank-route-11, top-cts-11, top-route-21 |
-| Hold, every mode, SS and FF | 8 ps uncertainty | bank +17.0 ps at SS, +8.4 ps at FF, in every mode; top not yet detail-routed, +4.9 ps after its shift stage, +10.0 ps after its global routing stage | bank-route-11, top-cts-11, top-route-21 |
+| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.0 ps at SS (capture +8.1), +119.1 ps at FF, shift +3,488.2 ps; top routed -172.5 ps at SS in func (TNS -89.3 ns) before its ECO stage, -10.8 ps after that stage's setup repair, not yet signed off | bank-route-13, top-route-26 |
+| Hold, every mode, SS and FF | 8 ps uncertainty | bank +17.0 ps at SS, +8.4 ps at FF, in every mode; top routed -2.8 ps before its ECO stage, not yet signed off | bank-route-13, top-route-26 |
 | Bank utilization | 54% | 52.9% routed | bank-route-11 |
 | Bank outline | about 1:1.3 | 76.9 x 101.5 um core, 79.1 x 103.7 um die (1:1.32) | bank-route-6 |
-| Top outline | 6:1 | 1,064.4 x 177.4 um die (6.0:1), routed globally with no overflow, detailed route not yet ended | top-route-21, top-route-23 |
+| Top outline | 6:1 | 1,064.4 x 177.4 um die (6.0:1, 188,822 um2), routed with 180 violations left, all Rect Only on the clock trunk | top-route-26 |
 | Channels between partitions | at most 12 um | 10 um | top-place-9 |
 | SLVT share | at most 35% of cells | 0% (LVT and RVT only) | bank-route-9 |
 | Static IR drop | 0.6% bank, 1.8% top (3% at 1.25x workload power) | bank 0.32% of VDD and 0.29% of VSS at the workload power (estimate, 50 um bump pitch; 0.39% and 0.36% at 1.25 times it in run bank-route-9); top not measured | bank-route-11 |
 | Scan chains | 40, each within 5% of its level's mean | bank 4 of 840 to 870 flops (1.9%); top's own eight 1,072 to 1,114 flops (1.9%), the 32 through the banks 844 to 874 (each a bank chain and four top flops); 38 shifted in simulation, and the other 2 once the clones' clocks were connected | bank-route-11, top-cts-11 |
-| Scan wire share | at most 3% of routed wirelength | bank 4.85% (missed after three attempts, best 4.65% to 5.35%; about 3.2% is the least any chain order gives on the placement); top not routed | bank-route-9, bank-route-10 |
-| Coverage | 90% of lines and branches | top 99.49% and 99.44%, bank 100% and 100% | sign-off command at fa62028 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 28 and 20, bank 30 and 17; survivors listed in the specification, section 10 | sign-off command at fa62028 |
+| Scan wire share | at most 3% of routed wirelength | bank 4.85% (missed after three attempts, best 4.65% to 5.35%; about 3.2% is the least any chain order gives on the placement); top not yet measured (no final database) | bank-route-9, bank-route-10 |
+| Coverage | 90% of lines and branches | top 99.49% and 99.44%, bank 100% and 100% | sign-off command at 03160c4 (top) and c2e2b46 (bank) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 28 and 20, bank 30 and 17; survivors listed in the specification, section 10 | sign-off command at 03160c4 (top) and c2e2b46 (bank) |
 | March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | on the clock-treed top netlist (zero-delay, 31 min): pass, and a stuck bit in each of the 16 macros flagged in its own macro; no final top netlist yet | `scripts/mbist_sim`, top-cts-11 |
 | Workload power | for the IR analysis | bank 10.74 mW (SRAMs included, estimate) | bank-route-11 |
 | Cells, bank | first estimate 21,000, corrected 10,100 (limits file: 20,000) | 10,080 synthesized, `BANK_ROWS` = 64 | bank-route-8 |
@@ -120,8 +120,10 @@ it. The integration guide is `doc/integration.rst`.
 
 `scripts/route_passes LOG` tabulates the completed passes of a detailed
 route from its log (violations, wall time, peak memory, threads, and with
-`--layers` the count by layer and type), and `flow/route_markers.py` draws
-the markers of a pass on the layout and counts them by region.
+`--layers` the count by layer and type), `flow/route_markers.py` draws
+the markers of a pass on the layout and counts them by region, and
+`flow/guide_demand.py` draws the demand of global routes from the guides
+that `flow/tcl/guide_demand.tcl` counts in a global-routing database.
 
 `make model` runs the Murphi models, outside CI. Results go under `build/`,
 which may be a link to a cache folder.
