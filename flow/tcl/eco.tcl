@@ -308,14 +308,25 @@ if {$repair} {
 # top-route-26's ECO stage stopped on a new pin in each attempt (scan enable
 # pins of flops beside resized cells), 24 and 30 minutes into it, since the
 # router's first pass reroutes every net anyway. So once more than
-# wire_cells cells have changed, a stop on DRT-1231 removes every signal
-# wire, and the next attempt routes the whole level from its guides, which
-# takes about as long as one attempt over the kept wires.
+# wire_cells cells have changed, every signal wire is removed before the
+# first attempt, which then routes the whole level from its guides in about
+# the time of one attempt over the kept wires.
 set route_attempts 4
 set wire_cells     100
 
 if {$repair && $unrouted > 0} {
   file mkdir $build/logs
+  if {[dict size $changed] > $wire_cells} {
+    set removed 0
+    foreach signal_net [$block getNets] {
+      if {![$signal_net isSpecial] && [$signal_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$signal_net getWire]
+        incr removed
+      }
+    }
+    set unrouted [expr {$unrouted + $removed}]
+    puts "eco: $removed signal wires removed, with [dict size $changed] cells changed; the route starts from the guides"
+  }
   write_db $repaired_db
 
   for {set attempt 1} {1} {incr attempt} {
@@ -355,22 +366,9 @@ if {$repair && $unrouted > 0} {
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       error "eco: detailed routing stopped at $pin_name, whose net has no wire to remove"
     }
-    if {[dict size $changed] > $wire_cells} {
-      set removed 0
-      foreach signal_net [$block getNets] {
-        if {![$signal_net isSpecial] && [$signal_net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$signal_net getWire]
-          incr removed
-        }
-      }
-      set unrouted [expr {$unrouted + $removed}]
-      puts "eco: $removed signal wires removed after DRT-1231 at $pin_name, with [dict size $changed]\
-        cells changed; the next attempt routes from the guides"
-    } else {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
-      puts "eco: wire of [$net getName] removed after DRT-1231 at $pin_name"
-    }
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+    puts "eco: wire of [$net getName] removed after DRT-1231 at $pin_name"
     write_db $repaired_db
   }
   file delete $repaired_db
