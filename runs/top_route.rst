@@ -784,3 +784,33 @@ specification's risk of the banks at the ends feeding the aligner::
 The global routing stage had put this class near -20 ps. Its repair by
 the ECO stage, and the first sign-off run of the top, follow in the next
 section.
+
+20. Run top-route-26: the ECO stage
+===================================
+
+The ECO stage read the routed top at -172.5 ps of setup, -2.8 ps of hold
+and 332 slew misses, after renaming 101 trunk and tap nets apart from
+their buffers (section 19). Its repairs then went as follows:
+
+========================================  ==========  ==========  =========
+Step                                      Setup (ps)  TNS (ns)    Endpoints
+========================================  ==========  ==========  =========
+routed, after the electrical repair       -183.2      -87.4       2,012
+threshold-voltage swaps (1,993 cells)     -67.8       -5.7        368
+sizing and buffering                      -10.8       -0.03       9
+========================================  ==========  ==========  =========
+
+The hold repair then ended at +5.2 ps at FF, and 2,243 cells were new or
+changed (192 new), with 5,231 nets to route. Its router stopped twice on
+DRT-1231, each time at a scan-enable pin of a flop beside a changed cell:
+
+    [ERROR DRT-1231] Pin u_prefetch.g_slot\[0\].slot_line\[9\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_crossbar.g_store\[3\].store_data\[69\]$_DFF_P_/SE does not have access point
+
+The first attempt took 23.8 minutes and the second 30.4, since the
+router's first pass reroutes every net whatever wires are kept, and
+removing one net's wire after each stop only moved the stop to another
+pin. With more than 100 cells changed, the stage now removes every signal
+wire before its first attempt and routes the level from its guides
+(04ffda7, 10096e7). The stage was started again on that flow; its result
+follows in the next record.
