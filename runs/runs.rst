@@ -85,6 +85,8 @@ top-route-25       ftq_top    global route     -20.2       -0.14         +7.9   
 top-cts-13         ftq_top    clock tree       n/m         n/m           n/m     n/m       n/m    n/r          ``top_route.rst``
 top-route-26       ftq_top    detail route     [16]        -89.3         -2.8    0         180    n/r          ``top_route.rst``
 bank-route-13      ftq_bank   GDS, sign-off    +8.0        0             +8.4    0         0      4,130        ``bank_route.rst``
+top-cts-14         ftq_top    shift hold       -11.7 [11]  -0.03         +3.0    n/m       n/m    n/r          ``top_route.rst``
+top-route-27       ftq_top    global route     -36.9       -0.39         +10.0   0         n/m    74,996       ``top_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a

@@ -814,3 +814,30 @@ pin. With more than 100 cells changed, the stage now removes every signal
 wire before its first attempt and routes the level from its guides
 (04ffda7, 10096e7). The stage was started again on that flow; its result
 follows in the next record.
+
+21. Runs top-cts-14 and top-route-27: the trunk's double width on M6 and M7 only (trial)
+=========================================================================================
+
+The 180 violations that run top-route-26 left are Rect Only on the
+trunk's double-width wires on M4 to M6, and the plan routes the trunk on M6
+and M7. Run top-cts-14 repeated the clock stage of run top-cts-12 on the
+same placement with the trunk's rule changed by hand to double width on M6
+and M7 only (double spacing stays on M4 to M7), and run top-route-27 is its
+global routing stage. The change is not committed. The clock and shift
+stages gave the figures of run top-cts-12 to the tenth of a ps (skew 152.5
+and 95.5 ps, setup -11.7 ps, shift hold +3.0 ps), since their placement
+estimate does not see the rule.
+
+==============================  ====================  ====================
+Global routing stage            run top-route-25      run top-route-27
+==============================  ====================  ====================
+setup at SS                     -20.2 ps              -36.9 ps
+TNS                             -0.136 ns             -0.386 ns
+hold at FF                      +7.9 ps               +10.0 ps
+hold buffers inserted           2                     948
+==============================  ====================  ====================
+
+The trunk's single-width wires on M4 and M5 change its arrivals, and the
+stage then inserted 948 hold buffers where it had inserted 2. The trial
+has not been detail-routed, so whether it clears the Rect Only violations
+is not known. Finding G5 stays open.
