@@ -532,14 +532,16 @@ placement instead (``runs/top_route.rst``).
 15. Run 13: the bank on the changed ECO stage
 =============================================
 
-The ECO stage changed twice for the top (c090160: the top's ECO route ends
-after pass 23, and the stage fails only where its route leaves more
+The ECO stage changed four times for the top (c090160: the top's ECO route
+ends after pass 23, and the stage fails only where its route leaves more
 violations than the routed database had; c2e2b46: nets that share their
-name with an instance are renamed before the extraction). The bank's
+name with an instance are renamed before the extraction; 04ffda7 and
+10096e7: with more than 100 cells changed, every signal wire is removed
+before the route). The bank's
 stages from the ECO stage on were rebuilt by ``make`` each time: the ECO
 stage ran again (30.6 minutes, its route on four threads) and wrote a
 database byte-identical to run bank-route-11's, so the fill and final
 stages, the GDS and the views did not change. The sign-off command gave
-SIGNOFF PASS at c090160 and again at c2e2b46, 28 checks passed, with the
+SIGNOFF PASS at c090160, at c2e2b46 and at 10096e7, 28 checks passed, with the
 figures of run bank-route-11 (setup +8.0 ps at SS, hold +8.4 ps at FF,
 IR 0.316%, mutants 30 of 30 and 17 of 20, coverage 100%).

@@ -12,7 +12,7 @@ partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
 
 **Status: the bank is signed off, the top is detail-routed and in its ECO
 stage, and the RTL is not frozen.** The bank's sign-off run at commit
-c2e2b46 gives SIGNOFF PASS (28 checks passed), with setup met by 8.0 ps at
+10096e7 gives SIGNOFF PASS (28 checks passed), with setup met by 8.0 ps at
 SS and hold by 8.4 ps at FF in every mode (runs bank-route-11 and 13). The
 bank's stages were rebuilt on the ECO stage that the top now uses, and gave
 a byte-identical database. Of the project's own checks on the bank, only
@@ -49,7 +49,7 @@ recorded in `runs/`.
 
 The table gives each target of the specification against the latest measured
 figure and the run that made it. The bank's figures come from its sign-off
-run at commit c2e2b46 (runs bank-route-11 and 13), the top's bench, coverage
+run at commit 10096e7 (runs bank-route-11 and 13), the top's bench, coverage
 and mutant figures from the sign-off command's logic checks on the same RTL
 (commit 03160c4), and the top's physical figures from runs top-place-14,
 top-cts-12 and top-route-25 and 26; the runs are listed in `runs/runs.rst`.
@@ -68,8 +68,8 @@ top-cts-12 and top-route-25 and 26; the runs are listed in `runs/runs.rst`.
 | Static IR drop | 0.6% bank, 1.8% top (3% at 1.25x workload power) | bank 0.32% of VDD and 0.29% of VSS at the workload power (estimate, 50 um bump pitch; 0.39% and 0.36% at 1.25 times it in run bank-route-9); top not measured | bank-route-11 |
 | Scan chains | 40, each within 5% of its level's mean | bank 4 of 840 to 870 flops (1.9%); top's own eight 1,072 to 1,114 flops (1.9%), the 32 through the banks 844 to 874 (each a bank chain and four top flops); 38 shifted in simulation, and the other 2 once the clones' clocks were connected | bank-route-11, top-cts-11 |
 | Scan wire share | at most 3% of routed wirelength | bank 4.85% (missed after three attempts, best 4.65% to 5.35%; about 3.2% is the least any chain order gives on the placement); top not yet measured (no final database) | bank-route-9, bank-route-10 |
-| Coverage | 90% of lines and branches | top 99.49% and 99.44%, bank 100% and 100% | sign-off command at 03160c4 (top) and c2e2b46 (bank) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 28 and 20, bank 30 and 17; survivors listed in the specification, section 10 | sign-off command at 03160c4 (top) and c2e2b46 (bank) |
+| Coverage | 90% of lines and branches | top 99.49% and 99.44%, bank 100% and 100% | sign-off command at 03160c4 (top) and 10096e7 (bank) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 28 and 20, bank 30 and 17; survivors listed in the specification, section 10 | sign-off command at 03160c4 (top) and 10096e7 (bank) |
 | March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | on the clock-treed top netlist (zero-delay, 31 min): pass, and a stuck bit in each of the 16 macros flagged in its own macro; no final top netlist yet | `scripts/mbist_sim`, top-cts-11 |
 | Workload power | for the IR analysis | bank 10.74 mW (SRAMs included, estimate) | bank-route-11 |
 | Cells, bank | first estimate 21,000, corrected 10,100 (limits file: 20,000) | 10,080 synthesized, `BANK_ROWS` = 64 | bank-route-8 |
