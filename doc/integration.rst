@@ -444,6 +444,7 @@ File                                            Contents
 ``ftq_top_{slow,typical,fast}.spef``            top parasitics
 ``ftq_top_{func,shift,capture,mbist}.sdc``      top constraints of each mode
 ``ftq_top_scan_chains.txt``                     the 40 chains (section 7.2)
+``ftq_top_tap.txt``                             the TAP (section 8), checked against its RTL
 ``ftq_bank.gds``                                bank layout
 ``ftq_bank.lef``                                bank abstract
 ``ftq_bank_{slow,typical,fast}.lib``            bank timing models
@@ -465,3 +466,11 @@ resolved delays and the register clock pins they refer to. Each file is then
 read back on the folder's netlist and parasitics, and the target stops if a
 reader warns or if the worst and total negative slack of setup and hold at SS
 and FF differ from those of the original constraints.
+
+``ftq_top_tap.txt`` is section 8 of this guide, written by
+``scripts/describe_tap`` once it has found the instruction codes, the
+instruction register's length and capture value, the IDCODE part number and
+field order, the status register's length and each pass bit's bank and SRAM
+the same in the guide and in the RTL (``rtl/top/tap_controller.sv``,
+``rtl/top/ftq_top.sv`` and ``rtl/bank/bank_mbist.sv``). Any difference stops
+the target.

@@ -102,6 +102,10 @@ handoff: $(HANDOFF_INPUTS)
 	    | tee $(BUILD)/$$level/logs/describe_chains.log; \
 	done
 
+# TAP description, held against the TAP's RTL
+	scripts/describe_tap $(HANDOFF_STAGE)/ftq_top_tap.txt
+	$(call handoff_row,ftq_top_tap.txt,doc/integration.rst section 8,TAP instructions and codes; IDCODE fields; data registers; MBIST pass map (scripts/describe_tap))
+
 # Checksums
 	$(call handoff_row,SHA256SUMS,every other file of the folder,checksums)
 	cd $(HANDOFF_STAGE) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
