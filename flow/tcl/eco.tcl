@@ -14,23 +14,86 @@ source flow/tcl/load.tcl
 set repaired_db $build/5_3_eco_repaired.odb
 set eco_script  [info script]
 
-# The routed database's own violations, from the marker file that the
-# detailed routing stage writes when it ends
-proc routed_violations {} {
-  set path [report_file route_drc.rpt]
+# Violations of a marker file by kind: a dict from {type net} to its count.
+# A marker with no net (an obstruction or a pin of no net) counts under
+# the net "-". A line that is not a marker's type, sources or box line is
+# an error.
+proc marker_kinds {path} {
   if {![file exists $path]} {
-    error "eco: no marker file $path from the detailed routing stage"
+    error "eco: no marker file $path"
   }
   set channel [open $path]
-  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  set lines [split [read $channel] "\n"]
   close $channel
-  return $count
+  set kinds {}
+  set type {}
+  foreach line $lines {
+    if {[regexp {^violation type: (.+)$} $line -> next_type]} {
+      if {$type ne {}} {
+        dict incr kinds [list $type -]
+      }
+      set type [string trim $next_type]
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      if {$type eq {}} {
+        error "eco: sources line without a violation in $path: $line"
+      }
+      set net -
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          set net [string range $source 4 end]
+          break
+        }
+      }
+      dict incr kinds [list $type $net]
+      set type {}
+    } elseif {[regexp {^\s*(bbox|comment)\s*[=:]} $line] || [string trim $line] eq {}} {
+    } else {
+      error "eco: line not understood in $path: $line"
+    }
+  }
+  if {$type ne {}} {
+    dict incr kinds [list $type -]
+  }
+  return $kinds
+}
+
+# The ECO route judged against the routed database, kind by kind. A kind is
+# a violation type on a net. The route may leave no kind that the routed
+# database did not have: at the bank, which routes clean, it may leave
+# nothing. A kind that the routed database had may come back with another
+# count, since the passes start again; those kinds are open findings that
+# the sign-off DRC reports (the top's clock trunk, finding G5). A routed
+# net renamed with the suffix _net here counts under its new name.
+# Returns the list of new kinds, empty when the route passes.
+proc new_violation_kinds {routed_kinds eco_kinds {renames {}}} {
+  set known {}
+  dict for {kind count} $routed_kinds {
+    lassign $kind type net
+    if {[dict exists $renames $net]} {
+      set net [dict get $renames $net]
+    }
+    dict set known [list $type $net] $count
+  }
+  set new {}
+  dict for {kind count} $eco_kinds {
+    if {![dict exists $known $kind]} {
+      lappend new "[lindex $kind 0] on [lindex $kind 1] ($count)"
+    }
+  }
+  return $new
+}
+
+proc total_violations {kinds} {
+  set total 0
+  dict for {kind count} $kinds {
+    incr total $count
+  }
+  return $total
 }
 
 # The top's detailed route ends after pass 23 at the latest
 # (flow/tcl/top_route_detail.tcl), and so does the route here, which starts
-# its passes again. The routing may leave no more violations than the routed
-# database had: none at the bank.
+# its passes again.
 if {[info exists ::env(ECO_ROUTE)]} {
   read_db $repaired_db
   source flow/tcl/routing.tcl
@@ -46,11 +109,26 @@ if {[info exists ::env(ECO_ROUTE)]} {
     {*}$end_options
 
   set violations [drt::detailed_route_num_drvs]
-  set allowed    [routed_violations]
-  puts "eco: $violations violations after routing, $allowed in the routed database"
-  if {$violations > $allowed} {
-    error "eco: detailed routing left $violations violations, more than the routed database's $allowed,\
-      see [report_file eco_drc.rpt]"
+  set routed_kinds [marker_kinds [report_file route_drc.rpt]]
+  set eco_kinds    [marker_kinds [report_file eco_drc.rpt]]
+  if {[total_violations $eco_kinds] != $violations} {
+    error "eco: the router counts $violations violations and its marker file\
+      [report_file eco_drc.rpt] [total_violations $eco_kinds]"
+  }
+  set renames {}
+  set block [ord::get_db_block]
+  dict for {kind count} $routed_kinds {
+    set net [lindex $kind 1]
+    if {$net ne "-" && [$block findNet $net] eq "NULL" && [$block findNet ${net}_net] ne "NULL"} {
+      dict set renames $net ${net}_net
+    }
+  }
+  puts "eco: $violations violations of [dict size $eco_kinds] kinds after routing,\
+    [total_violations $routed_kinds] of [dict size $routed_kinds] kinds in the routed database"
+  set new [new_violation_kinds $routed_kinds $eco_kinds $renames]
+  if {[llength $new] > 0} {
+    error "eco: detailed routing left [llength $new] kinds of violation that the routed database\
+      did not have: [join [lrange $new 0 9] {, }], see [report_file eco_drc.rpt]"
   }
   save_stage 5_3_eco
   exit
