@@ -438,8 +438,9 @@ depth                                  six buffers from the port to each bank pi
 end regions                            a buffer beside the centre, then a run to the middle
                                        of the end region in four equal steps of about
                                        123 um; only an end region that holds clock pins
-non-default rule                       ``clock_trunk``: twice the width and spacing on M4 to
-                                       M7, the top's clock layers, on every trunk net
+non-default rule                       ``clock_trunk``: twice the spacing at the default
+                                       width on M4 to M7, the top's clock layers, on every
+                                       trunk net
 taps                                   BUFx12 beside each trunk node; every register and
                                        clock gate goes to the nearest tap point, the middle
                                        of a bank's column or of an end region
@@ -507,9 +508,18 @@ worst hold slack, FF                   +1.3 ps                       -96.1 ps
 The FF column is the weaker: the end region's long runs are mostly wire,
 which the FF corner does not speed up, so its registers come 22 ps late at
 FF while on target at SS. The placement estimate puts every clock wire on
-M5. The trunk's runs on the non-default rule are faster, and the end
-regions' longer runs gain the most, so the balance is to be read again on
-the routed top.
+M5. The routed trunk lies on M4 to M7 at double spacing, and the end
+regions' longer runs differ the most from that estimate, so the balance is
+to be read again on the routed top.
+
+The trunk rule doubled the width as well up to run top-route-26. The ASAP7
+DRC deck allows on M4 to M7 no width that is an even multiple of the
+minimum (rules M4.W.3 to M7.W.3), and the technology LEF's width table
+gives only the minimum and five, nine or more times it. The router left
+180 Rect Only violations on the trunk nets, where the wider wires met the
+via stacks. The next legal width, five times the minimum, would change the
+trunk's resistance and capacitance far from the clock stage's estimate, so
+the rule keeps the default width and doubles only the spacing.
 
 The hold buffers no longer follow the skew: 2,689 of the 2,821 end at a scan
 flop's SI pin, on the chains' own shift paths, which the functional mode

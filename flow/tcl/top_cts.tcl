@@ -261,7 +261,11 @@ dict for {name pins} $tap_sinks {
     {*}[lmap value [dict get $taps $name] {dbu_to_um $value}] [llength $pins]]
 }
 
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Double spacing at the default width. The DRC deck bars a width of an even
+# multiple of the minimum on M4 to M7 (rules M4.W.3 to M7.W.3), and a wider
+# wire leaves Rect Only violations where it meets a via. The default width
+# is also what the clock stage's wire estimate assumes.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
