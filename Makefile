@@ -74,6 +74,10 @@ FORCE:
 
 STAGE_TCL := flow/tcl/load.tcl flow/tcl/measure.tcl flow/asap7.mk
 
+# Each stage's wall time and peak memory go to logs/STAGE.time, which
+# 'make stage-times' lists.
+STAGE_TIME := /usr/bin/time -f "%e %M" -o
+
 # The resizer's rebuffering recurses deeply on the top's widest nets and
 # overflows the default 8 MB stack, so stages run with no stack limit.
 # $(call stage,LEVEL,STAGE,SCRIPT,INPUTS)
@@ -83,7 +87,8 @@ $(BUILD)/$(1)/$(2).key: $(4) $(3) $(STAGE_TCL) FORCE
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	@mkdir -p $(BUILD)/$(1)/logs
-	ulimit -s unlimited; LEVEL=$(1) $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+	ulimit -s unlimited; LEVEL=$(1) $(STAGE_TIME) $(BUILD)/$(1)/logs/$(2).time \
+	  $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 endef
 
 # The routed database's side files come with it. KLayout reads the DEF
@@ -226,6 +231,17 @@ gds-top: $(TOP)/6_final.gds
 
 .PHONY: gds
 gds: gds-bank abstract-bank gds-top
+
+# Wall time and peak memory of each stage that has run in this build
+.PHONY: stage-times
+stage-times:
+	@printf '%-10s %-20s %10s %9s\n' level stage "wall (s)" "peak GB"
+	@for level in ftq_bank ftq_top; do \
+	  for file in $$(ls $(BUILD)/$$level/logs/*.time 2>/dev/null | sort); do \
+	    awk -v level=$$level -v stage=$$(basename $$file .time) \
+	      '{ printf "%-10s %-20s %10.0f %9.1f\n", level, stage, $$1, $$2 / 1048576 }' $$file; \
+	  done; \
+	done
 
 # ============================================================================
 # Pictures

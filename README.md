@@ -135,7 +135,9 @@ which may be a link to a cache folder.
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7
 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its
-Python module (`$PYTHON_EXE`), and Debian's `rumur` for `make model`.
+Python module (`$PYTHON_EXE`), Debian's `time` (each stage's wall time and
+peak memory, which CI installs when it is missing) and Debian's `rumur` for
+`make model`.
 
 ## Documents
 
