@@ -432,9 +432,10 @@ G4     With the centre spread, the crossbar's store registers     high      Open
        gates came 75 to 93 ps later than the taps' mean on the              mean at SS, so it was taken back. The gates need an earlier
        earliest net within their reach: skew at SS 152.5 ps                 net of their own within reach, or the crossbar's registers
        against 88                                                           a tighter group
-G5     The trunk's double-width wires leave Rect Only violations  high      Open. The plan routes the trunk on M6 and M7; the clock      run top-route-26 (marker file of the last
-       that the router cannot clear: 180 at the end of run top-             stage's rule also widens it on M4 and M5. The trunk rule is  pass); open item top_backend
-       route-26 (M5 147, M4 30, M6 3), all on clock_trunk nets              to keep double width to M6 and M7
+G5     The trunk's double-width wires leave Rect Only violations  high      The kit allows no width of an even multiple of the minimum   run top-route-26 (marker file of the last
+       that the router cannot clear: 180 at the end of run top-             on M4 to M7 (deck rules M4.W.3 to M7.W.3, the LEF width      pass); run top-route-29 (marker file of
+       route-26 (M5 147, M4 30, M6 3), all on clock_trunk nets              table), so the trunk rule keeps the default width and        the last pass); the top's sign-off drc
+                                                                            doubles only the spacing (0dda2de)                           check
 G6     The detailed routing stage's own timing report, extracted  medium    Open in the stage. The routed timing is read from the ECO    runs top-route-26 and bank-route-11 (both
        in the routing session, reads far better than a separate             stage's separate extraction and from the sign-off run, not   reports)
        extraction: +26.5 against -172.5 ps at the top, +89.7                from the routing stage's report
@@ -443,4 +444,37 @@ G7     Each trunk and tap buffer of the top shares its name with  high      The 
        its output net, and the SPEF reader took those nets'                 its extraction (c2e2b46), as the final stage does before it  warning after the rename, 101 nets
        nodes for instance pins and dropped their parasitics, so             writes the views                                             renamed)
        the ECO stage timed the top without its clock wires
+=====  =========================================================  ========  ===========================================================  ==========================================
+
+Review of the trunk rule change
+-------------------------------
+
+The change of finding G5 (double spacing at the default width, in place of
+double width and spacing) was reviewed by one fresh pass that had only the
+requirements and the changed plan (sections 6.1 and 6.2 of the
+specification). It worked the trunk's runs by hand from the technology
+LEF, the extraction rules and the buffers' Liberty, and ran no flow. It
+found the default width legal (no Rect Only shape, no width rule), the
+longest run's slew at 64 to 112 ps against 320 ps at SS, coupling lower
+than under the old rule, and the insertion within 600 ps at SS and 350 ps
+at FF with the trunk on M4 throughout. It reported three faults.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+G8     The trunk's layers are left open (M4 to M7 in the          high      Open. A global routing trial with every non-leaf clock net   the routed top's clock check
+       specification, M6 and M7 in the plan). With the west half            on M6 and M7 (``set_routing_layers -clock M6-M7``) was       (``scripts/check_implementation``): bank
+       on M4 (20.3 ohm/um) and the east half on M6 (11.9 ohm/um),           started on run top-cts-15's database and stopped unfinished  and port registers from the mean at SS
+       banks 0 to 3 arrive 30 to 39 ps after banks 4 to 7. At FF,           when the session's build time ran out. The routed top of     and FF on run top-route-29
+       with the banks already +7.4 to +10.6 ps from the mean, that          run top-route-29 shows which layers the trunk took
+       is 22 to 30 ps against the 15 ps bank limit, and the west
+       end's port registers reach 52 to 64 ps against 44 ps
+G9     The 321 to 329 ps slew read at the half-node buffers in    medium    Open. The routed trunk's layer and length of every run are   run top-route-29 (routed trunk), the
+       run top-cts-11 cannot come from a run on M4 to M7 under              to be read on the routed top, and the slew at the trunk      top's sign-off max-slew check
+       the rule (98 to 139 ps by hand). Part of the trunk left              buffers read again before the limit of one and a half bank
+       the rule's layers or detoured, and the run length limit of           pitches is kept
+       133.7 um was set from that reading
+G10    The plan says the trunk is routed on M6 and M7 with a      low       Section 6.2 states the rule as built. The layer range        this table (G8)
+       non-default width and spacing, and section 6.2 now keeps             follows G8
+       the default width on M4 to M7
 =====  =========================================================  ========  ===========================================================  ==========================================

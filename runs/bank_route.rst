@@ -545,3 +545,17 @@ stages, the GDS and the views did not change. The sign-off command gave
 SIGNOFF PASS at c090160, at c2e2b46 and at 10096e7, 28 checks passed, with the
 figures of run bank-route-11 (setup +8.0 ps at SS, hold +8.4 ps at FF,
 IR 0.316%, mutants 30 of 30 and 17 of 20, coverage 100%).
+
+16. Run 14: the bank rebuilt from a clean build folder
+======================================================
+
+The build machine was replaced, and its build cache with it. ``make
+gds-bank abstract-bank`` rebuilt the bank from its synthesis at 5526a12
+(the bank's stages are the same in content as at 10096e7), beside the
+top's synthesis. The sign-off command gave SIGNOFF PASS, 28 checks passed,
+and it wrote to ``runs/signoff.csv`` the same figures as run 13 to the last
+digit (setup +8.0 ps at SS, hold +8.4 ps at FF, 102,820 um of wire, 10.742
+mW). Its stage times, from the logs' creation and change times, are
+given in ``runs/stage_times.rst``. Detailed routing took 54 minutes and the
+ECO stage's route 48 minutes, both on four threads, so the bank took
+2 h 10 min from synthesis to its views.
