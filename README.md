@@ -10,38 +10,37 @@ partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
 
 ![Bank after routing: the 64x256 SRAM at the west end and the 64x28 at the east end, both facing the logic](runs/ftq_bank_final.png)
 
-**Status: the bank is signed off, the top is detail-routed and in its ECO
-stage, and the RTL is not frozen.** The bank's sign-off run at commit
-10096e7 gives SIGNOFF PASS (28 checks passed), with setup met by 8.0 ps at
-SS and hold by 8.4 ps at FF in every mode (runs bank-route-11 and 13). The
-bank's stages were rebuilt on the ECO stage that the top now uses, and gave
-a byte-identical database. Of the project's own checks on the bank, only
-the scan wire share misses (4.85% against 3% in run bank-route-9), after
-three attempts (runs bank-route-4, 6 and 10).
+**Status: the bank is signed off, the top is in its detailed route, and the
+RTL is not frozen.** The bank was rebuilt from an empty build folder at
+commit 5526a12, and its sign-off run gives SIGNOFF PASS (28 checks passed),
+with setup met by 8.0 ps at SS and hold by 8.4 ps at FF in every mode, the
+same figures as at 10096e7 (runs bank-route-11, 13 and 14). Of the
+project's own checks on the bank, only the scan wire share misses (4.85%
+against 3% in run bank-route-9), after three attempts (runs bank-route-4, 6
+and 10).
 
-The top's centre now has room: its region is a sixth wider and the top is
-placed at a target density of 0.40, so the cells no longer pack into a
-dense cloud at the middle of the spine (run top-place-14). The hottest
-global-routing demand fell by a fifth to a quarter, and the detailed route
-took 1 h 28 min on 12 threads to its last pass, against more than two
-hours for thirteen passes of the old placement (runs top-route-24 and 26).
-It ended with 180 violations, all of the router's rectangle rule on the
-clock trunk's double-width wires. The clock stage now splits the trunk's
-runs at one and a half bank pitches and buffers the ring clock's long leaf
-nets, which removed their slew misses (run top-cts-12). A detailed route
-cannot be resumed from a saved database in this router (run
-bank-route-12), so the top's route ends after pass 23 at the latest.
+The top's centre has room: its region is a sixth wider and the top is
+placed at a target density of 0.40 (run top-place-14). Its earlier route
+ended with 180 violations, all of the router's rectangle rule on the clock
+trunk's double-width wires, which the kit's width rules forbid on M4 to
+M7. The trunk rule now keeps the default width and doubles only the
+spacing. The top rebuilt on that rule reaches the end of global routing at
+-14.1 ps of setup, -0.059 ns TNS and +6.5 ps of hold, with no overflow
+(run top-route-28, against -20.2 ps, -0.136 ns and +7.9 ps before), and
+its detailed route (run top-route-29) was running when this revision was
+committed. A detailed route cannot be resumed from a saved database in
+this router (run bank-route-12), so the top's route ends after pass 23 at
+the latest.
 
-The routed top read -172.5 ps of setup on bank 0's read-valid path through
-the window merges to the crossbar, the specification's risk of the end
-banks feeding the aligner (the global routing stage had put it near
--20 ps). The ECO stage's repairs brought it to -10.8 ps before its hold
-repair and its route, which was running when this revision was committed.
-The spread placement also raised the clock skew at SS to 152.5 ps, through
-the crossbar's gated trees (run top-cts-12). So the top still has no
-final database, GDS, sign-off run, flat timing or final-netlist
-simulation. Open items stand in `signoff/pending`, and the runs are
-recorded in `runs/`.
+The earlier routed top read -172.5 ps of setup on bank 0's read-valid path
+through the window merges to the crossbar, the specification's risk of the
+end banks feeding the aligner, and the ECO stage's repairs brought it to
+-10.8 ps (run top-route-26). The clock skew at SS is 153.9 ps against 88,
+through the crossbar's gated trees (run top-cts-15). So the top still has
+no final database, GDS, sign-off run, flat timing or final-netlist
+simulation. A clean rebuild of both levels takes about eight hours at the
+pinned thread counts (`runs/stage_times.rst`). Open items stand in
+`signoff/pending`, and the runs are recorded in `runs/`.
 
 ![Top placement with room for the centre (run top-place-14): the cells fill a wider region evenly below the eight banks](runs/ftq_top_place14.png)
 
@@ -49,7 +48,7 @@ recorded in `runs/`.
 
 The table gives each target of the specification against the latest measured
 figure and the run that made it. The bank's figures come from its sign-off
-run at commit 10096e7 (runs bank-route-11 and 13), the top's bench, coverage
+runs at commits 10096e7 and 5526a12 (runs bank-route-11, 13 and 14), the top's bench, coverage
 and mutant figures from the sign-off command's logic checks on the same RTL
 (commit 03160c4), and the top's physical figures from runs top-place-14,
 top-cts-12 and top-route-25 and 26; the runs are listed in `runs/runs.rst`.
