@@ -33,12 +33,13 @@ if {$level eq "ftq_top"} {
 # repeat. Every other stage keeps the four threads of load.tcl. The top's
 # first routing pass took 65 minutes with four threads and peaked at 25.9 GB
 # (run top-route-17). Twelve threads leave three cores and about 20 GB for
-# the runs beside it on the 15-core, 48 GB machine. The bank keeps four.
+# the runs beside it on the 15-core, 48 GB machine. The bank's routes take
+# twelve as well: in a clean rebuild nothing but the top's synthesis runs
+# beside them, and on four threads its detailed route and its ECO stage's
+# route took 54 and 48 minutes of the rebuild's 2 h 10 min (run
+# bank-route-14).
 proc route_threads {} {
-  if {$::level eq "ftq_top"} {
-    return 12
-  }
-  return 4
+  return 12
 }
 
 # The kit's extraction rules hold a single process corner, so one
