@@ -49,6 +49,11 @@ lint:
 	  echo "lint $$level: clean"; \
 	done
 
+# The ECO stage's test of a threshold swap, which keeps a cell's wires
+.PHONY: test-flow
+test-flow:
+	openroad -exit -no_init tests/cell_swap_test.tcl
+
 .PHONY: bench
 bench:
 	$(SIGNOFF) signoff/ftq_bank.toml --only lock,design,bench --out $(BUILD)/signoff/ftq_bank.bench
@@ -151,7 +156,7 @@ $(eval $(call stage,ftq_bank,4_1_cts,flow/tcl/cts.tcl,$(BANK)/3_4_scan_chains.od
 $(eval $(call stage,ftq_bank,4_2_shift_hold,flow/tcl/shift_hold.tcl,$(BANK)/4_1_cts.odb $(BANK_SDC)))
 $(eval $(call stage,ftq_bank,5_1_route_global,flow/tcl/route_global.tcl,$(BANK)/4_2_shift_hold.odb flow/tcl/routing.tcl $(BANK_SDC)))
 $(eval $(call stage,ftq_bank,5_2_route_detail,flow/tcl/route_detail.tcl,$(BANK)/5_1_route_global.odb flow/tcl/routing.tcl $(BANK_SDC)))
-$(eval $(call stage,ftq_bank,5_3_eco,flow/tcl/eco.tcl,$(BANK)/5_2_route_detail.odb flow/tcl/routing.tcl flow/tcl/extract.tcl $(BANK_SDC)))
+$(eval $(call stage,ftq_bank,5_3_eco,flow/tcl/eco.tcl,$(BANK)/5_2_route_detail.odb flow/tcl/routing.tcl flow/tcl/extract.tcl flow/tcl/cell_swap.tcl $(BANK_SDC)))
 $(eval $(call stage,ftq_bank,6_1_fill,flow/tcl/fill.tcl,$(BANK)/5_3_eco.odb $(BANK_SDC)))
 $(eval $(call stage,ftq_bank,6_final,flow/tcl/final.tcl,$(BANK)/6_1_fill.odb flow/tcl/routing.tcl $(BANK_SDC)))
 $(eval $(call stream,ftq_bank,))
@@ -217,7 +222,7 @@ $(eval $(call stage,ftq_top,4_1_cts,flow/tcl/top_cts.tcl,$(TOP)/3_4_scan_chains.
 $(eval $(call stage,ftq_top,4_2_shift_hold,flow/tcl/shift_hold.tcl,$(TOP)/4_1_cts.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,5_1_route_global,flow/tcl/route_global.tcl,$(TOP)/4_2_shift_hold.odb flow/tcl/routing.tcl $(TOP_SDC)))
 $(eval $(call stage,ftq_top,5_2_route_detail,flow/tcl/top_route_detail.tcl,$(TOP)/5_1_route_global.odb flow/tcl/route_detail.tcl flow/tcl/routing.tcl $(TOP_SDC)))
-$(eval $(call stage,ftq_top,5_3_eco,flow/tcl/eco.tcl,$(TOP)/5_2_route_detail.odb flow/tcl/routing.tcl flow/tcl/extract.tcl $(TOP_SDC)))
+$(eval $(call stage,ftq_top,5_3_eco,flow/tcl/eco.tcl,$(TOP)/5_2_route_detail.odb flow/tcl/routing.tcl flow/tcl/extract.tcl flow/tcl/cell_swap.tcl $(TOP_SDC)))
 $(eval $(call stage,ftq_top,6_1_fill,flow/tcl/fill.tcl,$(TOP)/5_3_eco.odb $(TOP_SDC)))
 $(eval $(call stage,ftq_top,6_final,flow/tcl/final.tcl,$(TOP)/6_1_fill.odb flow/tcl/routing.tcl $(TOP_SDC)))
 $(eval $(call stream,ftq_top,$(BANK)/6_final.gds))
@@ -288,6 +293,7 @@ check-floorplan-top: $(TOP)/3_3_place_detail.odb
 .PHONY: ci
 ci:
 	$(MAKE) lint
+	$(MAKE) test-flow
 	$(MAKE) bench
 	$(MAKE) place-bank
 	$(MAKE) early-bank

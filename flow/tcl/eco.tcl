@@ -238,6 +238,9 @@ proc inst_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+source flow/tcl/cell_swap.tcl
+
+
 if {$repair} {
   set nets_before  {}
   set insts_before {}
@@ -310,11 +313,12 @@ if {$repair} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-  # Only new and changed cells may move while they are legalized.
+  # Only new and changed cells may move while they are legalized; a cell
+  # swapped for its threshold twin keeps its place.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [inst_state $inst]
+    if {[dict exists $insts_before $name] && [swapped_only [dict get $insts_before $name] $inst]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -325,8 +329,9 @@ if {$repair} {
     $inst setPlacementStatus PLACED
   }
 
-  # Changed cells
+  # Changed cells. A threshold swap alone keeps the cell's wires.
   set added   0
+  set swapped 0
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -334,10 +339,15 @@ if {$repair} {
       incr added
       dict set changed $name 1
     } elseif {[dict get $insts_before $name] ne [inst_state $inst]} {
-      dict set changed $name 1
+      if {[swapped_only [dict get $insts_before $name] $inst]} {
+        incr swapped
+      } else {
+        dict set changed $name 1
+      }
     }
   }
-  puts "eco: [dict size $changed] cells new or changed, $added of them new"
+  puts "eco: [dict size $changed] cells new or changed, $added of them new;\
+    $swapped cells swapped for a twin of the same shapes keep their wires"
 
   # Wires of changed nets
   foreach net [$block getNets] {
