@@ -298,8 +298,15 @@ if {$repair} {
   # nets that it makes constant, such as the ring clock muxes' selects, but
   # their slew is limited all the same (1,450 ps at a clone's select on the
   # global routes of run top-route-21). The repair runs with test_mode free.
+  # The margins make the repair change cells that break no limit, and at
+  # the routed database each changed cell costs its nets' wires, so the
+  # repair runs only where a limit is broken.
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 10 -cap_margin 10
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco: $electrical slew and capacitance misses with test_mode free"
+  if {$electrical > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
   set_case_analysis 0 [get_ports test_mode]
 
   # Threshold swaps go first. The kit's LVT and RVT cells share outline and
