@@ -12,21 +12,10 @@ if {$level eq "ftq_bank"} {
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
-# The top's routing is about 15% used, and its only full gcells lie on the
-# column at the channel between banks 3 and 4, where both window buses, the
-# fill broadcast and the centre logic cross and an M5 supply pair's via
-# stacks take horizontal tracks. With 0.25 the global route kept 66 units
-# of overflow there after 30 iterations (run top-route-13), so M4 and M6
-# keep less in reserve for the detailed router. M2 also carries the rails
-# and most pin access: with 0.15 on it the first detailed routing pass left
-# 28,078 of its 57,606 violations on M2 (run top-route-17), and with 0.30
-# the global route still had no overflow and M2 carried 15% less demand
-# (run top-route-18).
+# The top's own layer settings lie in a file of their own, so that a
+# change to them leaves the bank's stages as they are.
 if {$level eq "ftq_top"} {
-  set_global_routing_layer_adjustment M2 0.30
-  foreach layer {M4 M6} {
-    set_global_routing_layer_adjustment $layer 0.15
-  }
+  source flow/tcl/top_routing.tcl
 }
 
 # Detailed routing has a thread count of its own, pinned so that runs
