@@ -6,6 +6,8 @@
 # of the same shapes (flow/tcl/cell_swap.tcl). This test places one
 # inverter in an empty block and checks the test both ways: a swap for its
 # LVT twin keeps the wires, while a larger drive, a move or a flip does not.
+# It then copies two wires, removes them, and gives back only the one whose
+# net is not named dirty.
 # Run: openroad -exit -no_init tests/cell_swap_test.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -75,6 +77,57 @@ if {$pairs == 0 || [llength $unequal] > 0} {
   incr failures
 } else {
   puts "cell_swap_test: pass $pairs RVT and LVT pairs of equal shapes"
+}
+
+# Wire copies: a net's wire survives its removal through a copy, a net
+# named dirty stays without one, and no scratch net is left.
+proc wire_of {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  set code {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend code [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $code
+}
+proc route {net x0 x1 y} {
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath [[[ord::get_db] getTech] findLayer M2] ROUTED
+  $encoder addPoint $x0 $y
+  $encoder addPoint $x1 $y
+  $encoder end
+}
+set kept  [odb::dbNet_create $block kept]
+set dirty [odb::dbNet_create $block dirty]
+route $kept 1000 5000 1188
+route $dirty 1000 3000 1404
+set kept_before [wire_of $kept]
+set copies [copy_wires $block]
+odb::dbWire_destroy [$kept getWire]
+odb::dbWire_destroy [$dirty getWire]
+set restored [restore_wires $block $copies [dict create dirty 1]]
+set scratch 0
+foreach net [$block getNets] {
+  if {[is_wire_copy $net]} {
+    incr scratch
+  }
+}
+foreach {title got expected} [list \
+    "copied wires" [dict size $copies] 2 \
+    "wires given back" $restored 1 \
+    "kept net's wire" [wire_of $kept] $kept_before \
+    "dirty net's wire" [wire_of $dirty] none \
+    "scratch nets left" $scratch 0] {
+  if {$got ne $expected} {
+    puts "cell_swap_test: FAIL $title: $got, expected $expected"
+    incr failures
+  } else {
+    puts "cell_swap_test: pass $title ($got)"
+  }
 }
 
 if {$failures > 0} {

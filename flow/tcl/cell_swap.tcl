@@ -48,3 +48,48 @@ proc swapped_only {state inst} {
   return [expr {$location eq [$inst getLocation] && $orient eq [$inst getOrient] &&
                 [master_shapes $master] eq [master_shapes [$inst getMaster]]}]
 }
+
+# Copies of the wires of every signal and clock net, each on a scratch net
+# of no pins named eco_wire_copy_N: a dict from the net's name to its copy.
+# The copies are identical shape for shape (the bank's routed database,
+# written as DEF after a copy and a restore, gave the same NETS section).
+proc is_wire_copy {net} {
+  return [string match eco_wire_copy_* [$net getName]]
+}
+
+proc copy_wires {block} {
+  set copies {}
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL" || [is_wire_copy $net]} {
+      continue
+    }
+    set copy [odb::dbNet_create $block eco_wire_copy_[incr index]]
+    if {$copy eq "NULL"} {
+      error "eco: scratch net eco_wire_copy_$index exists already"
+    }
+    [odb::dbWire_create $copy] append [$net getWire]
+    dict set copies [$net getName] $copy
+  }
+  return $copies
+}
+
+# Gives each net that has lost its wire and is not in dirty_nets its copy
+# back, destroys every copy, and returns the count given back.
+proc restore_wires {block copies dirty_nets} {
+  set restored 0
+  dict for {name copy} $copies {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && ![dict exists $dirty_nets $name]} {
+      [odb::dbWire_create $net] append [$copy getWire]
+      incr restored
+    }
+    odb::dbNet_destroy $copy
+  }
+  foreach net [$block getNets] {
+    if {[is_wire_copy $net]} {
+      error "eco: scratch net [$net getName] left in the block"
+    }
+  }
+  return $restored
+}

@@ -253,6 +253,13 @@ if {$repair} {
     dict set insts_before [$inst getName] [inst_state $inst]
   }
 
+  # The resizer removes the wires of every net on a cell that it swaps,
+  # and the incremental global route those of every net on a cell that
+  # changed master. A copy of each wire, on a scratch net of no pins, gives
+  # the nets that keep their pins and cells their wires back below.
+  set wire_copies [copy_wires $block]
+  puts "eco: [dict size $wire_copies] wires copied"
+
   # Layers by resistance, as in the global routing stage
   global_route -start_incremental -critical_nets_percentage 10 -resistance_aware
 
@@ -357,8 +364,9 @@ if {$repair} {
     $swapped cells swapped for a twin of the same shapes keep their wires"
 
   # Wires of changed nets
+  set dirty_nets {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [is_wire_copy $net]} {
       continue
     }
     set name  [$net getName]
@@ -370,12 +378,18 @@ if {$repair} {
       set dirty [dict exists $changed [[$iterm getInst] getName]]
     }
     if {$dirty} {
-      odb::dbWire_destroy [$net getWire]
+      dict set dirty_nets $name 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
 
   global_route -end_incremental -critical_nets_percentage 10 -resistance_aware \
     -congestion_report_file [report_file congestion_eco.rpt]
+
+  set restored [restore_wires $block $wire_copies $dirty_nets]
+  puts "eco: $restored wires given back to nets whose pins and cells kept their shapes"
 
   # Nets left without wires
   set unrouted 0
