@@ -559,3 +559,64 @@ mW). Its stage times, from the logs' creation and change times, are
 given in ``runs/stage_times.rst``. Detailed routing took 54 minutes and the
 ECO stage's route 48 minutes, both on four threads, so the bank took
 2 h 10 min from synthesis to its views.
+
+17. Run 15: twelve routing threads and an ECO stage that keeps swapped cells' wires
+===================================================================================
+
+The build machine was replaced again, with an empty build cache. The bank
+was rebuilt from its synthesis at 2431a94 with two changes to the shared
+routing stages:
+
+- Detailed routing and the ECO stage's route take twelve threads at both
+  levels (``route_threads`` in ``flow/tcl/routing.tcl``, a20301d). The
+  bank's detailed route took 25 min 30 s (8.6 GB peak) against 53 min 49 s
+  on four threads in run 14, and ended with no violation after its fourth
+  pass (3,727 pass-0 markers in run 14; 258, 2 and 0 after passes 2 to 4
+  here) at 102,797 um of wire.
+- The ECO stage keeps the wires of a cell swapped for its threshold twin
+  (562935d, 2431a94). The stage's own lines::
+
+      eco routed: setup -15.2 ps, hold 8.3 ps, tns -85.9 ps, slew 0, cap 0
+      eco: 13655 wires copied
+      eco: 0 slew and capacitance misses with test_mode free
+      eco: 0 cells new or changed, 0 of them new; 16 cells swapped for a twin of the same shapes keep their wires
+      eco: 30 wires given back to nets whose pins and cells kept their shapes
+      eco: 0 nets to route
+      eco: every wire kept, no routing needed
+      eco repaired: setup 5.7 ps, hold 8.3 ps, tns 0.0 ps, slew 0, cap 0
+      eco: stage took 1.3 min
+
+  Diagnosis: the repair of runs 13 and 14 was the same 16 threshold swaps
+  and nothing else, but the resizer removes the wires of each net on a
+  cell that it swaps, so 30 nets lost their wires and the stage routed the
+  bank again (48 minutes, since the router starts its passes again). The
+  kit's 212 LVT and RVT pairs have the same pin and obstruction shapes on
+  every routing and cut layer, so a swap at the same place needs no
+  routing. The stage now copies every wire to a scratch net before the
+  repair and gives it back to each net whose pins and cells kept their
+  shapes. A first attempt, swapping outside the incremental global route,
+  crashed the resizer in the global router's callback; the copy was
+  checked by writing the bank's routed database as DEF before and after a
+  copy and restore (same NETS section, only the 16 cells' masters
+  changed). ``make test-flow`` tests the swap test and the copy on a small
+  block, and was seen to fail on a swap test that ignores a move and on a
+  restore that ignores the dirty list.
+
+The sign-off command on run 15 (``signoff run signoff/ftq_bank.toml -j 3
+--record``, 2431a94): SIGNOFF PASS, 28 passed (not applicable: frozen,
+antenna, rebuilt, levels, faults, record).
+
+==========================  ==============  ==============
+Figure                      run 14          run 15
+==========================  ==============  ==============
+setup at SS                 +8.0 ps         +7.1 ps
+hold at FF                  +8.4 ps         +8.3 ps
+wire                        102,818 um      102,798 um
+power                       10.742 mW       10.742 mW
+detailed route              53 min 49 s     25 min 30 s
+ECO stage                   49 min 45 s     1 min 37 s
+==========================  ==============  ==============
+
+Setup is 0.9 ps lower because the 30 nets keep the wires of the first
+route instead of a second route's. The bank took about one hour from
+its synthesis to its views (stage times in ``runs/stage_times.rst``).
