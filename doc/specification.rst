@@ -439,8 +439,8 @@ end regions                            a buffer beside the centre, then a run to
                                        of the end region in four equal steps of about
                                        123 um; only an end region that holds clock pins
 non-default rule                       ``clock_trunk``: twice the spacing at the default
-                                       width on M4 to M7, the top's clock layers, on every
-                                       trunk net
+                                       width, on every trunk net; the trunk and every other
+                                       clock net above the leaves route on M6 and M7 only
 taps                                   BUFx12 beside each trunk node; every register and
                                        clock gate goes to the nearest tap point, the middle
                                        of a bank's column or of an end region
@@ -508,7 +508,7 @@ worst hold slack, FF                   +1.3 ps                       -96.1 ps
 The FF column is the weaker: the end region's long runs are mostly wire,
 which the FF corner does not speed up, so its registers come 22 ps late at
 FF while on target at SS. The placement estimate puts every clock wire on
-M5. The routed trunk lies on M4 to M7 at double spacing, and the end
+M5. The routed trunk lies on M6 and M7 at double spacing, and the end
 regions' longer runs differ the most from that estimate, so the balance is
 to be read again on the routed top.
 

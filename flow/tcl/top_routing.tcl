@@ -19,3 +19,13 @@ set_global_routing_layer_adjustment M2 0.30
 foreach layer {M4 M6} {
   set_global_routing_layer_adjustment $layer 0.15
 }
+
+# The plan routes the clock trunk on M6 and M7, and every clock net above
+# the leaves, the trunk among them, takes only those layers here (review
+# finding G8). With M4 to M7, part of the trunk took M4, whose 20.3 ohm/um
+# against 11.9 on M6 would put the west banks 30 to 39 ps after the east
+# ones. From the same clock stage database (run top-cts-16), the global
+# routing stage read -73.4 ps of setup before repair with M6 and M7 against
+# -97.4 ps with M4 to M7, and ended at -1.0 ps and +10.0 ps of hold (run
+# top-route-31, against run top-route-30).
+set_routing_layers -signal M2-M7 -clock M6-M7
