@@ -188,6 +188,55 @@ report_state routed
 # for the build), and the clones kept those inputs open, so two lockup
 # latches had no clock in shift. Each input that a clone lacks takes the net
 # of the same pin on its original.
+# The global routing stage keeps port nets that reach a pin far from the
+# rows out of repair (flow/tcl/route_global.tcl): at the top, the
+# instruction cache's pins on the north edge, about 107 um above the
+# spine's port buffers. Those buffers are the BUFx2 of the port buffering,
+# and on such a net they gave 393 to 422 ps of slew against 320 ps
+# (36 output buffers on the global routes of run top-route-31), which the
+# resizer does not repair on a net that it may not touch. Each such driver
+# whose output breaks the limit steps up the buffer sizes until it meets
+# it; on run top-route-31's global routes one step (BUFx3) served all 36,
+# at 214 to 282 ps. Returns the count of drivers sized.
+set port_driver_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+
+proc size_port_drivers {block limit_ps} {
+  set sized 0
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set start [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([LR])$} $start -> size vt]} {
+      continue
+    }
+    set index [lsearch -exact $::port_driver_sizes $size]
+    if {$index < 0} {
+      error "eco: port driver [$inst getName] is $start, which is not in the size list"
+    }
+    set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    while {[get_property $pin slew_max] > $limit_ps && $index + 1 < [llength $::port_driver_sizes]} {
+      incr index
+      set next [lindex $::port_driver_sizes $index]_ASAP7_75t_$vt
+      if {[[ord::get_db] findMaster $next] eq "NULL"} {
+        error "eco: no cell $next for port driver [$inst getName]"
+      }
+      replace_cell [$inst getName] $next
+    }
+    if {[[$inst getMaster] getName] ne $start} {
+      puts [format "eco: port driver %s %s -> %s, slew %.1f ps" [$inst getName] $start \
+        [[$inst getMaster] getName] [get_property $pin slew_max]]
+      incr sized
+    }
+  }
+  return $sized
+}
+
 proc open_clone_inputs {} {
   set open {}
   foreach inst [$::block getInsts] {
@@ -299,6 +348,12 @@ if {$repair} {
       }
     }
     puts "eco: $count repeaters on ring_clk"
+  }
+
+  # The limit is that of the worst pin: the kit's libraries give every pin
+  # the same 320 ps, and the SDC sets none.
+  if {[sta::max_slew_violation_count] > 0} {
+    puts "eco: [size_port_drivers $block [sta::max_slew_check_limit]] port drivers sized"
   }
 
   # Case analysis holds test_mode in every mode, so the resizer leaves the
