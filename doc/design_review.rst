@@ -433,7 +433,7 @@ G4     With the centre spread, the crossbar's store registers     high      Open
        earliest net within their reach: skew at SS 152.5 ps                 net of their own within reach, or the crossbar's registers
        against 88                                                           a tighter group
 G5     The trunk's double-width wires leave Rect Only violations  high      The kit allows no width of an even multiple of the minimum   run top-route-26 (marker file of the last
-       that the router cannot clear: 180 at the end of run top-             on M4 to M7 (deck rules M4.W.3 to M7.W.3, the LEF width      pass); run top-route-29 (marker file of
+       that the router cannot clear: 180 at the end of run top-             on M4 to M7 (deck rules M4.W.3 to M7.W.3, the LEF width      pass); run top-route-32 (marker file of
        route-26 (M5 147, M4 30, M6 3), all on clock_trunk nets              table), so the trunk rule keeps the default width and        the last pass); the top's sign-off drc
                                                                             doubles only the spacing (0dda2de)                           check
 G6     The detailed routing stage's own timing report, extracted  medium    Open in the stage. The routed timing is read from the ECO    runs top-route-26 and bank-route-11 (both
@@ -462,18 +462,19 @@ at FF with the trunk on M4 throughout. It reported three faults.
 =====  =========================================================  ========  ===========================================================  ==========================================
 Id     Failing case                                               Severity  Fix                                                          Covered by
 =====  =========================================================  ========  ===========================================================  ==========================================
-G8     The trunk's layers are left open (M4 to M7 in the          high      Open. A global routing trial with every non-leaf clock net   the routed top's clock check
-       specification, M6 and M7 in the plan). With the west half            on M6 and M7 (``set_routing_layers -clock M6-M7``) was       (``scripts/check_implementation``): bank
-       on M4 (20.3 ohm/um) and the east half on M6 (11.9 ohm/um),           started on run top-cts-15's database and stopped unfinished  and port registers from the mean at SS
-       banks 0 to 3 arrive 30 to 39 ps after banks 4 to 7. At FF,           when the session's build time ran out. The routed top of     and FF on run top-route-29
-       with the banks already +7.4 to +10.6 ps from the mean, that          run top-route-29 shows which layers the trunk took
-       is 22 to 30 ps against the 15 ps bank limit, and the west
-       end's port registers reach 52 to 64 ps against 44 ps
-G9     The 321 to 329 ps slew read at the half-node buffers in    medium    Open. The routed trunk's layer and length of every run are   run top-route-29 (routed trunk), the
-       run top-cts-11 cannot come from a run on M4 to M7 under              to be read on the routed top, and the slew at the trunk      top's sign-off max-slew check
+G8     The trunk's layers are left open (M4 to M7 in the          high      Every clock net above the leaves routes on M6 and M7 only    runs top-route-30 and top-route-31 (global
+       specification, M6 and M7 in the plan). With the west half            (``flow/tcl/top_routing.tcl``, 72b3fff), as the plan says;   routing stage, same database); still open:
+       on M4 (20.3 ohm/um) and the east half on M6 (11.9                    specification section 6.2 follows. From the same shift-      the routed top's clock check
+       ohm/um), banks 0 to 3 arrive 30 to 39 ps after banks 4 to            stage database the global routing stage ended at -1.0 ps     (``scripts/check_implementation``), bank
+       7. At FF, with the banks already +7.4 to +10.6 ps from               and -0.001 ns TNS against -68.6 ps and -1.276 ns on M4 to    and port registers from the mean at SS and
+       the mean, that is 22 to 30 ps against the 15 ps bank                 M7, with 291 hold buffers against 984. The bank arrivals     FF after run top-route-32
+       limit, and the west end's port registers reach 52 to 64              are to be read on the routed top
+       ps against 44 ps
+G9     The 321 to 329 ps slew read at the half-node buffers in    medium    Open. The routed trunk's layer and length of every run are   run top-route-32 (routed trunk), the top's
+       run top-cts-11 cannot come from a run on M4 to M7 under              to be read on the routed top, and the slew at the trunk      sign-off max-slew check
        the rule (98 to 139 ps by hand). Part of the trunk left              buffers read again before the limit of one and a half bank
-       the rule's layers or detoured, and the run length limit of           pitches is kept
-       133.7 um was set from that reading
+       the rule's layers or detoured, and the run length limit              pitches is kept
+       of 133.7 um was set from that reading
 G10    The plan says the trunk is routed on M6 and M7 with a      low       Section 6.2 states the rule as built. The layer range        this table (G8)
        non-default width and spacing, and section 6.2 now keeps             follows G8
        the default width on M4 to M7

@@ -24,22 +24,29 @@ placed at a target density of 0.40 (run top-place-14). Its earlier route
 ended with 180 violations, all of the router's rectangle rule on the clock
 trunk's double-width wires, which the kit's width rules forbid on M4 to
 M7. The trunk rule now keeps the default width and doubles only the
-spacing. The top rebuilt on that rule reaches the end of global routing at
--14.1 ps of setup, -0.059 ns TNS and +6.5 ps of hold, with no overflow
-(run top-route-28, against -20.2 ps, -0.136 ns and +7.9 ps before), and
-its detailed route (run top-route-29) was running when this revision was
+spacing, and every clock net above the leaves routes on M6 and M7 only, as
+the plan says. Rebuilt on that rule and those layers, the top reaches the
+end of global routing at -1.0 ps of setup, -0.001 ns TNS and +10.0 ps of
+hold with no overflow (run top-route-31, against -68.6 ps, -1.276 ns and
++10.0 ps on M4 to M7 from the same database, run top-route-30), and its
+detailed route (run top-route-32) was running when this revision was
 committed. A detailed route cannot be resumed from a saved database in
 this router (run bank-route-12), so the top's route ends after pass 23 at
 the latest.
 
+The bank routes on twelve threads, and its ECO stage keeps the wires of
+cells that it only swaps for their threshold twins, so its repair of 16
+swaps no longer routes the bank again: the bank takes about one hour from
+synthesis to its views (was 2 h 10 min), and signs off as before (run
+bank-route-15: SIGNOFF PASS, setup +7.1 ps, hold +8.3 ps).
+
 The earlier routed top read -172.5 ps of setup on bank 0's read-valid path
 through the window merges to the crossbar, the specification's risk of the
 end banks feeding the aligner, and the ECO stage's repairs brought it to
--10.8 ps (run top-route-26). The clock skew at SS is 153.9 ps against 88,
-through the crossbar's gated trees (run top-cts-15). So the top still has
+-10.8 ps (run top-route-26). The clock skew at SS is 153.0 ps against 88,
+through the crossbar's gated trees (run top-cts-16). So the top still has
 no final database, GDS, sign-off run, flat timing or final-netlist
-simulation. A clean rebuild of both levels takes about eight hours at the
-pinned thread counts (`runs/stage_times.rst`). Open items stand in
+simulation. Stage times are in `runs/stage_times.rst`. Open items stand in
 `signoff/pending`, and the runs are recorded in `runs/`.
 
 ![Top placement with room for the centre (run top-place-14): the cells fill a wider region evenly below the eight banks](runs/ftq_top_place14.png)
