@@ -53,6 +53,10 @@ proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
+proc is_feed {inst} {
+  return [string match clock_feed_* [$inst getName]]
+}
+
 proc pin_centre {term} {
   set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -440,6 +444,29 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 estimate_parasitics -placement
 
+# A moved pin or a resized buffer leaves the nets on it without parasitics
+# until the next estimate, and the fits below read arrivals in between:
+# moved onto a delay line, a buffer's 72 um input wire read 26 ps early
+# (run top-cts-16's database). So each such net is estimated again at once.
+proc estimate_nets {args} {
+  foreach net $args {
+    if {$net ne "NULL"} {
+      est::estimate_parasitic_net [get_nets [string map {[ \\[ ] \\]} [string map {\\ {}} [$net getName]]]]
+    }
+  }
+}
+
+proc rehang {pin net} {
+  set old [$pin getNet]
+  move_pin $pin $net
+  estimate_nets $old $net
+}
+
+proc swap_buffer {inst drive} {
+  $inst swapMaster [$::tech findMaster BUFx${drive}_ASAP7_75t_$::vt]
+  estimate_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+}
+
 # ----------------------------------------------------------------------------
 # Register groups
 # ----------------------------------------------------------------------------
@@ -558,7 +585,9 @@ proc line_step {name {drive 4}} {
   set cell   clock_line_${name}_[expr {[llength [dict get $::lines $name]] + 1}]
   set source [$input getNet]
   $input disconnect
-  $input connect [clock_buffer $cell [$::tech findMaster BUFx${drive}_ASAP7_75t_$::vt] [pin_centre $input] $source]
+  set output [clock_buffer $cell [$::tech findMaster BUFx${drive}_ASAP7_75t_$::vt] [pin_centre $input] $source]
+  $input connect $output
+  estimate_nets $source $output
   dict lappend ::lines $name [$::block findInst $cell]
 }
 
@@ -575,6 +604,7 @@ proc line_undo {name} {
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $output
   [line_input $name] connect $source
+  estimate_nets $source
   dict set ::lines $name [lrange [dict get $::lines $name] 0 end-1]
 }
 
@@ -613,11 +643,11 @@ proc fit_line {name lead} {
   set cell    [lindex [dict get $::lines $name] end]
   set options {}
   foreach drive {2 3 4 6f 8} {
-    $cell swapMaster [$::tech findMaster BUFx${drive}_ASAP7_75t_$::vt]
+    swap_buffer $cell $drive
     lappend options [list [line_miss $name $lead] $drive]
   }
   lassign [lindex [lsort -real -index 0 $options] 0] miss drive
-  $cell swapMaster [$::tech findMaster BUFx${drive}_ASAP7_75t_$::vt]
+  swap_buffer $cell $drive
   if {[line_removable $name]} {
     line_undo $name
     if {[line_miss $name $lead] > $miss} {
@@ -666,7 +696,7 @@ proc leaf_candidates {} {
         continue
       }
       lappend queue $output
-      if {$output ni $::trunk_nets} {
+      if {$output ni $::trunk_nets && ![is_feed $inst]} {
         lappend found [list $output [pin_centre [$inst findITerm Y]]]
       }
     }
@@ -706,9 +736,10 @@ proc hang_by_arrival {name pin candidates target {reach 0}} {
     }
   }
   lassign [lindex [lsort -real -index 1 $near] 0] off length net offsets
-  move_pin $pin $net
+  rehang $pin $net
   puts [format "top_cts: %s on %s, %+.1f ps at SS and %+.1f ps at FF off its target, %.1f um from its driver" \
     $name [$net getName] {*}$offsets $length]
+  return $offsets
 }
 
 proc tap_mean {} {
@@ -722,16 +753,31 @@ proc tap_mean {} {
 }
 
 # A gate is aimed at the mean arrival of the taps' own registers less the
-# latency of its leaf tree.
+# latency of its leaf tree. Each gate's miss at SS is returned. A gate hangs
+# on the leaf trees only: on a delay line it loads the line with up to 60 um
+# of wire and holds it at its length, and the aligner's gate on bank 4's
+# line left the tap's registers 53.6 ps late after the line's last fit
+# (run top-cts-18).
 proc hang_gates {} {
-  set candidates [leaf_candidates]
+  set candidates {}
+  foreach candidate [leaf_candidates] {
+    set driver [[net_driver [lindex $candidate 0]] getInst]
+    if {![string match clock_line_* [$driver getName]] && ![string match clock_bank_* [$driver getName]]} {
+      lappend candidates $candidate
+    }
+  }
+  set misses {}
   foreach gate $::gates {
     set pin [$gate findITerm CLK]
+    if {[is_feed [[net_driver [$pin getNet]] getInst]]} {
+      continue
+    }
     set aim [lmap mean [mean_arrival [dict get $::groups [list gate $gate]]] own [arrivals $pin] ungated [tap_mean] {
       expr {$ungated - ($mean - $own)}
     }]
-    hang_by_arrival [$gate getName] $pin $candidates $aim $::gate_reach
+    dict set misses $gate [lindex [hang_by_arrival [$gate getName] $pin $candidates $aim $::gate_reach] 0]
   }
+  return $misses
 }
 
 # Leaf buffers whose clock gates have all moved away
@@ -754,7 +800,110 @@ proc remove_idle_buffers {} {
 }
 
 set gate_reach 60.0
-hang_gates
+set gate_misses [hang_gates]
+
+# ----------------------------------------------------------------------------
+# Gate feeds
+# ----------------------------------------------------------------------------
+
+# At the top's target density of 0.40 the crossbar's store registers spread
+# over 184 by 43 um, their gated trees grew a level, and the five crossbar
+# gates hung 68 to 93 ps late at SS on the earliest net within reach, the
+# root of bank 4's tap register tree (run top-cts-16). A reach of 80 um let
+# each take the tap's delay line 72 um away, and skew rose to 173.6 ps (run
+# top-cts-13). So the gates that miss by more than feed_bound share a buffer
+# at their centroid, fed from their nearest tap's trunk node or delay line.
+# They stay on it and no other gate takes it, since one buffer fits only
+# gates of like need: shared with the aligner's skid gate, 36 ps late, it
+# left the crossbar's gates 15 to 35 ps late (run top-cts-17).
+set feed_bound 50.0
+set feeds      {}
+
+proc nearest_tap {at} {
+  set nearest ""
+  dict for {name net} $::tap_nets {
+    set length [distance $at [pin_centre [net_driver $net]]]
+    if {$nearest eq "" || $length < $shortest} {
+      set nearest  $name
+      set shortest $length
+    }
+  }
+  return $nearest
+}
+
+# The trunk node of a tap and the nets of its delay line
+proc line_nets {name} {
+  set nets [list [dict get $::tap_nodes $name]]
+  if {[dict exists $::lines $name]} {
+    foreach cell [dict get $::lines $name] {
+      lappend nets [[$cell findITerm Y] getNet]
+    }
+  }
+  return $nets
+}
+
+proc add_feeds {misses} {
+  set late {}
+  dict for {gate miss} $misses {
+    if {$miss > $::feed_bound} {
+      dict lappend late [nearest_tap [pin_centre [$gate findITerm CLK]]] [$gate findITerm CLK]
+    }
+  }
+  dict for {name pins} $late {
+    set x   [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex [pin_centre $pin] 0}]] / double([llength $pins]))}]
+    set y   [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex [pin_centre $pin] 1}]] / double([llength $pins]))}]
+    set net [clock_buffer clock_feed_$name $::line_master [list $x $y] [dict get $::tap_nodes $name]]
+    foreach pin $pins {
+      rehang $pin $net
+    }
+    estimate_nets [dict get $::tap_nodes $name] $net
+    lappend ::feeds $name
+  }
+}
+
+# A feed tries its tap's trunk node and each net of the tap's delay line, in
+# each drive, and keeps the one that brings its gates' registers nearest the
+# taps' mean arrival, late at SS and early at FF.
+proc fit_feeds {} {
+  foreach name $::feeds {
+    set feed   [$::block findInst clock_feed_$name]
+    set input  [$feed findITerm A]
+    set output [[$feed findITerm Y] getNet]
+    set gates  {}
+    foreach pin [$output getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend gates [$pin getInst]
+      }
+    }
+    set options {}
+    foreach net [line_nets $name] {
+      rehang $input $net
+      foreach drive {2 3 4 6f 8 12} {
+        swap_buffer $feed $drive
+        set mean    [tap_mean]
+        set offsets {}
+        foreach gate $gates {
+          lappend offsets [lmap group [mean_arrival [dict get $::groups [list gate $gate]]] ungated $mean {
+            expr {$group - $ungated}
+          }]
+        }
+        set worst [tcl::mathfunc::max {*}[lmap value [concat {*}$offsets] {expr {abs($value)}}]]
+        lappend options [list $worst $net $drive $offsets]
+      }
+    }
+    lassign [lindex [lsort -real -index 0 $options] 0] worst net drive offsets
+    rehang $input $net
+    swap_buffer $feed $drive
+    set late  [lmap offset $offsets {lindex $offset 0}]
+    set early [lmap offset $offsets {lindex $offset 1}]
+    puts [format "top_cts: clock_feed_%s by BUFx%s on %s, %d gates, registers %+.1f to %+.1f ps at SS and %+.1f to %+.1f ps at FF off the taps' mean" \
+      $name $drive [$net getName] [llength $gates] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+      [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+  }
+}
+
+add_feeds $gate_misses
+fit_feeds
 remove_idle_buffers
 estimate_parasitics -placement
 
@@ -772,17 +921,11 @@ proc hang_banks {} {
     set name   [$bank getName]
     set driver [$::block findInst clock_bank_$name]
     set input  [$driver findITerm A]
-    set choice [list [dict get $::tap_nodes $name]]
-    if {[dict exists $::lines $name]} {
-      foreach cell [dict get $::lines $name] {
-        lappend choice [[$cell findITerm Y] getNet]
-      }
-    }
     set options {}
-    foreach net $choice {
-      move_pin $input $net
+    foreach net [line_nets $name] {
+      rehang $input $net
       foreach drive {2 3 4 6f 8 12} {
-        $driver swapMaster [$::tech findMaster BUFx${drive}_ASAP7_75t_$::vt]
+        swap_buffer $driver $drive
         set offsets [lmap arrival [arrivals [$bank findITerm clk]] latency $::bank_latency average $mean {
           expr {$arrival + $latency - $average}
         }]
@@ -790,8 +933,8 @@ proc hang_banks {} {
       }
     }
     lassign [lindex [lsort -real -index 0 $options] 0] off net drive offsets
-    move_pin $input $net
-    $driver swapMaster [$::tech findMaster BUFx${drive}_ASAP7_75t_$::vt]
+    rehang $input $net
+    swap_buffer $driver $drive
     puts [format "top_cts: %s/clk by BUFx%s on %s, %+.1f ps at SS and %+.1f ps at FF off its target" \
       $name $drive [$net getName] {*}$offsets]
   }
@@ -812,6 +955,15 @@ foreach pass {1 2} {
   estimate_parasitics -placement
 }
 fit_lines
+fit_feeds
+
+# The last fit can move a tap by whole line buffers, and the gates hung on
+# its tree move with it: bank 4's line went from three buffers to one and
+# its gates came 46 to 54 ps early (run top-cts-17). So the gates are hung
+# once more.
+hang_gates
+remove_idle_buffers
+estimate_parasitics -placement
 hang_banks
 
 # ----------------------------------------------------------------------------
