@@ -280,10 +280,10 @@ reason = "the pass bits are loaded only in the cycle that sets done, and a new s
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, chains and lockup latches are inserted after synthesis; the RTL ties scan_out low"
+reason = "scan flops, chains and lockup latches are inserted after synthesis; the RTL ties scan_out low and wires each scan input straight to its bank, where the chain stage puts a port flop and a lockup latch, so the banks' scan inputs are held and their chains are tested by the scan shift simulation"
 
 [[allow]]
 what   = "latch"

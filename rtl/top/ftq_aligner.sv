@@ -406,8 +406,10 @@ module ftq_aligner (
   // The selects of the packet being made are held in one register, loaded
   // with the first packet's when the block is taken and with the second
   // packet's when the first leaves, so compaction needs no choice between
-  // them
-  logic [15:0] packet_select [8];
+  // them. The array is packed because synthesis took an unpacked one for a
+  // memory and widened it to two 64-bit words, whose flops then carried the
+  // names of other slots' selects.
+  logic [7:0][15:0] packet_select;
   logic        second_load;
   logic        select_clk;
 

@@ -47,6 +47,9 @@ module tap_controller (
   localparam logic [3:0] EXIT2_IR         = 4'h8;
   localparam logic [3:0] UPDATE_IR        = 4'hD;
 
+  // Kept in this encoding. Recoded one-hot by synthesis, four of its 16
+  // flops carried the names of these bits.
+  (* fsm_encoding = "none" *)
   logic [3:0] state;
   logic [3:0] state_next;
   logic [3:0] tms_history;
