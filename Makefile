@@ -232,7 +232,7 @@ synth-top: $(TOP)/1_synth.v
 place-top: $(TOP)/3_3_place_detail.odb $(BUILD)/ftq_top_place.png
 cts-top: $(TOP)/4_1_cts.odb
 route-top: $(TOP)/5_3_eco.odb
-gds-top: $(TOP)/6_final.gds
+gds-top: $(TOP)/6_final.gds $(BUILD)/ftq_top_route.png
 
 .PHONY: gds
 gds: gds-bank abstract-bank gds-top
@@ -261,6 +261,10 @@ $(BUILD)/ftq_bank_place.png: $(BANK)/3_3_place_detail.odb flow/layout_image.py
 
 $(BUILD)/ftq_top_place.png: $(TOP)/3_3_place_detail.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $(TOP)/3_3_place_detail.def $@ \
+	  $(addprefix --lef ,$(PICTURE_LEFS) $(ABSTRACT))
+
+$(BUILD)/ftq_top_route.png: $(TOP)/6_final.def flow/route_image.py
+	$(PYTHON_EXE) flow/route_image.py $(TOP)/6_final.def $@ \
 	  $(addprefix --lef ,$(PICTURE_LEFS) $(ABSTRACT))
 
 # ============================================================================

@@ -426,12 +426,13 @@ G3     The clk trunk's half-node buffers read 321 to 329 ps of    medium    Trun
        resizer                                                              driver. The ring clock's port wire to its root buffer and    leaves; the sign-off run's max-slew check
                                                                             the ring clock mux selects stay with the ECO stage (finding  on the routed top follows the route of run
                                                                             P11)                                                         top-route-26
-G4     With the centre spread, the crossbar's store registers     high      Open. A gate reach of 80 um instead of 60 let the gates      run top-cts-12 (clock stage summary), run
-       lie over about 184 by 43 um instead of 60 by 29, their               take the tap's delay line and meet their target, but skew    top-cts-13 (the longer reach, stopped);
-       gated trees grew a level, and the five crossbar clock                rose to 173.6 ps and port registers to 87.3 ps from the      open item top_backend
-       gates came 75 to 93 ps later than the taps' mean on the              mean at SS, so it was taken back. The gates need an earlier
-       earliest net within their reach: skew at SS 152.5 ps                 net of their own within reach, or the crossbar's registers
-       against 88                                                           a tighter group
+G4     With the centre spread, the crossbar's store registers     high      Fixed at the clock stage (409c41c). The gates that miss by   runs top-cts-16 to top-cts-19 (clock stage
+       lie over about 184 by 43 um instead of 60 by 29, their               more than 50 ps share a feed buffer at their centroid, fed   summary, runs/top_route.rst section 25);
+       gated trees grew a level, and the five crossbar clock                from bank 4's trunk node, and every fit times the nets it    the routed check follows the route of the
+       gates came 75 to 93 ps later than the taps' mean on the              moves with fresh estimates. From the same placement the      new tree (open item top_backend)
+       earliest net within their reach: skew at SS 152.5 ps                 skew at SS fell from 153.0 to 72.7 ps and at FF from 95.6
+       against 88                                                           to 63.4 ps, with port registers 20.8 ps (SS) and 43.5 ps
+                                                                            (FF) from the mean. The routed top is still to be read
 G5     The trunk's double-width wires leave Rect Only violations  high      The kit allows no width of an even multiple of the minimum   run top-route-26 (marker file of the last
        that the router cannot clear: 180 at the end of run top-             on M4 to M7 (deck rules M4.W.3 to M7.W.3, the LEF width      pass); run top-route-32 (marker file of
        route-26 (M5 147, M4 30, M6 3), all on clock_trunk nets              table), so the trunk rule keeps the default width and        the last pass); the top's sign-off drc
@@ -478,4 +479,29 @@ G9     The 321 to 329 ps slew read at the half-node buffers in    medium    Open
 G10    The plan says the trunk is routed on M6 and M7 with a      low       Section 6.2 states the rule as built. The layer range        this table (G8)
        non-default width and spacing, and section 6.2 now keeps             follows G8
        the default width on M4 to M7
+=====  =========================================================  ========  ===========================================================  ==========================================
+
+14. Findings from the top's first sign-off run
+==============================================
+
+The routed top of run top-route-32, its first sign-off run and the global
+route of the new clock tree gave findings G11 to G14.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+G11    The top's equivalence checks fail on the banks' 32 scan    medium    The [[inserted]] table holds the banks' scan inputs at 0 as  signoff run --only equiv on run top-
+       inputs, which the chain stage drives from a port flop and            well as scan_en, with its reason (55598cb); the chains are   route-32's netlist (6 of 6 items)
+       a lockup latch instead of the RTL's straight wire                    tested by the scan shift simulation
+G12    The rtl check reads 127 registers as different: synthesis  high      packet_select is a packed array and the TAP state keeps its  the module comparisons of
+       widened packet_select as a memory and recoded the TAP                encoding (55598cb). On the aligner and the TAP alone all     runs/top_route.rst section 26; the top's
+       state one-hot, and the new flops carry the RTL's names of            1,948 and 56 registers prove equal when paired by name       rtl check on the next netlist
+       other bits
+G13    The global router takes 300 of the 324 cache port nets     medium    Open. A route of those nets alone does the same; with M8     guides of run top-route-31 (section 26);
+       down the channels on M2 to M5 instead of on M7 over the              open to signals 245 take M7. Pins over the channels, or the  the sign-off max-slew check
+       banks, and 14 input buffers read 335 to 381 ps of slew               M7 runs drawn before the route, are the candidates
+G14    The clock tree that meets the skew limit costs the paths   high      Open. The class of paths into the crossbar, with bank 0's    run top-route-33 (global routing stage)
+       into the crossbar their late clock: global routing ends              read-valid path, is the next closure item
+       at -23.8 ps and -0.111 ns, and hold at -9.5 ps on a scan
+       input
 =====  =========================================================  ========  ===========================================================  ==========================================

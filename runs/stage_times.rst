@@ -44,6 +44,7 @@ ftq_top    scan chains         7 min 7 s     4        0.9
 ftq_top    clock tree          31 min 48 s   4        2.3
 ftq_top    shift hold          3 min 24 s    4        2.0
 ftq_top    global route        74 min 10 s   4        5.1
+ftq_top    detailed route      2 h 56 min    12       29.5
 =========  ==================  ============  =======  ========
 
 The bank now takes about one hour from synthesis to its views (2 h 10 min
@@ -56,5 +57,9 @@ its ECO stage 1 h 58 min there, most of it a second route of the whole
 level, which any repair other than threshold swaps still needs because
 the router starts its passes again. A clean rebuild of both levels to the
 top's GDS therefore takes about 7 hours, against the 4.5 hours that a
-session's clean sign-off run needs. The top's detailed route and ECO
-stage of run top-route-32 are added when they end. n/m: not measured.
+session's clean sign-off run needs. The top's detailed route of run
+top-route-32 took 2 h 56 min, 48 min of it in its second pass with two
+trial runs beside it (36 min in the session before, alone). Its ECO stage
+was stopped in its setup repair (``top_route.rst`` section 26), so it has
+no figure here. The sign-off command's DRC of the top runs in about 390
+windows, some 25 in the first half hour at ``-j 3``. n/m: not measured.

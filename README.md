@@ -10,44 +10,40 @@ partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
 
 ![Bank after routing: the 64x256 SRAM at the west end and the 64x28 at the east end, both facing the logic](runs/ftq_bank_final.png)
 
-**Status: the bank is signed off, the top is in its detailed route, and the
-RTL is not frozen.** The bank was rebuilt from an empty build folder at
-commit 5526a12, and its sign-off run gives SIGNOFF PASS (28 checks passed),
-with setup met by 8.0 ps at SS and hold by 8.4 ps at FF in every mode, the
-same figures as at 10096e7 (runs bank-route-11, 13 and 14). Of the
-project's own checks on the bank, only the scan wire share misses (4.85%
-against 3% in run bank-route-9), after three attempts (runs bank-route-4, 6
-and 10).
+**Status: the bank is signed off; the top is routed and has had its first
+sign-off run, not signed off; the RTL is not frozen.** The bank was rebuilt
+at 2431a94 and gives SIGNOFF PASS (run bank-route-15: 28 checks passed,
+setup +7.1 ps at SS, hold +8.3 ps at FF). Of the project's own checks on
+the bank, only the scan wire share misses (4.85% against 3% in run
+bank-route-9), after three attempts (runs bank-route-4, 6 and 10).
 
-The top's centre has room: its region is a sixth wider and the top is
-placed at a target density of 0.40 (run top-place-14). Its earlier route
-ended with 180 violations, all of the router's rectangle rule on the clock
-trunk's double-width wires, which the kit's width rules forbid on M4 to
-M7. The trunk rule now keeps the default width and doubles only the
-spacing, and every clock net above the leaves routes on M6 and M7 only, as
-the plan says. Rebuilt on that rule and those layers, the top reaches the
-end of global routing at -1.0 ps of setup, -0.001 ns TNS and +10.0 ps of
-hold with no overflow (run top-route-31, against -68.6 ps, -1.276 ns and
-+10.0 ps on M4 to M7 from the same database, run top-route-30), and its
-detailed route (run top-route-32) was running when this revision was
-committed. A detailed route cannot be resumed from a saved database in
-this router (run bank-route-12), so the top's route ends after pass 23 at
-the latest.
+The top was routed in detail at 48c78ba (run top-route-32, 12 threads,
+2 h 56 min) and ended with 4 violations, all in one spot beside a VSS via
+stack. Extracted, it reads -134.7 ps of setup at SS (TNS -68.3 ns) and
++4.4 ps of hold before its ECO stage, against -1.0 ps on the global
+routes. The ECO stage was stopped in its setup repair, and the first
+sign-off run read the routed database without it. Of its checks that
+ended within the session, lock, size, design, structure, bench, coverage,
+placement, gate-level simulation, mutants and power passed, and equiv and
+rtl failed. Both failures were traced and fixed for the next netlist
+(55598cb): the banks' scan inputs are held in the equivalence checks, and
+two registers that synthesis renamed (a select array widened as a memory,
+the TAP state recoded one-hot) keep their RTL shape. The run's DRC, which
+cuts the merged top into about 390 windows, could not end within the
+session, so the top has no verdict yet (`runs/top_route.rst` section 26).
 
-The bank routes on twelve threads, and its ECO stage keeps the wires of
-cells that it only swaps for their threshold twins, so its repair of 16
-swaps no longer routes the bank again: the bank takes about one hour from
-synthesis to its views (was 2 h 10 min), and signs off as before (run
-bank-route-15: SIGNOFF PASS, setup +7.1 ps, hold +8.3 ps).
+The clock tree now meets the skew limit: the crossbar's clock gates hang
+on a feed buffer of their own, and the skew at SS fell from 153.0 to
+72.7 ps against 88 (409c41c, run top-cts-19). The paths into the
+crossbar then lose the late clock that they had, and the global routing
+stage ends at -23.8 ps and hold -9.5 ps on one scan input (run
+top-route-33), the next class of closure. The top's cache port nets run
+down the channels instead of over the banks on M7 (finding G13). A clean
+rebuild of both levels to the top's GDS still takes about 7 hours.
+Stage times are in `runs/stage_times.rst`, open items in
+`signoff/pending`, and the runs in `runs/`.
 
-The earlier routed top read -172.5 ps of setup on bank 0's read-valid path
-through the window merges to the crossbar, the specification's risk of the
-end banks feeding the aligner, and the ECO stage's repairs brought it to
--10.8 ps (run top-route-26). The clock skew at SS is 153.0 ps against 88,
-through the crossbar's gated trees (run top-cts-16). So the top still has
-no final database, GDS, sign-off run, flat timing or final-netlist
-simulation. Stage times are in `runs/stage_times.rst`. Open items stand in
-`signoff/pending`, and the runs are recorded in `runs/`.
+![Routed top (run top-route-32): M6 red, M7 violet, the eight banks in light blue](runs/ftq_top_route.png)
 
 ![Top placement with room for the centre (run top-place-14): the cells fill a wider region evenly below the eight banks](runs/ftq_top_place14.png)
 
@@ -58,17 +54,19 @@ figure and the run that made it. The bank's figures come from its sign-off
 runs at commits 10096e7 and 5526a12 (runs bank-route-11, 13 and 14), the top's bench, coverage
 and mutant figures from the sign-off command's logic checks on the same RTL
 (commit 03160c4), and the top's physical figures from runs top-place-14,
-top-cts-12 and top-route-25 and 26; the runs are listed in `runs/runs.rst`.
+top-cts-12, top-route-25 and top-route-32; the runs are listed in
+`runs/runs.rst`. The top's clock skew is 72.7 ps at SS and 63.4 ps at FF
+against 88 ps since run top-cts-19, at the clock stage only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000 | `test=workload` |
 | Block latency, resident | at most 12 cycles | 11 (one cycle more for the west-edge register) | `test=workload` |
-| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.0 ps at SS (capture +8.1), +119.1 ps at FF, shift +3,488.2 ps; top routed -172.5 ps at SS in func (TNS -89.3 ns) before its ECO stage, -10.8 ps after that stage's setup repair, not yet signed off | bank-route-13, top-route-26 |
-| Hold, every mode, SS and FF | 8 ps uncertainty | bank +17.0 ps at SS, +8.4 ps at FF, in every mode; top routed -2.8 ps before its ECO stage, not yet signed off | bank-route-13, top-route-26 |
+| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.0 ps at SS (capture +8.1), +119.1 ps at FF, shift +3,488.2 ps; top routed -134.7 ps at SS in func (TNS -68.3 ns) before its ECO stage, whose repair was stopped; not yet signed off | bank-route-13, top-route-32 |
+| Hold, every mode, SS and FF | 8 ps uncertainty | bank +17.0 ps at SS, +8.4 ps at FF, in every mode; top routed +4.4 ps before its ECO stage, not yet signed off | bank-route-13, top-route-32 |
 | Bank utilization | 54% | 52.9% routed | bank-route-11 |
 | Bank outline | about 1:1.3 | 76.9 x 101.5 um core, 79.1 x 103.7 um die (1:1.32) | bank-route-6 |
-| Top outline | 6:1 | 1,064.4 x 177.4 um die (6.0:1, 188,822 um2), routed with 180 violations left, all Rect Only on the clock trunk | top-route-26 |
+| Top outline | 6:1 | 1,064.4 x 177.4 um die (6.0:1, 188,822 um2), routed with 4 violations left beside one VSS via stack | top-route-32 |
 | Channels between partitions | at most 12 um | 10 um | top-place-9 |
 | SLVT share | at most 35% of cells | 0% (LVT and RVT only) | bank-route-9 |
 | Static IR drop | 0.6% bank, 1.8% top (3% at 1.25x workload power) | bank 0.32% of VDD and 0.29% of VSS at the workload power (estimate, 50 um bump pitch; 0.39% and 0.36% at 1.25 times it in run bank-route-9); top not measured | bank-route-11 |
