@@ -485,7 +485,7 @@ G10    The plan says the trunk is routed on M6 and M7 with a      low       Sect
 ==============================================
 
 The routed top of run top-route-32, its first sign-off run and the global
-route of the new clock tree gave findings G11 to G14.
+route of the new clock tree gave findings G11 to G15.
 
 =====  =========================================================  ========  ===========================================================  ==========================================
 Id     Failing case                                               Severity  Fix                                                          Covered by
@@ -504,4 +504,7 @@ G14    The clock tree that meets the skew limit costs the paths   high      Open
        into the crossbar their late clock: global routing ends              read-valid path, is the next closure item
        at -23.8 ps and -0.111 ns, and hold at -9.5 ps on a scan
        input
+G15    The top's scan_en reaches bank 7 through a serial chain    high      Open. The scan enable needs a tree of its own (clustered     run top-route-32's sign-off timing (shift,
+       of about 30 BUFx24 repeaters with some 60 loads each, 4.4            loads, or a register stage per region as the resets have),   SS)
+       ns, and shift setup misses by 922.4 ps at SS                         built before the resizer's repair
 =====  =========================================================  ========  ===========================================================  ==========================================

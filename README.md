@@ -31,6 +31,9 @@ two registers that synthesis renamed (a select array widened as a memory,
 the TAP state recoded one-hot) keep their RTL shape. The run's DRC, which
 cuts the merged top into about 390 windows, could not end within the
 session, so the top has no verdict yet (`runs/top_route.rst` section 26).
+Its timing reports show setup at -134.7 ps in func and -922.4 ps in shift
+at SS, the latter on `scan_en`, whose serial repeater chain takes 4.4 ns
+to reach bank 7, and hold at -14.0 ps on the `scan_out` port flops.
 
 The clock tree now meets the skew limit: the crossbar's clock gates hang
 on a feed buffer of their own, and the skew at SS fell from 153.0 to
