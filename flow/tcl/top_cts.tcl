@@ -96,6 +96,13 @@ proc move_pin {pin net} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# Built before the clock trees, so that one legalization takes both.
+source flow/tcl/scan_enable_tree.tcl
+
+# ----------------------------------------------------------------------------
 # Clock pins off the clk net
 # ----------------------------------------------------------------------------
 
@@ -1129,6 +1136,13 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 # timing inside the banks. The kit's delay cells fall under the *xp* bar and
 # are freed for this repair alone, and setup is repaired again afterwards
 # without taking the hold buffers out.
+# The scan outputs' hold counts from the registers' mean clock arrival, and
+# their port flops hang on the west tap, whose leaves come early: the
+# routed top of run top-route-32 missed it by 14.0 ps at SS in sign-off in
+# both modes, where the flow's own extraction read +4.4 ps. The repair
+# here asks 40 ps more of them, which a test output with half a shift
+# period of setup budget can spare.
+set_output_delay {*}$::clk_edge -min -40 [get_ports {scan_out[*]}]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
