@@ -361,6 +361,18 @@ set split_reach 100.0
 set split_span  100.0
 set split_count 0
 
+# The point a fraction of the way from one point to another, along x first
+proc path_point {from to fraction} {
+  lassign $from x0 y0
+  lassign $to x y
+  set along [expr {[distance $from $to] * $fraction}]
+  set dx [expr {abs($x - $x0)}]
+  if {$along <= $dx} {
+    return [list [expr {round($x0 + ($x > $x0 ? $along : -$along))}] $y0]
+  }
+  return [list $x [expr {round($y0 + ($y > $y0 ? 1 : -1) * ($along - $dx))}]]
+}
+
 proc split_long_leaf {net} {
   set driver [net_driver $net]
   set from   [pin_centre $driver]
@@ -389,15 +401,8 @@ proc split_long_leaf {net} {
     set length [dbu_to_um [distance $from [list $x $y]]]
     set steps  [expr {max(1, int(ceil($length / $::split_reach - 1e-6)))}]
     set source $net
-    lassign $from x0 y0
-    set dx [expr {abs($x - $x0)}]
     for {set step 1} {$step < $steps} {incr step} {
-      set along [expr {[distance $from [list $x $y]] * $step / double($steps)}]
-      if {$along <= $dx} {
-        set at [list [expr {round($x0 + ($x > $x0 ? $along : -$along))}] $y0]
-      } else {
-        set at [list $x [expr {round($y0 + ($y > $y0 ? 1 : -1) * ($along - $dx))}]]
-      }
+      set at [path_point $from [list $x $y] [expr {double($step) / $steps}]]
       set source [clock_buffer clock_split_[incr ::split_count] $::tap_master $at $source]
     }
     set name   clock_split_[incr ::split_count]
@@ -438,6 +443,39 @@ foreach net [$block getNets] {
   split_long_leaf $net
 }
 puts "top_cts: $split_count buffers on long leaf nets"
+
+# The tree builder put the ring clock's root buffer beside its sinks, about
+# 420 um from the pin, and left the wire between them bare: on the routed
+# top of run top-route-32 that buffer's input read 820 ps of slew in
+# sign-off, which only the ECO stage's repeaters, after the route, could
+# mend. A clock port whose net has one load farther than split_reach from
+# the pin gets its repeaters here, every split_reach along the way.
+proc repeat_port_net {name} {
+  set port  [$::block findBTerm $name]
+  set net   [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set load   [lindex $loads 0]
+  set from   [pin_centre $port]
+  set to     [pin_centre $load]
+  set length [dbu_to_um [distance $from $to]]
+  set steps  [expr {int(ceil($length / $::split_reach - 1e-6))}]
+  set source $net
+  for {set step 1} {$step < $steps} {incr step} {
+    set source [clock_buffer clock_port_${name}_$step $::tap_master \
+      [path_point $from $to [expr {double($step) / $steps}]] $source]
+  }
+  if {$source ne $net} {
+    move_pin $load $source
+  }
+  puts [format "top_cts: %s reaches its load %.1f um away through %d repeaters" $name $length [expr {max(0, $steps - 1)}]]
+  return [expr {max(0, $steps - 1)}]
+}
+foreach port {ring_clk tap_tck} {
+  repeat_port_net $port
+}
 
 # ----------------------------------------------------------------------------
 # Timing with the tree
@@ -1129,6 +1167,13 @@ puts [clock_summary]
 # Repair
 # ----------------------------------------------------------------------------
 
+# Synthesis maps no scan flop, since SDF* is barred to it, and the scan
+# stage makes each flop an SDFHx1. On the routed top of run top-route-32
+# such a flop's QN drove ten loads at 283 ps of slew at the head of the
+# worst path (176 ps from clock to output). The clock stage's repairs may
+# size scan flops up to SDFHx4, which has the same pins; the later stages
+# bar them again, so a flop sized here keeps its size.
+unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 
