@@ -1167,6 +1167,11 @@ puts [clock_summary]
 # Repair
 # ----------------------------------------------------------------------------
 
+# The repairs estimate the wires with the top's capacitance, which the
+# tree above was balanced without.
+source flow/tcl/top_wire_rc.tcl
+estimate_parasitics -placement
+
 # Synthesis maps no scan flop, since SDF* is barred to it, and the scan
 # stage makes each flop an SDFHx1. On the routed top of run top-route-32
 # such a flop's QN drove ten loads at 283 ps of slew at the head of the

@@ -1,0 +1,45 @@
+# ============================================================================
+# top_wire_rc.tcl: the top's wire capacitance for estimates
+# ============================================================================
+
+# The platform's layer values come from its correlation on small blocks.
+# On the top they read far less capacitance than the extraction of the
+# routed level: over the 1,260 nets of the 300 worst routed paths of run
+# top-route-32, the extracted wire capacitance was 1.59 times the placement
+# estimate (1.36 at the median net, 1.60 over the nets above 5 fF), and
+# setup read -134.7 ps routed where the estimates of the same paths read
+# about 0 and the global routes -1.0 ps. The repairs before the route
+# therefore see each layer's capacitance, and the signal wire's, 1.5 times
+# the platform's value. Resistance stays as the platform gives it.
+#
+# Sourced by the top's clock stage before its repairs, and by
+# flow/tcl/top_routing.tcl, so the global routing stage's estimates and
+# repairs see the same values. The clock wire's own value, set on M5 by the
+# clock stage, is left as it is, so the tree is balanced as before.
+set top_wire_cap_scale 1.5
+
+proc scale_wire_capacitance {scale} {
+  set channel [open $::platform/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set layers 0
+  set signal 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} \
+           $line -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      incr layers
+    } elseif {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} \
+                 $line -> resistance capacitance]} {
+      set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      incr signal
+    }
+  }
+  if {$layers < 7 || $signal != 1} {
+    error "top_wire_rc: $::platform/setRC.tcl gave $layers layer values and $signal signal wire values,\
+      where 7 and 1 are expected"
+  }
+  puts "top_wire_rc: capacitance of $layers layers and of the signal wire times $scale"
+}
+
+scale_wire_capacitance $top_wire_cap_scale
