@@ -1167,9 +1167,11 @@ puts [clock_summary]
 # Repair
 # ----------------------------------------------------------------------------
 
-# The repairs estimate the wires with the top's capacitance, which the
-# tree above was balanced without.
+# The electrical repair estimates the wires with the top's capacitance,
+# which the tree above was balanced without, and the timing repairs with
+# the platform's (flow/tcl/top_wire_rc.tcl).
 source flow/tcl/top_wire_rc.tcl
+scale_wire_capacitance $top_wire_cap_scale
 estimate_parasitics -placement
 
 # Synthesis maps no scan flop, since SDF* is barred to it, and the scan
@@ -1180,6 +1182,8 @@ estimate_parasitics -placement
 # bar them again, so a flop sized here keeps its size.
 unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
 repair_design -slew_margin 20 -cap_margin 20
+scale_wire_capacitance 1.0
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 
 # Hold is repaired at the fast corner with 5 ps of margin for the flat

@@ -29,7 +29,3 @@ foreach layer {M4 M6} {
 # -97.4 ps with M4 to M7, and ended at -1.0 ps and +10.0 ps of hold (run
 # top-route-31, against run top-route-30).
 set_routing_layers -signal M2-M7 -clock M6-M7
-
-# The estimates and repairs before the route take the top's wire
-# capacitance (flow/tcl/top_wire_rc.tcl).
-source flow/tcl/top_wire_rc.tcl

@@ -9,13 +9,21 @@
 # estimate (1.36 at the median net, 1.60 over the nets above 5 fF), and
 # setup read -134.7 ps routed where the estimates of the same paths read
 # about 0 and the global routes -1.0 ps. The repairs before the route
-# therefore see each layer's capacitance, and the signal wire's, 1.5 times
-# the platform's value. Resistance stays as the platform gives it.
+# The routed slews and capacitances that sign-off limits follow the routed
+# wires, so the clock stage's electrical repair sees each layer's
+# capacitance, and the signal wire's, 1.5 times the platform's value.
+# Resistance stays as the platform gives it.
 #
-# Sourced by the top's clock stage before its repairs, and by
-# flow/tcl/top_routing.tcl, so the global routing stage's estimates and
-# repairs see the same values. The clock wire's own value, set on M5 by the
-# clock stage, is left as it is, so the tree is balanced as before.
+# The timing repairs keep the platform's values. With 1.5 times for the
+# clock stage's setup repair as well, the repair started at -379.7 ps on
+# 2,964 endpoints and printed no further row in 61 minutes (run
+# top-cts-20); with 1.25 times, at -271.0 ps on 2,344 endpoints, likewise
+# (run top-cts-21). Both were stopped. The estimate's setup gap stays open
+# (review finding G16).
+#
+# Sourced by the top's clock stage, which calls scale_wire_capacitance
+# with the scale before its electrical repair and with 1.0 after it. The
+# clock wire's own value, set on M5 by the clock stage, is left as it is.
 set top_wire_cap_scale 1.5
 
 proc scale_wire_capacitance {scale} {
@@ -41,5 +49,3 @@ proc scale_wire_capacitance {scale} {
   }
   puts "top_wire_rc: capacitance of $layers layers and of the signal wire times $scale"
 }
-
-scale_wire_capacitance $top_wire_cap_scale
