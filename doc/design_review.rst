@@ -504,7 +504,40 @@ G14    The clock tree that meets the skew limit costs the paths   high      Open
        into the crossbar their late clock: global routing ends              read-valid path, is the next closure item
        at -23.8 ps and -0.111 ns, and hold at -9.5 ps on a scan
        input
-G15    The top's scan_en reaches bank 7 through a serial chain    high      Open. The scan enable needs a tree of its own (clustered     run top-route-32's sign-off timing (shift,
-       of about 30 BUFx24 repeaters with some 60 loads each, 4.4            loads, or a register stage per region as the resets have),   SS)
-       ns, and shift setup misses by 922.4 ps at SS                         built before the resizer's repair
+G15    The top's scan_en reaches bank 7 through a serial chain    high      Fixed at the clock stage (83e348a): flow/tcl/                run top-route-32's sign-off timing (shift,
+       of about 30 BUFx24 repeaters with some 60 loads each, 4.4            scan_enable_tree.tcl replaces the placement repair's chain   SS); run top-route-34's sign-off timing
+       ns, and shift setup misses by 922.4 ps at SS                         by a trunk of repeaters every 100 um along the spine with    (shift, SS and FF)
+                                                                            branch and leaf buffers. On run top-route-32's placement
+                                                                            the estimate to bank 7 falls from 3.05 to 0.91 ns, and hold
+                                                                            at the SE pins reads +91 ps at FF
+=====  =========================================================  ========  ===========================================================  ==========================================
+
+15. Findings from the routed top's timing
+=========================================
+
+Reading run top-route-32's routed database against its estimates, and its
+first sign-off run's timing and slew reports, gave findings G16 to G19. Each
+fix is in the clock stage or the top's routing settings, so that the bank's
+stages stay as they are.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+G16    Setup reads -134.7 ps on the routed top where the          high      Open for setup. The clock stage's electrical repair sees     runs/top_route.rst section 28 (the
+       placement estimates of the same paths read about 0 and               1.5 times the platform's wire capacitance (flow/tcl/         measurement, runs top-cts-20 and 21);
+       the global routes -1.0 ps: on the 1,260 nets of the 300              top_wire_rc.tcl, b7e2a98). With the same values in its       run top-route-34's routed timing
+       worst routed paths the extraction gives 1.59 times the               setup repair, the repair printed no row after its first in
+       estimate's wire capacitance (1.36 at the median net)                 61 minutes at -379.7 ps on 2,964 endpoints (1.25 times:
+                                                                            -271.0 ps on 2,344), and was stopped
+G17    The scan outputs miss hold by 14.0 ps at SS in sign-off,   medium    The clock stage repairs the scan outputs' hold with 40 ps    run top-route-34's sign-off hold (func
+       where the flow's extraction read +4.4 ps: their port                 more margin (83e348a); a test output with half a shift       and shift, SS and FF)
+       flops hang on the west tap, about 90 ps before the                   period of setup budget can spare it
+       register that sign-off takes for the mean
+G18    The ring clock's root buffer stands 419 um from its pin    medium    The clock stage gives a clock port's net with one far load   run top-route-34's sign-off max-slew
+       with a bare wire between: 820 ps of slew at sign-off;                repeaters every 100 um (6330cfa): four BUFx12 on the ring    check
+       only the ECO stage's repeaters mended it, after the route            clock
+G19    Every scan flop is an SDFHx1, since synthesis is barred    medium    The clock stage's repairs may size scan flops up to SDFHx4,  the clock stage's log of run top-cts-20;
+       from SDF* cells; at the head of the routed top's worst               which has the same pins (6330cfa)                            run top-route-34's worst paths
+       path one drove ten loads at 283 ps of slew (176 ps from
+       clock to output)
 =====  =========================================================  ========  ===========================================================  ==========================================
