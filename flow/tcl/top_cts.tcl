@@ -100,7 +100,7 @@ proc move_pin {pin net} {
 # ----------------------------------------------------------------------------
 
 # Built before the clock trees, so that one legalization takes both.
-source flow/tcl/scan_enable_tree.tcl
+source flow/tcl/fanout_tree.tcl
 
 # ----------------------------------------------------------------------------
 # Clock pins off the clk net
