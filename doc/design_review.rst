@@ -504,19 +504,19 @@ G14    The clock tree that meets the skew limit costs the paths   high      Open
        into the crossbar their late clock: global routing ends              read-valid path, is the next closure item
        at -23.8 ps and -0.111 ns, and hold at -9.5 ps on a scan
        input
-G15    The top's scan_en reaches bank 7 through a serial chain    high      Fixed at the clock stage (83e348a): flow/tcl/                run top-route-32's sign-off timing (shift,
-       of about 30 BUFx24 repeaters with some 60 loads each, 4.4            scan_enable_tree.tcl replaces the placement repair's chain   SS); run top-route-34's sign-off timing
-       ns, and shift setup misses by 922.4 ps at SS                         by a trunk of repeaters every 100 um along the spine with    (shift, SS and FF)
-                                                                            branch and leaf buffers. On run top-route-32's placement
-                                                                            the estimate to bank 7 falls from 3.05 to 0.91 ns, and hold
-                                                                            at the SE pins reads +91 ps at FF
+G15    The top's scan_en reaches bank 7 through a serial chain    high      Fixed at the clock stage (83e348a, ca3f82c): flow/tcl/       run top-route-32's sign-off timing (shift,
+       of about 30 BUFx24 repeaters with some 60 loads each, 4.4            fanout_tree.tcl replaces the placement repair's chain by a   SS); run top-route-34's sign-off timing
+       ns, and shift setup misses by 922.4 ps at SS                         trunk of repeaters every 100 um along the spine with branch  (shift, SS and FF)
+                                                                            and leaf buffers. On run top-route-32's placement the
+                                                                            estimate to bank 7 falls from 3.05 to 0.91 ns, and hold at
+                                                                            the SE pins reads +91 ps at FF
 =====  =========================================================  ========  ===========================================================  ==========================================
 
 15. Findings from the routed top's timing
 =========================================
 
 Reading run top-route-32's routed database against its estimates, and its
-first sign-off run's timing and slew reports, gave findings G16 to G19. Each
+first sign-off run's timing and slew reports, and the rebuilt clock stage, gave findings G16 to G20. Each
 fix is in the clock stage or the top's routing settings, so that the bank's
 stages stay as they are.
 
@@ -540,4 +540,11 @@ G19    Every scan flop is an SDFHx1, since synthesis is barred    medium    The 
        from SDF* cells; at the head of the routed top's worst               which has the same pins (6330cfa)                            run top-route-34's worst paths
        path one drove ten loads at 283 ps of slew (176 ps from
        clock to output)
+G20    The centre's reset register reaches the aligner's          high      The clock stage rebuilds scan_en and every register          the clock stage log of run top-cts-24;
+       field clock gate through a chain of 25 buffers that                  output with more than 128 sinks behind buffers as a          run top-route-34's global routes
+       the placement repair strung (929 ps of 1,111), and                   trunk, branch and leaf tree (ca3f82c): 27 register
+       with the gates clocked early the enable reads                        outputs on this placement, whose chains were 5 to 22
+       -169.9 ps, the worst endpoint of the clock stage's                   buffers deep; the gate's enable then reads +380.3 ps
+       repair, which printed no row after its first in 36                   with ideal clocks
+       minutes (run top-cts-22, stopped)
 =====  =========================================================  ========  ===========================================================  ==========================================
