@@ -35,14 +35,22 @@ Its timing reports show setup at -134.7 ps in func and -922.4 ps in shift
 at SS, the latter on `scan_en`, whose serial repeater chain takes 4.4 ns
 to reach bank 7, and hold at -14.0 ps on the `scan_out` port flops.
 
-The clock tree now meets the skew limit: the crossbar's clock gates hang
-on a feed buffer of their own, and the skew at SS fell from 153.0 to
-72.7 ps against 88 (409c41c, run top-cts-19). The paths into the
-crossbar then lose the late clock that they had, and the global routing
-stage ends at -23.8 ps and hold -9.5 ps on one scan input (run
-top-route-33), the next class of closure. The top's cache port nets run
-down the channels instead of over the banks on M7 (finding G13). A clean
-rebuild of both levels to the top's GDS still takes about 7 hours.
+The clock tree meets the skew limit (72.7 ps at SS against 88 in run
+top-cts-19, 65.7 ps in run top-cts-24). The new RTL was synthesized and
+placed again, and its clock stage now also rebuilds `scan_en` and 27
+register outputs of high fanout as trees in place of the placement
+repair's serial chains (review findings G15 and G20), gives the ring
+clock's port net its repeaters before the route (G18), repairs slew and
+capacitance at 1.5 times the platform's wire capacitance (the routed top
+read 1.59 times the estimate's, G16), sizes scan flops (G19) and asks 40 ps
+more hold of the scan outputs (G17). That stage ends at -5.7 ps of setup
+and +2.7 ps of hold (run top-cts-24, ca3f82c). Its global routing stage
+stopped in repair on the router's GRT-0183 (run top-route-34), so the new
+netlist is not routed yet and the top still has no verdict
+(`runs/top_route.rst` sections 28 and 29). The cache port nets still run
+down the channels (finding G13), and routed setup still needs the
+estimate's capacitance gap closed (G16). A clean rebuild of both levels to
+the top's GDS takes about 7 hours.
 Stage times are in `runs/stage_times.rst`, open items in
 `signoff/pending`, and the runs in `runs/`.
 
