@@ -220,7 +220,7 @@ $(eval $(call stage,ftq_top,3_4_scan_chains,flow/tcl/scan_chains.tcl,$(TOP)/3_3_
 $(TOP)/scan_chains.json: $(TOP)/3_4_scan_chains.odb ;
 $(eval $(call stage,ftq_top,4_1_cts,flow/tcl/top_cts.tcl,$(TOP)/3_4_scan_chains.odb flow/tcl/fanout_tree.tcl flow/tcl/top_wire_rc.tcl $(BANK)/ftq_bank_clock_slow.txt $(BANK)/ftq_bank_clock_fast.txt $(TOP_SDC)))
 $(eval $(call stage,ftq_top,4_2_shift_hold,flow/tcl/shift_hold.tcl,$(TOP)/4_1_cts.odb $(TOP_SDC)))
-$(eval $(call stage,ftq_top,5_1_route_global,flow/tcl/route_global.tcl,$(TOP)/4_2_shift_hold.odb flow/tcl/routing.tcl flow/tcl/top_routing.tcl $(TOP_SDC)))
+$(eval $(call stage,ftq_top,5_1_route_global,flow/tcl/top_route_global.tcl,$(TOP)/4_2_shift_hold.odb flow/tcl/route_global.tcl flow/tcl/top_wire_rc.tcl flow/tcl/routing.tcl flow/tcl/top_routing.tcl $(TOP_SDC)))
 $(eval $(call stage,ftq_top,5_2_route_detail,flow/tcl/top_route_detail.tcl,$(TOP)/5_1_route_global.odb flow/tcl/route_detail.tcl flow/tcl/routing.tcl flow/tcl/top_routing.tcl $(TOP_SDC)))
 $(eval $(call stage,ftq_top,5_3_eco,flow/tcl/eco.tcl,$(TOP)/5_2_route_detail.odb flow/tcl/routing.tcl flow/tcl/top_routing.tcl flow/tcl/extract.tcl flow/tcl/cell_swap.tcl $(TOP_SDC)))
 $(eval $(call stage,ftq_top,6_1_fill,flow/tcl/fill.tcl,$(TOP)/5_3_eco.odb $(TOP_SDC)))
