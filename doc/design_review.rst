@@ -505,7 +505,7 @@ G14    The clock tree that meets the skew limit costs the paths   high      Open
        at -23.8 ps and -0.111 ns, and hold at -9.5 ps on a scan
        input
 G15    The top's scan_en reaches bank 7 through a serial chain    high      Fixed at the clock stage (83e348a, ca3f82c): flow/tcl/       run top-route-32's sign-off timing (shift,
-       of about 30 BUFx24 repeaters with some 60 loads each, 4.4            fanout_tree.tcl replaces the placement repair's chain by a   SS); run top-route-34's sign-off timing
+       of about 30 BUFx24 repeaters with some 60 loads each, 4.4            fanout_tree.tcl replaces the placement repair's chain by a   SS); run top-route-35's sign-off timing
        ns, and shift setup misses by 922.4 ps at SS                         trunk of repeaters every 100 um along the spine with branch  (shift, SS and FF)
                                                                             and leaf buffers. On run top-route-32's placement the
                                                                             estimate to bank 7 falls from 3.05 to 0.91 ns, and hold at
@@ -516,35 +516,53 @@ G15    The top's scan_en reaches bank 7 through a serial chain    high      Fixe
 =========================================
 
 Reading run top-route-32's routed database against its estimates, and its
-first sign-off run's timing and slew reports, and the rebuilt clock stage, gave findings G16 to G20. Each
-fix is in the clock stage or the top's routing settings, so that the bank's
-stages stay as they are.
+first sign-off run's timing and slew reports, the rebuilt clock stage and
+its global routing stage and its route gave findings G16 to G24. Each fix
+is in the clock stage or the top's own routing stages and settings, so that
+the bank's stages stay as they are.
 
 =====  =========================================================  ========  ===========================================================  ==========================================
 Id     Failing case                                               Severity  Fix                                                          Covered by
 =====  =========================================================  ========  ===========================================================  ==========================================
 G16    Setup reads -134.7 ps on the routed top where the          high      Open for setup. The clock stage's electrical repair sees     runs/top_route.rst section 28 (the
-       placement estimates of the same paths read about 0 and               1.5 times the platform's wire capacitance (flow/tcl/         measurement, runs top-cts-20 and 21);
-       the global routes -1.0 ps: on the 1,260 nets of the 300              top_wire_rc.tcl, b7e2a98). With the same values in its       run top-route-34's routed timing
+       placement estimates of the same paths read about 0 and               1.5 times the platform's wire capacitance (flow/tcl/         measurement, runs top-cts-20 and 21); run
+       the global routes -1.0 ps: on the 1,260 nets of the 300              top_wire_rc.tcl, b7e2a98). With the same values in its       top-route-35's routed timing
        worst routed paths the extraction gives 1.59 times the               setup repair, the repair printed no row after its first in
        estimate's wire capacitance (1.36 at the median net)                 61 minutes at -379.7 ps on 2,964 endpoints (1.25 times:
                                                                             -271.0 ps on 2,344), and was stopped
-G17    The scan outputs miss hold by 14.0 ps at SS in sign-off,   medium    The clock stage repairs the scan outputs' hold with 40 ps    run top-route-34's sign-off hold (func
-       where the flow's extraction read +4.4 ps: their port                 more margin (83e348a); a test output with half a shift       and shift, SS and FF)
+G17    The scan outputs miss hold by 14.0 ps at SS in sign-off,   medium    The clock stage repairs the scan outputs' hold with 40 ps    run top-route-35's sign-off hold (func and
+       where the flow's extraction read +4.4 ps: their port                 more margin (83e348a); a test output with half a shift       shift, SS and FF)
        flops hang on the west tap, about 90 ps before the                   period of setup budget can spare it
        register that sign-off takes for the mean
-G18    The ring clock's root buffer stands 419 um from its pin    medium    The clock stage gives a clock port's net with one far load   run top-route-34's sign-off max-slew
-       with a bare wire between: 820 ps of slew at sign-off;                repeaters every 100 um (6330cfa): four BUFx12 on the ring    check
+G18    The ring clock's root buffer stands 419 um from its pin    medium    The clock stage gives a clock port's net with one far load   run top-route-35's sign-off max-slew check
+       with a bare wire between: 820 ps of slew at sign-off;                repeaters every 100 um (6330cfa): four BUFx12 on the ring
        only the ECO stage's repeaters mended it, after the route            clock
 G19    Every scan flop is an SDFHx1, since synthesis is barred    medium    The clock stage's repairs may size scan flops up to SDFHx4,  the clock stage's log of run top-cts-20;
-       from SDF* cells; at the head of the routed top's worst               which has the same pins (6330cfa)                            run top-route-34's worst paths
+       from SDF* cells; at the head of the routed top's worst               which has the same pins (6330cfa)                            run top-route-35's worst paths
        path one drove ten loads at 283 ps of slew (176 ps from
        clock to output)
-G20    The centre's reset register reaches the aligner's          high      The clock stage rebuilds scan_en and every register          the clock stage log of run top-cts-24;
-       field clock gate through a chain of 25 buffers that                  output with more than 128 sinks behind buffers as a          run top-route-34's global routes
-       the placement repair strung (929 ps of 1,111), and                   trunk, branch and leaf tree (ca3f82c): 27 register
-       with the gates clocked early the enable reads                        outputs on this placement, whose chains were 5 to 22
-       -169.9 ps, the worst endpoint of the clock stage's                   buffers deep; the gate's enable then reads +380.3 ps
-       repair, which printed no row after its first in 36                   with ideal clocks
-       minutes (run top-cts-22, stopped)
+G20    The centre's reset register reaches the aligner's field    high      The clock stage rebuilds scan_en and every register output   the clock stage log of run top-cts-24; run
+       clock gate through a chain of 25 buffers that the                    with more than 128 sinks behind buffers as a trunk, branch   top-route-35's global routes
+       placement repair strung (929 ps of 1,111), and with the              and leaf tree (ca3f82c): 27 register outputs on this
+       gates clocked early the enable reads -169.9 ps, the worst            placement, whose chains were 5 to 22 buffers deep; the
+       endpoint of the clock stage's repair, which printed no               gate's enable then reads +380.3 ps with ideal clocks
+       row after its first in 36 minutes (run top-cts-22,
+       stopped)
+G21    The global routing stage's electrical repair stops on the  high      The top's global routing stage                               run top-route-35's global routing stage
+       router's GRT-0183 (heap underflow in its 3D maze) on a               (flow/tcl/top_route_global.tcl) runs the electrical repair   (runs/top_route.rst section 30)
+       net that it made itself, from a new buffer 5.9 um west of            on the placement estimate at the clock stage's 1.5 times
+       bank 0 to the channel below banks 0 and 1, and stops                 the wire capacitance, so no incremental route runs inside
+       alike from the same database                                         it; the timing repairs read the global routes as before
+G22    Nine buffers of the placement's timing repair drive        low       The top's global routing stage removes buffers without load  run top-route-35's global routing stage
+       nothing once the scan stitching has moved their scan                 and spares the tree builder's dummy loads on clock nets.     log (section 30)
+       inputs, and four OR2 cells of the window merges drive                The stitching itself and the window merges' unread valid
+       crossbar inputs that only assertions read                            outputs are left open
+G23    On the routed top the clk skew reads 128.4 ps at SS        high      Open. The routed clock wires and the 457 dummy loads that    scripts/check_implementation on run
+       against 88 ps (60.5 ps at FF), the port registers up to              run top-route-35's global routing stage removed are both     top-route-35's final views
+       88.5 ps from the mean at SS against 44 ps, and six banks'            candidate causes; the committed stage keeps the dummy        (runs/top_route.rst section 30)
+       registers 15.5 to 23.2 ps from the top's mean against 15             loads, and the next routed run separates the two
+       ps, where the clock stage read 65.7 ps
+G24    The top's scan wire share is 4.78% of the routed           medium    Open. The bank's three attempts showed that an order fixed   scripts/check_implementation on run
+       wirelength against 3% (59,136 um on 4,270 chain nets and             after placement cannot reach 3%; the chains must be known    top-route-35's final views
+       13,464 um of branches), as the bank's is 4.85%                       at placement
 =====  =========================================================  ========  ===========================================================  ==========================================

@@ -109,6 +109,7 @@ top-cts-23         ftq_top    clock tree [21]  -169.9      -24.62        n/m    
 top-cts-24         ftq_top    shift hold       -5.7 [19]   -0.007        +2.7    n/m       n/m    n/r          ``top_route.rst``
 top-cts-25         ftq_top    clock tree       -18.4 [19]  -0.020        n/r     n/m       n/m    n/r          ``top_route.rst``
 top-route-34       ftq_top    global route     n/m [22]    n/m           n/m     n/m       n/m    n/r          ``top_route.rst``
+top-route-35       ftq_top    detail route     -14.8 [23]  -0.076        +2.3    0         [24]   74,965       ``top_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a
@@ -121,4 +122,4 @@ give their timing after placement and their overflow after a global route of
 command's figures. [6] Four variants of the output drivers, each to
 global routing: three overflowed (GRT-0116), and the one that routed gave
 -21.8 ps. [7] After detailed placement, on the MBIST loop from the banks' done pins
-to the west end and back, and on the scan inputs' RTL wiring. [8] On global-route parasitics before repair (see the record). [9] The flow's own figure after its ECO stage; the sign-off command was not run on this trial. [10] 57,606 routing violations after the router's first pass; the run was stopped in its second. [11] After the clock stage; hold after the shift stage. [12] 23,663 routing violations after the router's second pass; the run was stopped in its third. [13] 1,223 routing violations after the router's twelfth pass; the session's stop ended the route in its thirteenth. [14] A trial of a route in pieces: the first piece (pass 0) gave 3,727 violations, as the unbroken route did, and the second stopped on DRT-1231. [15] 1,111 routing violations after the router's thirteenth pass (the same passes as top-route-23); the route was stopped in its fifteenth. [16] -172.5 ps, read by the ECO stage from its own extraction of the routed database, before repair; the 180 violations left at the router's last pass are all Rect Only on the trunk's nets. [17] After the clock stage; the shift stage times hold only. [18] 37,965 routing violations after the router's first pass and 11,559 after its second; the session's stop ended the route in its third. [19] After the clock stage's own repair, hold included; top-cts-18 was stopped in its fits. [20] Read by the ECO stage from its own extraction of the routed database, before repair; the ECO stage was stopped, and the sign-off run read the routed database without it (see the record). [21] Before the clock stage's setup repair, which was stopped (TNS is the repair's endpoint TNS). [22] The global routing stage stopped in its repair on GRT-0183. n/m: not measured at this stage. n/r: not recorded by the run.
+to the west end and back, and on the scan inputs' RTL wiring. [8] On global-route parasitics before repair (see the record). [9] The flow's own figure after its ECO stage; the sign-off command was not run on this trial. [10] 57,606 routing violations after the router's first pass; the run was stopped in its second. [11] After the clock stage; hold after the shift stage. [12] 23,663 routing violations after the router's second pass; the run was stopped in its third. [13] 1,223 routing violations after the router's twelfth pass; the session's stop ended the route in its thirteenth. [14] A trial of a route in pieces: the first piece (pass 0) gave 3,727 violations, as the unbroken route did, and the second stopped on DRT-1231. [15] 1,111 routing violations after the router's thirteenth pass (the same passes as top-route-23); the route was stopped in its fifteenth. [16] -172.5 ps, read by the ECO stage from its own extraction of the routed database, before repair; the 180 violations left at the router's last pass are all Rect Only on the trunk's nets. [17] After the clock stage; the shift stage times hold only. [18] 37,965 routing violations after the router's first pass and 11,559 after its second; the session's stop ended the route in its third. [19] After the clock stage's own repair, hold included; top-cts-18 was stopped in its fits. [20] Read by the ECO stage from its own extraction of the routed database, before repair; the ECO stage was stopped, and the sign-off run read the routed database without it (see the record). [21] Before the clock stage's setup repair, which was stopped (TNS is the repair's endpoint TNS). [22] The global routing stage stopped in its repair on GRT-0183. [23] On the global routes at the end of the global routing stage, from run top-cts-24's clock stage; that stage's run also removed the tree's 457 dummy loads, which the committed stage keeps (see the record). [24] No routing violation at the detailed router's end, after its fourteenth pass. n/m: not measured at this stage. n/r: not recorded by the run.

@@ -63,3 +63,31 @@ trial runs beside it (36 min in the session before, alone). Its ECO stage
 was stopped in its setup repair (``top_route.rst`` section 26), so it has
 no figure here. The sign-off command's DRC of the top runs in about 390
 windows, some 25 in the first half hour at ``-j 3``. n/m: not measured.
+
+The top's stages of the rebuild at 55598cb with the clock stage of ca3f82c
+and the global routing stage of 1d15399 (runs top-cts-24 and top-route-35)
+took the times below, from the same GNU time figures. Two clock stages ran
+side by side (top-cts-24 and 25), and the detailed route ran beside
+placement trials of four threads.
+
+=========  ==================  ============  =======  ========
+Level      Stage               Wall          Threads  Peak GB
+=========  ==================  ============  =======  ========
+ftq_top    pins                134 s         4        0.6
+ftq_top    global placement    98 s          4        0.5
+ftq_top    resize              301 s         4        0.6
+ftq_top    detailed placement  19 min 20 s   4        4.4
+ftq_top    scan chains         8 min 8 s     4        0.9
+ftq_top    clock tree          69 min 22 s   4        2.2
+ftq_top    shift hold          2 min 46 s    4        1.9
+ftq_top    global route        1 h 49 min    4        5.2
+ftq_top    detailed route      2 h 22 min    12       29.2
+ftq_top    fill                89 s          4        3.4
+=========  ==================  ============  =======  ========
+
+The clock stage grew by 37 minutes with the fanout trees and the scan
+flop sizing (21 minutes of it, run top-cts-25), and the global routing
+stage by 35 minutes, most of it in the setup repair's last phase. From
+the top's floorplan to its routed database the top now takes about
+6 hours, so a clean rebuild of both levels to the top's GDS stays
+near 7 hours.

@@ -10,51 +10,40 @@ partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
 
 ![Bank after routing: the 64x256 SRAM at the west end and the 64x28 at the east end, both facing the logic](runs/ftq_bank_final.png)
 
-**Status: the bank is signed off; the top is routed and has had its first
-sign-off run, not signed off; the RTL is not frozen.** The bank was rebuilt
+**Status: the bank is signed off; the top is routed with no violation and
+has no sign-off verdict yet; the RTL is not frozen.** The bank was rebuilt
 at 2431a94 and gives SIGNOFF PASS (run bank-route-15: 28 checks passed,
 setup +7.1 ps at SS, hold +8.3 ps at FF). Of the project's own checks on
 the bank, only the scan wire share misses (4.85% against 3% in run
 bank-route-9), after three attempts (runs bank-route-4, 6 and 10).
 
-The top was routed in detail at 48c78ba (run top-route-32, 12 threads,
-2 h 56 min) and ended with 4 violations, all in one spot beside a VSS via
-stack. Extracted, it reads -134.7 ps of setup at SS (TNS -68.3 ns) and
-+4.4 ps of hold before its ECO stage, against -1.0 ps on the global
-routes. The ECO stage was stopped in its setup repair, and the first
-sign-off run read the routed database without it. Of its checks that
-ended within the session, lock, size, design, structure, bench, coverage,
-placement, gate-level simulation, mutants and power passed, and equiv and
-rtl failed. Both failures were traced and fixed for the next netlist
-(55598cb): the banks' scan inputs are held in the equivalence checks, and
-two registers that synthesis renamed (a select array widened as a memory,
-the TAP state recoded one-hot) keep their RTL shape. The run's DRC, which
-cuts the merged top into about 390 windows, could not end within the
-session, so the top has no verdict yet (`runs/top_route.rst` section 26).
-Its timing reports show setup at -134.7 ps in func and -922.4 ps in shift
-at SS, the latter on `scan_en`, whose serial repeater chain takes 4.4 ns
-to reach bank 7, and hold at -14.0 ps on the `scan_out` port flops.
+The top's RTL of 55598cb was rebuilt with the clock stage of ca3f82c,
+which rebuilds `scan_en` and 27 register outputs of high fanout as trees
+(review findings G15 and G20), repeats the ring clock's port net (G18),
+sizes scan flops (G19), asks more hold of the scan outputs (G17) and
+repairs slew and capacitance at 1.5 times the platform's wire capacitance
+(G16). That stage ends at -5.7 ps of setup and +2.7 ps of hold, with skew
+65.7 ps at SS against 88 ps (run top-cts-24). The global routing stage's
+repair stopped on the router's GRT-0183 in two runs from the same
+database. It now repairs slew and capacitance on the placement estimate
+(G21, 1d15399), and ends with no overflow at -14.8 ps of setup and
++2.3 ps of hold. The detailed route then ended with no violation after
+its fourteenth pass, in 2 h 14 min on 12 threads (run top-route-35).
 
-The clock tree meets the skew limit (72.7 ps at SS against 88 in run
-top-cts-19, 65.7 ps in run top-cts-24). The new RTL was synthesized and
-placed again, and its clock stage now also rebuilds `scan_en` and 27
-register outputs of high fanout as trees in place of the placement
-repair's serial chains (review findings G15 and G20), gives the ring
-clock's port net its repeaters before the route (G18), repairs slew and
-capacitance at 1.5 times the platform's wire capacitance (the routed top
-read 1.59 times the estimate's, G16), sizes scan flops (G19) and asks 40 ps
-more hold of the scan outputs (G17). That stage ends at -5.7 ps of setup
-and +2.7 ps of hold (run top-cts-24, ca3f82c). Its global routing stage
-stopped in repair on the router's GRT-0183 (run top-route-34), so the new
-netlist is not routed yet and the top still has no verdict
-(`runs/top_route.rst` sections 28 and 29). The cache port nets still run
-down the channels (finding G13), and routed setup still needs the
-estimate's capacitance gap closed (G16). A clean rebuild of both levels to
-the top's GDS takes about 7 hours.
+Extracted, the routed top reads -144.9 ps of setup at SS (TNS -48.6 ns)
+and +1.1 ps of hold. The worst paths are the fill broadcast to bank 0 and
+bank 0's read into the crossbar's head and store registers. Those are the
+classes that the routed wires' extra capacitance (1.59 times the
+estimate's, finding G16) leaves open, and they most likely need RTL
+changes. The routed database still needs its ECO stage, which connects a
+cloned ring clock mux's open input and routes again, so the top has no
+GDS of its own flow and no verdict yet (`runs/top_route.rst` section 30).
+The cache port nets still run down the channels (finding G13). A clean
+rebuild of both levels to the top's GDS takes about 7 hours.
 Stage times are in `runs/stage_times.rst`, open items in
 `signoff/pending`, and the runs in `runs/`.
 
-![Routed top (run top-route-32): M6 red, M7 violet, the eight banks in light blue](runs/ftq_top_route.png)
+![Routed top (run top-route-35, before its ECO stage): M6 red, M7 violet, the eight banks in light blue](runs/ftq_top_route.png)
 
 ![Top placement with room for the centre (run top-place-14): the cells fill a wider region evenly below the eight banks](runs/ftq_top_place14.png)
 
@@ -65,19 +54,19 @@ figure and the run that made it. The bank's figures come from its sign-off
 runs at commits 10096e7 and 5526a12 (runs bank-route-11, 13 and 14), the top's bench, coverage
 and mutant figures from the sign-off command's logic checks on the same RTL
 (commit 03160c4), and the top's physical figures from runs top-place-14,
-top-cts-12, top-route-25 and top-route-32; the runs are listed in
-`runs/runs.rst`. The top's clock skew is 72.7 ps at SS and 63.4 ps at FF
-against 88 ps since run top-cts-19, at the clock stage only.
+top-cts-12, top-route-25 and top-route-35; the runs are listed in
+`runs/runs.rst`. The top's clock skew is 65.7 ps at SS and 60.5 ps at FF
+against 88 ps in run top-cts-24, at the clock stage only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000 | `test=workload` |
 | Block latency, resident | at most 12 cycles | 11 (one cycle more for the west-edge register) | `test=workload` |
-| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.0 ps at SS (capture +8.1), +119.1 ps at FF, shift +3,488.2 ps; top routed -134.7 ps at SS in func (TNS -68.3 ns) before its ECO stage, whose repair was stopped; not yet signed off | bank-route-13, top-route-32 |
-| Hold, every mode, SS and FF | 8 ps uncertainty | bank +17.0 ps at SS, +8.4 ps at FF, in every mode; top routed +4.4 ps before its ECO stage, not yet signed off | bank-route-13, top-route-32 |
+| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.0 ps at SS (capture +8.1), +119.1 ps at FF, shift +3,488.2 ps; top routed -144.9 ps at SS in func (TNS -48.6 ns, final stage's extraction) before its ECO stage; not yet signed off | bank-route-13, top-route-35 |
+| Hold, every mode, SS and FF | 8 ps uncertainty | bank +17.0 ps at SS, +8.4 ps at FF, in every mode; top routed +1.1 ps before its ECO stage, not yet signed off | bank-route-13, top-route-35 |
 | Bank utilization | 54% | 52.9% routed | bank-route-11 |
 | Bank outline | about 1:1.3 | 76.9 x 101.5 um core, 79.1 x 103.7 um die (1:1.32) | bank-route-6 |
-| Top outline | 6:1 | 1,064.4 x 177.4 um die (6.0:1, 188,822 um2), routed with 4 violations left beside one VSS via stack | top-route-32 |
+| Top outline | 6:1 | 1,064.4 x 177.4 um die (6.0:1, 188,822 um2), routed with no violation | top-route-35 |
 | Channels between partitions | at most 12 um | 10 um | top-place-9 |
 | SLVT share | at most 35% of cells | 0% (LVT and RVT only) | bank-route-9 |
 | Static IR drop | 0.6% bank, 1.8% top (3% at 1.25x workload power) | bank 0.32% of VDD and 0.29% of VSS at the workload power (estimate, 50 um bump pitch; 0.39% and 0.36% at 1.25 times it in run bank-route-9); top not measured | bank-route-11 |
