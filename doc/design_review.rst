@@ -517,7 +517,7 @@ G15    The top's scan_en reaches bank 7 through a serial chain    high      Fixe
 
 Reading run top-route-32's routed database against its estimates, and its
 first sign-off run's timing and slew reports, the rebuilt clock stage and
-its global routing stage and its route gave findings G16 to G24. Each fix
+its global routing stage and its route gave findings G16 to G25. Each fix
 is in the clock stage or the top's own routing stages and settings, so that
 the bank's stages stay as they are.
 
@@ -565,4 +565,9 @@ G23    On the routed top the clk skew reads 128.4 ps at SS        high      Open
 G24    The top's scan wire share is 4.78% of the routed           medium    Open. The bank's three attempts showed that an order fixed   scripts/check_implementation on run
        wirelength against 3% (59,136 um on 4,270 chain nets and             after placement cannot reach 3%; the chains must be known    top-route-35's final views
        13,464 um of branches), as the bank's is 4.85%                       at placement
+G25    Flat timing of the routed top with the routed banks reads  high      Open. The stitching of that net's top and bank parasitics    scripts/flat_timing on run top-route-35's
+       -886.8 ps of func setup at SS and -385.6 ps at FF on the             is the first suspect, since one net is reported as partly    final views (runs/top_route.rst section
+       fill broadcast into bank 0, with 1,606 ps at SS on the               annotated; a real miss that the bank's view hides is not     30)
+       stage to the bank's first hold buffer, where the top's               ruled out
+       own timing with the bank's view reads -144.9 ps
 =====  =========================================================  ========  ===========================================================  ==========================================

@@ -38,7 +38,7 @@ estimate's, finding G16) leaves open, and they most likely need RTL
 changes. The routed database still needs its ECO stage, which connects a
 cloned ring clock mux's open input and routes again, so the top has no
 GDS of its own flow and no verdict yet (`runs/top_route.rst` section 30).
-The cache port nets still run down the channels (finding G13). A clean
+Flat timing of that routed top with the routed banks reads -886.8 ps of func setup at SS on the fill broadcast into bank 0, a figure not yet explained (finding G25). The cache port nets still run down the channels (finding G13). A clean
 rebuild of both levels to the top's GDS takes about 7 hours.
 Stage times are in `runs/stage_times.rst`, open items in
 `signoff/pending`, and the runs in `runs/`.
