@@ -369,9 +369,8 @@ MBIST_STATUS    17      captures the status (section 8.4)
 8.4 MBIST status register
 -------------------------
 
-The status register is listed below bit by bit. The pass bits read as 0 until
-done is set. A run that passes reads ``0x1FFFF``, and a 0 in a pass bit marks
-the SRAM that failed.
+The status register is listed below bit by bit. A run that passes reads
+``0x1FFFF``, and a 0 in a pass bit marks the SRAM that failed.
 
 ====  ===============================  ====  ===============================
 Bit   Meaning                          Bit   Meaning
@@ -400,7 +399,7 @@ undefined before the first run after power-up.
 
 MBIST runs March C- on all 16 SRAMs at the core clock. It needs ``rst_n``
 high, ``clk`` at 900 MHz and ``test_mode`` and ``scan_en`` at 0. A start
-first drains traffic, so ``bp_ready`` falls and stays low until the run ends,
+first drains traffic, so ``bp_ready`` falls and stays low through the run,
 and decode must keep accepting packets for the queue to empty (interface
 specification, section 8.3). The sequence that runs MBIST and reads its
 result is listed below, each step from and back to Run-Test/Idle, with
@@ -419,13 +418,14 @@ Step  Action                       ``tap_tms`` (``tap_tdi``)                    
       is 1                                                                        passes
 ====  ===========================  =============================================  ==============================
 
-With no traffic to drain, a run sets done 661 ``clk`` cycles after the core
-takes the start, and a status read 22 ``tap_tck`` cycles after the start's
-Update-DR finds it set (interface specification, section 8.3). Traffic to
-drain lengthens the run, so the result is polled. A
-start during a run is acknowledged without a second run. Test-Logic-Reset
-withdraws a request that the core has not yet acknowledged, and a core reset
-clears done and keeps the pass bits.
+With no traffic to drain, ``bp_ready`` stays low for 649 ``clk`` cycles
+(0.72 us), and done is set two cycles before it rises. A Capture-DR state
+entered 22 or more ``tap_tck`` cycles (880 ns at 25 MHz) after the Update-DR
+of step 4 was entered reads done set (interface specification, section 8.3).
+Traffic to drain lengthens the run, so the result is polled. A start that
+reaches the core during a drain or a run is acknowledged without a second
+run. Test-Logic-Reset withdraws a request that the core has not yet
+acknowledged, and a core reset clears done and keeps the pass bits.
 
 9. Hand-off folder
 ==================

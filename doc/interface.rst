@@ -147,6 +147,11 @@ Port                Dir    Width      Description
 ``dec_taken``       out    1          last packet of a block that ends in a predicted-taken branch
 ==================  =====  =========  ==========================================================
 
+Three values are free: the design may drive any value, and decode must not
+rely on them. They are ``dec_rvc[0]`` of a malformed block (section 4.1), the
+upper 16 bits of a slot that holds a lone parcel with a fault (section 5.4)
+and ``dec_pc`` of a packet with no valid slot.
+
 3.4 Back end (east)
 -------------------
 
@@ -198,7 +203,9 @@ most 32 bytes, lies in one 4 KB page, and so lies within two consecutive
 32-byte half-lines, its windows. It ends on an instruction boundary, except
 that a block which ends exactly at its page's end may end in the first parcel
 of a 32-bit instruction (section 5.4). When ``bp_taken`` is high, the taken
-branch starts at parcel ``bp_taken_slot`` and is the block's last instruction.
+branch starts at parcel ``bp_taken_slot``, or in the block before when it is
+joined across a page end (section 5.4), and is the block's last instruction.
+Only the lines that hold the block's bytes are looked up and requested.
 
 A block is malformed when ``bp_fallthrough`` is 0 or above 16, when it
 crosses its page (``bp_start[11:1]`` + ``bp_fallthrough`` above 2048), or
@@ -294,8 +301,10 @@ that ends at the page end then holds only its first parcel. When H is not
 taken, the parcel is held and joined to the first parcel of the next block J,
 provided that J is not malformed and starts exactly at H's end. The joined
 instruction is slot 0 of J's first packet, with ``dec_pc`` two bytes below J's
-start, and it belongs to J's tag. If J starts anywhere else, the held parcel
-is dropped and J's first slot has ``dec_fault`` set. A redirect drops the held
+start, and it belongs to J's tag. When the joined instruction is J's taken
+branch, J gives ``bp_taken_slot`` 0 and its packet has ``dec_taken`` set. If
+J starts anywhere else, the held parcel is dropped and J's first slot has
+``dec_fault`` set. A redirect drops the held
 parcel too. A block that completes no instruction still sends one packet, with
 no slot valid and its own tag, so that every block gives at least one packet
 and takes one tag. A taken block that ends in an incomplete instruction, and a
@@ -445,9 +454,11 @@ the word at the next redirect or in the first cycle in which the queue, the
 west-edge register and the input register hold no block and no lookup is in
 flight, so a word never changes the bank of a line
 while an entry depends on it. A depth of 0 is taken as 1, and a depth above 16
-as 16. A word that enables no pair is taken as all pairs enabled. A line's pair
-is PA[7:6], or the next enabled pair above it, modulo 4, when that pair is
-disabled.
+as 16. With depth d, lines are requested only for the d entries from the fetch
+pointer on, that entry included. Every queued entry's lines are looked up
+whatever the depth, so resident lines are read at any depth. A word that
+enables no pair is taken as all pairs enabled. A line's pair is PA[7:6], or
+the next enabled pair above it, modulo 4, when that pair is disabled.
 
 8. TAP and MBIST
 ================
@@ -494,28 +505,34 @@ lookups, requests, fills and packets go on. The engines start when the queue,
 the west-edge register, the input register, the request queue and the packet
 pipeline are empty, no lookup is in flight, no bank holds a beat and
 no row is in flight or stale. Decode must keep accepting packets for the queue
-to empty. Every bank then runs March C- on both SRAMs at the core clock:
+to empty. A parcel held at a page end (section 5.4) does not delay the drain
+and is kept across the run. Every bank then runs March C- on both SRAMs at the
+core clock:
 {up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}. When all
-engines finish, every row is made free, every match entry is cleared, the
-epoch advances and ``bp_ready`` rises again. Done stays set until the next
-start or core reset.
+engines finish, every row is made free, every match entry is cleared and the
+epoch advances, two cycles before ``bp_ready`` rises again. A flush that
+takes effect in that cycle advances the epoch with it only once. Done stays
+set until the next start or core reset.
 
-A run takes 640 SRAM operations in each bank, and with no traffic to drain
-``bp_ready`` stays low for 661 ``clk`` cycles (0.73 us) from the cycle after
-the core takes the start to the cycle in which done is set (bench run
-``test=mbist``). The start reaches the core one ``tap_tck`` cycle and two
-``clk`` cycles after the Update-DR of MBIST_START, and done takes two
-``tap_tck`` cycles to reach the TAP. With no traffic, a Capture-DR of
-MBIST_STATUS 22 ``tap_tck`` cycles (880 ns at 25 MHz) or more after that
-Update-DR therefore reads done set. This bound is derived from the figures above, and the bench polls
-instead of testing it.
+A run takes 640 SRAM operations in each bank. With no traffic to drain,
+``bp_ready`` stays low for 649 ``clk`` cycles (0.72 us), and done is set two
+cycles before it rises. The TAP raises the start request at the first
+``tap_tck`` rising edge after the one that leaves the Update-DR of
+MBIST_START, so ``tap_tck`` must run one cycle after Update-DR, and the core
+takes the request two ``clk`` cycles later. Done takes two ``tap_tck``
+cycles to reach the TAP. With no traffic, a Capture-DR state of MBIST_STATUS
+entered 22 or more ``tap_tck`` cycles (880 ns at 25 MHz) after that
+Update-DR was entered therefore reads done set. This bound is derived from
+the figures above, and the bench polls instead of testing it.
 Traffic to drain adds the time that decode and the cache take to empty the
 queue and the packet pipeline.
 
-A start that arrives while a drain or a run is under way is acknowledged and
-starts nothing. A start request that the TAP still holds across a core reset
-starts a run once the block leaves reset, and a run under way when a core
-reset comes is abandoned with done clear.
+A start that reaches the core while a drain or a run is under way is
+acknowledged and starts nothing. A start request that the TAP still holds
+across a core reset starts a run once the block leaves reset, and a run under
+way when a core reset comes is abandoned with done clear. The TAP holds the
+request until the third ``tap_tck`` rising edge after the core takes it, so a
+run abandoned by a core reset before then starts again after the reset.
 
 8.4 TAP output and IDCODE
 -------------------------
@@ -563,12 +580,15 @@ Port                 Dir     Width    Timing and meaning
 ``read_fault``       out     [7:0]    word i failed its data parity or its length group's parity
 ``mbist_start``      in      1        one-cycle pulse starting both engines
 ``mbist_active``     in      1        BIST muxes select the engines
-``mbist_done``       out     1        both engines finished
+``mbist_done``       out     1        both engines finished, high after a run until the next ``mbist_start``
+                                      or bank reset, low from the cycle after that pulse until the run ends
 ``mbist_pass``       out     [1:0]    [0] data SRAM, [1] predecode SRAM
 ``ring_*``           in/out  1        ring stage of this bank (``ring_out``)
 ``ring_enable``      out     1        this bank's shadow enable bit
 ``scan_*``           in/out  [3:0]    four scan chains
 ===================  ======  =======  =============================================================================
+
+A bank reset clears every valid bit.
 
 A beat in the write buffer is written in the next cycle unless a read is
 presented then. It is then written one cycle later with priority, and the top

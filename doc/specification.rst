@@ -207,9 +207,9 @@ it, so tags of blocks squashed in the back end are not lost.
 -------------------------------
 
 A line request carries the line address, the id {pair, row} and the current
-epoch. The cache returns each line as two beats, lower half first, in
-consecutive cycles and with the request's id and epoch. Lines return in any
-order.
+epoch. The cache returns each line as two beats, lower half first, with no
+other beat between them and with the request's id and epoch. Lines return in
+any order.
 
 The credit count follows from the credit loop. A beat captured at the end of
 cycle s returns its credit as a pulse in cycle s+1, which the cache can spend
