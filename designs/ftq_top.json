@@ -75,6 +75,7 @@
       "+test=returns",
       "+test=rows",
       "+test=ring",
+      "+test=depth",
       "+test=errors",
       "+test=mbist",
       "+test=packets",

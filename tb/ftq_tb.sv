@@ -3816,6 +3816,94 @@ module ftq_tb;
   endtask
 
   // ==========================================================================
+  // Test: depth
+  // ==========================================================================
+
+  // A loop of ten one-packet blocks in three lines of one page, made resident
+  // and then offered in every cycle at a small prefetch depth. The depth
+  // bounds line requests only, so the loop must still give one packet per
+  // cycle, and each block must leave within 12 cycles of its west-edge
+  // register plus one cycle for each packet owed ahead of it.
+  task automatic resident_loop_at_depth(input int depth);
+    int           starts[10];
+    int           lengths[10];
+    logic [47:12] page;
+    logic [47:1]  pc;
+    fetch_block_t block;
+    bit           held;
+    int           last;
+    int unsigned  first_serial;
+    int unsigned  end_serial;
+    int           owed;
+    int           latency;
+    int           worst_excess;
+    int           per_kilocycle;
+
+    starts  = '{'h338, 'h348, 'h352, 'h362, 'h368, 'h36e, 'h378, 'h380, 'h390, 'h39c};
+    lengths = '{8, 5, 8, 3, 3, 5, 4, 8, 6, 8};
+
+    ring_apply(ring_word(8'hff, depth));
+    page = code_page(120 + depth, 0, 0);
+    loop_blocks.delete();
+    for (int b = 0; b < 10; b++) begin
+      pc    = {page, 11'(starts[b] / 2)};
+      block = build_block(pc, lengths[b], 8, 1'b0, held, last);
+      if (held) fail($sformatf("depth %0d: loop block %0d ends in a held parcel", depth, b));
+      if (b == 9) block = taken_block(block, last);
+      loop_blocks.push_back(block);
+    end
+    warm_loop();
+
+    loop_index = 0;
+    loop_mode  = 1'b1;
+    wait_cycles(100);
+    first_serial    = next_serial;
+    window_cycles   = 0;
+    window_packets  = 0;
+    window_requests = 0;
+    window_active   = 1'b1;
+    wait_cycles(1000);
+    window_active = 1'b0;
+    end_serial    = next_serial;
+    stop_traffic();
+
+    if (window_requests != 0) begin
+      fail($sformatf("depth %0d: %0d line requests for a resident loop", depth, window_requests));
+    end
+    per_kilocycle = int'(window_packets * 1000 / window_cycles);
+
+    // packets owed ahead: those of older blocks accepted in or after the
+    // block's cycle 0, one per block of this loop
+    worst_excess = -100;
+    for (int unsigned serial = first_serial; serial < end_serial; serial++) begin
+      if (block_info[serial].first_accept < 0) fail($sformatf("depth %0d: block %0d never delivered", depth, serial));
+      latency = int'(block_info[serial].first_accept - block_info[serial].transfer_cycle - 1);
+      owed    = 0;
+      for (int unsigned older = (first_serial > 40) ? first_serial - 40 : 0; older < serial; older++) begin
+        if (block_info.exists(older) && block_info[older].first_accept > block_info[serial].transfer_cycle) owed++;
+      end
+      if (latency - owed > worst_excess) worst_excess = latency - owed;
+      if (latency > 12 + owed) begin
+        fail($sformatf("depth %0d: block %0d accepted %0d cycles after its west-edge register with %0d packets owed ahead",
+                       depth, serial, latency, owed));
+      end
+    end
+
+    $display("depth %0d: %0d packets per 1000 cycles, latency at most %0d cycles beyond the packets owed ahead",
+             depth, per_kilocycle, worst_excess);
+    if (per_kilocycle < 1000) begin
+      fail($sformatf("depth %0d: %0d packets per 1000 cycles of a resident loop, at least 1000 required",
+                     depth, per_kilocycle));
+    end
+  endtask
+
+  task automatic test_depth();
+    set_defaults();
+    for (int depth = 1; depth <= 4; depth++) resident_loop_at_depth(depth);
+    ring_apply(RING_DEFAULT);
+  endtask
+
+  // ==========================================================================
   // Test: errors
   // ==========================================================================
 
@@ -4874,6 +4962,7 @@ module ftq_tb;
       "returns":  test_returns();
       "rows":     test_rows();
       "ring":     test_ring();
+      "depth":    test_depth();
       "errors":   test_errors();
       "mbist":    test_mbist();
       "packets":  test_packets();

@@ -16,7 +16,6 @@ module ftq_prefetch (
   output logic              staged_taken,
 
   input  logic [3:0]        enqueue_entry,
-  input  logic [15:0]       enqueue_hot,
   input  logic [15:0]       entry_after_fetch,
   input  logic              fetch_advance,
   input  logic              queue_empty,
@@ -57,6 +56,7 @@ module ftq_prefetch (
   input  logic [1:0][5:0]   record_clear_row,
 
   output logic [3:0]        check_entry,
+  output logic              check_in_depth,
   output logic              check_lower_valid,
   output logic              check_lower_both,
   output logic [1:0]        check_lower_pair,
@@ -185,13 +185,15 @@ module ftq_prefetch (
   // Prefetch window
   // --------------------------------------------------------------------------
 
-  // The window runs from the fetch pointer over depth entries, and never
-  // past the enqueue pointer. It is kept as a mask of the entries within the
-  // depth, which turns with the fetch pointer, and the queue's queued bits
-  // mark the entries below the enqueue pointer. A flush or a new depth moves
-  // the fetch pointer to the enqueue pointer, so the mask is then rebuilt
-  // around that.
+  // The window runs from the fetch pointer over depth entries. It bounds
+  // row allocation and line requests only: every queued entry is looked up,
+  // so that resident lines are found at any depth, and a miss outside the
+  // window reserves nothing and is looked up again. The window is kept as a
+  // mask that turns with the fetch pointer. A flush or a new depth moves the
+  // fetch pointer to the enqueue pointer, so the mask is then rebuilt around
+  // that.
   logic [15:0] in_depth;
+  logic [15:0] in_depth_next;
   logic [15:0] depth_around_enqueue;
 
   always_comb begin
@@ -202,13 +204,21 @@ module ftq_prefetch (
     end
   end
 
+  always_comb begin
+    if (flush || apply) begin
+      in_depth_next = depth_around_enqueue;
+    end else if (fetch_advance) begin
+      in_depth_next = {in_depth[14:0], in_depth[15]};
+    end else begin
+      in_depth_next = in_depth;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_depth <= 16'hffff;
-    end else if (flush || apply) begin
-      in_depth <= depth_around_enqueue;
-    end else if (fetch_advance) begin
-      in_depth <= {in_depth[14:0], in_depth[15]};
+    end else begin
+      in_depth <= in_depth_next;
     end
   end
 
@@ -233,14 +243,13 @@ module ftq_prefetch (
   logic        pick_any;
   logic        pick_valid;
   logic [3:0]  pick;
-  logic        enqueue_in_depth;
   logic        straight;
 
-  // The oldest waiting entry of the window is taken: the first one at or
-  // above the fetch pointer, else the first one from entry 0
+  // The oldest waiting entry is taken: the first one at or above the fetch
+  // pointer, else the first one from entry 0
   assign after_fetch = entry_after_fetch;
 
-  assign waiting       = entry_queued & in_depth & (entry_lower_pending | entry_upper_pending);
+  assign waiting       = entry_queued & (entry_lower_pending | entry_upper_pending);
   assign waiting_after = waiting & after_fetch;
   assign pick_hot      = (|waiting_after) ? lowest_set(waiting_after) : lowest_set(waiting);
   assign pick_any      = |waiting;
@@ -254,11 +263,8 @@ module ftq_prefetch (
   end
 
   // The block in the input register is looked up at once when no older
-  // entry in the window waits for a lookup and its own entry lies within
-  // the depth
-  assign enqueue_in_depth = |(in_depth & enqueue_hot);
-  assign straight         = enqueue_valid && !pick_any && enqueue_in_depth
-                         && (enqueue_lower_used || enqueue_upper_used);
+  // entry waits for a lookup
+  assign straight = enqueue_valid && !pick_any && (enqueue_lower_used || enqueue_upper_used);
 
   assign enqueue_lookup = straight;
 
@@ -504,6 +510,12 @@ module ftq_prefetch (
   end
 
   assign lookups_idle = stage_valid == '0;
+
+  // Whether the checked entry lies in the window in the cycle of its check,
+  // taken from the window's next state a cycle ahead
+  always_ff @(posedge clk) begin
+    check_in_depth <= in_depth_next[stage_entry[STAGES-2]];
+  end
 
   // --------------------------------------------------------------------------
   // Check stage

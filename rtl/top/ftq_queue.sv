@@ -42,7 +42,6 @@ module ftq_queue (
   input  logic              block_done,
 
   output logic [3:0]        enqueue_entry,
-  output logic [15:0]       enqueue_hot,
   output logic [15:0]       entry_after_fetch,
   output logic [4:0]        count_next,
   output logic              queue_empty,
@@ -104,6 +103,7 @@ module ftq_queue (
   // --------------------------------------------------------------------------
 
   logic [4:0]  enqueue_ptr;
+  logic [15:0] enqueue_hot;
   logic [15:0] fetch_hot;
   logic [4:0]  fetch_ptr;
   logic [4:0]  free_ptr;
@@ -141,7 +141,7 @@ module ftq_queue (
 
   // One-hot copies of the enqueue and fetch pointers select entries without
   // decoding, and a queued bit marks each entry from its enqueue up to its
-  // fetch, so that prefetch finds its window without pointer arithmetic.
+  // fetch, so that the window is found without pointer arithmetic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enqueue_hot <= 16'd1;

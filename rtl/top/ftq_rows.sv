@@ -12,6 +12,7 @@ module ftq_rows #(
   input  logic             mbist_finish,
 
   input  logic [3:0]       check_entry,
+  input  logic             check_in_depth,
   input  logic             check_lower_valid,
   input  logic             check_lower_both,
   input  logic [1:0]       check_lower_pair,
@@ -485,10 +486,11 @@ module ftq_rows #(
     end
   end
 
-  // One row per pair per cycle, the lower lookup first
+  // One row per pair per cycle, the lower lookup first. Only an entry
+  // within the prefetch depth may take a row.
   always_comb begin
-    alloc_go[0] = miss[0] && |(candidate_ready & look_pair_hot[0]) && request_space;
-    alloc_go[1] = miss[1] && |(candidate_ready & look_pair_hot[1]) && request_space
+    alloc_go[0] = miss[0] && |(candidate_ready & look_pair_hot[0]) && request_space && check_in_depth;
+    alloc_go[1] = miss[1] && |(candidate_ready & look_pair_hot[1]) && request_space && check_in_depth
                && !(alloc_go[0] && |(look_pair_hot[0] & look_pair_hot[1]));
     for (int l = 0; l < 2; l++) begin
       alloc_go_row[l] = '0;

@@ -117,7 +117,6 @@ module ftq_top (
   logic [1:0]        enqueue_upper_pair;
 
   logic [3:0]        enqueue_entry;
-  logic [15:0]       enqueue_hot;
   logic [15:0]       entry_after_fetch;
   logic [4:0]        count_next;
   logic              queue_empty;
@@ -164,6 +163,7 @@ module ftq_top (
   logic [7:0][5:0]   lookup_row;
 
   logic [3:0]        check_entry;
+  logic              check_in_depth;
   logic              check_lower_valid;
   logic              check_lower_both;
   logic [1:0]        check_lower_pair;
@@ -488,7 +488,6 @@ module ftq_top (
     .fetch_advance          (fetch_advance),
     .block_done             (block_done),
     .enqueue_entry          (enqueue_entry),
-    .enqueue_hot            (enqueue_hot),
     .entry_after_fetch      (entry_after_fetch),
     .count_next             (count_next),
     .queue_empty            (queue_empty),
@@ -537,7 +536,6 @@ module ftq_top (
     .staged_enable             (staged_enable),
     .staged_taken              (staged_taken),
     .enqueue_entry             (enqueue_entry),
-    .enqueue_hot               (enqueue_hot),
     .entry_after_fetch         (entry_after_fetch),
     .fetch_advance             (fetch_advance),
     .queue_empty               (queue_empty),
@@ -573,6 +571,7 @@ module ftq_top (
     .record_clear              (record_clear),
     .record_clear_row          (record_clear_row),
     .check_entry               (check_entry),
+    .check_in_depth            (check_in_depth),
     .check_lower_valid         (check_lower_valid),
     .check_lower_both          (check_lower_both),
     .check_lower_pair          (check_lower_pair),
@@ -623,6 +622,7 @@ module ftq_top (
     .invalidate_request        (east_redirect_invalidate),
     .mbist_finish              (mbist_finish),
     .check_entry               (check_entry),
+    .check_in_depth            (check_in_depth),
     .check_lower_valid         (check_lower_valid),
     .check_lower_both          (check_lower_both),
     .check_lower_pair          (check_lower_pair),
