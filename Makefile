@@ -227,6 +227,11 @@ $(eval $(call stage,ftq_top,6_1_fill,flow/tcl/fill.tcl,$(TOP)/5_3_eco.odb $(TOP_
 $(eval $(call stage,ftq_top,6_final,flow/tcl/final.tcl,$(TOP)/6_1_fill.odb flow/tcl/routing.tcl flow/tcl/top_routing.tcl $(TOP_SDC)))
 $(eval $(call stream,ftq_top,$(BANK)/6_final.gds))
 
+# The bump table of the top's [power] sources, from its grid
+.PHONY: bump-sources
+bump-sources: $(TOP)/2_4_pdn.odb flow/tcl/bump_sources.tcl
+	LEVEL=ftq_top $(OPENROAD) flow/tcl/bump_sources.tcl
+
 .PHONY: synth-top place-top cts-top route-top gds-top
 synth-top: $(TOP)/1_synth.v
 place-top: $(TOP)/3_3_place_detail.odb $(BUILD)/ftq_top_place.png

@@ -981,9 +981,12 @@ Banks route signals on M2 to M6, with M1 and M2 rails, M5 and M6 straps at
 eight M4 bars carry its current, so it has M5 straps of its own, 0.216 um
 wide at 1.08 um, joined to the M6 straps above it. The top routes signals up to M7. Its grid has M7 straps
 that join the banks' M6 pins, and an M8 and M9 mesh under the bumps. Bumps
-are on a 50 um grid over the outline, VDD and VSS alternating, each on the
-middle of an M9 strap of its supply. A bump's pad is taken to land on 16 um
-of its strap, which the analysis sees as five feed points 4 um apart.
+are on a 50 um grid centred on the die, VDD and VSS alternating along every
+row and column. Each bump column has an M9 strap of each supply and each bump
+row an M8 strap of each supply, 1.6 um wide and 8 um apart centre to centre,
+so every bump stands on a strap of its own supply and each supply keeps one
+strap per layer every 50 um. A bump's pad is taken to land on 16 um of its
+M9 strap, which the analysis sees as five feed points 4 um apart.
 
 The static drop limit is 3% of the supply at 1.25 times the sustained-fetch
 workload's power. The drop is linear in the current, so the limit is 2.4% at

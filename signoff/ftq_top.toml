@@ -43,184 +43,104 @@ sdc  = ["constraints/ftq_top_mbist.sdc"]
 # Power
 # ----------------------------------------------------------------------------
 
-# The bumps stand on a 50 um grid over the outline, VDD and VSS alternating,
-# each on the middle of an M9 strap of its supply, in rows 50 um apart and
-# centred on the die. A bump's pad lands on 16 um of its strap, which the
+# The bumps stand on a 50 um grid centred on the die, VDD and VSS alternating
+# along every row and column. Each lands on the M9 strap of its own supply
+# under its column, and its pad covers 16 um of the strap, which the
 # analysis sees as five feed points 4 um apart. The table below is generated
 # by flow/tcl/bump_sources.tcl from the top's grid (stage 2_4_pdn) and must be
 # generated again when the top outline changes.
 [power]
 sources.VDD = [
-  ["M9", 38.58, 5.69], ["M9", 38.58, 9.69], ["M9", 38.58, 13.69], ["M9", 38.58, 17.69], ["M9", 38.58, 21.69],
-  ["M9", 38.58, 55.69], ["M9", 38.58, 59.69], ["M9", 38.58, 63.69], ["M9", 38.58, 67.69], ["M9", 38.58, 71.69],
-  ["M9", 38.58, 105.69], ["M9", 38.58, 109.69], ["M9", 38.58, 113.69], ["M9", 38.58, 117.69], ["M9", 38.58, 121.69],
-  ["M9", 38.58, 155.69], ["M9", 38.58, 159.69], ["M9", 38.58, 163.69], ["M9", 38.58, 167.69], ["M9", 38.58, 171.69],
-  ["M9", 88.58, 5.69], ["M9", 88.58, 9.69], ["M9", 88.58, 13.69], ["M9", 88.58, 17.69], ["M9", 88.58, 21.69],
-  ["M9", 88.58, 55.69], ["M9", 88.58, 59.69], ["M9", 88.58, 63.69], ["M9", 88.58, 67.69], ["M9", 88.58, 71.69],
-  ["M9", 88.58, 105.69], ["M9", 88.58, 109.69], ["M9", 88.58, 113.69], ["M9", 88.58, 117.69], ["M9", 88.58, 121.69],
-  ["M9", 88.58, 155.69], ["M9", 88.58, 159.69], ["M9", 88.58, 163.69], ["M9", 88.58, 167.69], ["M9", 88.58, 171.69],
-  ["M9", 138.58, 5.69], ["M9", 138.58, 9.69], ["M9", 138.58, 13.69], ["M9", 138.58, 17.69], ["M9", 138.58, 21.69],
-  ["M9", 138.58, 55.69], ["M9", 138.58, 59.69], ["M9", 138.58, 63.69], ["M9", 138.58, 67.69], ["M9", 138.58, 71.69],
-  ["M9", 138.58, 105.69], ["M9", 138.58, 109.69], ["M9", 138.58, 113.69], ["M9", 138.58, 117.69], ["M9", 138.58, 121.69],
-  ["M9", 138.58, 155.69], ["M9", 138.58, 159.69], ["M9", 138.58, 163.69], ["M9", 138.58, 167.69], ["M9", 138.58, 171.69],
-  ["M9", 188.58, 5.69], ["M9", 188.58, 9.69], ["M9", 188.58, 13.69], ["M9", 188.58, 17.69], ["M9", 188.58, 21.69],
-  ["M9", 188.58, 55.69], ["M9", 188.58, 59.69], ["M9", 188.58, 63.69], ["M9", 188.58, 67.69], ["M9", 188.58, 71.69],
-  ["M9", 188.58, 105.69], ["M9", 188.58, 109.69], ["M9", 188.58, 113.69], ["M9", 188.58, 117.69], ["M9", 188.58, 121.69],
-  ["M9", 188.58, 155.69], ["M9", 188.58, 159.69], ["M9", 188.58, 163.69], ["M9", 188.58, 167.69], ["M9", 188.58, 171.69],
-  ["M9", 238.58, 5.69], ["M9", 238.58, 9.69], ["M9", 238.58, 13.69], ["M9", 238.58, 17.69], ["M9", 238.58, 21.69],
-  ["M9", 238.58, 55.69], ["M9", 238.58, 59.69], ["M9", 238.58, 63.69], ["M9", 238.58, 67.69], ["M9", 238.58, 71.69],
-  ["M9", 238.58, 105.69], ["M9", 238.58, 109.69], ["M9", 238.58, 113.69], ["M9", 238.58, 117.69], ["M9", 238.58, 121.69],
-  ["M9", 238.58, 155.69], ["M9", 238.58, 159.69], ["M9", 238.58, 163.69], ["M9", 238.58, 167.69], ["M9", 238.58, 171.69],
-  ["M9", 288.58, 5.69], ["M9", 288.58, 9.69], ["M9", 288.58, 13.69], ["M9", 288.58, 17.69], ["M9", 288.58, 21.69],
-  ["M9", 288.58, 55.69], ["M9", 288.58, 59.69], ["M9", 288.58, 63.69], ["M9", 288.58, 67.69], ["M9", 288.58, 71.69],
-  ["M9", 288.58, 105.69], ["M9", 288.58, 109.69], ["M9", 288.58, 113.69], ["M9", 288.58, 117.69], ["M9", 288.58, 121.69],
-  ["M9", 288.58, 155.69], ["M9", 288.58, 159.69], ["M9", 288.58, 163.69], ["M9", 288.58, 167.69], ["M9", 288.58, 171.69],
-  ["M9", 338.58, 5.69], ["M9", 338.58, 9.69], ["M9", 338.58, 13.69], ["M9", 338.58, 17.69], ["M9", 338.58, 21.69],
-  ["M9", 338.58, 55.69], ["M9", 338.58, 59.69], ["M9", 338.58, 63.69], ["M9", 338.58, 67.69], ["M9", 338.58, 71.69],
-  ["M9", 338.58, 105.69], ["M9", 338.58, 109.69], ["M9", 338.58, 113.69], ["M9", 338.58, 117.69], ["M9", 338.58, 121.69],
-  ["M9", 338.58, 155.69], ["M9", 338.58, 159.69], ["M9", 338.58, 163.69], ["M9", 338.58, 167.69], ["M9", 338.58, 171.69],
-  ["M9", 388.58, 5.69], ["M9", 388.58, 9.69], ["M9", 388.58, 13.69], ["M9", 388.58, 17.69], ["M9", 388.58, 21.69],
-  ["M9", 388.58, 55.69], ["M9", 388.58, 59.69], ["M9", 388.58, 63.69], ["M9", 388.58, 67.69], ["M9", 388.58, 71.69],
-  ["M9", 388.58, 105.69], ["M9", 388.58, 109.69], ["M9", 388.58, 113.69], ["M9", 388.58, 117.69], ["M9", 388.58, 121.69],
-  ["M9", 388.58, 155.69], ["M9", 388.58, 159.69], ["M9", 388.58, 163.69], ["M9", 388.58, 167.69], ["M9", 388.58, 171.69],
-  ["M9", 438.58, 5.69], ["M9", 438.58, 9.69], ["M9", 438.58, 13.69], ["M9", 438.58, 17.69], ["M9", 438.58, 21.69],
-  ["M9", 438.58, 55.69], ["M9", 438.58, 59.69], ["M9", 438.58, 63.69], ["M9", 438.58, 67.69], ["M9", 438.58, 71.69],
-  ["M9", 438.58, 105.69], ["M9", 438.58, 109.69], ["M9", 438.58, 113.69], ["M9", 438.58, 117.69], ["M9", 438.58, 121.69],
-  ["M9", 438.58, 155.69], ["M9", 438.58, 159.69], ["M9", 438.58, 163.69], ["M9", 438.58, 167.69], ["M9", 438.58, 171.69],
-  ["M9", 488.58, 5.69], ["M9", 488.58, 9.69], ["M9", 488.58, 13.69], ["M9", 488.58, 17.69], ["M9", 488.58, 21.69],
-  ["M9", 488.58, 55.69], ["M9", 488.58, 59.69], ["M9", 488.58, 63.69], ["M9", 488.58, 67.69], ["M9", 488.58, 71.69],
-  ["M9", 488.58, 105.69], ["M9", 488.58, 109.69], ["M9", 488.58, 113.69], ["M9", 488.58, 117.69], ["M9", 488.58, 121.69],
-  ["M9", 488.58, 155.69], ["M9", 488.58, 159.69], ["M9", 488.58, 163.69], ["M9", 488.58, 167.69], ["M9", 488.58, 171.69],
-  ["M9", 538.58, 5.69], ["M9", 538.58, 9.69], ["M9", 538.58, 13.69], ["M9", 538.58, 17.69], ["M9", 538.58, 21.69],
-  ["M9", 538.58, 55.69], ["M9", 538.58, 59.69], ["M9", 538.58, 63.69], ["M9", 538.58, 67.69], ["M9", 538.58, 71.69],
-  ["M9", 538.58, 105.69], ["M9", 538.58, 109.69], ["M9", 538.58, 113.69], ["M9", 538.58, 117.69], ["M9", 538.58, 121.69],
-  ["M9", 538.58, 155.69], ["M9", 538.58, 159.69], ["M9", 538.58, 163.69], ["M9", 538.58, 167.69], ["M9", 538.58, 171.69],
-  ["M9", 588.58, 5.69], ["M9", 588.58, 9.69], ["M9", 588.58, 13.69], ["M9", 588.58, 17.69], ["M9", 588.58, 21.69],
-  ["M9", 588.58, 55.69], ["M9", 588.58, 59.69], ["M9", 588.58, 63.69], ["M9", 588.58, 67.69], ["M9", 588.58, 71.69],
-  ["M9", 588.58, 105.69], ["M9", 588.58, 109.69], ["M9", 588.58, 113.69], ["M9", 588.58, 117.69], ["M9", 588.58, 121.69],
-  ["M9", 588.58, 155.69], ["M9", 588.58, 159.69], ["M9", 588.58, 163.69], ["M9", 588.58, 167.69], ["M9", 588.58, 171.69],
-  ["M9", 638.58, 5.69], ["M9", 638.58, 9.69], ["M9", 638.58, 13.69], ["M9", 638.58, 17.69], ["M9", 638.58, 21.69],
-  ["M9", 638.58, 55.69], ["M9", 638.58, 59.69], ["M9", 638.58, 63.69], ["M9", 638.58, 67.69], ["M9", 638.58, 71.69],
-  ["M9", 638.58, 105.69], ["M9", 638.58, 109.69], ["M9", 638.58, 113.69], ["M9", 638.58, 117.69], ["M9", 638.58, 121.69],
-  ["M9", 638.58, 155.69], ["M9", 638.58, 159.69], ["M9", 638.58, 163.69], ["M9", 638.58, 167.69], ["M9", 638.58, 171.69],
-  ["M9", 688.58, 5.69], ["M9", 688.58, 9.69], ["M9", 688.58, 13.69], ["M9", 688.58, 17.69], ["M9", 688.58, 21.69],
-  ["M9", 688.58, 55.69], ["M9", 688.58, 59.69], ["M9", 688.58, 63.69], ["M9", 688.58, 67.69], ["M9", 688.58, 71.69],
-  ["M9", 688.58, 105.69], ["M9", 688.58, 109.69], ["M9", 688.58, 113.69], ["M9", 688.58, 117.69], ["M9", 688.58, 121.69],
-  ["M9", 688.58, 155.69], ["M9", 688.58, 159.69], ["M9", 688.58, 163.69], ["M9", 688.58, 167.69], ["M9", 688.58, 171.69],
-  ["M9", 738.58, 5.69], ["M9", 738.58, 9.69], ["M9", 738.58, 13.69], ["M9", 738.58, 17.69], ["M9", 738.58, 21.69],
-  ["M9", 738.58, 55.69], ["M9", 738.58, 59.69], ["M9", 738.58, 63.69], ["M9", 738.58, 67.69], ["M9", 738.58, 71.69],
-  ["M9", 738.58, 105.69], ["M9", 738.58, 109.69], ["M9", 738.58, 113.69], ["M9", 738.58, 117.69], ["M9", 738.58, 121.69],
-  ["M9", 738.58, 155.69], ["M9", 738.58, 159.69], ["M9", 738.58, 163.69], ["M9", 738.58, 167.69], ["M9", 738.58, 171.69],
-  ["M9", 788.58, 5.69], ["M9", 788.58, 9.69], ["M9", 788.58, 13.69], ["M9", 788.58, 17.69], ["M9", 788.58, 21.69],
-  ["M9", 788.58, 55.69], ["M9", 788.58, 59.69], ["M9", 788.58, 63.69], ["M9", 788.58, 67.69], ["M9", 788.58, 71.69],
-  ["M9", 788.58, 105.69], ["M9", 788.58, 109.69], ["M9", 788.58, 113.69], ["M9", 788.58, 117.69], ["M9", 788.58, 121.69],
-  ["M9", 788.58, 155.69], ["M9", 788.58, 159.69], ["M9", 788.58, 163.69], ["M9", 788.58, 167.69], ["M9", 788.58, 171.69],
-  ["M9", 838.58, 5.69], ["M9", 838.58, 9.69], ["M9", 838.58, 13.69], ["M9", 838.58, 17.69], ["M9", 838.58, 21.69],
-  ["M9", 838.58, 55.69], ["M9", 838.58, 59.69], ["M9", 838.58, 63.69], ["M9", 838.58, 67.69], ["M9", 838.58, 71.69],
-  ["M9", 838.58, 105.69], ["M9", 838.58, 109.69], ["M9", 838.58, 113.69], ["M9", 838.58, 117.69], ["M9", 838.58, 121.69],
-  ["M9", 838.58, 155.69], ["M9", 838.58, 159.69], ["M9", 838.58, 163.69], ["M9", 838.58, 167.69], ["M9", 838.58, 171.69],
-  ["M9", 888.58, 5.69], ["M9", 888.58, 9.69], ["M9", 888.58, 13.69], ["M9", 888.58, 17.69], ["M9", 888.58, 21.69],
-  ["M9", 888.58, 55.69], ["M9", 888.58, 59.69], ["M9", 888.58, 63.69], ["M9", 888.58, 67.69], ["M9", 888.58, 71.69],
-  ["M9", 888.58, 105.69], ["M9", 888.58, 109.69], ["M9", 888.58, 113.69], ["M9", 888.58, 117.69], ["M9", 888.58, 121.69],
-  ["M9", 888.58, 155.69], ["M9", 888.58, 159.69], ["M9", 888.58, 163.69], ["M9", 888.58, 167.69], ["M9", 888.58, 171.69],
-  ["M9", 938.58, 5.69], ["M9", 938.58, 9.69], ["M9", 938.58, 13.69], ["M9", 938.58, 17.69], ["M9", 938.58, 21.69],
-  ["M9", 938.58, 55.69], ["M9", 938.58, 59.69], ["M9", 938.58, 63.69], ["M9", 938.58, 67.69], ["M9", 938.58, 71.69],
-  ["M9", 938.58, 105.69], ["M9", 938.58, 109.69], ["M9", 938.58, 113.69], ["M9", 938.58, 117.69], ["M9", 938.58, 121.69],
-  ["M9", 938.58, 155.69], ["M9", 938.58, 159.69], ["M9", 938.58, 163.69], ["M9", 938.58, 167.69], ["M9", 938.58, 171.69],
-  ["M9", 988.58, 5.69], ["M9", 988.58, 9.69], ["M9", 988.58, 13.69], ["M9", 988.58, 17.69], ["M9", 988.58, 21.69],
-  ["M9", 988.58, 55.69], ["M9", 988.58, 59.69], ["M9", 988.58, 63.69], ["M9", 988.58, 67.69], ["M9", 988.58, 71.69],
-  ["M9", 988.58, 105.69], ["M9", 988.58, 109.69], ["M9", 988.58, 113.69], ["M9", 988.58, 117.69], ["M9", 988.58, 121.69],
-  ["M9", 988.58, 155.69], ["M9", 988.58, 159.69], ["M9", 988.58, 163.69], ["M9", 988.58, 167.69], ["M9", 988.58, 171.69],
-  ["M9", 1038.58, 5.69], ["M9", 1038.58, 9.69], ["M9", 1038.58, 13.69], ["M9", 1038.58, 17.69], ["M9", 1038.58, 21.69],
-  ["M9", 1038.58, 55.69], ["M9", 1038.58, 59.69], ["M9", 1038.58, 63.69], ["M9", 1038.58, 67.69], ["M9", 1038.58, 71.69],
-  ["M9", 1038.58, 105.69], ["M9", 1038.58, 109.69], ["M9", 1038.58, 113.69], ["M9", 1038.58, 117.69], ["M9", 1038.58, 121.69],
-  ["M9", 1038.58, 155.69], ["M9", 1038.58, 159.69], ["M9", 1038.58, 163.69], ["M9", 1038.58, 167.69], ["M9", 1038.58, 171.69]
+  ["M9", 11.22, 5.70], ["M9", 11.22, 9.70], ["M9", 11.22, 13.70], ["M9", 11.22, 17.70], ["M9", 11.22, 21.70],
+  ["M9", 11.22, 105.69], ["M9", 11.22, 109.69], ["M9", 11.22, 113.69], ["M9", 11.22, 117.69], ["M9", 11.22, 121.69],
+  ["M9", 61.22, 55.69], ["M9", 61.22, 59.69], ["M9", 61.22, 63.69], ["M9", 61.22, 67.69], ["M9", 61.22, 71.69],
+  ["M9", 61.22, 155.69], ["M9", 61.22, 159.69], ["M9", 61.22, 163.69], ["M9", 61.22, 167.69], ["M9", 61.22, 171.69],
+  ["M9", 111.22, 5.70], ["M9", 111.22, 9.70], ["M9", 111.22, 13.70], ["M9", 111.22, 17.70], ["M9", 111.22, 21.70],
+  ["M9", 111.22, 105.69], ["M9", 111.22, 109.69], ["M9", 111.22, 113.69], ["M9", 111.22, 117.69], ["M9", 111.22, 121.69],
+  ["M9", 161.22, 55.69], ["M9", 161.22, 59.69], ["M9", 161.22, 63.69], ["M9", 161.22, 67.69], ["M9", 161.22, 71.69],
+  ["M9", 161.22, 155.69], ["M9", 161.22, 159.69], ["M9", 161.22, 163.69], ["M9", 161.22, 167.69], ["M9", 161.22, 171.69],
+  ["M9", 211.22, 5.70], ["M9", 211.22, 9.70], ["M9", 211.22, 13.70], ["M9", 211.22, 17.70], ["M9", 211.22, 21.70],
+  ["M9", 211.22, 105.69], ["M9", 211.22, 109.69], ["M9", 211.22, 113.69], ["M9", 211.22, 117.69], ["M9", 211.22, 121.69],
+  ["M9", 261.22, 55.69], ["M9", 261.22, 59.69], ["M9", 261.22, 63.69], ["M9", 261.22, 67.69], ["M9", 261.22, 71.69],
+  ["M9", 261.22, 155.69], ["M9", 261.22, 159.69], ["M9", 261.22, 163.69], ["M9", 261.22, 167.69], ["M9", 261.22, 171.69],
+  ["M9", 311.22, 5.70], ["M9", 311.22, 9.70], ["M9", 311.22, 13.70], ["M9", 311.22, 17.70], ["M9", 311.22, 21.70],
+  ["M9", 311.22, 105.69], ["M9", 311.22, 109.69], ["M9", 311.22, 113.69], ["M9", 311.22, 117.69], ["M9", 311.22, 121.69],
+  ["M9", 361.22, 55.69], ["M9", 361.22, 59.69], ["M9", 361.22, 63.69], ["M9", 361.22, 67.69], ["M9", 361.22, 71.69],
+  ["M9", 361.22, 155.69], ["M9", 361.22, 159.69], ["M9", 361.22, 163.69], ["M9", 361.22, 167.69], ["M9", 361.22, 171.69],
+  ["M9", 411.22, 5.70], ["M9", 411.22, 9.70], ["M9", 411.22, 13.70], ["M9", 411.22, 17.70], ["M9", 411.22, 21.70],
+  ["M9", 411.22, 105.69], ["M9", 411.22, 109.69], ["M9", 411.22, 113.69], ["M9", 411.22, 117.69], ["M9", 411.22, 121.69],
+  ["M9", 461.22, 55.69], ["M9", 461.22, 59.69], ["M9", 461.22, 63.69], ["M9", 461.22, 67.69], ["M9", 461.22, 71.69],
+  ["M9", 461.22, 155.69], ["M9", 461.22, 159.69], ["M9", 461.22, 163.69], ["M9", 461.22, 167.69], ["M9", 461.22, 171.69],
+  ["M9", 511.22, 5.70], ["M9", 511.22, 9.70], ["M9", 511.22, 13.70], ["M9", 511.22, 17.70], ["M9", 511.22, 21.70],
+  ["M9", 511.22, 105.69], ["M9", 511.22, 109.69], ["M9", 511.22, 113.69], ["M9", 511.22, 117.69], ["M9", 511.22, 121.69],
+  ["M9", 561.22, 55.69], ["M9", 561.22, 59.69], ["M9", 561.22, 63.69], ["M9", 561.22, 67.69], ["M9", 561.22, 71.69],
+  ["M9", 561.22, 155.69], ["M9", 561.22, 159.69], ["M9", 561.22, 163.69], ["M9", 561.22, 167.69], ["M9", 561.22, 171.69],
+  ["M9", 611.22, 5.70], ["M9", 611.22, 9.70], ["M9", 611.22, 13.70], ["M9", 611.22, 17.70], ["M9", 611.22, 21.70],
+  ["M9", 611.22, 105.69], ["M9", 611.22, 109.69], ["M9", 611.22, 113.69], ["M9", 611.22, 117.69], ["M9", 611.22, 121.69],
+  ["M9", 661.22, 55.69], ["M9", 661.22, 59.69], ["M9", 661.22, 63.69], ["M9", 661.22, 67.69], ["M9", 661.22, 71.69],
+  ["M9", 661.22, 155.69], ["M9", 661.22, 159.69], ["M9", 661.22, 163.69], ["M9", 661.22, 167.69], ["M9", 661.22, 171.69],
+  ["M9", 711.22, 5.70], ["M9", 711.22, 9.70], ["M9", 711.22, 13.70], ["M9", 711.22, 17.70], ["M9", 711.22, 21.70],
+  ["M9", 711.22, 105.69], ["M9", 711.22, 109.69], ["M9", 711.22, 113.69], ["M9", 711.22, 117.69], ["M9", 711.22, 121.69],
+  ["M9", 761.22, 55.69], ["M9", 761.22, 59.69], ["M9", 761.22, 63.69], ["M9", 761.22, 67.69], ["M9", 761.22, 71.69],
+  ["M9", 761.22, 155.69], ["M9", 761.22, 159.69], ["M9", 761.22, 163.69], ["M9", 761.22, 167.69], ["M9", 761.22, 171.69],
+  ["M9", 811.22, 5.70], ["M9", 811.22, 9.70], ["M9", 811.22, 13.70], ["M9", 811.22, 17.70], ["M9", 811.22, 21.70],
+  ["M9", 811.22, 105.69], ["M9", 811.22, 109.69], ["M9", 811.22, 113.69], ["M9", 811.22, 117.69], ["M9", 811.22, 121.69],
+  ["M9", 861.22, 55.69], ["M9", 861.22, 59.69], ["M9", 861.22, 63.69], ["M9", 861.22, 67.69], ["M9", 861.22, 71.69],
+  ["M9", 861.22, 155.69], ["M9", 861.22, 159.69], ["M9", 861.22, 163.69], ["M9", 861.22, 167.69], ["M9", 861.22, 171.69],
+  ["M9", 911.22, 5.70], ["M9", 911.22, 9.70], ["M9", 911.22, 13.70], ["M9", 911.22, 17.70], ["M9", 911.22, 21.70],
+  ["M9", 911.22, 105.69], ["M9", 911.22, 109.69], ["M9", 911.22, 113.69], ["M9", 911.22, 117.69], ["M9", 911.22, 121.69],
+  ["M9", 961.22, 55.69], ["M9", 961.22, 59.69], ["M9", 961.22, 63.69], ["M9", 961.22, 67.69], ["M9", 961.22, 71.69],
+  ["M9", 961.22, 155.69], ["M9", 961.22, 159.69], ["M9", 961.22, 163.69], ["M9", 961.22, 167.69], ["M9", 961.22, 171.69],
+  ["M9", 1011.22, 5.70], ["M9", 1011.22, 9.70], ["M9", 1011.22, 13.70], ["M9", 1011.22, 17.70], ["M9", 1011.22, 21.70],
+  ["M9", 1011.22, 105.69], ["M9", 1011.22, 109.69], ["M9", 1011.22, 113.69], ["M9", 1011.22, 117.69], ["M9", 1011.22, 121.69],
+  ["M9", 1061.22, 55.69], ["M9", 1061.22, 59.69], ["M9", 1061.22, 63.69], ["M9", 1061.22, 67.69], ["M9", 1061.22, 71.69],
+  ["M9", 1061.22, 155.69], ["M9", 1061.22, 159.69], ["M9", 1061.22, 163.69], ["M9", 1061.22, 167.69], ["M9", 1061.22, 171.69]
 ]
 sources.VSS = [
-  ["M9", 13.58, 5.69], ["M9", 13.58, 9.69], ["M9", 13.58, 13.69], ["M9", 13.58, 17.69], ["M9", 13.58, 21.69],
-  ["M9", 13.58, 55.69], ["M9", 13.58, 59.69], ["M9", 13.58, 63.69], ["M9", 13.58, 67.69], ["M9", 13.58, 71.69],
-  ["M9", 13.58, 105.69], ["M9", 13.58, 109.69], ["M9", 13.58, 113.69], ["M9", 13.58, 117.69], ["M9", 13.58, 121.69],
-  ["M9", 13.58, 155.69], ["M9", 13.58, 159.69], ["M9", 13.58, 163.69], ["M9", 13.58, 167.69], ["M9", 13.58, 171.69],
-  ["M9", 63.58, 5.69], ["M9", 63.58, 9.69], ["M9", 63.58, 13.69], ["M9", 63.58, 17.69], ["M9", 63.58, 21.69],
-  ["M9", 63.58, 55.69], ["M9", 63.58, 59.69], ["M9", 63.58, 63.69], ["M9", 63.58, 67.69], ["M9", 63.58, 71.69],
-  ["M9", 63.58, 105.69], ["M9", 63.58, 109.69], ["M9", 63.58, 113.69], ["M9", 63.58, 117.69], ["M9", 63.58, 121.69],
-  ["M9", 63.58, 155.69], ["M9", 63.58, 159.69], ["M9", 63.58, 163.69], ["M9", 63.58, 167.69], ["M9", 63.58, 171.69],
-  ["M9", 113.58, 5.69], ["M9", 113.58, 9.69], ["M9", 113.58, 13.69], ["M9", 113.58, 17.69], ["M9", 113.58, 21.69],
-  ["M9", 113.58, 55.69], ["M9", 113.58, 59.69], ["M9", 113.58, 63.69], ["M9", 113.58, 67.69], ["M9", 113.58, 71.69],
-  ["M9", 113.58, 105.69], ["M9", 113.58, 109.69], ["M9", 113.58, 113.69], ["M9", 113.58, 117.69], ["M9", 113.58, 121.69],
-  ["M9", 113.58, 155.69], ["M9", 113.58, 159.69], ["M9", 113.58, 163.69], ["M9", 113.58, 167.69], ["M9", 113.58, 171.69],
-  ["M9", 163.58, 5.69], ["M9", 163.58, 9.69], ["M9", 163.58, 13.69], ["M9", 163.58, 17.69], ["M9", 163.58, 21.69],
-  ["M9", 163.58, 55.69], ["M9", 163.58, 59.69], ["M9", 163.58, 63.69], ["M9", 163.58, 67.69], ["M9", 163.58, 71.69],
-  ["M9", 163.58, 105.69], ["M9", 163.58, 109.69], ["M9", 163.58, 113.69], ["M9", 163.58, 117.69], ["M9", 163.58, 121.69],
-  ["M9", 163.58, 155.69], ["M9", 163.58, 159.69], ["M9", 163.58, 163.69], ["M9", 163.58, 167.69], ["M9", 163.58, 171.69],
-  ["M9", 213.58, 5.69], ["M9", 213.58, 9.69], ["M9", 213.58, 13.69], ["M9", 213.58, 17.69], ["M9", 213.58, 21.69],
-  ["M9", 213.58, 55.69], ["M9", 213.58, 59.69], ["M9", 213.58, 63.69], ["M9", 213.58, 67.69], ["M9", 213.58, 71.69],
-  ["M9", 213.58, 105.69], ["M9", 213.58, 109.69], ["M9", 213.58, 113.69], ["M9", 213.58, 117.69], ["M9", 213.58, 121.69],
-  ["M9", 213.58, 155.69], ["M9", 213.58, 159.69], ["M9", 213.58, 163.69], ["M9", 213.58, 167.69], ["M9", 213.58, 171.69],
-  ["M9", 263.58, 5.69], ["M9", 263.58, 9.69], ["M9", 263.58, 13.69], ["M9", 263.58, 17.69], ["M9", 263.58, 21.69],
-  ["M9", 263.58, 55.69], ["M9", 263.58, 59.69], ["M9", 263.58, 63.69], ["M9", 263.58, 67.69], ["M9", 263.58, 71.69],
-  ["M9", 263.58, 105.69], ["M9", 263.58, 109.69], ["M9", 263.58, 113.69], ["M9", 263.58, 117.69], ["M9", 263.58, 121.69],
-  ["M9", 263.58, 155.69], ["M9", 263.58, 159.69], ["M9", 263.58, 163.69], ["M9", 263.58, 167.69], ["M9", 263.58, 171.69],
-  ["M9", 313.58, 5.69], ["M9", 313.58, 9.69], ["M9", 313.58, 13.69], ["M9", 313.58, 17.69], ["M9", 313.58, 21.69],
-  ["M9", 313.58, 55.69], ["M9", 313.58, 59.69], ["M9", 313.58, 63.69], ["M9", 313.58, 67.69], ["M9", 313.58, 71.69],
-  ["M9", 313.58, 105.69], ["M9", 313.58, 109.69], ["M9", 313.58, 113.69], ["M9", 313.58, 117.69], ["M9", 313.58, 121.69],
-  ["M9", 313.58, 155.69], ["M9", 313.58, 159.69], ["M9", 313.58, 163.69], ["M9", 313.58, 167.69], ["M9", 313.58, 171.69],
-  ["M9", 363.58, 5.69], ["M9", 363.58, 9.69], ["M9", 363.58, 13.69], ["M9", 363.58, 17.69], ["M9", 363.58, 21.69],
-  ["M9", 363.58, 55.69], ["M9", 363.58, 59.69], ["M9", 363.58, 63.69], ["M9", 363.58, 67.69], ["M9", 363.58, 71.69],
-  ["M9", 363.58, 105.69], ["M9", 363.58, 109.69], ["M9", 363.58, 113.69], ["M9", 363.58, 117.69], ["M9", 363.58, 121.69],
-  ["M9", 363.58, 155.69], ["M9", 363.58, 159.69], ["M9", 363.58, 163.69], ["M9", 363.58, 167.69], ["M9", 363.58, 171.69],
-  ["M9", 413.58, 5.69], ["M9", 413.58, 9.69], ["M9", 413.58, 13.69], ["M9", 413.58, 17.69], ["M9", 413.58, 21.69],
-  ["M9", 413.58, 55.69], ["M9", 413.58, 59.69], ["M9", 413.58, 63.69], ["M9", 413.58, 67.69], ["M9", 413.58, 71.69],
-  ["M9", 413.58, 105.69], ["M9", 413.58, 109.69], ["M9", 413.58, 113.69], ["M9", 413.58, 117.69], ["M9", 413.58, 121.69],
-  ["M9", 413.58, 155.69], ["M9", 413.58, 159.69], ["M9", 413.58, 163.69], ["M9", 413.58, 167.69], ["M9", 413.58, 171.69],
-  ["M9", 463.58, 5.69], ["M9", 463.58, 9.69], ["M9", 463.58, 13.69], ["M9", 463.58, 17.69], ["M9", 463.58, 21.69],
-  ["M9", 463.58, 55.69], ["M9", 463.58, 59.69], ["M9", 463.58, 63.69], ["M9", 463.58, 67.69], ["M9", 463.58, 71.69],
-  ["M9", 463.58, 105.69], ["M9", 463.58, 109.69], ["M9", 463.58, 113.69], ["M9", 463.58, 117.69], ["M9", 463.58, 121.69],
-  ["M9", 463.58, 155.69], ["M9", 463.58, 159.69], ["M9", 463.58, 163.69], ["M9", 463.58, 167.69], ["M9", 463.58, 171.69],
-  ["M9", 513.58, 5.69], ["M9", 513.58, 9.69], ["M9", 513.58, 13.69], ["M9", 513.58, 17.69], ["M9", 513.58, 21.69],
-  ["M9", 513.58, 55.69], ["M9", 513.58, 59.69], ["M9", 513.58, 63.69], ["M9", 513.58, 67.69], ["M9", 513.58, 71.69],
-  ["M9", 513.58, 105.69], ["M9", 513.58, 109.69], ["M9", 513.58, 113.69], ["M9", 513.58, 117.69], ["M9", 513.58, 121.69],
-  ["M9", 513.58, 155.69], ["M9", 513.58, 159.69], ["M9", 513.58, 163.69], ["M9", 513.58, 167.69], ["M9", 513.58, 171.69],
-  ["M9", 563.58, 5.69], ["M9", 563.58, 9.69], ["M9", 563.58, 13.69], ["M9", 563.58, 17.69], ["M9", 563.58, 21.69],
-  ["M9", 563.58, 55.69], ["M9", 563.58, 59.69], ["M9", 563.58, 63.69], ["M9", 563.58, 67.69], ["M9", 563.58, 71.69],
-  ["M9", 563.58, 105.69], ["M9", 563.58, 109.69], ["M9", 563.58, 113.69], ["M9", 563.58, 117.69], ["M9", 563.58, 121.69],
-  ["M9", 563.58, 155.69], ["M9", 563.58, 159.69], ["M9", 563.58, 163.69], ["M9", 563.58, 167.69], ["M9", 563.58, 171.69],
-  ["M9", 613.58, 5.69], ["M9", 613.58, 9.69], ["M9", 613.58, 13.69], ["M9", 613.58, 17.69], ["M9", 613.58, 21.69],
-  ["M9", 613.58, 55.69], ["M9", 613.58, 59.69], ["M9", 613.58, 63.69], ["M9", 613.58, 67.69], ["M9", 613.58, 71.69],
-  ["M9", 613.58, 105.69], ["M9", 613.58, 109.69], ["M9", 613.58, 113.69], ["M9", 613.58, 117.69], ["M9", 613.58, 121.69],
-  ["M9", 613.58, 155.69], ["M9", 613.58, 159.69], ["M9", 613.58, 163.69], ["M9", 613.58, 167.69], ["M9", 613.58, 171.69],
-  ["M9", 663.58, 5.69], ["M9", 663.58, 9.69], ["M9", 663.58, 13.69], ["M9", 663.58, 17.69], ["M9", 663.58, 21.69],
-  ["M9", 663.58, 55.69], ["M9", 663.58, 59.69], ["M9", 663.58, 63.69], ["M9", 663.58, 67.69], ["M9", 663.58, 71.69],
-  ["M9", 663.58, 105.69], ["M9", 663.58, 109.69], ["M9", 663.58, 113.69], ["M9", 663.58, 117.69], ["M9", 663.58, 121.69],
-  ["M9", 663.58, 155.69], ["M9", 663.58, 159.69], ["M9", 663.58, 163.69], ["M9", 663.58, 167.69], ["M9", 663.58, 171.69],
-  ["M9", 713.58, 5.69], ["M9", 713.58, 9.69], ["M9", 713.58, 13.69], ["M9", 713.58, 17.69], ["M9", 713.58, 21.69],
-  ["M9", 713.58, 55.69], ["M9", 713.58, 59.69], ["M9", 713.58, 63.69], ["M9", 713.58, 67.69], ["M9", 713.58, 71.69],
-  ["M9", 713.58, 105.69], ["M9", 713.58, 109.69], ["M9", 713.58, 113.69], ["M9", 713.58, 117.69], ["M9", 713.58, 121.69],
-  ["M9", 713.58, 155.69], ["M9", 713.58, 159.69], ["M9", 713.58, 163.69], ["M9", 713.58, 167.69], ["M9", 713.58, 171.69],
-  ["M9", 763.58, 5.69], ["M9", 763.58, 9.69], ["M9", 763.58, 13.69], ["M9", 763.58, 17.69], ["M9", 763.58, 21.69],
-  ["M9", 763.58, 55.69], ["M9", 763.58, 59.69], ["M9", 763.58, 63.69], ["M9", 763.58, 67.69], ["M9", 763.58, 71.69],
-  ["M9", 763.58, 105.69], ["M9", 763.58, 109.69], ["M9", 763.58, 113.69], ["M9", 763.58, 117.69], ["M9", 763.58, 121.69],
-  ["M9", 763.58, 155.69], ["M9", 763.58, 159.69], ["M9", 763.58, 163.69], ["M9", 763.58, 167.69], ["M9", 763.58, 171.69],
-  ["M9", 813.58, 5.69], ["M9", 813.58, 9.69], ["M9", 813.58, 13.69], ["M9", 813.58, 17.69], ["M9", 813.58, 21.69],
-  ["M9", 813.58, 55.69], ["M9", 813.58, 59.69], ["M9", 813.58, 63.69], ["M9", 813.58, 67.69], ["M9", 813.58, 71.69],
-  ["M9", 813.58, 105.69], ["M9", 813.58, 109.69], ["M9", 813.58, 113.69], ["M9", 813.58, 117.69], ["M9", 813.58, 121.69],
-  ["M9", 813.58, 155.69], ["M9", 813.58, 159.69], ["M9", 813.58, 163.69], ["M9", 813.58, 167.69], ["M9", 813.58, 171.69],
-  ["M9", 863.58, 5.69], ["M9", 863.58, 9.69], ["M9", 863.58, 13.69], ["M9", 863.58, 17.69], ["M9", 863.58, 21.69],
-  ["M9", 863.58, 55.69], ["M9", 863.58, 59.69], ["M9", 863.58, 63.69], ["M9", 863.58, 67.69], ["M9", 863.58, 71.69],
-  ["M9", 863.58, 105.69], ["M9", 863.58, 109.69], ["M9", 863.58, 113.69], ["M9", 863.58, 117.69], ["M9", 863.58, 121.69],
-  ["M9", 863.58, 155.69], ["M9", 863.58, 159.69], ["M9", 863.58, 163.69], ["M9", 863.58, 167.69], ["M9", 863.58, 171.69],
-  ["M9", 913.58, 5.69], ["M9", 913.58, 9.69], ["M9", 913.58, 13.69], ["M9", 913.58, 17.69], ["M9", 913.58, 21.69],
-  ["M9", 913.58, 55.69], ["M9", 913.58, 59.69], ["M9", 913.58, 63.69], ["M9", 913.58, 67.69], ["M9", 913.58, 71.69],
-  ["M9", 913.58, 105.69], ["M9", 913.58, 109.69], ["M9", 913.58, 113.69], ["M9", 913.58, 117.69], ["M9", 913.58, 121.69],
-  ["M9", 913.58, 155.69], ["M9", 913.58, 159.69], ["M9", 913.58, 163.69], ["M9", 913.58, 167.69], ["M9", 913.58, 171.69],
-  ["M9", 963.58, 5.69], ["M9", 963.58, 9.69], ["M9", 963.58, 13.69], ["M9", 963.58, 17.69], ["M9", 963.58, 21.69],
-  ["M9", 963.58, 55.69], ["M9", 963.58, 59.69], ["M9", 963.58, 63.69], ["M9", 963.58, 67.69], ["M9", 963.58, 71.69],
-  ["M9", 963.58, 105.69], ["M9", 963.58, 109.69], ["M9", 963.58, 113.69], ["M9", 963.58, 117.69], ["M9", 963.58, 121.69],
-  ["M9", 963.58, 155.69], ["M9", 963.58, 159.69], ["M9", 963.58, 163.69], ["M9", 963.58, 167.69], ["M9", 963.58, 171.69],
-  ["M9", 1013.58, 5.69], ["M9", 1013.58, 9.69], ["M9", 1013.58, 13.69], ["M9", 1013.58, 17.69], ["M9", 1013.58, 21.69],
-  ["M9", 1013.58, 55.69], ["M9", 1013.58, 59.69], ["M9", 1013.58, 63.69], ["M9", 1013.58, 67.69], ["M9", 1013.58, 71.69],
-  ["M9", 1013.58, 105.69], ["M9", 1013.58, 109.69], ["M9", 1013.58, 113.69], ["M9", 1013.58, 117.69], ["M9", 1013.58, 121.69],
-  ["M9", 1013.58, 155.69], ["M9", 1013.58, 159.69], ["M9", 1013.58, 163.69], ["M9", 1013.58, 167.69], ["M9", 1013.58, 171.69]
+  ["M9", 3.22, 55.69], ["M9", 3.22, 59.69], ["M9", 3.22, 63.69], ["M9", 3.22, 67.69], ["M9", 3.22, 71.69],
+  ["M9", 3.22, 155.69], ["M9", 3.22, 159.69], ["M9", 3.22, 163.69], ["M9", 3.22, 167.69], ["M9", 3.22, 171.69],
+  ["M9", 53.22, 5.70], ["M9", 53.22, 9.70], ["M9", 53.22, 13.70], ["M9", 53.22, 17.70], ["M9", 53.22, 21.70],
+  ["M9", 53.22, 105.69], ["M9", 53.22, 109.69], ["M9", 53.22, 113.69], ["M9", 53.22, 117.69], ["M9", 53.22, 121.69],
+  ["M9", 103.22, 55.69], ["M9", 103.22, 59.69], ["M9", 103.22, 63.69], ["M9", 103.22, 67.69], ["M9", 103.22, 71.69],
+  ["M9", 103.22, 155.69], ["M9", 103.22, 159.69], ["M9", 103.22, 163.69], ["M9", 103.22, 167.69], ["M9", 103.22, 171.69],
+  ["M9", 153.22, 5.70], ["M9", 153.22, 9.70], ["M9", 153.22, 13.70], ["M9", 153.22, 17.70], ["M9", 153.22, 21.70],
+  ["M9", 153.22, 105.69], ["M9", 153.22, 109.69], ["M9", 153.22, 113.69], ["M9", 153.22, 117.69], ["M9", 153.22, 121.69],
+  ["M9", 203.22, 55.69], ["M9", 203.22, 59.69], ["M9", 203.22, 63.69], ["M9", 203.22, 67.69], ["M9", 203.22, 71.69],
+  ["M9", 203.22, 155.69], ["M9", 203.22, 159.69], ["M9", 203.22, 163.69], ["M9", 203.22, 167.69], ["M9", 203.22, 171.69],
+  ["M9", 253.22, 5.70], ["M9", 253.22, 9.70], ["M9", 253.22, 13.70], ["M9", 253.22, 17.70], ["M9", 253.22, 21.70],
+  ["M9", 253.22, 105.69], ["M9", 253.22, 109.69], ["M9", 253.22, 113.69], ["M9", 253.22, 117.69], ["M9", 253.22, 121.69],
+  ["M9", 303.22, 55.69], ["M9", 303.22, 59.69], ["M9", 303.22, 63.69], ["M9", 303.22, 67.69], ["M9", 303.22, 71.69],
+  ["M9", 303.22, 155.69], ["M9", 303.22, 159.69], ["M9", 303.22, 163.69], ["M9", 303.22, 167.69], ["M9", 303.22, 171.69],
+  ["M9", 353.22, 5.70], ["M9", 353.22, 9.70], ["M9", 353.22, 13.70], ["M9", 353.22, 17.70], ["M9", 353.22, 21.70],
+  ["M9", 353.22, 105.69], ["M9", 353.22, 109.69], ["M9", 353.22, 113.69], ["M9", 353.22, 117.69], ["M9", 353.22, 121.69],
+  ["M9", 403.22, 55.69], ["M9", 403.22, 59.69], ["M9", 403.22, 63.69], ["M9", 403.22, 67.69], ["M9", 403.22, 71.69],
+  ["M9", 403.22, 155.69], ["M9", 403.22, 159.69], ["M9", 403.22, 163.69], ["M9", 403.22, 167.69], ["M9", 403.22, 171.69],
+  ["M9", 453.22, 5.70], ["M9", 453.22, 9.70], ["M9", 453.22, 13.70], ["M9", 453.22, 17.70], ["M9", 453.22, 21.70],
+  ["M9", 453.22, 105.69], ["M9", 453.22, 109.69], ["M9", 453.22, 113.69], ["M9", 453.22, 117.69], ["M9", 453.22, 121.69],
+  ["M9", 503.22, 55.69], ["M9", 503.22, 59.69], ["M9", 503.22, 63.69], ["M9", 503.22, 67.69], ["M9", 503.22, 71.69],
+  ["M9", 503.22, 155.69], ["M9", 503.22, 159.69], ["M9", 503.22, 163.69], ["M9", 503.22, 167.69], ["M9", 503.22, 171.69],
+  ["M9", 553.22, 5.70], ["M9", 553.22, 9.70], ["M9", 553.22, 13.70], ["M9", 553.22, 17.70], ["M9", 553.22, 21.70],
+  ["M9", 553.22, 105.69], ["M9", 553.22, 109.69], ["M9", 553.22, 113.69], ["M9", 553.22, 117.69], ["M9", 553.22, 121.69],
+  ["M9", 603.22, 55.69], ["M9", 603.22, 59.69], ["M9", 603.22, 63.69], ["M9", 603.22, 67.69], ["M9", 603.22, 71.69],
+  ["M9", 603.22, 155.69], ["M9", 603.22, 159.69], ["M9", 603.22, 163.69], ["M9", 603.22, 167.69], ["M9", 603.22, 171.69],
+  ["M9", 653.22, 5.70], ["M9", 653.22, 9.70], ["M9", 653.22, 13.70], ["M9", 653.22, 17.70], ["M9", 653.22, 21.70],
+  ["M9", 653.22, 105.69], ["M9", 653.22, 109.69], ["M9", 653.22, 113.69], ["M9", 653.22, 117.69], ["M9", 653.22, 121.69],
+  ["M9", 703.22, 55.69], ["M9", 703.22, 59.69], ["M9", 703.22, 63.69], ["M9", 703.22, 67.69], ["M9", 703.22, 71.69],
+  ["M9", 703.22, 155.69], ["M9", 703.22, 159.69], ["M9", 703.22, 163.69], ["M9", 703.22, 167.69], ["M9", 703.22, 171.69],
+  ["M9", 753.22, 5.70], ["M9", 753.22, 9.70], ["M9", 753.22, 13.70], ["M9", 753.22, 17.70], ["M9", 753.22, 21.70],
+  ["M9", 753.22, 105.69], ["M9", 753.22, 109.69], ["M9", 753.22, 113.69], ["M9", 753.22, 117.69], ["M9", 753.22, 121.69],
+  ["M9", 803.22, 55.69], ["M9", 803.22, 59.69], ["M9", 803.22, 63.69], ["M9", 803.22, 67.69], ["M9", 803.22, 71.69],
+  ["M9", 803.22, 155.69], ["M9", 803.22, 159.69], ["M9", 803.22, 163.69], ["M9", 803.22, 167.69], ["M9", 803.22, 171.69],
+  ["M9", 853.22, 5.70], ["M9", 853.22, 9.70], ["M9", 853.22, 13.70], ["M9", 853.22, 17.70], ["M9", 853.22, 21.70],
+  ["M9", 853.22, 105.69], ["M9", 853.22, 109.69], ["M9", 853.22, 113.69], ["M9", 853.22, 117.69], ["M9", 853.22, 121.69],
+  ["M9", 903.22, 55.69], ["M9", 903.22, 59.69], ["M9", 903.22, 63.69], ["M9", 903.22, 67.69], ["M9", 903.22, 71.69],
+  ["M9", 903.22, 155.69], ["M9", 903.22, 159.69], ["M9", 903.22, 163.69], ["M9", 903.22, 167.69], ["M9", 903.22, 171.69],
+  ["M9", 953.22, 5.70], ["M9", 953.22, 9.70], ["M9", 953.22, 13.70], ["M9", 953.22, 17.70], ["M9", 953.22, 21.70],
+  ["M9", 953.22, 105.69], ["M9", 953.22, 109.69], ["M9", 953.22, 113.69], ["M9", 953.22, 117.69], ["M9", 953.22, 121.69],
+  ["M9", 1003.22, 55.69], ["M9", 1003.22, 59.69], ["M9", 1003.22, 63.69], ["M9", 1003.22, 67.69], ["M9", 1003.22, 71.69],
+  ["M9", 1003.22, 155.69], ["M9", 1003.22, 159.69], ["M9", 1003.22, 163.69], ["M9", 1003.22, 167.69], ["M9", 1003.22, 171.69],
+  ["M9", 1053.22, 5.70], ["M9", 1053.22, 9.70], ["M9", 1053.22, 13.70], ["M9", 1053.22, 17.70], ["M9", 1053.22, 21.70],
+  ["M9", 1053.22, 105.69], ["M9", 1053.22, 109.69], ["M9", 1053.22, 113.69], ["M9", 1053.22, 117.69], ["M9", 1053.22, 121.69]
 ]
 
 # ----------------------------------------------------------------------------
