@@ -8,11 +8,11 @@
 # top-route-32, the extracted wire capacitance was 1.59 times the placement
 # estimate (1.36 at the median net, 1.60 over the nets above 5 fF), and
 # setup read -134.7 ps routed where the estimates of the same paths read
-# about 0 and the global routes -1.0 ps. The repairs before the route
-# The routed slews and capacitances that sign-off limits follow the routed
-# wires, so the clock stage's electrical repair sees each layer's
-# capacitance, and the signal wire's, 1.5 times the platform's value.
-# Resistance stays as the platform gives it.
+# about 0 and the global routes -1.0 ps. The slews and capacitances that
+# sign-off limits follow the routed wires, so the electrical repairs of the
+# clock stage and of the global routing stage see each layer's capacitance,
+# and the signal wire's, 1.5 times the platform's value. Resistance stays as
+# the platform gives it.
 #
 # The timing repairs keep the platform's values. With 1.5 times for the
 # clock stage's setup repair as well, the repair started at -379.7 ps on
@@ -21,8 +21,9 @@
 # (run top-cts-21). Both were stopped. The estimate's setup gap stays open
 # (review finding G16).
 #
-# Sourced by the top's clock stage, which calls scale_wire_capacitance
-# with the scale before its electrical repair and with 1.0 after it. The
+# Sourced by the top's clock and global routing stages, which call
+# scale_wire_capacitance with the scale before their electrical repairs and
+# with 1.0 after them. The
 # clock wire's own value, set on M5 by the clock stage, is left as it is.
 set top_wire_cap_scale 1.5
 
