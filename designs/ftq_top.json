@@ -75,7 +75,6 @@
       "+test=returns",
       "+test=rows",
       "+test=ring",
-      "+test=depth",
       "+test=errors",
       "+test=mbist",
       "+test=packets",

@@ -1053,8 +1053,8 @@ is a sustained resident loop that prints two figures:
   first packet, over blocks whose lines are resident and that find no older
   entry waiting for fetch (at most 12 is required).
 
-The run ``test=depth`` offers a resident loop of ten one-packet blocks in
-every cycle at prefetch depths 1 to 4. It requires 1,000 packets per 1,000
+The run ``test=ring`` also offers a resident loop of ten one-packet blocks
+in every cycle at prefetch depths 1 to 4. It requires 1,000 packets per 1,000
 cycles at each depth, no line request, and every block accepted at most 12
 cycles after its west-edge register cycle plus one cycle for each packet of
 an older block still owed then.

@@ -3680,145 +3680,6 @@ module ftq_tb;
     end
   endtask
 
-  task automatic test_ring();
-    fetch_block_t block;
-    logic [41:0]  line;
-    logic [47:12] page;
-    bit           held;
-    int           last;
-    longint       earlier;
-    int           depths[4];
-    int           effective;
-    logic [14:0]  word;
-    logic         seen[6];
-
-    set_defaults();
-    hot_window = 512;
-    for (int i = 0; i < 6; i++) hot_pages.push_back(code_page(70 + i, i % 4, 0));
-
-    // pair 1 disabled, and blocks that cross into the next line in one pair
-    ring_apply(ring_word(8'b1111_0111, 16));
-    for (int i = 0; i < 12; i++) begin
-      page  = code_page(cold_index, 0, 0);
-      cold_index++;
-      block = build_block({page, 6'(4 * i + 1), 5'd24}, 16, 16, 1'b0, held, last);
-      bp_queue.push_back(block);
-    end
-    wait_idle();
-    random_traffic(800);
-
-    // pairs 1 and 2 disabled
-    ring_apply(ring_word(8'b1110_1011, 12));
-    random_traffic(600);
-
-    // a word loaded during traffic waits for an empty queue
-    gen_cold_percent = 60;
-    start_generator();
-    wait_cycles(100);
-    ring_load(ring_word(8'b0011_1111, 16));
-    wait_cycles(400);
-    stop_traffic();
-    wait_cycles(10);
-    if (config_applied != ring_word(8'b0011_1111, 16)) fail("ring word not applied once the queue was empty");
-    random_traffic(400);
-    gen_cold_percent = 10;
-
-    // no pair enabled: taken as all enabled
-    ring_apply(ring_word(8'b1010_0101, 16));
-    random_traffic(500);
-
-    // prefetch depth, counted as lines requested ahead of a held return, with
-    // the sixteenth block offered after a pause of the predictor
-    depths = '{1, 0, 3, 20};
-    foreach (depths[d]) begin
-      ring_apply(ring_word(8'hff, depths[d]));
-      effective = word_depth(ring_word(8'hff, depths[d]));
-      cache_hold_all();
-      earlier = requests_accepted;
-      for (int i = 0; i < 15; i++) bp_queue.push_back(fresh_line_block(i % 4, 0, line));
-      wait_cycles(40);
-      bp_queue.push_back(fresh_line_block(3, 0, line));
-      wait_cycles(110);
-      if (requests_accepted - earlier < effective || requests_accepted - earlier > effective + 1) begin
-        fail($sformatf("depth %0d: %0d lines requested ahead of fetch", depths[d], requests_accepted - earlier));
-      end
-      cache_hold_new = 1'b0;
-      cache_release(1'b1, '0);
-      wait_idle();
-    end
-
-    // A redirect in the cycle in which an update reaches the core flushes two
-    // cycles later, when the word may just have left the synchronizer, so the
-    // blocks behind the redirect take either word until the queue next
-    // empties or another redirect comes.
-    start_generator();
-    for (int i = 0; i < 4; i++) begin
-      wait_cycles(150);
-      ring_load_at_redirect((i % 2 == 0) ? ring_word(8'b0000_0011, 16) : RING_DEFAULT);
-    end
-    stop_traffic();
-
-    // a flush just after the ring edge of an update, on either value of
-    // the update toggle
-    ring_apply(ring_word(8'b0000_1111, 16));
-    for (int i = 0; i < 4; i++) begin
-      if (i % 2 == 0) begin
-        ring_update_at_flush(ring_word(8'b0000_1111, 16), ring_word(8'b1111_0000, 16));
-      end else begin
-        ring_update_at_flush(ring_word(8'b1111_0000, 16), ring_word(8'b0000_1111, 16));
-      end
-    end
-
-    // one pair enabled
-    ring_apply(ring_word(8'b1100_0000, 16));
-    random_redirect_per_mille = 8;
-    random_traffic(800);
-
-    // update and shift in the same ring cycle: the shadow takes the old stages
-    word = ring_word(8'b0011_1100, 9);
-    for (int i = 14; i >= 1; i--) ring_cycle(1'b1, 1'b0, word[i]);
-    while (ring_cycles_since_update < 6) ring_cycle(1'b0, 1'b0, 1'b0);
-    ring_cycle(1'b1, 1'b1, word[0]);
-    ring_cycles_since_update = 0;
-    repeat (4) ring_cycle(1'b0, 1'b0, 1'b0);
-    ring_expected = word;
-    wait_cycles(30);
-    request_redirect(1'b0, 0);
-    random_traffic(600);
-
-    // A single shift sampled in ring cycle c, with depth[1] unlike depth[0],
-    // changes ring_out first in c+4
-    ring_load(ring_word(8'hff, 5));
-    ring_drive(1'b1, 1'b1, 1'b0, 1'b0, seen[0]);
-    for (int k = 1; k < 6; k++) ring_drive(1'b1, 1'b0, 1'b0, 1'b0, seen[k]);
-    if (seen[0] !== 1'b1 || seen[1] !== 1'b1 || seen[2] !== 1'b1 || seen[3] !== 1'b1 || seen[4] !== 1'b0
-        || seen[5] !== 1'b0) begin
-      fail($sformatf("ring_out %b%b%b%b%b%b in ring cycles c to c+5 after a shift in c, 111100 expected", seen[0],
-                     seen[1], seen[2], seen[3], seen[4], seen[5]));
-    end
-    ring_expected = {ring_expected[13:0], 1'b0};
-
-    // Capture mode with traffic idle: two words loaded and read back on clk,
-    // then the second taken through a core reset after test mode
-    stop_traffic();
-    ring_test_mode(1'b1);
-    ring_load(ring_word(8'b0101_1010, 21));
-    ring_load(ring_word(8'b1100_0011, 6));
-    ring_test_mode(1'b0);
-    core_reset(4);
-    core_resets++;
-    wait_cycles(20);
-    check_word_pairs(ring_word(8'b1100_0011, 6), "a load in test mode and a core reset");
-    wait_idle();
-    $display("ring: two words loaded and read back in test mode, the second applied after a core reset");
-
-    ring_apply(RING_DEFAULT);
-  endtask
-
-  // ==========================================================================
-  // Test: depth
-  // ==========================================================================
-
   // A loop of ten one-packet blocks in three lines of one page, made resident
   // and then offered in every cycle at a small prefetch depth. The depth
   // bounds line requests only, so the loop must still give one packet per
@@ -3897,9 +3758,142 @@ module ftq_tb;
     end
   endtask
 
-  task automatic test_depth();
+  task automatic test_ring();
+    fetch_block_t block;
+    logic [41:0]  line;
+    logic [47:12] page;
+    bit           held;
+    int           last;
+    longint       earlier;
+    int           depths[4];
+    int           effective;
+    logic [14:0]  word;
+    logic         seen[6];
+
     set_defaults();
+    hot_window = 512;
+    for (int i = 0; i < 6; i++) hot_pages.push_back(code_page(70 + i, i % 4, 0));
+
+    // pair 1 disabled, and blocks that cross into the next line in one pair
+    ring_apply(ring_word(8'b1111_0111, 16));
+    for (int i = 0; i < 12; i++) begin
+      page  = code_page(cold_index, 0, 0);
+      cold_index++;
+      block = build_block({page, 6'(4 * i + 1), 5'd24}, 16, 16, 1'b0, held, last);
+      bp_queue.push_back(block);
+    end
+    wait_idle();
+    random_traffic(800);
+
+    // pairs 1 and 2 disabled
+    ring_apply(ring_word(8'b1110_1011, 12));
+    random_traffic(600);
+
+    // a word loaded during traffic waits for an empty queue
+    gen_cold_percent = 60;
+    start_generator();
+    wait_cycles(100);
+    ring_load(ring_word(8'b0011_1111, 16));
+    wait_cycles(400);
+    stop_traffic();
+    wait_cycles(10);
+    if (config_applied != ring_word(8'b0011_1111, 16)) fail("ring word not applied once the queue was empty");
+    random_traffic(400);
+    gen_cold_percent = 10;
+
+    // no pair enabled: taken as all enabled
+    ring_apply(ring_word(8'b1010_0101, 16));
+    random_traffic(500);
+
+    // prefetch depth, counted as lines requested ahead of a held return, with
+    // the sixteenth block offered after a pause of the predictor
+    depths = '{1, 0, 3, 20};
+    foreach (depths[d]) begin
+      ring_apply(ring_word(8'hff, depths[d]));
+      effective = word_depth(ring_word(8'hff, depths[d]));
+      cache_hold_all();
+      earlier = requests_accepted;
+      for (int i = 0; i < 15; i++) bp_queue.push_back(fresh_line_block(i % 4, 0, line));
+      wait_cycles(40);
+      bp_queue.push_back(fresh_line_block(3, 0, line));
+      wait_cycles(110);
+      if (requests_accepted - earlier < effective || requests_accepted - earlier > effective + 1) begin
+        fail($sformatf("depth %0d: %0d lines requested ahead of fetch", depths[d], requests_accepted - earlier));
+      end
+      cache_hold_new = 1'b0;
+      cache_release(1'b1, '0);
+      wait_idle();
+    end
+
+    // a resident loop at depths 1 to 4
     for (int depth = 1; depth <= 4; depth++) resident_loop_at_depth(depth);
+    ring_apply(RING_DEFAULT);
+
+    // A redirect in the cycle in which an update reaches the core flushes two
+    // cycles later, when the word may just have left the synchronizer, so the
+    // blocks behind the redirect take either word until the queue next
+    // empties or another redirect comes.
+    start_generator();
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(150);
+      ring_load_at_redirect((i % 2 == 0) ? ring_word(8'b0000_0011, 16) : RING_DEFAULT);
+    end
+    stop_traffic();
+
+    // a flush just after the ring edge of an update, on either value of
+    // the update toggle
+    ring_apply(ring_word(8'b0000_1111, 16));
+    for (int i = 0; i < 4; i++) begin
+      if (i % 2 == 0) begin
+        ring_update_at_flush(ring_word(8'b0000_1111, 16), ring_word(8'b1111_0000, 16));
+      end else begin
+        ring_update_at_flush(ring_word(8'b1111_0000, 16), ring_word(8'b0000_1111, 16));
+      end
+    end
+
+    // one pair enabled
+    ring_apply(ring_word(8'b1100_0000, 16));
+    random_redirect_per_mille = 8;
+    random_traffic(800);
+
+    // update and shift in the same ring cycle: the shadow takes the old stages
+    word = ring_word(8'b0011_1100, 9);
+    for (int i = 14; i >= 1; i--) ring_cycle(1'b1, 1'b0, word[i]);
+    while (ring_cycles_since_update < 6) ring_cycle(1'b0, 1'b0, 1'b0);
+    ring_cycle(1'b1, 1'b1, word[0]);
+    ring_cycles_since_update = 0;
+    repeat (4) ring_cycle(1'b0, 1'b0, 1'b0);
+    ring_expected = word;
+    wait_cycles(30);
+    request_redirect(1'b0, 0);
+    random_traffic(600);
+
+    // A single shift sampled in ring cycle c, with depth[1] unlike depth[0],
+    // changes ring_out first in c+4
+    ring_load(ring_word(8'hff, 5));
+    ring_drive(1'b1, 1'b1, 1'b0, 1'b0, seen[0]);
+    for (int k = 1; k < 6; k++) ring_drive(1'b1, 1'b0, 1'b0, 1'b0, seen[k]);
+    if (seen[0] !== 1'b1 || seen[1] !== 1'b1 || seen[2] !== 1'b1 || seen[3] !== 1'b1 || seen[4] !== 1'b0
+        || seen[5] !== 1'b0) begin
+      fail($sformatf("ring_out %b%b%b%b%b%b in ring cycles c to c+5 after a shift in c, 111100 expected", seen[0],
+                     seen[1], seen[2], seen[3], seen[4], seen[5]));
+    end
+    ring_expected = {ring_expected[13:0], 1'b0};
+
+    // Capture mode with traffic idle: two words loaded and read back on clk,
+    // then the second taken through a core reset after test mode
+    stop_traffic();
+    ring_test_mode(1'b1);
+    ring_load(ring_word(8'b0101_1010, 21));
+    ring_load(ring_word(8'b1100_0011, 6));
+    ring_test_mode(1'b0);
+    core_reset(4);
+    core_resets++;
+    wait_cycles(20);
+    check_word_pairs(ring_word(8'b1100_0011, 6), "a load in test mode and a core reset");
+    wait_idle();
+    $display("ring: two words loaded and read back in test mode, the second applied after a core reset");
+
     ring_apply(RING_DEFAULT);
   endtask
 
@@ -4962,7 +4956,6 @@ module ftq_tb;
       "returns":  test_returns();
       "rows":     test_rows();
       "ring":     test_ring();
-      "depth":    test_depth();
       "errors":   test_errors();
       "mbist":    test_mbist();
       "packets":  test_packets();

@@ -193,7 +193,6 @@ module ftq_prefetch (
   // fetch pointer to the enqueue pointer, so the mask is then rebuilt around
   // that.
   logic [15:0] in_depth;
-  logic [15:0] in_depth_next;
   logic [15:0] depth_around_enqueue;
 
   always_comb begin
@@ -204,21 +203,13 @@ module ftq_prefetch (
     end
   end
 
-  always_comb begin
-    if (flush || apply) begin
-      in_depth_next = depth_around_enqueue;
-    end else if (fetch_advance) begin
-      in_depth_next = {in_depth[14:0], in_depth[15]};
-    end else begin
-      in_depth_next = in_depth;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_depth <= 16'hffff;
-    end else begin
-      in_depth <= in_depth_next;
+    end else if (flush || apply) begin
+      in_depth <= depth_around_enqueue;
+    end else if (fetch_advance) begin
+      in_depth <= {in_depth[14:0], in_depth[15]};
     end
   end
 
@@ -512,9 +503,19 @@ module ftq_prefetch (
   assign lookups_idle = stage_valid == '0;
 
   // Whether the checked entry lies in the window in the cycle of its check,
-  // taken from the window's next state a cycle ahead
+  // taken a cycle ahead. Only the window's turn with the fetch pointer is
+  // followed: a flush empties the stages, and a new depth is applied only
+  // while no lookup is in flight, so neither leaves a lookup to check.
+  logic [3:0] next_check_entry;
+
+  assign next_check_entry = stage_entry[STAGES-2];
+
   always_ff @(posedge clk) begin
-    check_in_depth <= in_depth_next[stage_entry[STAGES-2]];
+    if (fetch_advance) begin
+      check_in_depth <= in_depth[next_check_entry - 4'd1];
+    end else begin
+      check_in_depth <= in_depth[next_check_entry];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -708,6 +709,7 @@ module ftq_prefetch (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(request_lower_valid || request_upper_valid) || request_space);
+      assert (stage_valid[STAGES-1] == 2'b00 || check_in_depth == in_depth[check_entry]);
     end
   end
 
