@@ -571,3 +571,34 @@ G25    Flat timing of the routed top with the routed banks reads  high      Open
        stage to the bank's first hold buffer, where the top's               ruled out
        own timing with the bank's view reads -144.9 ps
 =====  =========================================================  ========  ===========================================================  ==========================================
+
+16. Review of the prefetch depth change
+=======================================
+
+The prefetch engine now looks up every queued entry, and the depth bounds
+only the entries that may reserve a row and request a line (interface
+specification, section 7.2). The change was reviewed by one pass that had
+only the requirements, the plan and the change. It reported four findings,
+listed below. None of them changes the design. Two rest on rules of the plan
+that the specification has since replaced, and one on a rule that the change
+leaves as it was.
+
+=====  =========================================================  ========  ===========================================================  ==========================================
+Id     Failing case                                               Severity  Fix                                                          Covered by
+=====  =========================================================  ========  ===========================================================  ==========================================
+P1     When a cancelled read moves the fetch pointer back, the    medium;   None needed: no read is cancelled in this design             the assertion in every bench run, seen to
+       depth bit that the check registers a cycle ahead no        wrong     (specification, section 5.2), so the fetch pointer only      fail in test=random on a copy whose bit
+       longer matches the window, so an entry fifth from the                advances, or moves to the enqueue pointer at a flush, which  ignores the fetch advance; test=ring
+       fetch pointer at depth 4 reserves a row                              empties the lookup stages. An assertion in ftq_prefetch      (depths 1 to 4)
+                                                                            holds the registered bit to the window at every check
+P2     MBIST started while the line at the fetch pointer is       high;     None needed: the drain lowers only bp_ready and keeps        test=mbist (a start at depth 1 with the
+       missing never drains at depth 1, because the entries       handled   issuing requests (finding S6), so the missing line returns,  fetch pointer's line held and cold blocks
+       beyond the depth are looked up again without end while no            the queue empties and the repeated lookups end with it       queued beyond the depth)
+       request is issued
+P3     Under a steady stream of blocks a new depth waits for the  low; not  None: the rule that applies a ring word (interface           test=ring (a word loaded during traffic is
+       next redirect, because the queue, the input registers and  changed   specification, section 7.2) is not part of the change, and   applied once the queue empties)
+       the lookup stages are never empty together                           no requirement bounds the wait
+P4     A block in the input register is looked up before it has   low;      None needed: the lookup from the input register is issued    test=workload (every latency probe is
+       a queue entry, so its check writes into the oldest entry   wrong     only in the cycle in which the block is written into the     looked up from the input register),
+                                                                            queue, and its stages carry that entry's number              test=ring
+=====  =========================================================  ========  ===========================================================  ==========================================

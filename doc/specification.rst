@@ -106,7 +106,7 @@ Unit                   Function
 ``ftq_edge_stage``     register stage beside the ``bp_`` pins (west) and the ``be_`` pins (east)
 ``ftq_input``          predictor input register, block checks, tags, commit and redirect counting
 ``ftq_queue``          16 entries in flops with enqueue, prefetch, fetch and free pointers
-``ftq_prefetch``       lookups ahead of the fetch pointer, line requests, epoch, fill credits
+``ftq_prefetch``       lookups of queued entries, line requests within the depth, epoch, credits
 ``ftq_rows``           row-state table, allocation and the bypass of lookups in flight
 ``ftq_return``         match of each fill beat against the windows of all 16 entries in one cycle
 ``ftq_fetch``          read commands for the windows of the entry at the fetch pointer
@@ -230,7 +230,9 @@ Event                                        Effect
 lookup result at the top                     checked against the reservations, clears and beats of the cycles
                                              it was in flight (section 2.2)
 miss, or hit on a stale or free row          row reserved, line address broadcast to both banks with the old
-                                             row's clear, state in flight with the current epoch, request queued
+                                             row's clear, state in flight with the current epoch, request
+                                             queued; for an entry beyond the prefetch depth nothing is
+                                             reserved and the window is looked up again
 beat for a row in flight with its epoch      half written, filled bit set, waiting windows resident, windows
                                              resident on an older line of that half pending again
 beat for a stale row or another epoch        dropped; a stale row becomes free at its upper beat
@@ -1063,7 +1065,7 @@ The line protocol is model-checked in two Murphi models under ``model/``
 (``make model``), section 11.
 
 The mutant runs of the sign-off command leave the survivors listed below
-(top at commit e74d9d5, 28 of 30 and 20 of 20 in control logic; bank at
+(top at commit ad25a36, 28 of 30 and 20 of 20 in control logic; bank at
 commit 2a06f42, 30 of 30 and 17 of 20). The bank's mutants are
 applied to every bank at once. None of them changes what the ports show within the
 rules of this specification, so no test can be written that kills them, and

@@ -620,3 +620,40 @@ ECO stage                   49 min 45 s     1 min 37 s
 Setup is 0.9 ps lower because the 30 nets keep the wires of the first
 route instead of a second route's. The bank took about one hour from
 its synthesis to its views (stage times in ``runs/stage_times.rst``).
+
+18. Run 16: the bank rebuilt on a new machine
+==============================================
+
+The build folder was empty, so the bank was rebuilt from its synthesis at
+3b0e302 (no input of the bank has changed since run 15) and signed off at
+69910c9 with
+``make -k signoff-bank checks-bank`` (``signoff run -j 4``). The sign-off
+command gave SIGNOFF PASS, 29 passed (not applicable: frozen, antenna,
+rebuilt, levels, faults), and every figure of run 15 came out again:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 958 s
+   PASS  slack        72 of 72 items passed, 978 s
+   PASS  gatesim      24 of 24 items passed, 1857 s
+   PASS  mutants      2 of 2 items passed, 2138 s
+   SIGNOFF PASS ftq_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==========================  ==============  ==============
+Figure                      run 15          run 16
+==========================  ==============  ==============
+setup at SS                 +7.1 ps         +7.1 ps
+hold at FF                  +8.3 ps         +8.3 ps
+wire                        102,798 um      102,798 um
+power                       10.742 mW       10.742 mW
+IR drop (VDD)               n/r             0.32%
+detailed route              25 min 30 s     29 min 38 s
+ECO stage                   1 min 37 s      1 min 45 s
+==========================  ==============  ==============
+
+Of the project's own checks, the chains, the reset simulation and the scan
+shift simulation passed. ``scripts/check_implementation`` failed on the scan
+wire share alone, 4.91% of 102,931 um against 3% (the open item
+``bank_scan_wire``); utilization (52.9%), SLVT share (0%), chain balance
+(1.9%) and the clock skews passed.
+

@@ -4489,6 +4489,30 @@ module ftq_tb;
     if (transfers == transfers_at_start) fail("no block accepted after MBIST");
     stop_traffic();
 
+    // the same at depth 1, with cold blocks beyond the depth looked up again
+    // while the drain waits for the line at the fetch pointer
+    ring_apply(ring_word(8'hff, 1));
+    gen_cold_percent = 60;
+    start_generator();
+    wait_cycles(200);
+    earlier           = requests_accepted;
+    hold_next_request = 1'b1;
+    wait_requests(earlier + 1);
+    held_line = cache_requests[cache_requests.size() - 1].line;
+    tap_start_mbist();
+    wait_cycles(20);
+    transfers_at_start = transfers;
+    tap_read_status(status);
+    if (status[0]) fail("MBIST at depth 1 finished while a line was outstanding");
+    cache_release(1'b0, held_line);
+    tap_wait_done(status);
+    if (status[16:1] != 16'hffff) fail($sformatf("MBIST at depth 1 fails on clean memories: %h", status[16:1]));
+    wait_cycles(300);
+    if (transfers == transfers_at_start) fail("no block accepted after MBIST at depth 1");
+    gen_cold_percent = 10;
+    stop_traffic();
+    ring_apply(RING_DEFAULT);
+
     // stuck bits in two macros
     sram_fault_pkg::set_stuck(4'd4, 200, 1'b1);
     sram_fault_pkg::set_stuck(4'd11, 21, 1'b0);
