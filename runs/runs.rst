@@ -110,6 +110,9 @@ top-cts-24         ftq_top    shift hold       -5.7 [19]   -0.007        +2.7   
 top-cts-25         ftq_top    clock tree       -18.4 [19]  -0.020        n/r     n/m       n/m    n/r          ``top_route.rst``
 top-route-34       ftq_top    global route     n/m [22]    n/m           n/m     n/m       n/m    n/r          ``top_route.rst``
 top-route-35       ftq_top    detail route     -14.8 [23]  -0.076        +2.3    0         [24]   74,965       ``top_route.rst``
+bank-route-16      ftq_bank   GDS, sign-off    +7.1        0             +8.3    0         0      4,130        ``bank_route.rst``
+top-place-17       ftq_top    detail place     -74.5       -0.074        n/m     n/m       n/m    73,992       ``top_route.rst``
+top-place-18       ftq_top    detail place     +2.3        0             n/m     n/m       n/m    74,023       ``top_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a

@@ -10,36 +10,33 @@ partitions (`ftq_bank`, each with a 64x256 and a 64x28 SRAM) and a top
 
 ![Bank after routing: the 64x256 SRAM at the west end and the 64x28 at the east end, both facing the logic](runs/ftq_bank_final.png)
 
-**Status: the bank is signed off; the top is routed with no violation and
-has no sign-off verdict yet; the RTL is not frozen.** The bank was rebuilt
-at 2431a94 and gives SIGNOFF PASS (run bank-route-15: 28 checks passed,
-setup +7.1 ps at SS, hold +8.3 ps at FF). Of the project's own checks on
-the bank, only the scan wire share misses (4.85% against 3% in run
-bank-route-9), after three attempts (runs bank-route-4, 6 and 10).
+**Status: the bank is signed off; the top is being laid out again and has
+no sign-off verdict; the RTL is not frozen.** The bank was rebuilt from an
+empty build folder and gives SIGNOFF PASS again (run bank-route-16: 29
+checks passed, setup +7.1 ps at SS, hold +8.3 ps at FF, IR drop 0.32% at
+the workload's power). Of the project's own checks on the bank, only the
+scan wire share misses (4.91% against 3%), after three attempts (runs
+bank-route-4, 6 and 10).
 
-The top's RTL of 55598cb was rebuilt with the clock stage of ca3f82c,
-which rebuilds `scan_en` and 27 register outputs of high fanout as trees
-(review findings G15 and G20), repeats the ring clock's port net (G18),
-sizes scan flops (G19), asks more hold of the scan outputs (G17) and
-repairs slew and capacitance at 1.5 times the platform's wire capacitance
-(G16). That stage ends at -5.7 ps of setup and +2.7 ps of hold, with skew
-65.7 ps at SS against 88 ps (run top-cts-24). The global routing stage's
-repair stopped on the router's GRT-0183 in two runs from the same
-database. It now repairs slew and capacitance on the placement estimate
-(G21, 1d15399), and ends with no overflow at -14.8 ps of setup and
-+2.3 ps of hold. The detailed route then ended with no violation after
-its fourteenth pass, in 2 h 14 min on 12 threads (run top-route-35).
-
-Extracted, the routed top reads -144.9 ps of setup at SS (TNS -48.6 ns)
-and +1.1 ps of hold. The worst paths are the fill broadcast to bank 0 and
-bank 0's read into the crossbar's head and store registers. Those are the
-classes that the routed wires' extra capacitance (1.59 times the
-estimate's, finding G16) leaves open, and they most likely need RTL
-changes. The routed database still needs its ECO stage, which connects a
-cloned ring clock mux's open input and routes again, so the top has no
-GDS of its own flow and no verdict yet (`runs/top_route.rst` section 30).
-Flat timing of that routed top with the routed banks reads -886.8 ps of func setup at SS on the fill broadcast into bank 0, a figure not yet explained (finding G25). The cache port nets still run down the channels (finding G13). A clean
-rebuild of both levels to the top's GDS takes about 7 hours.
+Two changes call for a new layout of the top. The prefetch engine now
+looks up every queued entry whatever the prefetch depth, and the depth
+bounds only the rows reserved and the lines requested (69910c9, ad25a36),
+so a resident loop gives 1,000 packets per kilocycle at depths 1 to 4,
+where it gave 200 to 800 (bench run `test=ring`, design review section
+16). The top's bumps stand on a 50 um grid with VDD and VSS alternating,
+44 of each, each on an M9 strap of its own supply (7df405c); before, every
+M9 strap carried a bump in every row, about twice the feed points of a
+50 um grid. The top's new layout from its synthesis has reached its clock
+stage: placement ends at +2.3 ps (run top-place-18), and the rest is in
+`runs/top_route.rst` section 31. The top therefore has no route, GDS, IR
+figure or verdict from this layout yet. Its previous layout (run
+top-route-35, RTL of 55598cb and the old grid) routed with no violation
+and read -144.9 ps of setup at SS before its ECO stage, on the fill
+broadcast to bank 0 and bank 0's read into the crossbar (finding G16), and
+its flat timing read -886.8 ps, not yet explained (finding G25). The cache
+port nets still run down the channels (finding G13). A clean rebuild of
+both levels to the top's GDS takes about 7 hours, more than one working
+session, and the build folder was empty when this layout began.
 Stage times are in `runs/stage_times.rst`, open items in
 `signoff/pending`, and the runs in `runs/`.
 
@@ -51,16 +48,16 @@ Stage times are in `runs/stage_times.rst`, open items in
 
 The table gives each target of the specification against the latest measured
 figure and the run that made it. The bank's figures come from its sign-off
-runs at commits 10096e7 and 5526a12 (runs bank-route-11, 13 and 14), the top's bench, coverage
-and mutant figures from the sign-off command's logic checks on the same RTL
-(commit 03160c4), and the top's physical figures from runs top-place-14,
-top-cts-12, top-route-25 and top-route-35; the runs are listed in
+runs at commits 10096e7, 5526a12 and 69910c9 (runs bank-route-11, 13, 14 and 16), the top's bench, coverage
+and mutant figures from the sign-off command's logic checks at ad25a36 (the CI run of that
+commit), and the top's physical figures from runs top-place-14,
+top-cts-12, top-route-25 and top-route-35 (the previous layout) and top-place-18; the runs are listed in
 `runs/runs.rst`. The top's clock skew is 65.7 ps at SS and 60.5 ps at FF
 against 88 ps in run top-cts-24, at the clock stage only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000 | `test=workload` |
+| Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000, and 1,000 at prefetch depths 1 to 4 | `test=workload`, `test=ring` |
 | Block latency, resident | at most 12 cycles | 11 (one cycle more for the west-edge register) | `test=workload` |
 | Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.0 ps at SS (capture +8.1), +119.1 ps at FF, shift +3,488.2 ps; top routed -144.9 ps at SS in func (TNS -48.6 ns, final stage's extraction) before its ECO stage; not yet signed off | bank-route-13, top-route-35 |
 | Hold, every mode, SS and FF | 8 ps uncertainty | bank +17.0 ps at SS, +8.4 ps at FF, in every mode; top routed +1.1 ps before its ECO stage, not yet signed off | bank-route-13, top-route-35 |
@@ -69,15 +66,15 @@ against 88 ps in run top-cts-24, at the clock stage only.
 | Top outline | 6:1 | 1,064.4 x 177.4 um die (6.0:1, 188,822 um2), routed with no violation | top-route-35 |
 | Channels between partitions | at most 12 um | 10 um | top-place-9 |
 | SLVT share | at most 35% of cells | 0% (LVT and RVT only) | bank-route-9 |
-| Static IR drop | 0.6% bank, 1.8% top (3% at 1.25x workload power) | bank 0.32% of VDD and 0.29% of VSS at the workload power (estimate, 50 um bump pitch; 0.39% and 0.36% at 1.25 times it in run bank-route-9); top not measured | bank-route-11 |
+| Static IR drop | 0.6% bank, 1.8% top (3% at 1.25x workload power) | bank 0.32% of VDD and 0.29% of VSS at the workload power (estimate, 50 um bump pitch; 0.39% and 0.36% at 1.25 times it in run bank-route-9; 0.32% of VDD again in run bank-route-16); top not measured (no final database with the 50 um bump grid of 7df405c) | bank-route-11, bank-route-16 |
 | Scan chains | 40, each within 5% of its level's mean | bank 4 of 840 to 870 flops (1.9%); top's own eight 1,072 to 1,114 flops (1.9%), the 32 through the banks 844 to 874 (each a bank chain and four top flops); 38 shifted in simulation, and the other 2 once the clones' clocks were connected | bank-route-11, top-cts-11 |
-| Scan wire share | at most 3% of routed wirelength | bank 4.85% (missed after three attempts, best 4.65% to 5.35%; about 3.2% is the least any chain order gives on the placement); top not yet measured (no final database) | bank-route-9, bank-route-10 |
-| Coverage | 90% of lines and branches | top 99.49% and 99.44%, bank 100% and 100% | sign-off command at 03160c4 (top) and 10096e7 (bank) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 28 and 20, bank 30 and 17; survivors listed in the specification, section 10 | sign-off command at 03160c4 (top) and 10096e7 (bank) |
+| Scan wire share | at most 3% of routed wirelength | bank 4.85% (missed after three attempts, best 4.65% to 5.35%; about 3.2% is the least any chain order gives on the placement), 4.91% in run bank-route-16; top 4.78% on the previous layout's routed database before its ECO stage (finding G24) | bank-route-9, bank-route-10, bank-route-16, top-route-35 |
+| Coverage | 90% of lines and branches | top 99.75% and 99.81%, bank 100% and 100% | sign-off command at ad25a36 (top) and 69910c9 (bank) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 28 and 20, bank 30 and 17; survivors listed in the specification, section 10 | sign-off command at ad25a36 (top) and 69910c9 (bank) |
 | March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | on the clock-treed top netlist (zero-delay, 31 min): pass, and a stuck bit in each of the 16 macros flagged in its own macro; no final top netlist yet | `scripts/mbist_sim`, top-cts-11 |
 | Workload power | for the IR analysis | bank 10.74 mW (SRAMs included, estimate) | bank-route-11 |
 | Cells, bank | first estimate 21,000, corrected 10,100 (limits file: 20,000) | 10,080 synthesized, `BANK_ROWS` = 64 | bank-route-8 |
-| Cells, top | first estimate 19,000, corrected 42,000 (limits file: 84,000) | 40,089 synthesized of its own, plus the window merges, at commit d656741 | top-place-13 |
+| Cells, top | first estimate 19,000, corrected 42,000 (limits file: 84,000) | 40,307 synthesized of its own, plus the window merges, at commit ad25a36 | top-place-18 |
 
 The IR analysis gives each SRAM its Liberty power plus the specification's
 figure (6.57 mW for a 64x256 and 3.35 mW for a 64x28 in run bank-route-6),
