@@ -570,6 +570,13 @@ G25    Flat timing of the routed top with the routed banks reads  high      Open
        fill broadcast into bank 0, with 1,606 ps at SS on the               annotated; a real miss that the bank's view hides is not     30)
        stage to the bank's first hold buffer, where the top's               ruled out
        own timing with the bank's view reads -144.9 ps
+G26    The clock stage of run top-cts-26 ends with 136.9 ps of    high      Open. The leaf tree that serves the late head bits is to be  run top-cts-26 (runs/top_route.rst section
+       skew at SS (95.0 ps at FF) against 88 ps, where run                  found and balanced in the clock stage before the global      31); scripts/check_implementation on the
+       top-cts-24 ended at 65.7 ps, and at -75.1 ps of setup on             route is judged                                              routed top
+       u_bank7/fill_valid against -5.7 ps. A scratch estimate of
+       every clk register's arrival on the shift stage's
+       database puts the crossbar's head bits 304 to 330 about
+       190 ps after its other head bits
 =====  =========================================================  ========  ===========================================================  ==========================================
 
 16. Review of the prefetch depth change

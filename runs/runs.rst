@@ -113,6 +113,7 @@ top-route-35       ftq_top    detail route     -14.8 [23]  -0.076        +2.3   
 bank-route-16      ftq_bank   GDS, sign-off    +7.1        0             +8.3    0         0      4,130        ``bank_route.rst``
 top-place-17       ftq_top    detail place     -74.5       -0.074        n/m     n/m       n/m    73,992       ``top_route.rst``
 top-place-18       ftq_top    detail place     +2.3        0             n/m     n/m       n/m    74,023       ``top_route.rst``
+top-cts-26         ftq_top    shift hold       -75.1 [19]  -0.125        +1.6    n/m       n/m    74,967       ``top_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a

@@ -27,8 +27,12 @@ where it gave 200 to 800 (bench run `test=ring`, design review section
 44 of each, each on an M9 strap of its own supply (7df405c); before, every
 M9 strap carried a bump in every row, about twice the feed points of a
 50 um grid. The top's new layout from its synthesis has reached its clock
-stage: placement ends at +2.3 ps (run top-place-18), and the rest is in
-`runs/top_route.rst` section 31. The top therefore has no route, GDS, IR
+stage: placement ends at +2.3 ps (run top-place-18), and the clock stage
+at -75.1 ps of setup on the fill broadcast to bank 7 and +1.6 ps of hold,
+with 136.9 ps of skew at SS against 88 ps (run top-cts-24 had 65.7 ps),
+where a scratch estimate puts the crossbar's head bits 304 to 330 about
+190 ps after its other head bits (finding G26, open; run top-cts-26,
+`runs/top_route.rst` section 31). The top therefore has no route, GDS, IR
 figure or verdict from this layout yet. Its previous layout (run
 top-route-35, RTL of 55598cb and the old grid) routed with no violation
 and read -144.9 ps of setup at SS before its ECO stage, on the fill
@@ -42,7 +46,7 @@ Stage times are in `runs/stage_times.rst`, open items in
 
 ![Routed top (run top-route-35, before its ECO stage): M6 red, M7 violet, the eight banks in light blue](runs/ftq_top_route.png)
 
-![Top placement with room for the centre (run top-place-14): the cells fill a wider region evenly below the eight banks](runs/ftq_top_place14.png)
+![Top placement of the new layout (run top-place-18): the top's cells in the spine below the eight banks](runs/ftq_top_place18.png)
 
 ## Targets and results
 
@@ -52,8 +56,9 @@ runs at commits 10096e7, 5526a12 and 69910c9 (runs bank-route-11, 13, 14 and 16)
 and mutant figures from the sign-off command's logic checks at ad25a36 (the CI run of that
 commit), and the top's physical figures from runs top-place-14,
 top-cts-12, top-route-25 and top-route-35 (the previous layout) and top-place-18; the runs are listed in
-`runs/runs.rst`. The top's clock skew is 65.7 ps at SS and 60.5 ps at FF
-against 88 ps in run top-cts-24, at the clock stage only.
+`runs/runs.rst`. The top's clock skew at the clock stage is 136.9 ps at SS
+and 95.0 ps at FF against 88 ps in the new layout (run top-cts-26), and was
+65.7 ps and 60.5 ps in the previous one (run top-cts-24).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
