@@ -207,24 +207,28 @@ TOP      := $(BUILD)/ftq_top
 TOP_SDC  := $(wildcard constraints/ftq_top*.sdc)
 ABSTRACT := $(BANK)/ftq_bank.lef
 
+# Every stage of the top reads the bank's abstract and its slow and fast
+# timing views, so they are part of each stage's key.
+TOP_VIEWS := $(ABSTRACT) $(BANK)/ftq_bank_slow.lib $(BANK)/ftq_bank_fast.lib
+
 $(eval $(call synthesis,ftq_top,$(EARLY)/ftq_bank.lef $(EARLY)/ftq_bank_slow.lib))
-$(eval $(call stage,ftq_top,2_1_floorplan,flow/tcl/top_floorplan.tcl,$(TOP)/1_synth.v $(ABSTRACT) $(BANK)/ftq_bank_slow.lib))
-$(eval $(call stage,ftq_top,2_2_macros,flow/tcl/top_macros.tcl,$(TOP)/2_1_floorplan.odb $(TOP_SDC)))
-$(eval $(call stage,ftq_top,2_3_pins,flow/tcl/top_pins.tcl,$(TOP)/2_2_macros.odb $(TOP_SDC)))
-$(eval $(call stage,ftq_top,2_4_pdn,flow/tcl/top_pdn.tcl,$(TOP)/2_3_pins.odb $(TOP_SDC)))
-$(eval $(call stage,ftq_top,2_5_scan,flow/tcl/scan_flops.tcl,$(TOP)/2_4_pdn.odb $(TOP_SDC)))
-$(eval $(call stage,ftq_top,3_1_place_global,flow/tcl/top_place_global.tcl,$(TOP)/2_5_scan.odb $(TOP_SDC)))
-$(eval $(call stage,ftq_top,3_2_resize,flow/tcl/resize.tcl,$(TOP)/3_1_place_global.odb $(TOP_SDC)))
-$(eval $(call stage,ftq_top,3_3_place_detail,flow/tcl/place_detail.tcl,$(TOP)/3_2_resize.odb $(TOP_SDC)))
-$(eval $(call stage,ftq_top,3_4_scan_chains,flow/tcl/scan_chains.tcl,$(TOP)/3_3_place_detail.odb $(BANK)/scan_chains.json $(TOP_SDC)))
+$(eval $(call stage,ftq_top,2_1_floorplan,flow/tcl/top_floorplan.tcl,$(TOP)/1_synth.v $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,2_2_macros,flow/tcl/top_macros.tcl,$(TOP)/2_1_floorplan.odb $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,2_3_pins,flow/tcl/top_pins.tcl,$(TOP)/2_2_macros.odb $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,2_4_pdn,flow/tcl/top_pdn.tcl,$(TOP)/2_3_pins.odb $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,2_5_scan,flow/tcl/scan_flops.tcl,$(TOP)/2_4_pdn.odb $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,3_1_place_global,flow/tcl/top_place_global.tcl,$(TOP)/2_5_scan.odb $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,3_2_resize,flow/tcl/resize.tcl,$(TOP)/3_1_place_global.odb $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,3_3_place_detail,flow/tcl/place_detail.tcl,$(TOP)/3_2_resize.odb $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,3_4_scan_chains,flow/tcl/scan_chains.tcl,$(TOP)/3_3_place_detail.odb $(BANK)/scan_chains.json $(TOP_SDC) $(TOP_VIEWS)))
 $(TOP)/scan_chains.json: $(TOP)/3_4_scan_chains.odb ;
-$(eval $(call stage,ftq_top,4_1_cts,flow/tcl/top_cts.tcl,$(TOP)/3_4_scan_chains.odb flow/tcl/fanout_tree.tcl flow/tcl/top_wire_rc.tcl $(BANK)/ftq_bank_clock_slow.txt $(BANK)/ftq_bank_clock_fast.txt $(TOP_SDC)))
-$(eval $(call stage,ftq_top,4_2_shift_hold,flow/tcl/shift_hold.tcl,$(TOP)/4_1_cts.odb $(TOP_SDC)))
-$(eval $(call stage,ftq_top,5_1_route_global,flow/tcl/top_route_global.tcl,$(TOP)/4_2_shift_hold.odb flow/tcl/route_global.tcl flow/tcl/top_wire_rc.tcl flow/tcl/routing.tcl flow/tcl/top_routing.tcl $(TOP_SDC)))
-$(eval $(call stage,ftq_top,5_2_route_detail,flow/tcl/top_route_detail.tcl,$(TOP)/5_1_route_global.odb flow/tcl/route_detail.tcl flow/tcl/routing.tcl flow/tcl/top_routing.tcl $(TOP_SDC)))
-$(eval $(call stage,ftq_top,5_3_eco,flow/tcl/eco.tcl,$(TOP)/5_2_route_detail.odb flow/tcl/routing.tcl flow/tcl/top_routing.tcl flow/tcl/extract.tcl flow/tcl/cell_swap.tcl $(TOP_SDC)))
-$(eval $(call stage,ftq_top,6_1_fill,flow/tcl/fill.tcl,$(TOP)/5_3_eco.odb $(TOP_SDC)))
-$(eval $(call stage,ftq_top,6_final,flow/tcl/final.tcl,$(TOP)/6_1_fill.odb flow/tcl/routing.tcl flow/tcl/top_routing.tcl $(TOP_SDC)))
+$(eval $(call stage,ftq_top,4_1_cts,flow/tcl/top_cts.tcl,$(TOP)/3_4_scan_chains.odb flow/tcl/fanout_tree.tcl flow/tcl/top_wire_rc.tcl $(BANK)/ftq_bank_clock_slow.txt $(BANK)/ftq_bank_clock_fast.txt $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,4_2_shift_hold,flow/tcl/shift_hold.tcl,$(TOP)/4_1_cts.odb $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,5_1_route_global,flow/tcl/top_route_global.tcl,$(TOP)/4_2_shift_hold.odb flow/tcl/route_global.tcl flow/tcl/top_wire_rc.tcl flow/tcl/routing.tcl flow/tcl/top_routing.tcl $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,5_2_route_detail,flow/tcl/top_route_detail.tcl,$(TOP)/5_1_route_global.odb flow/tcl/route_detail.tcl flow/tcl/routing.tcl flow/tcl/top_routing.tcl $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,5_3_eco,flow/tcl/eco.tcl,$(TOP)/5_2_route_detail.odb flow/tcl/routing.tcl flow/tcl/top_routing.tcl flow/tcl/extract.tcl flow/tcl/cell_swap.tcl $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,6_1_fill,flow/tcl/fill.tcl,$(TOP)/5_3_eco.odb $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,6_final,flow/tcl/final.tcl,$(TOP)/6_1_fill.odb flow/tcl/routing.tcl flow/tcl/top_routing.tcl $(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call stream,ftq_top,$(BANK)/6_final.gds))
 
 # The bump table of the top's [power] sources, from its grid

@@ -353,10 +353,8 @@ foreach net [$block getNets] {
 # leaf net of a tree that does not grow from the clk trunk hands its pins
 # farther than split_reach from its driver to buffers of their own: the far
 # pins are taken in order along the spine, in groups no wider than
-# split_span, and a buffer at each group's centre drives it. The clk trees,
-# gated ones included, are left to the tree builder and to the fitting that
-# follows, which balance them: a buffer on the far branch of one of them
-# would delay those registers against the rest of their gate's group.
+# split_span, and a buffer at each group's centre drives it. The clk trees
+# get the same buffers below, hung by arrival (far branches).
 set split_reach 100.0
 set split_span  100.0
 set split_count 0
@@ -511,6 +509,158 @@ proc swap_buffer {inst drive} {
   $inst swapMaster [$::tech findMaster BUFx${drive}_ASAP7_75t_$::vt]
   estimate_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
 }
+
+# A pin goes to the candidate net whose driver's arrival comes nearest to
+# its target, late at SS and early at FF, and to the nearest such net where
+# several lie within 10 ps. The wire from its present driver counts on every
+# candidate.
+proc hang_by_arrival {name pin candidates target {reach 0}} {
+  set at   [pin_centre $pin]
+  set wire {0.0 0.0}
+  if {[$pin getNet] ne "NULL" && [net_driver [$pin getNet]] ne "NULL"} {
+    set wire [lmap after [arrivals $pin] before [arrivals [net_driver [$pin getNet]]] {expr {$after - $before}}]
+  }
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net location
+    set length [dbu_to_um [distance $at $location]]
+    if {$reach > 0 && $length > $reach} {
+      continue
+    }
+    set offsets [lmap arrival [arrivals [net_driver $net]] delay $wire time $target {expr {$arrival + $delay - $time}}]
+    set off     [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]
+    lappend best [list $off $length $net $offsets]
+  }
+  if {![llength $best]} {
+    error "top_cts: no clock net within $reach um of $name"
+  }
+  set least [lindex [lsort -real -index 0 $best] 0 0]
+  set near  {}
+  foreach candidate $best {
+    if {[lindex $candidate 0] <= $least + 10.0} {
+      lappend near $candidate
+    }
+  }
+  lassign [lindex [lsort -real -index 1 $near] 0] off length net offsets
+  rehang $pin $net
+  puts [format "top_cts: %s on %s, %+.1f ps at SS and %+.1f ps at FF off its target, %.1f um from its driver" \
+    $name [$net getName] {*}$offsets $length]
+  return $offsets
+}
+
+# ----------------------------------------------------------------------------
+# Far branches of the clk trees
+# ----------------------------------------------------------------------------
+
+# The tree builder spans each leaf tree with an H-tree over most of its
+# registers and hangs outlying clusters on the nearest branch. The
+# crossbar's head and store registers mostly lie at x 570 to 690 um, with a
+# cluster of each near x 430 um. On the database of run top-cts-26 the head
+# tree's level-2 buffer at x 605 um drove three leaf buffers at x 430 to
+# 440 um over a bare wire of about 190 um, and bits 303 to 330 came about
+# 230 ps after the rest of the gate's registers (platform wire values), the
+# latest registers of the top. So a tree net below the trunk whose loads lie
+# farther than split_reach from its driver hands them, in groups no wider
+# than split_span, to a buffer at the group's centre with repeaters on the
+# way, as for the other clocks' leaves above. The chain then hangs on the
+# net of that tree, from its own up to the one that the gate or tap drives,
+# whose arrival brings the group nearest to the net's other loads, since
+# the repeaters would otherwise make the group late by their delay.
+proc tree_ancestors {net} {
+  set found {}
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend found [list $net [pin_centre $driver]]
+    if {![string match clkbuf_* [$inst getName]] && ![string match clock_far_* [$inst getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $found
+}
+
+proc mean_pin_arrival {pins} {
+  set sums {0.0 0.0}
+  foreach pin $pins {
+    set sums [lmap sum $sums value [arrivals $pin] {expr {$sum + $value}}]
+  }
+  return [lmap sum $sums {expr {$sum / [llength $pins]}}]
+}
+
+set far_count 0
+set far_nets {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]
+      || [clock_root $net] ne $clock_net} {
+    continue
+  }
+  set from [pin_centre $driver]
+  set far  {}
+  set near {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    set at [pin_centre $iterm]
+    if {[dbu_to_um [distance $from $at]] > $split_reach} {
+      lappend far [list [lindex $at 0] [lindex $at 1] $iterm]
+    } else {
+      lappend near $iterm
+    }
+  }
+  if {[llength $far]} {
+    lappend far_nets [list $net $far $near]
+  }
+}
+foreach entry $far_nets {
+  lassign $entry net far near
+  set from [pin_centre [net_driver $net]]
+  set far  [lsort -integer -index 0 $far]
+  while {[llength $far]} {
+    set west  [lindex $far 0 0]
+    set group {}
+    while {[llength $far] && [dbu_to_um [expr {[lindex $far 0 0] - $west}]] <= $split_span} {
+      lappend group [lindex $far 0]
+      set far [lrange $far 1 end]
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double([llength $group]))}]
+    set length [dbu_to_um [distance $from [list $x $y]]]
+    set steps  [expr {max(1, int(ceil($length / $split_reach - 1e-6)))}]
+    set source $net
+    set first  NULL
+    for {set step 1} {$step <= $steps} {incr step} {
+      set at   [expr {$step < $steps ? [path_point $from [list $x $y] [expr {double($step) / $steps}]] : [list $x $y]}]
+      set name clock_far_[incr far_count]
+      set source [clock_buffer $name $tap_master $at $source]
+      if {$first eq "NULL"} {
+        set first [[$block findInst $name] findITerm A]
+      }
+    }
+    set pins [lmap pin $group {lindex $pin 2}]
+    foreach pin $pins {
+      move_pin $pin $source
+    }
+    estimate_parasitics -placement
+    set line [format "top_cts: %s takes %d pins of %s, %.1f um from its driver, %d repeaters on the way" \
+      [[$first getInst] getName] [llength $pins] [$net getName] $length [expr {$steps - 1}]]
+    if {![llength $near]} {
+      puts $line
+      continue
+    }
+    set late [lmap group_time [mean_pin_arrival $pins] near_time [mean_pin_arrival $near] {expr {$group_time - $near_time}}]
+    set aim  [lmap time [arrivals $first] delay $late {expr {$time - $delay}}]
+    puts [format "%s, %+.1f ps at SS and %+.1f ps at FF after the net's other loads" $line {*}$late]
+    hang_by_arrival [[$first getInst] getName] $first [tree_ancestors $net] $aim
+  }
+}
+estimate_parasitics -placement
+puts "top_cts: $far_count buffers on far branches of the clk trees"
 
 # ----------------------------------------------------------------------------
 # Register groups
@@ -747,44 +897,6 @@ proc leaf_candidates {} {
     }
   }
   return $found
-}
-
-# A pin goes to the candidate net whose driver's arrival comes nearest to
-# its target, late at SS and early at FF, and to the nearest such net where
-# several lie within 10 ps. The wire from its present driver counts on every
-# candidate.
-proc hang_by_arrival {name pin candidates target {reach 0}} {
-  set at   [pin_centre $pin]
-  set wire {0.0 0.0}
-  if {[$pin getNet] ne "NULL" && [net_driver [$pin getNet]] ne "NULL"} {
-    set wire [lmap after [arrivals $pin] before [arrivals [net_driver [$pin getNet]]] {expr {$after - $before}}]
-  }
-  set best {}
-  foreach candidate $candidates {
-    lassign $candidate net location
-    set length [dbu_to_um [distance $at $location]]
-    if {$reach > 0 && $length > $reach} {
-      continue
-    }
-    set offsets [lmap arrival [arrivals [net_driver $net]] delay $wire time $target {expr {$arrival + $delay - $time}}]
-    set off     [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]
-    lappend best [list $off $length $net $offsets]
-  }
-  if {![llength $best]} {
-    error "top_cts: no clock net within $reach um of $name"
-  }
-  set least [lindex [lsort -real -index 0 $best] 0 0]
-  set near  {}
-  foreach candidate $best {
-    if {[lindex $candidate 0] <= $least + 10.0} {
-      lappend near $candidate
-    }
-  }
-  lassign [lindex [lsort -real -index 1 $near] 0] off length net offsets
-  rehang $pin $net
-  puts [format "top_cts: %s on %s, %+.1f ps at SS and %+.1f ps at FF off its target, %.1f um from its driver" \
-    $name [$net getName] {*}$offsets $length]
-  return $offsets
 }
 
 proc tap_mean {} {
