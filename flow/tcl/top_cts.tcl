@@ -563,9 +563,14 @@ proc hang_by_arrival {name pin candidates target {reach 0}} {
 # farther than split_reach from its driver hands them, in groups no wider
 # than split_span, to a buffer at the group's centre with repeaters on the
 # way, as for the other clocks' leaves above. The chain then hangs on the
-# net of that tree, from its own up to the one that the gate or tap drives,
-# whose arrival brings the group nearest to the net's other loads, since
-# the repeaters would otherwise make the group late by their delay.
+# buffered net of that tree, from its own up to the top one, whose arrival
+# brings the group nearest to the net's other loads, since the repeaters
+# would otherwise make the group late by their delay. A gate's own output
+# net is no candidate: hung there, the chains of the head and store 0
+# trees loaded their ICGx1 gates with 55 to 66 um of wire, and those two
+# gates' registers came about 80 ps after those of the other three
+# crossbar gates on the same feed (the clock stage of ae05145 on run
+# top-place-19).
 proc tree_ancestors {net} {
   set found {}
   while 1 {
@@ -574,6 +579,9 @@ proc tree_ancestors {net} {
       break
     }
     set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      break
+    }
     lappend found [list $net [pin_centre $driver]]
     if {![string match clkbuf_* [$inst getName]] && ![string match clock_far_* [$inst getName]]} {
       break
