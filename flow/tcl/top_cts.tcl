@@ -670,6 +670,55 @@ foreach entry $far_nets {
 estimate_parasitics -placement
 puts "top_cts: $far_count buffers on far branches of the clk trees"
 
+# The tree builder also leaves a register or two on a branch net that
+# drives leaf buffers, where it comes one leaf buffer before the registers
+# around it: in the clock stage of 984cc65 (run top-cts-28) a register of
+# the crossbar's store 0 tree sat on a level-2 net at 504.8 ps at SS, the
+# earliest of the top and 105.9 ps before the latest, and one of store 3's
+# at 530.9 ps, where the other registers began at 533.6 ps. Such registers
+# get a buffer of their own, of the master of the first leaf buffer beside
+# them.
+set leaf_count 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [clock_root $net] ne $clock_net} {
+    continue
+  }
+  set driver_name [[$driver getInst] getName]
+  if {![string match clkbuf_* $driver_name] && ![string match clock_far_* $driver_name]} {
+    continue
+  }
+  set registers {}
+  set leaf_master NULL
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      # The tree builder's dummy loads drive nothing and make no level.
+      set output [[$inst findITerm Y] getNet]
+      if {$leaf_master eq "NULL" && $output ne "NULL" && [llength [$output getITerms]] > 1} {
+        set leaf_master [$inst getMaster]
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {$leaf_master eq "NULL" || ![llength $registers]} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap pin $registers {lindex [pin_centre $pin] 0}]] / double([llength $registers]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap pin $registers {lindex [pin_centre $pin] 1}]] / double([llength $registers]))}]
+  set output [clock_buffer clock_leaf_[incr leaf_count] $leaf_master [list $x $y] $net]
+  foreach pin $registers {
+    move_pin $pin $output
+  }
+  puts [format "top_cts: clock_leaf_%d (%s) takes %d registers off %s" $leaf_count [$leaf_master getName] [llength $registers] [$net getName]]
+}
+estimate_parasitics -placement
+puts "top_cts: $leaf_count buffers for registers on branch nets"
+
 # ----------------------------------------------------------------------------
 # Register groups
 # ----------------------------------------------------------------------------
