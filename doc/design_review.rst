@@ -565,18 +565,25 @@ G23    On the routed top the clk skew reads 128.4 ps at SS        high      Open
 G24    The top's scan wire share is 4.78% of the routed           medium    Open. The bank's three attempts showed that an order fixed   scripts/check_implementation on run
        wirelength against 3% (59,136 um on 4,270 chain nets and             after placement cannot reach 3%; the chains must be known    top-route-35's final views
        13,464 um of branches), as the bank's is 4.85%                       at placement
-G25    Flat timing of the routed top with the routed banks reads  high      Open. The stitching of that net's top and bank parasitics    scripts/flat_timing on run top-route-35's
-       -886.8 ps of func setup at SS and -385.6 ps at FF on the             is the first suspect, since one net is reported as partly    final views (runs/top_route.rst section
-       fill broadcast into bank 0, with 1,606 ps at SS on the               annotated; a real miss that the bank's view hides is not     30)
-       stage to the bank's first hold buffer, where the top's               ruled out
-       own timing with the bank's view reads -144.9 ps
-G26    The clock stage of run top-cts-26 ends with 136.9 ps of    high      Open. The leaf tree that serves the late head bits is to be  run top-cts-26 (runs/top_route.rst section
-       skew at SS (95.0 ps at FF) against 88 ps, where run                  found and balanced in the clock stage before the global      31); scripts/check_implementation on the
-       top-cts-24 ended at 65.7 ps, and at -75.1 ps of setup on             route is judged                                              routed top
-       u_bank7/fill_valid against -5.7 ps. A scratch estimate of
-       every clk register's arrival on the shift stage's
-       database puts the crossbar's head bits 304 to 330 about
-       190 ps after its other head bits
+G25    Flat timing of the routed top with the routed banks reads  high      Cause found on run top-cts-26's database: the bank's timing  runs/top_route.rst section 32 (the
+       -886.8 ps of func setup at SS and -385.6 ps at FF on the             views carried no transition limit on its inputs, and their   measurement); scripts/flat_timing on the
+       fill broadcast into bank 0, with 1,606 ps at SS on the               scalar setup and hold values are written with ideal input    next routed top, not yet run
+       stage to the bank's first hold buffer, where the top's               edges, so the top's repairs left bare wires into the banks;
+       own timing with the bank's view reads -144.9 ps                      2,847 of the 3,088 bank data inputs read more than 80 ps at
+                                                                            SS, the worst 1,255 ps, where the bank is signed off with
+                                                                            15 to 18 ps. Each data input of the views carries a
+                                                                            max_transition of 60 ps (ae05145), which the top's repairs
+                                                                            and sign-off's slew check hold. Open until flat timing of a
+                                                                            routed top with these views
+G26    The clock stage of run top-cts-26 ends with 136.9 ps of    high      Cause found: the tree builder hung outlying clusters of the  runs top-cts-27 to 29 (runs/top_route.rst
+       skew at SS (95.0 ps at FF) against 88 ps, where run                  crossbar's head and store trees on level-2 buffers 110 to    section 32); scripts/check_implementation
+       top-cts-24 ended at 65.7 ps, and at -75.1 ps of setup on             190 um away over bare wires. The clock stage gives each far  on the routed top, not yet run
+       u_bank7/fill_valid against -5.7 ps. A scratch estimate of            group a buffer with repeaters, hung by arrival on a
+       every clk register's arrival on the shift stage's                    buffered net of its tree (ae05145, 984cc65), and a register
+       database puts the crossbar's head bits 304 to 330 about              on a branch net a leaf buffer of its own (9e861e8). Run
+       190 ps after its other head bits                                     top-cts-29 reads 72.6 ps of skew at SS and 70.1 ps at FF
+                                                                            before its repairs, which were stopped. Open until the
+                                                                            routed skew is measured
 =====  =========================================================  ========  ===========================================================  ==========================================
 
 16. Review of the prefetch depth change

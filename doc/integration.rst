@@ -241,7 +241,8 @@ View                                    Contents
                                         the ring pins at its west end, supply pins on M6, M1 to M6 blocked
                                         over the bank
 ``ftq_bank_{slow,typical,fast}.lib``    timing models of the routed bank with its parasitics and
-                                        propagated clocks, written with ``test_mode`` held at 0
+                                        propagated clocks, written with ``test_mode`` held at 0;
+                                        each data input carries a ``max_transition`` of 60 ps
 ``ftq_bank.gds``                        layout, with empty cells for the two SRAMs
 ======================================  ====================================================================
 
@@ -251,9 +252,15 @@ the ring flops inside each bank on ``ring_clk``. The SRAMs are fakeram
 models with one timing view for every corner, so the bank's constraints
 derate them by 10% early and late. They have no layout.
 
-At SS the bank misses setup by 10.6 ps on five of its 297 outputs in the
-functional, capture and MBIST modes, and its hold slack is +7.8 ps at FF
-(run bank-route-6).
+The models' arcs are written with ideal edges at the data inputs, while the
+bank is signed off with a BUFx4 at each of them, which gives 15 to 18 ps of
+transition at SS. The 60 ps limit on each data input makes the top buffer
+its wire to the bank, and a slower edge than the bank was signed off with
+is left for flat timing to judge. The clock inputs carry no limit in the
+models and are held by sign-off's clock slew check.
+
+The bank meets setup by 7.1 ps at SS and hold by 8.3 ps at FF in every mode
+(run bank-route-16).
 
 7. Test access
 ==============

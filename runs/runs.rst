@@ -114,6 +114,10 @@ bank-route-16      ftq_bank   GDS, sign-off    +7.1        0             +8.3   
 top-place-17       ftq_top    detail place     -74.5       -0.074        n/m     n/m       n/m    73,992       ``top_route.rst``
 top-place-18       ftq_top    detail place     +2.3        0             n/m     n/m       n/m    74,023       ``top_route.rst``
 top-cts-26         ftq_top    shift hold       -75.1 [19]  -0.125        +1.6    n/m       n/m    74,967       ``top_route.rst``
+top-place-19       ftq_top    detail place     +2.5        0             n/m     n/m       n/m    74,446       ``top_route.rst``
+top-cts-27         ftq_top    clock tree [21]  -164.9      -90.15        n/m     n/m       n/m    n/r          ``top_route.rst``
+top-cts-28         ftq_top    clock tree [21]  -173.9      -92.66        n/m     n/m       n/m    n/r          ``top_route.rst``
+top-cts-29         ftq_top    clock tree [21]  -164.9      -95.92        n/m     n/m       n/m    n/r          ``top_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a

@@ -91,3 +91,26 @@ stage by 35 minutes, most of it in the setup repair's last phase. From
 the top's floorplan to its routed database the top now takes about
 6 hours, so a clean rebuild of both levels to the top's GDS stays
 near 7 hours.
+
+The top's stages of the layout at ae05145 (run top-place-19, after the
+bank's views were written again) took the times below. The bank's sign-off
+run (``-j 4``) ran beside the placement stages.
+
+=========  ==================  ============  =======  ========
+Level      Stage               Wall          Threads  Peak GB
+=========  ==================  ============  =======  ========
+ftq_bank   views (3 corners)   about 1 min   4        n/m
+ftq_top    floorplan           15 s          4        0.4
+ftq_top    macros              18 s          4        0.5
+ftq_top    pins                134 s         4        0.6
+ftq_top    pdn                 19 s          4        0.5
+ftq_top    scan flops          48 s          4        0.5
+ftq_top    global placement    74 s          4        0.6
+ftq_top    resize              354 s         4        0.7
+ftq_top    detailed placement  19 min 28 s   4        4.7
+ftq_top    scan chains         8 min 26 s    4        0.9
+ftq_top    clock tree [1]      2 h 20 min    4        n/m
+=========  ==================  ============  =======  ========
+
+[1] Stopped in its setup repair, which had printed no row after its first
+(run top-cts-29).

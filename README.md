@@ -27,17 +27,22 @@ where it gave 200 to 800 (bench run `test=ring`, design review section
 44 of each, each on an M9 strap of its own supply (7df405c); before, every
 M9 strap carried a bump in every row, about twice the feed points of a
 50 um grid. The top's new layout from its synthesis has reached its clock
-stage: placement ends at +2.3 ps (run top-place-18), and the clock stage
-at -75.1 ps of setup on the fill broadcast to bank 7 and +1.6 ps of hold,
-with 136.9 ps of skew at SS against 88 ps (run top-cts-24 had 65.7 ps),
-where a scratch estimate puts the crossbar's head bits 304 to 330 about
-190 ps after its other head bits (finding G26, open; run top-cts-26,
-`runs/top_route.rst` section 31). The top therefore has no route, GDS, IR
-figure or verdict from this layout yet. Its previous layout (run
+stage, with two faults of run top-cts-26 mended (`runs/top_route.rst`
+section 32). The bank's timing views carried no transition limit, so the
+top left bare wires of up to 330 um into the banks, with up to 1,255 ps of
+transition at SS where the bank is signed off with 18 ps; each bank data
+input now carries 60 ps in the views (ae05145), and this is the likely
+cause of the -886.8 ps that flat timing read on the previous layout
+(finding G25, open until a routed top is timed flat). Outlying register
+clusters of the crossbar's clock trees hung on bare branch wires (finding
+G26); the clock stage now buffers them and hangs them by arrival, and
+gives a register on a branch net a leaf buffer of its own (984cc65,
+9e861e8). Placement ends at +2.5 ps (run top-place-19), and the clock
+stage reads 72.6 ps of skew at SS and 70.1 ps at FF before its repairs, against 88 ps, while its setup repair, from -164.9 ps on the fill broadcast to bank 0 (finding G16), was stopped before it ended (run top-cts-29). The top therefore has no route,
+GDS, IR figure or verdict from this layout yet. Its previous layout (run
 top-route-35, RTL of 55598cb and the old grid) routed with no violation
 and read -144.9 ps of setup at SS before its ECO stage, on the fill
-broadcast to bank 0 and bank 0's read into the crossbar (finding G16), and
-its flat timing read -886.8 ps, not yet explained (finding G25). The cache
+broadcast to bank 0 and bank 0's read into the crossbar (finding G16). The cache
 port nets still run down the channels (finding G13). A clean rebuild of
 both levels to the top's GDS takes about 7 hours, more than one working
 session, and the build folder was empty when this layout began.
@@ -46,7 +51,7 @@ Stage times are in `runs/stage_times.rst`, open items in
 
 ![Routed top (run top-route-35, before its ECO stage): M6 red, M7 violet, the eight banks in light blue](runs/ftq_top_route.png)
 
-![Top placement of the new layout (run top-place-18): the top's cells in the spine below the eight banks](runs/ftq_top_place18.png)
+![Top placement of the new layout (run top-place-19): the top's cells in the spine below the eight banks, with the buffers of the bank inputs along the banks' south edges](runs/ftq_top_place19.png)
 
 ## Targets and results
 
@@ -55,9 +60,9 @@ figure and the run that made it. The bank's figures come from its sign-off
 runs at commits 10096e7, 5526a12 and 69910c9 (runs bank-route-11, 13, 14 and 16), the top's bench, coverage
 and mutant figures from the sign-off command's logic checks at ad25a36 (the CI run of that
 commit), and the top's physical figures from runs top-place-14,
-top-cts-12, top-route-25 and top-route-35 (the previous layout) and top-place-18; the runs are listed in
-`runs/runs.rst`. The top's clock skew at the clock stage is 136.9 ps at SS
-and 95.0 ps at FF against 88 ps in the new layout (run top-cts-26), and was
+top-cts-12, top-route-25 and top-route-35 (the previous layout) and top-place-19; the runs are listed in
+`runs/runs.rst`. The top's clock skew at the clock stage is 72.6 ps at SS
+and 70.1 ps at FF against 88 ps in the new layout (run top-cts-29, before its repairs, which were stopped), and was
 65.7 ps and 60.5 ps in the previous one (run top-cts-24).
 
 | Target | Specification | Measured | Run |
@@ -79,7 +84,7 @@ and 95.0 ps at FF against 88 ps in the new layout (run top-cts-26), and was
 | March C- on all 16 SRAMs at 900 MHz | pass clean, flag a stuck bit | on the clock-treed top netlist (zero-delay, 31 min): pass, and a stuck bit in each of the 16 macros flagged in its own macro; no final top netlist yet | `scripts/mbist_sim`, top-cts-11 |
 | Workload power | for the IR analysis | bank 10.74 mW (SRAMs included, estimate) | bank-route-11 |
 | Cells, bank | first estimate 21,000, corrected 10,100 (limits file: 20,000) | 10,080 synthesized, `BANK_ROWS` = 64 | bank-route-8 |
-| Cells, top | first estimate 19,000, corrected 42,000 (limits file: 84,000) | 40,307 synthesized of its own, plus the window merges, at commit ad25a36 | top-place-18 |
+| Cells, top | first estimate 19,000, corrected 42,000 (limits file: 84,000) | 40,307 synthesized of its own, plus the window merges, at commit ad25a36 | top-place-19 |
 
 The IR analysis gives each SRAM its Liberty power plus the specification's
 figure (6.57 mW for a 64x256 and 3.35 mW for a 64x28 in run bank-route-6),
