@@ -222,7 +222,9 @@ $(eval $(call stage,ftq_top,3_2_resize,flow/tcl/resize.tcl,$(TOP)/3_1_place_glob
 $(eval $(call stage,ftq_top,3_3_place_detail,flow/tcl/place_detail.tcl,$(TOP)/3_2_resize.odb $(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call stage,ftq_top,3_4_scan_chains,flow/tcl/scan_chains.tcl,$(TOP)/3_3_place_detail.odb $(BANK)/scan_chains.json $(TOP_SDC) $(TOP_VIEWS)))
 $(TOP)/scan_chains.json: $(TOP)/3_4_scan_chains.odb ;
-$(eval $(call stage,ftq_top,4_1_cts,flow/tcl/top_cts.tcl,$(TOP)/3_4_scan_chains.odb flow/tcl/fanout_tree.tcl flow/tcl/top_wire_rc.tcl $(BANK)/ftq_bank_clock_slow.txt $(BANK)/ftq_bank_clock_fast.txt $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,4_0_clock_tree,flow/tcl/top_cts.tcl,$(TOP)/3_4_scan_chains.odb flow/tcl/fanout_tree.tcl flow/tcl/top_wire_rc.tcl $(BANK)/ftq_bank_clock_slow.txt $(BANK)/ftq_bank_clock_fast.txt $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,4_0_setup_repair,flow/tcl/top_cts_setup.tcl,$(TOP)/4_0_clock_tree.odb $(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,ftq_top,4_1_cts,flow/tcl/top_cts_repair.tcl,$(TOP)/4_0_setup_repair.odb $(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call stage,ftq_top,4_2_shift_hold,flow/tcl/shift_hold.tcl,$(TOP)/4_1_cts.odb $(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call stage,ftq_top,5_1_route_global,flow/tcl/top_route_global.tcl,$(TOP)/4_2_shift_hold.odb flow/tcl/route_global.tcl flow/tcl/top_wire_rc.tcl flow/tcl/routing.tcl flow/tcl/top_routing.tcl $(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call stage,ftq_top,5_2_route_detail,flow/tcl/top_route_detail.tcl,$(TOP)/5_1_route_global.odb flow/tcl/route_detail.tcl flow/tcl/routing.tcl flow/tcl/top_routing.tcl $(TOP_SDC) $(TOP_VIEWS)))

@@ -418,7 +418,9 @@ early and late, on cells and nets:
 6.2 Top clock trunk
 -------------------
 
-``flow/tcl/top_cts.tcl`` builds the top's ``clk`` tree in stage 4_1_cts.
+``flow/tcl/top_cts.tcl`` builds the top's ``clk`` tree in stage 4_0_clock_tree,
+``flow/tcl/top_cts_setup.tcl`` repairs setup on it in stage 4_0_setup_repair, and
+``flow/tcl/top_cts_repair.tcl`` repairs hold in stage 4_1_cts.
 Every place is read from the layout: the core, the banks' outlines and
 ``clk`` pins, the rows and the ``clk`` port.
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# top_cts.tcl: top clock trunk and leaf trees, then repair
+# top_cts.tcl: top clock trunk, leaf trees and electrical repair
 # ============================================================================
 
 set timing_corners {slow fast}
@@ -1353,54 +1353,17 @@ unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx
 repair_design -slew_margin 20 -cap_margin 20
 scale_wire_capacitance 1.0
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 
-# Hold is repaired at the fast corner with 5 ps of margin for the flat
-# timing inside the banks. The kit's delay cells fall under the *xp* bar and
-# are freed for this repair alone, and setup is repaired again afterwards
-# without taking the hold buffers out.
-# The scan outputs' hold counts from the registers' mean clock arrival, and
-# their port flops hang on the west tap, whose leaves come early: the
-# routed top of run top-route-32 missed it by 14.0 ps at SS in sign-off in
-# both modes, where the flow's own extraction read +4.4 ps. The repair
-# here asks 40 ps more of them, which a test output with half a shift
-# period of setup budget can spare.
-set_output_delay {*}$::clk_edge -min -40 [get_ports {scan_out[*]}]
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-save_stage 4_1_cts
+save_stage 4_0_clock_tree
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
-
-set timing  [report_file cts_timing.rpt]
-set summary [clock_summary]
-set channel [open $timing w]
-puts $channel $summary
+set channel [open [report_file clock_tree.rpt] w]
+puts $channel [clock_summary]
 close $channel
-puts $summary
-
-report_clock_skew >> $timing
-report_worst_slack -max -digits 1 >> $timing
-report_worst_slack -min -digits 1 >> $timing
-report_tns -max -digits 1 >> $timing
-report_tns -min -digits 1 >> $timing
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $timing
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-
-report_design_area
+report_clock_skew >> [report_file clock_tree.rpt]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
-report_tns -min -digits 1

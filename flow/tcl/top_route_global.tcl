@@ -2,7 +2,7 @@
 # top_route_global.tcl: the top's global routing stage
 # ============================================================================
 
-# The stage is the shared one with two changes at its electrical repair.
+# The stage is the shared one with changes at its repairs.
 
 source flow/tcl/top_wire_rc.tcl
 
@@ -58,6 +58,18 @@ proc repair_design {args} {
   repair_design_on_routes {*}$args
   scale_wire_capacitance 1.0
   estimate_parasitics -global_routing
+}
+
+# The setup repairs leave out their last gasp phase and print each pass.
+# In run top-route-35 that phase took 33 minutes before the first progress
+# row, of a stage of 1 h 49 min, and the ECO stage repairs setup again on
+# the extracted wires.
+rename repair_timing repair_timing_with_last_gasp
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    lappend args -skip_last_gasp -verbose
+  }
+  repair_timing_with_last_gasp {*}$args
 }
 
 source flow/tcl/route_global.tcl
