@@ -525,11 +525,14 @@ the bank's stages stay as they are.
 Id     Failing case                                               Severity  Fix                                                          Covered by
 =====  =========================================================  ========  ===========================================================  ==========================================
 G16    Setup reads -134.7 ps on the routed top where the          high      Open for setup. The clock stage's electrical repair sees     runs/top_route.rst section 28 (the
-       placement estimates of the same paths read about 0 and               1.5 times the platform's wire capacitance (flow/tcl/         measurement, runs top-cts-20 and 21); run
-       the global routes -1.0 ps: on the 1,260 nets of the 300              top_wire_rc.tcl, b7e2a98). With the same values in its       top-route-35's routed timing
-       worst routed paths the extraction gives 1.59 times the               setup repair, the repair printed no row after its first in
-       estimate's wire capacitance (1.36 at the median net)                 61 minutes at -379.7 ps on 2,964 endpoints (1.25 times:
-                                                                            -271.0 ps on 2,344), and was stopped
+       placement estimates of the same paths read about 0 and               1.5 times the platform's wire capacitance                    measurement, runs top-cts-20 and 21) and
+       the global routes -1.0 ps: on the 1,260 nets of the 300              (flow/tcl/top_wire_rc.tcl, b7e2a98). With the same values    section 33 (runs top-cts-30 to 32); run
+       worst routed paths the extraction gives 1.59 times the               in its setup repair, the repair printed no row after its     top-route-35's routed timing
+       estimate's wire capacitance (1.36 at the median net)                 first in 61 minutes at -379.7 ps on 2,964 endpoints (1.25
+                                                                            times: -271.0 ps on 2,344), and was stopped. The clock
+                                                                            stage's setup repair now runs at SS alone and bounded
+                                                                            (b6b206b), and took run top-cts-31 from -164.9 to -62.5 ps
+                                                                            in about 18 minutes
 G17    The scan outputs miss hold by 14.0 ps at SS in sign-off,   medium    The clock stage repairs the scan outputs' hold with 40 ps    run top-route-35's sign-off hold (func and
        where the flow's extraction read +4.4 ps: their port                 more margin (83e348a); a test output with half a shift       shift, SS and FF)
        flops hang on the west tap, about 90 ps before the                   period of setup budget can spare it
@@ -584,6 +587,20 @@ G26    The clock stage of run top-cts-26 ends with 136.9 ps of    high      Caus
        190 ps after its other head bits                                     top-cts-29 reads 72.6 ps of skew at SS and 70.1 ps at FF
                                                                             before its repairs, which were stopped. Open until the
                                                                             routed skew is measured
+G27    Before the tree, the top times its paths into and out of   high      Open. With a latency of -230.2 ps (max) and -218.2 ps (min)  runs/top_route.rst section 33 (the
+       the banks with ideal clocks, where the views' own clock              on the bank clk pins, the placed top reads -224.6 ps on the  measurement on run top-place-19's
+       tree path (109.2 ps, min_clock_tree_path) stands for the             same path and 66 failing bank inputs, which counts the       database); the next placement of the top,
+       bank's place in the tree. The tree brings each bank's clk            bank's insertion twice; the latency that matches the tree    not yet run
+       pin about 230 ps ahead of the top's registers, so                    lies between. Propagated clocks still apply a pin latency
+       placement reads the fill broadcast into bank 0 at -6.4 ps            (-702.3 ps on the clock stage's database), so it must be
+       with one failing bank input, and the clock stage at                  set only while the clocks are ideal, and never in
+       -164.9 ps on 2,122 endpoints                                         sign-off's constraints
+G28    The clock stage's setup repair removes the repeaters of    high      Open. The global routing stage's electrical repair is left   runs/top_route.rst section 33; run
+       the fill broadcast into banks 0, 6 and 7, since the                  to buffer the nets again (9 slew violations mended with 14   top-route-36's global routing stage, not
+       views' scalar setup does not grow with the input                     buffers in run top-route-36, not checked net by net). The    yet ended
+       transition: bank 7's fill_valid ends in 233.9 ps of bare             setup repair keeps buffer removal, so the next layout
+       wire with 705.8 ps of transition against the views' 60 ps            should bar it on nets into the banks or repair slew after
+       (run top-cts-31)                                                     it
 =====  =========================================================  ========  ===========================================================  ==========================================
 
 16. Review of the prefetch depth change

@@ -38,8 +38,21 @@ clusters of the crossbar's clock trees hung on bare branch wires (finding
 G26); the clock stage now buffers them and hangs them by arrival, and
 gives a register on a branch net a leaf buffer of its own (984cc65,
 9e861e8). Placement ends at +2.5 ps (run top-place-19), and the clock
-stage reads 72.6 ps of skew at SS and 70.1 ps at FF before its repairs, against 88 ps, while its setup repair, from -164.9 ps on the fill broadcast to bank 0 (finding G16), was stopped before it ended (run top-cts-29). The top therefore has no route,
-GDS, IR figure or verdict from this layout yet. Its previous layout (run
+stage reads 72.6 ps of skew at SS and 70.1 ps at FF before its repairs,
+against 88 ps. Its setup repair now runs at SS alone on the worst tenth
+of the endpoints with a bound, and took setup from -164.9 to -62.5 ps in
+about 18 minutes, where with both corners it had not ended after 1 h 40
+min; after hold repair the clock stage ends at -59.5 ps (TNS -1.4 ns) and
++1.0 ps of hold (run top-cts-31, `runs/top_route.rst` section 33). The
+repair took the repeaters out of the fill broadcast into three banks,
+which the global routing stage's electrical repair is left to buffer
+again (finding G28), and the placement stages time the bank ports with
+ideal clocks that place the banks' clock about 120 ps later than the tree
+does (finding G27). The global routes of this
+layout have no overflow and read -88.6 ps of setup and -11.0 ps of hold
+before their repairs (run top-route-36), and the global routing stage's
+repairs had not ended when this was written. The top therefore has no
+detailed route, GDS, IR figure or verdict from this layout yet. Its previous layout (run
 top-route-35, RTL of 55598cb and the old grid) routed with no violation
 and read -144.9 ps of setup at SS before its ECO stage, on the fill
 broadcast to bank 0 and bank 0's read into the crossbar (finding G16). The cache
@@ -62,15 +75,15 @@ and mutant figures from the sign-off command's logic checks at ad25a36 (the CI r
 commit), and the top's physical figures from runs top-place-14,
 top-cts-12, top-route-25 and top-route-35 (the previous layout) and top-place-19; the runs are listed in
 `runs/runs.rst`. The top's clock skew at the clock stage is 72.6 ps at SS
-and 70.1 ps at FF against 88 ps in the new layout (run top-cts-29, before its repairs, which were stopped), and was
+and 70.1 ps at FF against 88 ps in the new layout (runs top-cts-29 and 30, before the repairs), and was
 65.7 ps and 60.5 ps in the previous one (run top-cts-24).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000, and 1,000 at prefetch depths 1 to 4 | `test=workload`, `test=ring` |
 | Block latency, resident | at most 12 cycles | 11 (one cycle more for the west-edge register) | `test=workload` |
-| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.0 ps at SS (capture +8.1), +119.1 ps at FF, shift +3,488.2 ps; top routed -144.9 ps at SS in func (TNS -48.6 ns, final stage's extraction) before its ECO stage; not yet signed off | bank-route-13, top-route-35 |
-| Hold, every mode, SS and FF | 8 ps uncertainty | bank +17.0 ps at SS, +8.4 ps at FF, in every mode; top routed +1.1 ps before its ECO stage, not yet signed off | bank-route-13, top-route-35 |
+| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.0 ps at SS (capture +8.1), +119.1 ps at FF, shift +3,488.2 ps; top routed -144.9 ps at SS in func (TNS -48.6 ns, final stage's extraction) before its ECO stage; new layout -59.5 ps after its clock stage (estimate) and -88.6 ps on its global routes before repair; not yet signed off | bank-route-13, top-route-35, top-cts-31, top-route-36 |
+| Hold, every mode, SS and FF | 8 ps uncertainty | bank +17.0 ps at SS, +8.4 ps at FF, in every mode; top routed +1.1 ps before its ECO stage; new layout +1.0 ps after its clock stage (estimate) and -11.0 ps on its global routes before repair; not yet signed off | bank-route-13, top-route-35, top-cts-31, top-route-36 |
 | Bank utilization | 54% | 52.9% routed | bank-route-11 |
 | Bank outline | about 1:1.3 | 76.9 x 101.5 um core, 79.1 x 103.7 um die (1:1.32) | bank-route-6 |
 | Top outline | 6:1 | 1,064.4 x 177.4 um die (6.0:1, 188,822 um2), routed with no violation | top-route-35 |
