@@ -2,74 +2,100 @@
 # top_route_global.tcl: the top's global routing stage
 # ============================================================================
 
-# The stage is the shared one with changes at its repairs.
+# The top's own stage, on the setup repair's database. Setup was repaired
+# at the slow corner in the stage before, and the ECO stage repairs setup
+# and hold on the extracted wires.
+#
+# Hold is not repaired here. On these global routes the shared stage's
+# hold repair stopped in its first pass with a segmentation fault in the
+# router's update of pin access points (grt::GlobalRouter::addDirtyNet,
+# from the resizer's parasitics update, run top-route-37), and again with
+# the unloaded buffers removed before the route. Without pin access it
+# ended (+7.2 ps at FF), and the legalization inside the incremental route
+# then stopped the same way (dbInst::setOrient, run top-route-38). The
+# stage therefore makes no change while an incremental route is open.
+set timing_corners {slow fast}
+set ::clock_tree_built 1
+source flow/tcl/load.tcl
+source flow/tcl/top_route_repair.tcl
 
-source flow/tcl/top_wire_rc.tcl
+open_stage 5_0_route_setup
+source flow/tcl/routing.tcl
+remove_unloaded_buffers
 
-# Scan stitching moves scan inputs from the nets that the placement's
-# timing repair had buffered, and leaves those buffers with no load (nine
-# in run top-cts-24's netlist). They are taken out, along with any buffer
-# that drove only them. The tree builder's dummy loads on the clock nets
-# have no load by design, since they balance the leaves, and stay.
-proc remove_unloaded_buffers {} {
-  set block [ord::get_db_block]
-  set removed 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-      set master [[$inst getMaster] getName]
-      if {![string match BUF* $master] && ![string match HB* $master]} {
-        continue
-      }
-      set input [[$inst findITerm A] getNet]
-      if {$input ne "NULL" && [$input getSigType] eq "CLOCK"} {
-        continue
-      }
-      set net [[$inst findITerm Y] getNet]
-      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-        continue
-      }
-      [$inst findITerm A] disconnect
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-      incr removed
-      set found 1
-    }
+proc route {report} {
+  global_route -congestion_iterations 100 -critical_nets_percentage 10 -resistance_aware \
+    -congestion_report_file [report_file $report]
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+pin_access
+route congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+# New buffers are legalized with every other cell locked, and the design
+# is routed again from the start.
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  puts "top_route_global: $removed buffers without load removed"
 }
-
-# The repair's incremental global route stopped on one of its own new nets
-# with "[ERROR GRT-0183] Net net16894: heap underflow during 3D maze
-# routing" (run top-route-34, and again from the same database). The net
-# ran from a new buffer beside bank 0's west edge to a buffer in the
-# channel under banks 0 and 1. The electrical repair therefore works on
-# the placement estimate, at the clock stage's 1.5 times the platform's
-# wire capacitance, and so leaves the global routes alone. The timing
-# repairs that follow read the global routes as before.
-rename repair_design repair_design_on_routes
-proc repair_design {args} {
-  remove_unloaded_buffers
-  scale_wire_capacitance $::top_wire_cap_scale
-  estimate_parasitics -placement
-  repair_design_on_routes {*}$args
-  scale_wire_capacitance 1.0
-  estimate_parasitics -global_routing
-}
-
-# The setup repairs leave out their last gasp phase and print each pass.
-# In run top-route-35 that phase took 33 minutes before the first progress
-# row, of a stage of 1 h 49 min, and the ECO stage repairs setup again on
-# the extracted wires.
-rename repair_timing repair_timing_with_last_gasp
-proc repair_timing {args} {
-  if {"-setup" in $args} {
-    lappend args -skip_last_gasp -verbose
+set changed [expr {[dict size $masters] != [llength [$block getInsts]]}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set changed 1
   }
-  repair_timing_with_last_gasp {*}$args
+}
+if {$changed} {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {$changed} {
+  route congestion_repair.rpt
 }
 
-source flow/tcl/route_global.tcl
+save_stage 5_1_route_global
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+set timing [report_file route_global_timing.rpt]
+report_worst_slack -max -digits 1 > $timing
+report_worst_slack -min -digits 1 >> $timing
+report_tns -digits 1 >> $timing
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $timing
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
