@@ -551,11 +551,14 @@ G20    The centre's reset register reaches the aligner's field    high      The 
        endpoint of the clock stage's repair, which printed no               gate's enable then reads +380.3 ps with ideal clocks
        row after its first in 36 minutes (run top-cts-22,
        stopped)
-G21    The global routing stage's electrical repair stops on the  high      The top's global routing stage                               run top-route-35's global routing stage
-       router's GRT-0183 (heap underflow in its 3D maze) on a               (flow/tcl/top_route_global.tcl) runs the electrical repair   (runs/top_route.rst section 30)
-       net that it made itself, from a new buffer 5.9 um west of            on the placement estimate at the clock stage's 1.5 times
-       bank 0 to the channel below banks 0 and 1, and stops                 the wire capacitance, so no incremental route runs inside
-       alike from the same database                                         it; the timing repairs read the global routes as before
+G21    The global routing stage's electrical repair stops on the  high      The top's global routing stages run the electrical repair    run top-route-35's global routing stage
+       router's GRT-0183 (heap underflow in its 3D maze) on a               on the placement estimate at the clock stage's 1.5 times     (runs/top_route.rst section 30); runs
+       net that it made itself, from a new buffer 5.9 um west of            the wire capacitance (flow/tcl/top_route_repair.tcl), so no  top-route-37 to 39 (section 34)
+       bank 0 to the channel below banks 0 and 1, and stops                 incremental route runs inside it. The setup repair reads
+       alike from the same database                                         the global routes at the slow corner (5_0_route_setup).
+                                                                            Hold is no longer repaired on the global routes, where the
+                                                                            router faulted in its update of changed nets (runs
+                                                                            top-route-37 and 38), and is left to the ECO stage
 G22    Nine buffers of the placement's timing repair drive        low       The top's global routing stage removes buffers without load  run top-route-35's global routing stage
        nothing once the scan stitching has moved their scan                 and spares the tree builder's dummy loads on clock nets.     log (section 30)
        inputs, and four OR2 cells of the window merges drive                The stitching itself and the window merges' unread valid
@@ -587,20 +590,31 @@ G26    The clock stage of run top-cts-26 ends with 136.9 ps of    high      Caus
        190 ps after its other head bits                                     top-cts-29 reads 72.6 ps of skew at SS and 70.1 ps at FF
                                                                             before its repairs, which were stopped. Open until the
                                                                             routed skew is measured
-G27    Before the tree, the top times its paths into and out of   high      Open. With a latency of -230.2 ps (max) and -218.2 ps (min)  runs/top_route.rst section 33 (the
-       the banks with ideal clocks, where the views' own clock              on the bank clk pins, the placed top reads -224.6 ps on the  measurement on run top-place-19's
-       tree path (109.2 ps, min_clock_tree_path) stands for the             same path and 66 failing bank inputs, which counts the       database); the next placement of the top,
-       bank's place in the tree. The tree brings each bank's clk            bank's insertion twice; the latency that matches the tree    not yet run
-       pin about 230 ps ahead of the top's registers, so                    lies between. Propagated clocks still apply a pin latency
-       placement reads the fill broadcast into bank 0 at -6.4 ps            (-702.3 ps on the clock stage's database), so it must be
-       with one failing bank input, and the clock stage at                  set only while the clocks are ideal, and never in
-       -164.9 ps on 2,122 endpoints                                         sign-off's constraints
-G28    The clock stage's setup repair removes the repeaters of    high      Open. The global routing stage's electrical repair is left   runs/top_route.rst section 33; run
-       the fill broadcast into banks 0, 6 and 7, since the                  to buffer the nets again (9 slew violations mended with 14   top-route-36's global routing stage, not
-       views' scalar setup does not grow with the input                     buffers in run top-route-36, not checked net by net). The    yet ended
-       transition: bank 7's fill_valid ends in 233.9 ps of bare             setup repair keeps buffer removal, so the next layout
-       wire with 705.8 ps of transition against the views' 60 ps            should bar it on nets into the banks or repair slew after
-       (run top-cts-31)                                                     it
+G27    Before the tree, the top times its paths into and out of   high      Open. A pin latency does not stand for the tree. With        runs/top_route.rst sections 33 and 34 (the
+       the banks with ideal clocks, where the views' own clock              -230.2 ps (max) and -218.2 ps (min) on the bank clk pins     measurements on run top-place-19's and run
+       tree path (109.2 ps, min_clock_tree_path) stands for the             the placed top reads -224.6 ps on the fill broadcast and 66  top-cts-30's databases); the next
+       bank's place in the tree. The tree brings each bank's clk            failing bank inputs, which counts the bank's insertion       placement of the top, not yet run
+       pin about 230 ps ahead of the top's registers, so                    twice. With -121.0 and -109.0 ps (the tree's lead less the
+       placement reads the fill broadcast into bank 0 at -6.4 ps            views' 109.2 ps) it reads -115.4 ps into bank 0 and at
+       with one failing bank input, and the clock stage at                  least +119.5 ps out of every bank, while the clock stage's
+       -164.9 ps on 2,122 endpoints                                         database before its repairs reads -164.9 ps into bank 0 and
+                                                                            -139.9 ps out of it, with 136 to 300 failing paths out of
+                                                                            each of banks 0 to 3, 6 and 7. A latency moves the inputs
+                                                                            and outputs in opposite directions, while the tree makes
+                                                                            both worse, so the bank's clock offset alone does not
+                                                                            explain the gap. Propagated clocks still apply a pin
+                                                                            latency (-702.3 ps on the clock stage's database), so it
+                                                                            must be set only while the clocks are ideal, and never in
+                                                                            sign-off's constraints
+G28    The clock stage's setup repair removes the repeaters of    high      The global routing stages' electrical repair buffered the    runs/top_route.rst sections 33 and 34; run
+       the fill broadcast into banks 0, 6 and 7, since the                  nets again: on run top-route-37's database bank 7's          top-route-37's database
+       views' scalar setup does not grow with the input                     fill_valid reaches the bank through three repeaters with
+       transition: bank 7's fill_valid ends in 233.9 ps of bare             42.7 ps of transition at 1.5 times the wire capacitance
+       wire with 705.8 ps of transition against the views' 60 ps            (placement estimate). The global routing stage's setup
+       (run top-cts-31)                                                     repair leaves out buffer removal (5_0_route_setup). The
+                                                                            clock stage's setup repair still removes buffers, so open
+                                                                            until the next layout bars it on nets into the banks or
+                                                                            repairs slew after it
 =====  =========================================================  ========  ===========================================================  ==========================================
 
 16. Review of the prefetch depth change

@@ -118,8 +118,10 @@ ftq_top    clock tree [1]      2 h 20 min    4        n/m
 The clock stage of b6b206b, in three stages on the same placement (runs
 top-cts-30 and 31), and the stages after it took the times below. The
 tree stage was timed from its log, the others by GNU time. Trial repairs
-of four threads ran beside them. The global routing stage that followed
-(run top-route-36) had not ended when this table was written.
+of four threads ran beside them. The global routing stage's setup repair
+at SS (run top-route-37) ran beside one trial of four threads. Its pin
+access took 9 minutes and the bounded repair about 18, and the rest went
+to loading, the global route and the estimates.
 
 =========  ==================  ============  =======  ========
 Level      Stage               Wall          Threads  Peak GB
@@ -128,4 +130,5 @@ ftq_top    clock tree          12 min 17 s   4        n/m
 ftq_top    setup repair        19 min 36 s   4        1.2
 ftq_top    hold repair         24 min 16 s   4        2.5
 ftq_top    shift hold          6 min 13 s    4        2.5
+ftq_top    route setup         67 min 59 s   4        5.2
 =========  ==================  ============  =======  ========

@@ -48,10 +48,20 @@ repair took the repeaters out of the fill broadcast into three banks,
 which the global routing stage's electrical repair is left to buffer
 again (finding G28), and the placement stages time the bank ports with
 ideal clocks that place the banks' clock about 120 ps later than the tree
-does (finding G27). The global routes of this
-layout have no overflow and read -88.6 ps of setup and -11.0 ps of hold
-before their repairs (run top-route-36), and the global routing stage's
-repairs had not ended when this was written. The top therefore has no
+does (finding G27). The global routing stage's setup repair now runs at SS alone in a
+stage of its own, on the global routes at 1.5 times the platform's wire
+capacitance, the factor that the routed top's extraction gave. It took
+setup at that capacitance from -277.6 to -195.6 ps in about 18 minutes
+(run top-route-37). The misses lie mainly in the row-state table and the
+crossbar's window buffer, and the worst is the fill broadcast into bank
+7, five levels of logic ahead of a 450 um wire. The global routing
+stage's hold repair on the global routes stopped on a fault of the router
+in every form tried (runs top-route-37 and 38), so the top's global
+routing stage is now its own script, which makes no change while an
+incremental route is open, and hold is left to the ECO stage. On its first
+global route the top reads -55.9 ps of setup and -7.6 ps of hold at the
+platform's capacitance, with no overflow (run top-route-39). The detailed
+route was still to run when this was written, so the top has no
 detailed route, GDS, IR figure or verdict from this layout yet. Its previous layout (run
 top-route-35, RTL of 55598cb and the old grid) routed with no violation
 and read -144.9 ps of setup at SS before its ECO stage, on the fill
@@ -82,8 +92,8 @@ and 70.1 ps at FF against 88 ps in the new layout (runs top-cts-29 and 30, befor
 |---|---|---|---|
 | Throughput, resident loop | at least 1,000 packets per kilocycle | 1,000, and 1,000 at prefetch depths 1 to 4 | `test=workload`, `test=ring` |
 | Block latency, resident | at most 12 cycles | 11 (one cycle more for the west-edge register) | `test=workload` |
-| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.0 ps at SS (capture +8.1), +119.1 ps at FF, shift +3,488.2 ps; top routed -144.9 ps at SS in func (TNS -48.6 ns, final stage's extraction) before its ECO stage; new layout -59.5 ps after its clock stage (estimate) and -88.6 ps on its global routes before repair; not yet signed off | bank-route-13, top-route-35, top-cts-31, top-route-36 |
-| Hold, every mode, SS and FF | 8 ps uncertainty | bank +17.0 ps at SS, +8.4 ps at FF, in every mode; top routed +1.1 ps before its ECO stage; new layout +1.0 ps after its clock stage (estimate) and -11.0 ps on its global routes before repair; not yet signed off | bank-route-13, top-route-35, top-cts-31, top-route-36 |
+| Setup, every mode, SS and FF, routed | 1.111 ns (10 ns in shift) | bank +8.0 ps at SS (capture +8.1), +119.1 ps at FF, shift +3,488.2 ps; top routed -144.9 ps at SS in func (TNS -48.6 ns, final stage's extraction) before its ECO stage; new layout -59.5 ps after its clock stage (estimate), -195.6 ps at 1.5 times the wire capacitance after the setup repair on its global routes, and -55.9 ps at the platform's on the next global route; not yet signed off | bank-route-13, top-route-35, top-cts-31, top-route-37, top-route-39 |
+| Hold, every mode, SS and FF | 8 ps uncertainty | bank +17.0 ps at SS, +8.4 ps at FF, in every mode; top routed +1.1 ps before its ECO stage; new layout +1.0 ps after its clock stage (estimate) and -7.6 ps on its next global route, with hold left to the ECO stage; not yet signed off | bank-route-13, top-route-35, top-cts-31, top-route-39 |
 | Bank utilization | 54% | 52.9% routed | bank-route-11 |
 | Bank outline | about 1:1.3 | 76.9 x 101.5 um core, 79.1 x 103.7 um die (1:1.32) | bank-route-6 |
 | Top outline | 6:1 | 1,064.4 x 177.4 um die (6.0:1, 188,822 um2), routed with no violation | top-route-35 |
