@@ -1063,6 +1063,17 @@ cycles at each depth, no line request, and every block accepted at most 12
 cycles after its west-edge register cycle plus one cycle for each packet of
 an older block still owed then.
 
+The run ``test=mbist`` requires ``bp_ready`` to stay low for exactly 649
+cycles in a run with nothing to drain (interface section 8.3). It also sets
+faults in the SRAM models (``models/sram_fault_pkg.sv``) before a run, and
+each fault must clear the pass bit of its own macro and no other. Besides
+stuck bits, there are two idempotent coupling faults, in which a write that
+takes a bit of the aggressor row from 1 to 0 forces the same bit of the
+victim row to 0. The one with its victim in row 0 and its aggressor in row
+37 is caught only when the descending elements reach row 0, and the one with
+its victim in row 63 and its aggressor in row 5 only when the ascending
+elements reach row 63.
+
 The line protocol is model-checked in two Murphi models under ``model/``
 (``make model``), section 11.
 

@@ -30,11 +30,22 @@ module fakeram7_64x28 (
     return result;
   endfunction
 
+  // Coupling fault from the fault settings
+  function automatic bit coupling_write(logic [5:0] address, logic [WIDTH-1:0] old_word, logic [WIDTH-1:0] new_word);
+    int unsigned position;
+    position = sram_fault_pkg::coupling_bit[macro];
+    if (position >= WIDTH) return 1'b0;
+    return sram_fault_pkg::coupling_trigger(macro, address, old_word[position], new_word[position]);
+  endfunction
+
   // Read data is undefined after a write and held while the macro is idle
   always @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= apply_fault(wd_in);
       rd_out          <= 'x;
+      if (coupling_write(addr_in, memory[addr_in], apply_fault(wd_in))) begin
+        memory[sram_fault_pkg::coupling_victim[macro]][sram_fault_pkg::coupling_bit[macro]] <= sram_fault_pkg::coupling_value[macro];
+      end
     end else if (ce_in) begin
       rd_out <= apply_fault(memory[addr_in]);
     end

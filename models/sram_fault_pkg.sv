@@ -1,5 +1,5 @@
 // ============================================================================
-// sram_fault_pkg.sv: stuck-at fault settings for the SRAM models
+// sram_fault_pkg.sv: stuck-at and coupling faults for the SRAM models
 // ============================================================================
 
 package sram_fault_pkg;
@@ -14,6 +14,17 @@ package sram_fault_pkg;
   bit          stuck_enable [MACRO_COUNT];
   int unsigned stuck_bit    [MACRO_COUNT];
   bit          stuck_value  [MACRO_COUNT];
+
+  // Coupling fault: a write that takes the aggressor row's bit from 0 to 1
+  // (rising) or from 1 to 0 forces the same bit of the victim row. The
+  // reference model knows only the stuck bits, so a coupling fault is set
+  // only while no traffic runs.
+  bit          coupling_enable    [MACRO_COUNT];
+  int unsigned coupling_bit       [MACRO_COUNT];
+  logic [5:0]  coupling_aggressor [MACRO_COUNT];
+  logic [5:0]  coupling_victim    [MACRO_COUNT];
+  bit          coupling_rising    [MACRO_COUNT];
+  bit          coupling_value     [MACRO_COUNT];
 
   // Bank number from the last "u_bank<N>" or "u_bank[N]" in the path
   function automatic macro_t macro_index(string path, bit predecode);
@@ -38,6 +49,12 @@ package sram_fault_pkg;
       stuck_enable[m] = 1'b0;
       stuck_bit[m]    = 0;
       stuck_value[m]  = 1'b0;
+      coupling_enable[m]    = 1'b0;
+      coupling_bit[m]       = 0;
+      coupling_aggressor[m] = 6'd0;
+      coupling_victim[m]    = 6'd0;
+      coupling_rising[m]    = 1'b0;
+      coupling_value[m]     = 1'b0;
     end
   endfunction
 
@@ -45,6 +62,23 @@ package sram_fault_pkg;
     stuck_enable[macro] = 1'b1;
     stuck_bit[macro]    = position;
     stuck_value[macro]  = level;
+  endfunction
+
+  function automatic void set_coupling(macro_t macro, int unsigned position, logic [5:0] aggressor,
+                                       logic [5:0] victim, bit rising, bit level);
+    coupling_enable[macro]    = 1'b1;
+    coupling_bit[macro]       = position;
+    coupling_aggressor[macro] = aggressor;
+    coupling_victim[macro]    = victim;
+    coupling_rising[macro]    = rising;
+    coupling_value[macro]     = level;
+  endfunction
+
+  // An unknown old or new bit is no transition
+  function automatic bit coupling_trigger(macro_t macro, logic [5:0] address, logic old_bit, logic new_bit);
+    if (!coupling_enable[macro] || address != coupling_aggressor[macro]) return 1'b0;
+    if (coupling_rising[macro]) return old_bit === 1'b0 && new_bit === 1'b1;
+    return old_bit === 1'b1 && new_bit === 1'b0;
   endfunction
 
 endpackage

@@ -4000,8 +4000,10 @@ module ftq_tb;
   // Test: mbist
   // ==========================================================================
 
-  // March C- takes ten accesses to each of the 64 rows
-  localparam int MARCH_CYCLES = 640;
+  // March C- takes ten accesses to each of the 64 rows. With nothing to
+  // drain, bp_ready is low for 649 cycles (interface section 8.3).
+  localparam int MARCH_CYCLES   = 640;
+  localparam int IDLE_READY_LOW = 649;
 
   // MBIST_START with one block offered in the cycle predicted to be the last
   // with bp_ready high. The request's first clk flop takes it at the first
@@ -4047,14 +4049,29 @@ module ftq_tb;
     logic [16:0] status;
     fetch_block_t none;
     longint      sampled;
+    int          waited;
     wait_idle();
     mbist_start_aimed(1'b0, none, sampled);
     wait_ready_fall();
-    mbist_lag = int'(ready_fall_cycle - 1 - sampled);
+    mbist_lag        = int'(ready_fall_cycle - 1 - sampled);
+    ready_back_from  = ready_fall_cycle;
+    ready_back_cycle = -1;
     tap_wait_done(status);
     if (status[16:1] != 16'hffff) fail($sformatf("MBIST fails on clean memories: %h", status[16:1]));
+    waited = 0;
+    while (ready_back_cycle < 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) fail("bp_ready still low 3000 cycles after MBIST reported done");
+    end
+    if (ready_back_cycle - ready_fall_cycle != IDLE_READY_LOW) begin
+      fail($sformatf("bp_ready low for %0d cycles in a run with nothing to drain, %0d specified",
+                     ready_back_cycle - ready_fall_cycle, IDLE_READY_LOW));
+    end
+    $display("mbist: bp_ready last high %0d cycles after the first clk edge that sees the start, low for %0d",
+             mbist_lag, ready_back_cycle - ready_fall_cycle);
+    ready_back_from = 64'h7fff_ffff_ffff_ffff;
     wait_idle();
-    $display("mbist: bp_ready last high %0d cycles after the first clk edge that sees the start", mbist_lag);
   endtask
 
   // A block transferred in the last cycle with bp_ready high, its lines
@@ -4443,8 +4460,9 @@ module ftq_tb;
       fail($sformatf("bp_ready fell %0d times after starts %0d cycles before and %0d after the end of a run",
                      ready_falls - falls - 1, run_end - first_seen, second_seen - run_end));
     end
-    if (ready_back_cycle - fall < MARCH_CYCLES) begin
-      fail($sformatf("bp_ready back %0d cycles after it fell, shorter than a March C- run", ready_back_cycle - fall));
+    if (ready_back_cycle - fall != IDLE_READY_LOW) begin
+      fail($sformatf("bp_ready low for %0d cycles in a run with nothing to drain, %0d specified",
+                     ready_back_cycle - fall, IDLE_READY_LOW));
     end
     $display("mbist: starts %0d cycles before and %0d after the end of a run (%s), bp_ready low %0d to %0d, one run",
              run_end - first_seen, second_seen - run_end, path, fall, ready_back_cycle - 1);
@@ -4527,6 +4545,17 @@ module ftq_tb;
     tap_wait_done(status);
     sram_fault_pkg::clear_all();
     if (status[16:1] != 16'h0000) fail($sformatf("MBIST pass bits %h with a stuck bit in every macro", status[16:1]));
+
+    // coupling faults that only the ends of the address sweeps catch: a victim
+    // in row 0 under the descending elements, in row 63 under the ascending
+    sram_fault_pkg::set_coupling(4'd6, 100, 6'd37, 6'd0, 1'b0, 1'b0);
+    sram_fault_pkg::set_coupling(4'd11, 9, 6'd5, 6'd63, 1'b0, 1'b0);
+    tap_start_mbist();
+    tap_wait_done(status);
+    sram_fault_pkg::clear_all();
+    if (status[7]) fail("MBIST passes bank 3's data SRAM with a coupling fault into row 0 from row 37");
+    if (status[12]) fail("MBIST passes bank 5's predecode SRAM with a coupling fault into row 63 from row 5");
+    if (status[16:1] != 16'hf7bf) fail($sformatf("MBIST pass bits %h with coupling faults in macros 6 and 11", status[16:1]));
 
     // Test-Logic-Reset keeps the status
     tap_reset();
