@@ -4,16 +4,18 @@
 
 # The top's own stage, on the setup repair's database. Setup was repaired
 # at the slow corner in the stage before, and the ECO stage repairs setup
-# and hold on the extracted wires.
+# and hold again on the extracted wires.
 #
-# Hold is not repaired here. On these global routes the shared stage's
-# hold repair stopped in its first pass with a segmentation fault in the
-# router's update of pin access points (grt::GlobalRouter::addDirtyNet,
-# from the resizer's parasitics update, run top-route-37), and again with
-# the unloaded buffers removed before the route. Without pin access it
-# ended (+7.2 ps at FF), and the legalization inside the incremental route
-# then stopped the same way (dbInst::setOrient, run top-route-38). The
-# stage therefore makes no change while an incremental route is open.
+# The shared stage's hold repair on these global routes stopped in its
+# first pass with a segmentation fault in the router's update of pin
+# access points (grt::GlobalRouter::addDirtyNet, from the resizer's
+# parasitics update, run top-route-37), and again with the unloaded
+# buffers removed before the route. Without pin access it ended (+7.2 ps
+# at FF), and the legalization inside the incremental route then stopped
+# the same way (dbInst::setOrient, run top-route-38). The stage therefore
+# makes no change while an incremental route is open, and repairs hold on
+# the routes' parasitics read back from a SPEF file, with the placement
+# estimate for the nets that the repair changes.
 set timing_corners {slow fast}
 set ::clock_tree_built 1
 source flow/tcl/load.tcl
@@ -52,6 +54,32 @@ foreach inst [$block getInsts] {
 }
 
 repair_design -slew_margin 10 -cap_margin 10
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# The routes' parasitics go to a file and come back with the placement
+# estimate as the source, so that the resizer never calls the router. The
+# kit's delay cells are freed for this repair alone, as in the clock stage.
+# The estimate writes one file a corner, with the corner's name appended.
+set global_spef $build/5_1_route_global_estimate
+estimate_parasitics -global_routing -spef_file $global_spef.spef
+estimate_parasitics -placement
+foreach timing_corner $timing_corners {
+  read_spef -corner $timing_corner ${global_spef}_$timing_corner.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+foreach timing_corner $timing_corners {
+  file delete ${global_spef}_$timing_corner.spef
+}
 
 set locked {}
 foreach inst [$block getInsts] {
