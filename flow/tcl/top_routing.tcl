@@ -29,3 +29,10 @@ foreach layer {M4 M6} {
 # -97.4 ps with M4 to M7, and ended at -1.0 ps and +10.0 ps of hold (run
 # top-route-31, against run top-route-30).
 set_routing_layers -signal M2-M7 -clock M6-M7
+
+# The top's detailed route is the longest stage of the rebuild, about
+# three hours on twelve threads (run top-route-32), and nothing of weight
+# runs beside it, so it takes fourteen threads and leaves one core.
+proc route_threads {} {
+  return 14
+}
