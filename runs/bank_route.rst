@@ -657,3 +657,38 @@ wire share alone, 4.91% of 102,931 um against 3% (the open item
 ``bank_scan_wire``); utilization (52.9%), SLVT share (0%), chain balance
 (1.9%) and the clock skews passed.
 
+
+19. Run 17: the bank rebuilt for the top's new layout
+=====================================================
+
+The build folder held no database, so the bank was rebuilt from its
+synthesis at 19bc05f (no input of the bank has changed since run 16) and
+signed off there with ``make signoff-bank`` and ``make -k checks-bank``
+(``signoff run -j 4``). The sign-off command gave SIGNOFF PASS, 29 passed
+(not applicable: frozen, antenna, rebuilt, levels, faults), and every
+figure of run 16 came out again:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 958 s
+   PASS  ir           2 of 2 items passed, 1379 s
+   PASS  mutants      2 of 2 items passed, 1863 s
+   SIGNOFF PASS ftq_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The table compares the two runs.
+
+==========================  ==============  ==============
+Figure                      run 16          run 17
+==========================  ==============  ==============
+setup at SS                 +7.1 ps         +7.1 ps
+hold at FF                  +8.3 ps         +8.3 ps
+power                       10.742 mW       10.742 mW
+IR drop (VDD, VSS)          0.32%, n/r      0.32%, 0.29%
+detailed route              29 min 38 s     31 min 0 s
+ECO stage                   1 min 45 s      1 min 18 s
+==========================  ==============  ==============
+
+The project's own checks gave the same results as on run 16: the chains,
+the reset simulation and the scan shift simulation passed, and
+``scripts/check_implementation`` failed on the scan wire share alone,
+4.91% of 102,931 um against 3% (the open item ``bank_scan_wire``).

@@ -125,6 +125,7 @@ top-route-36       ftq_top    global route     -88.6 [27]  n/r           -11.0  
 top-route-37       ftq_top    route setup      -196 [28]   -250.4        -9.4    0         n/m    75,429       ``top_route.rst``
 top-route-38       ftq_top    global route     -55.9 [29]  n/r           +7.2    0         n/m    n/r          ``top_route.rst``
 top-route-39       ftq_top    global route     -55.9 [30]  n/r           -7.6    0         n/m    n/r          ``top_route.rst``
+bank-route-17      ftq_bank   GDS, sign-off    +7.1        0             +8.3    0         0      4,130        ``bank_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a
