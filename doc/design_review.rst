@@ -556,9 +556,9 @@ G21    The global routing stage's electrical repair stops on the  high      The 
        net that it made itself, from a new buffer 5.9 um west of            the wire capacitance (flow/tcl/top_route_repair.tcl), so no  top-route-37 to 39 (section 34)
        bank 0 to the channel below banks 0 and 1, and stops                 incremental route runs inside it. The setup repair reads
        alike from the same database                                         the global routes at the slow corner (5_0_route_setup).
-                                                                            Hold is no longer repaired on the global routes, where the
-                                                                            router faulted in its update of changed nets (runs
-                                                                            top-route-37 and 38), and is left to the ECO stage
+                                                                            Hold is repaired on the global routes' parasitics read back
+                                                                            from a SPEF file with the placement estimate as the source
+                                                                            (19bc05f), so that the router is not called; see G29
 G22    Nine buffers of the placement's timing repair drive        low       The top's global routing stage removes buffers without load  run top-route-35's global routing stage
        nothing once the scan stitching has moved their scan                 and spares the tree builder's dummy loads on clock nets.     log (section 30)
        inputs, and four OR2 cells of the window merges drive                The stitching itself and the window merges' unread valid
@@ -615,6 +615,12 @@ G28    The clock stage's setup repair removes the repeaters of    high      The 
                                                                             clock stage's setup repair still removes buffers, so open
                                                                             until the next layout bars it on nets into the banks or
                                                                             repairs slew after it
+G29    The global routing stage's hold repair reads the routes'   medium    Open. Such nets are to be renamed with the suffix _net       runs/top_route.rst section 35 (run
+       parasitics back from a SPEF file, and the reader drops               before the files are written, as the ECO stage does before   top-route-41)
+       the parasitics of every net named after its driving                  its extraction; not yet made, since the detailed route of
+       buffer (the clock trunk and the fanout trees), so the                run top-route-42 had started from the stage's database.
+       repair saw -13.4 ps where the routes read -20.0 ps, and              Hold stays with the ECO stage
+       the stage ended at -21.1 ps of hold at FF
 =====  =========================================================  ========  ===========================================================  ==========================================
 
 16. Review of the prefetch depth change

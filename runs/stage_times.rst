@@ -132,3 +132,26 @@ ftq_top    hold repair         24 min 16 s   4        2.5
 ftq_top    shift hold          6 min 13 s    4        2.5
 ftq_top    route setup         67 min 59 s   4        5.2
 =========  ==================  ============  =======  ========
+
+In the rebuild at 19bc05f the bank took 50 minutes from its synthesis to
+its views, 31 minutes of them in its detailed route on twelve threads,
+and its sign-off run took 31 minutes (run bank-route-17). The top's
+stages (runs top-place-20 to top-route-41) took the times below, from GNU
+time. The bank's sign-off run (``-j 4``) ran beside the top's placement
+stages, and CI beside its clock stages.
+
+=========================  ============  =======  ========
+Stage                      Wall          Threads  Peak GB
+=========================  ============  =======  ========
+floorplan to scan flops    3 min 25 s    4        0.6
+global placement           1 min 31 s    4        0.5
+resize                     4 min 34 s    4        0.7
+detailed placement         12 min 41 s   4        4.5
+scan chains                6 min 35 s    4        0.9
+clock tree                 9 min 38 s    4        1.8
+setup repair               21 min 26 s   4        1.2
+hold repair                13 min 12 s   4        2.3
+shift hold                 4 min 41 s    4        2.3
+route setup                60 min 12 s   4        4.9
+global routing             78 min 4 s    4        5.6
+=========================  ============  =======  ========
