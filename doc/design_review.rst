@@ -560,9 +560,12 @@ G21    The global routing stage's electrical repair stops on the  high      The 
                                                                             from a SPEF file with the placement estimate as the source
                                                                             (19bc05f), so that the router is not called; see G29
 G22    Nine buffers of the placement's timing repair drive        low       The top's global routing stage removes buffers without load  run top-route-35's global routing stage
-       nothing once the scan stitching has moved their scan                 and spares the tree builder's dummy loads on clock nets.     log (section 30)
+       nothing once the scan stitching has moved their scan                 and spares the tree builder's dummy loads on clock nets.     log (section 30); run top-route-43
        inputs, and four OR2 cells of the window merges drive                The stitching itself and the window merges' unread valid
-       crossbar inputs that only assertions read                            outputs are left open
+       crossbar inputs that only assertions read                            outputs are left open. A net that the removal leaves with
+                                                                            one pin keeps the guides of its last global route, which
+                                                                            stopped the detailed router (DRT-0222, run top-route-42);
+                                                                            the top's detailed routing stage clears them
 G23    On the routed top the clk skew reads 128.4 ps at SS        high      Open. The routed clock wires and the 457 dummy loads that    scripts/check_implementation on run
        against 88 ps (60.5 ps at FF), the port registers up to              run top-route-35's global routing stage removed are both     top-route-35's final views
        88.5 ps from the mean at SS against 44 ps, and six banks'            candidate causes; the committed stage keeps the dummy        (runs/top_route.rst section 30)
@@ -618,8 +621,8 @@ G28    The clock stage's setup repair removes the repeaters of    high      The 
 G29    The global routing stage's hold repair reads the routes'   medium    Open. Such nets are to be renamed with the suffix _net       runs/top_route.rst section 35 (run
        parasitics back from a SPEF file, and the reader drops               before the files are written, as the ECO stage does before   top-route-41)
        the parasitics of every net named after its driving                  its extraction; not yet made, since the detailed route of
-       buffer (the clock trunk and the fanout trees), so the                run top-route-42 had started from the stage's database.
-       repair saw -13.4 ps where the routes read -20.0 ps, and              Hold stays with the ECO stage
+       buffer (the clock trunk and the fanout trees), so the                runs top-route-42 and 43 had started from the stage's
+       repair saw -13.4 ps where the routes read -20.0 ps, and              database. Hold stays with the ECO stage
        the stage ended at -21.1 ps of hold at FF
 =====  =========================================================  ========  ===========================================================  ==========================================
 

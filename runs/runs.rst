@@ -131,6 +131,7 @@ top-cts-33         ftq_top    hold repair      -60.9 [31]  -1.093        +1.4   
 top-route-40       ftq_top    route setup      -179 [32]   -232.2        n/m     0         n/m    75,438       ``top_route.rst``
 top-route-41       ftq_top    global route     -53.0 [33]  -5.342        -21.1   0         n/m    75,456       ``top_route.rst``
 top-route-42       ftq_top    detail route     n/r [34]    n/r           n/r     n/r       n/r    n/r          ``top_route.rst``
+top-route-43       ftq_top    detail route     n/r [35]    n/r           n/r     n/r       n/r    n/r          ``top_route.rst``
 =================  =========  ===============  ==========  ============  ======  ========  =====  ===========  ============================
 
 [1] The sign-off command's figure, on the bank's ``scan_out`` paths against a
@@ -143,4 +144,4 @@ give their timing after placement and their overflow after a global route of
 command's figures. [6] Four variants of the output drivers, each to
 global routing: three overflowed (GRT-0116), and the one that routed gave
 -21.8 ps. [7] After detailed placement, on the MBIST loop from the banks' done pins
-to the west end and back, and on the scan inputs' RTL wiring. [8] On global-route parasitics before repair (see the record). [9] The flow's own figure after its ECO stage; the sign-off command was not run on this trial. [10] 57,606 routing violations after the router's first pass; the run was stopped in its second. [11] After the clock stage; hold after the shift stage. [12] 23,663 routing violations after the router's second pass; the run was stopped in its third. [13] 1,223 routing violations after the router's twelfth pass; the session's stop ended the route in its thirteenth. [14] A trial of a route in pieces: the first piece (pass 0) gave 3,727 violations, as the unbroken route did, and the second stopped on DRT-1231. [15] 1,111 routing violations after the router's thirteenth pass (the same passes as top-route-23); the route was stopped in its fifteenth. [16] -172.5 ps, read by the ECO stage from its own extraction of the routed database, before repair; the 180 violations left at the router's last pass are all Rect Only on the trunk's nets. [17] After the clock stage; the shift stage times hold only. [18] 37,965 routing violations after the router's first pass and 11,559 after its second; the session's stop ended the route in its third. [19] After the clock stage's own repair, hold included; top-cts-18 was stopped in its fits. [20] Read by the ECO stage from its own extraction of the routed database, before repair; the ECO stage was stopped, and the sign-off run read the routed database without it (see the record). [21] Before the clock stage's setup repair, which was stopped (TNS is the repair's endpoint TNS). [22] The global routing stage stopped in its repair on GRT-0183. [23] On the global routes at the end of the global routing stage, from run top-cts-24's clock stage; that stage's run also removed the tree's 457 dummy loads, which the committed stage keeps (see the record). [24] No routing violation at the detailed router's end, after its fourteenth pass. [25] After the clock stage's hold repair, on the placement estimate; the setup repair before it read -62.5 ps (TNS -1.789 ns) at SS alone. [26] After the setup repair at SS alone, with every failing endpoint in its share and no bound; not taken further. [27] On the global routes before the stage's repairs, which had not ended when this table was written. [28] -195.6 ps on the global routes at 1.5 times the platform's wire capacitance, at the end of the setup repair stage; TNS is the repair's endpoint TNS, and hold is on the global routes at FF before the next stage's hold repair, which stopped on a router fault. [29] Four trials of the global routing stage on run top-route-37's database: setup on the global routes before repair (-55.9 to -65.6 ps), and hold after the one hold repair that ended, whose legalization then stopped on the same fault. [30] On the first global route of the top's own global routing stage, before its electrical repair; the stage's end and the detailed route had not run when this table was written. [31] After the clock stage's hold repair, on the placement estimate; the setup repair before it read -63.2 ps (TNS -1.395 ns) at SS alone. [32] -179.1 ps on the global routes at 1.5 times the platform's wire capacitance, at the end of the setup repair stage; TNS is the repair's endpoint TNS. [33] At the end of the global routing stage, on the global routes at the platform's capacitance; its hold repair worked on a read-back of the routes' parasitics that lacked the nets named after their drivers (see the record). [34] Started on run top-route-41's database; it had not ended when this table was written. n/m: not measured at this stage. n/r: not recorded by the run.
+to the west end and back, and on the scan inputs' RTL wiring. [8] On global-route parasitics before repair (see the record). [9] The flow's own figure after its ECO stage; the sign-off command was not run on this trial. [10] 57,606 routing violations after the router's first pass; the run was stopped in its second. [11] After the clock stage; hold after the shift stage. [12] 23,663 routing violations after the router's second pass; the run was stopped in its third. [13] 1,223 routing violations after the router's twelfth pass; the session's stop ended the route in its thirteenth. [14] A trial of a route in pieces: the first piece (pass 0) gave 3,727 violations, as the unbroken route did, and the second stopped on DRT-1231. [15] 1,111 routing violations after the router's thirteenth pass (the same passes as top-route-23); the route was stopped in its fifteenth. [16] -172.5 ps, read by the ECO stage from its own extraction of the routed database, before repair; the 180 violations left at the router's last pass are all Rect Only on the trunk's nets. [17] After the clock stage; the shift stage times hold only. [18] 37,965 routing violations after the router's first pass and 11,559 after its second; the session's stop ended the route in its third. [19] After the clock stage's own repair, hold included; top-cts-18 was stopped in its fits. [20] Read by the ECO stage from its own extraction of the routed database, before repair; the ECO stage was stopped, and the sign-off run read the routed database without it (see the record). [21] Before the clock stage's setup repair, which was stopped (TNS is the repair's endpoint TNS). [22] The global routing stage stopped in its repair on GRT-0183. [23] On the global routes at the end of the global routing stage, from run top-cts-24's clock stage; that stage's run also removed the tree's 457 dummy loads, which the committed stage keeps (see the record). [24] No routing violation at the detailed router's end, after its fourteenth pass. [25] After the clock stage's hold repair, on the placement estimate; the setup repair before it read -62.5 ps (TNS -1.789 ns) at SS alone. [26] After the setup repair at SS alone, with every failing endpoint in its share and no bound; not taken further. [27] On the global routes before the stage's repairs, which had not ended when this table was written. [28] -195.6 ps on the global routes at 1.5 times the platform's wire capacitance, at the end of the setup repair stage; TNS is the repair's endpoint TNS, and hold is on the global routes at FF before the next stage's hold repair, which stopped on a router fault. [29] Four trials of the global routing stage on run top-route-37's database: setup on the global routes before repair (-55.9 to -65.6 ps), and hold after the one hold repair that ended, whose legalization then stopped on the same fault. [30] On the first global route of the top's own global routing stage, before its electrical repair; the stage's end and the detailed route had not run when this table was written. [31] After the clock stage's hold repair, on the placement estimate; the setup repair before it read -63.2 ps (TNS -1.395 ns) at SS alone. [32] -179.1 ps on the global routes at 1.5 times the platform's wire capacitance, at the end of the setup repair stage; TNS is the repair's endpoint TNS. [33] At the end of the global routing stage, on the global routes at the platform's capacitance; its hold repair worked on a read-back of the routes' parasitics that lacked the nets named after their drivers (see the record). [34] Stopped at its start, before its first pass, on DRT-0222 (a pin visited by no guide, see the record). [35] The same route with the stale guides cleared, on run top-route-41's database; it had not ended when this table was written. n/m: not measured at this stage. n/r: not recorded by the run.

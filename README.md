@@ -24,7 +24,7 @@ analysis (7df405c), 44 VDD and 44 VSS bumps with the supplies alternating.
 It is built through its global routing stage (run top-route-41): no
 overflow, and on the global routes at the platform's wire capacitance
 -53.0 ps of setup at SS and -21.1 ps of hold at FF. Its detailed route
-(run top-route-42) had not ended when this was written. The top therefore
+(run top-route-43) had not ended when this was written. The top therefore
 has no routed timing, ECO stage, GDS, IR figure, flat timing or sign-off
 verdict from this layout, and the resident rate at depths 1 to 4 stands on
 the bench alone. At the end of the global routing stage the worst setup
